@@ -1,0 +1,293 @@
+=======================
+Gather engine interface
+=======================
+
+The engine has a command port and a neighbour stream towards the compute tile
+on the west, a memory request and response port towards the memory
+controller on the east, a register port on the north and a scan port on the
+south. Each port is registered at the block edge, with at most a mux between
+the pin and its flop.
+
+Ports
+=====
+
+The budget is the external input or output delay on the port's clock. Inputs
+are driven by a BUFx2_ASAP7_75t_L, and outputs see 2 fF, or 4 fF on the
+``mem_req_*`` and ``mem_rsp_*`` ports.
+
+=============  ===  =====  ========  ======  =================================
+Name           Dir  Width  Clock     Budget  Meaning
+=============  ===  =====  ========  ======  =================================
+core_clk       in   1                        core clock, 1.0 GHz
+mem_clk        in   1                        memory clock, 1.1 GHz (909 ps),
+                                             asynchronous
+cfg_clk        in   1                        register clock, 100 MHz,
+                                             asynchronous
+scan_clk       in   1                        shift clock, 100 MHz
+core_rst_n     in   1      async             core reset, active low
+mem_rst_n      in   1      async             memory-side reset, active low
+cfg_rst_n      in   1      async             register-port reset, active low
+cmd_valid      in   1      core_clk  400 ps  a command is offered
+cmd_ready      out  1      core_clk  400 ps  the engine takes the command
+cmd_data       in   128    core_clk  400 ps  command word
+nbr_valid      out  1      core_clk  400 ps  a beat is offered
+nbr_ready      in   1      core_clk  400 ps  the tile takes the beat
+nbr_data       out  128    core_clk  400 ps  slot 0 in [63:0], slot 1 in
+                                             [127:64]
+nbr_keep       out  2      core_clk  400 ps  slot holds an element
+nbr_eov        out  2      core_clk  400 ps  slot ends a vertex's list
+nbr_eoc        out  1      core_clk  400 ps  beat ends a command
+mem_req_valid  out  1      mem_clk   500 ps  a line request is offered
+mem_req_ready  in   1      mem_clk   500 ps  the controller takes it
+mem_req_addr   out  40     mem_clk   500 ps  byte address of the line, bits
+                                             [5:0] zero
+mem_req_tag    out  6      mem_clk   500 ps  tag of the request
+mem_rsp_valid  in   1      mem_clk   500 ps  a response beat is offered
+mem_rsp_ready  out  1      mem_clk   500 ps  the engine takes the beat
+mem_rsp_data   in   256    mem_clk   500 ps  four words, word 0 in [63:0]
+mem_rsp_tag    in   6      mem_clk   500 ps  tag of the request answered
+mem_rsp_last   in   1      mem_clk   500 ps  second beat of the line
+cfg_cyc        in   1      cfg_clk   5 ns    bus cycle in progress
+cfg_stb        in   1      cfg_clk   5 ns    transfer strobe
+cfg_we         in   1      cfg_clk   5 ns    write
+cfg_adr        in   6      cfg_clk   5 ns    register word index
+cfg_sel        in   4      cfg_clk   5 ns    byte selects
+cfg_wdat       in   32     cfg_clk   5 ns    write data
+cfg_rdat       out  32     cfg_clk   5 ns    read data
+cfg_ack        out  1      cfg_clk   5 ns    acknowledge
+scan_in        in   8      scan_clk  4 ns    chain inputs
+scan_out       out  8      scan_clk  4 ns    chain outputs
+scan_en        in   1      scan_clk  4 ns    shift enable
+scan_mode      in   1      static            selects scan_clk for all domains
+=============  ===  =====  ========  ======  =================================
+
+The scan ports are timed in shift mode only, and in func mode scan_mode and
+scan_en are held at 0. The parameter ``WINDOW_DEPTH`` (default 32, 16 to 48)
+sets the entries per sort window and changes no port.
+
+On the valid/ready ports a transfer takes place at a rising clock edge where
+both valid and ready are high. The engine holds an offered beat or request,
+with its data, until it is taken, except where a reset withdraws it as
+described under Resets at the ports. We expect the same of the tile and the
+controller.
+
+Command word
+============
+
+=========  ======  ===========================================================
+Bits       Field   Meaning
+=========  ======  ===========================================================
+[36:0]     fbase   word address of frontier entry 0
+[73:37]    rpbase  word address of rp[0]
+[110:74]   cbase   word address of column index 0
+[126:111]  count   number of frontier vertices, 0 to 65,535
+[127]              reserved, ignored
+=========  ======  ===========================================================
+
+Addresses are word (8-byte) addresses. Frontier entries, row pointers and
+column indices are 64-bit little-endian words. A command of count 0 is
+accepted and answered with one beat.
+
+Neighbour stream
+================
+
+Each beat carries two slots, and slot 0 comes first in order. Bit 0 of
+``nbr_keep`` and ``nbr_eov`` belongs to slot 0, and values below are written
+as [1:0]. The lists come out in command order, and within a command in
+frontier order. Slots pack across vertex boundaries, but a beat never holds
+positions of two commands. The last beat of a command may carry one slot.
+
+An empty list takes a slot of its own with keep 0 and eov 1, and a vertex
+with a bad ID or a pair out of order is output as an empty list.
+
+================================================  ========  =======  =======
+Case                                              nbr_keep  nbr_eov  nbr_eoc
+================================================  ========  =======  =======
+two elements inside one list                      11        00       0
+a list ends in slot 0, the next starts in slot 1  11        01       0
+a list ends in slot 0, an empty list in slot 1    01        11       0
+an empty list in slot 0, a list starts in slot 1  10        01       0
+command ends in slot 0, with its list             01        01       1
+command ends with an empty list in slot 0         00        01       1
+command of count 0                                00        00       1
+closing beat after a memory reset                 00        00       1
+================================================  ========  =======  =======
+
+A slot with keep 0 and eov 0 carries nothing, and its data is not defined.
+The closing beat and the beat of a count-0 command look alike. MEM_RESET in
+the ERROR register tells them apart.
+
+Memory port
+===========
+
+The engine requests whole lines. ``mem_req_addr`` is the byte address of the
+line with bits [5:0] zero, and ``mem_req_tag`` is a tag from 0 to 63 that no
+other outstanding line holds. At most one request is offered per mem_clk
+cycle. A request on offer stays on offer, with address and tag unchanged,
+until it is taken, through core and cfg resets. Only ``mem_rst_n`` withdraws
+it.
+
+The controller answers each request it takes with one line of two beats:
+
+* beat 0 holds words 0 to 3 with ``mem_rsp_last`` low,
+* beat 1 holds words 4 to 7 with ``mem_rsp_last`` high,
+* both beats carry the request's tag and follow each other in the response
+  stream, with no beat of another line between them,
+* lines may come back in any order.
+
+``mem_rsp_ready`` comes from a flop. It is high only while the response FIFO
+has at least four lines (eight beats) free, counting beats already in flight,
+or while the mem side drains after a reset. It is low during a memory reset.
+A line with a framing fault (beat 0 with last high, beat 1 with last low, or a
+tag change between the beats) is dropped with FRAMING. A line whose tag is
+not outstanding is dropped with UNKNOWN_TAG.
+
+Register port
+=============
+
+The register port is a Wishbone classic slave with one request and one
+acknowledge per transfer, byte selects and little-endian byte lanes, as in the
+Wishbone classic bus cycle slides, sections "Classic Bus Cycle" and "Data
+Organization".
+
+* The master raises ``cfg_cyc`` and ``cfg_stb`` with ``cfg_we``, ``cfg_adr``,
+  ``cfg_sel`` and, for a write, ``cfg_wdat``, and holds them until
+  ``cfg_ack``.
+* ``cfg_ack`` is high for one cfg_clk cycle. For a read, ``cfg_rdat`` is valid
+  in that cycle.
+* ``cfg_adr`` is a 32-bit word index. ``cfg_sel[n]`` enables byte lane n,
+  ``cfg_wdat[8n+7:8n]``, which is byte 4 x adr + n. A read returns all four
+  lanes.
+* A block cycle is taken as a series of single transfers. The port has no
+  stall signal and no pipelined mode.
+* An access withdrawn before its acknowledge may still be performed, and it is
+  not acknowledged.
+
+Each transfer crosses to core_clk and back through a four-phase handshake and
+takes several cfg_clk cycles.
+
+Register map
+============
+
+=====  ==============  ======  ===========  ==================================
+Adr    Name            Access  Reset        Content
+=====  ==============  ======  ===========  ==================================
+0x00   ID              RO      0x4745_0100  block identifier
+0x01   CONTROL         WO      0            [0] write 1 to clear all counters,
+                                            reads 0
+0x02   STATUS          RO      0x0000_0002  [0] busy, [1] await_marker, [2]
+                                            queue full, [5:3] queued commands
+0x03   ERROR           RW1C    0            [0] PAIR_ORDER, [1] ADDR_WRAP, [2]
+                                            VERTEX_RANGE, [3] UNKNOWN_TAG, [4]
+                                            FRAMING, [5] MEM_RESET
+0x04   BANK_MAP        RW      0x0000_100D  [5:0] bank_lsb (13), [13:8]
+                                            row_lsb (16)
+0x05   AGE_LIMIT       RW      0x0000_0040  [7:0] age_limit (64)
+0x08   commands        RO      0            commands taken at ``cmd_*``
+0x09   vertices        RO      0            vertices processed, bad ones
+                                            included, count-0 tokens excluded
+0x0A   elements        RO      0            kept elements taken at ``nbr_*``
+0x0B   lines_frontier  RO      0            frontier lines issued
+0x0C   lines_row       RO      0            row-pointer lines issued
+0x0D   lines_column    RO      0            column-index lines issued
+0x0E   merges          RO      0            requests merged, both windows
+0x0F   row_hits        RO      0            issued window requests that hit
+                                            an open row
+0x10   stall_cycles    RO      0            core cycles with ``nbr_valid``
+                                            high and ``nbr_ready`` low
+=====  ==============  ======  ===========  ==================================
+
+The registers live on core_clk and are reset by the core reset alone. Bits
+not listed read 0 and ignore writes. Other addresses read 0, ignore writes and
+are still acknowledged. The counters are 32 bits wide and wrap.
+
+In STATUS, busy is high while an accepted command has not had its eoc beat
+taken, and queued counts those commands (0 to 4). await_marker reads 1 from a
+core or memory reset until the marker line has been read, which is why STATUS
+resets to 0x0000_0002. The causes and effects of the ERROR bits are given in
+the specification under Errors.
+
+Where requests meet
+===================
+
+========================================  ====================================
+Requests                                  Outcome
+========================================  ====================================
+a request that would merge into a window  it takes a new entry, because an
+entry in the cycle that entry is          entry being presented is not a merge
+presented                                 target
+several window entries that the request   the entry with the lowest index
+can continue                              takes the merge
+a frontier request and both windows'      the frontier request goes first,
+entries ready to issue                    then the older presented entry (ties
+                                          to level 1)
+a tag freed and issued again              the freed tag can be issued from the
+                                          next cycle, because the record of
+                                          the old line is held in flops
+the tracker written and read in one       the read goes first, and issue takes
+cycle                                     only a tag of the other bank
+a ROB bank written and read in one cycle  the read goes first, and the write
+                                          waits in the bank's queue
+four column words in one cycle            they go to four different banks and
+                                          do not meet
+a level-1 half arriving while the other   halves of one pair come on different
+half is written in the same or the        lines and are handled in different
+previous cycle                            cycles, and the flags update with the
+                                          write, so the later half always
+                                          finds the earlier one
+a level-2 table write and a generator     the write goes first, and a pair for
+read                                      the slot the generator waits on
+                                          bypasses the table
+a counter clear and an increment          the clear wins, and the counter
+                                          reads 0
+an error pulse and a write-1-to-clear of  the pulse wins, and the bit stays
+the same bit                              set
+a register write and an increment of a    the order is free, because
+different counter                         registers and counters are separate
+                                          flops
+the response FIFO or the request FIFO     two ports on two clocks, with no
+written and read in one cycle             conflict, and a row is read only
+                                          after its write pointer has crossed
+a command taken and an eoc beat taken in  the order is free, because the queue
+one cycle                                 adds and retires at opposite ends
+========================================  ====================================
+
+Resets at the ports
+===================
+
+No port accepts a transfer while the logic behind it is in reset. Each reset
+must be held low for at least 60 ns.
+
+Core reset (``core_rst_n`` low):
+
+* ``cmd_ready`` is low during the reset, and stays low after it until the
+  marker line has been read.
+* ``nbr_valid`` is low, and the beat that was on offer is lost.
+* The request on offer at ``mem_req_*`` stays on offer until taken. No new
+  request is loaded until the marker has been read.
+* ``mem_rsp_ready`` stays high while the mem side drains. Responses to every
+  outstanding line, the one on offer included, are taken and dropped.
+* ``cfg_ack`` is not given during the reset. An access pending at the port is
+  performed after the reset and acknowledged only then. The registers read
+  their reset values.
+
+Memory reset (``mem_rst_n`` low):
+
+* ``cmd_ready`` is low during the reset and until the marker has been read.
+  Queued commands are kept.
+* The beat on offer at ``nbr_*`` stays until taken. One closing beat then
+  follows for each open command, in order.
+* ``mem_req_valid`` and ``mem_rsp_ready`` are low during the reset, and the
+  request on offer is withdrawn. Once the reset ends the marker is written
+  at once, since nothing is outstanding.
+* The register port works as usual, and MEM_RESET is set.
+
+Cfg reset (``cfg_rst_n`` low):
+
+* ``cfg_ack`` is low and no access is taken. An access in progress is
+  abandoned, and it may already have been performed.
+* An access offered in the first cycle after the reset is taken as usual.
+* The other ports are not affected, and the registers keep their values.
+
+After a core reset the first beat on ``nbr_*`` belongs to the first command
+taken after it. After a memory reset the closing beats come first.

@@ -1,0 +1,733 @@
+===========================
+Gather engine specification
+===========================
+
+The gather engine serves one memory channel of a near-memory graph processor.
+It takes a gather command that names a frontier list, a CSR row-pointer array
+and a column-index array. For each frontier vertex it reads the vertex's
+row-pointer pair, then the column indices of its neighbour list, and it
+returns the lists in command order, two 64-bit indices per core cycle.
+
+The block is hardened flat as ``gather_engine`` in ASAP7 for 1.0 GHz at SS
+(0.63 V, 100 C) with OCV. It holds about 50,000 standard cells and 19 SRAM
+macros. We keep one level because the dependent loop and the reorder buffer's
+crossbar both span the block, and a partition boundary would only add budgets
+to the paths that are hardest to close.
+
+Data flow
+=========
+
+Addresses are kept as 37-bit word addresses (8-byte words). A line is 64
+bytes, or eight words, and its address is bits [36:3] of a word address (34
+bits). The memory takes a line as two 256-bit beats. Beat 0 holds words 0 to
+3, with word 0 in bits [63:0], and beat 1 holds words 4 to 7.
+
+A command carries a frontier base ``fbase``, a row-pointer base ``rpbase``, a
+column-index base ``cbase`` and a vertex count. Frontier entry i is the word
+at fbase + i. Vertex v has its pair (rp[v], rp[v+1]) in the words at rpbase +
+v and rpbase + v + 1, and neighbour j of v is the word at cbase + rp[v] + j.
+Values are 64-bit little-endian words, and address sums are taken modulo 2^37.
+
+A command passes through the units in this order:
+
+1. ``cmd_intake`` queues the command, fetches its frontier lines and fills the
+   frontier buffer with vertex IDs.
+2. ``addr_gen`` level 1 gives each vertex a slot (0 to 255) and requests the
+   line or lines that hold its row-pointer pair.
+3. The level-1 ``sort_window`` orders these requests by DRAM bank and row and
+   merges those that continue one another. Frontier requests bypass the
+   windows.
+4. ``req_issue`` picks one request per cycle, gives it a tag and a record in
+   the ``line_tracker``, and pushes it into the request FIFO.
+5. Responses come back through the response FIFO in any order. ``rsp_extract``
+   reads the record of each line and sends its useful words to the frontier
+   buffer, to pair completion or to the reorder buffer.
+6. ``addr_gen`` level 2 takes completed pairs in slot order, allocates
+   reorder-buffer positions and requests the column-index lines through the
+   level-2 window.
+7. The ``rob`` collects the column indices in output order and streams them
+   out on ``nbr_*``.
+
+The sort windows have ``WINDOW_DEPTH`` entries each, planned at 32 and
+accepted from 16 to 48. The depth changes the row-hit rate but none of the
+rates below.
+
+Ports
+=====
+
+Each port is registered at the block edge, with at most a mux between the pin
+and its flop. The budget is the external input and output delay. The signals,
+the command and beat formats, the memory protocol and the register map are
+given in interface.rst.
+
+================  =====  ========  =====================  =================
+Interface         Side   Clock     Signals                Budget
+================  =====  ========  =====================  =================
+Command in        west   core_clk  ``cmd_*``              400 ps
+Neighbour stream  west   core_clk  ``nbr_*``              400 ps
+Memory request    east   mem_clk   ``mem_req_*``          500 ps
+Memory response   east   mem_clk   ``mem_rsp_*``          500 ps
+Registers         north  cfg_clk   ``cfg_*``              5 ns
+Scan              south  scan_clk  ``scan_*``             4 ns, shift only
+================  =====  ========  =====================  =================
+
+Rates
+=====
+
+The response port takes one beat per mem_clk cycle. At 1.1 GHz that is 1.1
+beats, or 0.55 lines, per core cycle, and it is the narrowest point of the
+engine.
+
+We read the throughput condition as follows. Two output elements per core
+cycle, at an average of four useful elements per fetched line, need 0.5 lines
+and 1.0 beat per core cycle, which is 91% of the port. Useful elements are
+counted over the lines of all three levels (frontier, row-pointer and
+column-index), not over column-index lines alone.
+
+At 0.5 lines per cycle, with a tag in use for one round trip, 64 tags cover a
+round trip of 128 core cycles. About 13 of these go to the crossings and the
+port flops, which leaves about 115 cycles of memory latency. The workload run
+is made with a memory latency of 115 core cycles, from a request taken at
+``mem_req_*`` to the first beat of its response offered at ``mem_rsp_*``. At
+this rate the tracker sees 0.5 issue writes and 0.5 extraction reads per
+cycle.
+
+The frontier buffer must hold the vertex IDs of the frontier lines in flight
+for a round trip, plus the line being consumed. At two elements per cycle and
+a mean degree d, vertices pass at 2/d per cycle:
+
+===========  ==================  =============  ==============
+Mean degree  Vertices per cycle  IDs in flight  Entries needed
+===========  ==================  =============  ==============
+8            0.25                32             40
+3            0.67                85             93
+===========  ==================  =============  ==============
+
+We use 128 entries, which carry up to 0.94 vertices per cycle. Short lists are
+then limited elsewhere. The level-2 table costs a write and a read per vertex
+unless the bypass serves it, which holds lists of degree 3 to about 0.5
+vertices per cycle.
+
+The workload run measures two figures over a steady-state window. The window
+lies inside one long command, with ``nbr_ready`` held high. It opens when the
+command's first element is taken at ``nbr_*`` and closes when its last element
+is taken.
+
+===========================  =============  ===================================
+Figure                       Goal           Definition
+===========================  =============  ===================================
+``elements_per_cycle``       at least 2.0   kept elements taken at ``nbr_*`` in
+                                            the window, divided by the core
+                                            cycles of the window
+``useful_indices_per_line``  at most 4.0    kept elements taken in the window,
+                                            divided by the lines of all levels
+                                            taken at ``mem_req_*`` in the
+                                            window
+fill latency                 reported only  core cycles from the command taken
+                                            at ``cmd_*`` to its first element
+                                            taken at ``nbr_*``
+===========================  =============  ===================================
+
+The fill latency is kept apart because the three dependent round trips before
+the first element would otherwise pull a long command below 2.0.
+
+Units
+=====
+
+Command intake
+--------------
+
+``cmd_intake`` registers ``cmd_*`` and drives ``cmd_ready`` from a flop.
+``cmd_ready`` is low during reset, while the engine awaits the marker line
+(see Resets), and whenever one more command could overflow the queue.
+
+The command queue has four entries, each holding fbase, rpbase, cbase, the
+count and an abort flag. The frontier fetch walks the queued commands in
+order. It splits the words fbase to fbase + count - 1 into line chunks, the
+first chunk starting at word fbase[2:0]. A chunk needs as many free
+frontier-buffer entries as it has words. It reserves them at the buffer's tail
+and sends one level-0 request whose index is the buffer index of its first
+word. A command of count 0 reserves one entry, marked valid as a token, and
+sends no request.
+
+The frontier buffer has ``FB_DEPTH`` = 128 entries in flops. Each entry holds
+valid, id[36:0], bad, token, cmd and last. The cmd, last and token fields are
+written at reservation, and id, bad and valid when extraction writes the
+frontier words. These writes are always taken, because their entries were
+reserved. A vertex whose ID has any of bits [63:37] set is marked bad. The
+buffer pops in order into the vertex stream, one entry per cycle.
+
+Address generation
+------------------
+
+Level 1 takes a vertex when a slot is free, that is when l1_seq - l2_seq is
+below 256, and the level-1 window can take a request. The slot is
+l1_seq mod 256, and its command index, last flag and kind (normal, empty or
+token) are kept in flops. The pair's word address is rpbase + id, and w =
+word[2:0]:
+
+* For w up to 6 one request is sent (kind 0, first word w, last word w + 1,
+  index = slot).
+* For w = 7 the pair straddles two lines. A head request (kind 1) on line L
+  with first = last = 7 is followed in the next cycle by a tail request
+  (kind 2) on line L + 1 with first = last = 0.
+* A bad vertex or a token sends nothing. Its slot completes at once as empty
+  or as a token, flagged in flops, with no table write.
+
+Level 2 serves slots in order of l2_seq. Completed pairs arrive from
+extraction in any order. If the pair is for slot l2_seq and the generator is
+waiting for it, the pair goes straight into the generator. Otherwise it is
+written into the level-2 table (two ``sram_256x64``, start and end, at address
+slot) and done[slot] is set. The generator reads the table for l2_seq once
+done is set and the table is not being written in that cycle.
+
+From a pair the generator forms the column word cbase + start and the degree
+end - start. The list is split into line chunks, one per cycle, of
+n = min(8 - w0, remaining) words, where w0 is the chunk's first word in its
+line. For each chunk the generator allocates n ROB positions, then sends a
+level-2 request with index = alloc_pos, first = w0 and last = w0 + n - 1.
+``alloc_eov`` marks the chunk with the list's last element, and ``alloc_eoc``
+the last chunk, or the empty position, of the command's last vertex. The slot
+is freed, and l2_seq advances, when its last chunk has been allocated and
+sent.
+
+An empty list, a bad vertex and a pair out of order each take one position,
+allocated as written with keep 0 and eov 1. A count-0 token takes one position
+with keep 0, eov 0 and eoc 1.
+
+Sort windows
+------------
+
+Each ``sort_window`` holds its entries in flops: valid, line, record, stamp
+(allocation time), age (8 bits, saturating, one step per cycle) and a
+registered row-hit flag. An age matrix gives exact oldest selection.
+
+A request merges into an entry for the same line only when it continues that
+entry:
+
+* Level 2: in.first = e.last + 1 and
+  in.index = e.index + (e.last - e.first) + 1 (mod 1024).
+* Level 1: both of kind 0, in.first = e.last and
+  in.index[7:0] = e.index[7:0] + (e.last - e.first).
+
+The entry's last word then becomes in.last.
+
+A merged entry is still one word range, one slot range and one position range
+and needs no second waiter. Where several entries qualify the one with the
+lowest index takes the merge. Any other request for the line takes a new
+entry.
+
+Each cycle the window moves one entry into its one-entry output register when
+that register is empty or being taken. The candidates are the entries whose
+age has reached ``age_limit`` if there are any, else the entries that hit an
+open row if there are any, else all entries. The oldest candidate wins.
+
+The bank is the 3 bits of the byte address starting at ``bank_lsb``, and the
+row the 14 bits starting at ``row_lsb``. Bits below 6 and above 39 read as 0.
+An open-row table of eight banks, each a 14-bit row and a valid bit, follows
+the broadcast of each issued request, of all levels, and the hit flags follow
+the table. ``in_ready`` is registered and falls when fewer than two entries
+are free.
+
+Issue and tracker
+-----------------
+
+``req_issue`` sends at most one request per cycle. Frontier requests come
+first, then the window whose presented entry is older (smaller stamp, ties to
+level 1). A request needs a free tag in the tracker bank that extraction is
+not reading in that cycle, room in the request FIFO and no pending marker. The
+request pushes {line, tag} into the request FIFO and is broadcast to both
+windows' open-row tables.
+
+The free list holds the 64 tags and hands them out by bank parity. A tag is
+freed when extraction pops its line. The tracker record (``rec_t``, 28 bits)
+is written at issue into bank tag[0], row tag[5:1]. Each ``fakeram7_64x28``
+therefore uses its lower 32 rows only.
+
+===========  =====  ==========================================================
+Field        Bits   Content
+===========  =====  ==========================================================
+level        2      0 frontier, 1 row pointer, 2 column index
+kind         2      level 1 only: 0 pairs, 1 head half, 2 tail half
+index        10     frontier-buffer index, slot or ROB position of word
+                    ``first``
+first, last  3 + 3  first and last useful word of the line
+spare        8      written as 0
+===========  =====  ==========================================================
+
+Extraction
+----------
+
+``rsp_extract`` reads lines in FIFO order. The tracker record of a line is
+read one line ahead (S0 to S1) and does not hold up the data read. A line
+reads only its useful beats (beat 0 if first is 3 or less, beat 1 if last is 4
+or more), and a beat with no useful word costs no cycle. The read side takes
+at most one beat per cycle, with a regfile read latency of one cycle. The
+words are sent by level:
+
+* level 0 to the frontier buffer at index + (w - first),
+* level 2 to the ROB at position index + (w - first), up to four writes per
+  cycle, always to four different banks,
+* level 1 to pair completion.
+
+For kind 0, pair j (slot index + j, j from 0 to last - first - 1) is word
+first + j with word first + j + 1. A pair whose words lie in different beats
+uses a held copy of word 3. At most one pair per cycle leaves on ``pair_*``,
+and a beat with more pairs stalls the read side.
+
+Kinds 1 and 2 are halves of a straddled pair and meet in the level-1 half
+table (two ``sram_256x64`` at address slot, A holding starts from heads and B
+ends from tails) with head_valid[256] and tail_valid[256] in flops. If the
+other half is present, it is read, the pair is sent and the other flag is
+cleared. Otherwise the half is written and its own flag set. The flag is
+updated in the cycle of the write, so a half that follows in the next cycle
+finds the first.
+
+A line whose tag is not busy is dropped with UNKNOWN_TAG. A line whose framing
+flag is set is dropped with FRAMING. The marker line clears ``await_marker``.
+A low ``rw_ready`` or ``pair_ready`` stalls the read side.
+
+Reorder buffer
+--------------
+
+The ROB has 1,024 positions, allocated at the tail in output order before the
+line is requested. The oldest element always has room, and responses do not
+wait for space. ``alloc_ready`` is registered and high while at least eight
+positions are free. Each position has written, keep and eov flags in flops.
+Allocation sets keep for list elements, sets written for an empty position at
+once, and sets eov as given on the last allocated position. A four-entry queue
+of command last positions gives eoc.
+
+Position p lives in bank p[2:0] at row p[9:3], and the up to four words of one
+line land in four banks. Each bank has a four-entry write queue. Per cycle a
+bank serves a read if the reader wants one, else its oldest queued write, and
+a position's written flag is set when its write reaches the macro.
+``rw_ready`` is registered and high while each bank queue has room for one
+more write.
+
+The reader takes up to two consecutive written positions per cycle from the
+head. It stops at a command's last position, which ends the beat. Read data is
+registered, then passes a two-entry skid buffer and the ``nbr`` output
+register. The output register is reset by the core reset alone, and the rest
+of the ROB by either reset.
+
+After a memory reset the ROB closes the aborted commands. Whenever the oldest
+queued command is aborted and nothing else is pending in the ROB pipeline, it
+emits one closing beat (keep 00, eov 00, eoc 1). Each eoc beat taken at
+``nbr_*`` retires the oldest queue entry.
+
+FIFOs
+-----
+
+The response FIFO holds 32 lines of two beats in four ``regfile_64x64`` side
+by side (256 bits). The mem side registers ``mem_rsp_*`` at the edge and
+writes beat 0 and beat 1 of a line into rows {line, 0} and {line, 1}. The
+line's flags (tag, marker, framing_err) are kept in flops, and framing_err
+records a framing fault as defined in interface.rst. The write pointer is a
+6-bit Gray count of lines and advances after the second beat.
+``mem_rsp_ready`` is a flop, held high only while at least four lines are
+free or while the side drains.
+
+The request FIFO holds 32 entries of {line, tag} (40 bits, with the upper 6
+bits of the 46-bit regfile written as 0) under Gray pointers. The mem side
+moves the head into the ``mem_req`` output register when that register is
+empty or being taken and the side is not in DRAIN.
+
+The mem side counts a line as outstanding from the cycle its request is loaded
+into the output register until the second beat of its response arrives. The
+count is reset by ``mem_rst_n`` alone. It drives the drain and the marker
+described under Resets.
+
+Registers
+---------
+
+``cfg_regs`` holds the registers and counters on core_clk and a Wishbone slave
+on cfg_clk. The two meet through a four-phase handshake:
+
+* The cfg side, in IDLE, latches adr, we, sel and wdat on cfg_cyc and cfg_stb,
+  raises req and waits in WAIT_ACK.
+* The core side sees req through a synchroniser. When req is high, ack is low
+  and the core is out of reset, it performs the access in one cycle, holds the
+  read data and sets ack.
+* When the cfg side sees ack it gives ``cfg_ack`` for one cycle (while cfg_cyc
+  and cfg_stb are still high) with the held read data, drops req and waits in
+  WAIT_LOW until ack falls.
+* The core clears ack once req is low.
+
+The core's ack flop is reset by the core reset and by the cfg reset, and its
+read-data hold register by neither. If the cfg side sees the core in reset
+while in WAIT_ACK, it goes to RETRY_LOW and waits for ack to fall, then to
+RETRY_REL and waits for the core reset to end, and then returns to WAIT_ACK.
+An access that was pending at the core reset is therefore performed again
+after it and acknowledged only then.
+
+Dependent loop
+==============
+
+The loop runs from a row-pointer pair leaving the response FIFO to its first
+column-index request entering the level-2 window. When the generator is
+waiting for that slot and nothing contends, it must take at most five core
+cycles, which is why the bypass is kept short. The stages are, in order:
+
+1. the regfile read of the beat that holds the pair (``rsp_extract``),
+2. the pair words picked, joined with a stored half where needed, and sent on
+   ``pair_*`` (``rsp_extract``),
+3. the bypass into the generator, the column word and the degree
+   (``addr_gen``),
+4. the allocation of the first chunk's positions (``addr_gen`` and ``rob``),
+5. the level-2 request taken by the window, with its merge compare
+   (``sort_window``).
+
+The table holds the stages whose cycle counts are fixed.
+
+=====  ===========  ===========  =============================================
+Stage  Unit         Core cycles  Work
+=====  ===========  ===========  =============================================
+1      rsp_extract  1            regfile read of the beat, data valid in the
+                                 next cycle
+all    all          at most 5    pair leaving the FIFO to its first level-2
+                                 request in the window
+=====  ===========  ===========  =============================================
+
+The loop starts at the data read. The line's tracker record has been read
+before it, one line ahead.
+
+Memories
+========
+
+Each macro is instantiated through a wrapper. The kit's views are typical only
+(218 ps clock to output, 50 ps setup and hold). Timing carries a 10% derate on
+them, and all SRAM timing figures in this document and in the run records are
+estimates.
+
+==================  =================  =====  ===============================
+Use                 Macro              Count  Content
+==================  =================  =====  ===============================
+level-1 half table  fakeram_256x64     2      starts from heads (A) and ends
+                                              from tails (B), row slot
+level-2 table       fakeram_256x64     2      start and end of completed
+                                              pairs, row slot
+ROB banks           fakeram7_128x64    8      column indices, bank p[2:0],
+                                              row p[9:3]
+line tracker        fakeram7_64x28     2      tag records, bank tag[0], row
+                                              tag[5:1], rows 0 to 31
+response FIFO       fakeregfile_64x64  4      32 lines of two beats, row
+                                              {line, beat}, one word per macro
+request FIFO        fakeregfile_32x46  1      {line, tag} of 32 requests
+==================  =================  =====  ===============================
+
+The SRAMs have one port. Their arbitration is:
+
+* level-1 half table: extraction is the only user and handles one half per
+  cycle, which is either a read of the other half or a write of its own,
+* level-2 table: a pair write goes first, and the generator reads only in a
+  cycle without a write,
+* ROB banks: the reader goes first, and a write waits in its bank's queue,
+* tracker: the extraction read goes first, and issue takes only a tag of the
+  other bank.
+
+The regfiles have a write port and a read port on different clocks and need no
+arbitration. A regfile row is not read on the edge that writes it, because the
+read side sees a line only after its write pointer has crossed.
+
+Crossings
+=========
+
+Only these signals cross between clock domains:
+
+* the Gray write and read pointers of the response FIFO and the request FIFO,
+  each through a two-flop synchroniser (``sync_2ff``). The line flags and the
+  regfile data are read only behind a pointer that has crossed.
+* req and ack of the register handshake, each through a two-flop synchroniser.
+  The cfg side holds adr, we, sel and wdat while req is high, and the core
+  holds the read data while ack is high.
+* the raw resets, each through a ``reset_sync`` in each domain that uses it.
+
+No other signal, status bit or counter crosses.
+
+Resets
+======
+
+The three reset pins are active low and asynchronous. Each domain builds its
+resets from them in a ``reset_sync`` (asynchronous assertion, two-flop
+release, active-high output). All other flops have a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one.
+
+=============  ======  =======================  ==============================
+Reset          Domain  Asserted by              Clears
+=============  ======  =======================  ==============================
+core_rst       core    core_rst_n               command queue, ``nbr`` output
+                                                register, command bookkeeping,
+                                                registers and counters, the
+                                                core's ack flop
+pipe_rst       core    core_rst_n or mem_rst_n  frontier fetch and buffer,
+                                                address generation, windows,
+                                                issue, tags, tracker state,
+                                                extraction, ROB contents, core
+                                                halves of both FIFOs
+cfgh_rst       core    cfg_rst_n                core half of the handshake
+mem_rst        mem     mem_rst_n                port flops, outstanding count,
+                                                drain state
+memfifo_rst    mem     core_rst_n or mem_rst_n  mem halves of both FIFOs, and
+                                                it starts DRAIN
+cfg_rst        cfg     cfg_rst_n                Wishbone side and cfg half of
+                                                the handshake
+core_busy_rst  cfg     core_rst_n               nothing, it tells the cfg side
+                                                that the core is in reset
+=============  ======  =======================  ==============================
+
+Each reset alone
+----------------
+
+* A core reset clears the whole core domain and both FIFOs. The mem side's
+  port logic keeps its state. A request on offer at ``mem_req_*`` stays on
+  offer until taken, and the outstanding count is kept.
+* A memory reset clears the mem side, both FIFOs, the tracker and the gather
+  pipeline, because the lines in flight are lost. The command queue, the
+  ``nbr`` output register, the command bookkeeping and the registers are kept.
+  The beat on offer at ``nbr_*`` completes. Each accepted command whose last
+  beat has not been offered is then closed by one beat of keep 00, eov 00 and
+  eoc 1, including a command that was partly output, and MEM_RESET is set. A
+  command whose last beat was on offer completes with that beat and gets no
+  closing beat.
+* A cfg reset clears the Wishbone side and both halves of the handshake. The
+  registers keep their values.
+
+Resets together act as the union of the above. A core reset with a memory
+reset leaves no command to close, since the queue is cleared. MEM_RESET is set
+when the gather pipeline is reset while the registers are not. It stays clear
+after a core reset alone and after a memory reset that lies wholly inside a
+core reset.
+
+No port accepts a transfer while the logic behind it is in reset. The response
+port keeps taking beats during a core reset because the logic that takes them,
+the outstanding count and the drain, is reset by ``mem_rst_n`` alone. The
+outcome at each port is listed in interface.rst.
+
+Marker
+------
+
+The lines that the controller owes survive a core reset, and a request on
+offer stays there. We resynchronise the two sides through a marker line:
+
+* Whenever ``memfifo_rst`` has been asserted, the mem side enters DRAIN. It
+  takes and drops response beats, still counting them down, and loads no
+  request.
+* Once ``memfifo_rst`` is released, the count is zero and no request is on
+  offer, the mem side writes one marker line into the response FIFO and leaves
+  DRAIN.
+* ``pipe_rst`` sets AWAIT_MARKER in the core. While it is set, ``cmd_ready``
+  is low and issue sends nothing. It clears when extraction pops the marker.
+* A further reset of either kind restarts both the drain and the wait.
+
+Because the count starts when a request is offered, a request held on offer
+through a core reset is waited for like any taken one. After a memory reset
+the count is zero and the marker follows as soon as the reset is released. If
+the controller loses requests, only ``mem_rst_n`` clears the count.
+
+Minimum length
+--------------
+
+Each reset must be held low for at least 60 ns, six cfg_clk cycles. The length
+is set by the slowest clock and by the longest chain that a reset must
+complete, which is the register handshake under a core reset. The cfg side
+must see the core in reset, and then see the cleared ack through its
+synchroniser, before the core is out of reset and sets ack again for the
+repeated access. In cfg_clk cycles:
+
+==============  ==============================================================
+cfg_clk cycles  Step
+==============  ==============================================================
+up to 1         from the raw edge to the next cfg_clk edge, where the cfg side
+                leaves WAIT_ACK
+2               the cleared ack through the two-flop synchroniser
+1               a first synchroniser stage that resolves one edge late
+1               the cfg side sees ack low and moves to RETRY_REL
+1               margin
+6               total
+==============  ==============================================================
+
+A shorter core reset can let the core repeat the access and raise ack before
+the cfg side has seen it fall, and the cfg side then waits in RETRY_LOW for
+good. Six cfg_clk cycles are 60 core_clk and 66 mem_clk cycles, far more than
+the two-flop release of each ``reset_sync`` and the synchronous clear of the
+pipelines need. The memory and cfg resets have shorter chains and take the
+same minimum.
+
+Modes
+=====
+
+=====  =========  =======  ===================================================
+Mode   scan_mode  scan_en  Clocks
+=====  =========  =======  ===================================================
+func   0          0        core_clk, mem_clk and cfg_clk
+shift  1          1        scan_clk in all three domains
+=====  =========  =======  ===================================================
+
+Each functional clock passes a ``clock_mux`` (scan_mode selects scan_clk). The
+mode changes only while the clocks are stopped, because the muxes are not
+glitch-free. Constraints are written for both modes.
+
+Errors
+======
+
+Six sticky bits in the ERROR register record faults. None of them stops the
+engine.
+
+===  ============  ======================  ===================================
+Bit  Name          Effect                  Cause
+===  ============  ======================  ===================================
+0    PAIR_ORDER    empty list              a pair with end below start
+                                           (unsigned)
+1    ADDR_WRAP     fetch goes on at the    a word-address sum that wraps
+                   wrapped address         modulo 2^37, including an rp[v]
+                                           with any of bits [63:37] set
+2    VERTEX_RANGE  empty list, no fetch    a vertex ID with any of bits
+                                           [63:37] set
+3    UNKNOWN_TAG   line dropped            a response line whose tag is not
+                                           in flight
+4    FRAMING       line dropped            a line with a framing fault (see
+                                           interface.rst)
+5    MEM_RESET     open commands closed    a memory reset while the registers
+                                           are out of reset
+===  ============  ======================  ===================================
+
+Note that a dropped framing line leaves its request unanswered. The command
+that waits for it stalls until a memory reset closes it.
+
+Size
+====
+
+The 19 macros take 6,912 um2: four fakeram_256x64 of 16.72 x 42.0 um (2,809
+um2), eight fakeram7_128x64 of 16.72 x 21.6 um (2,889 um2), two fakeram7_64x28
+of 14.63 x 6.0 um (176 um2), four fakeregfile_64x64 of 8.36 x 28.0 um (936
+um2) and one fakeregfile_32x46 of 6.08 x 16.8 um (102 um2).
+
+The outline was sized for about 13,000 flops and 7,000 to 8,000 um2 of cells
+before the clock tree and repair. With the macros at 53% utilization the core
+is (6,912 + 7,500) / 0.53, about 27,000 um2, or near 172 x 157 um at 1.1:1.
+
+Counting the large flop groups from the widths in this document gives more
+than that estimate:
+
+===============================  ======  =====================================
+Group                            Flops   Count
+===============================  ======  =====================================
+sort window entries              5,632   2 x 32 x 88 (valid, line, record,
+                                         stamp, age, hit)
+sort window age matrices         992     2 x 496
+frontier buffer                  5,504   128 x 43
+ROB position flags               3,072   1,024 x 3
+ROB write queues                 2,304   8 x 4 x 72 (valid, row, word)
+level-1 slot records             1,280   256 x 5
+done, head_valid, tail_valid     768     3 x 256
+total of these groups            19,552
+===============================  ======  =====================================
+
+The cell area, and with it the outline, is therefore expected to grow beyond
+the figures above. The trial synthesis gives the real figure, and the outline
+is frozen from it at RTL freeze.
+
+Floorplan
+=========
+
+::
+
+                              north: cfg_*
+          +---------------------------------------------------------+
+          | registers        L1A   L1B   L2A   L2B        RF    P  |
+          |                                               RF    P  |
+   west   | output  ROB ROB                               RF    P  |   east
+   cmd_*  | skid    ROB ROB   windows, issue   TRK TRK    RF    P  |   mem_req_*
+   nbr_*  |         ROB ROB   extraction                  RQ    P  |   mem_rsp_*
+          | intake  ROB ROB   address generation                P  |
+          +---------------------------------------------------------+
+          core_clk (southwest corner)           south: scan_*
+
+   L1A, L1B, L2A, L2B   level-1 half table and level-2 table (fakeram_256x64)
+   ROB                  reorder buffer banks (fakeram7_128x64)
+   TRK                  line tracker banks (fakeram7_64x28)
+   RF, RQ               response and request FIFO regfiles
+   P                    mem_clk port flops
+
+The placement follows the data flow:
+
+* The regfiles stand in a column near the east edge, pins facing west, behind
+  a band of mem_clk port flops along the edge.
+* The tracker and the four descriptor tables sit near the extraction logic in
+  the east half, because the dependent loop runs through them.
+* The ROB banks form a 2 x 4 block west of centre, between extraction and the
+  west output.
+* The pins follow the sides given under Ports, with each clock pin on the side
+  of its interface. core_clk enters at the southwest corner, where the tile's
+  clock grid sets it.
+
+The macros have their pins on the west edge on M4 and block M1 to M4.
+Signals cross them on M5 and above. Each macro keeps a halo and a channel wide
+enough for its pins. Rows beside a macro are at least 14 um tall or blocked,
+because shorter rows get no tap cells.
+
+Clocking
+========
+
+========  ======  ================  =================  =======================
+Clock     Period  Entry             Setup uncertainty  Reaches
+========  ======  ================  =================  =======================
+core_clk  1.0 ns  southwest corner  30 ps              core domain, macro
+                                                       clock pins, regfile
+                                                       read sides
+mem_clk   909 ps  east edge         27 ps              FIFO mem sides and port
+                                                       flops only
+cfg_clk   10 ns   north edge        300 ps             Wishbone side of the
+                                                       registers
+scan_clk  10 ns   south edge        300 ps             the clock mux of each
+                                                       domain
+========  ======  ================  =================  =======================
+
+Hold uncertainty is 8 ps on all clocks. All targets hold at SS with OCV, and
+hold is also met at FF.
+
+core_clk runs from its mux in the southwest corner along a trunk on upper
+layers with a non-default rule and feeds the register tree. Insertion delay is
+at most 350 ps from the port, because the neighbours' trees are balanced to
+it, and skew is at most 80 ps across flops that carry no scheduled offset.
+
+The macro clock pins lie mostly east, far from the entry, and would clock
+late. They hang on a short branch of their own and are scheduled early by up
+to 100 ps, which gains read time after the 218 ps clock-to-output and hold
+margin at their inputs. Offsets are allowed only at macro pins and loop
+registers, each within 100 ps of the balanced arrival. Each offset goes into
+the offset table with its endpoint, the path it closes and that path's slack
+with and without it, and the routed tree must match each entry within 10 ps.
+
+Hold buffers must stay under 10% of the cell area at the fast corner, and SLVT
+cells at most 25% of the cells.
+
+Power
+=====
+
+The grid has M1 and M2 rails, sparse M5 and M6 straps and a mesh on M7, M8 and
+M9. M8 and M9 carry power only, and the block's power pins are on M9. Signals
+route on M1 to M7.
+
+Static IR drop must stay within 3% per rail at SS, which is 18.9 mV at 0.63 V.
+For this analysis the 256x64 macros take 1.5 mW each and the other 15 macros
+1.0 mW each, 21 mW in all.
+
+Scan
+====
+
+Scan is inserted after the floorplan. The RTL ties ``scan_out`` to 0 and
+leaves ``scan_in`` and ``scan_en`` unread.
+
+* The flops are swapped to SDFH scan flops after the floorplan and stitched by
+  placement after a first global placement.
+* There are eight chains, split by domain, and no chain crosses a clock tree.
+  Chains 0 to 5 are on core_clk, chain 6 on mem_clk and chain 7 on cfg_clk.
+* No chain ends on the first stage of a synchroniser, to keep that stage's
+  output loaded by its second stage alone.
+* The two flops of each ``reset_sync`` stay as they are, since they have an
+  asynchronous reset.
+* Any clock gate takes ``scan_en`` on its test pin.
+
+A shift simulation through all eight chains checks the stitching.
