@@ -183,6 +183,8 @@ Adr    Name            Access  Reset        Content
 0x04   BANK_MAP        RW      0x0000_100D  [5:0] bank_lsb (13), [13:8]
                                             row_lsb (16)
 0x05   AGE_LIMIT       RW      0x0000_0040  [7:0] age_limit (64)
+0x06   SCRATCH         RW      0            [31:0] free for software, no
+                                            effect on the engine
 0x08   commands        RO      0            commands taken at ``cmd_*``
 0x09   vertices        RO      0            vertices processed, bad ones
                                             included, count-0 tokens excluded
