@@ -24,22 +24,91 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "mem_clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "mem_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "mem_rst_n", "active": "low", "sync": false},
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "mem_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "gather_engine_tb",
+    "files": [
+      "tb/macros/fakeram_256x64.v",
+      "tb/macros/fakeram7_128x64.v",
+      "tb/macros/fakeram7_64x28.v",
+      "tb/macros/fakeregfile_64x64.v",
+      "tb/macros/fakeregfile_32x46.v",
+      "tb/ref_model.sv",
+      "tb/mem_model.sv",
+      "tb/gather_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 6,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=corner",
+      "+test=reset_core",
+      "+test=reset_mem",
+      "+test=reset_cfg",
+      "+test=reset_min",
+      "+test=errors",
+      "+test=regs",
+      "+test=sparse"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/spec.rst",
   "model": "tb/ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeram7_128x64", "fakeram7_64x28", "fakeregfile_64x64", "fakeregfile_32x46"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeram7_64x28",
+    "fakeregfile_64x64",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
   "flow": null,
-  "goal": {"figure": "bench_elements_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_elements_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

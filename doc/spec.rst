@@ -87,10 +87,11 @@ column-index), not over column-index lines alone.
 At 0.5 lines per cycle, with a tag in use for one round trip, 64 tags cover a
 round trip of 128 core cycles. About 13 of these go to the crossings and the
 port flops, which leaves about 115 cycles of memory latency. The workload run
-is made with a memory latency of 115 core cycles, from a request taken at
-``mem_req_*`` to the first beat of its response offered at ``mem_rsp_*``. At
-this rate the tracker sees 0.5 issue writes and 0.5 extraction reads per
-cycle.
+(``+test=workload``) is made with a memory latency of 60 ns, from a request
+taken at ``mem_req_*`` to the first beat of its response offered at
+``mem_rsp_*``, with the memory free to return any of the four oldest ready
+lines first. At this rate the tracker sees 0.5 issue writes and 0.5
+extraction reads per cycle.
 
 The frontier buffer must hold the vertex IDs of the frontier lines in flight
 for a round trip, plus the line being consumed. At two elements per cycle and

@@ -1,0 +1,1475 @@
+module gather_engine_tb;
+  import ge_ref_pkg::*;
+
+  // REGISTER MAP
+  localparam bit [5:0] RegId         = 6'h00;
+  localparam bit [5:0] RegControl    = 6'h01;
+  localparam bit [5:0] RegStatus     = 6'h02;
+  localparam bit [5:0] RegError      = 6'h03;
+  localparam bit [5:0] RegBankMap    = 6'h04;
+  localparam bit [5:0] RegAgeLimit   = 6'h05;
+  localparam bit [5:0] RegScratch    = 6'h06;
+  localparam bit [5:0] RegCommands   = 6'h08;
+  localparam bit [5:0] RegStall      = 6'h10;
+  localparam bit [31:0] IdValue      = 32'h4745_0100;
+  localparam bit [31:0] BankMapReset = 32'h0000_100D;
+  localparam bit [31:0] AgeReset     = 32'h0000_0040;
+
+  // CLOCKS AND RESETS
+  real    period_ns = 1.0;
+  real    cfg_period_ns = 10.0;
+  logic   core_clk = 1'b0;
+  logic   mem_clk = 1'b0;
+  logic   cfg_clk = 1'b0;
+  logic   scan_clk = 1'b0;
+  logic   core_rst_n = 1'b0;
+  logic   mem_rst_n = 1'b0;
+  logic   cfg_rst_n = 1'b0;
+
+  // DUT PORTS
+  logic         cmd_valid = 1'b0;
+  logic         cmd_ready;
+  logic [127:0] cmd_data = '0;
+  logic         nbr_valid;
+  logic         nbr_ready = 1'b0;
+  logic [127:0] nbr_data;
+  logic [1:0]   nbr_keep;
+  logic [1:0]   nbr_eov;
+  logic         nbr_eoc;
+  logic         mem_req_valid;
+  logic         mem_req_ready;
+  logic [39:0]  mem_req_addr;
+  logic [5:0]   mem_req_tag;
+  logic         mem_rsp_valid;
+  logic         mem_rsp_ready;
+  logic [255:0] mem_rsp_data;
+  logic [5:0]   mem_rsp_tag;
+  logic         mem_rsp_last;
+  logic         cfg_cyc = 1'b0;
+  logic         cfg_stb = 1'b0;
+  logic         cfg_we = 1'b0;
+  logic [5:0]   cfg_adr = '0;
+  logic [3:0]   cfg_sel = '0;
+  logic [31:0]  cfg_wdat = '0;
+  logic [31:0]  cfg_rdat;
+  logic         cfg_ack;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+
+  // RUN STATE
+  string      test_name = "workload";
+  int         seed = 1;
+  bit         checks_on = 1'b0;
+  real        watchdog_ns = 200000.0;
+  Scoreboard  sb;
+  Rng         rng_test;
+  Rng         rng_cmd;
+  Rng         rng_nbr;
+  Rng         rng_cfg;
+
+  // MEMORY MODEL SETTINGS
+  int         mem_latency_ps = 60000;
+  int         mem_jitter_ps = 0;
+  int         mem_reorder = 4;
+  int         mem_req_ready_pct = 100;
+  int         mem_req_limit = 64;
+  int         mem_rsp_gap_pct = 0;
+  int         mem_beat_gap_pct = 0;
+  logic       mem_rsp_hold = 1'b0;
+  int         mem_batch = 0;
+  int         mem_batch_order = 0;
+  int         mem_inject_at = -1;
+  logic [31:0] mem_inject_modes = '0;
+  int         mem_accepted;
+  int         mem_outstanding;
+  int         mem_lines_started;
+  int         mem_rsp_stalls;
+
+  // OUTPUT SINK AND COMMAND DRIVER STATE
+  int         nbr_ready_pct = 100;
+  bit         nbr_hold_low = 1'b0;
+  longint     core_cycles = 0;
+  int         core_reset_cycles = 0;
+  int         mem_reset_cycles = 0;
+  bit         core_reset_event = 1'b0;
+  bit         nbr_hold_check = 1'b0;
+  logic [132:0] nbr_held = '0;
+  bit [127:0] cmd_queue[$];
+  int         cmd_gap_pct = 0;
+  bit         cmd_taken = 1'b0;
+
+  // REGISTER MODEL
+  int         cfg_reset_epoch = 0;
+  bit [31:0]  model_bank_map = BankMapReset;
+  bit [31:0]  model_age_limit = AgeReset;
+  bit [31:0]  model_scratch = '0;
+  bit [31:0]  counter_floor [9];
+  int         lines_base = 0;
+  bit         lines_exact = 1'b1;
+  bit         cycstb_at_edge = 1'b0;
+  bit         core_reset_at_edge = 1'b0;
+  bit         core_reset_at_prior_edge = 1'b0;
+  bit         ack_seen_last = 1'b0;
+  bit         cfg_running_at_edge = 1'b0;
+
+  gather_engine dut (
+    .core_clk      (core_clk),
+    .mem_clk       (mem_clk),
+    .cfg_clk       (cfg_clk),
+    .scan_clk      (scan_clk),
+    .core_rst_n    (core_rst_n),
+    .mem_rst_n     (mem_rst_n),
+    .cfg_rst_n     (cfg_rst_n),
+    .cmd_valid     (cmd_valid),
+    .cmd_ready     (cmd_ready),
+    .cmd_data      (cmd_data),
+    .nbr_valid     (nbr_valid),
+    .nbr_ready     (nbr_ready),
+    .nbr_data      (nbr_data),
+    .nbr_keep      (nbr_keep),
+    .nbr_eov       (nbr_eov),
+    .nbr_eoc       (nbr_eoc),
+    .mem_req_valid (mem_req_valid),
+    .mem_req_ready (mem_req_ready),
+    .mem_req_addr  (mem_req_addr),
+    .mem_req_tag   (mem_req_tag),
+    .mem_rsp_valid (mem_rsp_valid),
+    .mem_rsp_ready (mem_rsp_ready),
+    .mem_rsp_data  (mem_rsp_data),
+    .mem_rsp_tag   (mem_rsp_tag),
+    .mem_rsp_last  (mem_rsp_last),
+    .cfg_cyc       (cfg_cyc),
+    .cfg_stb       (cfg_stb),
+    .cfg_we        (cfg_we),
+    .cfg_adr       (cfg_adr),
+    .cfg_sel       (cfg_sel),
+    .cfg_wdat      (cfg_wdat),
+    .cfg_rdat      (cfg_rdat),
+    .cfg_ack       (cfg_ack),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode)
+  );
+
+  ge_mem_model u_mem (
+    .mem_clk          (mem_clk),
+    .mem_rst_n        (mem_rst_n),
+    .mem_req_valid    (mem_req_valid),
+    .mem_req_ready    (mem_req_ready),
+    .mem_req_addr     (mem_req_addr),
+    .mem_req_tag      (mem_req_tag),
+    .mem_rsp_valid    (mem_rsp_valid),
+    .mem_rsp_ready    (mem_rsp_ready),
+    .mem_rsp_data     (mem_rsp_data),
+    .mem_rsp_tag      (mem_rsp_tag),
+    .mem_rsp_last     (mem_rsp_last),
+    .checks_on        (checks_on),
+    .seed             (seed),
+    .latency_ps       (mem_latency_ps),
+    .jitter_ps        (mem_jitter_ps),
+    .reorder          (mem_reorder),
+    .req_ready_pct    (mem_req_ready_pct),
+    .req_limit        (mem_req_limit),
+    .rsp_gap_pct      (mem_rsp_gap_pct),
+    .beat_gap_pct     (mem_beat_gap_pct),
+    .rsp_hold         (mem_rsp_hold),
+    .batch            (mem_batch),
+    .batch_order      (mem_batch_order),
+    .inject_at        (mem_inject_at),
+    .inject_modes     (mem_inject_modes),
+    .accepted         (mem_accepted),
+    .outstanding      (mem_outstanding),
+    .lines_started    (mem_lines_started),
+    .rsp_stall_cycles (mem_rsp_stalls)
+  );
+
+  // RUN END
+  task automatic finish_run();
+    if (sb.pending.size() != 0)
+      fail($sformatf("%0d commands never ended", sb.pending.size()));
+    if (mismatches == 0) begin
+      $display("%0d commands, %0d elements, %0d beats checked in %0.0f ns", sb.total_accepted, sb.total_elements, sb.beats,
+               $realtime);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d mismatches)", mismatches);
+    end
+    $finish;
+  endtask
+
+  // OUTPUT SINK
+  // Inputs change and transfers are judged at falling edges, so nothing races the design's rising edge.
+  always @(negedge core_clk) begin
+    core_cycles++;
+    core_reset_cycles = core_rst_n ? 0 : core_reset_cycles + 1;
+    mem_reset_cycles = mem_rst_n ? 0 : mem_reset_cycles + 1;
+
+    // stalled beat holds
+    if (checks_on && nbr_hold_check && !core_reset_event && core_rst_n &&
+        (nbr_valid !== 1'b1 || {nbr_data, nbr_keep, nbr_eov, nbr_eoc} !== nbr_held))
+      fail($sformatf("nbr beat withdrawn or changed while stalled: valid %b, now %h %b %b %b, offered %h %b %b %b",
+                     nbr_valid, nbr_data, nbr_keep, nbr_eov, nbr_eoc, nbr_held[132:5], nbr_held[4:3], nbr_held[2:1],
+                     nbr_held[0]));
+    core_reset_event = 1'b0;
+
+    // port levels in and out of reset
+    if (checks_on && core_rst_n && ($isunknown(nbr_valid) || $isunknown(cmd_ready)))
+      fail($sformatf("nbr_valid %b or cmd_ready %b unknown", nbr_valid, cmd_ready));
+    if (checks_on && core_reset_cycles >= 2 && (nbr_valid !== 1'b0 || cmd_ready !== 1'b0))
+      fail($sformatf("core reset held but nbr_valid %b cmd_ready %b", nbr_valid, cmd_ready));
+    if (checks_on && core_rst_n && mem_reset_cycles >= 4 && cmd_ready !== 1'b0)
+      fail("cmd_ready high during a memory reset");
+
+    nbr_ready = !nbr_hold_low && rng_nbr.chance(nbr_ready_pct);
+    if (checks_on && core_rst_n && nbr_valid === 1'b1) begin
+      if ($isunknown({nbr_keep, nbr_eov, nbr_eoc}))
+        fail($sformatf("nbr flags unknown: keep %b eov %b eoc %b", nbr_keep, nbr_eov, nbr_eoc));
+      if (nbr_ready)
+        sb.beat(nbr_data, nbr_keep, nbr_eov, nbr_eoc, $realtime);
+      else
+        sb.stall_cycles++;
+    end
+    nbr_hold_check = (nbr_valid === 1'b1) && !nbr_ready;
+    nbr_held = {nbr_data, nbr_keep, nbr_eov, nbr_eoc};
+
+    if (mismatches >= 25)
+      finish_run();
+  end
+
+  // COMMAND DRIVER
+  always @(negedge core_clk) begin
+    if (cmd_taken || !cmd_valid) begin
+      cmd_taken = 1'b0;
+      if (cmd_queue.size() > 0 && core_rst_n && !rng_cmd.chance(cmd_gap_pct)) begin
+        cmd_valid = 1'b1;
+        cmd_data = cmd_queue.pop_front();
+      end else begin
+        cmd_valid = 1'b0;
+        cmd_data = {rng_cmd.next64(), rng_cmd.next64()};
+      end
+    end
+    if (cmd_valid && cmd_ready === 1'b1 && core_rst_n) begin
+      void'(sb.accept(cmd_data, $realtime));
+      cmd_taken = 1'b1;
+    end
+  end
+
+  // RESET BOOKKEEPING
+  always @(negedge core_rst_n) begin
+    core_reset_event = 1'b1;
+    if (sb != null)
+      sb.flush();
+    cmd_valid = 1'b0;
+    cmd_taken = 1'b0;
+    model_bank_map = BankMapReset;
+    model_age_limit = AgeReset;
+    model_scratch = '0;
+    foreach (counter_floor[i])
+      counter_floor[i] = '0;
+    lines_exact = 1'b0;
+  end
+
+  always @(mem_rst_n) begin
+    if (sb != null && checks_on) begin
+      sb.mark_abortable();
+      sb.err_possible[ErrMemReset] = 1'b1;
+    end
+  end
+
+  always @(negedge cfg_rst_n)
+    cfg_reset_epoch++;
+
+  // REGISTER PORT MONITOR
+  always @(posedge cfg_clk) begin
+    cycstb_at_edge <= cfg_cyc && cfg_stb;
+    core_reset_at_prior_edge <= core_reset_at_edge;
+    core_reset_at_edge <= !core_rst_n;
+    cfg_running_at_edge <= cfg_rst_n;
+  end
+
+  always @(negedge cfg_clk) begin
+    if (checks_on && cfg_rst_n) begin
+      if ($isunknown(cfg_ack))
+        fail("cfg_ack unknown");
+      if (cfg_ack === 1'b1 && !cycstb_at_edge)
+        fail("cfg_ack without a cycle in progress");
+      if (cfg_ack === 1'b1 && ack_seen_last)
+        fail("cfg_ack held for two cycles");
+      if (cfg_ack === 1'b1 && core_reset_at_edge && core_reset_at_prior_edge)
+        fail("cfg_ack given while the core is in reset");
+    end
+    if (checks_on && !cfg_rst_n && !cfg_running_at_edge && cfg_ack !== 1'b0)
+      fail("cfg_ack high during a register port reset");
+    ack_seen_last = (cfg_ack === 1'b1);
+  end
+
+  // REGISTER HOST
+  task automatic cfg_access(input bit write, input bit [5:0] address, input bit [3:0] select,
+                            input bit [31:0] wdata, output bit [31:0] rdata, output bit done);
+    int epoch;
+    int waited;
+    done = 1'b0;
+    rdata = '0;
+    @(negedge cfg_clk);
+    epoch = cfg_reset_epoch;
+    cfg_cyc = 1'b1;
+    cfg_stb = 1'b1;
+    cfg_we = write;
+    cfg_adr = address;
+    cfg_sel = select;
+    cfg_wdat = write ? wdata : 32'(rng_cfg.next64());
+    waited = 0;
+    forever begin
+      @(negedge cfg_clk);
+      if (cfg_reset_epoch != epoch || !cfg_rst_n)
+        break;
+      if (cfg_ack === 1'b1) begin
+        rdata = cfg_rdat;
+        done = 1'b1;
+        break;
+      end
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("no cfg_ack for %s of register %h", write ? "write" : "read", address));
+        break;
+      end
+    end
+    // the master takes the acknowledge at the coming edge and leaves the bus at the next fall
+    if (done)
+      @(negedge cfg_clk);
+    cfg_cyc = 1'b0;
+    cfg_stb = 1'b0;
+    cfg_we = 1'b0;
+    cfg_adr = 6'(rng_cfg.next64());
+    cfg_sel = 4'(rng_cfg.next64());
+    cfg_wdat = 32'(rng_cfg.next64());
+  endtask
+
+  function automatic bit [31:0] lane_mask(bit [3:0] select);
+    return {{8{select[3]}}, {8{select[2]}}, {8{select[1]}}, {8{select[0]}}};
+  endfunction
+
+  function automatic void clear_counter_model();
+    sb.clear_counts();
+    foreach (counter_floor[i])
+      counter_floor[i] = '0;
+    lines_base = mem_accepted;
+    lines_exact = 1'b1;
+  endfunction
+
+  task automatic reg_write(input bit [5:0] address, input bit [3:0] select, input bit [31:0] data);
+    bit [31:0] unused;
+    bit        done;
+    cfg_access(1'b1, address, select, data, unused, done);
+    if (!done)
+      return;
+    case (address)
+      RegControl:
+        if (select[0] && data[0])
+          clear_counter_model();
+      RegError:
+        if (select[0]) begin
+          sb.err_certain &= ~data[5:0];
+          sb.err_possible &= ~data[5:0];
+        end
+      RegBankMap: begin
+        if (select[0])
+          model_bank_map[5:0] = data[5:0];
+        if (select[1])
+          model_bank_map[13:8] = data[13:8];
+      end
+      RegAgeLimit:
+        if (select[0])
+          model_age_limit[7:0] = data[7:0];
+      RegScratch:
+        for (int lane = 0; lane < 4; lane++)
+          if (select[lane])
+            model_scratch[lane*8 +: 8] = data[lane*8 +: 8];
+      default: ;
+    endcase
+  endtask
+
+  function automatic bit [31:0] counter_model(int index);
+    case (index)
+      0: return sb.commands;
+      1: return sb.vertices;
+      2: return sb.elements;
+      3: return sb.frontier_lines;
+      8: return sb.stall_cycles;
+      default: return '1;
+    endcase
+  endfunction
+
+  // Checks a value read from the port against the model; idle means no command or line is in flight.
+  function automatic void check_register(bit [5:0] address, bit [3:0] select, bit [31:0] value, bit idle);
+    bit [31:0] lanes;
+    bit [31:0] expected;
+    int        index;
+    lanes = lane_mask(select);
+    case (address)
+      RegId, RegControl, RegBankMap, RegAgeLimit, RegScratch: begin
+        expected = (address == RegId) ? IdValue : (address == RegControl) ? 32'd0 :
+                   (address == RegBankMap) ? model_bank_map :
+                   (address == RegScratch) ? model_scratch : model_age_limit;
+        if ((value & lanes) !== (expected & lanes))
+          fail($sformatf("register %h read %h, expected %h (sel %b)", address, value, expected, select));
+      end
+      RegStatus: begin
+        if ((value & lanes & 32'hFFFF_FFC0) != 0 || (idle && (value & lanes) != 0))
+          fail($sformatf("STATUS read %h (sel %b)%s", value, select, idle ? " while idle" : ""));
+      end
+      RegError: begin
+        if ((value & lanes & ~{26'd0, sb.err_possible}) != 0 ||
+            (idle && (~value & lanes & {26'd0, sb.err_certain}) != 0))
+          fail($sformatf("ERROR read %h (sel %b), expected at least %h and at most %h", value, select,
+                         sb.err_certain, sb.err_possible));
+      end
+      default: begin
+        if (address >= RegCommands && address <= RegStall) begin
+          index = int'(address - RegCommands);
+          if (select == 4'hF) begin
+            if (value < counter_floor[index])
+              fail($sformatf("counter %h went back from %0d to %0d", address, counter_floor[index], value));
+            else
+              counter_floor[index] = value;
+            if (counter_model(index) != '1 && value > counter_model(index))
+              fail($sformatf("counter %h read %0d, more than the %0d seen", address, value, counter_model(index)));
+          end
+        end else if ((value & lanes) != 0) begin
+          fail($sformatf("unmapped register %h read %h", address, value));
+        end
+      end
+    endcase
+  endfunction
+
+  task automatic reg_read(input bit [5:0] address, input bit [3:0] select, input bit idle, output bit [31:0] value);
+    bit done;
+    cfg_access(1'b0, address, select, '0, value, done);
+    if (done)
+      check_register(address, select, value, idle);
+  endtask
+
+  task automatic reg_check(input bit [5:0] address, input bit idle);
+    bit [31:0] value;
+    reg_read(address, 4'hF, idle, value);
+  endtask
+
+  // COUNTERS WHEN IDLE
+  task automatic check_counters();
+    bit [31:0] value [9];
+    int        lines;
+    for (int i = 0; i < 9; i++)
+      reg_read(RegCommands + 6'(i), 4'hF, 1'b1, value[i]);
+    lines = value[3] + value[4] + value[5];
+    $display("counters: commands %0d vertices %0d elements %0d lines %0d/%0d/%0d merges %0d row hits %0d stalls %0d",
+             value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7], value[8]);
+    if (value[0] != sb.commands || value[2] != sb.elements || value[8] != sb.stall_cycles)
+      fail($sformatf("counters commands %0d elements %0d stalls %0d, expected %0d %0d %0d", value[0], value[2],
+                     value[8], sb.commands, sb.elements, sb.stall_cycles));
+    if (!sb.tolerate_counts) begin
+      if (value[1] != sb.vertices || value[3] != sb.frontier_lines)
+        fail($sformatf("counters vertices %0d frontier lines %0d, expected %0d %0d", value[1], value[3],
+                       sb.vertices, sb.frontier_lines));
+      if (value[4] + value[5] + value[6] != sb.row_requests + sb.column_requests)
+        fail($sformatf("row lines %0d + column lines %0d + merges %0d, expected %0d requests", value[4], value[5],
+                       value[6], sb.row_requests + sb.column_requests));
+      if (lines_exact && lines != mem_accepted - lines_base)
+        fail($sformatf("line counters sum to %0d, %0d lines were requested", lines, mem_accepted - lines_base));
+    end
+    if (value[7] > lines)
+      fail($sformatf("row hits %0d exceed the %0d lines", value[7], lines));
+  endtask
+
+  task automatic clear_counters();
+    reg_write(RegControl, 4'h1, 32'h1);
+    for (int i = 0; i < 9; i++)
+      reg_check(RegCommands + 6'(i), 1'b1);
+    check_counters();
+  endtask
+
+  task automatic check_idle_registers();
+    reg_check(RegStatus, 1'b1);
+    reg_check(RegError, 1'b1);
+    reg_check(RegBankMap, 1'b1);
+    reg_check(RegAgeLimit, 1'b1);
+    check_counters();
+  endtask
+
+  task automatic clear_errors();
+    reg_check(RegError, 1'b1);
+    reg_write(RegError, 4'h1, 32'h3F);
+    reg_check(RegError, 1'b1);
+  endtask
+
+  // WAITING
+  task automatic wait_idle(input real timeout_ns, input string label);
+    int  quiet;
+    real limit;
+    quiet = 0;
+    limit = $realtime + timeout_ns;
+    while (quiet < 40) begin
+      @(negedge core_clk);
+      if (sb.pending.size() == 0 && cmd_queue.size() == 0 && !cmd_valid && mem_outstanding == 0 &&
+          mem_req_valid !== 1'b1 && nbr_valid !== 1'b1 && core_rst_n && mem_rst_n)
+        quiet++;
+      else
+        quiet = 0;
+      if ($realtime > limit) begin
+        fail($sformatf("%s: not idle after %0.0f ns: %0d commands open (%0d slots left in the first), %0d queued, %0d lines at the memory",
+                       label, timeout_ns, sb.pending.size(), (sb.pending.size() > 0) ? sb.pending[0].slots.size() : 0,
+                       cmd_queue.size(), mem_outstanding));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_ns(input real delay);
+    #(delay);
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  task automatic pulse_reset(input bit core, input bit mem, input bit cfg, input real length_ns);
+    if (core)
+      core_rst_n = 1'b0;
+    if (mem)
+      mem_rst_n = 1'b0;
+    if (cfg)
+      cfg_rst_n = 1'b0;
+    #(length_ns);
+    if (core)
+      core_rst_n = 1'b1;
+    if (mem)
+      mem_rst_n = 1'b1;
+    if (cfg)
+      cfg_rst_n = 1'b1;
+  endtask
+
+  // GRAPH BUILDERS
+  // A CSR graph whose lists follow one another; degrees come from the queue.
+  task automatic build_graph(input int degrees[$], output bit [36:0] rpbase, output bit [36:0] cbase);
+    longint total;
+    bit [63:0] position;
+    total = 0;
+    foreach (degrees[i])
+      total += degrees[i];
+    rpbase = allocate(degrees.size() + 1, rng_test.range(0, 7));
+    cbase = allocate(total + 48, rng_test.range(0, 7));
+    position = 64'(rng_test.range(0, 40));
+    foreach (degrees[i]) begin
+      write_word(rpbase + 37'(i), position);
+      position += 64'(degrees[i]);
+    end
+    write_word(rpbase + 37'(degrees.size()), position);
+  endtask
+
+  task automatic random_degrees(input int vertices, input int low, input int high, input int zero_pct,
+                                output int degrees[$]);
+    degrees.delete();
+    for (int v = 0; v < vertices; v++)
+      degrees.push_back(rng_test.chance(zero_pct) ? 0 : rng_test.range(low, high));
+  endtask
+
+  function automatic bit [36:0] write_frontier(bit [63:0] ids[$]);
+    bit [36:0] fbase;
+    fbase = allocate(ids.size() + 1, rng_test.range(0, 7));
+    foreach (ids[i])
+      write_word(fbase + 37'(i), ids[i]);
+    return fbase;
+  endfunction
+
+  // Frontier over a graph of `vertices`: random picks, a run of consecutive vertices, or sorted picks.
+  task automatic random_frontier(input int vertices, input int count, output bit [63:0] ids[$]);
+    int kind;
+    int first;
+    ids.delete();
+    kind = rng_test.range(0, 3);
+    if (kind == 1 && count <= vertices) begin
+      first = rng_test.range(0, vertices - count);
+      for (int i = 0; i < count; i++)
+        ids.push_back(64'(first + i));
+    end else begin
+      for (int i = 0; i < count; i++)
+        ids.push_back(64'(rng_test.range(0, vertices - 1)));
+      if (kind == 2)
+        ids.sort();
+    end
+  endtask
+
+  task automatic random_command(input int max_count, input int max_degree, output bit [127:0] word);
+    int        degrees[$];
+    bit [63:0] ids[$];
+    bit [36:0] rpbase;
+    bit [36:0] cbase;
+    int        vertices;
+    int        count;
+    vertices = rng_test.range(1, 120);
+    random_degrees(vertices, 1, max_degree, 15, degrees);
+    build_graph(degrees, rpbase, cbase);
+    count = rng_test.chance(10) ? 0 : rng_test.range(1, max_count);
+    random_frontier(vertices, count, ids);
+    word = make_command(write_frontier(ids), rpbase, cbase, count);
+  endtask
+
+  // Graph of scattered vertices, each with its own pair, none adjacent to another.
+  task automatic build_scattered(input int count, input int low, input int high, output bit [127:0] word,
+                                 output longint total);
+    bit        used [int];
+    bit [63:0] ids[$];
+    bit [36:0] rpbase;
+    bit [36:0] cbase;
+    bit [63:0] start;
+    int        id;
+    int        degree;
+    total = 0;
+    rpbase = allocate(64'd1 << 22, rng_test.range(0, 7));
+    cbase = allocate(64'd1 << 28, rng_test.range(0, 7));
+    while (ids.size() < count) begin
+      id = rng_test.range(0, (1 << 22) - 4);
+      if (used.exists(id - 1) || used.exists(id) || used.exists(id + 1))
+        continue;
+      used[id] = 1'b1;
+      degree = rng_test.range(low, high);
+      start = 64'(rng_test.range(0, (1 << 28) - 64));
+      write_word(rpbase + 37'(id), start);
+      write_word(rpbase + 37'(id + 1), start + 64'(degree));
+      ids.push_back(64'(id));
+      total += degree;
+    end
+    word = make_command(write_frontier(ids), rpbase, cbase, count);
+  endtask
+
+  // THROUGHPUT WINDOW
+  // Output elements and fetched lines between 20% and 80% of one command's elements.
+  task automatic measure_command(input bit [127:0] word, input longint total, input string name);
+    longint start_cycle;
+    longint accept_cycle;
+    longint cycle_low;
+    longint cycle_high;
+    int     lines_low;
+    int     lines_high;
+    int     stalls_low;
+    int     stalls_high;
+    longint elements_low;
+    longint elements_high;
+    longint base;
+    real    fill_cycles;
+    real    rate;
+    real    per_line;
+    CmdExpect c;
+    base = sb.total_elements;
+    cycle_low = -1;
+    cycle_high = -1;
+    cmd_queue.push_back(word);
+    while (sb.pending.size() == 0)
+      @(negedge core_clk);
+    c = sb.pending[0];
+    accept_cycle = core_cycles;
+    while (sb.pending.size() != 0) begin
+      @(negedge core_clk);
+      if (cycle_low < 0 && sb.total_elements - base >= total / 5) begin
+        cycle_low = core_cycles;
+        elements_low = sb.total_elements - base;
+        lines_low = mem_accepted;
+        stalls_low = mem_rsp_stalls;
+      end
+      if (cycle_high < 0 && sb.total_elements - base >= (total * 4) / 5) begin
+        cycle_high = core_cycles;
+        elements_high = sb.total_elements - base;
+        lines_high = mem_accepted;
+        stalls_high = mem_rsp_stalls;
+      end
+      if (core_cycles - accept_cycle > 400000) begin
+        fail($sformatf("%s command not finished after 400000 cycles", name));
+        finish_run();
+      end
+    end
+    rate = real'(elements_high - elements_low) / real'(cycle_high - cycle_low);
+    per_line = real'(elements_high - elements_low) / real'(lines_high - lines_low);
+    fill_cycles = (c.first_time - c.accept_time) / period_ns;
+    $display("%s: %0d elements in %0d cycles; window of %0d cycles, %0d elements, %0d lines; %0d stalled response beats in it",
+             name, total, core_cycles - accept_cycle, cycle_high - cycle_low, elements_high - elements_low,
+             lines_high - lines_low, stalls_high - stalls_low);
+    if (name == "workload") begin
+      $display("FIGURE elements_per_cycle %0.3f", rate);
+      $display("FIGURE useful_indices_per_line %0.3f", per_line);
+      $display("FIGURE fill_latency_cycles %0.1f", fill_cycles);
+      $display("FIGURE cycles %0d", core_cycles - accept_cycle);
+    end else begin
+      $display("FIGURE %s_elements_per_cycle %0.3f", name, rate);
+      $display("FIGURE %s_useful_indices_per_line %0.3f", name, per_line);
+    end
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    bit [127:0] word;
+    longint     total;
+    mem_latency_ps = 60000;
+    mem_reorder = 4;
+    $display("memory: 60 ns from request to first beat, lines reordered within 4 ready lines, no backpressure");
+    build_scattered(1536, 12, 20, word, total);
+    measure_command(word, total, "workload");
+    wait_idle(5000.0, "workload");
+    check_idle_registers();
+  endtask
+
+  task automatic shake_settings();
+    mem_latency_ps = rng_test.range(15000, 250000);
+    mem_jitter_ps = rng_test.chance(50) ? rng_test.range(0, 100000) : 0;
+    mem_reorder = rng_test.range(1, 16);
+    mem_req_ready_pct = rng_test.range(30, 100);
+    mem_rsp_gap_pct = rng_test.range(0, 30);
+    mem_beat_gap_pct = rng_test.range(0, 20);
+    nbr_ready_pct = rng_test.chance(20) ? 100 : rng_test.range(15, 100);
+    cmd_gap_pct = rng_test.range(0, 80);
+  endtask
+
+  bit traffic_done = 1'b0;
+
+  task automatic register_traffic();
+    bit [31:0] value;
+    bit [5:0]  address;
+    int        kind;
+    while (!traffic_done) begin
+      kind = rng_cfg.range(0, 9);
+      case (kind)
+        0, 1, 2, 3: begin
+          address = rng_cfg.chance(85) ? 6'(rng_cfg.range(0, 16)) : 6'(rng_cfg.range(17, 63));
+          reg_read(address, rng_cfg.chance(70) ? 4'hF : 4'(rng_cfg.range(1, 15)), 1'b0, value);
+        end
+        4, 5: reg_write(RegAgeLimit, 4'(rng_cfg.range(0, 15)), 32'(rng_cfg.next64()));
+        6, 7: reg_write(RegBankMap, 4'(rng_cfg.range(0, 15)), 32'(rng_cfg.next64()));
+        8: reg_write(rng_cfg.chance(50) ? RegControl : 6'(rng_cfg.range(6, 7)), 4'(rng_cfg.range(0, 15)),
+                     32'(rng_cfg.next64()) & 32'hFFFF_FFFE);
+        default: reg_write(rng_cfg.chance(50) ? 6'(rng_cfg.range(8, 16)) : RegId, 4'hF, 32'(rng_cfg.next64()));
+      endcase
+      repeat (rng_cfg.range(0, 4))
+        @(negedge cfg_clk);
+    end
+  endtask
+
+  task automatic test_random();
+    bit [127:0] word;
+    int         commands;
+    commands = 180;
+    traffic_done = 1'b0;
+    fork
+      begin
+        for (int k = 0; k < commands; k++) begin
+          if (k % 6 == 0)
+            shake_settings();
+          random_command(40, 20, word);
+          cmd_queue.push_back(word);
+
+          // held requests or responses come back as one burst
+          if (rng_test.chance(15)) begin
+            if (rng_test.chance(50))
+              mem_req_limit = 0;
+            else
+              mem_rsp_hold = 1'b1;
+            wait_ns(real'(rng_test.range(200, 900)));
+            mem_req_limit = 64;
+            mem_rsp_hold = 1'b0;
+          end
+          if (rng_test.chance(30))
+            while (cmd_queue.size() != 0)
+              @(negedge core_clk);
+          else
+            wait_ns(real'(rng_test.range(0, 400)));
+          if (rng_test.chance(15))
+            wait_idle(60000.0, "random");
+        end
+        wait_idle(60000.0, "random");
+        traffic_done = 1'b1;
+      end
+      register_traffic();
+    join
+    $display("%0d response beats waited for mem_rsp_ready", mem_rsp_stalls);
+    nbr_ready_pct = 100;
+    check_idle_registers();
+    clear_counters();
+  endtask
+
+  task automatic run_and_check(input bit [127:0] word, input string label);
+    cmd_queue.push_back(word);
+    wait_idle(100000.0, label);
+  endtask
+
+  task automatic test_corner();
+    int         degrees[$];
+    bit [63:0]  ids[$];
+    bit [36:0]  rpbase;
+    bit [36:0]  cbase;
+    bit [36:0]  fbase;
+    bit [127:0] word;
+    mem_latency_ps = 50000;
+    mem_reorder = 8;
+    mem_req_ready_pct = 70;
+    nbr_ready_pct = 70;
+
+    // empty commands back to back
+    degrees = '{3, 5};
+    build_graph(degrees, rpbase, cbase);
+    ids = '{1, 0};
+    fbase = write_frontier(ids);
+    cmd_queue.push_back(make_command(fbase, rpbase, cbase, 0));
+    cmd_queue.push_back(make_command(fbase, rpbase, cbase, 0));
+    cmd_queue.push_back(make_command(fbase, rpbase, cbase, 0));
+    cmd_queue.push_back(make_command(fbase, rpbase, cbase, 2));
+    cmd_queue.push_back(make_command(fbase, rpbase, cbase, 0));
+    wait_idle(20000.0, "empty commands");
+
+    // degrees 0 and 1 among others
+    degrees = '{3, 0, 2, 1, 0, 0, 5, 1, 0, 9, 1, 1};
+    build_graph(degrees, rpbase, cbase);
+    ids = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 5, 4, 1, 3, 3, 8};
+    run_and_check(make_command(write_frontier(ids), rpbase, cbase, ids.size()), "degrees 0 and 1");
+
+    // lists longer than the reorder buffer
+    degrees = '{2, 1100, 3};
+    build_graph(degrees, rpbase, cbase);
+    ids = '{0, 1, 2, 1};
+    run_and_check(make_command(write_frontier(ids), rpbase, cbase, ids.size()), "long list");
+    random_degrees(130, 8, 12, 0, degrees);
+    build_graph(degrees, rpbase, cbase);
+    ids.delete();
+    for (int i = 0; i < 130; i++)
+      ids.push_back(64'(i));
+    run_and_check(make_command(write_frontier(ids), rpbase, cbase, ids.size()), "long command");
+
+    // pairs in word 7, halves returned back to back in both orders
+    nbr_ready_pct = 100;
+    mem_req_ready_pct = 100;
+    for (int order = 0; order < 2; order++) begin
+      degrees = '{4, 6, 2, 5, 3, 7, 1, 2};
+      build_graph(degrees, rpbase, cbase);
+      ids = '{7 - int'(rpbase[2:0])};
+      mem_batch = 2;
+      mem_batch_order = order;
+      run_and_check(make_command(write_frontier(ids), rpbase, cbase, 1), "pair in word 7");
+      mem_batch = 0;
+    end
+    degrees.delete();
+    for (int i = 0; i < 64; i++)
+      degrees.push_back(i % 5);
+    build_graph(degrees, rpbase, cbase);
+    ids.delete();
+    for (int i = 0; i < 7; i++)
+      ids.push_back(64'(8 * i + 7 - int'(rpbase[2:0])));
+    run_and_check(make_command(write_frontier(ids), rpbase, cbase, ids.size()), "pairs in word 7");
+    mem_req_ready_pct = 70;
+    nbr_ready_pct = 70;
+
+    // decreasing pair
+    degrees = '{2, 3, 4, 1};
+    build_graph(degrees, rpbase, cbase);
+    write_word(rpbase + 37'd2, read_word(rpbase + 37'd3) + 64'd5);
+    ids = '{0, 1, 2, 3};
+    run_and_check(make_command(write_frontier(ids), rpbase, cbase, ids.size()), "decreasing pair");
+    clear_errors();
+
+    // vertex out of range
+    ids = '{0, 64'h0000_0020_0000_0001, 3, 64'h8000_0000_0000_0000};
+    run_and_check(make_command(write_frontier(ids), rpbase, cbase, ids.size()), "vertex range");
+    clear_errors();
+
+    // column address wraps
+    degrees = '{3, 6};
+    build_graph(degrees, rpbase, cbase);
+    write_word(rpbase, 64'd100);
+    write_word(rpbase + 37'd1, 64'd106);
+    write_word(rpbase + 37'd2, 64'd110);
+    ids = '{0, 1};
+    run_and_check(make_command(write_frontier(ids), rpbase, 37'h1F_FFFF_FFEC, ids.size()), "column wrap");
+    clear_errors();
+
+    // row pointer above the word range
+    write_word(rpbase, 64'h0000_0100_0000_0005);
+    write_word(rpbase + 37'd1, 64'h0000_0100_0000_0009);
+    ids = '{0};
+    run_and_check(make_command(write_frontier(ids), rpbase, cbase, 1), "row pointer range");
+    clear_errors();
+
+    // frontier and pair addresses wrap
+    for (int i = 0; i < 6; i++)
+      write_word(37'h1F_FFFF_FFFD + 37'(i), 64'(10 + i));
+    for (int i = 0; i < 8; i++)
+      write_word(37'd8 + 37'(i), 64'(500 + 2 * i));
+    run_and_check(make_command(37'h1F_FFFF_FFFD, 37'h1F_FFFF_FFFE, cbase, 6), "frontier and pair wrap");
+    clear_errors();
+
+    // sorted frontier of consecutive vertices with short adjacent lists
+    random_degrees(64, 1, 6, 0, degrees);
+    build_graph(degrees, rpbase, cbase);
+    ids.delete();
+    for (int i = 0; i < 64; i++)
+      ids.push_back(64'(i));
+    nbr_ready_pct = 100;
+    cmd_queue.push_back(make_command(write_frontier(ids), rpbase, cbase, ids.size()));
+    mem_req_limit = 0;
+    wait_ns(1500.0);
+    mem_req_limit = 64;
+    wait_idle(100000.0, "consecutive vertices");
+    $display("%0d response beats waited for mem_rsp_ready", mem_rsp_stalls);
+    random_degrees(100, 1, 3, 0, degrees);
+    build_graph(degrees, rpbase, cbase);
+    ids.delete();
+    for (int i = 10; i < 90; i++)
+      ids.push_back(64'(i));
+    run_and_check(make_command(write_frontier(ids), rpbase, cbase, ids.size()), "short adjacent lists");
+    check_idle_registers();
+  endtask
+
+  // Runs one command to the end and checks the register port still answers.
+  task automatic service_check(input string label);
+    bit [127:0] word;
+    bit [31:0]  value;
+    random_command(12, 8, word);
+    run_and_check(word, label);
+    reg_read(RegId, 4'hF, 1'b1, value);
+  endtask
+
+  task automatic wait_outstanding(input int lines, input real timeout_ns);
+    real limit;
+    limit = $realtime + timeout_ns;
+    while (mem_outstanding < lines && $realtime < limit)
+      @(negedge mem_clk);
+  endtask
+
+  task automatic test_reset_core();
+    bit [127:0] word;
+    longint     total;
+    bit [31:0]  value;
+    int         held_tag;
+    int         accepted;
+
+    // all tags out, responses still to come
+    for (int round = 0; round < 3; round++) begin
+      mem_latency_ps = 100000 + 40000 * round;
+      mem_reorder = 16;
+      build_scattered(300, 2, 9, word, total);
+      cmd_queue.push_back(word);
+      wait_ns(700.0);
+      mem_rsp_hold = 1'b1;
+      wait_outstanding(64, 3000.0);
+      $display("core reset with %0d lines at the memory", mem_outstanding);
+      if (mem_outstanding != 64)
+        fail($sformatf("only %0d of 64 tags were in use", mem_outstanding));
+      wait_ns(0.37 + 0.31 * round);
+      pulse_reset(1'b1, 1'b0, 1'b0, 100.0);
+
+      // No command may enter while lines from before the reset are still owed.
+      random_command(20, 10, word);
+      cmd_queue.push_back(word);
+      accepted = sb.total_accepted;
+      reg_check(RegAgeLimit, 1'b0);
+      reg_read(RegStatus, 4'hF, 1'b0, value);
+      if (value[1] !== 1'b1 || value[5:3] != 3'd0)
+        fail($sformatf("STATUS %h while lines from before a core reset are owed, expected await_marker and none queued",
+                       value));
+      if (sb.total_accepted != accepted)
+        fail("command accepted while lines from before a core reset were still owed");
+      mem_rsp_hold = 1'b0;
+      wait_idle(20000.0, "after core reset with all tags out");
+      check_idle_registers();
+    end
+
+    // a request left on offer across the reset
+    build_scattered(300, 2, 9, word, total);
+    cmd_queue.push_back(word);
+    wait_ns(700.0);
+    mem_rsp_hold = 1'b1;
+    mem_req_limit = 63;
+    wait_outstanding(63, 3000.0);
+    while (mem_req_valid !== 1'b1)
+      @(negedge mem_clk);
+    held_tag = mem_req_tag;
+    $display("core reset with %0d lines at the memory and tag %0d on offer", mem_outstanding, held_tag);
+    wait_ns(20.13);
+    pulse_reset(1'b1, 1'b0, 1'b0, 100.0);
+    random_command(20, 10, word);
+    cmd_queue.push_back(word);
+    wait_ns(300.0);
+    if (mem_req_valid !== 1'b1 || mem_req_tag != held_tag)
+      fail("request on offer at mem_req was dropped by the core reset");
+    mem_req_limit = 64;
+    mem_rsp_hold = 1'b0;
+    wait_idle(20000.0, "after core reset with a request on offer");
+    check_idle_registers();
+
+    // register handshake across core resets
+    reg_write(RegAgeLimit, 4'h1, 32'h21);
+    wait_ns(50.0);
+    pulse_reset(1'b1, 1'b0, 1'b0, 100.0);
+    reg_check(RegAgeLimit, 1'b1);
+    reg_check(RegBankMap, 1'b1);
+
+    reg_write(RegAgeLimit, 4'h1, 32'h22);
+    reg_write(RegBankMap, 4'h3, 32'h0000_0B0A);
+    wait_ns(50.0);
+    pulse_reset(1'b1, 1'b0, 1'b0, 100.0);
+    reg_check(RegAgeLimit, 1'b1);
+    reg_check(RegBankMap, 1'b1);
+
+    fork
+      reg_write(RegAgeLimit, 4'h1, 32'h23);
+      begin
+        @(posedge cfg_stb);
+        wait_ns(3.0);
+        pulse_reset(1'b1, 1'b0, 1'b0, 100.0);
+      end
+    join
+    reg_check(RegAgeLimit, 1'b1);
+    if (model_age_limit != 32'h23)
+      fail("write pending across a core reset was not acknowledged after it");
+    fork
+      reg_read(RegBankMap, 4'hF, 1'b1, value);
+      begin
+        @(posedge cfg_stb);
+        wait_ns(3.0);
+        pulse_reset(1'b1, 1'b0, 1'b0, 100.0);
+      end
+    join
+    reg_check(RegAgeLimit, 1'b1);
+    service_check("after register resets");
+    check_idle_registers();
+  endtask
+
+  task automatic test_reset_mem();
+    bit [127:0] word;
+    longint     total;
+    int         closed;
+
+    // memory reset with the output stalled and two commands queued
+    mem_latency_ps = 80000;
+    mem_reorder = 8;
+    build_scattered(200, 4, 8, word, total);
+    cmd_queue.push_back(word);
+    while (sb.total_elements < 100)
+      @(negedge core_clk);
+    nbr_hold_low = 1'b1;
+    random_command(10, 6, word);
+    cmd_queue.push_back(word);
+    random_command(10, 6, word);
+    cmd_queue.push_back(word);
+    while (sb.pending.size() < 3)
+      @(negedge core_clk);
+    wait_ns(200.0);
+    closed = sb.closed_aborted;
+    wait_ns(0.61);
+    pulse_reset(1'b0, 1'b1, 1'b0, 100.0);
+    sb.err_certain[ErrMemReset] = 1'b1;
+    wait_ns(300.0);
+    nbr_hold_low = 1'b0;
+    nbr_ready_pct = 50;
+    wait_idle(20000.0, "after memory reset");
+    if (sb.closed_aborted - closed != 3)
+      fail($sformatf("%0d commands closed by the memory reset, expected 3", sb.closed_aborted - closed));
+    reg_check(RegStatus, 1'b1);
+    clear_errors();
+    nbr_ready_pct = 100;
+    service_check("after memory reset");
+
+    // memory reset while the core recovers from its own reset
+    mem_latency_ps = 1000000;
+    build_scattered(50, 4, 8, word, total);
+    cmd_queue.push_back(word);
+    wait_ns(300.0);
+    $display("core reset with %0d lines at the memory", mem_outstanding);
+    pulse_reset(1'b1, 1'b0, 1'b0, 100.0);
+    wait_ns(200.0);
+    pulse_reset(1'b0, 1'b1, 1'b0, 100.0);
+    mem_latency_ps = 60000;
+    random_command(20, 10, word);
+    cmd_queue.push_back(word);
+    wait_idle(20000.0, "after core then memory reset");
+    clear_errors();
+    service_check("after both resets");
+    check_idle_registers();
+  endtask
+
+  task automatic test_reset_cfg();
+    bit [127:0] word;
+    bit [31:0]  value;
+    bit         done;
+    traffic_done = 1'b0;
+    reg_write(RegAgeLimit, 4'h1, 32'h30);
+    reg_write(RegBankMap, 4'h3, 32'h0000_0F0E);
+    fork
+      begin
+        for (int k = 0; k < 12; k++) begin
+          if (k % 4 == 0)
+            shake_settings();
+          random_command(30, 12, word);
+          cmd_queue.push_back(word);
+          wait_ns(real'(rng_test.range(0, 300)));
+        end
+        wait_idle(60000.0, "traffic across register resets");
+        traffic_done = 1'b1;
+      end
+      begin
+        wait_ns(500.0);
+        fork
+          cfg_access(1'b0, RegAgeLimit, 4'hF, '0, value, done);
+          begin
+            @(posedge cfg_stb);
+            wait_ns(4.0);
+            pulse_reset(1'b0, 1'b0, 1'b1, 100.0);
+          end
+        join
+        reg_check(RegAgeLimit, 1'b0);
+        reg_check(RegBankMap, 1'b0);
+        reg_check(RegId, 1'b0);
+        wait_ns(700.0);
+        pulse_reset(1'b0, 1'b0, 1'b1, 100.0);
+        register_traffic();
+      end
+    join
+    nbr_ready_pct = 100;
+    check_idle_registers();
+  endtask
+
+  task automatic test_reset_min();
+    bit [127:0] word;
+    bit [31:0]  value;
+    real        minimum;
+    real        offset;
+    bit         done;
+    minimum = 6.0 * cfg_period_ns;
+    mem_latency_ps = 40000;
+    mem_reorder = 4;
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int step = 0; step < 10; step++) begin
+        offset = 3.0 + 5.83 * step + 0.29 * kind;
+        random_command(10, 6, word);
+        cmd_queue.push_back(word);
+        while (sb.pending.size() == 0)
+          @(negedge core_clk);
+        fork
+          cfg_access(1'b0, RegId, 4'hF, '0, value, done);
+          begin
+            wait_ns(offset);
+            case (kind)
+              0: pulse_reset(1'b1, 1'b0, 1'b0, minimum);
+              1: pulse_reset(1'b0, 1'b1, 1'b0, minimum);
+              2: pulse_reset(1'b0, 1'b0, 1'b1, minimum);
+              default: pulse_reset(1'b1, 1'b1, 1'b1, minimum);
+            endcase
+          end
+        join
+        wait_idle(20000.0, "after a minimum reset");
+        service_check("after a minimum reset");
+        if (kind != 2)
+          clear_errors();
+      end
+    end
+    check_idle_registers();
+  endtask
+
+  task automatic test_errors();
+    bit [127:0] word;
+    longint     total;
+    mem_latency_ps = 60000;
+    mem_reorder = 4;
+
+    // unknown tag
+    build_scattered(6, 3, 6, word, total);
+    mem_inject_at = mem_lines_started + 2;
+    mem_inject_modes = 32'h1;
+    cmd_queue.push_back(word);
+    wait_ns(3000.0);
+    if (sb.pending.size() != 1)
+      fail("command finished although one of its lines came back with an unknown tag");
+    sb.err_certain[ErrUnknownTag] = 1'b1;
+    sb.err_possible[ErrUnknownTag] = 1'b1;
+    sb.tolerate_counts = 1'b1;
+    reg_check(RegError, 1'b1);
+    pulse_reset(1'b1, 1'b0, 1'b0, 100.0);
+    service_check("after an unknown tag");
+
+    // framing
+    build_scattered(8, 3, 6, word, total);
+    mem_inject_at = mem_lines_started + 4;
+    mem_inject_modes = 32'h0000_0432;
+    cmd_queue.push_back(word);
+    wait_ns(3000.0);
+    if (sb.pending.size() != 1)
+      fail("command finished although three of its lines were badly framed");
+    sb.err_certain[ErrFraming] = 1'b1;
+    sb.err_possible[ErrFraming] = 1'b1;
+    sb.err_possible[ErrUnknownTag] = 1'b1;
+    sb.tolerate_counts = 1'b1;
+    reg_check(RegError, 1'b1);
+    pulse_reset(1'b1, 1'b0, 1'b0, 100.0);
+    mem_inject_at = -1;
+    service_check("after framing errors");
+    check_idle_registers();
+  endtask
+
+  task automatic test_regs();
+    bit [31:0]  value;
+    int         degrees[$];
+    bit [63:0]  ids[$];
+    bit [36:0]  rpbase;
+    bit [36:0]  cbase;
+    bit [127:0] word;
+
+    // reset values and byte lanes
+    reg_check(RegId, 1'b1);
+    reg_read(RegId, 4'h1, 1'b1, value);
+    reg_read(RegId, 4'h8, 1'b1, value);
+    reg_read(RegId, 4'h6, 1'b1, value);
+    check_idle_registers();
+    reg_check(RegControl, 1'b1);
+    reg_write(RegBankMap, 4'h1, 32'hFFFF_FFFF);
+    reg_check(RegBankMap, 1'b1);
+    reg_write(RegBankMap, 4'h2, 32'hFFFF_FFFF);
+    reg_check(RegBankMap, 1'b1);
+    reg_write(RegBankMap, 4'hC, 32'h0000_0000);
+    reg_check(RegBankMap, 1'b1);
+    reg_write(RegBankMap, 4'h3, 32'h0000_0A05);
+    reg_check(RegBankMap, 1'b1);
+    reg_write(RegBankMap, 4'hF, 32'h0000_100D);
+    reg_write(RegAgeLimit, 4'hE, 32'h1234_5678);
+    reg_check(RegAgeLimit, 1'b1);
+    reg_write(RegAgeLimit, 4'h1, 32'h1234_5678);
+    reg_check(RegAgeLimit, 1'b1);
+    reg_write(RegAgeLimit, 4'hF, 32'hFFFF_FF00);
+    reg_check(RegAgeLimit, 1'b1);
+    reg_write(RegAgeLimit, 4'hF, 32'h0000_0040);
+
+    // scratch lanes
+    reg_check(RegScratch, 1'b1);
+    reg_write(RegScratch, 4'hF, 32'hA5C3_0F96);
+    reg_check(RegScratch, 1'b1);
+    reg_write(RegScratch, 4'h5, 32'h1122_3344);
+    reg_check(RegScratch, 1'b1);
+    reg_write(RegScratch, 4'hA, 32'h5566_7788);
+    reg_check(RegScratch, 1'b1);
+
+    // unmapped and read-only addresses
+    for (int a = 7; a < 64; a++) begin
+      if (a >= 8 && a <= 16)
+        continue;
+      if (a > 8 && rng_cfg.chance(60))
+        continue;
+      reg_write(6'(a), 4'hF, 32'hFFFF_FFFF);
+      reg_check(6'(a), 1'b1);
+    end
+    reg_write(RegId, 4'hF, 32'h0);
+    reg_write(RegStatus, 4'hF, 32'hFFFF_FFFF);
+    reg_write(RegCommands, 4'hF, 32'h1234);
+    reg_write(RegStall, 4'hF, 32'h1234);
+    check_idle_registers();
+
+    // counters after known traffic, lanes of the clear
+    mem_latency_ps = 60000;
+    nbr_ready_pct = 40;
+    mem_req_ready_pct = 80;
+    for (int k = 0; k < 4; k++) begin
+      random_command(30, 12, word);
+      cmd_queue.push_back(word);
+    end
+    wait_idle(40000.0, "counted traffic");
+    check_counters();
+    reg_write(RegControl, 4'hE, 32'hFFFF_FFFF);
+    check_counters();
+    reg_write(RegControl, 4'h1, 32'hFFFF_FFFE);
+    check_counters();
+    clear_counters();
+
+    // error bits clear by writing ones
+    degrees = '{2, 3, 4, 1};
+    build_graph(degrees, rpbase, cbase);
+    write_word(rpbase + 37'd2, read_word(rpbase + 37'd3) + 64'd5);
+    ids = '{0, 1, 2, 64'h0000_0040_0000_0000, 3};
+    run_and_check(make_command(write_frontier(ids), rpbase, cbase, ids.size()), "error bits");
+    reg_check(RegError, 1'b1);
+    reg_write(RegError, 4'h0, 32'hFFFF_FFFF);
+    reg_check(RegError, 1'b1);
+    reg_write(RegError, 4'h1, 32'h0000_0004);
+    reg_check(RegError, 1'b1);
+    reg_write(RegError, 4'hF, 32'hFFFF_FFFE);
+    reg_check(RegError, 1'b1);
+    reg_write(RegError, 4'h1, 32'h0000_0001);
+    reg_check(RegError, 1'b1);
+
+    // status while commands wait at a stalled output
+    nbr_hold_low = 1'b1;
+    for (int k = 0; k < 6; k++) begin
+      random_degrees(8, 2, 6, 0, degrees);
+      build_graph(degrees, rpbase, cbase);
+      ids = '{0, 1, 2, 3, 4, 5, 6, 7};
+      cmd_queue.push_back(make_command(write_frontier(ids), rpbase, cbase, ids.size()));
+    end
+    wait_ns(2000.0);
+    reg_read(RegStatus, 4'hF, 1'b0, value);
+    $display("STATUS with the output stalled: %h", value);
+    if (value[0] !== 1'b1 || value[5:3] != 3'd4 || value[2] !== 1'b1)
+      fail($sformatf("STATUS %h with four commands waiting, expected busy, queue full and four queued", value));
+    nbr_hold_low = 1'b0;
+    wait_idle(40000.0, "stalled output");
+    nbr_ready_pct = 100;
+    check_idle_registers();
+    clear_counters();
+  endtask
+
+  task automatic test_sparse();
+    int         degrees[$];
+    bit [63:0]  ids[$];
+    bit [36:0]  rpbase;
+    bit [36:0]  cbase;
+    bit [36:0]  fbase;
+    bit [63:0]  position;
+    longint     total;
+    mem_latency_ps = 60000;
+    mem_reorder = 4;
+
+    // every third vertex, aligned lists of eight
+    rpbase = allocate(3 * 700 + 2, 0);
+    cbase = allocate(8 * 700 + 8, 0);
+    for (int v = 0; v <= 3 * 700; v++)
+      write_word(rpbase + 37'(v), 64'(8 * (v / 3) + ((v % 3 == 0) ? 0 : 8)));
+    ids.delete();
+    for (int i = 0; i < 700; i++)
+      ids.push_back(64'(3 * i));
+    total = 8 * 700;
+    measure_command(make_command(write_frontier(ids), rpbase, cbase, 700), total, "sparse");
+    wait_idle(5000.0, "sparse");
+
+    // consecutive vertices of degree three
+    degrees.delete();
+    for (int i = 0; i < 1400; i++)
+      degrees.push_back(3);
+    build_graph(degrees, rpbase, cbase);
+    ids.delete();
+    for (int i = 0; i < 1400; i++)
+      ids.push_back(64'(i));
+    measure_command(make_command(write_frontier(ids), rpbase, cbase, 1400), 3 * 1400, "short");
+    wait_idle(5000.0, "short");
+    check_idle_registers();
+  endtask
+
+  // MAIN
+  initial begin
+    real core_high;
+    real core_low;
+    real mem_high;
+    real mem_low;
+    real cfg_half;
+    real reset_ns;
+    longint core_ps;
+    longint mem_ps;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    sb = new;
+    rng_test = new(64'(seed) * 4 + 1);
+    rng_cmd = new(64'(seed) * 4 + 2);
+    rng_nbr = new(64'(seed) * 4 + 3);
+    rng_cfg = new(64'(seed) * 4 + 4);
+    foreach (counter_floor[i])
+      counter_floor[i] = '0;
+
+    // Clock periods scale with the core period; half periods are whole picoseconds.
+    core_ps = longint'(period_ns * 1000.0);
+    mem_ps = longint'(period_ns * 909.0);
+    core_high = real'(core_ps / 2) / 1000.0;
+    core_low = real'(core_ps - core_ps / 2) / 1000.0;
+    mem_high = real'(mem_ps / 2) / 1000.0;
+    mem_low = real'(mem_ps - mem_ps / 2) / 1000.0;
+    cfg_period_ns = 10.0 * period_ns;
+    cfg_half = cfg_period_ns / 2.0;
+    case (test_name)
+      "workload": watchdog_ns = 60000.0;
+      "random":   watchdog_ns = 200000.0;
+      "regs":     watchdog_ns = 150000.0;
+      default:    watchdog_ns = 150000.0;
+    endcase
+    $display("test %s, seed %0d, core clock %0.3f ns, memory clock %0.3f ns, register clock %0.3f ns", test_name, seed,
+             core_high + core_low, mem_high + mem_low, cfg_period_ns);
+
+    fork
+      begin
+        #(0.30 * period_ns);
+        forever begin
+          core_clk = 1'b1;
+          #(core_high);
+          core_clk = 1'b0;
+          #(core_low);
+        end
+      end
+      begin
+        #(0.713 * period_ns);
+        forever begin
+          mem_clk = 1'b1;
+          #(mem_high);
+          mem_clk = 1'b0;
+          #(mem_low);
+        end
+      end
+      begin
+        #(2.9 * period_ns);
+        forever begin
+          cfg_clk = 1'b1;
+          #(cfg_half);
+          cfg_clk = 1'b0;
+          #(cfg_half);
+        end
+      end
+      begin
+        #(6.1 * period_ns);
+        forever begin
+          scan_clk = 1'b1;
+          #(cfg_half);
+          scan_clk = 1'b0;
+          #(cfg_half);
+        end
+      end
+      begin
+        #(watchdog_ns);
+        $display("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    // POWER-ON RESET
+    // Every reset is held at its minimum in the reset run, longer elsewhere.
+    reset_ns = (test_name == "reset_min") ? 6.0 * cfg_period_ns : 10.0 * cfg_period_ns;
+    #(reset_ns);
+    core_rst_n = 1'b1;
+    mem_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    repeat (30)
+      @(negedge core_clk);
+    checks_on = 1'b1;
+    clear_counter_model();
+    sb.err_certain = '0;
+    sb.err_possible = '0;
+
+    case (test_name)
+      "workload":   test_workload();
+      "random":     test_random();
+      "corner":     test_corner();
+      "reset_core": test_reset_core();
+      "reset_mem":  test_reset_mem();
+      "reset_cfg":  test_reset_cfg();
+      "reset_min":  test_reset_min();
+      "errors":     test_errors();
+      "regs":       test_regs();
+      "sparse":     test_sparse();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
