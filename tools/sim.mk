@@ -1,0 +1,53 @@
+# BENCH FILES
+BENCH_TOP    := gather_engine_tb
+BENCH_RTL    := rtl/ge_pkg.sv rtl/clock_mux.sv rtl/reset_sync.sv rtl/sync_2ff.sv \
+                rtl/sram_256x64.sv rtl/sram_128x64.sv rtl/sram_64x28.sv rtl/regfile_64x64.sv rtl/regfile_32x46.sv \
+                rtl/cfg_regs.sv rtl/cmd_intake.sv rtl/addr_gen.sv rtl/sort_window.sv rtl/line_tracker.sv \
+                rtl/req_issue.sv rtl/rsp_extract.sv rtl/rob.sv rtl/req_fifo.sv rtl/rsp_fifo.sv rtl/gather_engine.sv
+BENCH_MACROS := tb/macros/fakeram_256x64.v tb/macros/fakeram7_128x64.v tb/macros/fakeram7_64x28.v \
+                tb/macros/fakeregfile_64x64.v tb/macros/fakeregfile_32x46.v
+BENCH_TB     := tb/ref_model.sv tb/mem_model.sv tb/gather_engine_tb.sv
+BENCH_FILES  := $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_TB)
+BENCH_DIR    := build/tb
+
+# Runs are separated by semicolons. The core clock period goes last, as at sign-off.
+BENCH_RUNS   := +test=workload;+test=random +seed=1;+test=random +seed=2;+test=corner;+test=reset_core;\
++test=reset_mem;+test=reset_cfg;+test=reset_min;+test=errors;+test=regs;+test=sparse
+BENCH_PERIOD := +period_ns=1.0
+
+# Verilator's own report lines start with "- " and are skipped when the last line is judged.
+define bench_loop
+	@mkdir -p $(2); passed=0; failed=0; runs='$(BENCH_RUNS)'; \
+	IFS=';'; for run in $$runs; do \
+	  IFS=' '; \
+	  name=$$(echo $$run | sed 's/+//g; s/ /,/g'); \
+	  log=$(2)/$$name.log; \
+	  start=$$(date +%s.%N); \
+	  $(1) $$run $(BENCH_PERIOD) > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    passed=$$((passed + 1)); printf 'pass  %-24s %6.2f s\n' "$$name" $$seconds; \
+	  else \
+	    failed=$$((failed + 1)); printf 'FAIL  %-24s %6.2f s  %s\n' "$$name" $$seconds "$$log"; \
+	  fi; \
+	  IFS=';'; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+endef
+
+# VERILATOR, TWO-STATE
+$(BENCH_DIR)/verilator/sim: $(BENCH_FILES)
+	@mkdir -p $(BENCH_DIR)/verilator
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 3 \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator -o sim $(BENCH_FILES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
+	  || (tail -n 30 $(BENCH_DIR)/verilator/build.log; false)
+
+bench-verilator: $(BENCH_DIR)/verilator/sim
+	$(call bench_loop,$(BENCH_DIR)/verilator/sim,$(BENCH_DIR)/verilator/runs)
+
+# POPPY, FOUR-STATE
+bench:
+	$(call bench_loop,poppy sim --timescale 1ns/1ps --threads 1 --top $(BENCH_TOP) $(BENCH_FILES),$(BENCH_DIR)/poppy/runs)
+
+.PHONY: bench bench-verilator
