@@ -1,0 +1,73 @@
+include = "signoff/gather_engine.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gather_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gather_engine_shift.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_req_fifo.write_gray", "u_req_fifo.read_gray", "u_rsp_fifo.write_gray", "u_rsp_fifo.read_gray"]
+reason = "Gray pointers of the two-clock FIFOs, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_regs.req", "u_cfg_regs.core_ack"]
+reason = "request and acknowledge of the register port's four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.req_we", "u_cfg_regs.req_adr", "u_cfg_regs.req_sel", "u_cfg_regs.req_wdat", "u_cfg_regs.read_hold", "u_rsp_fifo.flags"]
+reason = "held by the handshake, or written before the Gray write pointer moves"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "mem_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "raw asynchronous resets, released through the reset synchronisers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "mem_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "raw asynchronous resets, released through the reset synchronisers on scan_clk"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/macros/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/macros/fakeregfile_32x46.v"]
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[127]"]
+reason = "bit 127 of the command word is reserved and ignored"
