@@ -193,8 +193,8 @@ Adr    Name            Access  Reset        Content
 0x0C   lines_row       RO      0            row-pointer lines issued
 0x0D   lines_column    RO      0            column-index lines issued
 0x0E   merges          RO      0            requests merged, both windows
-0x0F   row_hits        RO      0            issued window requests that hit
-                                            an open row
+0x0F   row_hits        RO      0            window requests that hit an
+                                            open row when chosen for issue
 0x10   stall_cycles    RO      0            core cycles with ``nbr_valid``
                                             high and ``nbr_ready`` low
 =====  ==============  ======  ===========  ==================================
