@@ -102,7 +102,13 @@
     "fakeregfile_32x46"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/gather_engine_func.sdc",
+      "constraints/gather_engine_shift.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_elements_per_cycle",
     "claimed": null
