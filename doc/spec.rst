@@ -50,7 +50,9 @@ A command passes through the units in this order:
 
 The sort windows have ``WINDOW_DEPTH`` entries each, planned at 32 and
 accepted from 16 to 48. The depth changes the row-hit rate but none of the
-rates below.
+rates below. The block is built with 16, the depth that brings the cell count
+nearest the planned 50,000 (the trial synthesis counts are kept in the run
+records).
 
 Ports
 =====

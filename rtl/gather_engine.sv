@@ -2,7 +2,7 @@
 module gather_engine
   import ge_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 32
+  parameter int WINDOW_DEPTH = 16
 ) (
   input  logic         core_clk,
   input  logic         mem_clk,
