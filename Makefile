@@ -45,7 +45,7 @@ check-floorplan: $(BUILD)/6_place.odb
 
 # CONTINUOUS INTEGRATION
 ci:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_function
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory eqcheck
 	$(MAKE) --no-print-directory check-floorplan
