@@ -88,7 +88,8 @@
       "+test=reset_min",
       "+test=errors",
       "+test=regs",
-      "+test=sparse"
+      "+test=sparse",
+      "+test=order"
     ],
     "timescale": "1ns/1ps"
   },

@@ -232,6 +232,14 @@ the broadcast of each issued request, of all levels, and the hit flags follow
 the table. ``in_ready`` is registered and falls when fewer than two entries
 are free.
 
+The hit flags lag the issue. The table takes in an issued request a few cycles
+after its grant, and the next entry is chosen in the cycle the presented one
+is issued. With issues five or more cycles apart, the choice therefore sees
+the rows opened by every earlier request except the one being issued.
+``row_hits`` counts the flag as it stood when the entry was moved into the
+output register. Ages saturate at 255, so an entry that has waited 255 cycles
+is aged under any ``age_limit``.
+
 Issue and tracker
 -----------------
 

@@ -10,6 +10,7 @@ module gather_engine_tb;
   localparam bit [5:0] RegAgeLimit   = 6'h05;
   localparam bit [5:0] RegScratch    = 6'h06;
   localparam bit [5:0] RegCommands   = 6'h08;
+  localparam bit [5:0] RegRowHits    = 6'h0F;
   localparam bit [5:0] RegStall      = 6'h10;
   localparam bit [31:0] IdValue      = 32'h4745_0100;
   localparam bit [31:0] BankMapReset = 32'h0000_100D;
@@ -78,6 +79,9 @@ module gather_engine_tb;
   int         mem_rsp_gap_pct = 0;
   int         mem_beat_gap_pct = 0;
   logic       mem_rsp_hold = 1'b0;
+  logic       mem_hold_region = 1'b0;
+  logic [33:0] mem_hold_from = '0;
+  int         mem_rsp_spacing = 0;
   int         mem_batch = 0;
   int         mem_batch_order = 0;
   int         mem_inject_at = -1;
@@ -176,6 +180,9 @@ module gather_engine_tb;
     .rsp_gap_pct      (mem_rsp_gap_pct),
     .beat_gap_pct     (mem_beat_gap_pct),
     .rsp_hold         (mem_rsp_hold),
+    .hold_region      (mem_hold_region),
+    .hold_from        (mem_hold_from),
+    .rsp_spacing      (mem_rsp_spacing),
     .batch            (mem_batch),
     .batch_order      (mem_batch_order),
     .inject_at        (mem_inject_at),
@@ -1356,6 +1363,237 @@ module gather_engine_tb;
     check_idle_registers();
   endtask
 
+  // REQUEST ORDER
+  // With the default BANK_MAP the bank is line bits [9:7] and the row line bits [23:10].
+  function automatic bit [36:0] bank_aligned(longint unsigned words);
+    bit [36:0] base;
+    base = allocate(words + 8192, 0);
+    return (base + 37'd8191) & ~37'd8191;
+  endfunction
+
+  function automatic bit is_hit(bit [33:0] line, bit [33:0] log[$], int upto);
+    for (int i = upto - 1; i >= 0; i--)
+      if (log[i][9:7] == line[9:7])
+        return log[i][23:10] == line[23:10];
+    return 1'b0;
+  endfunction
+
+  // Oldest waiting entry that hits the rows open after the first `upto` requests, else the oldest.
+  function automatic int policy_pick(bit [33:0] waiting[$], bit [33:0] log[$], int upto, bit hits_first);
+    if (hits_first)
+      foreach (waiting[i])
+        if (is_hit(waiting[i], log, upto))
+          return i;
+    return 0;
+  endfunction
+
+  // Window lines alternate in pairs between rows A and B of bank 0, after 64 lines in banks 1 to 7.
+  function automatic int group_offset(int m, ref int a, ref int b);
+    if ((m / 2) % 2 == 0)
+      return 8 * a++;
+    return 8192 + 8 * b++;
+  endfunction
+
+  // Row-pointer lines: every vertex has its own line except a run of consecutive vertices at the end.
+  task automatic order_rows(input int group, input int run, output bit [127:0] word, output bit [33:0] hold_from,
+                            output bit [33:0] lines[$]);
+    bit [63:0] ids[$];
+    bit [36:0] fbase;
+    bit [36:0] rpbase;
+    bit [33:0] line;
+    int        a;
+    int        b;
+    a = 0;
+    b = 0;
+    for (int i = 0; i < 64; i++)
+      ids.push_back(64'(1024 * (1 + i % 7) + 8 * (i / 7)));
+    for (int m = 0; m < group; m++)
+      ids.push_back(64'(group_offset(m, a, b)));
+    for (int i = 0; i < run; i++)
+      ids.push_back(64'(8 * a + i));
+    fbase = write_frontier(ids);
+    rpbase = bank_aligned(8192 + 1024 + 8);
+    lines.delete();
+    foreach (ids[i]) begin
+      write_word(rpbase + 37'(ids[i]), 64'd0);
+      write_word(rpbase + 37'(ids[i]) + 37'd1, 64'd0);
+      line = 34'((rpbase + 37'(ids[i])) >> 3);
+      if (lines.size() == 0 || lines[$] != line)
+        lines.push_back(line);
+    end
+    hold_from = 34'(rpbase >> 3);
+    word = make_command(fbase, rpbase, allocate(64, 0), ids.size());
+  endtask
+
+  // Column lines: vertex 2j owns the pair at words 2j and 2j + 1, so every list can be placed freely.
+  task automatic order_columns(input int group, input int run, output bit [127:0] word, output bit [33:0] hold_from,
+                               output bit [33:0] lines[$]);
+    bit [63:0] ids[$];
+    int        starts[$];
+    int        degrees[$];
+    bit [36:0] fbase;
+    bit [36:0] rpbase;
+    bit [36:0] cbase;
+    bit [33:0] line;
+    int        a;
+    int        b;
+    a = 0;
+    b = 0;
+    for (int i = 0; i < 64; i++) begin
+      starts.push_back(1024 * (1 + i % 7) + 8 * (i / 7));
+      degrees.push_back(1 + i % 8);
+    end
+    for (int m = 0; m < group; m++) begin
+      starts.push_back(group_offset(m, a, b));
+      degrees.push_back(1 + (m * 3) % 8);
+    end
+    for (int i = 0; i < run; i++) begin
+      starts.push_back(8 * a + i);
+      degrees.push_back(1);
+    end
+    foreach (starts[i])
+      ids.push_back(64'(2 * i));
+    fbase = write_frontier(ids);
+    rpbase = allocate(2 * ids.size() + 2, 0);
+    cbase = bank_aligned(8192 + 1024 + 8);
+    lines.delete();
+    foreach (starts[i]) begin
+      write_word(rpbase + 37'(2 * i), 64'(starts[i]));
+      write_word(rpbase + 37'(2 * i + 1), 64'(starts[i] + degrees[i]));
+      line = 34'((cbase + 37'(starts[i])) >> 3);
+      if (lines.size() == 0 || lines[$] != line)
+        lines.push_back(line);
+    end
+    hold_from = 34'(cbase >> 3);
+    word = make_command(fbase, rpbase, cbase, ids.size());
+  endtask
+
+  // Holds the lines of one level until all 64 tags are out and the window has filled behind them, then returns
+  // one line every few cycles and checks the order in which the window gives up its entries.
+  task automatic order_phase(input bit [127:0] word, input bit [33:0] hold_from, input bit [33:0] lines[$],
+                             input bit hits_first, input int steps, input int slack, input real stall_ns,
+                             input string label);
+    int        start;
+    int        held;
+    int        position;
+    int        pick;
+    int        alternate;
+    int        wrong;
+    int        hits_model;
+    bit [31:0] hits_before;
+    bit [31:0] hits_after;
+    bit [33:0] waiting[$];
+    int        found[$];
+    real       limit;
+    string     rows;
+
+    start = request_log.size();
+    mem_hold_from = hold_from;
+    mem_hold_region = 1'b1;
+    cmd_queue.push_back(word);
+
+    // all tags out
+    held = 0;
+    limit = $realtime + 20000.0;
+    while (held < 64) begin
+      @(negedge core_clk);
+      held = 0;
+      for (int i = start; i < request_log.size(); i++)
+        if (request_log[i] >= hold_from)
+          held++;
+      if ($realtime > limit) begin
+        fail($sformatf("%s: only %0d lines held, expected 64", label, held));
+        finish_run();
+      end
+    end
+    wait_ns(stall_ns);
+    if (held != 64)
+      fail($sformatf("%s: %0d lines taken with every tag out", label, held));
+    reg_read(RegRowHits, 4'hF, 1'b0, hits_before);
+
+    // paced return
+    mem_rsp_spacing = 4;
+    mem_hold_region = 1'b0;
+    wait_idle(40000.0, label);
+    mem_rsp_spacing = 0;
+    reg_read(RegRowHits, 4'hF, 1'b1, hits_after);
+
+    // replay the drain against the policy
+    waiting = lines;
+    wrong = 0;
+    hits_model = 0;
+    held = 0;
+    rows = "";
+    for (int i = start; i < request_log.size(); i++) begin
+      if (request_log[i] < hold_from)
+        continue;
+      found = waiting.find_first_index(x) with (x == request_log[i]);
+      if (found.size() == 0) begin
+        fail($sformatf("%s: line %h requested again or not expected", label, request_log[i]));
+        continue;
+      end
+      position = found[0];
+      if (held > 64 && held - 64 <= steps) begin
+        pick = policy_pick(waiting, request_log, i - 1, hits_first);
+        alternate = policy_pick(waiting, request_log, i - 2, hits_first);
+        if (position != pick && position != alternate) begin
+          wrong++;
+          if (wrong > slack)
+            fail($sformatf("%s: drain step %0d took line %h (entry %0d of %0d waiting), policy gives %h or %h", label,
+                           held - 64, request_log[i], position, waiting.size(), waiting[pick], waiting[alternate]));
+        end
+      end
+      if (held > 64 && is_hit(request_log[i], request_log, i - 1))
+        hits_model++;
+      if (held >= 64)
+        rows = {rows, (request_log[i][9:7] != 3'd0) ? "." : request_log[i][10] ? "B" : "A"};
+      waiting.delete(position);
+      held++;
+    end
+    if (waiting.size() != 0)
+      fail($sformatf("%s: %0d lines never requested", label, waiting.size()));
+    $display("%s: %0d lines, drained as %s, row hits %0d (replay %0d)", label, held, rows, hits_after - hits_before,
+             hits_model);
+    // The entry on offer at the release was chosen before the stall, so its hit may come on top of the replay.
+    if (steps >= 64 && (hits_after - hits_before < hits_model || hits_after - hits_before > hits_model + 1))
+      fail($sformatf("%s: row_hits rose by %0d over the drain, the replay gives %0d", label, hits_after - hits_before,
+                     hits_model));
+  endtask
+
+  task automatic test_order();
+    bit [127:0] word;
+    bit [33:0]  hold_from;
+    bit [33:0]  lines[$];
+    mem_latency_ps = 60000;
+    mem_reorder = 1;
+
+    // level 1, open rows first
+    reg_write(RegAgeLimit, 4'h1, 32'hFF);
+    order_rows(32, 0, word, hold_from, lines);
+    order_phase(word, hold_from, lines, 1'b1, 64, 2, 60.0, "rows by hit");
+
+    // level 1, every entry aged, with a run of consecutive vertices arriving one by one
+    reg_write(RegAgeLimit, 4'h1, 32'h02);
+    order_rows(40, 7, word, hold_from, lines);
+    order_phase(word, hold_from, lines, 1'b0, 64, 0, 60.0, "rows by age");
+
+    // level 2, open rows first
+    reg_write(RegAgeLimit, 4'h1, 32'hFF);
+    order_columns(32, 0, word, hold_from, lines);
+    order_phase(word, hold_from, lines, 1'b1, 64, 2, 60.0, "columns by hit");
+
+    // level 2, held long enough for every age to saturate
+    order_columns(32, 0, word, hold_from, lines);
+    order_phase(word, hold_from, lines, 1'b0, 12, 0, 400.0, "columns saturated");
+
+    // level 2, small age limit, adjacent lists arriving one by one
+    reg_write(RegAgeLimit, 4'h1, 32'h02);
+    order_columns(40, 6, word, hold_from, lines);
+    order_phase(word, hold_from, lines, 1'b0, 64, 0, 60.0, "columns by age");
+    reg_write(RegAgeLimit, 4'h1, 32'h40);
+    check_idle_registers();
+  endtask
+
   // MAIN
   initial begin
     real core_high;
@@ -1467,6 +1705,7 @@ module gather_engine_tb;
       "errors":     test_errors();
       "regs":       test_regs();
       "sparse":     test_sparse();
+      "order":      test_order();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -20,6 +20,9 @@ module ge_mem_model (
   input  int           rsp_gap_pct,    // idle cycle before a line
   input  int           beat_gap_pct,   // idle cycle between the two beats of a line
   input  logic         rsp_hold,
+  input  logic         hold_region,    // hold only the lines at or above hold_from
+  input  logic [33:0]  hold_from,
+  input  int           rsp_spacing,    // idle cycles after every line
   input  int           batch,          // nonzero: wait for this many eligible lines, then send by address
   input  int           batch_order,    // 0 ascending, 1 descending
   input  int           inject_at,      // line number (counted at its first beat) of the first damaged line
@@ -49,6 +52,7 @@ module ge_mem_model (
   bit         last_beat [2];
   bit         fire = 1'b0;         // beat on the port transfers at the coming edge
   bit         gap_pending = 1'b0;
+  int         spacing_left = 0;
   bit         req_hold_check = 1'b0;
   logic [45:0] req_held = '0;
   longint     batch_wait_start = -1;
@@ -83,7 +87,7 @@ module ge_mem_model (
     int eligible[$];
     int chosen;
     foreach (queue[i])
-      if (longint'(queue[i].due_ps) <= now_ps)
+      if (longint'(queue[i].due_ps) <= now_ps && !(hold_region && queue[i].line >= hold_from))
         eligible.push_back(i);
     if (eligible.size() == 0)
       return -1;
@@ -138,6 +142,7 @@ module ge_mem_model (
       active = 1'b0;
       fire = 1'b0;
       gap_pending = 1'b0;
+      spacing_left = 0;
       req_hold_check = 1'b0;
       batch_wait_start = -1;
       mem_req_ready = 1'b0;
@@ -153,6 +158,7 @@ module ge_mem_model (
           tag_sent_ps[current.tag] = now_ps;
           outstanding--;
           gap_pending = rng.chance(rsp_gap_pct);
+          spacing_left = rsp_spacing;
         end else begin
           beat_index = 1'b1;
           if (!rng.chance(beat_gap_pct))
@@ -164,7 +170,9 @@ module ge_mem_model (
 
       // NEXT LINE
       if (!active) begin
-        if (gap_pending || rsp_hold) begin
+        if (spacing_left > 0) begin
+          spacing_left--;
+        end else if (gap_pending || rsp_hold) begin
           gap_pending = 1'b0;
         end else begin
           index = pick_line(now_ps);
@@ -224,6 +232,7 @@ module ge_mem_model (
         entry.tag = mem_req_tag;
         entry.due_ps = 64'(now_ps + latency_ps + ((jitter_ps > 0) ? rng.range(0, jitter_ps) : 0));
         queue.push_back(entry);
+        request_log.push_back(entry.line);
         tag_out[mem_req_tag] = 1'b1;
         accepted++;
         outstanding++;

@@ -11,6 +11,9 @@ package ge_ref_pkg;
   // REPORTING
   int unsigned mismatches = 0;
 
+  // LINES TAKEN AT MEM_REQ
+  bit [33:0] request_log[$];
+
   function automatic void fail(string message);
     mismatches++;
     if (mismatches <= 25)
@@ -271,6 +274,8 @@ package ge_ref_pkg;
       bit       consumed;
       consumed = 0;
       beats++;
+      if (keep == 2'b00 && eov == 2'b00 && eoc !== 1'b1)
+        fail($sformatf("beat with no slot and no eoc (data %h)", data));
       for (int s = 0; s < 2; s++) begin
         if (!keep[s] && !eov[s])
           continue;
