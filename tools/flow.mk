@@ -29,8 +29,43 @@ $(eval $(call layout_stage,scan_swap,$(BUILD)/2_power.odb,3_scan.odb))
 $(eval $(call layout_stage,global_place,$(BUILD)/3_scan.odb,4_global.odb))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/4_global.odb,5_stitch.odb))
 $(eval $(call layout_stage,place_repair,$(BUILD)/5_stitch.odb,6_place.odb))
+$(eval $(call layout_stage,cts,$(BUILD)/6_place.odb,7_cts.odb))
+$(eval $(call layout_stage,global_route,$(BUILD)/7_cts.odb,8_groute.odb))
+$(eval $(call layout_stage,detail_route,$(BUILD)/8_groute.odb,9_route.odb))
+$(eval $(call layout_stage,eco,$(BUILD)/9_route.odb,10_eco.odb))
+$(eval $(call layout_stage,finish,$(BUILD)/10_eco.odb,final.odb))
 
 $(BUILD)/place.def $(BUILD)/place.v: $(BUILD)/6_place.odb
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+
+# CLOCK OFFSETS
+# Each corner is timed in a session of its own, as sign-off does.
+$(BUILD)/offsets_%.rpt: $(BUILD)/offsets.sum
+	$(LAYOUT_ENV) FLOW_INPUT=$(BUILD)/final.odb FLOW_CORNER=$* $(LAYPNR) -log $(BUILD)/logs/offsets_$*.log \
+	  flow/offsets.tcl > /dev/null || { tail -20 $(BUILD)/logs/offsets_$*.log; exit 1; }
+	@grep -E '^offset' $@
+
+# HAND-OFF VIEWS
+# Each Liberty view is written in a session with one corner, from constraints without the driving
+# cell, which the timing model would otherwise count into every arc.
+$(VIEWS)/views_func.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/views.sum $(VIEWS)/views_func.sdc
+	$(LAYOUT_ENV) FLOW_INPUT=$(BUILD)/final.odb FLOW_VIEWS=$(VIEWS) FLOW_VIEW=liberty FLOW_CORNER=$* $(LAYPNR) \
+	  -log $(BUILD)/logs/views_$*.log flow/views.tcl > /dev/null || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef &: $(BUILD)/views.sum
+	@mkdir -p $(VIEWS)
+	$(LAYOUT_ENV) FLOW_INPUT=$(BUILD)/final.odb FLOW_VIEWS=$(VIEWS) FLOW_VIEW=layout FLOW_CORNER=SS $(LAYPNR) \
+	  -log $(BUILD)/logs/views_layout.log flow/views.tcl > /dev/null || { tail -20 $(BUILD)/logs/views_layout.log; exit 1; }
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/views.sum
+	@mkdir -p $(VIEWS)
+	$(LAYOUT_ENV) FLOW_INPUT=$(BUILD)/final.odb FLOW_VIEWS=$(VIEWS) FLOW_VIEW=sdc FLOW_MODE=$* FLOW_CORNER=SS \
+	  $(LAYPNR) -log $(BUILD)/logs/views_$*_sdc.log flow/views.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/logs/views_$*_sdc.log; exit 1; }
 
 # TIMING REPORTS
 $(BUILD)/timing_%.rpt: $(BUILD)/report_%.sum
@@ -67,7 +102,7 @@ EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/
   $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 EQ_CLOCKS := core_clk mem_clk cfg_clk scan_clk
 
-eqcheck: $(BUILD)/6_place.odb $(BUILD)/synth.v
+equivalence: $(BUILD)/6_place.odb $(BUILD)/synth.v
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(DESIGN) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out \
 	  -o $(EQ_DIR)/in/ref.v $(RTL) > $(BUILD)/logs/eqcheck_ref.log 2>&1 || { tail $(BUILD)/logs/eqcheck_ref.log; exit 1; }
