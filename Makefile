@@ -7,10 +7,13 @@ MACROS := fakeram_256x64 fakeram7_128x64 fakeram7_64x28 fakeregfile_64x64 fakere
 SDC_FUNC := constraints/$(DESIGN)_func.sdc
 SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
 LAYOUT_SETUP := flow/settings.tcl flow/setup.tcl $(SDC_FUNC)
+ROUTE_SETUP := $(LAYOUT_SETUP) flow/reports.tcl
+VIEWS ?= build/views
+PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 export FLOW_HOME
 
-.PHONY: all ci place early eqcheck check-floorplan FORCE
+.PHONY: all ci place cts route eco finish views picture signoff early equivalence check-floorplan FORCE
 .SECONDARY:
 
 all: place
@@ -36,18 +39,62 @@ $(BUILD)/place_repair.sum: $(BUILD)/5_stitch.odb flow/place_repair.tcl $(LAYOUT_
 $(BUILD)/report_func.sum: $(BUILD)/6_place.odb flow/report_timing.tcl $(LAYOUT_SETUP)
 $(BUILD)/report_shift.sum: $(BUILD)/6_place.odb flow/report_timing.tcl $(LAYOUT_SETUP) $(SDC_SHIFT)
 $(BUILD)/report_congestion.sum: $(BUILD)/6_place.odb flow/report_congestion.tcl $(LAYOUT_SETUP)
+$(BUILD)/cts.sum: $(BUILD)/6_place.odb flow/cts.tcl flow/clock_taps.tcl $(ROUTE_SETUP)
+$(BUILD)/global_route.sum: $(BUILD)/7_cts.odb flow/global_route.tcl $(ROUTE_SETUP)
+$(BUILD)/detail_route.sum: $(BUILD)/8_groute.odb flow/detail_route.tcl $(ROUTE_SETUP)
+$(BUILD)/eco.sum: $(BUILD)/9_route.odb flow/eco.tcl $(ROUTE_SETUP)
+$(BUILD)/finish.sum: $(BUILD)/10_eco.odb flow/finish.tcl $(ROUTE_SETUP)
+$(BUILD)/gds.sum: $(BUILD)/final.def flow/stream_gds.py
+$(BUILD)/offsets.sum: $(BUILD)/final.odb flow/offsets.tcl flow/clock_taps.tcl $(LAYOUT_SETUP)
+$(BUILD)/views.sum: $(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl $(LAYOUT_SETUP) $(SDC_SHIFT)
 
 # TARGETS
 place: $(BUILD)/timing_func.rpt $(BUILD)/timing_shift.rpt $(BUILD)/congestion.rpt
+cts: $(BUILD)/7_cts.odb
+route: $(BUILD)/9_route.odb
+eco: $(BUILD)/10_eco.odb
+finish: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/offsets_SS.rpt $(BUILD)/offsets_FF.rpt
+views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
+  $(foreach corner,SS TT FF,$(VIEWS)/$(DESIGN)_$(corner).lib) $(foreach mode,func shift,$(VIEWS)/$(DESIGN)_$(mode).sdc)
 
 check-floorplan: $(BUILD)/6_place.odb
 	$(MAKE) --no-print-directory run-check-floorplan CHECK_INPUT=$(BUILD)/6_place.odb
+
+# GDS
+# The DEF is streamed with the platform's layer map and the cells' own layouts. The macros have no
+# layout in the kit and stay empty.
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/final.gds: $(BUILD)/gds.sum
+	klayout -zz -rd design=$(DESIGN) -rd def_file=$(BUILD)/final.def -rd lyt=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd empty='fake.*' -rd out=$@ -r flow/stream_gds.py \
+	  > $(BUILD)/logs/gds.log 2>&1 || { tail $(BUILD)/logs/gds.log; exit 1; }
+	@tail -1 $(BUILD)/logs/gds.log
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# PICTURE
+picture: $(BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=doc/layout.png openroad -no_splash -exit \
+	  flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail $(BUILD)/logs/picture.log; exit 1; }
+
+# SIGN-OFF
+# The whole run needs up to 40 GB at this size, so it runs alone and on fewer cores than the flow.
+SIGNOFF_JOBS ?= 4
+
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)
+	$(MAKE) --no-print-directory own-checks
 
 # CONTINUOUS INTEGRATION
 ci:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early
 

@@ -58,11 +58,12 @@ proc snap {value step rounding} {
   expr {[tcl::mathfunc::$rounding [expr {$value / $step - 1e-6}]] * $step}
 }
 
-# Macros go on the site grid, and their heights are counted in whole rows.
+# Macros go on the site grid across and on the M4 track grid upwards, since the router finds no
+# way into an M4 pin that lies between two tracks. Their heights are counted in whole rows.
 proc put_macro {name x y orientation} {
-  global core_x core_y site_width row_height
+  global core_x core_y site_width macro_pin_pitch
   set x [snap [expr {$core_x + $x}] $site_width ceil]
-  set y [snap [expr {$core_y + $y + 2e-6}] $row_height floor]
+  set y [snap [expr {$core_y + $y + 2e-6}] $macro_pin_pitch floor]
   place_macro -macro_name $name -orientation $orientation -location [list $x $y] -exact
 }
 
@@ -99,10 +100,11 @@ foreach name [macros_of fakeram7_64x28] {
 }
 
 # ROB banks as a 2 x 4 block west of centre. The columns stand back to back, so the west column's
-# pins face the output register and the east column's face extraction.
+# pins face the output register and the east column's face extraction. A narrow gap between the
+# banks keeps their M4 blockages apart and leaves the pins next to a bank's edge a way in.
 set banks [macros_of fakeram7_128x64]
-set bank_width [snap [width_of [lindex $banks 0]] $site_width ceil]
-set bank_height [snap [height_of [lindex $banks 0]] $row_height ceil]
+set bank_width [expr {[snap [width_of [lindex $banks 0]] $site_width ceil] + $macro_gap}]
+set bank_height [expr {[snap [height_of [lindex $banks 0]] $row_height ceil] + $macro_gap}]
 set rob_x [snap [expr {$core_width * 0.22}] $site_width ceil]
 set rob_y [expr {($core_height - 4 * $bank_height) / 2}]
 foreach name $banks index {0 1 2 3 4 5 6 7} {

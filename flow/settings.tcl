@@ -12,6 +12,8 @@ set core_aspect 1.1                 ;# width over height
 set core_margin 2.16
 set site_width 0.054
 set row_height 0.27
+set macro_pin_pitch 0.048           ;# M4 track pitch, on which every macro pin is centred
+set macro_gap 0.432                 ;# between ROB banks that would otherwise abut
 set macro_halo 2.16
 set min_row_height 14.0             ;# shorter row areas beside macros lose their taps
 set tap_distance 25
@@ -44,6 +46,25 @@ set sync_first_stage {*.meta[[$]*}  ;# first flop of every two-flop synchroniser
 # PLACEMENT
 set place_density 0.60
 
+# CLOCK TREE
+set port_buffer BUFx4_ASAP7_75t_SL     ;# clock ports and those under case analysis
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_skew_aim 60               ;# ps, against 80 allowed
+set macro_clock_buffer BUFx4_ASAP7_75t_SL
+set macro_clock_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set max_macro_offset 100.0          ;# ps early of the balanced arrival
+set macro_setup_reserve 40.0        ;# ps of setup kept at a macro's inputs when it clocks early
+set macro_hold_aim 25.0             ;# ps of hold at a macro's inputs that an early clock may buy
+set tap_search 150.0                ;# um from a macro clock pin to the trunk net it may hang on
+set hold_margin 10                  ;# ps
+
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
+set route_time_limit 5400           ;# s of detailed routing
+set eco_hold_margin 10              ;# ps, on extracted wires
+
+# FILL
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

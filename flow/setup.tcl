@@ -2,15 +2,31 @@ source flow/settings.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 # LIBRARIES
-set lib_dir $platform/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach lib [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_SS_nldm_*.lib.gz] {
-    read_liberty $lib
-  }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# A stage that repairs hold sets timing_corners to {SS FF} before it sources this file. The macros
+# have one typical view, which serves both corners.
+if {![info exists timing_corners]} {
+  set timing_corners SS
 }
-foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+}
+set lib_dir $platform/lib/NLDM
+set corner_libraries {}
+foreach corner $timing_corners {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      dict lappend corner_libraries $corner \
+        [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
+    }
+    dict lappend corner_libraries $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  foreach macro $macro_masters {
+    dict lappend corner_libraries $corner $lib_dir/$macro.lib
+  }
+  set scope [expr {[llength $timing_corners] > 1 ? [list -corner $corner] : {}}]
+  foreach library [dict get $corner_libraries $corner] {
+    read_liberty {*}$scope $library
+  }
 }
 
 # DESIGN

@@ -1,0 +1,175 @@
+# CLOCK TREE QUERIES
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc location_of {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc driver_of_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+# Output pins of every buffer and inverter of the tree that hangs from a net.
+proc tree_taps {net} {
+  set taps {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![regexp {^(BUF|INV|CKINV)} [$master getName]]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend taps $output
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $taps
+}
+
+# A place just outside the halo, level with the pin, on the macro's edge nearest the pin.
+proc beside_macro {iterm} {
+  global macro_halo
+  set box [[$iterm getInst] getBBox]
+  lassign [location_of $iterm] x y
+  set gap [ord::microns_to_dbu [expr {$macro_halo + 0.5}]]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set x [expr {[$box xMin] - $gap}]
+  } else {
+    set x [expr {[$box xMax] + $gap}]
+  }
+  list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+
+# Taps on the trunk, whose nets reach no register, so that a macro buffer on them leaves the
+# registers' arrivals alone.
+proc trunk_taps {net} {
+  set trunk {}
+  foreach tap [tree_taps $net] {
+    set leaf 0
+    foreach iterm [[$tap getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] findITerm SI] ne "NULL"} {
+        set leaf 1
+        break
+      }
+    }
+    if {!$leaf} {
+      lappend trunk $tap
+    }
+  }
+  return $trunk
+}
+
+proc distance {iterm other} {
+  lassign [location_of $iterm] x y
+  lassign [location_of $other] u v
+  expr {abs($x - $u) + abs($y - $v)}
+}
+
+proc nearest_tap {iterm taps} {
+  set best ""
+  foreach tap $taps {
+    if {[string match macro_clock* [[$tap getInst] getName]]} continue
+    set gap [distance $iterm $tap]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $tap
+      set best_gap $gap
+    }
+  }
+  return $best
+}
+
+# The tap within reach whose own arrival is nearest the wanted one.
+proc closest_tap {iterm taps wanted reach} {
+  set best ""
+  set limit [ord::microns_to_dbu $reach]
+  foreach tap $taps {
+    if {[string match macro_clock* [[$tap getInst] getName]]} continue
+    if {[distance $iterm $tap] > $limit} continue
+    set miss [expr {abs([pin_arrival [iterm_name $tap] SS] - $wanted)}]
+    if {$best eq "" || $miss < $best_miss} {
+      set best $tap
+      set best_miss $miss
+    }
+  }
+  if {$best eq ""} {
+    return [nearest_tap $iterm $taps]
+  }
+  return $best
+}
+
+# A macro clock buffer moves to the trunk net, and takes the size, whose arrival at its pin comes
+# nearest the target.
+proc place_macro_clock {buffer iterm taps target} {
+  global tap_search
+  set pin_name [iterm_name $iterm]
+  set input [buffer_input $buffer]
+  foreach attempt {1 2 3} {
+    set arrival [pin_arrival $pin_name SS]
+    set tap_arrival [pin_arrival [iterm_name [driver_of [$input getNet]]] SS]
+    set best [closest_tap $iterm $taps [expr {$tap_arrival + $target - $arrival}] $tap_search]
+    if {[$best getNet] eq [$input getNet]} break
+    $input disconnect
+    $input connect [$best getNet]
+    estimate_parasitics -placement
+  }
+  size_macro_clock $buffer $pin_name $target
+}
+
+proc size_macro_clock {buffer pin_name target} {
+  global macro_clock_sizes
+  set best_miss ""
+  foreach master $macro_clock_sizes {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    set miss [expr {abs([pin_arrival $pin_name SS] - $target)}]
+    if {$best_miss eq "" || $miss < $best_miss} {
+      set best_miss $miss
+      set best_master $master
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $best_master]
+}
+
+proc buffer_input {buffer} {
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+# Rising clock arrival at a pin at one corner, midway between early and late, in ps.
+proc pin_arrival {pin_name corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 [get_pins $pin_name] }
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at $pin_name: $text"
+  }
+  expr {($early + $late) / 2}
+}
+
+proc worst_slack {side args} {
+  set paths [find_timing_paths -path_delay $side {*}$args -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    return 1000.0
+  }
+  get_property [lindex $paths 0] slack
+}

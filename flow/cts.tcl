@@ -1,0 +1,180 @@
+set timing_corners {SS FF}
+source flow/setup.tcl
+read_sdc constraints/${design}_func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+source flow/clock_taps.tcl
+source flow/reports.tcl
+
+# CLOCK MUXES
+# Each clock's mux stands just inside the core beside its port, so that core_clk enters the tree
+# at the southwest corner and not where the placer left the mux, near the scan_clk pin. The mux
+# takes the SLVT cell, like the tree's buffers, to keep the insertion delay under 350 ps.
+set core [$block getCoreArea]
+set inset [ord::microns_to_dbu 1.0]
+set clock_of_root {}
+foreach port {core_clk mem_clk cfg_clk} {
+  set net [[$block findBTerm $port] getNet]
+  set mux [[lindex [$net getITerms] 0] getInst]
+  dict set clock_of_root [[[driver_of_inst $mux] getNet] getName] $port
+  $mux swapMaster [[ord::get_db] findMaster [regsub {_[RL]$} [[$mux getMaster] getName] _SL]]
+  set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin] + $inset), [$core xMax] - $inset - [[$mux getMaster] getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin] + $inset), [$core yMax] - $inset - [[$mux getMaster] getHeight])}]
+  $mux setLocation $x $y
+  puts "clock mux [$mux getName] of $port at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+}
+
+# PORT BUFFERS
+# Every input that reaches logic and every output gets a buffer at the edge. buffer_ports passes
+# by the clock ports and the inputs that the mode holds constant, so those take one by hand.
+buffer_ports
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max([$pin yMin], [$core yMin] + $inset), [$core yMax] - $inset)}]
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_buffer \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+detailed_placement
+
+# MUX INPUTS
+# The muxes' select and scan clock inputs are held constant in this mode, so repair passes their
+# nets by, though they now cross the core. They are repaired with the case analysis lifted.
+unset_case_analysis [get_ports {scan_mode scan_clk}]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {scan_mode scan_clk}]
+detailed_placement
+
+# MACRO CLOCK PINS
+# The tree builder puts macros on a tree of their own and clocks them well before the registers.
+# Their clock pins are taken off here and hung on the register tree once it stands.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
+      lappend macro_clocks [list $iterm [$iterm getNet] [dict get $clock_of_root [[$iterm getNet] getName]]]
+      $iterm disconnect
+    }
+  }
+}
+puts "[llength $macro_clocks] macro clock pins taken off the tree"
+
+# REGISTER TREES
+# Clock wires are estimated on M5, where the trunk runs, and not with the platform's value.
+set_wire_rc -clock -layer M5
+# The trees start at the muxes' outputs, since a tree from each port to its mux beside it only adds delay.
+clock_tree_synthesis -clk_nets [dict keys $clock_of_root] -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer -max_skew $clock_skew_aim -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# TRUNK RULE
+# Nets of the tree that reach no register carry the trunk, and get double width and spacing.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] findITerm SI] ne "NULL"} {
+      set leaf 1
+      break
+    }
+  }
+  if {!$leaf && [llength [$net getITerms]] > 1} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+puts "$trunk_nets trunk nets with the double rule"
+
+# MACRO CLOCK SCHEDULE
+# Each macro clock pin takes a buffer of its own beside it, hung first on the nearest trunk net.
+# An early clock moves setup slack from the paths into the macro to those out of it, and gains hold
+# at its inputs, whose hold time is 50 ps. The slacks are taken back to a pin at the balanced
+# arrival, and the aim either balances the two setup slacks or brings hold to 25 ps while 40 ps of
+# setup stay, within 0 to 100 ps. Aims under 5 ps are dropped. Each aim stays on its buffer as the
+# property clock_aim, in ps early, for the ECO.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/${design}_func.sdc
+set macro_buffers {}
+foreach entry $macro_clocks {
+  lassign $entry iterm root clock
+  set taps [trunk_taps $root]
+  $iterm connect [[nearest_tap $iterm $taps] getNet]
+  set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [iterm_name $iterm]] \
+    -buffer_name macro_clock -net_name macro_clock -location [beside_macro $iterm]]
+  lappend macro_buffers [list $iterm [[ord::get_db_block] findInst [get_full_name $buffer]] $taps $clock]
+}
+detailed_placement
+estimate_parasitics -placement
+
+set balanced {}
+foreach clock [lsort -unique [lmap entry $macro_clocks { lindex $entry 2 }]] {
+  foreach corner {SS FF} {
+    dict set balanced $clock $corner [mean_clock_arrival $clock $corner]
+  }
+}
+foreach entry $macro_buffers {
+  lassign $entry iterm buffer taps clock
+  set pin_name [iterm_name $iterm]
+  set inputs [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "direction == input"]
+  set late [expr {[pin_arrival $pin_name SS] - [dict get $balanced $clock SS]}]
+  set late_fast [expr {[pin_arrival $pin_name FF] - [dict get $balanced $clock FF]}]
+  set into [expr {[worst_slack max -to $inputs] - $late}]
+  set out_of [expr {[worst_slack max -from [get_pins $pin_name]] + $late}]
+  set hold [expr {[worst_slack min -to $inputs] + $late_fast}]
+  set for_setup [expr {($into - $out_of) / 2.0}]
+  set for_hold [expr {min($macro_hold_aim - $hold, $into - $macro_setup_reserve)}]
+  set aim [expr {min($max_macro_offset, max(0.0, $for_setup, $for_hold))}]
+  if {$aim < 5.0} {
+    set aim 0.0
+  }
+  odb::dbDoubleProperty_create $buffer clock_aim $aim
+  puts [format "macro clock %s: aim %.1f ps early; balanced setup in %.1f, out %.1f, hold in %.1f" \
+    $pin_name $aim $into $out_of $hold]
+}
+
+foreach entry $macro_buffers {
+  lassign $entry iterm buffer taps clock
+  set target [expr {[dict get $balanced $clock SS] - [[odb::dbDoubleProperty_find $buffer clock_aim] getValue]}]
+  place_macro_clock $buffer $iterm $taps $target
+}
+foreach entry $macro_buffers {
+  lassign $entry iterm buffer taps clock
+  puts [format "macro clock %s: %.1f ps early with %s on %s" [iterm_name $iterm] \
+    [expr {[dict get $balanced $clock SS] - [pin_arrival [iterm_name $iterm] SS]}] [[$buffer getMaster] getName] \
+    [[[buffer_input $buffer] getNet] getName]]
+}
+set_dont_touch [lmap entry $macro_buffers { [lindex $entry 1] getName }]
+
+# TIMING REPAIR
+# Port budgets now count from the tree's mean arrival. Setup is repaired at SS and hold at both
+# corners, with a small margin for the routed wires.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 8
+detailed_placement
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_spread
+report_stage_summary
+
+write_db $build_dir/7_cts.odb

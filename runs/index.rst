@@ -1,0 +1,26 @@
+====
+Runs
+====
+
+Each run that decided something has a record here. WNS is setup on core_clk at SS and hold the
+worst of both corners and, from the first sign-off on, of both modes, in ps. The flow's own runs
+time with estimated wires up to global route and with extracted wires after it, and the sign-off
+runs with their own extraction. DRC counts the router's markers, or for a sign-off the deck's
+markers outside the rules that stock blocks break too. Area is cells, taps and macros over the
+core.
+
+==================  =======================  ==================  =====  ===  ===========  ========  ===  ====  ========================
+Run                 Stage reached            Record              WNS    TNS  Hold WNS     Overflow  DRC  Area  Source
+==================  =======================  ==================  =====  ===  ===========  ========  ===  ====  ========================
+synthesis, 32 deep  placement                place_depth16       +56.6  --   --           --        --   --    commit 1f61149
+placement, 16 deep  placement                place_depth16       +45.2  0    +18.3 ideal  0         --   59%   commit 4130b52
+first route         detailed route, stopped  route_pin_access    +28.0  0    +10.3        0         --   60%   uncommitted working tree
+second route        detailed route           route_rob_grid      +33.0  0    +10.8        0         47   60%   uncommitted working tree
+third route         GDS after ECO            route_clean         +53.4  0    +14.0        0         0    60%   uncommitted working tree
+first sign-off      20 checks, then killed   signoff_first       +59.8  0    -93.5        --        0    60%   uncommitted working tree
+fourth route        GDS after ECO            route_port_buffers  +16.9  0    +10.5        0         0    60%   uncommitted working tree
+sign-off of fixes   8 checks                 signoff_fixes       +29.2  0    +10.7        --        --   60%   uncommitted working tree
+==================  =======================  ==================  =====  ===  ===========  ========  ===  ====  ========================
+
+The first synthesis, with 32-entry sort windows, was placed before the windows were cut to 16
+entries. Every run from the first route on is uncommitted work on top of commit 4130b52.
