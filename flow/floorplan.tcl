@@ -3,7 +3,8 @@ read_sdc constraints/${design}_func.sdc
 set block [ord::get_db_block]
 
 # OUTLINE
-# The core holds the synthesised cells and the macros at the starting utilisation, at 1.1:1.
+# The outline is frozen. It was sized to hold the cells and macros of the trial synthesis at the
+# starting utilisation, at 1.1:1, and a later netlist only changes the utilisation printed here.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -16,13 +17,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilisation}]
-set rows [expr {int(ceil(sqrt($core_area / $core_aspect) / $row_height))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" \
-  $cell_area $macro_area $core_width $core_height]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set utilisation [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, utilisation %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * $utilisation}]]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

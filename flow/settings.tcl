@@ -9,6 +9,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
 # FLOORPLAN
 set core_utilisation 0.53
 set core_aspect 1.1                 ;# width over height
+set core_sites 3887                 ;# frozen outline, 209.898 um
+set core_rows 707                   ;# frozen outline, 190.890 um
 set core_margin 2.16
 set site_width 0.054
 set row_height 0.27
