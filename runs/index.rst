@@ -18,9 +18,11 @@ first route         detailed route, stopped  route_pin_access    +28.0  0    +10
 second route        detailed route           route_rob_grid      +33.0  0    +10.8        0         47   60%   uncommitted working tree
 third route         GDS after ECO            route_clean         +53.4  0    +14.0        0         0    60%   uncommitted working tree
 first sign-off      20 checks, then killed   signoff_first       +59.8  0    -93.5        --        0    60%   uncommitted working tree
-fourth route        GDS after ECO            route_port_buffers  +16.9  0    +10.5        0         0    60%   uncommitted working tree
-sign-off of fixes   8 checks                 signoff_fixes       +29.2  0    +10.7        --        --   60%   uncommitted working tree
+fourth route        GDS after ECO            route_port_buffers  +16.9  0    +10.5        0         0    60%   commit 38a5f67        
+sign-off of fixes   8 checks                 signoff_fixes       +29.2  0    +10.7        --        --   60%   commit 38a5f67        
 ==================  =======================  ==================  =====  ===  ===========  ========  ===  ====  ========================
 
 The first synthesis, with 32-entry sort windows, was placed before the windows were cut to 16
-entries. Every run from the first route on is uncommitted work on top of commit 4130b52.
+entries. The first three routes and the first sign-off ran on uncommitted flow scripts on top of
+commit 4130b52. The fourth route ran on the working tree from which commit 38a5f67
+was made, and the frozen outline of 6591003 rebuilds the same die.
