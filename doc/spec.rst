@@ -240,6 +240,15 @@ the rows opened by every earlier request except the one being issued.
 output register. Ages saturate at 255, so an entry that has waited 255 cycles
 is aged under any ``age_limit``.
 
+A request that continues an entry always merges into it, unless that entry is
+moved into the output register in the cycle of the compare.
+
+Because ``in_ready`` falls when fewer than two entries are free, a full window
+holds ``WINDOW_DEPTH`` - 1 entries. These are the oldest requests that are
+neither issued nor presented. A request reaches the window a few cycles after
+an entry is freed, so a choice made during a steady drain may miss the one or
+two newest requests.
+
 Issue and tracker
 -----------------
 

@@ -10,6 +10,7 @@ module gather_engine_tb;
   localparam bit [5:0] RegAgeLimit   = 6'h05;
   localparam bit [5:0] RegScratch    = 6'h06;
   localparam bit [5:0] RegCommands   = 6'h08;
+  localparam bit [5:0] RegMerges     = 6'h0E;
   localparam bit [5:0] RegRowHits    = 6'h0F;
   localparam bit [5:0] RegStall      = 6'h10;
   localparam bit [31:0] IdValue      = 32'h4745_0100;
@@ -1364,7 +1365,10 @@ module gather_engine_tb;
   endtask
 
   // REQUEST ORDER
-  // With the default BANK_MAP the bank is line bits [9:7] and the row line bits [23:10].
+  // With the default BANK_MAP the bank is line bits [9:7] and the row line bits [23:10]. A window of 16 entries
+  // takes no request while fewer than two are free.
+  localparam int WindowEntries = 15;
+
   function automatic bit [36:0] bank_aligned(longint unsigned words);
     bit [36:0] base;
     base = allocate(words + 8192, 0);
@@ -1378,10 +1382,12 @@ module gather_engine_tb;
     return 1'b0;
   endfunction
 
-  // Oldest waiting entry that hits the rows open after the first `upto` requests, else the oldest.
-  function automatic int policy_pick(bit [33:0] waiting[$], bit [33:0] log[$], int upto, bit hits_first);
+  // Oldest of the first `entries` waiting lines that hits the rows open after the first `upto` requests, else the
+  // oldest.
+  function automatic int policy_pick(bit [33:0] waiting[$], bit [33:0] log[$], int upto, bit hits_first,
+                                     int entries);
     if (hits_first)
-      foreach (waiting[i])
+      for (int i = 0; i < waiting.size() && i < entries; i++)
         if (is_hit(waiting[i], log, upto))
           return i;
     return 0;
@@ -1394,9 +1400,10 @@ module gather_engine_tb;
     return 8192 + 8 * b++;
   endfunction
 
-  // Row-pointer lines: every vertex has its own line except a run of consecutive vertices at the end.
-  task automatic order_rows(input int group, input int run, output bit [127:0] word, output bit [33:0] hold_from,
-                            output bit [33:0] lines[$]);
+  // Row-pointer lines: every vertex has its own line except a run of consecutive vertices at the end. The first 64
+  // lines open row 0 of the other banks, and the window lines alternate in pairs between rows 1 and 2 of `bank`.
+  task automatic order_rows(input int group, input int run, input int bank, output bit [127:0] word,
+                            output bit [33:0] hold_from, output bit [33:0] lines[$]);
     bit [63:0] ids[$];
     bit [36:0] fbase;
     bit [36:0] rpbase;
@@ -1406,13 +1413,17 @@ module gather_engine_tb;
     a = 0;
     b = 0;
     for (int i = 0; i < 64; i++)
-      ids.push_back(64'(1024 * (1 + i % 7) + 8 * (i / 7)));
-    for (int m = 0; m < group; m++)
-      ids.push_back(64'(group_offset(m, a, b)));
+      ids.push_back(64'(1024 * ((bank + 1 + i % 7) % 8) + 8 * (i / 7)));
+    for (int m = 0; m < group; m++) begin
+      if ((m / 2) % 2 == 0)
+        ids.push_back(64'(8192 + 1024 * bank + 8 * a++));
+      else
+        ids.push_back(64'(16384 + 1024 * bank + 8 * b++));
+    end
     for (int i = 0; i < run; i++)
-      ids.push_back(64'(8 * a + i));
+      ids.push_back(64'(8192 + 1024 * bank + 8 * a + i));
     fbase = write_frontier(ids);
-    rpbase = bank_aligned(8192 + 1024 + 8);
+    rpbase = bank_aligned(3 * 8192 + 8);
     lines.delete();
     foreach (ids[i]) begin
       write_word(rpbase + 37'(ids[i]), 64'd0);
@@ -1422,6 +1433,43 @@ module gather_engine_tb;
         lines.push_back(line);
     end
     hold_from = 34'(rpbase >> 3);
+    word = make_command(fbase, rpbase, allocate(64, 0), ids.size());
+  endtask
+
+  // Continued requests: 32 straddled pairs take the 64 tags and two single lines follow. Each later line holds the
+  // pairs of two consecutive vertices, whose requests must merge because the window is stalled or full when they
+  // arrive.
+  task automatic order_merges(input int pairs, output bit [127:0] word, output bit [33:0] hold_from,
+                              output bit [33:0] lines[$]);
+    bit [63:0] ids[$];
+    bit [36:0] fbase;
+    bit [36:0] rpbase;
+    bit [33:0] first_line;
+    for (int k = 0; k < 32; k++)
+      ids.push_back(64'(16 * k + 7));
+    for (int k = 0; k < 2; k++)
+      ids.push_back(64'(512 + 16 * k));
+    for (int p = 0; p < pairs; p++) begin
+      ids.push_back(64'(1024 + 16 * p + p % 6));
+      ids.push_back(64'(1024 + 16 * p + p % 6 + 1));
+    end
+    fbase = write_frontier(ids);
+    rpbase = bank_aligned(1024 + 16 * pairs + 8);
+    first_line = 34'(rpbase >> 3);
+    lines.delete();
+    foreach (ids[i]) begin
+      write_word(rpbase + 37'(ids[i]), 64'd0);
+      write_word(rpbase + 37'(ids[i]) + 37'd1, 64'd0);
+    end
+    for (int k = 0; k < 32; k++) begin
+      lines.push_back(first_line + 34'(2 * k));
+      lines.push_back(first_line + 34'(2 * k + 1));
+    end
+    for (int k = 0; k < 2; k++)
+      lines.push_back(first_line + 34'(64 + 2 * k));
+    for (int p = 0; p < pairs; p++)
+      lines.push_back(first_line + 34'(128 + 2 * p));
+    hold_from = first_line;
     word = make_command(fbase, rpbase, allocate(64, 0), ids.size());
   endtask
 
@@ -1469,24 +1517,27 @@ module gather_engine_tb;
   endtask
 
   // Holds the lines of one level until all 64 tags are out and the window has filled behind them, then returns
-  // one line every few cycles and checks the order in which the window gives up its entries.
+  // one line every few cycles and checks the order in which the window gives up its entries. A negative `merges`
+  // leaves the merge count unchecked.
   task automatic order_phase(input bit [127:0] word, input bit [33:0] hold_from, input bit [33:0] lines[$],
                              input bit hits_first, input int steps, input int slack, input real stall_ns,
-                             input string label);
+                             input int merges, input string label);
     int        start;
     int        held;
     int        position;
     int        pick;
-    int        alternate;
     int        wrong;
     int        hits_model;
     bit [31:0] hits_before;
     bit [31:0] hits_after;
+    bit [31:0] merges_before;
+    bit [31:0] merges_after;
     bit [33:0] waiting[$];
     int        found[$];
     real       limit;
     string     rows;
 
+    reg_read(RegMerges, 4'hF, 1'b1, merges_before);
     start = request_log.size();
     mem_hold_from = hold_from;
     mem_hold_region = 1'b1;
@@ -1517,6 +1568,7 @@ module gather_engine_tb;
     wait_idle(40000.0, label);
     mem_rsp_spacing = 0;
     reg_read(RegRowHits, 4'hF, 1'b1, hits_after);
+    reg_read(RegMerges, 4'hF, 1'b1, merges_after);
 
     // replay the drain against the policy
     waiting = lines;
@@ -1534,30 +1586,33 @@ module gather_engine_tb;
       end
       position = found[0];
       if (held > 64 && held - 64 <= steps) begin
-        pick = policy_pick(waiting, request_log, i - 1, hits_first);
-        alternate = policy_pick(waiting, request_log, i - 2, hits_first);
-        if (position != pick && position != alternate) begin
+        // A line that arrives in the last few cycles before a choice may not be in the window yet.
+        pick = policy_pick(waiting, request_log, i - 1, hits_first, WindowEntries);
+        if (position != pick && position != policy_pick(waiting, request_log, i - 1, hits_first, WindowEntries - 1) &&
+            position != policy_pick(waiting, request_log, i - 1, hits_first, WindowEntries - 2)) begin
           wrong++;
           if (wrong > slack)
-            fail($sformatf("%s: drain step %0d took line %h (entry %0d of %0d waiting), policy gives %h or %h", label,
-                           held - 64, request_log[i], position, waiting.size(), waiting[pick], waiting[alternate]));
+            fail($sformatf("%s: drain step %0d took line %h (entry %0d of %0d waiting), policy gives %h", label,
+                           held - 64, request_log[i], position, waiting.size(), waiting[pick]));
         end
       end
       if (held > 64 && is_hit(request_log[i], request_log, i - 1))
         hits_model++;
       if (held >= 64)
-        rows = {rows, (request_log[i][9:7] != 3'd0) ? "." : request_log[i][10] ? "B" : "A"};
+        rows = {rows, $sformatf("%0d", (request_log[i] - hold_from) >> 10)};
       waiting.delete(position);
       held++;
     end
     if (waiting.size() != 0)
       fail($sformatf("%s: %0d lines never requested", label, waiting.size()));
-    $display("%s: %0d lines, drained as %s, row hits %0d (replay %0d)", label, held, rows, hits_after - hits_before,
-             hits_model);
+    $display("%s: %0d lines, drained as %s, row hits %0d (replay %0d), merges %0d", label, held, rows,
+             hits_after - hits_before, hits_model, merges_after - merges_before);
     // The entry on offer at the release was chosen before the stall, so its hit may come on top of the replay.
     if (steps >= 64 && (hits_after - hits_before < hits_model || hits_after - hits_before > hits_model + 1))
       fail($sformatf("%s: row_hits rose by %0d over the drain, the replay gives %0d", label, hits_after - hits_before,
                      hits_model));
+    if (merges >= 0 && merges_after - merges_before != 32'(merges))
+      fail($sformatf("%s: merges rose by %0d, expected %0d", label, merges_after - merges_before, merges));
   endtask
 
   task automatic test_order();
@@ -1567,29 +1622,36 @@ module gather_engine_tb;
     mem_latency_ps = 60000;
     mem_reorder = 1;
 
-    // level 1, open rows first
+    // level 1, open rows first, in a low and a high bank
     reg_write(RegAgeLimit, 4'h1, 32'hFF);
-    order_rows(32, 0, word, hold_from, lines);
-    order_phase(word, hold_from, lines, 1'b1, 64, 2, 60.0, "rows by hit");
+    order_rows(32, 0, 2, word, hold_from, lines);
+    order_phase(word, hold_from, lines, 1'b1, 64, 0, 60.0, -1, "rows by hit, bank 2");
+    order_rows(32, 0, 5, word, hold_from, lines);
+    order_phase(word, hold_from, lines, 1'b1, 64, 0, 60.0, -1, "rows by hit, bank 5");
 
     // level 1, every entry aged, with a run of consecutive vertices arriving one by one
     reg_write(RegAgeLimit, 4'h1, 32'h02);
-    order_rows(40, 7, word, hold_from, lines);
-    order_phase(word, hold_from, lines, 1'b0, 64, 0, 60.0, "rows by age");
+    order_rows(40, 7, 0, word, hold_from, lines);
+    order_phase(word, hold_from, lines, 1'b0, 64, 0, 60.0, -1, "rows by age");
+
+    // level 1, oldest first, every stalled entry continued once
+    reg_write(RegAgeLimit, 4'h1, 32'h00);
+    order_merges(40, word, hold_from, lines);
+    order_phase(word, hold_from, lines, 1'b0, 200, 0, 60.0, 40, "merges");
 
     // level 2, open rows first
     reg_write(RegAgeLimit, 4'h1, 32'hFF);
     order_columns(32, 0, word, hold_from, lines);
-    order_phase(word, hold_from, lines, 1'b1, 64, 2, 60.0, "columns by hit");
+    order_phase(word, hold_from, lines, 1'b1, 64, 2, 60.0, -1, "columns by hit");
 
     // level 2, held long enough for every age to saturate
     order_columns(32, 0, word, hold_from, lines);
-    order_phase(word, hold_from, lines, 1'b0, 12, 0, 400.0, "columns saturated");
+    order_phase(word, hold_from, lines, 1'b0, 12, 0, 400.0, -1, "columns saturated");
 
     // level 2, small age limit, adjacent lists arriving one by one
     reg_write(RegAgeLimit, 4'h1, 32'h02);
     order_columns(40, 6, word, hold_from, lines);
-    order_phase(word, hold_from, lines, 1'b0, 64, 0, 60.0, "columns by age");
+    order_phase(word, hold_from, lines, 1'b0, 64, 0, 60.0, -1, "columns by age");
     reg_write(RegAgeLimit, 4'h1, 32'h40);
     check_idle_registers();
   endtask
