@@ -9,8 +9,9 @@ row-pointer pair, then the column indices of its neighbour list, and it
 returns the lists in command order, two 64-bit indices per core cycle.
 
 The block is hardened flat as ``gather_engine`` in ASAP7 for 1.0 GHz at SS
-(0.63 V, 100 C) with OCV. It holds about 50,000 standard cells and 19 SRAM
-macros. We keep one level because the dependent loop and the reorder buffer's
+(0.63 V, 100 C) with OCV. It was planned at about 50,000 standard cells and
+holds 19 SRAM macros. The trial synthesis gave 102,034 cells, and the routed
+layout holds 113,894. We keep one level because the dependent loop and the reorder buffer's
 crossbar both span the block, and a partition boundary would only add budgets
 to the paths that are hardest to close.
 
@@ -398,16 +399,24 @@ cycles, which is why the bypass is kept short. The stages are, in order:
 5. the level-2 request taken by the window, with its merge compare
    (``sort_window``).
 
-The table holds the stages whose cycle counts are fixed.
+The table gives the cycles of each unit as the unit simulations of the RTL
+showed them, counted from the cycle in which the line's beat is read and the
+line is popped (C0).
 
-=====  ===========  ===========  =============================================
-Stage  Unit         Core cycles  Work
-=====  ===========  ===========  =============================================
-1      rsp_extract  1            regfile read of the beat, data valid in the
-                                 next cycle
-all    all          at most 5    pair leaving the FIFO to its first level-2
-                                 request in the window
-=====  ===========  ===========  =============================================
+===========  ===========  ====================================================
+Unit         Core cycles  Work
+===========  ===========  ====================================================
+rsp_extract  3            regfile read and pop (C0), beat at the queue head
+                          (C1), pair words picked, ``pair_valid`` (C3)
+addr_gen     2            column word and degree registered (C4), first chunk
+                          in the allocation register with ``in_valid`` to the
+                          level-2 window (C5)
+===========  ===========  ====================================================
+
+The request is offered to the window five cycles after the pop. The window
+then takes two more cycles (its compare and write stages) before the entry
+can be chosen. A straddled pair needs one cycle more, for the read of its
+stored half.
 
 The loop starts at the data read. The line's tracker record has been read
 before it, one line ahead.
