@@ -20,6 +20,7 @@ third route         GDS after ECO            route_clean         +53.4  0    +14
 first sign-off      20 checks, then killed   signoff_first       +59.8  0    -93.5        --        0    60%   uncommitted working tree
 fourth route        GDS after ECO            route_port_buffers  +16.9  0    +10.5        0         0    60%   commit 38a5f67        
 sign-off of fixes   8 checks                 signoff_fixes       +29.2  0    +10.7        --        --   60%   commit 38a5f67        
+final by groups     13 checks, IR fails      signoff_groups      --     --   --           --        --   60%   commit 6591003        
 ==================  =======================  ==================  =====  ===  ===========  ========  ===  ====  ========================
 
 The first synthesis, with 32-entry sort windows, was placed before the windows were cut to 16
