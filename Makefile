@@ -92,7 +92,7 @@ signoff: finish
 
 # CONTINUOUS INTEGRATION
 ci:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci_function
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory check-floorplan

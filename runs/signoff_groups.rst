@@ -40,4 +40,5 @@ grid with their own connection to M8, then ``--only power,ir`` again.
 
 The checks equiv, rtl, gatesim, sdc, constrained, exceptions, clocks and record have not been run on
 the final layout. The goals need the bench's figures, which only a run that includes the bench
-has; the bench's workload run gives 2.000 elements per cycle and 3.82 useful indices per line.
+has. ``--only design,bench,goals`` passed both goals (2.000 elements per cycle, 3.821 useful
+indices per line), and CI now judges the goals with the bench.
