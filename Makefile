@@ -84,10 +84,12 @@ picture: $(BUILD)/final.def
 
 # SIGN-OFF
 # The whole run needs up to 40 GB at this size, so it runs alone and on fewer cores than the flow.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
 signoff: finish
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory own-checks
 
 # CONTINUOUS INTEGRATION
