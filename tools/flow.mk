@@ -128,3 +128,15 @@ equivalence: $(BUILD)/6_place.odb $(BUILD)/synth.v
 	  "report_json: report.json" > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > log.txt 2>&1; status=$$?; tail -5 log.txt; exit $$status
 
+
+# IR DROP ESTIMATE
+# The flow's own static drop estimate of a saved stage (default the final layout), for designing
+# the power grid; the sign-off figure comes from the sign-off run. IR_INPUT picks another stage.
+IR_INPUT ?= $(BUILD)/final.odb
+IR_OUT ?= $(BUILD)/ir_estimate
+
+.PHONY: ir-estimate
+ir-estimate: $(IR_INPUT)
+	$(LAYOUT_ENV) FLOW_INPUT=$(IR_INPUT) FLOW_SDC=$(SDC_FUNC) FLOW_IR_OUT=$(IR_OUT) $(LAYPNR) \
+	  -log $(BUILD)/logs/ir_estimate.log flow/ir_estimate.tcl > /dev/null || { tail -20 $(BUILD)/logs/ir_estimate.log; exit 1; }
+	@grep -E '^drop' $(BUILD)/logs/ir_estimate.log | sort -k1,2 -s
