@@ -23,10 +23,10 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_stage_summary
 report_shift_hold
 
-# ECO ROUND
-# The last setup, hold, slew and capacitance misses on the extracted wires are repaired in one
-# round. Cells that do not change stay where they are, and only the nets whose pins changed or
-# moved are routed again.
+# ECO
+# The last setup, hold, slew and capacitance misses on the extracted wires are repaired in rounds.
+# Cells that do not change stay where they are, and only the nets whose pins changed or moved are
+# routed again.
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
@@ -61,41 +61,75 @@ foreach inst [$block getInsts] {
 }
 
 # TIMING REPAIR
-repair_design
-repair_timing -setup -repair_tns 100 -few_cells
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -max_buffer_percent 8
-detailed_placement
-global_connect
+# A round repairs slew, capacitance, setup and hold, legalises the new and changed cells, and routes
+# again only the nets whose pins changed or moved. Those routes can come out longer than the
+# estimate that repair worked from (a wire that must pass a macro's strap stack), so the round
+# repeats, at most eco_rounds times, while the extracted wires still show a slew, capacitance,
+# setup or hold miss. Each round's figures are in the log.
+proc eco_misses {} {
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  set setup [worst_slack max]
+  set hold [worst_slack min]
+  puts [format "eco misses: slew %d, capacitance %d, setup wns %.1f, hold wns %.1f" $slew $cap $setup $hold]
+  expr {$slew + $cap + ($setup < 0) + ($hold < 0)}
+}
 
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]
-      || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
+proc eco_round {round} {
+  global eco_hold_margin build_dir signal_layers route_time_limit platform before
+  set block [ord::get_db_block]
+  if {$round > 1} {
+    set before {}
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    global_route -start_incremental
+  }
+  repair_design
+  repair_timing -setup -repair_tns 100 -few_cells
+  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -max_buffer_percent 8
+  detailed_placement
+  global_connect
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]
+        || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
       }
     }
   }
-}
-puts "ECO touches [dict size $touched] nets"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  puts "ECO round $round touches [dict size $touched] nets"
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
+  global_route -end_incremental
+  if {[dict size $touched]} {
+    detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+      -top_routing_layer [lindex [split $signal_layers -] 1] -droute_time_limit $route_time_limit -verbose 1
+  }
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 }
-global_route -end_incremental
-if {[dict size $touched]} {
-  detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] -droute_time_limit $route_time_limit -verbose 1
+
+set eco_rounds 3
+set round 1
+eco_round $round
+while {[eco_misses] && $round < $eco_rounds} {
+  incr round
+  eco_round $round
 }
 check_antennas -report_file $build_dir/eco_antenna.rpt
 
 # REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+eco_misses
 report_stage_summary
 report_shift_hold
 
