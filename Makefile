@@ -88,9 +88,10 @@ picture: $(BUILD)/final.def
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
+# The own checks run whatever the verdict, and the target fails if either fails.
 signoff: finish
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
-	$(MAKE) --no-print-directory own-checks
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN); \
+	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # CONTINUOUS INTEGRATION
 ci:
