@@ -17,7 +17,11 @@ Placement and pins
   it. The block's tree is balanced to at most 350 ps of insertion from that
   port, the figure to which the neighbours' trees are balanced.
 - Signals use M1 to M7. M8 and M9 carry power only, and the supply pins are on
-  M9, so the top's mesh joins the block from above.
+  M9, so the top's mesh joins the block from above. The pins are 1.6 um VDD
+  and VSS straps in pairs at a 10.8 um pitch, running the core's height.
+- The block's own static drop at SS, fed over all its M9 pins, is 1.84% on VDD
+  and 1.46% on VSS (``runs/signoff_whole.rst``). The two levels' drops add, so
+  the top has 1.1% of the 3% per rail left for its own grid and bumps.
 
 Clocks and budgets
 ------------------

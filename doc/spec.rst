@@ -739,9 +739,28 @@ The grid has M1 and M2 rails, sparse M5 and M6 straps and a mesh on M7, M8 and
 M9. M8 and M9 carry power only, and the block's power pins are on M9. Signals
 route on M1 to M7.
 
+=====  ==============================  ==========================================
+Layer  Core grid                       Over each macro and its 1 um halo
+=====  ==============================  ==========================================
+M1-M2  rails along the rows            (none; the macros block M1 to M4)
+M5     0.12 um straps, 10.8 um pitch   0.12 um straps, 2.16 um pitch, to M4 pins
+M6     0.288 um straps, 10.8 um pitch  0.288 um straps, 1.35 um pitch
+M7     0.544 um straps, 10.8 um pitch  0.544 um straps, 2.16 um pitch, to M8
+M8     1.6 um straps, 5.6 um pitch     (core grid passes over)
+M9     1.6 um straps, 10.8 um pitch,   (core grid passes over)
+       the block's supply pins
+=====  ==============================  ==========================================
+
+The pitch is that of a VDD and VSS pair. The macros' supply pins run along M4,
+and a narrow macro (a 6 um wide regfile, a 6 um tall tracker bank) falls
+between two core straps on M7, so each macro has its own stack of straps up to
+M8, and M8 is dense enough that a VDD and a VSS strap cross every macro.
+
 Static IR drop must stay within 3% per rail at SS, which is 18.9 mV at 0.63 V.
 For this analysis the 256x64 macros take 1.5 mW each and the other 15 macros
-1.0 mW each, 21 mW in all.
+1.0 mW each, 21 mW in all. The sign-off command adds these figures to each
+macro's Liberty power under the workload, so its analysis carries 90 mW of
+macro power; the grid meets the limit with that.
 
 Scan
 ====

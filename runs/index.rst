@@ -21,6 +21,8 @@ first sign-off      20 checks, then killed   signoff_first       +59.8  0    -93
 fourth route        GDS after ECO            route_port_buffers  +16.9  0    +10.5        0         0    60%   commit 38a5f67        
 sign-off of fixes   8 checks                 signoff_fixes       +29.2  0    +10.7        --        --   60%   commit 38a5f67        
 final by groups     13 checks, IR fails      signoff_groups      --     --   --           --        --   60%   commit 6591003        
+fifth route         GDS after ECO            power_grid          +3.2   0    +2.8         0         0    60%   commit 686ed99        
+first whole run     all checks               signoff_whole       +3.6   0    +1.5         --        0    60%   commit 686ed99        
 ==================  =======================  ==================  =====  ===  ===========  ========  ===  ====  ========================
 
 The first synthesis, with 32-entry sort windows, was placed before the windows were cut to 16
