@@ -41,42 +41,51 @@ setup path into it.
 ===========================================  ========  ===========  ====================  ======  =========  ============
 Endpoint                                     Clock     Offset (ps)  Path                  Corner  With (ps)  Without (ps)
 ===========================================  ========  ===========  ====================  ======  =========  ============
-u_addr_gen.u_table_end.u_macro/clk           core_clk  -16.3        hold to wd_in[0]      SS      99.6       82.4
-u_addr_gen.u_table_start.u_macro/clk         core_clk  -17.2        hold to wd_in[31]     SS      92.7       74.7
-u_line_tracker.g_bank[0].u_bank.u_macro/clk  core_clk  -2.7         hold to wd_in[9]      SS      103.3      100.4
-u_line_tracker.g_bank[1].u_bank.u_macro/clk  core_clk  -2.9         hold to wd_in[9]      SS      104.0      101.0
-u_req_fifo.u_ram.u_macro/wclk                core_clk  -17.1        hold to waddr_in[3]   SS      113.1      95.1
-u_req_fifo.u_ram.u_macro/rclk                mem_clk   2.4          setup to ren_in       SS      316.5      314.2
-u_rob.g_bank[0].u_ram.u_macro/clk            core_clk  1.5          setup to addr_in[3]   SS      179.2      177.7
-u_rob.g_bank[1].u_ram.u_macro/clk            core_clk  -20.6        hold to wd_in[39]     SS      107.2      85.5
-u_rob.g_bank[2].u_ram.u_macro/clk            core_clk  1.0          setup to addr_in[4]   SS      184.6      183.7
-u_rob.g_bank[3].u_ram.u_macro/clk            core_clk  -16.6        hold to wd_in[42]     SS      107.2      89.8
-u_rob.g_bank[4].u_ram.u_macro/clk            core_clk  -0.7         hold to wd_in[26]     SS      119.1      118.3
-u_rob.g_bank[5].u_ram.u_macro/clk            core_clk  -13.4        hold to wd_in[11]     SS      108.2      94.1
-u_rob.g_bank[6].u_ram.u_macro/clk            core_clk  -2.5         hold to wd_in[26]     SS      94.4       91.8
-u_rob.g_bank[7].u_ram.u_macro/clk            core_clk  -14.6        hold to wd_in[46]     SS      100.4      85.1
-u_rsp_extract.u_table_end.u_macro/clk        core_clk  -0.1         hold to addr_in[4]    SS      101.6      101.5
-u_rsp_extract.u_table_start.u_macro/clk      core_clk  0.1          setup to ce_in        SS      223.8      223.7
-u_rsp_fifo.g_ram[0].u_ram.u_macro/wclk       mem_clk   13.2         setup to wen_in       SS      499.3      487.0
-u_rsp_fifo.g_ram[0].u_ram.u_macro/rclk       core_clk  -25.6        hold to raddr_in[3]   SS      80.9       54.1
-u_rsp_fifo.g_ram[1].u_ram.u_macro/wclk       mem_clk   7.9          setup to waddr_in[5]  SS      434.6      427.2
-u_rsp_fifo.g_ram[1].u_ram.u_macro/rclk       core_clk  -27.1        hold to raddr_in[5]   SS      104.0      75.4
-u_rsp_fifo.g_ram[2].u_ram.u_macro/wclk       mem_clk   9.0          setup to waddr_in[5]  SS      425.0      416.7
-u_rsp_fifo.g_ram[2].u_ram.u_macro/rclk       core_clk  -29.6        hold to raddr_in[5]   SS      116.4      85.3
-u_rsp_fifo.g_ram[3].u_ram.u_macro/wclk       mem_clk   9.6          setup to waddr_in[5]  SS      423.4      414.4
-u_rsp_fifo.g_ram[3].u_ram.u_macro/rclk       core_clk  -33.4        hold to raddr_in[5]   SS      122.7      87.5
+u_addr_gen.u_table_end.u_macro/clk           core_clk  -17.0        hold to wd_in[0]      SS      101.3      83.4
+u_addr_gen.u_table_start.u_macro/clk         core_clk  -18.0        hold to wd_in[17]     SS      99.8       80.9
+u_line_tracker.g_bank[0].u_bank.u_macro/clk  core_clk  -5.2         hold to wd_in[9]      SS      113.4      107.9
+u_line_tracker.g_bank[1].u_bank.u_macro/clk  core_clk  -5.4         hold to wd_in[9]      SS      114.5      108.8
+u_req_fifo.u_ram.u_macro/wclk                core_clk  -19.0        hold to waddr_in[0]   SS      134.8      114.7
+u_req_fifo.u_ram.u_macro/rclk                mem_clk   2.2          setup to ren_in       SS      307.1      305.1
+u_rob.g_bank[0].u_ram.u_macro/clk            core_clk  1.1          setup to addr_in[3]   SS      169.3      168.2
+u_rob.g_bank[1].u_ram.u_macro/clk            core_clk  -7.0         hold to wd_in[12]     SS      95.9       88.5
+u_rob.g_bank[2].u_ram.u_macro/clk            core_clk  0.6          setup to we_in        SS      177.2      176.6
+u_rob.g_bank[3].u_ram.u_macro/clk            core_clk  -1.4         hold to wd_in[30]     SS      92.8       91.4
+u_rob.g_bank[4].u_ram.u_macro/clk            core_clk  -1.1         hold to wd_in[52]     SS      124.2      123.0
+u_rob.g_bank[5].u_ram.u_macro/clk            core_clk  -16.5        hold to wd_in[11]     SS      109.5      92.1
+u_rob.g_bank[6].u_ram.u_macro/clk            core_clk  -3.2         hold to wd_in[37]     SS      97.4       94.1
+u_rob.g_bank[7].u_ram.u_macro/clk            core_clk  -2.6         hold to wd_in[41]     SS      94.4       91.7
+u_rsp_extract.u_table_end.u_macro/clk        core_clk  -0.9         hold to addr_in[4]    SS      118.8      117.9
+u_rsp_extract.u_table_start.u_macro/clk      core_clk  -0.5         hold to addr_in[0]    SS      111.2      110.7
+u_rsp_fifo.g_ram[0].u_ram.u_macro/wclk       mem_clk   12.7         setup to wen_in       SS      485.3      473.4
+u_rsp_fifo.g_ram[0].u_ram.u_macro/rclk       core_clk  -26.6        hold to raddr_in[3]   SS      84.1       56.1
+u_rsp_fifo.g_ram[1].u_ram.u_macro/wclk       mem_clk   7.4          setup to waddr_in[4]  SS      425.5      418.5
+u_rsp_fifo.g_ram[1].u_ram.u_macro/rclk       core_clk  -27.4        hold to raddr_in[5]   SS      113.1      84.2
+u_rsp_fifo.g_ram[2].u_ram.u_macro/wclk       mem_clk   9.3          setup to waddr_in[5]  SS      408.8      400.1
+u_rsp_fifo.g_ram[2].u_ram.u_macro/rclk       core_clk  -30.4        hold to raddr_in[5]   SS      131.9      99.9
+u_rsp_fifo.g_ram[3].u_ram.u_macro/wclk       mem_clk   10.0         setup to waddr_in[4]  SS      404.0      394.5
+u_rsp_fifo.g_ram[3].u_ram.u_macro/rclk       core_clk  -20.7        hold to raddr_in[5]   SS      125.2      103.4
 ===========================================  ========  ===========  ====================  ======  =========  ============
 
-The core_clk pins lie within 9 ps of their aims. The mem_clk tree has 22 buffers and no trunk net
-early enough for the response FIFO's write pins, which came out 8 to 13 ps late against aims of 24
-to 28 ps early, and the request FIFO's read pin 2 ps late against 16 ps early. Hold repair has
-buffered those inputs instead.
+The table is written by ``flow/offset_table.py`` from ``build/flow/offsets_SS.rpt`` of the
+fifth route (the layout of commit ``933bead``, signed off in ``runs/signoff_final.rst``).
 
-Every path through a macro pin has positive slack with and without its offset, at both corners,
-so the offsets close no path that would fail without them; they save hold buffers at the inputs.
-At FF the worst hold slack into a macro is 13.9 ps, at the write side of the first response FIFO
-register file, which is 8 ps late there and would have 22.2 ps on time. The largest gain is at the
-read side of the same register file, 19.7 ps of hold at FF with its offset and 4.4 ps without.
+The ECO sizes each macro clock buffer towards its aim on the wires of the detailed route, and then
+routes the buffer's nets again. The new wires put the pins of ROB banks 1, 3 and 7 10 to 12 ps
+later than the sizing had predicted, so they came out 10 to 13 ps later than their aims (12 to 20
+ps early). ROB bank 6 and the fourth response FIFO's read pin came out 7 to 8 ps later than their
+aims, since no buffer size reached them. The other core_clk pins with an aim lie within 3.5 ps of
+it, but for the request FIFO's write pin, 6.4 ps earlier than its aim. The mem_clk tree has no
+trunk net early enough for the response FIFO's write pins, which came out 7 to 13 ps late against
+aims of 24 to 28 ps early, and the request FIFO's read pin 2 ps late against 16 ps early. Hold
+repair has buffered those inputs instead.
+
+Every path through a macro pin has positive slack with and without its offset, at both corners
+(56.1 ps at least at SS and 4.8 ps at FF), so the offsets close no path that would fail without
+them; they save hold buffers at the inputs. At FF the worst hold slack into a macro is 10.6 ps,
+at ROB bank 7, which is 2 ps early there and would have 8.3 ps on time. The largest gain is at
+the read side of the third response FIFO register file, 55.9 ps of hold at FF with its offset
+and 37.1 ps without.
 
 ``make finish`` writes both corners' measurements to ``build/flow/offsets_SS.rpt`` and
 ``offsets_FF.rpt``, one line per pin, with the worst setup path into and out of the pin and the
