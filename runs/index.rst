@@ -23,9 +23,13 @@ sign-off of fixes   8 checks                 signoff_fixes       +29.2  0    +10
 final by groups     13 checks, IR fails      signoff_groups      --     --   --           --        --   60%   commit 6591003        
 fifth route         GDS after ECO            power_grid          +3.2   0    +2.8         0         0    60%   commit 686ed99        
 first whole run     all checks               signoff_whole       +3.6   0    +1.5         --        0    60%   commit 686ed99        
+final whole run     all checks, OPEN         signoff_final       +3.6   0    +9.1         0         0    60%   commit 933bead        
 ==================  =======================  ==================  =====  ===  ===========  ========  ===  ====  ========================
 
 The first synthesis, with 32-entry sort windows, was placed before the windows were cut to 16
 entries. The first three routes and the first sign-off ran on uncommitted flow scripts on top of
 commit 4130b52. The fourth route ran on the working tree from which commit 38a5f67
-was made, and the frozen outline of 6591003 rebuilds the same die.
+was made, and the frozen outline of 6591003 rebuilds the same die. The fifth route ran on the
+working tree from which commit 686ed99 was made, and its ECO stage again at commit 933bead; the
+whole sign-off runs judged those two layouts. ``runs/signoff.csv`` holds the figures that
+the final whole run recorded (written by the sign-off command's --record).
