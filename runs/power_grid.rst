@@ -54,23 +54,25 @@ at 1.35 um and M7 0.544 um at 2.16 um, joined to M8; core M8 and M9 1.6 um wide 
 Fifth route
 -----------
 
-The whole flow ran again from the floorplan with that grid (commit ``686ed99``, 8 threads,
-8 min 20 s to GDS). The RTL, netlist and outline are unchanged.
+The whole flow ran again from the floorplan with that grid (the working tree of commit
+``686ed99``, 8 threads, 8 min 20 s to GDS), with the ECO in one round. The RTL, netlist and
+outline are unchanged. The figures below are the flow's, on extracted wires, before the ECO took
+rounds (``signoff_final`` has the final layout).
 
-===========================================  ==============  ==============
-Figure                                       Fourth route    Fifth route
-===========================================  ==============  ==============
-global-route overflow, usage                 0               0, 21.6%
-router violations after the last iteration   0               0
-SS setup, core_clk, after the ECO            +16.9           +3.2
-FF hold, functional, after the ECO           +10.5           +2.8
-SS and FF hold, shift, after the ECO         +46.3 and +10.8 +39.3 and +2.8
-hold buffers, share of cell area             1.71%           1.73%
-cells (no fill or taps)                      113,894         113,928
-check_drc and antenna markers                0               0
-IR estimate, worst macro, routed             22.5% (VDD)     1.6% (VSS)
-IR estimate, worst standard cell, routed     1.8%            1.4%
-===========================================  ==============  ==============
+===========================================  ================  ==============
+Figure                                       Fourth route      Fifth route
+===========================================  ================  ==============
+global-route overflow, usage                 0                 0, 21.6%
+router violations after the last iteration   0                 0
+SS setup, core_clk, after the ECO            +16.9             +3.2
+FF hold, functional, after the ECO           +10.5             +2.8
+SS and FF hold, shift, after the ECO         +46.3 and +10.8   +39.3 and +2.8
+hold buffers, share of cell area             1.71%             1.73%
+cells (no fill or taps)                      113,894           113,928
+check_drc and antenna markers                0                 0
+IR estimate, worst macro, routed             22.5% (VDD)       1.6% (VSS)
+IR estimate, worst standard cell, routed     1.8%              1.4%
+===========================================  ================  ==============
 
 The setup path that binds after the ECO runs from the core reset synchroniser to the SCRATCH
 register's synchronous reset, through seven hold buffers that the ECO added for shift-mode hold

@@ -1,11 +1,11 @@
-===============================
+==================================
 Whole sign-off of the final layout
-===============================
+==================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` on the final layout: the fifth route with the ECO in
 rounds (flow of commit ``933bead``), with the pending list of commit ``4c26336``. The ECO took two
 rounds: the first left the two slews of ``signoff_whole``, the second mended them and raised FF
-hold to its 10 ps margin (90 nets rerouted). The sign-off run took about 1 h 13 min and wrote
+hold to +10.6 ps in the flow's timing (90 nets rerouted). The sign-off run took about 1 h 13 min and wrote
 ``runs/signoff.csv``. Its verdict, as printed::
 
     PASS  lock, design, size, structure, equiv, crossings, placement, lvs, grid, parasitics,
