@@ -94,9 +94,12 @@ signoff: finish
 	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # CONTINUOUS INTEGRATION
+# The die area is a goal and is measured on a layout, so the function checks and the goals are judged
+# on the placed database, whose outline equals the final one.
 ci:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci_function
 	$(MAKE) --no-print-directory place
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) -D layout=place --only lock,design,bench,coverage,mutants,placement,goals \
+	  --out build/signoff/ci_function
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early

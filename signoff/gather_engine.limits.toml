@@ -1,7 +1,7 @@
 # Gather engine, from the statement of work
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 instances
+cells = 100000                 # planned size, corrected at trial synthesis (102,034 at the smallest window depth)
 
 [limits]
 ir_drop_pct = 3
@@ -84,3 +84,17 @@ min = 2.0
 [[goal]]
 figure = "bench_useful_indices_per_line"   # same window, output elements per line fetched at any level
 max = 4.0
+
+[[goal]]
+figure = "bench_sparse_elements_per_cycle" # every third vertex, aligned lists of eight
+min = 2.0
+
+[[goal]]
+figure = "bench_short_elements_per_cycle"  # consecutive vertices of degree three, adjacent lists
+min = 2.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"                    # frozen with the RTL: 214.218 x 195.210 um, 53% starting utilization at 1.1:1
+min = 41810.0
+max = 41825.0

@@ -1,9 +1,12 @@
 include = "signoff/gather_engine.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "final"
+
 [files]
 synth = "build/flow/synth.v"
-def = "build/flow/final.def"
+def = "build/flow/$layout.def"
 gds = "build/flow/final.gds"
 
 [[mode]]
