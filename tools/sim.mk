@@ -40,6 +40,7 @@ endef
 $(BENCH_DIR)/verilator/sim: $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)/verilator
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 3 \
+	  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS '-j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1' \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator -o sim $(BENCH_FILES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
 	  || (tail -n 30 $(BENCH_DIR)/verilator/build.log; false)
 
