@@ -13,7 +13,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 export FLOW_HOME
 
-.PHONY: all ci place cts route eco finish views picture signoff early equivalence check-floorplan FORCE
+.PHONY: all ci place cts route eco finish views hold-report picture signoff early equivalence check-floorplan FORCE
 .SECONDARY:
 
 all: place
@@ -47,6 +47,7 @@ $(BUILD)/finish.sum: $(BUILD)/10_eco.odb flow/finish.tcl $(ROUTE_SETUP)
 $(BUILD)/gds.sum: $(BUILD)/final.def flow/stream_gds.py
 $(BUILD)/offsets.sum: $(BUILD)/final.odb flow/offsets.tcl flow/clock_taps.tcl $(LAYOUT_SETUP)
 $(BUILD)/views.sum: $(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl $(LAYOUT_SETUP) $(SDC_SHIFT)
+$(BUILD)/hold_buffers.sum: $(BUILD)/final.odb flow/hold_buffers.tcl $(LAYOUT_SETUP) $(SDC_SHIFT)
 
 # TARGETS
 place: $(BUILD)/timing_func.rpt $(BUILD)/timing_shift.rpt $(BUILD)/congestion.rpt
@@ -76,6 +77,14 @@ $(BUILD)/final.gds: $(BUILD)/gds.sum
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# HOLD BUFFERS
+# The record of the hold buffers in the final layout at FF, written into runs/.
+HOLD_RECORD ?= runs/hold_buffers.rst
+
+hold-report: $(BUILD)/hold_buffers_func.tsv $(BUILD)/hold_buffers_shift.tsv flow/hold_report.py
+	python3 flow/hold_report.py --func $(word 1,$^) --shift $(word 2,$^) --layout $(BUILD)/final.odb > $(HOLD_RECORD)
+	@sed -n '/^Cells/,/^Clocks/p' $(HOLD_RECORD)
 
 # PICTURE
 picture: $(BUILD)/final.def
