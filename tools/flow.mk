@@ -67,6 +67,12 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/views.sum
 	  $(LAYPNR) -log $(BUILD)/logs/views_$*_sdc.log flow/views.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/logs/views_$*_sdc.log; exit 1; }
 
+# HOLD BUFFERS
+$(BUILD)/hold_buffers_%.tsv: $(BUILD)/hold_buffers.sum
+	$(LAYOUT_ENV) FLOW_INPUT=$(BUILD)/final.odb FLOW_MODE=$* $(LAYPNR) -log $(BUILD)/logs/hold_buffers_$*.log \
+	  flow/hold_buffers.tcl > /dev/null || { tail -20 $(BUILD)/logs/hold_buffers_$*.log; exit 1; }
+	@grep -E '^hold buffers' $(BUILD)/logs/hold_buffers_$*.log
+
 # TIMING REPORTS
 $(BUILD)/timing_%.rpt: $(BUILD)/report_%.sum
 	$(LAYOUT_ENV) FLOW_INPUT=$(BUILD)/6_place.odb FLOW_MODE=$* $(LAYPNR) -log $(BUILD)/logs/report_$*.log \
