@@ -9,12 +9,15 @@ SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
 LAYOUT_SETUP := flow/settings.tcl flow/setup.tcl $(SDC_FUNC)
 ROUTE_SETUP := $(LAYOUT_SETUP) flow/reports.tcl
 VIEWS ?= build/views
+VIEW_CORNERS := SS FF
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 export FLOW_HOME
 
-.PHONY: all ci place cts route eco finish views hold-report picture signoff early equivalence check-floorplan FORCE
+.PHONY: all ci place cts route eco finish views hold-report picture signoff early equivalence \
+  check-floorplan FORCE
 .SECONDARY:
+.PRECIOUS: $(VIEWS)/parts/%.lib
 
 all: place
 
@@ -46,7 +49,7 @@ $(BUILD)/eco.sum: $(BUILD)/9_route.odb flow/eco.tcl $(ROUTE_SETUP)
 $(BUILD)/finish.sum: $(BUILD)/10_eco.odb flow/finish.tcl $(ROUTE_SETUP)
 $(BUILD)/gds.sum: $(BUILD)/final.def flow/stream_gds.py
 $(BUILD)/offsets.sum: $(BUILD)/final.odb flow/offsets.tcl flow/clock_taps.tcl $(LAYOUT_SETUP)
-$(BUILD)/views.sum: $(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl $(LAYOUT_SETUP) $(SDC_SHIFT)
+$(BUILD)/views.sum: $(BUILD)/final.odb flow/views.tcl $(LAYOUT_SETUP) $(SDC_SHIFT)
 $(BUILD)/hold_buffers.sum: $(BUILD)/final.odb flow/hold_buffers.tcl $(LAYOUT_SETUP) $(SDC_SHIFT)
 
 # TARGETS
@@ -55,8 +58,10 @@ cts: $(BUILD)/7_cts.odb
 route: $(BUILD)/9_route.odb
 eco: $(BUILD)/10_eco.odb
 finish: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/offsets_SS.rpt $(BUILD)/offsets_FF.rpt
-views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
-  $(foreach corner,SS TT FF,$(VIEWS)/$(DESIGN)_$(corner).lib) $(foreach mode,func shift,$(VIEWS)/$(DESIGN)_$(mode).sdc)
+views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_scan.txt \
+  $(VIEWS)/$(DESIGN).spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
+  $(foreach mode,func shift,$(VIEWS)/$(DESIGN)_$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_offsets_$(corner).rst)
 
 check-floorplan: $(BUILD)/6_place.odb
 	$(MAKE) --no-print-directory run-check-floorplan CHECK_INPUT=$(BUILD)/6_place.odb
@@ -74,9 +79,37 @@ $(BUILD)/final.gds: $(BUILD)/gds.sum
 	  > $(BUILD)/logs/gds.log 2>&1 || { tail $(BUILD)/logs/gds.log; exit 1; }
 	@tail -1 $(BUILD)/logs/gds.log
 
+# HAND-OFF VIEWS
+# The database writes the timing models, the abstract, the netlist, the parasitics and the
+# constraints (tools/flow.mk). The steps below only shape what it wrote.
+VIEW_OBSTRUCTIONS := M1 M2 M3 M4 M5 M6 M7 M8
+SCAN_LIBERTY := $(foreach group,AO INVBUF OA SIMPLE SEQ,\
+  $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_*VT_SS_nldm_*.lib*))
+
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The block's own M8 mesh lies under the M9 supply pins, so M8 is obstructed with the signal layers.
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/parts/$(DESIGN).lef flow/abstract_lef.py
+	python3 flow/abstract_lef.py $< $@ --obstruct $(VIEW_OBSTRUCTIONS)
+
+# Each corner's model holds func mode, with the shift mode's arcs at the scan ports.
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/parts/$(DESIGN)_%_func.lib $(VIEWS)/parts/$(DESIGN)_%_shift.lib flow/merge_liberty.py
+	python3 flow/merge_liberty.py --func $(word 1,$^) --shift $(word 2,$^) --out $@
+
+# Each Liberty view is written from constraints without the driving cell, which the timing model
+# would otherwise count into every input arc.
+$(VIEWS)/parts/views_%.sdc: constraints/$(DESIGN)_%.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/$(DESIGN)_scan.txt: $(VIEWS)/$(DESIGN).v flow/scan_description.py checks/scan_chains.py
+	python3 flow/scan_description.py --netlist $< --liberty $(SCAN_LIBERTY) --out $@
+
+$(VIEWS)/$(DESIGN)_offsets_%.rst: $(BUILD)/offsets_%.rpt flow/offset_table.py
+	@mkdir -p $(@D)
+	python3 flow/offset_table.py $< > $@
 
 # HOLD BUFFERS
 # The record of the hold buffers in the final layout at FF, written into runs/.
