@@ -46,18 +46,14 @@ $(BUILD)/offsets_%.rpt: $(BUILD)/offsets.sum
 	@grep -E '^offset' $@
 
 # HAND-OFF VIEWS
-# Each Liberty view is written in a session with one corner, from constraints without the driving
-# cell, which the timing model would otherwise count into every arc.
-$(VIEWS)/views_func.sdc: $(SDC_FUNC)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/views.sum $(VIEWS)/views_func.sdc
-	$(LAYOUT_ENV) FLOW_INPUT=$(BUILD)/final.odb FLOW_VIEWS=$(VIEWS) FLOW_VIEW=liberty FLOW_CORNER=$* $(LAYPNR) \
+# Each Liberty view is written in a session with one corner and one mode.
+$(VIEWS)/parts/$(DESIGN)_%.lib: $(BUILD)/views.sum $(VIEWS)/parts/views_func.sdc $(VIEWS)/parts/views_shift.sdc
+	$(LAYOUT_ENV) FLOW_INPUT=$(BUILD)/final.odb FLOW_VIEWS=$(VIEWS) FLOW_VIEW=liberty \
+	  FLOW_CORNER=$(firstword $(subst _, ,$*)) FLOW_MODE=$(lastword $(subst _, ,$*)) $(LAYPNR) \
 	  -log $(BUILD)/logs/views_$*.log flow/views.tcl > /dev/null || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef &: $(BUILD)/views.sum
-	@mkdir -p $(VIEWS)
+$(VIEWS)/parts/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef &: $(BUILD)/views.sum
+	@mkdir -p $(VIEWS)/parts
 	$(LAYOUT_ENV) FLOW_INPUT=$(BUILD)/final.odb FLOW_VIEWS=$(VIEWS) FLOW_VIEW=layout FLOW_CORNER=SS $(LAYPNR) \
 	  -log $(BUILD)/logs/views_layout.log flow/views.tcl > /dev/null || { tail -20 $(BUILD)/logs/views_layout.log; exit 1; }
 
@@ -66,6 +62,7 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/views.sum
 	$(LAYOUT_ENV) FLOW_INPUT=$(BUILD)/final.odb FLOW_VIEWS=$(VIEWS) FLOW_VIEW=sdc FLOW_MODE=$* FLOW_CORNER=SS \
 	  $(LAYPNR) -log $(BUILD)/logs/views_$*_sdc.log flow/views.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/logs/views_$*_sdc.log; exit 1; }
+	@! grep -E '$(UNMATCHED)' $(BUILD)/logs/views_$*_sdc.log
 
 # HOLD BUFFERS
 $(BUILD)/hold_buffers_%.tsv: $(BUILD)/hold_buffers.sum
