@@ -14,7 +14,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 export FLOW_HOME
 
-.PHONY: all ci place cts route eco finish views hold-report picture signoff early equivalence \
+.PHONY: all ci place cts route eco finish views views-check hold-report picture signoff early equivalence \
   check-floorplan FORCE
 .SECONDARY:
 .PRECIOUS: $(VIEWS)/parts/%.lib
@@ -110,6 +110,27 @@ $(VIEWS)/$(DESIGN)_scan.txt: $(VIEWS)/$(DESIGN).v flow/scan_description.py check
 $(VIEWS)/$(DESIGN)_offsets_%.rst: $(BUILD)/offsets_%.rpt flow/offset_table.py
 	@mkdir -p $(@D)
 	python3 flow/offset_table.py $< > $@
+
+# VIEW READ-BACK
+# The views are read by OpenROAD, a reader other than the one that wrote them: the abstract and both
+# corners' models with the block as a black box under a wrapper, and the netlist's ports against the
+# abstract's and the models' pins. Every part runs even after another has failed, and a warning
+# from the reader fails too. VIEWS_CHECK_DIR keeps the wrapper and the logs.
+VIEWS_CHECK_DIR ?= build/views_check
+
+views-check:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@failed=0; python3 checks/view_ports.py --netlist $(VIEWS)/$(DESIGN).v --lef $(VIEWS)/$(DESIGN).lef \
+	  --liberty $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) --top $(DESIGN) \
+	  --wrapper $(VIEWS_CHECK_DIR)/wrapper.v || failed=1; \
+	for mode in func shift; do \
+	  FLOW_BUILD=$(BUILD) VIEWS_DIR=$(VIEWS) VIEWS_MODE=$$mode VIEWS_WRAPPER=$(VIEWS_CHECK_DIR)/wrapper.v \
+	    openroad -no_init -no_splash -exit -threads 4 \
+	    checks/views.tcl > $(VIEWS_CHECK_DIR)/read_$$mode.log 2>&1 || failed=1; \
+	  grep -E '^(read|abstract|func|shift|[0-9]+ outputs|FAIL|PASS|Error)' $(VIEWS_CHECK_DIR)/read_$$mode.log; \
+	  grep -q '^PASS' $(VIEWS_CHECK_DIR)/read_$$mode.log || failed=1; \
+	  ! grep -E '^\[(WARNING|ERROR) ' $(VIEWS_CHECK_DIR)/read_$$mode.log || failed=1; \
+	done; exit $$failed
 
 # HOLD BUFFERS
 # The record of the hold buffers in the final layout at FF, written into runs/.

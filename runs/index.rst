@@ -33,3 +33,8 @@ was made, and the frozen outline of 6591003 rebuilds the same die. The fifth rou
 working tree from which commit 686ed99 was made, and its ECO stage again at commit 933bead; the
 whole sign-off runs judged those two layouts. ``runs/signoff.csv`` holds the figures that
 the final whole run recorded (written by the sign-off command's --record).
+
+Two records read the final layout of the fifth route (the layout of ``signoff_final``) without
+changing it. ``hold_buffers`` is written by ``make hold-report`` and gives the hold buffers at FF
+by cell, mode, clock and path group. ``views_check`` records the hand-off views of ``make views``
+and their read-back by ``make views-check``.
