@@ -17,7 +17,7 @@ export FLOW_HOME
 .PHONY: all ci place cts route eco finish views views-check hold-report picture signoff early equivalence \
   check-floorplan FORCE
 .SECONDARY:
-.PRECIOUS: $(VIEWS)/parts/%.lib
+.PRECIOUS: $(VIEWS)/parts/$(DESIGN)_%.lib
 
 all: place
 
