@@ -125,11 +125,11 @@ views-check:
 	  --wrapper $(VIEWS_CHECK_DIR)/wrapper.v || failed=1; \
 	for mode in func shift; do \
 	  FLOW_BUILD=$(BUILD) VIEWS_DIR=$(VIEWS) VIEWS_MODE=$$mode VIEWS_WRAPPER=$(VIEWS_CHECK_DIR)/wrapper.v \
-	    openroad -no_init -no_splash -exit -threads 4 \
+	    $(VIEW_READER) \
 	    checks/views.tcl > $(VIEWS_CHECK_DIR)/read_$$mode.log 2>&1 || failed=1; \
 	  grep -E '^(read|abstract|func|shift|[0-9]+ outputs|FAIL|PASS|Error)' $(VIEWS_CHECK_DIR)/read_$$mode.log; \
 	  grep -q '^PASS' $(VIEWS_CHECK_DIR)/read_$$mode.log || failed=1; \
-	  ! grep -E '^\[(WARNING|ERROR) ' $(VIEWS_CHECK_DIR)/read_$$mode.log || failed=1; \
+	  ! grep -E '^\[(WARNING|ERROR) ' $(VIEWS_CHECK_DIR)/read_$$mode.log | grep -v -E '$(VIEW_READER_EXPECTED)' || failed=1; \
 	done; exit $$failed
 
 # HOLD BUFFERS

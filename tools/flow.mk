@@ -143,3 +143,9 @@ ir-estimate: $(IR_INPUT)
 	$(LAYOUT_ENV) FLOW_INPUT=$(IR_INPUT) FLOW_SDC=$(SDC_FUNC) FLOW_IR_OUT=$(IR_OUT) $(LAYPNR) \
 	  -log $(BUILD)/logs/ir_estimate.log flow/ir_estimate.tcl > /dev/null || { tail -20 $(BUILD)/logs/ir_estimate.log; exit 1; }
 	@grep -E '^drop' $(BUILD)/logs/ir_estimate.log | sort -k1,2 -s
+
+# VIEW READ-BACK
+# The views are read back in a fresh session of the layout tool, with nothing of the block loaded.
+VIEW_READER = laypnr -no_init -no_splash -exit -threads 4
+# It notes the clock pins that each mode's case analysis ties in the wrapper, which is expected.
+VIEW_READER_EXPECTED = STA-3793
