@@ -31,12 +31,15 @@ Fix
 Read-back
 ---------
 
-``make views-check`` reads the views in OpenROAD, which did not write them: the technology LEF
+``make views-check`` reads the views in a fresh session of the layout tool with nothing of the
+block loaded: the technology LEF
 and the abstract, both corners' models in corners of their own, and a wrapper top that holds the
 block as a black box (``build/views_check/wrapper.v``). In each mode it looks for a checked path
 at every port that the mode times, at both corners and both sides, and compares every output's
 arrival between the corners. ``checks/view_ports.py`` compares the netlist's ports with the
-abstract's and the models' pins by name, direction and width. A reader warning fails the check.
+abstract's and the models' pins by name, direction and width. A reader warning fails the check, except the note on the clock pins that each mode's case
+analysis ties in the wrapper. The read-back was repeated in this session after the change of
+reader: both modes pass, and a LEF with one pin's direction flipped fails.
 Lines from the logs::
 
     PASS: every port of the netlist has a pin of the same direction in the LEF and the Liberty views
