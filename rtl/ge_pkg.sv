@@ -33,6 +33,14 @@ package ge_pkg;
     logic [7:0] spare;
   } rec_t;
 
+  // WAITER RECORD, A TRACKER RECORD WITHOUT LEVEL AND SPARE
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [9:0] index;
+    logic [2:0] first;
+    logic [2:0] last;
+  } wait_t;
+
   // RESPONSE FIFO LINE FLAGS
   typedef struct packed {
     logic [5:0] tag;

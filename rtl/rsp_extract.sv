@@ -42,6 +42,25 @@ module rsp_extract
   output logic             err_framing
 );
 
+  function automatic wait_t wait_of(input rec_t rec);
+    return '{kind: rec.kind, index: rec.index, first: rec.first, last: rec.last};
+  endfunction
+
+  // Upper word of the first pair of a record whose upper word lies in the beat, and the count of such pairs.
+  function automatic logic [5:0] pair_span(input wait_t rec, input logic beat);
+    logic [3:0] upper_low;
+    logic [3:0] upper_high;
+    logic [2:0] count;
+    upper_low = beat ? 4'd4 : 4'd0;
+    if ({1'b0, rec.first} + 4'd1 > upper_low)
+      upper_low = {1'b0, rec.first} + 4'd1;
+    upper_high = beat ? 4'd7 : 4'd3;
+    if ({1'b0, rec.last} < upper_high)
+      upper_high = {1'b0, rec.last};
+    count = (upper_high >= upper_low) ? 3'(upper_high - upper_low + 4'd1) : 3'd0;
+    return {upper_low[2:0], count};
+  endfunction
+
   // LOOKUP STATE
   // cur is the line at the read pointer and next the one after it. A record read for either is on the tracker
   // output for one cycle (fresh) and is held in flops after that.
@@ -62,10 +81,11 @@ module rsp_extract
   logic [TAG_W-1:0] next_tag;
   rec_t             next_rec_q;
 
-  // BEAT QUEUE
+  // BEAT STAGES
   typedef struct packed {
-    rec_t       rec;
+    logic [1:0] level;
     logic       beat;
+    wait_t      rec;
   } beat_t;
 
   logic         read_valid_q;            // beat data arrives from the register file this cycle
@@ -73,18 +93,7 @@ module rsp_extract
   logic [1:0]   queue_valid;
   beat_t        queue_beat [2];
   logic [255:0] queue_data [2];
-
-  // PAIR STATE
-  logic [1:0]   pairs_done;
-  logic [63:0]  word3_q;                 // word 3 of the last level-1 beat 0
-  logic         pend_valid;              // half table read in flight
-  logic         pend_head;               // own half is the start
-  logic [7:0]   pend_slot;
-  logic [63:0]  pend_word;
-  logic [255:0] head_flags;
-  logic [255:0] tail_flags;
-  logic [63:0]  table_start_data;
-  logic [63:0]  table_end_data;
+  logic         depart;
 
   // LOOKUP
   logic       look_cur;
@@ -111,7 +120,6 @@ module rsp_extract
   logic  beat1_useful;
   logic  read_beat;
   logic  line_done;
-  logic  dequeue;
   logic  space;
   logic  work;
 
@@ -122,8 +130,8 @@ module rsp_extract
   assign read_beat = cur_second | !beat0_useful;
   assign line_done = cur_special | read_beat | !beat1_useful;
 
-  // Two queue entries, so a read goes out only if its beat will find room after this cycle's dequeue.
-  assign space = 2'(queue_valid[0]) + 2'(queue_valid[1]) + 2'(read_valid_q) <= 2'(dequeue) + 2'd1;
+  // Two queue entries, so a read goes out only if its beat will find room after this cycle's departure.
+  assign space = 2'(queue_valid[0]) + 2'(queue_valid[1]) + 2'(read_valid_q) <= 2'(depart) + 2'd1;
   assign work = cur_looked && (cur_special || space);
 
   assign rl_rd_en = work && !cur_special;
@@ -212,9 +220,7 @@ module rsp_extract
     end
   end
 
-  // BEAT QUEUE
-  logic  read_into_0;
-
+  // READ STAGE
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid_q <= 1'b0;
@@ -222,14 +228,36 @@ module rsp_extract
     end else begin
       read_valid_q <= rl_rd_en;
       if (rl_rd_en) begin
-        read_beat_q.rec <= cur_rec;
+        read_beat_q.level <= cur_rec.level;
         read_beat_q.beat <= read_beat;
+        read_beat_q.rec <= wait_of(cur_rec);
       end
     end
   end
 
-  assign read_into_0 = !queue_valid[0] || (dequeue && !queue_valid[1]);
+  // DEPARTURE
+  // Beats leave in arrival order, from the queue or straight from the read stage, for the pair stage (level 1) or
+  // the head stage (levels 0 and 2).
+  logic         next_valid;
+  beat_t        next_beat;
+  logic [255:0] next_data;
+  logic         next_row;
+  logic         head_free;
+  logic         pair_free;
+  logic         direct;
+  logic         depart_head;
+  logic         depart_pair;
 
+  assign next_valid = queue_valid[0] || read_valid_q;
+  assign next_beat = queue_valid[0] ? queue_beat[0] : read_beat_q;
+  assign next_data = queue_valid[0] ? queue_data[0] : rl_rd_data;
+  assign next_row = next_beat.level == LVL_ROW;
+  assign depart = next_valid && (next_row ? pair_free : head_free);
+  assign direct = depart && !queue_valid[0];
+  assign depart_head = depart && !next_row;
+  assign depart_pair = depart && next_row;
+
+  // BEAT QUEUE
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_valid <= '0;
@@ -237,52 +265,70 @@ module rsp_extract
       queue_beat[1] <= '0;
       queue_data[0] <= '0;
       queue_data[1] <= '0;
-    end else begin
-      if (read_into_0) begin
-        queue_valid[0] <= read_valid_q;
-        queue_beat[0] <= read_beat_q;
-        queue_data[0] <= rl_rd_data;
-      end else if (dequeue) begin
-        queue_valid[0] <= 1'b1;
-        queue_beat[0] <= queue_beat[1];
-        queue_data[0] <= queue_data[1];
-      end
-      if (!read_into_0 && (dequeue || !queue_valid[1])) begin
-        queue_valid[1] <= read_valid_q;
-        queue_beat[1] <= read_beat_q;
-        queue_data[1] <= rl_rd_data;
-      end
+    end else if (queue_valid[0] && depart) begin
+      queue_valid[0] <= queue_valid[1] || read_valid_q;
+      queue_valid[1] <= queue_valid[1] && read_valid_q;
+      queue_beat[0] <= queue_valid[1] ? queue_beat[1] : read_beat_q;
+      queue_data[0] <= queue_valid[1] ? queue_data[1] : rl_rd_data;
+      queue_beat[1] <= read_beat_q;
+      queue_data[1] <= rl_rd_data;
+    end else if (!queue_valid[0]) begin
+      queue_valid[0] <= read_valid_q && !depart;
+      queue_beat[0] <= read_beat_q;
+      queue_data[0] <= rl_rd_data;
+    end else if (!queue_valid[1]) begin
+      queue_valid[1] <= read_valid_q;
+      queue_beat[1] <= read_beat_q;
+      queue_data[1] <= rl_rd_data;
     end
   end
 
-  // HEAD BEAT
-  rec_t        head_rec;
-  logic        head_beat;
+  // HEAD STAGE
+  logic         head_valid;
+  logic [1:0]   head_level;
+  logic         head_beat;
+  logic [255:0] head_data;
+  wait_t        head_rec;
+  logic         head_done;
+
+  assign head_done = head_level != LVL_COLUMN || rw_ready;
+  assign head_free = !head_valid || head_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      head_level <= '0;
+      head_beat <= 1'b0;
+      head_data <= '0;
+      head_rec <= '0;
+    end else if (depart_head) begin
+      head_valid <= 1'b1;
+      head_level <= next_beat.level;
+      head_beat <= next_beat.beat;
+      head_data <= next_data;
+      head_rec <= next_beat.rec;
+    end else if (head_done) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  // HEAD WORDS
   logic [63:0] head_word [4];
   logic [3:0]  in_range;
   logic        head_level0;
-  logic        head_level1;
   logic        head_level2;
-  logic        head_pairs;
-  logic        head_half;
-
-  assign head_rec = queue_beat[0].rec;
-  assign head_beat = queue_beat[0].beat;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       logic [2:0] word;
       word = {head_beat, 2'(k)};
-      head_word[k] = queue_data[0][64 * k +: 64];
+      head_word[k] = head_data[64 * k +: 64];
       in_range[k] = word >= head_rec.first && word <= head_rec.last;
     end
   end
 
-  assign head_level0 = queue_valid[0] && head_rec.level == LVL_FRONTIER;
-  assign head_level1 = queue_valid[0] && head_rec.level == LVL_ROW;
-  assign head_level2 = queue_valid[0] && head_rec.level == LVL_COLUMN;
-  assign head_pairs = head_level1 && head_rec.kind == KIND_PAIRS;
-  assign head_half = head_level1 && head_rec.kind != KIND_PAIRS;
+  assign head_level0 = head_valid && head_level == LVL_FRONTIER;
+  assign head_level2 = head_valid && head_level == LVL_COLUMN;
 
   // FRONTIER AND COLUMN WORDS
   always_comb begin
@@ -298,32 +344,44 @@ module rsp_extract
     end
   end
 
-  // PAIRS WITHIN A LINE
-  // A pair belongs to the beat of its upper word, so the pair across the beats uses word 3 held from beat 0.
-  logic [3:0] upper_low;
-  logic [3:0] upper_high;
-  logic [2:0] pair_count;
-  logic [2:0] upper;
-  logic [2:0] lower;
-  logic       pair_room;
-  logic       emit;
-  logic       pairs_last;
+  // PAIR STAGE
+  // Level-1 beats are served here while the head goes on with other beats. A pair belongs to the beat of its
+  // upper word, so the pair across the beats uses word 3 held from beat 0.
+  logic               stage_valid;
+  logic               stage_beat;
+  logic [255:0]       stage_data;
+  wait_t              stage_rec;
+  logic [2:0]         stage_upper;       // upper word of the next pair
+  logic [2:0]         stage_left;        // pairs of stage_rec left in this beat
+  logic               stage_ahead;       // the other half of stage_rec is on the table output
+  logic [63:0]        word3_q;
+
+  logic [63:0]        stage_word [4];
+  logic               pend_valid;        // half table read in flight
+  logic               pend_head;         // own half is the start
+  logic [7:0]         pend_slot;
+  logic [63:0]        pend_word;
+  logic               pair_room;
+  logic               stage_pairs;
+  logic               stage_half;
+  logic               stage_done;
+  logic               emit;
+  logic [2:0]         lower;
 
   always_comb begin
-    upper_low = head_beat ? 4'd4 : 4'd0;
-    if ({1'b0, head_rec.first} + 4'd1 > upper_low)
-      upper_low = {1'b0, head_rec.first} + 4'd1;
-    upper_high = head_beat ? 4'd7 : 4'd3;
-    if ({1'b0, head_rec.last} < upper_high)
-      upper_high = {1'b0, head_rec.last};
-    pair_count = (upper_high >= upper_low) ? 3'(upper_high - upper_low + 4'd1) : 3'd0;
+    for (int k = 0; k < 4; k++)
+      stage_word[k] = stage_data[64 * k +: 64];
   end
 
-  assign upper = upper_low[2:0] + 3'(pairs_done);
-  assign lower = upper - 3'd1;
   assign pair_room = !pend_valid && (!pair_valid || pair_ready);
-  assign emit = head_pairs && pair_count > 3'(pairs_done) && pair_room;
-  assign pairs_last = pair_count <= 3'(pairs_done) + 3'd1;
+  assign stage_pairs = stage_valid && stage_rec.kind == KIND_PAIRS;
+  assign stage_half = stage_valid && stage_rec.kind != KIND_PAIRS;
+  assign emit = stage_pairs && stage_left != 3'd0 && pair_room;
+  assign lower = stage_upper - 3'd1;
+
+  // The departure check uses these terms too, so they stay free of the half-flag lookup.
+  assign stage_done = stage_half ? pair_room : (stage_left == 3'd0 || (stage_left == 3'd1 && pair_room));
+  assign pair_free = !stage_valid || stage_done;
 
   // HALF TABLE
   // Flags change in the cycle of the table access, so a head and tail of one slot in back-to-back beats meet.
@@ -331,30 +389,69 @@ module rsp_extract
   logic        half_is_head;
   logic [63:0] half_word;
   logic        other_present;
-  logic        half_complete;
+  logic        forward;
+  logic        half_join;
   logic        half_store;
+  logic        join_now;                 // the other half is on the table output or in the store register
+  logic        join_read;
+  logic [63:0] other_word;
+  logic [63:0] table_start_data;
+  logic [63:0] table_end_data;
+  logic [255:0] head_flags;
+  logic [255:0] tail_flags;
+  logic        store_valid_q;
+  logic        store_head_q;
+  logic [7:0]  store_slot_q;
+  logic [63:0] store_word_q;
 
-  assign half_slot = head_rec.index[7:0];
-  assign half_is_head = head_rec.kind == KIND_HEAD;
-  assign half_word = half_is_head ? head_word[3] : head_word[0];
+  assign half_slot = stage_rec.index[7:0];
+  assign half_is_head = stage_rec.kind == KIND_HEAD;
+  assign half_word = half_is_head ? stage_word[3] : stage_word[0];
   assign other_present = half_is_head ? tail_flags[half_slot] : head_flags[half_slot];
-  assign half_complete = head_half && other_present && pair_room;
-  assign half_store = head_half && !other_present && pair_room;
+  assign forward = store_valid_q && store_slot_q == half_slot && store_head_q != half_is_head;
+  assign half_join = stage_half && other_present && pair_room;
+  assign half_store = stage_half && !other_present && pair_room;
+  assign join_now = half_join && (stage_ahead || forward);
+  assign join_read = half_join && !stage_ahead && !forward;
+  assign other_word = forward ? store_word_q : (half_is_head ? table_end_data : table_start_data);
+
+  // READ-AHEAD
+  // A half in the read stage whose other half is stored reads it now, so the word is on the table output when
+  // the beat enters the pair stage. The pair stage's own access to a table goes first, and a word read ahead but
+  // not yet used keeps both tables until it is used.
+  logic [7:0] ahead_slot;
+  logic       ahead_is_head;
+  logic       ahead_want;
+  logic       ahead_hold;
+  logic       stage_start_access;
+  logic       stage_end_access;
+  logic       ahead_start;
+  logic       ahead_end;
+
+  assign ahead_slot = read_beat_q.rec.index[7:0];
+  assign ahead_is_head = read_beat_q.rec.kind == KIND_HEAD;
+  assign ahead_want = read_valid_q && read_beat_q.level == LVL_ROW && read_beat_q.rec.kind != KIND_PAIRS
+                      && (ahead_is_head ? tail_flags[ahead_slot] : head_flags[ahead_slot]);
+  assign ahead_hold = stage_valid && stage_ahead && !pair_room;
+  assign stage_start_access = (half_store && half_is_head) || (join_read && !half_is_head);
+  assign stage_end_access = (half_store && !half_is_head) || (join_read && half_is_head);
+  assign ahead_start = ahead_want && !ahead_is_head && !stage_start_access && !ahead_hold;
+  assign ahead_end = ahead_want && ahead_is_head && !stage_end_access && !ahead_hold;
 
   sram_256x64 u_table_start (
     .clk        (clk),
-    .enable     ((half_store && half_is_head) || (half_complete && !half_is_head)),
+    .enable     (stage_start_access || ahead_start),
     .write      (half_store && half_is_head),
-    .address    (half_slot),
+    .address    (stage_start_access ? half_slot : ahead_slot),
     .write_data (half_word),
     .read_data  (table_start_data)
   );
 
   sram_256x64 u_table_end (
     .clk        (clk),
-    .enable     ((half_store && !half_is_head) || (half_complete && half_is_head)),
+    .enable     (stage_end_access || ahead_end),
     .write      (half_store && !half_is_head),
-    .address    (half_slot),
+    .address    (stage_end_access ? half_slot : ahead_slot),
     .write_data (half_word),
     .read_data  (table_end_data)
   );
@@ -363,45 +460,57 @@ module rsp_extract
     if (rst) begin
       head_flags <= '0;
       tail_flags <= '0;
+      store_valid_q <= 1'b0;
+      store_head_q <= 1'b0;
+      store_slot_q <= '0;
+      store_word_q <= '0;
     end else begin
       if (half_store && half_is_head)
         head_flags[half_slot] <= 1'b1;
       if (half_store && !half_is_head)
         tail_flags[half_slot] <= 1'b1;
-      if (half_complete && half_is_head)
+      if (half_join && half_is_head)
         tail_flags[half_slot] <= 1'b0;
-      if (half_complete && !half_is_head)
+      if (half_join && !half_is_head)
         head_flags[half_slot] <= 1'b0;
+      store_valid_q <= half_store;
+      if (half_store) begin
+        store_head_q <= half_is_head;
+        store_slot_q <= half_slot;
+        store_word_q <= half_word;
+      end
     end
   end
 
-  // DEQUEUE
-  // The queue room check above uses this term too, so it stays free of the half-flag lookup.
-  always_comb begin
-    dequeue = 1'b0;
-    if (queue_valid[0]) begin
-      if (head_level2)
-        dequeue = rw_ready;
-      else if (head_pairs)
-        dequeue = pair_count <= 3'(pairs_done) || (pairs_last && pair_room);
-      else if (head_half)
-        dequeue = pair_room;
-      else
-        dequeue = 1'b1;
-    end
-  end
-
+  // PAIR STAGE UPDATE
   always_ff @(posedge clk) begin
     if (rst) begin
-      pairs_done <= '0;
+      stage_valid <= 1'b0;
+      stage_beat <= 1'b0;
+      stage_data <= '0;
+      stage_rec <= '0;
+      stage_upper <= '0;
+      stage_left <= '0;
+      stage_ahead <= 1'b0;
       word3_q <= '0;
     end else begin
-      if (dequeue)
-        pairs_done <= '0;
-      else if (emit)
-        pairs_done <= pairs_done + 2'd1;
-      if (head_level1 && !head_beat)
-        word3_q <= head_word[3];
+      if (depart_pair) begin
+        stage_valid <= 1'b1;
+        stage_beat <= next_beat.beat;
+        stage_data <= next_data;
+        stage_rec <= next_beat.rec;
+        {stage_upper, stage_left} <= pair_span(next_beat.rec, next_beat.beat);
+        stage_ahead <= direct && (ahead_start || ahead_end);
+      end else begin
+        if (stage_done)
+          stage_valid <= 1'b0;
+        if (emit) begin
+          stage_upper <= stage_upper + 3'd1;
+          stage_left <= stage_left - 3'd1;
+        end
+      end
+      if (stage_valid && !stage_beat)
+        word3_q <= stage_word[3];
     end
   end
 
@@ -417,8 +526,8 @@ module rsp_extract
       pair_start <= '0;
       pair_end <= '0;
     end else begin
-      pend_valid <= half_complete;
-      if (half_complete) begin
+      pend_valid <= join_read;
+      if (join_read) begin
         pend_head <= half_is_head;
         pend_slot <= half_slot;
         pend_word <= half_word;
@@ -428,11 +537,16 @@ module rsp_extract
         pair_slot <= pend_slot;
         pair_start <= pend_head ? pend_word : table_start_data;
         pair_end <= pend_head ? table_end_data : pend_word;
+      end else if (join_now) begin
+        pair_valid <= 1'b1;
+        pair_slot <= half_slot;
+        pair_start <= half_is_head ? half_word : other_word;
+        pair_end <= half_is_head ? other_word : half_word;
       end else if (emit) begin
         pair_valid <= 1'b1;
-        pair_slot <= head_rec.index[7:0] + 8'(lower - head_rec.first);
-        pair_start <= (upper == 3'd4) ? word3_q : head_word[lower[1:0]];
-        pair_end <= head_word[upper[1:0]];
+        pair_slot <= stage_rec.index[7:0] + 8'(lower - stage_rec.first);
+        pair_start <= (stage_upper == 3'd4) ? word3_q : stage_word[lower[1:0]];
+        pair_end <= stage_word[stage_upper[1:0]];
       end else if (pair_ready) begin
         pair_valid <= 1'b0;
       end
