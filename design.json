@@ -16,6 +16,7 @@
     "rtl/sort_window.sv",
     "rtl/line_tracker.sv",
     "rtl/req_issue.sv",
+    "rtl/waiter_pool.sv",
     "rtl/rsp_extract.sv",
     "rtl/rob.sv",
     "rtl/req_fifo.sv",

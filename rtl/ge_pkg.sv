@@ -12,6 +12,7 @@ package ge_pkg;
   localparam int ROB_W = 10;
   localparam int TAG_W = 6;
   localparam int CQ_W = 2;
+  localparam int WAITERS = 16;
 
   // LEVELS
   localparam logic [1:0] LVL_FRONTIER = 2'd0;
