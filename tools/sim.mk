@@ -3,7 +3,7 @@ BENCH_TOP    := gather_engine_tb
 BENCH_RTL    := rtl/ge_pkg.sv rtl/clock_mux.sv rtl/reset_sync.sv rtl/sync_2ff.sv \
                 rtl/sram_256x64.sv rtl/sram_128x64.sv rtl/sram_64x28.sv rtl/regfile_64x64.sv rtl/regfile_32x46.sv \
                 rtl/cfg_regs.sv rtl/cmd_intake.sv rtl/addr_gen.sv rtl/sort_window.sv rtl/line_tracker.sv \
-                rtl/req_issue.sv rtl/rsp_extract.sv rtl/rob.sv rtl/req_fifo.sv rtl/rsp_fifo.sv rtl/gather_engine.sv
+                rtl/req_issue.sv rtl/waiter_pool.sv rtl/rsp_extract.sv rtl/rob.sv rtl/req_fifo.sv rtl/rsp_fifo.sv rtl/gather_engine.sv
 BENCH_MACROS := tb/macros/fakeram_256x64.v tb/macros/fakeram7_128x64.v tb/macros/fakeram7_64x28.v \
                 tb/macros/fakeregfile_64x64.v tb/macros/fakeregfile_32x46.v
 BENCH_TB     := tb/ref_model.sv tb/mem_model.sv tb/gather_engine_tb.sv
