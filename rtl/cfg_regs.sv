@@ -25,7 +25,7 @@ module cfg_regs (
   input  logic        cnt_line_fr,
   input  logic        cnt_line_l1,
   input  logic        cnt_line_l2,
-  input  logic [1:0]  cnt_merge,
+  input  logic [2:0]  cnt_merge,
   input  logic        cnt_row_hit,
   input  logic        cnt_stall,
 
@@ -205,7 +205,7 @@ module cfg_regs (
       count_step[3] <= {1'b0, cnt_line_fr};
       count_step[4] <= {1'b0, cnt_line_l1};
       count_step[5] <= {1'b0, cnt_line_l2};
-      count_step[6] <= {1'b0, cnt_merge[0]} + {1'b0, cnt_merge[1]};
+      count_step[6] <= {1'b0, cnt_merge[0]} + {1'b0, cnt_merge[1]} + {1'b0, cnt_merge[2]};
       count_step[7] <= {1'b0, cnt_row_hit};
       count_step[8] <= {1'b0, cnt_stall};
     end

@@ -273,7 +273,7 @@ module gather_engine
   logic [15:0]        now;
   logic               issued_valid;
   logic [LA-1:0]      issued_line;
-  logic [1:0]         cnt_merge;
+  logic [2:0]         cnt_merge;
 
   sort_window #(
     .LEVEL        (1),
@@ -343,6 +343,10 @@ module gather_engine
   logic               cnt_line_l1;
   logic               cnt_line_l2;
   logic               cnt_row_hit;
+  logic               attach_valid;
+  logic               attach_ready;
+  logic [TAG_W-1:0]   attach_tag;
+  wait_t              attach_rec;
 
   req_issue u_req_issue (
     .clk            (clk_core),
@@ -369,20 +373,25 @@ module gather_engine
     .rq_tag         (rq_tag),
     .rq_full        (rq_full),
     .trk_rd_en      (trk_rd_en),
-    .trk_rd_bank    (trk_rd_tag[0]),
+    .trk_rd_tag     (trk_rd_tag),
     .trk_wr_en      (trk_wr_en),
     .trk_wr_tag     (trk_wr_tag),
     .trk_wr_rec     (trk_wr_rec),
     .tag_free_valid (tag_free_valid),
     .tag_free_tag   (tag_free_tag),
     .tag_busy       (tag_busy),
+    .attach_valid   (attach_valid),
+    .attach_ready   (attach_ready),
+    .attach_tag     (attach_tag),
+    .attach_rec     (attach_rec),
     .now            (now),
     .issued_valid   (issued_valid),
     .issued_line    (issued_line),
     .cnt_line_fr    (cnt_line_fr),
     .cnt_line_l1    (cnt_line_l1),
     .cnt_line_l2    (cnt_line_l2),
-    .cnt_row_hit    (cnt_row_hit)
+    .cnt_row_hit    (cnt_row_hit),
+    .cnt_attach     (cnt_merge[2])
   );
 
   line_tracker u_line_tracker (
@@ -394,6 +403,39 @@ module gather_engine
     .rd_en  (trk_rd_en),
     .rd_tag (trk_rd_tag),
     .rd_rec (trk_rd_rec)
+  );
+
+  // WAITER POOL
+  logic [WAITERS-1:0] claim_mask;
+  logic               claim_beat0;
+  logic               claim_beat1;
+  logic [WAITERS-1:0] wait_beat0;
+  logic [WAITERS-1:0] wait_beat1;
+  logic [WAITERS-1:0] head_pick;
+  wait_t              head_wait;
+  logic [WAITERS-1:0] pair_pick;
+  wait_t              pair_wait;
+  logic [WAITERS-1:0] wait_release;
+
+  waiter_pool u_waiter_pool (
+    .clk          (clk_core),
+    .rst          (pipe_rst),
+    .attach_valid (attach_valid),
+    .attach_ready (attach_ready),
+    .attach_tag   (attach_tag),
+    .attach_rec   (attach_rec),
+    .claim_valid  (trk_rd_en),
+    .claim_tag    (trk_rd_tag),
+    .claim_mask   (claim_mask),
+    .claim_beat0  (claim_beat0),
+    .claim_beat1  (claim_beat1),
+    .wait_beat0   (wait_beat0),
+    .wait_beat1   (wait_beat1),
+    .head_pick    (head_pick),
+    .head_wait    (head_wait),
+    .pair_pick    (pair_pick),
+    .pair_wait    (pair_wait),
+    .wait_release (wait_release)
   );
 
   // REQUEST FIFO
@@ -476,6 +518,16 @@ module gather_engine
     .trk_rd_en       (trk_rd_en),
     .trk_rd_tag      (trk_rd_tag),
     .trk_rd_rec      (trk_rd_rec),
+    .claim_mask      (claim_mask),
+    .claim_beat0     (claim_beat0),
+    .claim_beat1     (claim_beat1),
+    .wait_beat0      (wait_beat0),
+    .wait_beat1      (wait_beat1),
+    .head_pick       (head_pick),
+    .head_wait       (head_wait),
+    .pair_pick       (pair_pick),
+    .pair_wait       (pair_wait),
+    .wait_release    (wait_release),
     .tag_busy        (tag_busy),
     .tag_free_valid  (tag_free_valid),
     .tag_free_tag    (tag_free_tag),

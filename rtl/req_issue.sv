@@ -1,4 +1,4 @@
-// Line request arbiter with the tag free list and the tracker write.
+// Line request arbiter with the tag free list, the tracker write and the merge with lines in flight.
 module req_issue
   import ge_pkg::*;
 (
@@ -32,7 +32,7 @@ module req_issue
   input  logic             rq_full,
 
   input  logic             trk_rd_en,    // extraction reads the tracker this cycle
-  input  logic             trk_rd_bank,
+  input  logic [TAG_W-1:0] trk_rd_tag,
   output logic             trk_wr_en,
   output logic [TAG_W-1:0] trk_wr_tag,
   output rec_t             trk_wr_rec,
@@ -41,6 +41,11 @@ module req_issue
   input  logic [TAG_W-1:0] tag_free_tag,
   output logic [63:0]      tag_busy,
 
+  output logic             attach_valid,
+  input  logic             attach_ready,
+  output logic [TAG_W-1:0] attach_tag,
+  output wait_t            attach_rec,
+
   output logic [15:0]      now,
   output logic             issued_valid,
   output logic [LA-1:0]    issued_line,
@@ -48,8 +53,24 @@ module req_issue
   output logic             cnt_line_fr,
   output logic             cnt_line_l1,
   output logic             cnt_line_l2,
-  output logic             cnt_row_hit
+  output logic             cnt_row_hit,
+  output logic             cnt_attach
 );
+
+  // Bits of the one set bit's index.
+  function automatic logic [TAG_W-1:0] onehot_index(input logic [63:0] vector);
+    logic [TAG_W-1:0] index;
+    index = '0;
+    for (int t = 0; t < 64; t++) begin
+      if (vector[t])
+        index = index | TAG_W'(t);
+    end
+    return index;
+  endfunction
+
+  function automatic wait_t wait_of(input rec_t rec);
+    return '{kind: rec.kind, index: rec.index, first: rec.first, last: rec.last};
+  endfunction
 
   function automatic logic [4:0] lowest_index(input logic [31:0] vector);
     logic [4:0] index;
@@ -94,26 +115,67 @@ module req_issue
   logic       bank;
   logic       can_issue;
 
-  assign bank_ok[0] = offer_valid[0] && !(trk_rd_en && !trk_rd_bank);
-  assign bank_ok[1] = offer_valid[1] && !(trk_rd_en && trk_rd_bank);
+  assign bank_ok[0] = offer_valid[0] && !(trk_rd_en && !trk_rd_tag[0]);
+  assign bank_ok[1] = offer_valid[1] && !(trk_rd_en && trk_rd_tag[0]);
   assign bank = (&bank_ok) ? prefer_bank : bank_ok[1];
   assign can_issue = |bank_ok && !rq_full && !await_marker;
 
+  // LINES IN FLIGHT
+  // A level-1 or level-2 line is open from its issue until extraction looks its tag up, and the tag being looked
+  // up already counts as closed. A line fetched again because the pool was full is not opened, so at most one tag
+  // per line is open and the hit vectors are one-hot.
+  logic [LA-1:0] flight_line [64];
+  logic [63:0]   flight_column;
+  logic [63:0]   flight_open;
+  logic [63:0]   closing;
+  logic [63:0]   l1_match;
+  logic [63:0]   l2_match;
+  logic          l1_hit_flight;
+  logic          l2_hit_flight;
+
+  always_comb begin
+    for (int t = 0; t < 64; t++) begin
+      closing[t] = trk_rd_en && trk_rd_tag == TAG_W'(t);
+      l1_match[t] = flight_open[t] && !flight_column[t] && !closing[t] && flight_line[t] == l1_line;
+      l2_match[t] = flight_open[t] && flight_column[t] && !closing[t] && flight_line[t] == l2_line;
+    end
+  end
+
+  assign l1_hit_flight = |l1_match;
+  assign l2_hit_flight = |l2_match;
+
   // ARBITRATION
   logic l1_older;
+  logic l1_join;
+  logic l2_join;
   logic take_fr;
   logic take_l1;
   logic take_l2;
+  logic attach_l1;
+  logic attach_l2;
+  logic fetch_l1;
+  logic fetch_l2;
   logic grant;
 
   assign l1_older = $signed(l1_stamp - l2_stamp) <= 16'sd0;
+  assign l1_join = l1_hit_flight && attach_ready && !await_marker;
+  assign l2_join = l2_hit_flight && attach_ready && !await_marker;
   assign fr_ready = can_issue;
-  assign l1_ready = can_issue && !fr_valid && (!l2_valid || l1_older);
-  assign l2_ready = can_issue && !fr_valid && !(l1_valid && l1_older);
+  assign l1_ready = (can_issue || l1_join) && !fr_valid && (!l2_valid || l1_older);
+  assign l2_ready = (can_issue || l2_join) && !fr_valid && !(l1_valid && l1_older);
   assign take_fr = fr_valid && fr_ready;
   assign take_l1 = l1_valid && l1_ready;
   assign take_l2 = l2_valid && l2_ready;
-  assign grant = take_fr | take_l1 | take_l2;
+  assign attach_l1 = take_l1 && l1_join;
+  assign attach_l2 = take_l2 && l2_join;
+  assign fetch_l1 = take_l1 && !l1_join;
+  assign fetch_l2 = take_l2 && !l2_join;
+  assign grant = take_fr | fetch_l1 | fetch_l2;
+
+  // ATTACH
+  assign attach_valid = attach_l1 | attach_l2;
+  assign attach_tag = attach_l1 ? onehot_index(l1_match) : onehot_index(l2_match);
+  assign attach_rec = attach_l1 ? wait_of(l1_rec) : wait_of(l2_rec);
 
   // REQUEST AND RECORD
   logic [TAG_W-1:0] tag;
@@ -139,16 +201,38 @@ module req_issue
   assign trk_wr_tag = tag;
 
   // TAG STATE
+  // The line of the older window output is written into the offered tag's entry in every cycle, which keeps the
+  // grant off the enables of the 2,176 line flops. The offered tag is free and so never open.
+  logic          open_l1;
+  logic          open_l2;
+  logic [LA-1:0] window_line;
+
+  assign open_l1 = fetch_l1 && !l1_hit_flight;
+  assign open_l2 = fetch_l2 && !l2_hit_flight;
+  assign window_line = (l1_valid && (!l2_valid || l1_older)) ? l1_line : l2_line;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tag_busy <= '0;
       prefer_bank <= 1'b0;
+      flight_open <= '0;
+      flight_column <= '0;
+      for (int t = 0; t < 64; t++)
+        flight_line[t] <= '0;
     end else begin
       for (int t = 0; t < 64; t++) begin
         if (grant && tag == 6'(t))
           tag_busy[t] <= 1'b1;
         else if (tag_free_valid && tag_free_tag == 6'(t))
           tag_busy[t] <= 1'b0;
+        if ((open_l1 || open_l2) && tag == 6'(t)) begin
+          flight_open[t] <= 1'b1;
+          flight_column[t] <= open_l2;
+        end else if (closing[t]) begin
+          flight_open[t] <= 1'b0;
+        end
+        if (offer_valid[bank] && tag == 6'(t))
+          flight_line[t] <= window_line;
       end
       if (grant)
         prefer_bank <= ~bank;
@@ -165,15 +249,17 @@ module req_issue
       cnt_line_l1 <= 1'b0;
       cnt_line_l2 <= 1'b0;
       cnt_row_hit <= 1'b0;
+      cnt_attach <= 1'b0;
     end else begin
       now <= now + 16'd1;
       issued_valid <= grant;
       if (grant)
         issued_line <= rq_line;
       cnt_line_fr <= take_fr;
-      cnt_line_l1 <= take_l1;
-      cnt_line_l2 <= take_l2;
-      cnt_row_hit <= (take_l1 && l1_hit) || (take_l2 && l2_hit);
+      cnt_line_l1 <= fetch_l1;
+      cnt_line_l2 <= fetch_l2;
+      cnt_row_hit <= (fetch_l1 && l1_hit) || (fetch_l2 && l2_hit);
+      cnt_attach <= attach_valid;
     end
   end
 

@@ -2,45 +2,64 @@
 module rsp_extract
   import ge_pkg::*;
 (
-  input  logic             clk,
-  input  logic             rst,
+  input  logic               clk,
+  input  logic               rst,
 
-  input  logic [5:0]       rl_avail,
-  input  logic [4:0]       rl_rptr,
-  input  rsp_flags_t       rl_flags_0,
-  input  rsp_flags_t       rl_flags_1,
-  output logic             rl_pop,
-  output logic             rl_rd_en,
-  output logic [5:0]       rl_rd_addr,
-  input  logic [255:0]     rl_rd_data,
+  input  logic [5:0]         rl_avail,
+  input  logic [4:0]         rl_rptr,
+  input  rsp_flags_t         rl_flags_0,
+  input  rsp_flags_t         rl_flags_1,
+  output logic               rl_pop,
+  output logic               rl_rd_en,
+  output logic [5:0]         rl_rd_addr,
+  input  logic [255:0]       rl_rd_data,
 
-  output logic             trk_rd_en,
-  output logic [TAG_W-1:0] trk_rd_tag,
-  input  rec_t             trk_rd_rec,
+  output logic               trk_rd_en,
+  output logic [TAG_W-1:0]   trk_rd_tag,
+  input  rec_t               trk_rd_rec,
 
-  input  logic [63:0]      tag_busy,
-  output logic             tag_free_valid,
-  output logic [TAG_W-1:0] tag_free_tag,
+  input  logic [WAITERS-1:0] claim_mask,
+  input  logic               claim_beat0,
+  input  logic               claim_beat1,
+  input  logic [WAITERS-1:0] wait_beat0,
+  input  logic [WAITERS-1:0] wait_beat1,
+  output logic [WAITERS-1:0] head_pick,
+  input  wait_t              head_wait,
+  output logic [WAITERS-1:0] pair_pick,
+  input  wait_t              pair_wait,
+  output logic [WAITERS-1:0] wait_release,
 
-  output logic [3:0]       fb_wr_en,
-  output logic [FB_W-1:0]  fb_wr_idx [4],
-  output logic [63:0]      fb_wr_data [4],
+  input  logic [63:0]        tag_busy,
+  output logic               tag_free_valid,
+  output logic [TAG_W-1:0]   tag_free_tag,
 
-  output logic [3:0]       rw_valid,
-  output logic [ROB_W-1:0] rw_pos [4],
-  output logic [63:0]      rw_data [4],
-  input  logic             rw_ready,
+  output logic [3:0]         fb_wr_en,
+  output logic [FB_W-1:0]    fb_wr_idx [4],
+  output logic [63:0]        fb_wr_data [4],
 
-  output logic             pair_valid,
-  input  logic             pair_ready,
-  output logic [7:0]       pair_slot,
-  output logic [63:0]      pair_start,
-  output logic [63:0]      pair_end,
+  output logic [3:0]         rw_valid,
+  output logic [ROB_W-1:0]   rw_pos [4],
+  output logic [63:0]        rw_data [4],
+  input  logic               rw_ready,
 
-  output logic             await_marker,
-  output logic             err_unknown_tag,
-  output logic             err_framing
+  output logic               pair_valid,
+  input  logic               pair_ready,
+  output logic [7:0]         pair_slot,
+  output logic [63:0]        pair_start,
+  output logic [63:0]        pair_end,
+
+  output logic               await_marker,
+  output logic               err_unknown_tag,
+  output logic               err_framing
 );
+
+  // Lowest set bit, formed without a carry chain.
+  function automatic logic [WAITERS-1:0] lowest(input logic [WAITERS-1:0] vector);
+    logic [WAITERS-1:0] below;
+    for (int e = 0; e < WAITERS; e++)
+      below[e] = |(vector & ((WAITERS'(1) << e) - WAITERS'(1)));
+    return vector & ~below;
+  endfunction
 
   function automatic wait_t wait_of(input rec_t rec);
     return '{kind: rec.kind, index: rec.index, first: rec.first, last: rec.last};
@@ -62,8 +81,15 @@ module rsp_extract
   endfunction
 
   // LOOKUP STATE
-  // cur is the line at the read pointer and next the one after it. A record read for either is on the tracker
-  // output for one cycle (fresh) and is held in flops after that.
+  // cur is the line at the read pointer and next the one after it. A record, with the waiters claimed by its
+  // lookup, is on the tracker and pool outputs for one cycle (fresh) and is held in flops after that.
+  typedef struct packed {
+    rec_t               rec;
+    logic [WAITERS-1:0] claims;
+    logic               beat0;           // a claimed waiter has words in beat 0
+    logic               beat1;
+  } line_t;
+
   logic             cur_looked;
   logic             cur_fresh;
   logic             cur_second;          // beat 0 already read
@@ -71,7 +97,7 @@ module rsp_extract
   logic             cur_framing;
   logic             cur_unknown;
   logic [TAG_W-1:0] cur_tag;
-  rec_t             cur_rec_q;
+  line_t            cur_line_q;
 
   logic             next_looked;
   logic             next_fresh;
@@ -79,13 +105,19 @@ module rsp_extract
   logic             next_framing;
   logic             next_unknown;
   logic [TAG_W-1:0] next_tag;
-  rec_t             next_rec_q;
+  line_t            next_line_q;
+
+  line_t            look_line;
+
+  assign look_line = '{rec: trk_rd_rec, claims: claim_mask, beat0: claim_beat0, beat1: claim_beat1};
 
   // BEAT STAGES
   typedef struct packed {
-    logic [1:0] level;
-    logic       beat;
-    wait_t      rec;
+    logic [1:0]         level;
+    logic               beat;
+    logic               own;             // the line's own record has words in this beat
+    wait_t              rec;             // the line's own record
+    logic [WAITERS-1:0] waiters;         // claimed waiters with words in this beat
   } beat_t;
 
   logic         read_valid_q;            // beat data arrives from the register file this cycle
@@ -114,7 +146,7 @@ module rsp_extract
   assign trk_rd_tag = look_flags.tag;
 
   // LINE STEP
-  rec_t  cur_rec;
+  line_t cur;
   logic  cur_special;
   logic  beat0_useful;
   logic  beat1_useful;
@@ -123,10 +155,10 @@ module rsp_extract
   logic  space;
   logic  work;
 
-  assign cur_rec = cur_fresh ? trk_rd_rec : cur_rec_q;
+  assign cur = cur_fresh ? look_line : cur_line_q;
   assign cur_special = cur_marker | cur_framing | cur_unknown;
-  assign beat0_useful = !cur_rec.first[2];
-  assign beat1_useful = cur_rec.last[2];
+  assign beat0_useful = !cur.rec.first[2] || cur.beat0;
+  assign beat1_useful = cur.rec.last[2] || cur.beat1;
   assign read_beat = cur_second | !beat0_useful;
   assign line_done = cur_special | read_beat | !beat1_useful;
 
@@ -150,14 +182,14 @@ module rsp_extract
       cur_framing <= 1'b0;
       cur_unknown <= 1'b0;
       cur_tag <= '0;
-      cur_rec_q <= '0;
+      cur_line_q <= '0;
       next_looked <= 1'b0;
       next_fresh <= 1'b0;
       next_marker <= 1'b0;
       next_framing <= 1'b0;
       next_unknown <= 1'b0;
       next_tag <= '0;
-      next_rec_q <= '0;
+      next_line_q <= '0;
     end else if (rl_pop) begin
       cur_second <= 1'b0;
       next_looked <= 1'b0;
@@ -176,7 +208,7 @@ module rsp_extract
         cur_framing <= next_framing;
         cur_unknown <= next_unknown || (free_now && next_tag == cur_tag);
         cur_tag <= next_tag;
-        cur_rec_q <= next_fresh ? trk_rd_rec : next_rec_q;
+        cur_line_q <= next_fresh ? look_line : next_line_q;
       end
     end else begin
       if (work)
@@ -190,7 +222,7 @@ module rsp_extract
         cur_tag <= look_flags.tag;
       end else if (cur_fresh) begin
         cur_fresh <= 1'b0;
-        cur_rec_q <= trk_rd_rec;
+        cur_line_q <= look_line;
       end
       if (look_next) begin
         next_looked <= 1'b1;
@@ -201,7 +233,7 @@ module rsp_extract
         next_tag <= look_flags.tag;
       end else if (next_fresh) begin
         next_fresh <= 1'b0;
-        next_rec_q <= trk_rd_rec;
+        next_line_q <= look_line;
       end
     end
   end
@@ -221,6 +253,7 @@ module rsp_extract
   end
 
   // READ STAGE
+  // The waiters of a beat are fixed here, before any waiter of the line is served and its entry freed.
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid_q <= 1'b0;
@@ -228,9 +261,11 @@ module rsp_extract
     end else begin
       read_valid_q <= rl_rd_en;
       if (rl_rd_en) begin
-        read_beat_q.level <= cur_rec.level;
+        read_beat_q.level <= cur.rec.level;
         read_beat_q.beat <= read_beat;
-        read_beat_q.rec <= wait_of(cur_rec);
+        read_beat_q.own <= read_beat ? cur.rec.last[2] : !cur.rec.first[2];
+        read_beat_q.rec <= wait_of(cur.rec);
+        read_beat_q.waiters <= cur.claims & (read_beat ? wait_beat1 : wait_beat0);
       end
     end
   end
@@ -284,15 +319,23 @@ module rsp_extract
   end
 
   // HEAD STAGE
-  logic         head_valid;
-  logic [1:0]   head_level;
-  logic         head_beat;
-  logic [255:0] head_data;
-  wait_t        head_rec;
-  logic         head_done;
+  // The head serves the line's own record and then each waiter with words in the beat, one record per cycle.
+  logic               head_valid;
+  logic [1:0]         head_level;
+  logic               head_beat;
+  logic [255:0]       head_data;
+  wait_t              head_rec;
+  logic [WAITERS-1:0] head_rest;         // waiters still to serve in this beat
+  logic [WAITERS-1:0] head_entry;        // pool entry of head_rec, none for the line's own record
+  logic               head_done;
+  logic               head_more;
+  logic               head_step;
 
   assign head_done = head_level != LVL_COLUMN || rw_ready;
-  assign head_free = !head_valid || head_done;
+  assign head_more = head_rest != '0;
+  assign head_free = !head_valid || (head_done && !head_more);
+  assign head_step = head_valid && head_done && head_more;
+  assign head_pick = head_step ? lowest(head_rest) : lowest(next_beat.waiters);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -301,12 +344,26 @@ module rsp_extract
       head_beat <= 1'b0;
       head_data <= '0;
       head_rec <= '0;
+      head_rest <= '0;
+      head_entry <= '0;
+    end else if (head_step) begin
+      head_rec <= head_wait;
+      head_entry <= head_pick;
+      head_rest <= head_rest & ~head_pick;
     end else if (depart_head) begin
       head_valid <= 1'b1;
       head_level <= next_beat.level;
       head_beat <= next_beat.beat;
       head_data <= next_data;
-      head_rec <= next_beat.rec;
+      if (next_beat.own) begin
+        head_rec <= next_beat.rec;
+        head_entry <= '0;
+        head_rest <= next_beat.waiters;
+      end else begin
+        head_rec <= head_wait;
+        head_entry <= head_pick;
+        head_rest <= next_beat.waiters & ~head_pick;
+      end
     end else if (head_done) begin
       head_valid <= 1'b0;
     end
@@ -331,6 +388,7 @@ module rsp_extract
   assign head_level2 = head_valid && head_level == LVL_COLUMN;
 
   // FRONTIER AND COLUMN WORDS
+  // Each record writes only its own consecutive words, so the writes of one cycle go to four different banks.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       logic [2:0] offset;
@@ -351,6 +409,8 @@ module rsp_extract
   logic               stage_beat;
   logic [255:0]       stage_data;
   wait_t              stage_rec;
+  logic [WAITERS-1:0] stage_rest;        // waiters still to serve in this beat
+  logic [WAITERS-1:0] stage_entry;       // pool entry of stage_rec, none for the line's own record
   logic [2:0]         stage_upper;       // upper word of the next pair
   logic [2:0]         stage_left;        // pairs of stage_rec left in this beat
   logic               stage_ahead;       // the other half of stage_rec is on the table output
@@ -365,8 +425,12 @@ module rsp_extract
   logic               stage_pairs;
   logic               stage_half;
   logic               stage_done;
+  logic               stage_more;
+  logic               stage_step;
   logic               emit;
   logic [2:0]         lower;
+  wait_t              load_rec;
+  logic [5:0]         load_span;
 
   always_comb begin
     for (int k = 0; k < 4; k++)
@@ -381,7 +445,13 @@ module rsp_extract
 
   // The departure check uses these terms too, so they stay free of the half-flag lookup.
   assign stage_done = stage_half ? pair_room : (stage_left == 3'd0 || (stage_left == 3'd1 && pair_room));
-  assign pair_free = !stage_valid || stage_done;
+  assign stage_more = stage_rest != '0;
+  assign pair_free = !stage_valid || (stage_done && !stage_more);
+  assign stage_step = stage_valid && stage_done && stage_more;
+  assign pair_pick = stage_step ? lowest(stage_rest) : lowest(next_beat.waiters);
+
+  assign load_rec = (stage_step || !next_beat.own) ? pair_wait : next_beat.rec;
+  assign load_span = pair_span(load_rec, stage_step ? stage_beat : next_beat.beat);
 
   // HALF TABLE
   // Flags change in the cycle of the table access, so a head and tail of one slot in back-to-back beats meet.
@@ -430,7 +500,8 @@ module rsp_extract
 
   assign ahead_slot = read_beat_q.rec.index[7:0];
   assign ahead_is_head = read_beat_q.rec.kind == KIND_HEAD;
-  assign ahead_want = read_valid_q && read_beat_q.level == LVL_ROW && read_beat_q.rec.kind != KIND_PAIRS
+  assign ahead_want = read_valid_q && read_beat_q.level == LVL_ROW && read_beat_q.own
+                      && read_beat_q.rec.kind != KIND_PAIRS
                       && (ahead_is_head ? tail_flags[ahead_slot] : head_flags[ahead_slot]);
   assign ahead_hold = stage_valid && stage_ahead && !pair_room;
   assign stage_start_access = (half_store && half_is_head) || (join_read && !half_is_head);
@@ -489,17 +560,27 @@ module rsp_extract
       stage_beat <= 1'b0;
       stage_data <= '0;
       stage_rec <= '0;
+      stage_rest <= '0;
+      stage_entry <= '0;
       stage_upper <= '0;
       stage_left <= '0;
       stage_ahead <= 1'b0;
       word3_q <= '0;
     end else begin
-      if (depart_pair) begin
+      if (stage_step) begin
+        stage_rec <= load_rec;
+        stage_entry <= pair_pick;
+        stage_rest <= stage_rest & ~pair_pick;
+        {stage_upper, stage_left} <= load_span;
+        stage_ahead <= 1'b0;
+      end else if (depart_pair) begin
         stage_valid <= 1'b1;
         stage_beat <= next_beat.beat;
         stage_data <= next_data;
-        stage_rec <= next_beat.rec;
-        {stage_upper, stage_left} <= pair_span(next_beat.rec, next_beat.beat);
+        stage_rec <= load_rec;
+        stage_entry <= next_beat.own ? '0 : pair_pick;
+        stage_rest <= next_beat.own ? next_beat.waiters : next_beat.waiters & ~pair_pick;
+        {stage_upper, stage_left} <= load_span;
         stage_ahead <= direct && (ahead_start || ahead_end);
       end else begin
         if (stage_done)
@@ -512,6 +593,18 @@ module rsp_extract
       if (stage_valid && !stage_beat)
         word3_q <= stage_word[3];
     end
+  end
+
+  // WAITER RELEASE
+  // A waiter is freed once it is served in the last beat it has words in, and a dropped line frees all it claimed.
+  always_comb begin
+    wait_release = '0;
+    if (rl_pop && cur_special)
+      wait_release = wait_release | cur.claims;
+    if (head_valid && head_done)
+      wait_release = wait_release | (head_entry & (head_beat ? '1 : ~wait_beat1));
+    if (stage_valid && stage_done)
+      wait_release = wait_release | (stage_entry & (stage_beat ? '1 : ~wait_beat1));
   end
 
   // PAIR OUTPUT
