@@ -12,6 +12,7 @@ package ge_pkg;
   localparam int ROB_W = 10;
   localparam int TAG_W = 6;
   localparam int CQ_W = 2;
+  localparam int WAITERS = 16;
 
   // LEVELS
   localparam logic [1:0] LVL_FRONTIER = 2'd0;
@@ -32,6 +33,14 @@ package ge_pkg;
     logic [2:0] last;
     logic [7:0] spare;
   } rec_t;
+
+  // WAITER RECORD, A TRACKER RECORD WITHOUT LEVEL AND SPARE
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [9:0] index;
+    logic [2:0] first;
+    logic [2:0] last;
+  } wait_t;
 
   // RESPONSE FIFO LINE FLAGS
   typedef struct packed {
