@@ -33,7 +33,6 @@ module sort_window
   localparam int CW = $clog2(N + 1);
   localparam int IXW = (LEVEL == 2) ? 10 : 8;
   localparam int PAIRS = N * (N - 1) / 2;
-  localparam logic [CW-1:0] READY_LIMIT = CW'(N - 2);
 
   // Position of the pair (a, b), a < b, in the upper triangle of the age matrix.
   function automatic int pair_index(input int a, input int b);
@@ -379,7 +378,8 @@ module sort_window
   end
 
   // OCCUPANCY
-  // Presented entries are subtracted a cycle late, which only keeps in_ready low for one extra cycle.
+  // The count holds the valid entries, the requests in the input and merge stages and the entry taken in the
+  // previous cycle. A request accepted while the count is below N therefore always finds a free entry.
   logic [CW-1:0] count_next;
 
   assign count_next = count_q + CW'(accept) - CW'(place_merge_ok) - CW'(taken_q);
@@ -393,9 +393,19 @@ module sort_window
     end else begin
       count_q <= count_next;
       taken_q <= take;
-      in_ready <= count_next <= READY_LIMIT;
+      in_ready <= count_next < CW'(N);
       merge_pulse <= place_merge_ok;
     end
   end
+
+`ifndef SYNTHESIS
+  // FREE ENTRY CHECK
+  always_ff @(posedge clk) begin
+    if (!rst && place_valid && !place_merge_ok) begin
+      assert ($onehot(place_free) && !(|(place_free & valid_q)))
+        else $fatal(1, "level-%0d window allocated without a free entry", LEVEL);
+    end
+  end
+`endif
 
 endmodule
