@@ -56,6 +56,7 @@ module addr_gen
   localparam logic [1:0] SLOT_TOKEN = 2'd2;
 
   localparam int SLOTS = 1 << SLOT_W;
+  localparam int NEAR = 8;
 
   // SLOT SEQUENCES
   logic [SLOT_W:0]  l1_seq;      // next slot to hand out
@@ -187,6 +188,22 @@ module addr_gen
     end
   end
 
+  // PAIR BUFFER
+  // Pairs for the eight slots from rd_seq on are kept in flops at slot mod 8, and only pairs further ahead
+  // take the table port.
+  logic [NEAR-1:0]        buffer_valid;
+  logic [NEAR-1:0][63:0]  buffer_start;
+  logic [NEAR-1:0][63:0]  buffer_end;
+  logic [SLOT_W-1:0]      pair_ahead;
+  logic                   pair_near;
+  logic                   table_write;
+  logic [2:0]             rd_entry;
+
+  assign pair_ahead = pair_slot - rd_seq[SLOT_W-1:0];
+  assign pair_near = (pair_ahead < SLOT_W'(NEAR));
+  assign table_write = pair_valid && !pair_near;
+  assign rd_entry = rd_seq[2:0];
+
   // READER DECISIONS
   logic             t_valid;
   logic             t_last;
@@ -201,6 +218,7 @@ module addr_gen
   logic             rd_done;
   logic [1:0]       in_flight;
   logic             read_go;
+  logic             buffer_go;
   logic             bypass;
   logic             empty_go;
   logic             r_go;
@@ -210,26 +228,49 @@ module addr_gen
   assign rd_done = slot_done[rd_seq[SLOT_W-1:0]];
   assign in_flight = {1'b0, t_valid} + {1'b0, r_valid} + {1'b0, p_valid};
 
-  // Every arriving pair takes the table port, and a read waits for a cycle without one.
-  assign read_go = w_normal && rd_done && !pair_valid && (in_flight <= 2'd1);
+  // A read waits for a cycle in which no pair is written to the table.
+  assign read_go = w_normal && rd_done && !table_write && (in_flight <= 2'd1);
+  assign buffer_go = w_normal && buffer_valid[rd_entry] && !t_valid && (!r_valid || r_go);
   assign bypass = w_normal && !rd_done && !t_valid && !r_valid && !p_valid && pair_valid && (pair_slot == rd_seq[SLOT_W-1:0]);
   assign empty_go = w_valid && !w_normal && !t_valid && !r_valid && !p_valid;
   assign r_go = r_valid && !p_valid;
   assign rec_valid = r_go || bypass || empty_go;
-  assign rd_adv = read_go || bypass || empty_go;
+  assign rd_adv = read_go || buffer_go || bypass || empty_go;
   assign pair_ready = 1'b1;
+
+  // PAIR BUFFER UPDATE
+  // A bypassed pair also writes its entry's data but leaves it invalid, which keeps the bypass decision off
+  // the enables of the data flops.
+  always_ff @(posedge clk) begin
+    if (pipe_rst) begin
+      buffer_valid <= '0;
+      buffer_start <= '0;
+      buffer_end <= '0;
+    end else begin
+      if (pair_valid && pair_near) begin
+        buffer_start[pair_slot[2:0]] <= pair_start;
+        buffer_end[pair_slot[2:0]] <= pair_end;
+      end
+      if (pair_valid && pair_near && !bypass) begin
+        buffer_valid[pair_slot[2:0]] <= 1'b1;
+      end
+      if (buffer_go) begin
+        buffer_valid[rd_entry] <= 1'b0;
+      end
+    end
+  end
 
   // LEVEL-2 DESCRIPTOR TABLE
   logic [SLOT_W-1:0] table_address;
   logic [63:0]       table_start;
   logic [63:0]       table_end;
 
-  assign table_address = pair_valid ? pair_slot : rd_seq[SLOT_W-1:0];
+  assign table_address = table_write ? pair_slot : rd_seq[SLOT_W-1:0];
 
   sram_256x64 u_table_start (
     .clk        (clk),
-    .enable     (pair_valid || read_go),
-    .write      (pair_valid),
+    .enable     (table_write || read_go),
+    .write      (table_write),
     .address    (table_address),
     .write_data (pair_start),
     .read_data  (table_start)
@@ -237,8 +278,8 @@ module addr_gen
 
   sram_256x64 u_table_end (
     .clk        (clk),
-    .enable     (pair_valid || read_go),
-    .write      (pair_valid),
+    .enable     (table_write || read_go),
+    .write      (table_write),
     .address    (table_address),
     .write_data (pair_end),
     .read_data  (table_end)
@@ -248,7 +289,7 @@ module addr_gen
     if (pipe_rst) begin
       slot_done <= '0;
     end else begin
-      if (pair_valid && !bypass) begin
+      if (table_write) begin
         slot_done[pair_slot] <= 1'b1;
       end
       if (read_go) begin
@@ -281,6 +322,12 @@ module addr_gen
         r_cbase <= t_cbase;
         r_start <= table_start;
         r_end <= table_end;
+      end else if (buffer_go) begin
+        r_valid <= 1'b1;
+        r_last <= w_last;
+        r_cbase <= w_cbase;
+        r_start <= buffer_start[rd_entry];
+        r_end <= buffer_end[rd_entry];
       end else if (r_go) begin
         r_valid <= 1'b0;
       end
