@@ -223,6 +223,7 @@ module addr_gen
   logic             empty_go;
   logic             r_go;
   logic             rec_valid;
+  logic             list_room;
 
   assign w_normal = w_valid && (w_kind == SLOT_NORMAL);
   assign rd_done = slot_done[rd_seq[SLOT_W-1:0]];
@@ -231,9 +232,9 @@ module addr_gen
   // A read waits for a cycle in which no pair is written to the table.
   assign read_go = w_normal && rd_done && !table_write && (in_flight <= 2'd1);
   assign buffer_go = w_normal && buffer_valid[rd_entry] && !t_valid && (!r_valid || r_go);
-  assign bypass = w_normal && !rd_done && !t_valid && !r_valid && !p_valid && pair_valid && (pair_slot == rd_seq[SLOT_W-1:0]);
-  assign empty_go = w_valid && !w_normal && !t_valid && !r_valid && !p_valid;
-  assign r_go = r_valid && !p_valid;
+  assign bypass = w_normal && !rd_done && !t_valid && !r_valid && list_room && pair_valid && (pair_slot == rd_seq[SLOT_W-1:0]);
+  assign empty_go = w_valid && !w_normal && !t_valid && !r_valid && list_room;
+  assign r_go = r_valid && list_room;
   assign rec_valid = r_go || bypass || empty_go;
   assign rd_adv = read_go || buffer_go || bypass || empty_go;
   assign pair_ready = 1'b1;
@@ -422,9 +423,14 @@ module addr_gen
   logic [2:0]       a_last;
   logic             a_fire;
   logic             chunk_go;
+  logic             c_free;
 
   assign a_fire = a_valid && alloc_ready && (a_empty || l2_in_ready);
   assign chunk_go = c_valid && (!a_valid || a_fire);
+
+  // A list may follow into the current list register in the cycle its predecessor sends its last chunk.
+  assign c_free = !c_valid || (chunk_go && list_end);
+  assign list_room = !p_valid || c_free;
 
   assign alloc_valid = a_valid && (a_empty || l2_in_ready);
   assign alloc_count = a_count;
@@ -484,18 +490,7 @@ module addr_gen
       c_line <= '0;
       c_word <= '0;
       c_rem <= '0;
-    end else if (!c_valid && !p_valid && rec_valid) begin
-      c_valid <= 1'b1;
-      c_token <= rec_token;
-      c_empty <= rec_empty;
-      c_order <= rec_order;
-      c_wrap <= rec_wrap;
-      c_last <= src_last;
-      c_first <= 1'b1;
-      c_line <= col_sum[WA-1:3];
-      c_word <= col_sum[2:0];
-      c_rem <= degree[63:0];
-    end else if (p_valid && (!c_valid || (chunk_go && list_end))) begin
+    end else if (p_valid && c_free) begin
       c_valid <= 1'b1;
       c_token <= p_token;
       c_empty <= p_empty;
@@ -506,6 +501,17 @@ module addr_gen
       c_line <= p_line;
       c_word <= p_word;
       c_rem <= p_rem;
+    end else if (rec_valid && c_free) begin
+      c_valid <= 1'b1;
+      c_token <= rec_token;
+      c_empty <= rec_empty;
+      c_order <= rec_order;
+      c_wrap <= rec_wrap;
+      c_last <= src_last;
+      c_first <= 1'b1;
+      c_line <= col_sum[WA-1:3];
+      c_word <= col_sum[2:0];
+      c_rem <= degree[63:0];
     end else if (chunk_go) begin
       if (list_end) begin
         c_valid <= 1'b0;
@@ -529,7 +535,7 @@ module addr_gen
       p_line <= '0;
       p_word <= '0;
       p_rem <= '0;
-    end else if (rec_valid && (c_valid || p_valid)) begin
+    end else if (rec_valid && (p_valid || !c_free)) begin
       p_valid <= 1'b1;
       p_token <= rec_token;
       p_empty <= rec_empty;
@@ -539,7 +545,7 @@ module addr_gen
       p_line <= col_sum[WA-1:3];
       p_word <= col_sum[2:0];
       p_rem <= degree[63:0];
-    end else if (p_valid && (!c_valid || (chunk_go && list_end))) begin
+    end else if (p_valid && c_free) begin
       p_valid <= 1'b0;
     end
   end
