@@ -3,7 +3,8 @@ module sort_window
   import ge_pkg::*;
 #(
   parameter int LEVEL = 1,
-  parameter int WINDOW_DEPTH = 32
+  parameter int WINDOW_DEPTH = 32,
+  parameter int MERGE_HOLD = 0
 ) (
   input  logic          clk,
   input  logic          rst,
@@ -143,6 +144,7 @@ module sort_window
 
   // SELECTION
   logic [N-1:0] candidate;
+  logic [N-1:0] held;
   logic [N-1:0] class_aged;
   logic [N-1:0] class_hit;
   logic [N-1:0] class_plain;
@@ -168,7 +170,7 @@ module sort_window
   end
 
   // The entry being merged into is held back for a cycle so that it never leaves with its old last word.
-  assign candidate = valid_q & ~((place_valid && place_merge) ? place_target : '0);
+  assign candidate = valid_q & ~((place_valid && place_merge) ? place_target : '0) & ~held;
   assign class_aged = candidate & aged_q;
   assign class_hit = candidate & ~aged_q & hit_q;
   assign class_plain = candidate & ~aged_q & ~hit_q;
@@ -350,6 +352,30 @@ module sort_window
           older_q[pair_index(a, b)] <= 1'b0;
       end
     end
+  end
+
+  // MERGE HOLD
+  // An open entry waits until it is MERGE_HOLD cycles old, so that the next request of an adjacent list can
+  // still extend it rather than follow as a separate line request.
+  if (MERGE_HOLD > 0) begin : g_hold
+    logic [N-1:0] young_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        young_q <= '0;
+      end else begin
+        for (int i = 0; i < N; i++) begin
+          if (allocate[i])
+            young_q[i] <= 1'b1;
+          else if (age_q[i] == 8'(MERGE_HOLD - 1))
+            young_q[i] <= 1'b0;
+        end
+      end
+    end
+
+    assign held = young_q & open_q & ~aged_q;
+  end else begin : g_no_hold
+    assign held = '0;
   end
 
   // OPEN ROWS
