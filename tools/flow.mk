@@ -46,18 +46,14 @@ $(BUILD)/offsets_%.rpt: $(BUILD)/offsets.sum
 	@grep -E '^offset' $@
 
 # HAND-OFF VIEWS
-# Each Liberty view is written in a session with one corner, from constraints without the driving
-# cell, which the timing model would otherwise count into every arc.
-$(VIEWS)/views_func.sdc: $(SDC_FUNC)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/views.sum $(VIEWS)/views_func.sdc
-	$(LAYOUT_ENV) FLOW_INPUT=$(BUILD)/final.odb FLOW_VIEWS=$(VIEWS) FLOW_VIEW=liberty FLOW_CORNER=$* $(LAYPNR) \
+# Each Liberty view is written in a session with one corner and one mode.
+$(VIEWS)/parts/$(DESIGN)_%.lib: $(BUILD)/views.sum $(VIEWS)/parts/views_func.sdc $(VIEWS)/parts/views_shift.sdc
+	$(LAYOUT_ENV) FLOW_INPUT=$(BUILD)/final.odb FLOW_VIEWS=$(VIEWS) FLOW_VIEW=liberty \
+	  FLOW_CORNER=$(firstword $(subst _, ,$*)) FLOW_MODE=$(lastword $(subst _, ,$*)) $(LAYPNR) \
 	  -log $(BUILD)/logs/views_$*.log flow/views.tcl > /dev/null || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef &: $(BUILD)/views.sum
-	@mkdir -p $(VIEWS)
+$(VIEWS)/parts/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef &: $(BUILD)/views.sum
+	@mkdir -p $(VIEWS)/parts
 	$(LAYOUT_ENV) FLOW_INPUT=$(BUILD)/final.odb FLOW_VIEWS=$(VIEWS) FLOW_VIEW=layout FLOW_CORNER=SS $(LAYPNR) \
 	  -log $(BUILD)/logs/views_layout.log flow/views.tcl > /dev/null || { tail -20 $(BUILD)/logs/views_layout.log; exit 1; }
 
@@ -66,6 +62,13 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/views.sum
 	$(LAYOUT_ENV) FLOW_INPUT=$(BUILD)/final.odb FLOW_VIEWS=$(VIEWS) FLOW_VIEW=sdc FLOW_MODE=$* FLOW_CORNER=SS \
 	  $(LAYPNR) -log $(BUILD)/logs/views_$*_sdc.log flow/views.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/logs/views_$*_sdc.log; exit 1; }
+	@! grep -E '$(UNMATCHED)' $(BUILD)/logs/views_$*_sdc.log
+
+# HOLD BUFFERS
+$(BUILD)/hold_buffers_%.tsv: $(BUILD)/hold_buffers.sum
+	$(LAYOUT_ENV) FLOW_INPUT=$(BUILD)/final.odb FLOW_MODE=$* $(LAYPNR) -log $(BUILD)/logs/hold_buffers_$*.log \
+	  flow/hold_buffers.tcl > /dev/null || { tail -20 $(BUILD)/logs/hold_buffers_$*.log; exit 1; }
+	@grep -E '^hold buffers' $(BUILD)/logs/hold_buffers_$*.log
 
 # TIMING REPORTS
 $(BUILD)/timing_%.rpt: $(BUILD)/report_%.sum
@@ -140,3 +143,9 @@ ir-estimate: $(IR_INPUT)
 	$(LAYOUT_ENV) FLOW_INPUT=$(IR_INPUT) FLOW_SDC=$(SDC_FUNC) FLOW_IR_OUT=$(IR_OUT) $(LAYPNR) \
 	  -log $(BUILD)/logs/ir_estimate.log flow/ir_estimate.tcl > /dev/null || { tail -20 $(BUILD)/logs/ir_estimate.log; exit 1; }
 	@grep -E '^drop' $(BUILD)/logs/ir_estimate.log | sort -k1,2 -s
+
+# VIEW READ-BACK
+# The views are read back in a fresh session of the layout tool, with nothing of the block loaded.
+VIEW_READER = laypnr -no_init -no_splash -exit -threads 4
+# It notes the clock pins that each mode's case analysis ties in the wrapper, which is expected.
+VIEW_READER_EXPECTED = STA-3793
