@@ -56,6 +56,7 @@ module addr_gen
   localparam logic [1:0] SLOT_TOKEN = 2'd2;
 
   localparam int SLOTS = 1 << SLOT_W;
+  localparam int NEAR = 8;
 
   // SLOT SEQUENCES
   logic [SLOT_W:0]  l1_seq;      // next slot to hand out
@@ -187,6 +188,22 @@ module addr_gen
     end
   end
 
+  // PAIR BUFFER
+  // Pairs for the eight slots from rd_seq on are kept in flops at slot mod 8, and only pairs further ahead
+  // take the table port.
+  logic [NEAR-1:0]        buffer_valid;
+  logic [NEAR-1:0][63:0]  buffer_start;
+  logic [NEAR-1:0][63:0]  buffer_end;
+  logic [SLOT_W-1:0]      pair_ahead;
+  logic                   pair_near;
+  logic                   table_write;
+  logic [2:0]             rd_entry;
+
+  assign pair_ahead = pair_slot - rd_seq[SLOT_W-1:0];
+  assign pair_near = (pair_ahead < SLOT_W'(NEAR));
+  assign table_write = pair_valid && !pair_near;
+  assign rd_entry = rd_seq[2:0];
+
   // READER DECISIONS
   logic             t_valid;
   logic             t_last;
@@ -201,35 +218,60 @@ module addr_gen
   logic             rd_done;
   logic [1:0]       in_flight;
   logic             read_go;
+  logic             buffer_go;
   logic             bypass;
   logic             empty_go;
   logic             r_go;
   logic             rec_valid;
+  logic             list_room;
 
   assign w_normal = w_valid && (w_kind == SLOT_NORMAL);
   assign rd_done = slot_done[rd_seq[SLOT_W-1:0]];
   assign in_flight = {1'b0, t_valid} + {1'b0, r_valid} + {1'b0, p_valid};
 
-  // Every arriving pair takes the table port, and a read waits for a cycle without one.
-  assign read_go = w_normal && rd_done && !pair_valid && (in_flight <= 2'd1);
-  assign bypass = w_normal && !rd_done && !t_valid && !r_valid && !p_valid && pair_valid && (pair_slot == rd_seq[SLOT_W-1:0]);
-  assign empty_go = w_valid && !w_normal && !t_valid && !r_valid && !p_valid;
-  assign r_go = r_valid && !p_valid;
+  // A read waits for a cycle in which no pair is written to the table.
+  assign read_go = w_normal && rd_done && !table_write && (in_flight <= 2'd1);
+  assign buffer_go = w_normal && buffer_valid[rd_entry] && !t_valid && (!r_valid || r_go);
+  assign bypass = w_normal && !rd_done && !t_valid && !r_valid && list_room && pair_valid && (pair_slot == rd_seq[SLOT_W-1:0]);
+  assign empty_go = w_valid && !w_normal && !t_valid && !r_valid && list_room;
+  assign r_go = r_valid && list_room;
   assign rec_valid = r_go || bypass || empty_go;
-  assign rd_adv = read_go || bypass || empty_go;
+  assign rd_adv = read_go || buffer_go || bypass || empty_go;
   assign pair_ready = 1'b1;
+
+  // PAIR BUFFER UPDATE
+  // A bypassed pair also writes its entry's data but leaves it invalid, which keeps the bypass decision off
+  // the enables of the data flops.
+  always_ff @(posedge clk) begin
+    if (pipe_rst) begin
+      buffer_valid <= '0;
+      buffer_start <= '0;
+      buffer_end <= '0;
+    end else begin
+      if (pair_valid && pair_near) begin
+        buffer_start[pair_slot[2:0]] <= pair_start;
+        buffer_end[pair_slot[2:0]] <= pair_end;
+      end
+      if (pair_valid && pair_near && !bypass) begin
+        buffer_valid[pair_slot[2:0]] <= 1'b1;
+      end
+      if (buffer_go) begin
+        buffer_valid[rd_entry] <= 1'b0;
+      end
+    end
+  end
 
   // LEVEL-2 DESCRIPTOR TABLE
   logic [SLOT_W-1:0] table_address;
   logic [63:0]       table_start;
   logic [63:0]       table_end;
 
-  assign table_address = pair_valid ? pair_slot : rd_seq[SLOT_W-1:0];
+  assign table_address = table_write ? pair_slot : rd_seq[SLOT_W-1:0];
 
   sram_256x64 u_table_start (
     .clk        (clk),
-    .enable     (pair_valid || read_go),
-    .write      (pair_valid),
+    .enable     (table_write || read_go),
+    .write      (table_write),
     .address    (table_address),
     .write_data (pair_start),
     .read_data  (table_start)
@@ -237,8 +279,8 @@ module addr_gen
 
   sram_256x64 u_table_end (
     .clk        (clk),
-    .enable     (pair_valid || read_go),
-    .write      (pair_valid),
+    .enable     (table_write || read_go),
+    .write      (table_write),
     .address    (table_address),
     .write_data (pair_end),
     .read_data  (table_end)
@@ -248,7 +290,7 @@ module addr_gen
     if (pipe_rst) begin
       slot_done <= '0;
     end else begin
-      if (pair_valid && !bypass) begin
+      if (table_write) begin
         slot_done[pair_slot] <= 1'b1;
       end
       if (read_go) begin
@@ -281,6 +323,12 @@ module addr_gen
         r_cbase <= t_cbase;
         r_start <= table_start;
         r_end <= table_end;
+      end else if (buffer_go) begin
+        r_valid <= 1'b1;
+        r_last <= w_last;
+        r_cbase <= w_cbase;
+        r_start <= buffer_start[rd_entry];
+        r_end <= buffer_end[rd_entry];
       end else if (r_go) begin
         r_valid <= 1'b0;
       end
@@ -375,9 +423,14 @@ module addr_gen
   logic [2:0]       a_last;
   logic             a_fire;
   logic             chunk_go;
+  logic             c_free;
 
   assign a_fire = a_valid && alloc_ready && (a_empty || l2_in_ready);
   assign chunk_go = c_valid && (!a_valid || a_fire);
+
+  // A list may follow into the current list register in the cycle its predecessor sends its last chunk.
+  assign c_free = !c_valid || (chunk_go && list_end);
+  assign list_room = !p_valid || c_free;
 
   assign alloc_valid = a_valid && (a_empty || l2_in_ready);
   assign alloc_count = a_count;
@@ -437,18 +490,7 @@ module addr_gen
       c_line <= '0;
       c_word <= '0;
       c_rem <= '0;
-    end else if (!c_valid && !p_valid && rec_valid) begin
-      c_valid <= 1'b1;
-      c_token <= rec_token;
-      c_empty <= rec_empty;
-      c_order <= rec_order;
-      c_wrap <= rec_wrap;
-      c_last <= src_last;
-      c_first <= 1'b1;
-      c_line <= col_sum[WA-1:3];
-      c_word <= col_sum[2:0];
-      c_rem <= degree[63:0];
-    end else if (p_valid && (!c_valid || (chunk_go && list_end))) begin
+    end else if (p_valid && c_free) begin
       c_valid <= 1'b1;
       c_token <= p_token;
       c_empty <= p_empty;
@@ -459,6 +501,17 @@ module addr_gen
       c_line <= p_line;
       c_word <= p_word;
       c_rem <= p_rem;
+    end else if (rec_valid && c_free) begin
+      c_valid <= 1'b1;
+      c_token <= rec_token;
+      c_empty <= rec_empty;
+      c_order <= rec_order;
+      c_wrap <= rec_wrap;
+      c_last <= src_last;
+      c_first <= 1'b1;
+      c_line <= col_sum[WA-1:3];
+      c_word <= col_sum[2:0];
+      c_rem <= degree[63:0];
     end else if (chunk_go) begin
       if (list_end) begin
         c_valid <= 1'b0;
@@ -482,7 +535,7 @@ module addr_gen
       p_line <= '0;
       p_word <= '0;
       p_rem <= '0;
-    end else if (rec_valid && (c_valid || p_valid)) begin
+    end else if (rec_valid && (p_valid || !c_free)) begin
       p_valid <= 1'b1;
       p_token <= rec_token;
       p_empty <= rec_empty;
@@ -492,7 +545,7 @@ module addr_gen
       p_line <= col_sum[WA-1:3];
       p_word <= col_sum[2:0];
       p_rem <= degree[63:0];
-    end else if (p_valid && (!c_valid || (chunk_go && list_end))) begin
+    end else if (p_valid && c_free) begin
       p_valid <= 1'b0;
     end
   end

@@ -3,7 +3,8 @@ module sort_window
   import ge_pkg::*;
 #(
   parameter int LEVEL = 1,
-  parameter int WINDOW_DEPTH = 32
+  parameter int WINDOW_DEPTH = 32,
+  parameter int MERGE_HOLD = 0
 ) (
   input  logic          clk,
   input  logic          rst,
@@ -33,7 +34,6 @@ module sort_window
   localparam int CW = $clog2(N + 1);
   localparam int IXW = (LEVEL == 2) ? 10 : 8;
   localparam int PAIRS = N * (N - 1) / 2;
-  localparam logic [CW-1:0] READY_LIMIT = CW'(N - 2);
 
   // Position of the pair (a, b), a < b, in the upper triangle of the age matrix.
   function automatic int pair_index(input int a, input int b);
@@ -144,6 +144,7 @@ module sort_window
 
   // SELECTION
   logic [N-1:0] candidate;
+  logic [N-1:0] held;
   logic [N-1:0] class_aged;
   logic [N-1:0] class_hit;
   logic [N-1:0] class_plain;
@@ -169,7 +170,7 @@ module sort_window
   end
 
   // The entry being merged into is held back for a cycle so that it never leaves with its old last word.
-  assign candidate = valid_q & ~((place_valid && place_merge) ? place_target : '0);
+  assign candidate = valid_q & ~((place_valid && place_merge) ? place_target : '0) & ~held;
   assign class_aged = candidate & aged_q;
   assign class_hit = candidate & ~aged_q & hit_q;
   assign class_plain = candidate & ~aged_q & ~hit_q;
@@ -353,6 +354,30 @@ module sort_window
     end
   end
 
+  // MERGE HOLD
+  // An open entry waits until it is MERGE_HOLD cycles old, so that the next request of an adjacent list can
+  // still extend it rather than follow as a separate line request.
+  if (MERGE_HOLD > 0) begin : g_hold
+    logic [N-1:0] young_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        young_q <= '0;
+      end else begin
+        for (int i = 0; i < N; i++) begin
+          if (allocate[i])
+            young_q[i] <= 1'b1;
+          else if (age_q[i] == 8'(MERGE_HOLD - 1))
+            young_q[i] <= 1'b0;
+        end
+      end
+    end
+
+    assign held = young_q & open_q & ~aged_q;
+  end else begin : g_no_hold
+    assign held = '0;
+  end
+
   // OPEN ROWS
   logic [2:0]  issued_bank;
   logic [13:0] issued_row;
@@ -379,7 +404,8 @@ module sort_window
   end
 
   // OCCUPANCY
-  // Presented entries are subtracted a cycle late, which only keeps in_ready low for one extra cycle.
+  // The count holds the valid entries, the requests in the input and merge stages and the entry taken in the
+  // previous cycle. A request accepted while the count is below N therefore always finds a free entry.
   logic [CW-1:0] count_next;
 
   assign count_next = count_q + CW'(accept) - CW'(place_merge_ok) - CW'(taken_q);
@@ -393,9 +419,19 @@ module sort_window
     end else begin
       count_q <= count_next;
       taken_q <= take;
-      in_ready <= count_next <= READY_LIMIT;
+      in_ready <= count_next < CW'(N);
       merge_pulse <= place_merge_ok;
     end
   end
+
+`ifndef SYNTHESIS
+  // FREE ENTRY CHECK
+  always_ff @(posedge clk) begin
+    if (!rst && place_valid && !place_merge_ok) begin
+      assert ($onehot(place_free) && !(|(place_free & valid_q)))
+        else $fatal(1, "level-%0d window allocated without a free entry", LEVEL);
+    end
+  end
+`endif
 
 endmodule
