@@ -138,7 +138,9 @@ module cfg_regs (
         end
         WAIT_ACK: begin
           // After a core reset the access is offered again, because an acknowledge seen then may be stale.
+          // The request drops meanwhile, so that a core already out of reset can lower its acknowledge.
           if (core_busy_rst) begin
+            req <= 1'b0;
             state <= RETRY_LOW;
           end else if (ack_sync) begin
             cfg_ack <= cyc_q && stb_q;
@@ -159,6 +161,7 @@ module cfg_regs (
         end
         RETRY_REL: begin
           if (!core_busy_rst) begin
+            req <= 1'b1;
             state <= WAIT_ACK;
           end
         end
