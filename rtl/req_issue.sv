@@ -121,9 +121,9 @@ module req_issue
   assign can_issue = |bank_ok && !rq_full && !await_marker;
 
   // LINES IN FLIGHT
-  // A level-1 or level-2 line is open from its issue until extraction looks its tag up, and the tag being looked
-  // up already counts as closed. A line fetched again because the pool was full is not opened, so at most one tag
-  // per line is open and the hit vectors are one-hot.
+  // A level-1 or level-2 line is open from its issue until the end of the cycle in which extraction looks its tag
+  // up; the pool claims an attach made in that cycle. A line fetched again because the pool was full is not
+  // opened, so at most one tag per line is open and the hit vectors are one-hot.
   logic [LA-1:0] flight_line [64];
   logic [63:0]   flight_column;
   logic [63:0]   flight_open;
@@ -136,8 +136,8 @@ module req_issue
   always_comb begin
     for (int t = 0; t < 64; t++) begin
       closing[t] = trk_rd_en && trk_rd_tag == TAG_W'(t);
-      l1_match[t] = flight_open[t] && !flight_column[t] && !closing[t] && flight_line[t] == l1_line;
-      l2_match[t] = flight_open[t] && flight_column[t] && !closing[t] && flight_line[t] == l2_line;
+      l1_match[t] = flight_open[t] && !flight_column[t] && flight_line[t] == l1_line;
+      l2_match[t] = flight_open[t] && flight_column[t] && flight_line[t] == l2_line;
     end
   end
 

@@ -48,12 +48,17 @@ module waiter_pool
   end
 
   // CLAIM
+  // A request that attaches in the cycle of its tag's lookup is claimed by that lookup, so the issue side
+  // needs no view of the lookup tag.
   logic [WAITERS-1:0] claim_hit;
+  logic               claim_join;
 
   always_comb begin
     for (int e = 0; e < WAITERS; e++)
       claim_hit[e] = claim_valid && valid_q[e] && !claimed_q[e] && tag_q[e] == claim_tag;
   end
+
+  assign claim_join = claim_valid && attach_valid && attach_tag == claim_tag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -61,9 +66,9 @@ module waiter_pool
       claim_beat0 <= 1'b0;
       claim_beat1 <= 1'b0;
     end else if (claim_valid) begin
-      claim_mask <= claim_hit;
-      claim_beat0 <= |(claim_hit & wait_beat0);
-      claim_beat1 <= |(claim_hit & wait_beat1);
+      claim_mask <= claim_hit | (claim_join ? offer_q : '0);
+      claim_beat0 <= |(claim_hit & wait_beat0) | (claim_join && !attach_rec.first[2]);
+      claim_beat1 <= |(claim_hit & wait_beat1) | (claim_join && attach_rec.last[2]);
     end
   end
 
@@ -101,7 +106,7 @@ module waiter_pool
       for (int e = 0; e < WAITERS; e++) begin
         if (attach_valid && offer_q[e]) begin
           valid_q[e] <= 1'b1;
-          claimed_q[e] <= 1'b0;
+          claimed_q[e] <= claim_join;
           tag_q[e] <= attach_tag;
           rec_q[e] <= attach_rec;
         end else begin
