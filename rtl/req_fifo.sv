@@ -30,7 +30,7 @@ module req_fifo
   logic [5:0] read_gray;
   logic [5:0] read_gray_sync;
   logic [5:0] read_ptr_sync;
-  logic [5:0] core_fill_next;
+  logic [5:0] core_fill;
 
   assign write_ptr_next = write_ptr + {5'd0, rq_push};
 
@@ -47,7 +47,8 @@ module req_fifo
     end
   end
 
-  assign core_fill_next = write_ptr_next - read_ptr_sync;
+  // The fill is formed without this cycle's push, which arrives late and only picks the result.
+  assign core_fill = write_ptr - read_ptr_sync;
 
   // The Gray pointer follows the binary one a cycle later, so a row is in the
   // register file a whole cycle before the read side can see it.
@@ -59,7 +60,7 @@ module req_fifo
     end else begin
       write_ptr <= write_ptr_next;
       write_gray <= write_ptr ^ (write_ptr >> 1);
-      rq_full <= core_fill_next == 6'd32;
+      rq_full <= rq_push ? core_fill == 6'd31 : core_fill == 6'd32;
     end
   end
 
