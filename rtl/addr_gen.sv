@@ -210,9 +210,6 @@ module addr_gen
   logic [WA-1:0]    t_cbase;
   logic             r_valid;
   logic             r_last;
-  logic [WA-1:0]    r_cbase;
-  logic [63:0]      r_start;
-  logic [63:0]      r_end;
   logic             p_valid;
   logic             w_normal;
   logic             rd_done;
@@ -300,6 +297,20 @@ module addr_gen
   end
 
   // TABLE READ PIPELINE
+  // The read register takes its list's degree and column word already formed, so that the list
+  // start needs no carry chain after the source select.
+  logic [63:0]      load_start;
+  logic [63:0]      load_end;
+  logic [WA-1:0]    load_cbase;
+  logic [WA:0]      r_col_sum;
+  logic [64:0]      r_degree;
+  logic             r_none;
+  logic             r_high;
+
+  assign load_start = t_valid ? table_start : buffer_start[rd_entry];
+  assign load_end = t_valid ? table_end : buffer_end[rd_entry];
+  assign load_cbase = t_valid ? t_cbase : w_cbase;
+
   always_ff @(posedge clk) begin
     if (pipe_rst) begin
       t_valid <= 1'b0;
@@ -307,9 +318,10 @@ module addr_gen
       t_cbase <= '0;
       r_valid <= 1'b0;
       r_last <= 1'b0;
-      r_cbase <= '0;
-      r_start <= '0;
-      r_end <= '0;
+      r_col_sum <= '0;
+      r_degree <= '0;
+      r_none <= 1'b0;
+      r_high <= 1'b0;
     end else begin
       t_valid <= read_go;
       if (read_go) begin
@@ -317,18 +329,13 @@ module addr_gen
         t_cbase <= w_cbase;
       end
 
-      if (t_valid) begin
+      if (t_valid || buffer_go) begin
         r_valid <= 1'b1;
-        r_last <= t_last;
-        r_cbase <= t_cbase;
-        r_start <= table_start;
-        r_end <= table_end;
-      end else if (buffer_go) begin
-        r_valid <= 1'b1;
-        r_last <= w_last;
-        r_cbase <= w_cbase;
-        r_start <= buffer_start[rd_entry];
-        r_end <= buffer_end[rd_entry];
+        r_last <= t_valid ? t_last : w_last;
+        r_col_sum <= {1'b0, load_cbase} + {1'b0, load_start[WA-1:0]};
+        r_degree <= {1'b0, load_end} - {1'b0, load_start};
+        r_none <= load_end == load_start;
+        r_high <= |load_start[63:WA];
       end else if (r_go) begin
         r_valid <= 1'b0;
       end
@@ -336,29 +343,31 @@ module addr_gen
   end
 
   // COLUMN ADDRESS AND DEGREE
-  logic [63:0]      src_start;
-  logic [63:0]      src_end;
-  logic [WA-1:0]    src_cbase;
   logic             src_last;
+  logic [WA:0]      pair_col_sum;
+  logic [64:0]      pair_degree;
   logic [WA:0]      col_sum;
   logic [64:0]      degree;
+  logic             src_none;
+  logic             src_high;
   logic             rec_token;
   logic             rec_empty;
   logic             rec_order;
   logic             rec_wrap;
 
-  assign src_start = r_valid ? r_start : pair_start;
-  assign src_end = r_valid ? r_end : pair_end;
-  assign src_cbase = r_valid ? r_cbase : w_cbase;
   assign src_last = r_valid ? r_last : w_last;
 
-  assign col_sum = {1'b0, src_cbase} + {1'b0, src_start[WA-1:0]};
-  assign degree = {1'b0, src_end} - {1'b0, src_start};
+  assign pair_col_sum = {1'b0, w_cbase} + {1'b0, pair_start[WA-1:0]};
+  assign pair_degree = {1'b0, pair_end} - {1'b0, pair_start};
+  assign col_sum = r_valid ? r_col_sum : pair_col_sum;
+  assign degree = r_valid ? r_degree : pair_degree;
+  assign src_none = r_valid ? r_none : (pair_end == pair_start);
+  assign src_high = r_valid ? r_high : (|pair_start[63:WA]);
 
   assign rec_token = empty_go && (w_kind == SLOT_TOKEN);
   assign rec_order = !empty_go && degree[64];
-  assign rec_empty = empty_go || degree[64] || (src_end == src_start);
-  assign rec_wrap = !rec_empty && (col_sum[WA] || (|src_start[63:WA]));
+  assign rec_empty = empty_go || degree[64] || src_none;
+  assign rec_wrap = !rec_empty && (col_sum[WA] || src_high);
 
   // PENDING AND CURRENT LISTS
   logic             c_valid;
