@@ -39,4 +39,5 @@ write_netlist $out_dir/synth.v
 report_cell_usage -flat > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt
+report_estimate -path_count 4 > $out_dir/estimate.rpt
 report_results
