@@ -347,6 +347,10 @@ module gather_engine
   logic               attach_ready;
   logic [TAG_W-1:0]   attach_tag;
   wait_t              attach_rec;
+  logic [WAITERS-1:0] attach_entry;
+  logic               extend_valid;
+  logic [WAITERS-1:0] extend_entry;
+  logic [2:0]         extend_last;
 
   req_issue u_req_issue (
     .clk            (clk_core),
@@ -384,6 +388,10 @@ module gather_engine
     .attach_ready   (attach_ready),
     .attach_tag     (attach_tag),
     .attach_rec     (attach_rec),
+    .attach_entry   (attach_entry),
+    .extend_valid   (extend_valid),
+    .extend_entry   (extend_entry),
+    .extend_last    (extend_last),
     .now            (now),
     .issued_valid   (issued_valid),
     .issued_line    (issued_line),
@@ -424,6 +432,10 @@ module gather_engine
     .attach_ready (attach_ready),
     .attach_tag   (attach_tag),
     .attach_rec   (attach_rec),
+    .attach_entry (attach_entry),
+    .extend_valid (extend_valid),
+    .extend_entry (extend_entry),
+    .extend_last  (extend_last),
     .claim_valid  (trk_rd_en),
     .claim_tag    (trk_rd_tag),
     .claim_mask   (claim_mask),

@@ -2,59 +2,63 @@
 module req_issue
   import ge_pkg::*;
 (
-  input  logic             clk,
-  input  logic             rst,
+  input  logic               clk,
+  input  logic               rst,
 
-  input  logic             fr_valid,
-  output logic             fr_ready,
-  input  logic [LA-1:0]    fr_line,
-  input  rec_t             fr_rec,
+  input  logic               fr_valid,
+  output logic               fr_ready,
+  input  logic [LA-1:0]      fr_line,
+  input  rec_t               fr_rec,
 
-  input  logic             l1_valid,
-  output logic             l1_ready,
-  input  logic [LA-1:0]    l1_line,
-  input  rec_t             l1_rec,
-  input  logic [15:0]      l1_stamp,
-  input  logic             l1_hit,
+  input  logic               l1_valid,
+  output logic               l1_ready,
+  input  logic [LA-1:0]      l1_line,
+  input  rec_t               l1_rec,
+  input  logic [15:0]        l1_stamp,
+  input  logic               l1_hit,
 
-  input  logic             l2_valid,
-  output logic             l2_ready,
-  input  logic [LA-1:0]    l2_line,
-  input  rec_t             l2_rec,
-  input  logic [15:0]      l2_stamp,
-  input  logic             l2_hit,
+  input  logic               l2_valid,
+  output logic               l2_ready,
+  input  logic [LA-1:0]      l2_line,
+  input  rec_t               l2_rec,
+  input  logic [15:0]        l2_stamp,
+  input  logic               l2_hit,
 
-  input  logic             await_marker,
+  input  logic               await_marker,
 
-  output logic             rq_push,
-  output logic [LA-1:0]    rq_line,
-  output logic [TAG_W-1:0] rq_tag,
-  input  logic             rq_full,
+  output logic               rq_push,
+  output logic [LA-1:0]      rq_line,
+  output logic [TAG_W-1:0]   rq_tag,
+  input  logic               rq_full,
 
-  input  logic             trk_rd_en,    // extraction reads the tracker this cycle
-  input  logic [TAG_W-1:0] trk_rd_tag,
-  output logic             trk_wr_en,
-  output logic [TAG_W-1:0] trk_wr_tag,
-  output rec_t             trk_wr_rec,
+  input  logic               trk_rd_en,    // extraction reads the tracker this cycle
+  input  logic [TAG_W-1:0]   trk_rd_tag,
+  output logic               trk_wr_en,
+  output logic [TAG_W-1:0]   trk_wr_tag,
+  output rec_t               trk_wr_rec,
 
-  input  logic             tag_free_valid,
-  input  logic [TAG_W-1:0] tag_free_tag,
-  output logic [63:0]      tag_busy,
+  input  logic               tag_free_valid,
+  input  logic [TAG_W-1:0]   tag_free_tag,
+  output logic [63:0]        tag_busy,
 
-  output logic             attach_valid,
-  input  logic             attach_ready,
-  output logic [TAG_W-1:0] attach_tag,
-  output wait_t            attach_rec,
+  output logic               attach_valid,
+  input  logic               attach_ready,
+  output logic [TAG_W-1:0]   attach_tag,
+  output wait_t              attach_rec,
+  input  logic [WAITERS-1:0] attach_entry,
+  output logic               extend_valid,
+  output logic [WAITERS-1:0] extend_entry,
+  output logic [2:0]         extend_last,
 
-  output logic [15:0]      now,
-  output logic             issued_valid,
-  output logic [LA-1:0]    issued_line,
+  output logic [15:0]        now,
+  output logic               issued_valid,
+  output logic [LA-1:0]      issued_line,
 
-  output logic             cnt_line_fr,
-  output logic             cnt_line_l1,
-  output logic             cnt_line_l2,
-  output logic             cnt_row_hit,
-  output logic             cnt_attach
+  output logic               cnt_line_fr,
+  output logic               cnt_line_l1,
+  output logic               cnt_line_l2,
+  output logic               cnt_row_hit,
+  output logic               cnt_attach
 );
 
   // Bits of the one set bit's index.
@@ -144,13 +148,56 @@ module req_issue
   assign l1_hit_flight = |l1_match;
   assign l2_hit_flight = |l2_match;
 
+  // LAST WAITER OF EACH LEVEL
+  // A request that continues the waiter last written for its level widens that waiter instead of taking an entry.
+  // The waiter stays extendable until its tag is looked up, which is also when the pool claims it, so its tag is
+  // open for the same line and needs no compare of its own. Index 0 is level 1 and index 1 is level 2.
+  logic               last_valid [2];
+  logic [TAG_W-1:0]   last_tag [2];
+  logic [WAITERS-1:0] last_entry [2];
+  logic [LA-1:0]      last_line [2];
+  logic [9:0]         last_index [2];    // index and first word a continuation starts at
+  logic [2:0]         last_first [2];
+  logic [1:0]         last_closing;
+  logic               l1_extend;
+  logic               l2_extend;
+
+  function automatic logic continuable(input logic column, input rec_t rec);
+    return column ? rec.last != 3'd7 : rec.kind == KIND_PAIRS;
+  endfunction
+
+  function automatic logic [9:0] next_index(input logic column, input rec_t rec);
+    return rec.index + 10'(rec.last - rec.first) + 10'(column);
+  endfunction
+
+  function automatic logic [2:0] next_first(input logic column, input rec_t rec);
+    return rec.last + 3'(column);
+  endfunction
+
+  // Slots of level 1 wrap at 256 and ROB positions of level 2 at 1,024.
+  function automatic logic continues(input logic column, input logic [9:0] index, input logic [2:0] first,
+                                     input rec_t rec);
+    if (column)
+      return rec.index == index && rec.first == first;
+    return rec.kind == KIND_PAIRS && rec.index[7:0] == index[7:0] && rec.first == first;
+  endfunction
+
+  assign last_closing[0] = trk_rd_en && trk_rd_tag == last_tag[0];
+  assign last_closing[1] = trk_rd_en && trk_rd_tag == last_tag[1];
+  assign l1_extend = last_valid[0] && !last_closing[0] && last_line[0] == l1_line
+                     && continues(1'b0, last_index[0], last_first[0], l1_rec);
+  assign l2_extend = last_valid[1] && !last_closing[1] && last_line[1] == l2_line
+                     && continues(1'b1, last_index[1], last_first[1], l2_rec);
+
   // ARBITRATION
   logic l1_older;
+  logic l1_turn;
+  logic l2_turn;
+  logic l1_join_hit;
+  logic l2_join_hit;
   logic l1_join;
   logic l2_join;
   logic take_fr;
-  logic take_l1;
-  logic take_l2;
   logic attach_l1;
   logic attach_l2;
   logic fetch_l1;
@@ -158,24 +205,68 @@ module req_issue
   logic grant;
 
   assign l1_older = $signed(l1_stamp - l2_stamp) <= 16'sd0;
-  assign l1_join = l1_hit_flight && attach_ready && !await_marker;
-  assign l2_join = l2_hit_flight && attach_ready && !await_marker;
+  assign l1_turn = !fr_valid && (!l2_valid || l1_older);
+  assign l2_turn = !fr_valid && !(l1_valid && l1_older);
+  assign l1_join_hit = (attach_ready || l1_extend) && !await_marker;
+  assign l2_join_hit = (attach_ready || l2_extend) && !await_marker;
+  assign l1_join = l1_hit_flight && l1_join_hit;
+  assign l2_join = l2_hit_flight && l2_join_hit;
+
   assign fr_ready = can_issue;
-  assign l1_ready = (can_issue || l1_join) && !fr_valid && (!l2_valid || l1_older);
-  assign l2_ready = (can_issue || l2_join) && !fr_valid && !(l1_valid && l1_older);
+  assign l1_ready = (can_issue || l1_join) && l1_turn;
+  assign l2_ready = (can_issue || l2_join) && l2_turn;
   assign take_fr = fr_valid && fr_ready;
-  assign take_l1 = l1_valid && l1_ready;
-  assign take_l2 = l2_valid && l2_ready;
-  assign attach_l1 = take_l1 && l1_join;
-  assign attach_l2 = take_l2 && l2_join;
-  assign fetch_l1 = take_l1 && !l1_join;
-  assign fetch_l2 = take_l2 && !l2_join;
+  assign attach_l1 = l1_valid && l1_turn && l1_join;
+  assign attach_l2 = l2_valid && l2_turn && l2_join;
+  assign fetch_l1 = l1_valid && l1_turn && can_issue && !l1_join;
+  assign fetch_l2 = l2_valid && l2_turn && can_issue && !l2_join;
   assign grant = take_fr | fetch_l1 | fetch_l2;
 
-  // ATTACH
-  assign attach_valid = attach_l1 | attach_l2;
+  // ATTACH OR EXTEND
+  assign attach_valid = (attach_l1 && !l1_extend) || (attach_l2 && !l2_extend);
   assign attach_tag = attach_l1 ? onehot_index(l1_match) : onehot_index(l2_match);
   assign attach_rec = attach_l1 ? wait_of(l1_rec) : wait_of(l2_rec);
+  assign extend_valid = (attach_l1 && l1_extend) || (attach_l2 && l2_extend);
+  assign extend_entry = attach_l1 ? last_entry[0] : last_entry[1];
+  assign extend_last = attach_l1 ? l1_rec.last : l2_rec.last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int v = 0; v < 2; v++) begin
+        last_valid[v] <= 1'b0;
+        last_tag[v] <= '0;
+        last_entry[v] <= '0;
+        last_line[v] <= '0;
+        last_index[v] <= '0;
+        last_first[v] <= '0;
+      end
+    end else begin
+      if (attach_l1) begin
+        last_valid[0] <= continuable(1'b0, l1_rec);
+        last_line[0] <= l1_line;
+        last_index[0] <= next_index(1'b0, l1_rec);
+        last_first[0] <= next_first(1'b0, l1_rec);
+        if (!l1_extend) begin
+          last_tag[0] <= onehot_index(l1_match);
+          last_entry[0] <= attach_entry;
+        end
+      end else if (last_closing[0]) begin
+        last_valid[0] <= 1'b0;
+      end
+      if (attach_l2) begin
+        last_valid[1] <= continuable(1'b1, l2_rec);
+        last_line[1] <= l2_line;
+        last_index[1] <= next_index(1'b1, l2_rec);
+        last_first[1] <= next_first(1'b1, l2_rec);
+        if (!l2_extend) begin
+          last_tag[1] <= onehot_index(l2_match);
+          last_entry[1] <= attach_entry;
+        end
+      end else if (last_closing[1]) begin
+        last_valid[1] <= 1'b0;
+      end
+    end
+  end
 
   // REQUEST AND RECORD
   logic [TAG_W-1:0] tag;
@@ -186,7 +277,7 @@ module req_issue
     if (take_fr) begin
       rq_line = fr_line;
       trk_wr_rec = fr_rec;
-    end else if (take_l1) begin
+    end else if (l1_valid && l1_turn) begin
       rq_line = l1_line;
       trk_wr_rec = l1_rec;
     end else begin
@@ -207,8 +298,8 @@ module req_issue
   logic          open_l2;
   logic [LA-1:0] window_line;
 
-  assign open_l1 = fetch_l1 && !l1_hit_flight;
-  assign open_l2 = fetch_l2 && !l2_hit_flight;
+  assign open_l1 = !l1_hit_flight && l1_valid && l1_turn && can_issue;
+  assign open_l2 = !l2_hit_flight && l2_valid && l2_turn && can_issue;
   assign window_line = (l1_valid && (!l2_valid || l1_older)) ? l1_line : l2_line;
 
   always_ff @(posedge clk) begin
@@ -259,7 +350,7 @@ module req_issue
       cnt_line_l1 <= fetch_l1;
       cnt_line_l2 <= fetch_l2;
       cnt_row_hit <= (fetch_l1 && l1_hit) || (fetch_l2 && l2_hit);
-      cnt_attach <= attach_valid;
+      cnt_attach <= attach_l1 | attach_l2;
     end
   end
 

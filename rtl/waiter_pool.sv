@@ -9,6 +9,10 @@ module waiter_pool
   output logic               attach_ready,
   input  logic [TAG_W-1:0]   attach_tag,
   input  wait_t              attach_rec,
+  output logic [WAITERS-1:0] attach_entry,
+  input  logic               extend_valid,
+  input  logic [WAITERS-1:0] extend_entry,
+  input  logic [2:0]         extend_last,
 
   input  logic               claim_valid,
   input  logic [TAG_W-1:0]   claim_tag,
@@ -72,6 +76,7 @@ module waiter_pool
   logic [WAITERS-1:0] free_all;
   logic [WAITERS-1:0] free_other;
 
+  assign attach_entry = offer_q;
   assign free_all = ~valid_q;
   assign free_other = ~valid_q & ~offer_q;
 
@@ -109,6 +114,8 @@ module waiter_pool
             valid_q[e] <= 1'b0;
           if (claim_hit[e])
             claimed_q[e] <= 1'b1;
+          if (extend_valid && extend_entry[e])
+            rec_q[e].last <= extend_last;
         end
       end
     end
