@@ -134,8 +134,6 @@ module req_issue
   logic [63:0]   closing;
   logic [63:0]   l1_match;
   logic [63:0]   l2_match;
-  logic          l1_hit_flight;
-  logic          l2_hit_flight;
 
   always_comb begin
     for (int t = 0; t < 64; t++) begin
@@ -144,9 +142,6 @@ module req_issue
       l2_match[t] = flight_open[t] && flight_column[t] && !closing[t] && flight_line[t] == l2_line;
     end
   end
-
-  assign l1_hit_flight = |l1_match;
-  assign l2_hit_flight = |l2_match;
 
   // LAST WAITER OF EACH LEVEL
   // A request that continues the waiter last written for its level widens that waiter instead of taking an entry.
@@ -184,13 +179,59 @@ module req_issue
 
   assign last_closing[0] = trk_rd_en && trk_rd_tag == last_tag[0];
   assign last_closing[1] = trk_rd_en && trk_rd_tag == last_tag[1];
-  assign l1_extend = last_valid[0] && !last_closing[0] && last_line[0] == l1_line
+
+  // HELD COMPARE
+  // Both compares of a window output are registered, and the output is taken from its second cycle on, with the
+  // registered results corrected for a tag looked up since. Only a level's own output opens or joins lines of that
+  // level, and it cannot be taken in its first cycle, so nothing else can make the results stale.
+  logic             l1_older;            // the level-1 output is the older of two shown outputs
+  logic             l1_shown;            // the same output was on offer in the last cycle
+  logic             l2_shown;
+  logic             l1_hit_q;
+  logic             l2_hit_q;
+  logic [TAG_W-1:0] l1_tag_q;
+  logic [TAG_W-1:0] l2_tag_q;
+  logic             l1_extend_q;
+  logic             l2_extend_q;
+  logic             l1_present;
+  logic             l2_present;
+  logic             l1_hit_flight;
+  logic             l2_hit_flight;
+
+  assign l1_present = l1_valid && l1_shown;
+  assign l2_present = l2_valid && l2_shown;
+  assign l1_hit_flight = l1_hit_q && !(trk_rd_en && trk_rd_tag == l1_tag_q);
+  assign l2_hit_flight = l2_hit_q && !(trk_rd_en && trk_rd_tag == l2_tag_q);
+  assign l1_extend = l1_extend_q && last_valid[0] && !last_closing[0];
+  assign l2_extend = l2_extend_q && last_valid[1] && !last_closing[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l1_older <= 1'b0;
+      l1_shown <= 1'b0;
+      l2_shown <= 1'b0;
+      l1_hit_q <= 1'b0;
+      l2_hit_q <= 1'b0;
+      l1_tag_q <= '0;
+      l2_tag_q <= '0;
+      l1_extend_q <= 1'b0;
+      l2_extend_q <= 1'b0;
+    end else begin
+      l1_older <= $signed(l1_stamp - l2_stamp) <= 16'sd0;
+      l1_shown <= l1_valid && !l1_ready;
+      l2_shown <= l2_valid && !l2_ready;
+      l1_hit_q <= |l1_match;
+      l2_hit_q <= |l2_match;
+      l1_tag_q <= onehot_index(l1_match);
+      l2_tag_q <= onehot_index(l2_match);
+      l1_extend_q <= last_valid[0] && !last_closing[0] && last_line[0] == l1_line
                      && continues(1'b0, last_index[0], last_first[0], l1_rec);
-  assign l2_extend = last_valid[1] && !last_closing[1] && last_line[1] == l2_line
+      l2_extend_q <= last_valid[1] && !last_closing[1] && last_line[1] == l2_line
                      && continues(1'b1, last_index[1], last_first[1], l2_rec);
+    end
+  end
 
   // ARBITRATION
-  logic l1_older;
   logic l1_turn;
   logic l2_turn;
   logic l1_join_hit;
@@ -204,9 +245,8 @@ module req_issue
   logic fetch_l2;
   logic grant;
 
-  assign l1_older = $signed(l1_stamp - l2_stamp) <= 16'sd0;
-  assign l1_turn = !fr_valid && (!l2_valid || l1_older);
-  assign l2_turn = !fr_valid && !(l1_valid && l1_older);
+  assign l1_turn = l1_shown && !fr_valid && (!l2_present || l1_older);
+  assign l2_turn = l2_shown && !fr_valid && !(l1_present && l1_older);
   assign l1_join_hit = (attach_ready || l1_extend) && !await_marker;
   assign l2_join_hit = (attach_ready || l2_extend) && !await_marker;
   assign l1_join = l1_hit_flight && l1_join_hit;
@@ -224,7 +264,7 @@ module req_issue
 
   // ATTACH OR EXTEND
   assign attach_valid = (attach_l1 && !l1_extend) || (attach_l2 && !l2_extend);
-  assign attach_tag = attach_l1 ? onehot_index(l1_match) : onehot_index(l2_match);
+  assign attach_tag = attach_l1 ? l1_tag_q : l2_tag_q;
   assign attach_rec = attach_l1 ? wait_of(l1_rec) : wait_of(l2_rec);
   assign extend_valid = (attach_l1 && l1_extend) || (attach_l2 && l2_extend);
   assign extend_entry = attach_l1 ? last_entry[0] : last_entry[1];
@@ -247,7 +287,7 @@ module req_issue
         last_index[0] <= next_index(1'b0, l1_rec);
         last_first[0] <= next_first(1'b0, l1_rec);
         if (!l1_extend) begin
-          last_tag[0] <= onehot_index(l1_match);
+          last_tag[0] <= l1_tag_q;
           last_entry[0] <= attach_entry;
         end
       end else if (last_closing[0]) begin
@@ -259,7 +299,7 @@ module req_issue
         last_index[1] <= next_index(1'b1, l2_rec);
         last_first[1] <= next_first(1'b1, l2_rec);
         if (!l2_extend) begin
-          last_tag[1] <= onehot_index(l2_match);
+          last_tag[1] <= l2_tag_q;
           last_entry[1] <= attach_entry;
         end
       end else if (last_closing[1]) begin
@@ -300,7 +340,7 @@ module req_issue
 
   assign open_l1 = !l1_hit_flight && l1_valid && l1_turn && can_issue;
   assign open_l2 = !l2_hit_flight && l2_valid && l2_turn && can_issue;
-  assign window_line = (l1_valid && (!l2_valid || l1_older)) ? l1_line : l2_line;
+  assign window_line = (l1_valid && l1_turn) ? l1_line : l2_line;
 
   always_ff @(posedge clk) begin
     if (rst) begin
