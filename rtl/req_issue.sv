@@ -138,15 +138,16 @@ module req_issue
   always_comb begin
     for (int t = 0; t < 64; t++) begin
       closing[t] = trk_rd_en && trk_rd_tag == TAG_W'(t);
-      l1_match[t] = flight_open[t] && !flight_column[t] && flight_line[t] == l1_line;
-      l2_match[t] = flight_open[t] && flight_column[t] && flight_line[t] == l2_line;
+      l1_match[t] = flight_open[t] && !closing[t] && !flight_column[t] && flight_line[t] == l1_line;
+      l2_match[t] = flight_open[t] && !closing[t] && flight_column[t] && flight_line[t] == l2_line;
     end
   end
 
   // LAST WAITER OF EACH LEVEL
   // A request that continues the waiter last written for its level widens that waiter instead of taking an entry.
   // The waiter stays extendable until its tag is looked up, which is also when the pool claims it, so its tag is
-  // open for the same line and needs no compare of its own. Index 0 is level 1 and index 1 is level 2.
+  // open for the same line and needs no compare of its own. A waiter written in the cycle of its tag's lookup is
+  // claimed at once and is never extendable. Index 0 is level 1 and index 1 is level 2.
   logic               last_valid [2];
   logic [TAG_W-1:0]   last_tag [2];
   logic [WAITERS-1:0] last_entry [2];
@@ -181,9 +182,11 @@ module req_issue
   assign last_closing[1] = trk_rd_en && trk_rd_tag == last_tag[1];
 
   // HELD COMPARE
-  // Both compares of a window output are registered, and the output is taken from its second cycle on, with the
-  // registered results corrected for a tag looked up since. Only a level's own output opens or joins lines of that
-  // level, and it cannot be taken in its first cycle, so nothing else can make the results stale.
+  // Both compares of a window output are registered, and the output is taken from its second cycle on. A tag looked
+  // up while the compare is made is left out of it, and an attach to a tag looked up in the cycle of the take is
+  // claimed by that lookup in the pool. A waiter is not widened in the cycle its tag is looked up, because the
+  // lookup has already counted its beats. Only a level's own output opens or joins lines of that level, and it
+  // cannot be taken in its first cycle, so nothing else can make the results stale.
   logic             l1_older;            // the level-1 output is the older of two shown outputs
   logic             l1_shown;            // the same output was on offer in the last cycle
   logic             l2_shown;
@@ -200,8 +203,8 @@ module req_issue
 
   assign l1_present = l1_valid && l1_shown;
   assign l2_present = l2_valid && l2_shown;
-  assign l1_hit_flight = l1_hit_q && !(trk_rd_en && trk_rd_tag == l1_tag_q);
-  assign l2_hit_flight = l2_hit_q && !(trk_rd_en && trk_rd_tag == l2_tag_q);
+  assign l1_hit_flight = l1_hit_q;
+  assign l2_hit_flight = l2_hit_q;
   assign l1_extend = l1_extend_q && last_valid[0] && !last_closing[0];
   assign l2_extend = l2_extend_q && last_valid[1] && !last_closing[1];
 
@@ -282,7 +285,7 @@ module req_issue
       end
     end else begin
       if (attach_l1) begin
-        last_valid[0] <= continuable(1'b0, l1_rec);
+        last_valid[0] <= continuable(1'b0, l1_rec) && !(trk_rd_en && !l1_extend && trk_rd_tag == l1_tag_q);
         last_line[0] <= l1_line;
         last_index[0] <= next_index(1'b0, l1_rec);
         last_first[0] <= next_first(1'b0, l1_rec);
@@ -294,7 +297,7 @@ module req_issue
         last_valid[0] <= 1'b0;
       end
       if (attach_l2) begin
-        last_valid[1] <= continuable(1'b1, l2_rec);
+        last_valid[1] <= continuable(1'b1, l2_rec) && !(trk_rd_en && !l2_extend && trk_rd_tag == l2_tag_q);
         last_line[1] <= l2_line;
         last_index[1] <= next_index(1'b1, l2_rec);
         last_first[1] <= next_first(1'b1, l2_rec);
