@@ -82,6 +82,7 @@ module gather_engine_tb;
   logic       mem_rsp_hold = 1'b0;
   logic       mem_hold_region = 1'b0;
   logic [33:0] mem_hold_from = '0;
+  logic [33:0] mem_hold_to = '1;
   int         mem_rsp_spacing = 0;
   int         mem_batch = 0;
   int         mem_batch_order = 0;
@@ -183,6 +184,7 @@ module gather_engine_tb;
     .rsp_hold         (mem_rsp_hold),
     .hold_region      (mem_hold_region),
     .hold_from        (mem_hold_from),
+    .hold_to          (mem_hold_to),
     .rsp_spacing      (mem_rsp_spacing),
     .batch            (mem_batch),
     .batch_order      (mem_batch_order),

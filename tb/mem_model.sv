@@ -20,10 +20,11 @@ module ge_mem_model (
   input  int           rsp_gap_pct,    // idle cycle before a line
   input  int           beat_gap_pct,   // idle cycle between the two beats of a line
   input  logic         rsp_hold,
-  input  logic         hold_region,    // hold only the lines at or above hold_from
+  input  logic         hold_region,    // hold only the lines from hold_from to hold_to
   input  logic [33:0]  hold_from,
+  input  logic [33:0]  hold_to,
   input  int           rsp_spacing,    // idle cycles after every line
-  input  int           batch,          // nonzero: wait for this many eligible lines, then send by address
+  input  int           batch,          // nonzero: wait for this many eligible lines, then send them by address
   input  int           batch_order,    // 0 ascending, 1 descending
   input  int           inject_at,      // line number (counted at its first beat) of the first damaged line
   input  logic [31:0]  inject_modes,   // four bits a line from inject_at on, 0 ends the sequence
@@ -56,6 +57,7 @@ module ge_mem_model (
   bit         req_hold_check = 1'b0;
   logic [45:0] req_held = '0;
   longint     batch_wait_start = -1;
+  int         batch_left = 0;      // lines of a formed batch still to send
   int         reset_cycles = 0;
 
   initial begin
@@ -87,12 +89,17 @@ module ge_mem_model (
     int eligible[$];
     int chosen;
     foreach (queue[i])
-      if (longint'(queue[i].due_ps) <= now_ps && !(hold_region && queue[i].line >= hold_from))
+      if (longint'(queue[i].due_ps) <= now_ps &&
+          !(hold_region && queue[i].line >= hold_from && queue[i].line <= hold_to))
         eligible.push_back(i);
     if (eligible.size() == 0)
       return -1;
     if (batch > 0) begin
-      if (eligible.size() < batch) begin
+      if (batch_left > 0) begin
+        batch_left--;
+      end else if (eligible.size() >= batch) begin
+        batch_left = batch - 1;
+      end else begin
         if (batch_wait_start < 0)
           batch_wait_start = now_ps;
         if (now_ps - batch_wait_start < 400_000)
@@ -145,6 +152,7 @@ module ge_mem_model (
       spacing_left = 0;
       req_hold_check = 1'b0;
       batch_wait_start = -1;
+      batch_left = 0;
       mem_req_ready = 1'b0;
       mem_rsp_valid = 1'b0;
     end else begin
