@@ -656,7 +656,7 @@ module gather_engine_tb;
 
   // THROUGHPUT WINDOW
   // Output elements and fetched lines between 20% and 80% of one command's elements.
-  task automatic measure_command(input bit [127:0] word, input longint total, input string name);
+  task automatic measure_command(input bit [127:0] word, input longint total, input string name, output real rate);
     longint start_cycle;
     longint accept_cycle;
     longint cycle_low;
@@ -669,7 +669,6 @@ module gather_engine_tb;
     longint elements_high;
     longint base;
     real    fill_cycles;
-    real    rate;
     real    per_line;
     CmdExpect c;
     base = sb.total_elements;
@@ -720,11 +719,12 @@ module gather_engine_tb;
   task automatic test_workload();
     bit [127:0] word;
     longint     total;
+    real        rate;
     mem_latency_ps = 60000;
     mem_reorder = 4;
     $display("memory: 60 ns from request to first beat, lines reordered within 4 ready lines, no backpressure");
     build_scattered(1536, 12, 20, word, total);
-    measure_command(word, total, "workload");
+    measure_command(word, total, "workload", rate);
     wait_idle(5000.0, "workload");
     check_idle_registers();
   endtask
@@ -1330,14 +1330,37 @@ module gather_engine_tb;
     clear_counters();
   endtask
 
+  // Runs one rate command to the end, then compares the lines fetched with the lines its data needs.
+  task automatic rate_run(input bit [127:0] word, input longint total, input string name);
+    int  taken_before;
+    int  fetched;
+    int  frontier;
+    int  row;
+    int  column;
+    real rate;
+    needed_lines(word, frontier, row, column);
+    taken_before = mem_accepted;
+    measure_command(word, total, name, rate);
+    wait_idle(5000.0, name);
+    fetched = mem_accepted - taken_before;
+    $display("%s: %0d lines fetched, %0d needed (%0d frontier, %0d row pointer, %0d column index)", name, fetched,
+             frontier + row + column, frontier, row, column);
+    $display("FIGURE %s_lines_fetched %0d", name, fetched);
+    $display("FIGURE %s_lines_needed %0d", name, frontier + row + column);
+    if (fetched < frontier + row + column)
+      fail($sformatf("%s: %0d lines fetched, fewer than the %0d its data needs", name, fetched,
+                     frontier + row + column));
+
+    // judged as printed
+    if ($rtoi(rate * 1000.0 + 0.5) < 2000)
+      fail($sformatf("%s: %0.3f elements per cycle, below 2.0", name, rate));
+  endtask
+
   task automatic test_sparse();
     int         degrees[$];
     bit [63:0]  ids[$];
     bit [36:0]  rpbase;
     bit [36:0]  cbase;
-    bit [36:0]  fbase;
-    bit [63:0]  position;
-    longint     total;
     mem_latency_ps = 60000;
     mem_reorder = 4;
 
@@ -1349,9 +1372,7 @@ module gather_engine_tb;
     ids.delete();
     for (int i = 0; i < 700; i++)
       ids.push_back(64'(3 * i));
-    total = 8 * 700;
-    measure_command(make_command(write_frontier(ids), rpbase, cbase, 700), total, "sparse");
-    wait_idle(5000.0, "sparse");
+    rate_run(make_command(write_frontier(ids), rpbase, cbase, 700), 8 * 700, "sparse");
 
     // consecutive vertices of degree three
     degrees.delete();
@@ -1361,8 +1382,7 @@ module gather_engine_tb;
     ids.delete();
     for (int i = 0; i < 1400; i++)
       ids.push_back(64'(i));
-    measure_command(make_command(write_frontier(ids), rpbase, cbase, 1400), 3 * 1400, "short");
-    wait_idle(5000.0, "short");
+    rate_run(make_command(write_frontier(ids), rpbase, cbase, 1400), 3 * 1400, "short");
     check_idle_registers();
   endtask
 

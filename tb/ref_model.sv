@@ -207,6 +207,53 @@ package ge_ref_pkg;
     return c;
   endfunction
 
+  // LINES A COMMAND NEEDS
+  // Each level is counted apart, because the engine fetches a line once per level that reads it.
+  function automatic void needed_lines(bit [127:0] word, output int frontier, output int row, output int column);
+    bit        seen [bit [35:0]];
+    bit [36:0] fbase;
+    bit [36:0] rpbase;
+    bit [36:0] cbase;
+    bit [36:0] address;
+    bit [63:0] id;
+    bit [63:0] start;
+    bit [63:0] stop;
+    fbase = word[36:0];
+    rpbase = word[73:37];
+    cbase = word[110:74];
+    frontier = 0;
+    row = 0;
+    column = 0;
+    for (int unsigned i = 0; i < word[126:111]; i++) begin
+      address = fbase + 37'(i);
+      if (!seen.exists({2'd0, address[36:3]})) begin
+        seen[{2'd0, address[36:3]}] = 1'b1;
+        frontier++;
+      end
+      id = read_word(address);
+      if (id[63:37] != '0)
+        continue;
+      address = rpbase + id[36:0];
+      for (int k = 0; k < 2; k++) begin
+        if (!seen.exists({2'd1, 34'((address + 37'(k)) >> 3)})) begin
+          seen[{2'd1, 34'((address + 37'(k)) >> 3)}] = 1'b1;
+          row++;
+        end
+      end
+      start = read_word(address);
+      stop = read_word(address + 37'd1);
+      if (stop <= start || stop - start > 64'd100000)
+        continue;
+      for (longint unsigned j = 0; j < stop - start; j++) begin
+        address = cbase + start[36:0] + 37'(j);
+        if (!seen.exists({2'd2, address[36:3]})) begin
+          seen[{2'd2, address[36:3]}] = 1'b1;
+          column++;
+        end
+      end
+    end
+  endfunction
+
   // SCOREBOARD
   class Scoreboard;
     CmdExpect    pending[$];
