@@ -1678,6 +1678,122 @@ module gather_engine_tb;
     check_idle_registers();
   endtask
 
+  // SHARED LINES
+  // Vertex 2j owns the pair at words 2j and 2j + 1, so its list can start anywhere in a short column array and
+  // overlap the lists of other vertices.
+  task automatic overlapping_graph(input int vertices, input int span, output bit [36:0] rpbase,
+                                   output bit [36:0] cbase);
+    int start;
+    int degree;
+    rpbase = allocate(2 * vertices + 2, rng_test.range(0, 7));
+    cbase = allocate(span + 24, rng_test.range(0, 7));
+    for (int v = 0; v < vertices; v++) begin
+      start = rng_test.range(0, span - 1);
+      degree = rng_test.chance(10) ? 0 : rng_test.range(1, 12);
+      write_word(rpbase + 37'(2 * v), 64'(start));
+      write_word(rpbase + 37'(2 * v + 1), 64'(start + degree));
+    end
+  endtask
+
+  // Frontier drawn from `members` in patterns that send several requests for one line out of order: a vertex
+  // repeated, two or three nearby vertices interleaved, a run backwards, a vertex seen a few entries earlier.
+  task automatic shared_frontier(input bit [63:0] members[$], input int count, output bit [63:0] ids[$]);
+    int first;
+    int width;
+    int step;
+    ids.delete();
+    while (ids.size() < count) begin
+      first = rng_test.range(0, members.size() - 1);
+      case (rng_test.range(0, 5))
+        0: ids.push_back(members[first]);
+        1: repeat (rng_test.range(2, 4))
+             ids.push_back(members[first]);
+        2: begin
+          width = rng_test.range(2, 3);
+          step = rng_test.range(1, 3);
+          repeat (rng_test.range(2, 3))
+            for (int k = 0; k < width; k++)
+              ids.push_back(members[(first + k * step) % members.size()]);
+        end
+        3: for (int k = rng_test.range(2, 6); k >= 0; k--)
+             ids.push_back(members[(first + k) % members.size()]);
+        4: if (ids.size() > 0)
+             ids.push_back(ids[rng_test.range((ids.size() > 20) ? ids.size() - 20 : 0, ids.size() - 1)]);
+        default: begin
+          ids.push_back(members[first]);
+          ids.push_back(members[(first + 4) % members.size()]);
+          ids.push_back(members[(first + 1) % members.size()]);
+          ids.push_back(members[(first + 3) % members.size()]);
+        end
+      endcase
+    end
+    while (ids.size() > count)
+      void'(ids.pop_back());
+  endtask
+
+  task automatic test_shared();
+    int         degrees[$];
+    bit [63:0]  members[$];
+    bit [63:0]  ids[$];
+    bit [36:0]  rpbase;
+    bit [36:0]  cbase;
+    bit [127:0] word;
+    bit [31:0]  merges;
+    int         vertices;
+    int         taken_before;
+    int         needed;
+    int         frontier;
+    int         row;
+    int         column;
+    taken_before = mem_accepted;
+    needed = 0;
+    for (int k = 0; k < 48; k++) begin
+      if (k % 4 == 0) begin
+        mem_latency_ps = rng_test.range(20000, 150000);
+        mem_jitter_ps = rng_test.range(0, 60000);
+        mem_reorder = rng_test.range(8, 16);
+        mem_req_ready_pct = rng_test.range(50, 100);
+        mem_rsp_gap_pct = rng_test.range(0, 20);
+        nbr_ready_pct = rng_test.range(30, 90);
+      end
+
+      // overlapping lists, or consecutive lists of a plain graph
+      members.delete();
+      if (k % 2 == 0) begin
+        vertices = rng_test.range(8, 40);
+        overlapping_graph(vertices, rng_test.range(8, 64), rpbase, cbase);
+        for (int v = 0; v < vertices; v++)
+          members.push_back(64'(2 * v));
+      end else begin
+        vertices = rng_test.range(8, 60);
+        random_degrees(vertices, 1, 6, 10, degrees);
+        build_graph(degrees, rpbase, cbase);
+        for (int v = 0; v < vertices; v++)
+          members.push_back(64'(v));
+      end
+      shared_frontier(members, rng_test.range(20, 120), ids);
+      word = make_command(write_frontier(ids), rpbase, cbase, ids.size());
+      needed_lines(word, frontier, row, column);
+      needed += frontier + row + column;
+      cmd_queue.push_back(word);
+
+      // commands overlap in flight unless the queue is let run dry
+      if (rng_test.chance(25))
+        wait_idle(40000.0, "shared lines");
+      else
+        wait_ns(real'(rng_test.range(0, 300)));
+    end
+    wait_idle(60000.0, "shared lines");
+    nbr_ready_pct = 100;
+    reg_read(RegMerges, 4'hF, 1'b1, merges);
+    $display("shared lines: %0d lines fetched, %0d needed by the commands one by one, %0d requests, merges %0d",
+             mem_accepted - taken_before, needed, sb.frontier_lines + sb.row_requests + sb.column_requests, merges);
+    if (mem_accepted - taken_before < needed)
+      fail($sformatf("shared lines: %0d lines fetched, fewer than the %0d needed", mem_accepted - taken_before,
+                     needed));
+    check_idle_registers();
+  endtask
+
   // MAIN
   initial begin
     real core_high;
@@ -1790,6 +1906,7 @@ module gather_engine_tb;
       "regs":       test_regs();
       "sparse":     test_sparse();
       "order":      test_order();
+      "shared":     test_shared();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
