@@ -1794,6 +1794,81 @@ module gather_engine_tb;
     check_idle_registers();
   endtask
 
+  // WINDOW FILL
+  bit          watch_windows = 1'b0;
+  int          l1_most = 0;
+  int          l2_most = 0;
+  bit          l1_full = 1'b0;
+  bit          l2_full = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (watch_windows) begin
+      if ($countones(dut.u_window_l1.valid_q) > l1_most)
+        l1_most = $countones(dut.u_window_l1.valid_q);
+      if ($countones(dut.u_window_l2.valid_q) > l2_most)
+        l2_most = $countones(dut.u_window_l2.valid_q);
+      l1_full |= (&dut.u_window_l1.valid_q) === 1'b1;
+      l2_full |= (&dut.u_window_l2.valid_q) === 1'b1;
+    end
+  end
+
+  task automatic test_fill();
+    bit [127:0] word;
+    longint     total;
+    longint     base;
+    int         depth;
+    int         l1_now;
+    int         l2_now;
+    int         stable;
+    real        held_at;
+    depth = $bits(dut.u_window_l1.valid_q);
+    mem_latency_ps = 60000;
+    mem_reorder = 4;
+    watch_windows = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      l1_most = 0;
+      l2_most = 0;
+
+      // lists of three to six lines, nearly every pair and list on lines of their own
+      build_scattered(300, 17, 44, word, total);
+      base = sb.total_elements;
+      cmd_queue.push_back(word);
+      while (sb.total_elements - base < 100 + 300 * round)
+        @(negedge core_clk);
+
+      // requests held until both windows stop growing
+      mem_req_limit = 0;
+      stable = 0;
+      held_at = $realtime;
+      while (stable < 400 && $realtime < held_at + 10000.0) begin
+        l1_now = $countones(dut.u_window_l1.valid_q);
+        l2_now = $countones(dut.u_window_l2.valid_q);
+        @(negedge core_clk);
+        if (l1_now == $countones(dut.u_window_l1.valid_q) && l2_now == $countones(dut.u_window_l2.valid_q) &&
+            mem_req_valid === 1'b1)
+          stable++;
+        else
+          stable = 0;
+      end
+      $display("fill round %0d: requests held for %0.0f ns, windows at %0d and %0d of %0d entries, most %0d and %0d",
+               round, $realtime - held_at, $countones(dut.u_window_l1.valid_q),
+               $countones(dut.u_window_l2.valid_q), depth, l1_most, l2_most);
+      if (stable < 400)
+        fail($sformatf("fill round %0d: windows still changing after 10 us of held requests", round));
+      mem_req_limit = 64;
+      wait_idle(40000.0, "window drain");
+      if (dut.u_window_l1.valid_q !== '0 || dut.u_window_l2.valid_q !== '0)
+        fail($sformatf("fill round %0d: window entries %b and %b still valid when idle", round,
+                       dut.u_window_l1.valid_q, dut.u_window_l2.valid_q));
+    end
+    watch_windows = 1'b0;
+    if (!l1_full)
+      fail($sformatf("level-1 window never had all %0d entries valid at once", depth));
+    if (!l2_full)
+      fail($sformatf("level-2 window never had all %0d entries valid at once", depth));
+    check_idle_registers();
+  endtask
+
   // MAIN
   initial begin
     real core_high;
@@ -1907,6 +1982,7 @@ module gather_engine_tb;
       "sparse":     test_sparse();
       "order":      test_order();
       "shared":     test_shared();
+      "fill":       test_fill();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
