@@ -1869,6 +1869,117 @@ module gather_engine_tb;
     check_idle_registers();
   endtask
 
+  // DEPENDENT LOOP
+  // Cycles from the last regfile read before the level-2 window takes a request to that take.
+  bit          loop_armed = 1'b0;
+  longint      loop_clock = 0;
+  longint      loop_read = -1;
+  longint      loop_earlier_read = -1;
+  int          loop_cycles = -1;
+
+  always @(negedge core_clk) begin
+    loop_clock++;
+    if (loop_armed) begin
+      if (dut.u_window_l2.in_valid === 1'b1 && dut.u_window_l2.in_ready === 1'b1) begin
+        loop_cycles = (loop_read < 0) ? 1000 : int'(loop_clock - loop_read);
+        loop_armed = 1'b0;
+      end else if (dut.u_rsp_extract.rl_rd_en === 1'b1) begin
+        loop_earlier_read = loop_read;
+        loop_read = loop_clock;
+      end
+    end
+  end
+
+  // One vertex on an idle engine, its pair starting in word `position` of the row-pointer line. A straddled pair
+  // (word 7) has its lines returned back to back, or the first one `apart` ns ahead of the other, in `order`
+  // (0 head line first, 1 tail line first).
+  task automatic loop_case(input int position, input int order, input real apart, output int cycles,
+                           output int gap);
+    int         degrees[$];
+    bit [63:0]  ids[$];
+    bit [36:0]  rpbase;
+    bit [36:0]  cbase;
+    bit [33:0]  head;
+    int         id;
+    int         start;
+    int         found[$];
+    degrees = '{4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4};
+    build_graph(degrees, rpbase, cbase);
+    id = 8 + ((position - int'(rpbase[2:0])) & 7);
+    ids = '{64'(id)};
+    head = 34'((rpbase + 37'(id)) >> 3);
+    if (position == 7 && apart == 0.0) begin
+      mem_batch = 2;
+      mem_batch_order = order;
+    end else if (position == 7) begin
+      mem_hold_from = head + 34'(1 - order);
+      mem_hold_to = head + 34'(1 - order);
+      mem_hold_region = 1'b1;
+    end
+    loop_read = -1;
+    loop_cycles = -1;
+    loop_armed = 1'b1;
+    start = request_log.size();
+    cmd_queue.push_back(make_command(write_frontier(ids), rpbase, cbase, 1));
+    if (mem_hold_region) begin
+      found.delete();
+      while (found.size() == 0) begin
+        @(negedge core_clk);
+        found = request_log.find_first_index(x) with (x == mem_hold_from);
+        if (found.size() != 0 && found[0] < start)
+          found.delete();
+      end
+      wait_ns(apart);
+      mem_hold_region = 1'b0;
+    end
+    wait_idle(20000.0, "dependent loop");
+    mem_batch = 0;
+    mem_hold_to = '1;
+    cycles = loop_cycles;
+    gap = int'(loop_read - loop_earlier_read);
+    if (loop_armed || cycles < 0) begin
+      fail($sformatf("dependent loop, pair in word %0d: the level-2 window took no request", position));
+      cycles = 1000;
+    end
+    loop_armed = 1'b0;
+  endtask
+
+  task automatic test_loop();
+    int cycles;
+    int gap;
+    int aligned;
+    int straddled;
+    mem_latency_ps = 60000;
+    mem_reorder = 1;
+    aligned = 0;
+    straddled = 0;
+    for (int position = 0; position < 7; position++) begin
+      loop_case(position, 0, 0.0, cycles, gap);
+      $display("dependent loop: pair in word %0d, %0d cycles", position, cycles);
+      if (cycles > aligned)
+        aligned = cycles;
+    end
+    for (int order = 0; order < 2; order++) begin
+      for (int spaced = 0; spaced < 2; spaced++) begin
+        loop_case(7, order, spaced ? 200.0 : 0.0, cycles, gap);
+        $display("dependent loop: pair in word 7, %s line first, halves read %0d cycles apart, %0d cycles",
+                 order ? "tail" : "head", gap, cycles);
+        if (spaced ? (gap < 100) : (gap > 4))
+          fail($sformatf("dependent loop: halves read %0d cycles apart, %s", gap,
+                         spaced ? "expected 200 ns" : "expected back to back"));
+        if (cycles > straddled)
+          straddled = cycles;
+      end
+    end
+    $display("FIGURE loop_cycles_aligned %0d", aligned);
+    $display("FIGURE loop_cycles_straddled %0d", straddled);
+    if (aligned > 5)
+      fail($sformatf("dependent loop of an aligned pair takes %0d cycles, more than 5", aligned));
+    if (straddled > 5)
+      fail($sformatf("dependent loop of a straddled pair takes %0d cycles, more than 5", straddled));
+    check_idle_registers();
+  endtask
+
   // MAIN
   initial begin
     real core_high;
@@ -1983,6 +2094,7 @@ module gather_engine_tb;
       "order":      test_order();
       "shared":     test_shared();
       "fill":       test_fill();
+      "loop":       test_loop();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
