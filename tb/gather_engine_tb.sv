@@ -1777,6 +1777,14 @@ module gather_engine_tb;
       needed += frontier + row + column;
       cmd_queue.push_back(word);
 
+      // held responses keep lines in flight while more requests for them arrive
+      if (rng_test.chance(20)) begin
+        wait_ns(real'(rng_test.range(50, 300)));
+        mem_rsp_hold = 1'b1;
+        wait_ns(real'(rng_test.range(200, 900)));
+        mem_rsp_hold = 1'b0;
+      end
+
       // commands overlap in flight unless the queue is let run dry
       if (rng_test.chance(25))
         wait_idle(40000.0, "shared lines");
