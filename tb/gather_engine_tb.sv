@@ -1387,9 +1387,9 @@ module gather_engine_tb;
   endtask
 
   // REQUEST ORDER
-  // With the default BANK_MAP the bank is line bits [9:7] and the row line bits [23:10]. A window of 16 entries
-  // takes no request while fewer than two are free.
-  localparam int WindowEntries = 15;
+  // With the default BANK_MAP the bank is line bits [9:7] and the row line bits [23:10]. A full window holds all of
+  // its 16 entries.
+  localparam int WindowEntries = 16;
 
   function automatic bit [36:0] bank_aligned(longint unsigned words);
     bit [36:0] base;
