@@ -1374,15 +1374,15 @@ module gather_engine_tb;
       ids.push_back(64'(3 * i));
     rate_run(make_command(write_frontier(ids), rpbase, cbase, 700), 8 * 700, "sparse");
 
-    // consecutive vertices of degree three
+    // consecutive vertices of degree three, enough to fill the 256 slots of level 2
     degrees.delete();
-    for (int i = 0; i < 1400; i++)
+    for (int i = 0; i < 4096; i++)
       degrees.push_back(3);
     build_graph(degrees, rpbase, cbase);
     ids.delete();
-    for (int i = 0; i < 1400; i++)
+    for (int i = 0; i < 4096; i++)
       ids.push_back(64'(i));
-    rate_run(make_command(write_frontier(ids), rpbase, cbase, 1400), 3 * 1400, "short");
+    rate_run(make_command(write_frontier(ids), rpbase, cbase, 4096), 3 * 4096, "short");
     check_idle_registers();
   endtask
 
