@@ -1899,10 +1899,10 @@ module gather_engine_tb;
   end
 
   // One vertex on an idle engine, its pair starting in word `position` of the row-pointer line. A straddled pair
-  // (word 7) has its lines returned back to back, or the first one `apart` ns ahead of the other, in `order`
-  // (0 head line first, 1 tail line first).
-  task automatic loop_case(input int position, input int order, input real apart, output int cycles,
-                           output int gap);
+  // (word 7) has its lines returned `spacing` mem_clk cycles apart, or the first one `apart` ns ahead of the other,
+  // in `order` (0 head line first, 1 tail line first).
+  task automatic loop_case(input int position, input int order, input real apart, input int spacing,
+                           output int cycles, output int gap);
     int         degrees[$];
     bit [63:0]  ids[$];
     bit [36:0]  rpbase;
@@ -1919,6 +1919,7 @@ module gather_engine_tb;
     if (position == 7 && apart == 0.0) begin
       mem_batch = 2;
       mem_batch_order = order;
+      mem_rsp_spacing = spacing;
     end else if (position == 7) begin
       mem_hold_from = head + 34'(1 - order);
       mem_hold_to = head + 34'(1 - order);
@@ -1942,6 +1943,7 @@ module gather_engine_tb;
     end
     wait_idle(20000.0, "dependent loop");
     mem_batch = 0;
+    mem_rsp_spacing = 0;
     mem_hold_to = '1;
     cycles = loop_cycles;
     gap = int'(loop_read - loop_earlier_read);
@@ -1953,32 +1955,56 @@ module gather_engine_tb;
   endtask
 
   task automatic test_loop();
-    int cycles;
-    int gap;
-    int aligned;
-    int straddled;
+    int    cycles;
+    int    gap;
+    int    aligned;
+    int    straddled;
+    bit    gaps_seen [2][8];
+    string missing;
     mem_latency_ps = 60000;
     mem_reorder = 1;
     aligned = 0;
     straddled = 0;
     for (int position = 0; position < 7; position++) begin
-      loop_case(position, 0, 0.0, cycles, gap);
+      loop_case(position, 0, 0.0, 0, cycles, gap);
       $display("dependent loop: pair in word %0d, %0d cycles", position, cycles);
       if (cycles > aligned)
         aligned = cycles;
     end
+
+    // halves 200 ns apart, and lines back to back with up to seven idle mem_clk cycles between them. Three more
+    // mem_clk cycles of latency move the lines by about a quarter of a core cycle against core_clk.
     for (int order = 0; order < 2; order++) begin
-      for (int spaced = 0; spaced < 2; spaced++) begin
-        loop_case(7, order, spaced ? 200.0 : 0.0, cycles, gap);
-        $display("dependent loop: pair in word 7, %s line first, halves read %0d cycles apart, %0d cycles",
-                 order ? "tail" : "head", gap, cycles);
-        if (spaced ? (gap < 100) : (gap > 4))
-          fail($sformatf("dependent loop: halves read %0d cycles apart, %s", gap,
-                         spaced ? "expected 200 ns" : "expected back to back"));
-        if (cycles > straddled)
-          straddled = cycles;
+      loop_case(7, order, 200.0, 0, cycles, gap);
+      $display("dependent loop: pair in word 7, %s line first, halves read %0d cycles apart, %0d cycles",
+               order ? "tail" : "head", gap, cycles);
+      if (gap < 100)
+        fail($sformatf("dependent loop: halves read %0d cycles apart, expected 200 ns", gap));
+      if (cycles > straddled)
+        straddled = cycles;
+      for (int spacing = 0; spacing < 8; spacing++) begin
+        for (int phase = 0; phase < 4; phase++) begin
+          mem_latency_ps = 60000 + phase * 3 * int'(period_ns * 909.0);
+          loop_case(7, order, 0.0, spacing, cycles, gap);
+          $display("dependent loop: pair in word 7, %s line first, %0d idle cycles between the lines, halves read %0d cycles apart, %0d cycles",
+                   order ? "tail" : "head", spacing, gap, cycles);
+          if (gap >= 1 && gap <= 7)
+            gaps_seen[order][gap] = 1'b1;
+          if (cycles > straddled)
+            straddled = cycles;
+        end
       end
+      mem_latency_ps = 60000;
     end
+
+    // second half read 1 to 6 cycles after the first, in both orders
+    missing = "";
+    for (int order = 0; order < 2; order++)
+      for (int gap_wanted = 1; gap_wanted <= 6; gap_wanted++)
+        if (!gaps_seen[order][gap_wanted])
+          missing = {missing, $sformatf(" %0d (%s line first)", gap_wanted, order ? "tail" : "head")};
+    if (missing != "")
+      fail($sformatf("dependent loop: halves never read these cycles apart:%s", missing));
     $display("FIGURE loop_cycles_aligned %0d", aligned);
     $display("FIGURE loop_cycles_straddled %0d", straddled);
     if (aligned > 5)
