@@ -119,6 +119,9 @@ module gather_engine_tb;
   bit         core_reset_at_prior_edge = 1'b0;
   bit         ack_seen_last = 1'b0;
   bit         cfg_running_at_edge = 1'b0;
+  int         cfg_ack_limit = 2000;      // cfg_clk cycles an access may wait for its acknowledge
+  int         cfg_waited = 0;
+  real        cfg_shift_ns = 0.0;        // stretches the next low phase of cfg_clk once
 
   gather_engine dut (
     .core_clk      (core_clk),
@@ -342,11 +345,13 @@ module gather_engine_tb;
         break;
       end
       waited++;
-      if (waited > 2000) begin
-        fail($sformatf("no cfg_ack for %s of register %h", write ? "write" : "read", address));
+      if (waited > cfg_ack_limit) begin
+        fail($sformatf("no cfg_ack for %s of register %h within %0d cycles", write ? "write" : "read", address,
+                       cfg_ack_limit));
         break;
       end
     end
+    cfg_waited = waited;
     // the master takes the acknowledge at the coming edge and leaves the bus at the next fall
     if (done)
       @(negedge cfg_clk);
@@ -1179,6 +1184,98 @@ module gather_engine_tb;
           clear_errors();
       end
     end
+    check_idle_registers();
+  endtask
+
+  // REGISTER ACCESS AT THE CORE RESET EDGE
+  // A core reset of minimum length falls `phase` after a cfg_clk edge E0 and rises between E6 and E7. The access is
+  // first seen at the edge `offset` cycles from the rise (E4 to E6 before it, E7 to E9 after it).
+  task automatic edge_access(input bit write, input int offset, input real phase, output bit done,
+                             output int cycles);
+    bit [31:0] value;
+    bit [31:0] data;
+    int        edge_index;
+    edge_index = (offset < 0) ? 7 + offset : 6 + offset;
+    data = 32'(rng_cfg.next64());
+    done = 1'b0;
+    @(posedge cfg_clk);
+    fork
+      begin
+        #(phase);
+        core_rst_n = 1'b0;
+        #(6.0 * cfg_period_ns);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (edge_index - 1)
+          @(posedge cfg_clk);
+        if (write)
+          reg_write(RegScratch, 4'hF, data);
+        else
+          reg_read(RegId, 4'hF, 1'b0, value);
+        cycles = cfg_waited;
+        done = (cfg_ack_limit >= cfg_waited);
+      end
+    join
+    if (done && write) begin
+      reg_check(RegScratch, 1'b0);
+      done = (cfg_ack_limit >= cfg_waited);
+    end
+  endtask
+
+  task automatic test_reset_edge();
+    int  bound;
+    int  hung;
+    int  cases;
+    int  worst;
+    int  cycles;
+    bit  done;
+    real phase;
+    string first_hang;
+    bound = 16;
+    hung = 0;
+    cases = 0;
+    worst = 0;
+    cfg_ack_limit = bound;
+    for (int shift = 0; shift < 3; shift++) begin
+      // the phase between cfg_clk and core_clk moves by a third of a core cycle each round
+      if (shift > 0) begin
+        @(posedge cfg_clk);
+        cfg_shift_ns = period_ns / 3.0;
+      end
+      for (int step = 0; step < 11; step++) begin
+        phase = cfg_period_ns * (0.005 + 0.099 * step);
+        for (int offset = -3; offset <= 3; offset++) begin
+          if (offset == 0)
+            continue;
+          for (int write = 0; write < 2 && hung < 8; write++) begin
+            edge_access(write[0], offset, phase, done, cycles);
+            cases++;
+            if (cycles > worst && done)
+              worst = cycles;
+            if (!done) begin
+              hung++;
+              if (hung == 1) begin
+                first_hang = write ? "SCRATCH write" : "ID read";
+                first_hang = $sformatf("%s at %0d cycles from the rise, rise %0.2f ns after a cfg_clk edge, clock shift %0d",
+                                       first_hang, offset, phase, shift);
+              end
+              // only a register port reset frees a hung handshake
+              wait_ns(50.0);
+              pulse_reset(1'b0, 1'b0, 1'b1, 6.0 * cfg_period_ns);
+            end
+            wait_ns(20.0 * cfg_period_ns);
+          end
+        end
+      end
+    end
+    cfg_ack_limit = 2000;
+    $display("register accesses at the core reset edge: %0d, %0d hung, slowest acknowledged after %0d cycles",
+             cases, hung, worst);
+    if (hung > 0)
+      fail($sformatf("%0d of %0d register accesses at the core reset edge had no cfg_ack within %0d cycles, first: %s",
+                     hung, cases, bound, first_hang));
+    service_check("after resets at the register edge");
     check_idle_registers();
   endtask
 
@@ -2050,6 +2147,7 @@ module gather_engine_tb;
       "workload": watchdog_ns = 60000.0;
       "random":   watchdog_ns = 200000.0;
       "regs":     watchdog_ns = 150000.0;
+      "reset_edge": watchdog_ns = 600000.0;
       default:    watchdog_ns = 150000.0;
     endcase
     $display("test %s, seed %0d, core clock %0.3f ns, memory clock %0.3f ns, register clock %0.3f ns", test_name, seed,
@@ -2080,7 +2178,8 @@ module gather_engine_tb;
           cfg_clk = 1'b1;
           #(cfg_half);
           cfg_clk = 1'b0;
-          #(cfg_half);
+          #(cfg_half + cfg_shift_ns);
+          cfg_shift_ns = 0.0;
         end
       end
       begin
@@ -2129,6 +2228,7 @@ module gather_engine_tb;
       "shared":     test_shared();
       "fill":       test_fill();
       "loop":       test_loop();
+      "reset_edge": test_reset_edge();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
