@@ -2111,6 +2111,174 @@ module gather_engine_tb;
     check_idle_registers();
   endtask
 
+  // LINES IN FLIGHT
+  // Lists follow one another from word `column_offset` of a column line, and vertex 0's pair starts in word
+  // `pair_offset` of a row-pointer line.
+  task automatic placed_graph(input int degrees[$], input int pair_offset, input int column_offset,
+                              output bit [36:0] rpbase, output bit [36:0] cbase);
+    longint    total;
+    bit [63:0] position;
+    total = 0;
+    foreach (degrees[i])
+      total += degrees[i];
+    rpbase = allocate(degrees.size() + 1, pair_offset);
+    cbase = allocate(total + 8, column_offset);
+    position = 0;
+    foreach (degrees[i]) begin
+      write_word(rpbase + 37'(i), position);
+      position += 64'(degrees[i]);
+    end
+    write_word(rpbase + 37'(degrees.size()), position);
+  endtask
+
+  function automatic bit [36:0] frontier_at(bit [63:0] ids[$], int offset);
+    bit [36:0] fbase;
+    fbase = allocate(ids.size() + 1, offset);
+    foreach (ids[i])
+      write_word(fbase + 37'(i), ids[i]);
+    return fbase;
+  endfunction
+
+  function automatic int requests_for(bit [33:0] line, int start);
+    int count;
+    count = 0;
+    for (int i = start; i < request_log.size(); i++)
+      if (request_log[i] == line)
+        count++;
+    return count;
+  endfunction
+
+  task automatic wait_requested(input bit [33:0] line, input int start, input string label);
+    real limit;
+    limit = $realtime + 20000.0;
+    while (requests_for(line, start) == 0) begin
+      @(negedge core_clk);
+      if ($realtime > limit) begin
+        fail($sformatf("%s: line %h never requested", label, line));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Waits until no line has been requested for `cycles` core cycles.
+  task automatic wait_requests_settle(input int cycles);
+    int quiet;
+    int seen;
+    quiet = 0;
+    seen = request_log.size();
+    while (quiet < cycles) begin
+      @(negedge core_clk);
+      quiet = (request_log.size() == seen) ? quiet + 1 : 0;
+      seen = request_log.size();
+    end
+  endtask
+
+  // Keeps `lines` tags out: a command whose lists each take a column line of their own, held at the memory. Its
+  // output stalls the output of every later command until release_tags.
+  task automatic hold_tags(input int lines);
+    bit [63:0] ids[$];
+    bit [36:0] rpbase;
+    bit [36:0] cbase;
+    int        start;
+    int        held;
+    real       limit;
+    rpbase = allocate(2 * lines + 2, 0);
+    cbase = allocate(8 * lines + 8, 0);
+    for (int v = 0; v < lines; v++) begin
+      write_word(rpbase + 37'(2 * v), 64'(8 * v));
+      write_word(rpbase + 37'(2 * v + 1), 64'(8 * v + 1 + v % 3));
+      ids.push_back(64'(2 * v));
+    end
+    mem_hold_from = 34'(cbase >> 3);
+    mem_hold_to = 34'(cbase >> 3) + 34'(lines - 1);
+    mem_hold_region = 1'b1;
+    start = request_log.size();
+    cmd_queue.push_back(make_command(write_frontier(ids), rpbase, cbase, lines));
+    held = 0;
+    limit = $realtime + 20000.0;
+    while (held < lines) begin
+      @(negedge core_clk);
+      held = 0;
+      for (int i = start; i < request_log.size(); i++)
+        if (request_log[i] >= mem_hold_from && request_log[i] <= mem_hold_to)
+          held++;
+      if ($realtime > limit) begin
+        fail($sformatf("only %0d of %0d lines held to keep tags out", held, lines));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic release_tags(input string label);
+    mem_hold_region = 1'b0;
+    mem_hold_to = '1;
+    wait_idle(40000.0, label);
+  endtask
+
+  // TAG REISSUE
+  task automatic test_reissue();
+    int         degrees[$];
+    bit [63:0]  ids[$];
+    bit [36:0]  rpbase;
+    bit [36:0]  cbase;
+    bit [33:0]  row;
+    int         start;
+    int         free_tags[$];
+    int         latencies[$];
+    string      label;
+    mem_reorder = 1;
+    free_tags = '{1, 2, 4, 64};
+    latencies = '{0, 12000};
+
+    // seven consecutive vertices, all pairs in one row-pointer line, fifteen times over
+    foreach (free_tags[f]) begin
+      foreach (latencies[l]) begin
+        label = $sformatf("seven vertices repeated, %0d tags free, %0d ns", free_tags[f], latencies[l] / 1000);
+        mem_latency_ps = 0;
+        if (free_tags[f] < 64)
+          hold_tags(64 - free_tags[f]);
+        mem_latency_ps = latencies[l];
+        degrees = '{2, 3, 1, 2, 3, 2, 1};
+        placed_graph(degrees, 0, rng_test.range(0, 7), rpbase, cbase);
+        ids.delete();
+        repeat (15)
+          for (int v = 0; v < 7; v++)
+            ids.push_back(64'(v));
+        row = 34'(rpbase >> 3);
+        start = request_log.size();
+        cmd_queue.push_back(make_command(write_frontier(ids), rpbase, cbase, ids.size()));
+        wait_requests_settle(400);
+        release_tags(label);
+        $display("%s: row-pointer line fetched %0d times, %0d lines in all", label, requests_for(row, start),
+                 request_log.size() - start);
+      end
+    end
+
+    // a column request takes the tag of the row line whose waiter is still to be served
+    for (int shape = 0; shape < 2; shape++) begin
+      for (int copies = 1; copies <= 9; copies += 4) begin
+        foreach (latencies[l]) begin
+          label = shape ? "lookup hold, frontier (0, 2, 1)" : "lookup hold, frontier (2, 1)";
+          label = $sformatf("%s, %0d copies of vertex 1, %0d ns", label, copies, latencies[l] / 1000);
+          mem_latency_ps = 0;
+          hold_tags(63);
+          mem_latency_ps = latencies[l];
+          degrees = '{4, 3, 1};
+          placed_graph(degrees, 0, 0, rpbase, cbase);
+          ids = shape ? '{0, 2} : '{2};
+          repeat (copies)
+            ids.push_back(64'd1);
+          cmd_queue.push_back(make_command(frontier_at(ids, shape ? 6 : rng_test.range(0, 7)), rpbase, cbase,
+                                           ids.size()));
+          wait_requests_settle(400);
+          release_tags(label);
+        end
+      end
+    end
+    mem_latency_ps = 60000;
+    check_idle_registers();
+  endtask
+
   // MAIN
   initial begin
     real core_high;
@@ -2148,6 +2316,7 @@ module gather_engine_tb;
       "random":   watchdog_ns = 200000.0;
       "regs":     watchdog_ns = 150000.0;
       "reset_edge": watchdog_ns = 600000.0;
+      "reissue":  watchdog_ns = 400000.0;
       default:    watchdog_ns = 150000.0;
     endcase
     $display("test %s, seed %0d, core clock %0.3f ns, memory clock %0.3f ns, register clock %0.3f ns", test_name, seed,
@@ -2229,6 +2398,7 @@ module gather_engine_tb;
       "fill":       test_fill();
       "loop":       test_loop();
       "reset_edge": test_reset_edge();
+      "reissue":    test_reissue();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
