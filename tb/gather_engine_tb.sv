@@ -2279,6 +2279,215 @@ module gather_engine_tb;
     check_idle_registers();
   endtask
 
+  // MERGE SCENARIOS
+  task automatic test_merge();
+    int         degrees[$];
+    bit [63:0]  ids[$];
+    bit [36:0]  rpbase;
+    bit [36:0]  cbase;
+    bit [36:0]  fbase;
+    bit [33:0]  row;
+    bit [33:0]  second;
+    int         start;
+    int         count;
+    int         once;
+    int         twice;
+    longint     base;
+    string      label;
+    string      outcomes;
+    mem_reorder = 1;
+
+    // second request of a row line against its lookup: frontier (1, 0), pairs in words 0 to 2, the frontier line
+    // of vertex 0 returned a swept number of mem_clk cycles later
+    once = 0;
+    twice = 0;
+    outcomes = "";
+    mem_latency_ps = 0;
+    for (int delay = 0; delay <= 60; delay++) begin
+      degrees = '{2, 2, 2};
+      placed_graph(degrees, 0, 0, rpbase, cbase);
+      fbase = frontier_at('{64'd1, 64'd0}, 7);
+      row = 34'(rpbase >> 3);
+      second = 34'((fbase + 37'd1) >> 3);
+      mem_hold_from = second;
+      mem_hold_to = second;
+      mem_hold_region = 1'b1;
+      start = request_log.size();
+      cmd_queue.push_back(make_command(fbase, rpbase, cbase, 2));
+      wait_requested(second, start, "lookup crossing");
+      repeat (delay)
+        @(negedge mem_clk);
+      mem_hold_region = 1'b0;
+      mem_hold_to = '1;
+      wait_idle(20000.0, "lookup crossing");
+      count = requests_for(row, start);
+      outcomes = {outcomes, $sformatf("%0d", count)};
+      if (count == 1)
+        once++;
+      else if (count == 2)
+        twice++;
+      else
+        fail($sformatf("lookup crossing, delay %0d: row-pointer line fetched %0d times, expected once or twice",
+                       delay, count));
+    end
+    $display("lookup crossing: row-pointer line fetched once %0d times and twice %0d times over delays 0 to 60: %s",
+             once, twice, outcomes);
+
+    // the same with the second request long before the first beat, and long after the line has been extracted
+    for (int late = 0; late < 2; late++) begin
+      mem_latency_ps = late ? 0 : 60000;
+      degrees = '{2, 2, 2};
+      placed_graph(degrees, 0, 0, rpbase, cbase);
+      fbase = frontier_at('{64'd1, 64'd0}, 7);
+      row = 34'(rpbase >> 3);
+      second = 34'((fbase + 37'd1) >> 3);
+      mem_hold_from = second;
+      mem_hold_to = second;
+      mem_hold_region = late;
+      start = request_log.size();
+      base = sb.total_elements;
+      cmd_queue.push_back(make_command(fbase, rpbase, cbase, 2));
+      if (late)
+        while (sb.total_elements == base)
+          @(negedge core_clk);
+      mem_hold_region = 1'b0;
+      mem_hold_to = '1;
+      wait_idle(20000.0, "row line requested twice");
+      count = requests_for(row, start);
+      if (late && count != 2)
+        fail($sformatf("frontier (1, 0), second request after the line was output: row-pointer line fetched %0d times, expected twice",
+                       count));
+      if (!late && count != 1)
+        fail($sformatf("frontier (1, 0), second request while the line is 60 ns away: row-pointer line fetched %0d times, expected once",
+                       count));
+    end
+
+    // straddled pair of vertex 1, vertex 0's pair in its head line, tail line returned first
+    for (int latency = 0; latency <= 30000; latency += 30000) begin
+      for (int delay = 0; delay <= 100; delay = delay * 3 + 2) begin
+        label = $sformatf("tail line first, %0d ns, head line %0d cycles later", latency / 1000, delay);
+        mem_latency_ps = latency;
+        degrees = '{3, 5, 2};
+        placed_graph(degrees, 6, rng_test.range(0, 7), rpbase, cbase);
+        row = 34'((rpbase + 37'd1) >> 3);
+        mem_hold_from = row;
+        mem_hold_to = row;
+        mem_hold_region = 1'b1;
+        start = request_log.size();
+        cmd_queue.push_back(make_command(frontier_at('{64'd1, 64'd0}, rng_test.range(0, 6)), rpbase, cbase, 2));
+        wait_requested(row + 34'd1, start, label);
+        wait_ns(latency / 1000.0 + 10.0 * period_ns);
+        repeat (delay)
+          @(negedge mem_clk);
+        mem_hold_region = 1'b0;
+        mem_hold_to = '1;
+        wait_idle(20000.0, label);
+        count = requests_for(row, start);
+        if (requests_for(row + 34'd1, start) != 1 || count < 1 || count > 2 || (latency > 0 && count != 1))
+          fail($sformatf("%s: head line fetched %0d times and tail line %0d times", label, count,
+                         requests_for(row + 34'd1, start)));
+      end
+    end
+
+    // frontier (1, 0) on one row line while mem_req_ready is low
+    for (int latency = 0; latency <= 60000; latency += 60000) begin
+      mem_latency_ps = latency;
+      degrees = '{2, 2, 2};
+      placed_graph(degrees, 0, rng_test.range(0, 7), rpbase, cbase);
+      fbase = frontier_at('{64'd1, 64'd0}, rng_test.range(0, 6));
+      row = 34'(rpbase >> 3);
+      start = request_log.size();
+      cmd_queue.push_back(make_command(fbase, rpbase, cbase, 2));
+      wait_requested(34'(fbase >> 3), start, "held request port");
+      mem_req_limit = 0;
+      wait_ns(400.0);
+      mem_req_limit = 64;
+      wait_idle(20000.0, "held request port");
+      if (requests_for(row, start) != 1)
+        fail($sformatf("frontier (1, 0) with mem_req_ready low: row-pointer line requested %0d times, expected once",
+                       requests_for(row, start)));
+    end
+
+    // frontier (2, 1): vertex 2 in beat 1 of its row and column lines, vertex 1 across both beats of each
+    for (int k = 0; k < 24; k++) begin
+      mem_latency_ps = rng_test.range(0, 60000);
+      mem_jitter_ps = rng_test.range(0, 40000);
+      mem_reorder = 16;
+      mem_rsp_gap_pct = rng_test.range(0, 30);
+      mem_beat_gap_pct = rng_test.range(0, 30);
+      nbr_ready_pct = rng_test.range(30, 100);
+      degrees = '{2, 4, 2};
+      placed_graph(degrees, 2, 0, rpbase, cbase);
+      ids = '{2, 1};
+      if (k % 3 == 2)
+        ids = '{2, 1, 2, 1};
+      cmd_queue.push_back(make_command(frontier_at(ids, rng_test.range(0, 7)), rpbase, cbase, ids.size()));
+      if (k % 2 == 1)
+        wait_idle(20000.0, "beats in any order");
+      else
+        wait_ns(real'(rng_test.range(0, 100)));
+    end
+    wait_idle(20000.0, "beats in any order");
+    mem_jitter_ps = 0;
+    mem_reorder = 1;
+    mem_rsp_gap_pct = 0;
+    mem_beat_gap_pct = 0;
+    nbr_ready_pct = 100;
+
+    // frontier (1, 1, 1) with a straddled pair while the waiters of a held line fill the pool, then with a core
+    // reset while they wait
+    for (int reset = 0; reset < 2; reset++) begin
+      label = reset ? "straddled pair with a full pool and a core reset" : "straddled pair with a full pool";
+      mem_latency_ps = 20000;
+      degrees = '{3, 3, 3, 3};
+      placed_graph(degrees, 0, 0, rpbase, cbase);
+      row = 34'(rpbase >> 3);
+      ids.delete();
+      repeat (24)
+        ids.push_back(64'd2);
+      mem_hold_from = row;
+      mem_hold_to = row;
+      mem_hold_region = 1'b1;
+      start = request_log.size();
+      cmd_queue.push_back(make_command(write_frontier(ids), rpbase, cbase, ids.size()));
+      wait_requested(row, start, label);
+      wait_ns(300.0);
+      degrees = '{4, 6, 2};
+      placed_graph(degrees, 6, rng_test.range(0, 7), rpbase, cbase);
+      cmd_queue.push_back(make_command(frontier_at('{64'd1, 64'd1, 64'd1}, rng_test.range(0, 7)), rpbase, cbase, 3));
+      wait_ns(400.0);
+      if (reset)
+        pulse_reset(1'b1, 1'b0, 1'b0, 6.0 * cfg_period_ns);
+      mem_hold_region = 1'b0;
+      mem_hold_to = '1;
+      wait_idle(20000.0, label);
+    end
+
+    // seventeen requests for one held line after the reset: the line and sixteen waiters
+    mem_latency_ps = 20000;
+    degrees = '{3, 3, 3, 3};
+    placed_graph(degrees, 0, 0, rpbase, cbase);
+    row = 34'(rpbase >> 3);
+    ids.delete();
+    repeat (17)
+      ids.push_back(64'd1);
+    mem_hold_from = row;
+    mem_hold_to = row;
+    mem_hold_region = 1'b1;
+    start = request_log.size();
+    cmd_queue.push_back(make_command(write_frontier(ids), rpbase, cbase, ids.size()));
+    wait_requested(row, start, "sixteen waiters");
+    wait_ns(600.0);
+    mem_hold_region = 1'b0;
+    mem_hold_to = '1;
+    wait_idle(20000.0, "sixteen waiters");
+    if (requests_for(row, start) != 1)
+      fail($sformatf("seventeen requests for one line held in flight after a core reset: fetched %0d times, expected once",
+                     requests_for(row, start)));
+    mem_latency_ps = 60000;
+    check_idle_registers();
+  endtask
+
   // MAIN
   initial begin
     real core_high;
@@ -2317,6 +2526,7 @@ module gather_engine_tb;
       "regs":     watchdog_ns = 150000.0;
       "reset_edge": watchdog_ns = 600000.0;
       "reissue":  watchdog_ns = 400000.0;
+      "merge":    watchdog_ns = 400000.0;
       default:    watchdog_ns = 150000.0;
     endcase
     $display("test %s, seed %0d, core clock %0.3f ns, memory clock %0.3f ns, register clock %0.3f ns", test_name, seed,
@@ -2399,6 +2609,7 @@ module gather_engine_tb;
       "loop":       test_loop();
       "reset_edge": test_reset_edge();
       "reissue":    test_reissue();
+      "merge":      test_merge();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
