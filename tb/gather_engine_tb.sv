@@ -1428,7 +1428,8 @@ module gather_engine_tb;
   endtask
 
   // Runs one rate command to the end, then compares the lines fetched with the lines its data needs.
-  task automatic rate_run(input bit [127:0] word, input longint total, input string name);
+  task automatic rate_run(input bit [127:0] word, input longint total, input string name, input real floor,
+                          input int decimals);
     int  taken_before;
     int  fetched;
     int  frontier;
@@ -1448,9 +1449,9 @@ module gather_engine_tb;
       fail($sformatf("%s: %0d lines fetched, fewer than the %0d its data needs", name, fetched,
                      frontier + row + column));
 
-    // judged as printed
-    if ($rtoi(rate * 1000.0 + 0.5) < 2000)
-      fail($sformatf("%s: %0.3f elements per cycle, below 2.0", name, rate));
+    // judged as printed, or at the precision of the floor
+    if ($rtoi(rate * 10.0 ** decimals + 0.5) < $rtoi(floor * 10.0 ** decimals + 0.5))
+      fail($sformatf("%s: %0.3f elements per cycle, below %0.2f", name, rate, floor));
   endtask
 
   task automatic test_sparse();
@@ -1469,7 +1470,7 @@ module gather_engine_tb;
     ids.delete();
     for (int i = 0; i < 700; i++)
       ids.push_back(64'(3 * i));
-    rate_run(make_command(write_frontier(ids), rpbase, cbase, 700), 8 * 700, "sparse");
+    rate_run(make_command(write_frontier(ids), rpbase, cbase, 700), 8 * 700, "sparse", 2.0, 3);
 
     // consecutive vertices of degree three, enough to fill the 256 slots of level 2
     degrees.delete();
@@ -1479,7 +1480,28 @@ module gather_engine_tb;
     ids.delete();
     for (int i = 0; i < 4096; i++)
       ids.push_back(64'(i));
-    rate_run(make_command(write_frontier(ids), rpbase, cbase, 4096), 3 * 4096, "short");
+    rate_run(make_command(write_frontier(ids), rpbase, cbase, 4096), 3 * 4096, "short", 2.0, 3);
+    check_idle_registers();
+  endtask
+
+  // Consecutive vertices of degree two. One pair in eight straddles, so level 1 takes nine cycles for eight
+  // vertices (0.89 a cycle) and the rate cannot pass 16/9. It is judged at two decimals against 1.78. The lists
+  // start on even words, so none crosses a column line.
+  task automatic test_degree2();
+    int         degrees[$];
+    bit [63:0]  ids[$];
+    bit [36:0]  rpbase;
+    bit [36:0]  cbase;
+    mem_latency_ps = 60000;
+    mem_reorder = 4;
+    degrees.delete();
+    ids.delete();
+    for (int i = 0; i < 4096; i++) begin
+      degrees.push_back(2);
+      ids.push_back(64'(i));
+    end
+    placed_graph(degrees, 0, 0, rpbase, cbase);
+    rate_run(make_command(write_frontier(ids), rpbase, cbase, 4096), 2 * 4096, "degree2", 1.78, 2);
     check_idle_registers();
   endtask
 
@@ -2610,6 +2632,7 @@ module gather_engine_tb;
       "reset_edge": test_reset_edge();
       "reissue":    test_reissue();
       "merge":      test_merge();
+      "degree2":    test_degree2();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
