@@ -13,7 +13,7 @@ BENCH_DIR    := build/tb
 # Runs are separated by semicolons. The core clock period goes last, as at sign-off.
 BENCH_RUNS   := +test=workload;+test=random +seed=1;+test=random +seed=2;+test=corner;+test=reset_core;\
 +test=reset_mem;+test=reset_cfg;+test=reset_min;+test=errors;+test=regs;+test=sparse;+test=order;\
-+test=shared +seed=1;+test=shared +seed=2;+test=fill;+test=loop;+test=reset_edge;+test=reissue;+test=merge
++test=shared +seed=1;+test=shared +seed=2;+test=fill;+test=loop;+test=reset_edge;+test=reissue;+test=merge;+test=degree2
 BENCH_PERIOD := +period_ns=1.0
 
 # Verilator's own report lines start with "- " and are skipped when the last line is judged.
