@@ -82,6 +82,7 @@ module gather_engine_tb;
   logic       mem_rsp_hold = 1'b0;
   logic       mem_hold_region = 1'b0;
   logic [33:0] mem_hold_from = '0;
+  logic [33:0] mem_hold_to = '1;
   int         mem_rsp_spacing = 0;
   int         mem_batch = 0;
   int         mem_batch_order = 0;
@@ -118,6 +119,9 @@ module gather_engine_tb;
   bit         core_reset_at_prior_edge = 1'b0;
   bit         ack_seen_last = 1'b0;
   bit         cfg_running_at_edge = 1'b0;
+  int         cfg_ack_limit = 2000;      // cfg_clk cycles an access may wait for its acknowledge
+  int         cfg_waited = 0;
+  real        cfg_shift_ns = 0.0;        // stretches the next low phase of cfg_clk once
 
   gather_engine dut (
     .core_clk      (core_clk),
@@ -183,6 +187,7 @@ module gather_engine_tb;
     .rsp_hold         (mem_rsp_hold),
     .hold_region      (mem_hold_region),
     .hold_from        (mem_hold_from),
+    .hold_to          (mem_hold_to),
     .rsp_spacing      (mem_rsp_spacing),
     .batch            (mem_batch),
     .batch_order      (mem_batch_order),
@@ -340,11 +345,13 @@ module gather_engine_tb;
         break;
       end
       waited++;
-      if (waited > 2000) begin
-        fail($sformatf("no cfg_ack for %s of register %h", write ? "write" : "read", address));
+      if (waited > cfg_ack_limit) begin
+        fail($sformatf("no cfg_ack for %s of register %h within %0d cycles", write ? "write" : "read", address,
+                       cfg_ack_limit));
         break;
       end
     end
+    cfg_waited = waited;
     // the master takes the acknowledge at the coming edge and leaves the bus at the next fall
     if (done)
       @(negedge cfg_clk);
@@ -654,7 +661,7 @@ module gather_engine_tb;
 
   // THROUGHPUT WINDOW
   // Output elements and fetched lines between 20% and 80% of one command's elements.
-  task automatic measure_command(input bit [127:0] word, input longint total, input string name);
+  task automatic measure_command(input bit [127:0] word, input longint total, input string name, output real rate);
     longint start_cycle;
     longint accept_cycle;
     longint cycle_low;
@@ -667,7 +674,6 @@ module gather_engine_tb;
     longint elements_high;
     longint base;
     real    fill_cycles;
-    real    rate;
     real    per_line;
     CmdExpect c;
     base = sb.total_elements;
@@ -718,11 +724,12 @@ module gather_engine_tb;
   task automatic test_workload();
     bit [127:0] word;
     longint     total;
+    real        rate;
     mem_latency_ps = 60000;
     mem_reorder = 4;
     $display("memory: 60 ns from request to first beat, lines reordered within 4 ready lines, no backpressure");
     build_scattered(1536, 12, 20, word, total);
-    measure_command(word, total, "workload");
+    measure_command(word, total, "workload", rate);
     wait_idle(5000.0, "workload");
     check_idle_registers();
   endtask
@@ -1180,6 +1187,98 @@ module gather_engine_tb;
     check_idle_registers();
   endtask
 
+  // REGISTER ACCESS AT THE CORE RESET EDGE
+  // A core reset of minimum length falls `phase` after a cfg_clk edge E0 and rises between E6 and E7. The access is
+  // first seen at the edge `offset` cycles from the rise (E4 to E6 before it, E7 to E9 after it).
+  task automatic edge_access(input bit write, input int offset, input real phase, output bit done,
+                             output int cycles);
+    bit [31:0] value;
+    bit [31:0] data;
+    int        edge_index;
+    edge_index = (offset < 0) ? 7 + offset : 6 + offset;
+    data = 32'(rng_cfg.next64());
+    done = 1'b0;
+    @(posedge cfg_clk);
+    fork
+      begin
+        #(phase);
+        core_rst_n = 1'b0;
+        #(6.0 * cfg_period_ns);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (edge_index - 1)
+          @(posedge cfg_clk);
+        if (write)
+          reg_write(RegScratch, 4'hF, data);
+        else
+          reg_read(RegId, 4'hF, 1'b0, value);
+        cycles = cfg_waited;
+        done = (cfg_ack_limit >= cfg_waited);
+      end
+    join
+    if (done && write) begin
+      reg_check(RegScratch, 1'b0);
+      done = (cfg_ack_limit >= cfg_waited);
+    end
+  endtask
+
+  task automatic test_reset_edge();
+    int  bound;
+    int  hung;
+    int  cases;
+    int  worst;
+    int  cycles;
+    bit  done;
+    real phase;
+    string first_hang;
+    bound = 16;
+    hung = 0;
+    cases = 0;
+    worst = 0;
+    cfg_ack_limit = bound;
+    for (int shift = 0; shift < 3; shift++) begin
+      // the phase between cfg_clk and core_clk moves by a third of a core cycle each round
+      if (shift > 0) begin
+        @(posedge cfg_clk);
+        cfg_shift_ns = period_ns / 3.0;
+      end
+      for (int step = 0; step < 11; step++) begin
+        phase = cfg_period_ns * (0.005 + 0.099 * step);
+        for (int offset = -3; offset <= 3; offset++) begin
+          if (offset == 0)
+            continue;
+          for (int write = 0; write < 2 && hung < 8; write++) begin
+            edge_access(write[0], offset, phase, done, cycles);
+            cases++;
+            if (cycles > worst && done)
+              worst = cycles;
+            if (!done) begin
+              hung++;
+              if (hung == 1) begin
+                first_hang = write ? "SCRATCH write" : "ID read";
+                first_hang = $sformatf("%s at %0d cycles from the rise, rise %0.2f ns after a cfg_clk edge, clock shift %0d",
+                                       first_hang, offset, phase, shift);
+              end
+              // only a register port reset frees a hung handshake
+              wait_ns(50.0);
+              pulse_reset(1'b0, 1'b0, 1'b1, 6.0 * cfg_period_ns);
+            end
+            wait_ns(20.0 * cfg_period_ns);
+          end
+        end
+      end
+    end
+    cfg_ack_limit = 2000;
+    $display("register accesses at the core reset edge: %0d, %0d hung, slowest acknowledged after %0d cycles",
+             cases, hung, worst);
+    if (hung > 0)
+      fail($sformatf("%0d of %0d register accesses at the core reset edge had no cfg_ack within %0d cycles, first: %s",
+                     hung, cases, bound, first_hang));
+    service_check("after resets at the register edge");
+    check_idle_registers();
+  endtask
+
   task automatic test_errors();
     bit [127:0] word;
     longint     total;
@@ -1328,14 +1427,38 @@ module gather_engine_tb;
     clear_counters();
   endtask
 
+  // Runs one rate command to the end, then compares the lines fetched with the lines its data needs.
+  task automatic rate_run(input bit [127:0] word, input longint total, input string name, input real floor,
+                          input int decimals);
+    int  taken_before;
+    int  fetched;
+    int  frontier;
+    int  row;
+    int  column;
+    real rate;
+    needed_lines(word, frontier, row, column);
+    taken_before = mem_accepted;
+    measure_command(word, total, name, rate);
+    wait_idle(5000.0, name);
+    fetched = mem_accepted - taken_before;
+    $display("%s: %0d lines fetched, %0d needed (%0d frontier, %0d row pointer, %0d column index)", name, fetched,
+             frontier + row + column, frontier, row, column);
+    $display("FIGURE %s_lines_fetched %0d", name, fetched);
+    $display("FIGURE %s_lines_needed %0d", name, frontier + row + column);
+    if (fetched < frontier + row + column)
+      fail($sformatf("%s: %0d lines fetched, fewer than the %0d its data needs", name, fetched,
+                     frontier + row + column));
+
+    // judged as printed, or at the precision of the floor
+    if ($rtoi(rate * 10.0 ** decimals + 0.5) < $rtoi(floor * 10.0 ** decimals + 0.5))
+      fail($sformatf("%s: %0.3f elements per cycle, below %0.2f", name, rate, floor));
+  endtask
+
   task automatic test_sparse();
     int         degrees[$];
     bit [63:0]  ids[$];
     bit [36:0]  rpbase;
     bit [36:0]  cbase;
-    bit [36:0]  fbase;
-    bit [63:0]  position;
-    longint     total;
     mem_latency_ps = 60000;
     mem_reorder = 4;
 
@@ -1347,27 +1470,45 @@ module gather_engine_tb;
     ids.delete();
     for (int i = 0; i < 700; i++)
       ids.push_back(64'(3 * i));
-    total = 8 * 700;
-    measure_command(make_command(write_frontier(ids), rpbase, cbase, 700), total, "sparse");
-    wait_idle(5000.0, "sparse");
+    rate_run(make_command(write_frontier(ids), rpbase, cbase, 700), 8 * 700, "sparse", 2.0, 3);
 
-    // consecutive vertices of degree three
+    // consecutive vertices of degree three, enough to fill the 256 slots of level 2
     degrees.delete();
-    for (int i = 0; i < 1400; i++)
+    for (int i = 0; i < 4096; i++)
       degrees.push_back(3);
     build_graph(degrees, rpbase, cbase);
     ids.delete();
-    for (int i = 0; i < 1400; i++)
+    for (int i = 0; i < 4096; i++)
       ids.push_back(64'(i));
-    measure_command(make_command(write_frontier(ids), rpbase, cbase, 1400), 3 * 1400, "short");
-    wait_idle(5000.0, "short");
+    rate_run(make_command(write_frontier(ids), rpbase, cbase, 4096), 3 * 4096, "short", 2.0, 3);
+    check_idle_registers();
+  endtask
+
+  // Consecutive vertices of degree two. One pair in eight straddles, so level 1 takes nine cycles for eight
+  // vertices (0.89 a cycle) and the rate cannot pass 16/9. It is judged at two decimals against 1.78. The lists
+  // start on even words, so none crosses a column line.
+  task automatic test_degree2();
+    int         degrees[$];
+    bit [63:0]  ids[$];
+    bit [36:0]  rpbase;
+    bit [36:0]  cbase;
+    mem_latency_ps = 60000;
+    mem_reorder = 4;
+    degrees.delete();
+    ids.delete();
+    for (int i = 0; i < 4096; i++) begin
+      degrees.push_back(2);
+      ids.push_back(64'(i));
+    end
+    placed_graph(degrees, 0, 0, rpbase, cbase);
+    rate_run(make_command(write_frontier(ids), rpbase, cbase, 4096), 2 * 4096, "degree2", 1.78, 2);
     check_idle_registers();
   endtask
 
   // REQUEST ORDER
-  // With the default BANK_MAP the bank is line bits [9:7] and the row line bits [23:10]. A window of 16 entries
-  // takes no request while fewer than two are free.
-  localparam int WindowEntries = 15;
+  // With the default BANK_MAP the bank is line bits [9:7] and the row line bits [23:10]. A full window holds all of
+  // its 16 entries.
+  localparam int WindowEntries = 16;
 
   function automatic bit [36:0] bank_aligned(longint unsigned words);
     bit [36:0] base;
@@ -1656,6 +1797,719 @@ module gather_engine_tb;
     check_idle_registers();
   endtask
 
+  // SHARED LINES
+  // Vertex 2j owns the pair at words 2j and 2j + 1, so its list can start anywhere in a short column array and
+  // overlap the lists of other vertices.
+  task automatic overlapping_graph(input int vertices, input int span, output bit [36:0] rpbase,
+                                   output bit [36:0] cbase);
+    int start;
+    int degree;
+    rpbase = allocate(2 * vertices + 2, rng_test.range(0, 7));
+    cbase = allocate(span + 24, rng_test.range(0, 7));
+    for (int v = 0; v < vertices; v++) begin
+      start = rng_test.range(0, span - 1);
+      degree = rng_test.chance(10) ? 0 : rng_test.range(1, 12);
+      write_word(rpbase + 37'(2 * v), 64'(start));
+      write_word(rpbase + 37'(2 * v + 1), 64'(start + degree));
+    end
+  endtask
+
+  // Frontier drawn from `members` in patterns that send several requests for one line out of order: a vertex
+  // repeated, two or three nearby vertices interleaved, a run backwards, a vertex seen a few entries earlier.
+  task automatic shared_frontier(input bit [63:0] members[$], input int count, output bit [63:0] ids[$]);
+    int first;
+    int width;
+    int step;
+    ids.delete();
+    while (ids.size() < count) begin
+      first = rng_test.range(0, members.size() - 1);
+      case (rng_test.range(0, 5))
+        0: ids.push_back(members[first]);
+        1: repeat (rng_test.range(2, 4))
+             ids.push_back(members[first]);
+        2: begin
+          width = rng_test.range(2, 3);
+          step = rng_test.range(1, 3);
+          repeat (rng_test.range(2, 3))
+            for (int k = 0; k < width; k++)
+              ids.push_back(members[(first + k * step) % members.size()]);
+        end
+        3: for (int k = rng_test.range(2, 6); k >= 0; k--)
+             ids.push_back(members[(first + k) % members.size()]);
+        4: if (ids.size() > 0)
+             ids.push_back(ids[rng_test.range((ids.size() > 20) ? ids.size() - 20 : 0, ids.size() - 1)]);
+        default: begin
+          ids.push_back(members[first]);
+          ids.push_back(members[(first + 4) % members.size()]);
+          ids.push_back(members[(first + 1) % members.size()]);
+          ids.push_back(members[(first + 3) % members.size()]);
+        end
+      endcase
+    end
+    while (ids.size() > count)
+      void'(ids.pop_back());
+  endtask
+
+  task automatic test_shared();
+    int         degrees[$];
+    bit [63:0]  members[$];
+    bit [63:0]  ids[$];
+    bit [36:0]  rpbase;
+    bit [36:0]  cbase;
+    bit [127:0] word;
+    bit [31:0]  merges;
+    int         vertices;
+    int         taken_before;
+    int         needed;
+    int         frontier;
+    int         row;
+    int         column;
+    taken_before = mem_accepted;
+    needed = 0;
+    for (int k = 0; k < 48; k++) begin
+      if (k % 4 == 0) begin
+        mem_latency_ps = rng_test.range(20000, 150000);
+        mem_jitter_ps = rng_test.range(0, 60000);
+        mem_reorder = rng_test.range(8, 16);
+        mem_req_ready_pct = rng_test.range(50, 100);
+        mem_rsp_gap_pct = rng_test.range(0, 20);
+        nbr_ready_pct = rng_test.range(30, 90);
+      end
+
+      // overlapping lists, or consecutive lists of a plain graph
+      members.delete();
+      if (k % 2 == 0) begin
+        vertices = rng_test.range(8, 40);
+        overlapping_graph(vertices, rng_test.range(8, 64), rpbase, cbase);
+        for (int v = 0; v < vertices; v++)
+          members.push_back(64'(2 * v));
+      end else begin
+        vertices = rng_test.range(8, 60);
+        random_degrees(vertices, 1, 6, 10, degrees);
+        build_graph(degrees, rpbase, cbase);
+        for (int v = 0; v < vertices; v++)
+          members.push_back(64'(v));
+      end
+      shared_frontier(members, rng_test.range(20, 120), ids);
+      word = make_command(write_frontier(ids), rpbase, cbase, ids.size());
+      needed_lines(word, frontier, row, column);
+      needed += frontier + row + column;
+      cmd_queue.push_back(word);
+
+      // held responses keep lines in flight while more requests for them arrive
+      if (rng_test.chance(20)) begin
+        wait_ns(real'(rng_test.range(50, 300)));
+        mem_rsp_hold = 1'b1;
+        wait_ns(real'(rng_test.range(200, 900)));
+        mem_rsp_hold = 1'b0;
+      end
+
+      // commands overlap in flight unless the queue is let run dry
+      if (rng_test.chance(25))
+        wait_idle(40000.0, "shared lines");
+      else
+        wait_ns(real'(rng_test.range(0, 300)));
+    end
+    wait_idle(60000.0, "shared lines");
+    nbr_ready_pct = 100;
+    reg_read(RegMerges, 4'hF, 1'b1, merges);
+    $display("shared lines: %0d lines fetched, %0d needed by the commands one by one, %0d requests, merges %0d",
+             mem_accepted - taken_before, needed, sb.frontier_lines + sb.row_requests + sb.column_requests, merges);
+    if (mem_accepted - taken_before < needed)
+      fail($sformatf("shared lines: %0d lines fetched, fewer than the %0d needed", mem_accepted - taken_before,
+                     needed));
+    check_idle_registers();
+  endtask
+
+  // WINDOW FILL
+  bit          watch_windows = 1'b0;
+  int          l1_most = 0;
+  int          l2_most = 0;
+  bit          l1_full = 1'b0;
+  bit          l2_full = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (watch_windows) begin
+      if ($countones(dut.u_window_l1.valid_q) > l1_most)
+        l1_most = $countones(dut.u_window_l1.valid_q);
+      if ($countones(dut.u_window_l2.valid_q) > l2_most)
+        l2_most = $countones(dut.u_window_l2.valid_q);
+      l1_full |= (&dut.u_window_l1.valid_q) === 1'b1;
+      l2_full |= (&dut.u_window_l2.valid_q) === 1'b1;
+    end
+  end
+
+  task automatic test_fill();
+    bit [127:0] word;
+    longint     total;
+    longint     base;
+    int         depth;
+    int         l1_now;
+    int         l2_now;
+    int         stable;
+    real        held_at;
+    depth = $bits(dut.u_window_l1.valid_q);
+    mem_latency_ps = 60000;
+    mem_reorder = 4;
+    watch_windows = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      l1_most = 0;
+      l2_most = 0;
+
+      // lists of three to six lines, nearly every pair and list on lines of their own
+      build_scattered(300, 17, 44, word, total);
+      base = sb.total_elements;
+      cmd_queue.push_back(word);
+      while (sb.total_elements - base < 100 + 300 * round)
+        @(negedge core_clk);
+
+      // requests held until both windows stop growing
+      mem_req_limit = 0;
+      stable = 0;
+      held_at = $realtime;
+      while (stable < 400 && $realtime < held_at + 10000.0) begin
+        l1_now = $countones(dut.u_window_l1.valid_q);
+        l2_now = $countones(dut.u_window_l2.valid_q);
+        @(negedge core_clk);
+        if (l1_now == $countones(dut.u_window_l1.valid_q) && l2_now == $countones(dut.u_window_l2.valid_q) &&
+            mem_req_valid === 1'b1)
+          stable++;
+        else
+          stable = 0;
+      end
+      $display("fill round %0d: requests held for %0.0f ns, windows at %0d and %0d of %0d entries, most %0d and %0d",
+               round, $realtime - held_at, $countones(dut.u_window_l1.valid_q),
+               $countones(dut.u_window_l2.valid_q), depth, l1_most, l2_most);
+      if (stable < 400)
+        fail($sformatf("fill round %0d: windows still changing after 10 us of held requests", round));
+      mem_req_limit = 64;
+      wait_idle(40000.0, "window drain");
+      if (dut.u_window_l1.valid_q !== '0 || dut.u_window_l2.valid_q !== '0)
+        fail($sformatf("fill round %0d: window entries %b and %b still valid when idle", round,
+                       dut.u_window_l1.valid_q, dut.u_window_l2.valid_q));
+    end
+    watch_windows = 1'b0;
+    if (!l1_full)
+      fail($sformatf("level-1 window never had all %0d entries valid at once", depth));
+    if (!l2_full)
+      fail($sformatf("level-2 window never had all %0d entries valid at once", depth));
+    check_idle_registers();
+  endtask
+
+  // DEPENDENT LOOP
+  // Cycles from the last regfile read before the level-2 window takes a request to that take.
+  bit          loop_armed = 1'b0;
+  longint      loop_clock = 0;
+  longint      loop_read = -1;
+  longint      loop_earlier_read = -1;
+  int          loop_cycles = -1;
+
+  always @(negedge core_clk) begin
+    loop_clock++;
+    if (loop_armed) begin
+      if (dut.u_window_l2.in_valid === 1'b1 && dut.u_window_l2.in_ready === 1'b1) begin
+        loop_cycles = (loop_read < 0) ? 1000 : int'(loop_clock - loop_read);
+        loop_armed = 1'b0;
+      end else if (dut.u_rsp_extract.rl_rd_en === 1'b1) begin
+        loop_earlier_read = loop_read;
+        loop_read = loop_clock;
+      end
+    end
+  end
+
+  // One vertex on an idle engine, its pair starting in word `position` of the row-pointer line. A straddled pair
+  // (word 7) has its lines returned `spacing` mem_clk cycles apart, or the first one `apart` ns ahead of the other,
+  // in `order` (0 head line first, 1 tail line first).
+  task automatic loop_case(input int position, input int order, input real apart, input int spacing,
+                           output int cycles, output int gap);
+    int         degrees[$];
+    bit [63:0]  ids[$];
+    bit [36:0]  rpbase;
+    bit [36:0]  cbase;
+    bit [33:0]  head;
+    int         id;
+    int         start;
+    int         found[$];
+    degrees = '{4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4};
+    build_graph(degrees, rpbase, cbase);
+    id = 8 + ((position - int'(rpbase[2:0])) & 7);
+    ids = '{64'(id)};
+    head = 34'((rpbase + 37'(id)) >> 3);
+    if (position == 7 && apart == 0.0) begin
+      mem_batch = 2;
+      mem_batch_order = order;
+      mem_rsp_spacing = spacing;
+    end else if (position == 7) begin
+      mem_hold_from = head + 34'(1 - order);
+      mem_hold_to = head + 34'(1 - order);
+      mem_hold_region = 1'b1;
+    end
+    loop_read = -1;
+    loop_cycles = -1;
+    loop_armed = 1'b1;
+    start = request_log.size();
+    cmd_queue.push_back(make_command(write_frontier(ids), rpbase, cbase, 1));
+    if (mem_hold_region) begin
+      found.delete();
+      while (found.size() == 0) begin
+        @(negedge core_clk);
+        found = request_log.find_first_index(x) with (x == mem_hold_from);
+        if (found.size() != 0 && found[0] < start)
+          found.delete();
+      end
+      wait_ns(apart);
+      mem_hold_region = 1'b0;
+    end
+    wait_idle(20000.0, "dependent loop");
+    mem_batch = 0;
+    mem_rsp_spacing = 0;
+    mem_hold_to = '1;
+    cycles = loop_cycles;
+    gap = int'(loop_read - loop_earlier_read);
+    if (loop_armed || cycles < 0) begin
+      fail($sformatf("dependent loop, pair in word %0d: the level-2 window took no request", position));
+      cycles = 1000;
+    end
+    loop_armed = 1'b0;
+  endtask
+
+  task automatic test_loop();
+    int    cycles;
+    int    gap;
+    int    aligned;
+    int    straddled;
+    bit    gaps_seen [2][8];
+    string missing;
+    mem_latency_ps = 60000;
+    mem_reorder = 1;
+    aligned = 0;
+    straddled = 0;
+    for (int position = 0; position < 7; position++) begin
+      loop_case(position, 0, 0.0, 0, cycles, gap);
+      $display("dependent loop: pair in word %0d, %0d cycles", position, cycles);
+      if (cycles > aligned)
+        aligned = cycles;
+    end
+
+    // halves 200 ns apart, and lines back to back with up to seven idle mem_clk cycles between them. Three more
+    // mem_clk cycles of latency move the lines by about a quarter of a core cycle against core_clk.
+    for (int order = 0; order < 2; order++) begin
+      loop_case(7, order, 200.0, 0, cycles, gap);
+      $display("dependent loop: pair in word 7, %s line first, halves read %0d cycles apart, %0d cycles",
+               order ? "tail" : "head", gap, cycles);
+      if (gap < 100)
+        fail($sformatf("dependent loop: halves read %0d cycles apart, expected 200 ns", gap));
+      if (cycles > straddled)
+        straddled = cycles;
+      for (int spacing = 0; spacing < 8; spacing++) begin
+        for (int phase = 0; phase < 4; phase++) begin
+          mem_latency_ps = 60000 + phase * 3 * int'(period_ns * 909.0);
+          loop_case(7, order, 0.0, spacing, cycles, gap);
+          $display("dependent loop: pair in word 7, %s line first, %0d idle cycles between the lines, halves read %0d cycles apart, %0d cycles",
+                   order ? "tail" : "head", spacing, gap, cycles);
+          if (gap >= 1 && gap <= 7)
+            gaps_seen[order][gap] = 1'b1;
+          if (cycles > straddled)
+            straddled = cycles;
+        end
+      end
+      mem_latency_ps = 60000;
+    end
+
+    // second half read 1 to 6 cycles after the first, in both orders
+    missing = "";
+    for (int order = 0; order < 2; order++)
+      for (int gap_wanted = 1; gap_wanted <= 6; gap_wanted++)
+        if (!gaps_seen[order][gap_wanted])
+          missing = {missing, $sformatf(" %0d (%s line first)", gap_wanted, order ? "tail" : "head")};
+    if (missing != "")
+      fail($sformatf("dependent loop: halves never read these cycles apart:%s", missing));
+    $display("FIGURE loop_cycles_aligned %0d", aligned);
+    $display("FIGURE loop_cycles_straddled %0d", straddled);
+    if (aligned > 5)
+      fail($sformatf("dependent loop of an aligned pair takes %0d cycles, more than 5", aligned));
+    if (straddled > 5)
+      fail($sformatf("dependent loop of a straddled pair takes %0d cycles, more than 5", straddled));
+    check_idle_registers();
+  endtask
+
+  // LINES IN FLIGHT
+  // Lists follow one another from word `column_offset` of a column line, and vertex 0's pair starts in word
+  // `pair_offset` of a row-pointer line.
+  task automatic placed_graph(input int degrees[$], input int pair_offset, input int column_offset,
+                              output bit [36:0] rpbase, output bit [36:0] cbase);
+    longint    total;
+    bit [63:0] position;
+    total = 0;
+    foreach (degrees[i])
+      total += degrees[i];
+    rpbase = allocate(degrees.size() + 1, pair_offset);
+    cbase = allocate(total + 8, column_offset);
+    position = 0;
+    foreach (degrees[i]) begin
+      write_word(rpbase + 37'(i), position);
+      position += 64'(degrees[i]);
+    end
+    write_word(rpbase + 37'(degrees.size()), position);
+  endtask
+
+  function automatic bit [36:0] frontier_at(bit [63:0] ids[$], int offset);
+    bit [36:0] fbase;
+    fbase = allocate(ids.size() + 1, offset);
+    foreach (ids[i])
+      write_word(fbase + 37'(i), ids[i]);
+    return fbase;
+  endfunction
+
+  function automatic int requests_for(bit [33:0] line, int start);
+    int count;
+    count = 0;
+    for (int i = start; i < request_log.size(); i++)
+      if (request_log[i] == line)
+        count++;
+    return count;
+  endfunction
+
+  task automatic wait_requested(input bit [33:0] line, input int start, input string label);
+    real limit;
+    limit = $realtime + 20000.0;
+    while (requests_for(line, start) == 0) begin
+      @(negedge core_clk);
+      if ($realtime > limit) begin
+        fail($sformatf("%s: line %h never requested", label, line));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Waits until no line has been requested for `cycles` core cycles.
+  task automatic wait_requests_settle(input int cycles);
+    int quiet;
+    int seen;
+    quiet = 0;
+    seen = request_log.size();
+    while (quiet < cycles) begin
+      @(negedge core_clk);
+      quiet = (request_log.size() == seen) ? quiet + 1 : 0;
+      seen = request_log.size();
+    end
+  endtask
+
+  // Keeps `lines` tags out: a command whose lists each take a column line of their own, held at the memory. Its
+  // output stalls the output of every later command until release_tags.
+  task automatic hold_tags(input int lines);
+    bit [63:0] ids[$];
+    bit [36:0] rpbase;
+    bit [36:0] cbase;
+    int        start;
+    int        held;
+    real       limit;
+    rpbase = allocate(2 * lines + 2, 0);
+    cbase = allocate(8 * lines + 8, 0);
+    for (int v = 0; v < lines; v++) begin
+      write_word(rpbase + 37'(2 * v), 64'(8 * v));
+      write_word(rpbase + 37'(2 * v + 1), 64'(8 * v + 1 + v % 3));
+      ids.push_back(64'(2 * v));
+    end
+    mem_hold_from = 34'(cbase >> 3);
+    mem_hold_to = 34'(cbase >> 3) + 34'(lines - 1);
+    mem_hold_region = 1'b1;
+    start = request_log.size();
+    cmd_queue.push_back(make_command(write_frontier(ids), rpbase, cbase, lines));
+    held = 0;
+    limit = $realtime + 20000.0;
+    while (held < lines) begin
+      @(negedge core_clk);
+      held = 0;
+      for (int i = start; i < request_log.size(); i++)
+        if (request_log[i] >= mem_hold_from && request_log[i] <= mem_hold_to)
+          held++;
+      if ($realtime > limit) begin
+        fail($sformatf("only %0d of %0d lines held to keep tags out", held, lines));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic release_tags(input string label);
+    mem_hold_region = 1'b0;
+    mem_hold_to = '1;
+    wait_idle(40000.0, label);
+  endtask
+
+  // TAG REISSUE
+  task automatic test_reissue();
+    int         degrees[$];
+    bit [63:0]  ids[$];
+    bit [36:0]  rpbase;
+    bit [36:0]  cbase;
+    bit [33:0]  row;
+    int         start;
+    int         free_tags[$];
+    int         latencies[$];
+    string      label;
+    mem_reorder = 1;
+    free_tags = '{1, 2, 4, 64};
+    latencies = '{0, 12000};
+
+    // seven consecutive vertices, all pairs in one row-pointer line, fifteen times over
+    foreach (free_tags[f]) begin
+      foreach (latencies[l]) begin
+        label = $sformatf("seven vertices repeated, %0d tags free, %0d ns", free_tags[f], latencies[l] / 1000);
+        mem_latency_ps = 0;
+        if (free_tags[f] < 64)
+          hold_tags(64 - free_tags[f]);
+        mem_latency_ps = latencies[l];
+        degrees = '{2, 3, 1, 2, 3, 2, 1};
+        placed_graph(degrees, 0, rng_test.range(0, 7), rpbase, cbase);
+        ids.delete();
+        repeat (15)
+          for (int v = 0; v < 7; v++)
+            ids.push_back(64'(v));
+        row = 34'(rpbase >> 3);
+        start = request_log.size();
+        cmd_queue.push_back(make_command(write_frontier(ids), rpbase, cbase, ids.size()));
+        wait_requests_settle(400);
+        release_tags(label);
+        $display("%s: row-pointer line fetched %0d times, %0d lines in all", label, requests_for(row, start),
+                 request_log.size() - start);
+      end
+    end
+
+    // a column request takes the tag of the row line whose waiter is still to be served
+    for (int shape = 0; shape < 2; shape++) begin
+      for (int copies = 1; copies <= 9; copies += 4) begin
+        foreach (latencies[l]) begin
+          label = shape ? "lookup hold, frontier (0, 2, 1)" : "lookup hold, frontier (2, 1)";
+          label = $sformatf("%s, %0d copies of vertex 1, %0d ns", label, copies, latencies[l] / 1000);
+          mem_latency_ps = 0;
+          hold_tags(63);
+          mem_latency_ps = latencies[l];
+          degrees = '{4, 3, 1};
+          placed_graph(degrees, 0, 0, rpbase, cbase);
+          ids = shape ? '{0, 2} : '{2};
+          repeat (copies)
+            ids.push_back(64'd1);
+          cmd_queue.push_back(make_command(frontier_at(ids, shape ? 6 : rng_test.range(0, 7)), rpbase, cbase,
+                                           ids.size()));
+          wait_requests_settle(400);
+          release_tags(label);
+        end
+      end
+    end
+    mem_latency_ps = 60000;
+    check_idle_registers();
+  endtask
+
+  // MERGE SCENARIOS
+  task automatic test_merge();
+    int         degrees[$];
+    bit [63:0]  ids[$];
+    bit [36:0]  rpbase;
+    bit [36:0]  cbase;
+    bit [36:0]  fbase;
+    bit [33:0]  row;
+    bit [33:0]  second;
+    int         start;
+    int         count;
+    int         once;
+    int         twice;
+    longint     base;
+    string      label;
+    string      outcomes;
+    mem_reorder = 1;
+
+    // second request of a row line against its lookup: frontier (1, 0), pairs in words 0 to 2, the frontier line
+    // of vertex 0 returned a swept number of mem_clk cycles later
+    once = 0;
+    twice = 0;
+    outcomes = "";
+    mem_latency_ps = 0;
+    for (int delay = 0; delay <= 60; delay++) begin
+      degrees = '{2, 2, 2};
+      placed_graph(degrees, 0, 0, rpbase, cbase);
+      fbase = frontier_at('{64'd1, 64'd0}, 7);
+      row = 34'(rpbase >> 3);
+      second = 34'((fbase + 37'd1) >> 3);
+      mem_hold_from = second;
+      mem_hold_to = second;
+      mem_hold_region = 1'b1;
+      start = request_log.size();
+      cmd_queue.push_back(make_command(fbase, rpbase, cbase, 2));
+      wait_requested(second, start, "lookup crossing");
+      repeat (delay)
+        @(negedge mem_clk);
+      mem_hold_region = 1'b0;
+      mem_hold_to = '1;
+      wait_idle(20000.0, "lookup crossing");
+      count = requests_for(row, start);
+      outcomes = {outcomes, $sformatf("%0d", count)};
+      if (count == 1)
+        once++;
+      else if (count == 2)
+        twice++;
+      else
+        fail($sformatf("lookup crossing, delay %0d: row-pointer line fetched %0d times, expected once or twice",
+                       delay, count));
+    end
+    $display("lookup crossing: row-pointer line fetched once %0d times and twice %0d times over delays 0 to 60: %s",
+             once, twice, outcomes);
+
+    // the same with the second request long before the first beat, and long after the line has been extracted
+    for (int late = 0; late < 2; late++) begin
+      mem_latency_ps = late ? 0 : 60000;
+      degrees = '{2, 2, 2};
+      placed_graph(degrees, 0, 0, rpbase, cbase);
+      fbase = frontier_at('{64'd1, 64'd0}, 7);
+      row = 34'(rpbase >> 3);
+      second = 34'((fbase + 37'd1) >> 3);
+      mem_hold_from = second;
+      mem_hold_to = second;
+      mem_hold_region = late;
+      start = request_log.size();
+      base = sb.total_elements;
+      cmd_queue.push_back(make_command(fbase, rpbase, cbase, 2));
+      if (late)
+        while (sb.total_elements == base)
+          @(negedge core_clk);
+      mem_hold_region = 1'b0;
+      mem_hold_to = '1;
+      wait_idle(20000.0, "row line requested twice");
+      count = requests_for(row, start);
+      if (late && count != 2)
+        fail($sformatf("frontier (1, 0), second request after the line was output: row-pointer line fetched %0d times, expected twice",
+                       count));
+      if (!late && count != 1)
+        fail($sformatf("frontier (1, 0), second request while the line is 60 ns away: row-pointer line fetched %0d times, expected once",
+                       count));
+    end
+
+    // straddled pair of vertex 1, vertex 0's pair in its head line, tail line returned first
+    for (int latency = 0; latency <= 30000; latency += 30000) begin
+      for (int delay = 0; delay <= 100; delay = delay * 3 + 2) begin
+        label = $sformatf("tail line first, %0d ns, head line %0d cycles later", latency / 1000, delay);
+        mem_latency_ps = latency;
+        degrees = '{3, 5, 2};
+        placed_graph(degrees, 6, rng_test.range(0, 7), rpbase, cbase);
+        row = 34'((rpbase + 37'd1) >> 3);
+        mem_hold_from = row;
+        mem_hold_to = row;
+        mem_hold_region = 1'b1;
+        start = request_log.size();
+        cmd_queue.push_back(make_command(frontier_at('{64'd1, 64'd0}, rng_test.range(0, 6)), rpbase, cbase, 2));
+        wait_requested(row + 34'd1, start, label);
+        wait_ns(latency / 1000.0 + 10.0 * period_ns);
+        repeat (delay)
+          @(negedge mem_clk);
+        mem_hold_region = 1'b0;
+        mem_hold_to = '1;
+        wait_idle(20000.0, label);
+        count = requests_for(row, start);
+        if (requests_for(row + 34'd1, start) != 1 || count < 1 || count > 2 || (latency > 0 && count != 1))
+          fail($sformatf("%s: head line fetched %0d times and tail line %0d times", label, count,
+                         requests_for(row + 34'd1, start)));
+      end
+    end
+
+    // frontier (1, 0) on one row line while mem_req_ready is low
+    for (int latency = 0; latency <= 60000; latency += 60000) begin
+      mem_latency_ps = latency;
+      degrees = '{2, 2, 2};
+      placed_graph(degrees, 0, rng_test.range(0, 7), rpbase, cbase);
+      fbase = frontier_at('{64'd1, 64'd0}, rng_test.range(0, 6));
+      row = 34'(rpbase >> 3);
+      start = request_log.size();
+      cmd_queue.push_back(make_command(fbase, rpbase, cbase, 2));
+      wait_requested(34'(fbase >> 3), start, "held request port");
+      mem_req_limit = 0;
+      wait_ns(400.0);
+      mem_req_limit = 64;
+      wait_idle(20000.0, "held request port");
+      if (requests_for(row, start) != 1)
+        fail($sformatf("frontier (1, 0) with mem_req_ready low: row-pointer line requested %0d times, expected once",
+                       requests_for(row, start)));
+    end
+
+    // frontier (2, 1): vertex 2 in beat 1 of its row and column lines, vertex 1 across both beats of each
+    for (int k = 0; k < 24; k++) begin
+      mem_latency_ps = rng_test.range(0, 60000);
+      mem_jitter_ps = rng_test.range(0, 40000);
+      mem_reorder = 16;
+      mem_rsp_gap_pct = rng_test.range(0, 30);
+      mem_beat_gap_pct = rng_test.range(0, 30);
+      nbr_ready_pct = rng_test.range(30, 100);
+      degrees = '{2, 4, 2};
+      placed_graph(degrees, 2, 0, rpbase, cbase);
+      ids = '{2, 1};
+      if (k % 3 == 2)
+        ids = '{2, 1, 2, 1};
+      cmd_queue.push_back(make_command(frontier_at(ids, rng_test.range(0, 7)), rpbase, cbase, ids.size()));
+      if (k % 2 == 1)
+        wait_idle(20000.0, "beats in any order");
+      else
+        wait_ns(real'(rng_test.range(0, 100)));
+    end
+    wait_idle(20000.0, "beats in any order");
+    mem_jitter_ps = 0;
+    mem_reorder = 1;
+    mem_rsp_gap_pct = 0;
+    mem_beat_gap_pct = 0;
+    nbr_ready_pct = 100;
+
+    // frontier (1, 1, 1) with a straddled pair while the waiters of a held line fill the pool, then with a core
+    // reset while they wait
+    for (int reset = 0; reset < 2; reset++) begin
+      label = reset ? "straddled pair with a full pool and a core reset" : "straddled pair with a full pool";
+      mem_latency_ps = 20000;
+      degrees = '{3, 3, 3, 3};
+      placed_graph(degrees, 0, 0, rpbase, cbase);
+      row = 34'(rpbase >> 3);
+      ids.delete();
+      repeat (24)
+        ids.push_back(64'd2);
+      mem_hold_from = row;
+      mem_hold_to = row;
+      mem_hold_region = 1'b1;
+      start = request_log.size();
+      cmd_queue.push_back(make_command(write_frontier(ids), rpbase, cbase, ids.size()));
+      wait_requested(row, start, label);
+      wait_ns(300.0);
+      degrees = '{4, 6, 2};
+      placed_graph(degrees, 6, rng_test.range(0, 7), rpbase, cbase);
+      cmd_queue.push_back(make_command(frontier_at('{64'd1, 64'd1, 64'd1}, rng_test.range(0, 7)), rpbase, cbase, 3));
+      wait_ns(400.0);
+      if (reset)
+        pulse_reset(1'b1, 1'b0, 1'b0, 6.0 * cfg_period_ns);
+      mem_hold_region = 1'b0;
+      mem_hold_to = '1;
+      wait_idle(20000.0, label);
+    end
+
+    // seventeen requests for one held line after the reset: the line and sixteen waiters
+    mem_latency_ps = 20000;
+    degrees = '{3, 3, 3, 3};
+    placed_graph(degrees, 0, 0, rpbase, cbase);
+    row = 34'(rpbase >> 3);
+    ids.delete();
+    repeat (17)
+      ids.push_back(64'd1);
+    mem_hold_from = row;
+    mem_hold_to = row;
+    mem_hold_region = 1'b1;
+    start = request_log.size();
+    cmd_queue.push_back(make_command(write_frontier(ids), rpbase, cbase, ids.size()));
+    wait_requested(row, start, "sixteen waiters");
+    wait_ns(600.0);
+    mem_hold_region = 1'b0;
+    mem_hold_to = '1;
+    wait_idle(20000.0, "sixteen waiters");
+    if (requests_for(row, start) != 1)
+      fail($sformatf("seventeen requests for one line held in flight after a core reset: fetched %0d times, expected once",
+                     requests_for(row, start)));
+    mem_latency_ps = 60000;
+    check_idle_registers();
+  endtask
+
   // MAIN
   initial begin
     real core_high;
@@ -1692,6 +2546,9 @@ module gather_engine_tb;
       "workload": watchdog_ns = 60000.0;
       "random":   watchdog_ns = 200000.0;
       "regs":     watchdog_ns = 150000.0;
+      "reset_edge": watchdog_ns = 600000.0;
+      "reissue":  watchdog_ns = 400000.0;
+      "merge":    watchdog_ns = 400000.0;
       default:    watchdog_ns = 150000.0;
     endcase
     $display("test %s, seed %0d, core clock %0.3f ns, memory clock %0.3f ns, register clock %0.3f ns", test_name, seed,
@@ -1722,7 +2579,8 @@ module gather_engine_tb;
           cfg_clk = 1'b1;
           #(cfg_half);
           cfg_clk = 1'b0;
-          #(cfg_half);
+          #(cfg_half + cfg_shift_ns);
+          cfg_shift_ns = 0.0;
         end
       end
       begin
@@ -1768,6 +2626,13 @@ module gather_engine_tb;
       "regs":       test_regs();
       "sparse":     test_sparse();
       "order":      test_order();
+      "shared":     test_shared();
+      "fill":       test_fill();
+      "loop":       test_loop();
+      "reset_edge": test_reset_edge();
+      "reissue":    test_reissue();
+      "merge":      test_merge();
+      "degree2":    test_degree2();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
