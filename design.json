@@ -90,7 +90,15 @@
       "+test=errors",
       "+test=regs",
       "+test=sparse",
-      "+test=order"
+      "+test=order",
+      "+test=shared +seed=1",
+      "+test=shared +seed=2",
+      "+test=fill",
+      "+test=loop",
+      "+test=reset_edge",
+      "+test=reissue",
+      "+test=merge",
+      "+test=degree2"
     ],
     "timescale": "1ns/1ps"
   },
