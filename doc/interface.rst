@@ -62,8 +62,9 @@ scan_mode      in   1      static            selects scan_clk for all domains
 =============  ===  =====  ========  ======  =================================
 
 The scan ports are timed in shift mode only, and in func mode scan_mode and
-scan_en are held at 0. The parameter ``WINDOW_DEPTH`` (default 32, 16 to 48)
-sets the entries per sort window and changes no port.
+scan_en are held at 0. The parameter ``WINDOW_DEPTH`` (16 in the block,
+accepted from 16 to 48) sets the entries per sort window, all of which can be
+allocated, and changes no port.
 
 On the valid/ready ports a transfer takes place at a rising clock edge where
 both valid and ready are high. The engine holds an offered beat or request,
@@ -123,9 +124,10 @@ Memory port
 The engine requests whole lines. ``mem_req_addr`` is the byte address of the
 line with bits [5:0] zero, and ``mem_req_tag`` is a tag from 0 to 63 that no
 other outstanding line holds. At most one request is offered per mem_clk
-cycle. A request on offer stays on offer, with address and tag unchanged,
-until it is taken, through core and cfg resets. Only ``mem_rst_n`` withdraws
-it.
+cycle. A line address can be outstanding under more than one tag, and each
+tag is answered with a line of its own. A request on offer stays on offer,
+with address and tag unchanged, until it is taken, through core and cfg
+resets. Only ``mem_rst_n`` withdraws it.
 
 The controller answers each request it takes with one line of two beats:
 
@@ -189,12 +191,13 @@ Adr    Name            Access  Reset        Content
 0x09   vertices        RO      0            vertices processed, bad ones
                                             included, count-0 tokens excluded
 0x0A   elements        RO      0            kept elements taken at ``nbr_*``
-0x0B   lines_frontier  RO      0            frontier lines issued
-0x0C   lines_row       RO      0            row-pointer lines issued
-0x0D   lines_column    RO      0            column-index lines issued
-0x0E   merges          RO      0            requests merged, both windows
-0x0F   row_hits        RO      0            window requests that hit an
-                                            open row when chosen for issue
+0x0B   lines_frontier  RO      0            frontier lines fetched
+0x0C   lines_row       RO      0            row-pointer lines fetched
+0x0D   lines_column    RO      0            column-index lines fetched
+0x0E   merges          RO      0            requests that fetched no line
+                                            of their own
+0x0F   row_hits        RO      0            window requests fetched with
+                                            an open row when chosen
 0x10   stall_cycles    RO      0            core cycles with ``nbr_valid``
                                             high and ``nbr_ready`` low
 =====  ==============  ======  ===========  ==================================
@@ -202,6 +205,23 @@ Adr    Name            Access  Reset        Content
 The registers live on core_clk and are reset by the core reset alone. Bits
 not listed read 0 and ignore writes. Other addresses read 0, ignore writes and
 are still acknowledged. The counters are 32 bits wide and wrap.
+
+A line is counted in lines_frontier, lines_row or lines_column when issue
+pushes its request into the request FIFO with a tag of its own. A request of
+level 1 or 2 that needs no line of its own is counted in merges instead. It
+either merged into a window entry that it continues or attached at issue to a
+line in flight. The merges counter can advance by up to three in a cycle,
+once for each window and once at issue. Each request that address generation
+sends is counted once, in merges, lines_row or lines_column. With the counters
+cleared on an idle engine, and read once it is idle again with no reset in
+between:
+
+* lines_frontier + lines_row + lines_column equals the requests taken at
+  ``mem_req_*``.
+* merges + lines_row + lines_column equals the requests of the commands run.
+  These are one for each vertex with a good ID whose pair lies in one line,
+  two for each straddled pair, and one for each line that a list of one or
+  more elements touches.
 
 In STATUS, busy is high while an accepted command has not had its eoc beat
 taken, and queued counts those commands (0 to 4). await_marker reads 1 from a
@@ -212,47 +232,118 @@ the specification under Errors.
 Where requests meet
 ===================
 
-========================================  ====================================
-Requests                                  Outcome
-========================================  ====================================
-a request that would merge into a window  it takes a new entry, because an
-entry in the cycle that entry is          entry being presented is not a merge
-presented                                 target
-several window entries that the request   the entry with the lowest index
-can continue                              takes the merge
-a frontier request and both windows'      the frontier request goes first,
-entries ready to issue                    then the older presented entry (ties
-                                          to level 1)
-a tag freed and issued again              the freed tag can be issued from the
-                                          next cycle, because the record of
-                                          the old line is held in flops
-the tracker written and read in one       the read goes first, and issue takes
-cycle                                     only a tag of the other bank
-a ROB bank written and read in one cycle  the read goes first, and the write
-                                          waits in the bank's queue
-four column words in one cycle            they go to four different banks and
-                                          do not meet
-a level-1 half arriving while the other   halves of one pair come on different
-half is written in the same or the        lines and are handled in different
-previous cycle                            cycles, and the flags update with the
-                                          write, so the later half always
-                                          finds the earlier one
-a level-2 table write and a generator     the write goes first, and a pair for
-read                                      the slot the generator waits on
-                                          bypasses the table
-a counter clear and an increment          the clear wins, and the counter
-                                          reads 0
-an error pulse and a write-1-to-clear of  the pulse wins, and the bit stays
-the same bit                              set
-a register write and an increment of a    the order is free, because
-different counter                         registers and counters are separate
-                                          flops
-the response FIFO or the request FIFO     two ports on two clocks, with no
-written and read in one cycle             conflict, and a row is read only
-                                          after its write pointer has crossed
-a command taken and an eoc beat taken in  the order is free, because the queue
-one cycle                                 adds and retires at opposite ends
-========================================  ====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - a frontier request and both windows' entries ready to issue
+     - the frontier request goes first, then the older presented entry (ties
+       to level 1)
+   * - a tag freed and issued again
+     - the freed tag can be issued from the next cycle, because the record of
+       the old line is held in flops
+   * - the tracker written and read in one cycle
+     - the read goes first, and issue takes only a tag of the other bank
+   * - a ROB bank written and read in one cycle
+     - the read goes first, and the write waits in the bank's queue
+   * - four column words in one cycle
+     - they belong to one record, which writes consecutive positions, so they
+       go to four different banks
+   * - the queue head and the pair stage serving waiters in one cycle
+     - each selects and frees its own entries through a port of its own, and
+       the order is free
+   * - a level-1 half arriving while the other half is written in the same or
+       the previous cycle
+     - the pair stage handles one half per cycle and the flags update with the
+       write, so the later half always finds the earlier one. Its word is read
+       ahead, forwarded or read in the pair stage
+   * - the half table's read ahead and the pair stage on one macro in one
+       cycle
+     - the pair stage goes first. The half that was not read ahead is read in
+       the pair stage, and its pair leaves one cycle later
+   * - a level-2 table write and a generator read
+     - the write goes first. Only pairs for slots eight or more ahead of the
+       generator are written, because the others bypass the table or go into
+       the pair buffer
+   * - a counter clear and an increment
+     - the clear wins, and the counter reads 0
+   * - an error pulse and a write-1-to-clear of the same bit
+     - the pulse wins, and the bit stays set
+   * - a register write and an increment of a different counter
+     - the order is free, because registers and counters are separate flops
+   * - the response FIFO or the request FIFO written and read in one cycle
+     - two ports on two clocks, with no conflict, and a row is read only after
+       its write pointer has crossed
+   * - a command taken and an eoc beat taken in one cycle
+     - the order is free, because the queue adds and retires at opposite ends
+
+Requests for one line
+=====================
+
+A row-pointer or column-index request meets the earlier requests for its line
+in its sort window and then at issue. A line is open from the issue of its
+fetch until extraction looks it up, which is after both of its beats are in
+the response FIFO and at most one line ahead of the extraction read. The
+outcome depends on where the line is when the request meets it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Where the line is
+     - Outcome for the request
+   * - waiting in the window, in an entry that the request continues
+     - it merges into that entry, which then ends at the request's last word
+   * - waiting in several entries that the request continues
+     - the entry with the lowest index takes the merge
+   * - waiting in an entry that the request continues, which is moved into
+       the output register in the cycle of the compare
+     - it takes an entry of its own, because an entry being presented is not
+       a merge target, and meets the line again at issue
+   * - waiting in an entry that the request does not continue
+     - it takes an entry of its own and meets the line again at issue
+   * - fetched in the cycle before the request is taken, as when the request
+       is chosen into the output register in the cycle of the fetch
+     - it attaches, because the fetch opens the line for the next take. Issue
+       takes one request per cycle, so two requests for a line are never
+       taken together
+   * - issued and open, in the request FIFO, on offer at ``mem_req_*``, at
+       the controller or back in the response FIFO
+     - it attaches to the lowest open tag of the line, with no tag and no
+       request of its own
+   * - open, with all 16 waiter entries in use
+     - it is fetched with a tag of its own, and the line is in flight twice.
+       With no tag free it waits at issue, and it attaches if an entry is
+       freed first
+   * - looked up by extraction in the cycle the request is taken
+     - it is fetched again, because a tag looked up in that cycle is closed
+   * - looked up, with its beats being extracted, or wholly extracted with its
+       tag freed
+     - it is fetched again with a new tag
+   * - its tag issued again, for this line or another
+     - the tag is open for the new fetch only. Waiters claimed by the old line
+       are served from its beats, and waiters that attach to the new fetch
+       wait for its lookup
+   * - a line of another level at the same address
+     - the two never meet. Each level fetches its own lines, and frontier
+       requests never attach
+   * - dropped with FRAMING
+     - its waiters are dropped with it and go unanswered like its own request
+
+The waiters of all lines share 16 entries, and a single line can hold all 16
+besides its own record. Extraction serves one record per cycle, so a beat of
+such a line takes up to 17 cycles. An entry freed in cycle n takes an attach
+from cycle n + 2 at the latest, and for a request taken in cycle n + 1 the
+outcome is free.
+
+Whether a request attaches or is fetched never changes the data at ``nbr_*``.
+It changes only the requests at ``mem_req_*`` and the counters. A request
+taken before the line's first beat is offered at ``mem_rsp_*`` attaches while
+a waiter entry is free. One taken after extraction has read the line's first
+useful beat is fetched again. Between the two the outcome is free, because
+the lookup is not seen at the ports.
 
 Resets at the ports
 ===================

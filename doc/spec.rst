@@ -9,11 +9,12 @@ row-pointer pair, then the column indices of its neighbour list, and it
 returns the lists in command order, two 64-bit indices per core cycle.
 
 The block is hardened flat as ``gather_engine`` in ASAP7 for 1.0 GHz at SS
-(0.63 V, 100 C) with OCV. It was planned at about 50,000 standard cells and
-holds 19 SRAM macros. The trial synthesis gave 102,034 cells, and the routed
-layout holds 113,894. We keep one level because the dependent loop and the reorder buffer's
-crossbar both span the block, and a partition boundary would only add budgets
-to the paths that are hardest to close.
+(0.63 V, 100 C) with OCV. It is planned at about 100,000 standard cells and
+holds 19 SRAM macros. The trial synthesis at ``WINDOW_DEPTH`` 16 gave 102,034
+cells, the outline was frozen from it at a die of 214.218 x 195.210 um, and
+the routed layout holds 113,894 cells. We keep one level because the dependent
+loop and the reorder buffer's crossbar both span the block, and a partition
+boundary would only add budgets to the paths that are hardest to close.
 
 Data flow
 =========
@@ -38,22 +39,29 @@ A command passes through the units in this order:
 3. The level-1 ``sort_window`` orders these requests by DRAM bank and row and
    merges those that continue one another. Frontier requests bypass the
    windows.
-4. ``req_issue`` picks one request per cycle, gives it a tag and a record in
-   the ``line_tracker``, and pushes it into the request FIFO.
+4. ``req_issue`` takes one request per cycle. A request for a line that is
+   already in flight attaches to it as a waiter in the ``waiter_pool``. Any
+   other request gets a tag and a record in the ``line_tracker`` and is pushed
+   into the request FIFO.
 5. Responses come back through the response FIFO in any order. ``rsp_extract``
-   reads the record of each line and sends its useful words to the frontier
-   buffer, to pair completion or to the reorder buffer.
+   reads the record and the waiters of each line and sends the useful words of
+   each to the frontier buffer, to pair completion or to the reorder buffer.
 6. ``addr_gen`` level 2 takes completed pairs in slot order, allocates
    reorder-buffer positions and requests the column-index lines through the
    level-2 window.
 7. The ``rob`` collects the column indices in output order and streams them
    out on ``nbr_*``.
 
-The sort windows have ``WINDOW_DEPTH`` entries each, planned at 32 and
-accepted from 16 to 48. The depth changes the row-hit rate but none of the
-rates below. The block is built with 16, the depth that brings the cell count
-nearest the planned 50,000 (the trial synthesis counts are kept in the run
-records).
+A line is fetched once while its requests overlap. A request merges with any
+request for the same line that is still pending, either in its sort window or
+in flight (issued, with its data not yet looked up by extraction). In the
+window it extends an entry that it continues, and at issue it attaches to the
+line as one of up to 16 waiters.
+
+The sort windows have ``WINDOW_DEPTH`` entries each, and every entry can be
+allocated. The block is built with 16, the depth of the plan, and the
+parameter accepts 16 to 48. The depth changes the row-hit rate but none of the
+rates below.
 
 Ports
 =====
@@ -61,7 +69,7 @@ Ports
 Each port is registered at the block edge, with at most a mux between the pin
 and its flop. The budget is the external input and output delay. The signals,
 the command and beat formats, the memory protocol and the register map are
-given in interface.rst.
+given in the Gather engine interface.
 
 ================  =====  ========  =====================  =================
 Interface         Side   Clock     Signals                Budget
@@ -107,10 +115,40 @@ Mean degree  Vertices per cycle  IDs in flight  Entries needed
 3            0.67                85             93
 ===========  ==================  =============  ==============
 
-We use 128 entries, which carry up to 0.94 vertices per cycle. Short lists are
-then limited elsewhere. The level-2 table costs a write and a read per vertex
-unless the bypass serves it, which holds lists of degree 3 to about 0.5
-vertices per cycle.
+We use 128 entries, which carry up to 0.94 vertices per cycle.
+
+Consecutive vertices of degree 3 with adjacent lists need 0.67 vertices per
+cycle from every unit. Eight such vertices share one frontier line and one
+row-pointer line, and their 24 column indices fill three lines. Their level-1
+requests are seven pairs, a head and a tail, and their lists split into ten
+line chunks. The units carry them as follows:
+
+=================  =============================================  ============
+Unit               Work for eight vertices                        Vertices per
+                                                                  cycle
+=================  =============================================  ============
+level-1 generator  nine requests, one per cycle                   0.89
+pair stage         seven pairs and two halves, one per cycle      0.89
+level 2            eight pairs, most of them through the pair     0.80
+                   buffer, and ten chunks, one per cycle
+response port      five lines, each fetched once, at 0.55 lines   0.88
+                   per cycle
+extraction head    10 beats when each column line has one         0.80 to 0.50
+                   record, up to 16 when every chunk is a record
+                   of its own
+issue              7 takes when continuations merge in the        1.14 to 0.40
+                   windows, up to 20 when none do
+=================  =============================================  ============
+
+The generators and the pair stage carry 0.67 vertices per cycle in any case.
+The level-2 table is seldom used, because most pairs arrive within eight slots
+of the generator and go into the pair buffer. The port carries the rate while
+each line is fetched once, which the attach at issue provides for the
+row-pointer lines. Issue and the extraction head carry it only while most
+requests of a line merge by continuation in the windows, because a request
+that attaches at issue instead costs a take there and a cycle at extraction
+for each beat it uses. The short-list run of ``+test=sparse`` measures the
+whole chain.
 
 The workload run measures two figures over a steady-state window. The window
 lies inside one long command, with ``nbr_ready`` held high. It opens when the
@@ -178,12 +216,20 @@ word[2:0]:
 * A bad vertex or a token sends nothing. Its slot completes at once as empty
   or as a token, flagged in flops, with no table write.
 
-Level 2 serves slots in order of l2_seq. Completed pairs arrive from
-extraction in any order. If the pair is for slot l2_seq and the generator is
-waiting for it, the pair goes straight into the generator. Otherwise it is
-written into the level-2 table (two ``sram_256x64``, start and end, at address
-slot) and done[slot] is set. The generator reads the table for l2_seq once
-done is set and the table is not being written in that cycle.
+Level 2 takes slots in order of rd_seq, the next slot to generate. Completed
+pairs arrive from extraction in any order and go to one of three places:
+
+* A pair for slot rd_seq while the generator waits for it goes straight into
+  the generator (the bypass).
+* Any other pair for a slot from rd_seq to rd_seq + 7 goes into the pair
+  buffer, eight entries of start and end in flops, indexed by slot mod 8.
+* A pair for a slot further ahead is written into the level-2 table (two
+  ``sram_256x64``, start and end, at address slot), and done[slot] is set.
+
+The generator takes slot rd_seq from the pair buffer with no table access. A
+pair that went into the table is read once done is set and the table is not
+being written in that cycle. Pairs that arrive near slot order therefore never
+touch the table, which would otherwise cost a write and a read per vertex.
 
 From a pair the generator forms the column word cbase + start and the degree
 end - start. The list is split into line chunks, one per cycle, of
@@ -206,7 +252,7 @@ Each ``sort_window`` holds its entries in flops: valid, line, record, stamp
 (allocation time), age (8 bits, saturating, one step per cycle) and a
 registered row-hit flag. An age matrix gives exact oldest selection.
 
-A request merges into an entry for the same line only when it continues that
+A request merges into an entry for the same line when it continues that
 entry:
 
 * Level 2: in.first = e.last + 1 and
@@ -214,51 +260,59 @@ entry:
 * Level 1: both of kind 0, in.first = e.last and
   in.index[7:0] = e.index[7:0] + (e.last - e.first).
 
-The entry's last word then becomes in.last.
+The entry's last word then becomes in.last, and the entry is still one word
+range, one slot range and one position range. Where several entries qualify
+the one with the lowest index takes the merge. A request that continues an
+entry always merges into it, unless that entry is moved into the output
+register in the cycle of the compare.
 
-A merged entry is still one word range, one slot range and one position range
-and needs no second waiter. Where several entries qualify the one with the
-lowest index takes the merge. Any other request for the line takes a new
-entry.
+Any other request for the line takes an entry of its own. It meets the line
+again when issue takes it, and it attaches to the line if the line is then in
+flight (see Issue and tracker). Of two entries for one line, the one issued
+second therefore shares the fetch of the first while that is pending.
 
 Each cycle the window moves one entry into its one-entry output register when
 that register is empty or being taken. The candidates are the entries whose
 age has reached ``age_limit`` if there are any, else the entries that hit an
-open row if there are any, else all entries. The oldest candidate wins.
+open row if there are any, else all entries. The oldest candidate wins. An
+entry that a later request could still continue is not held back for it.
 
 The bank is the 3 bits of the byte address starting at ``bank_lsb``, and the
 row the 14 bits starting at ``row_lsb``. Bits below 6 and above 39 read as 0.
 An open-row table of eight banks, each a 14-bit row and a valid bit, follows
-the broadcast of each issued request, of all levels, and the hit flags follow
-the table. ``in_ready`` is registered and falls when fewer than two entries
-are free.
+the broadcast of each fetched request, of all levels, and the hit flags follow
+the table. An attach sends nothing to memory and is not broadcast.
 
-The hit flags lag the issue. The table takes in an issued request a few cycles
+The hit flags lag the issue. The table takes in a fetched request a few cycles
 after its grant, and the next entry is chosen in the cycle the presented one
 is issued. With issues five or more cycles apart, the choice therefore sees
 the rows opened by every earlier request except the one being issued.
-``row_hits`` counts the flag as it stood when the entry was moved into the
-output register. Ages saturate at 255, so an entry that has waited 255 cycles
-is aged under any ``age_limit``.
+``row_hits`` counts, for each window request fetched at issue, the flag as it
+stood when the entry was moved into the output register. Ages saturate at 255,
+so an entry that has waited 255 cycles is aged under any ``age_limit``.
 
-A request that continues an entry always merges into it, unless that entry is
-moved into the output register in the cycle of the compare.
-
-Because ``in_ready`` falls when fewer than two entries are free, a full window
-holds ``WINDOW_DEPTH`` - 1 entries. These are the oldest requests that are
-neither issued nor presented. A request reaches the window a few cycles after
-an entry is freed, so a choice made during a steady drain may miss the one or
-two newest requests.
+``in_ready`` is registered. It is high while fewer than ``WINDOW_DEPTH``
+entries are in use or reserved by requests already accepted, and a request
+that merges gives its reservation back. Every entry can therefore be
+allocated, and an accepted request always finds a free entry, which a
+simulation assertion checks at each allocation. A full window holds
+``WINDOW_DEPTH`` entries, the oldest requests that are neither issued nor
+presented. A request reaches the window a few cycles after an entry is freed,
+so a choice made during a steady drain may miss the one or two newest
+requests.
 
 Issue and tracker
 -----------------
 
-``req_issue`` sends at most one request per cycle. Frontier requests come
+``req_issue`` takes at most one request per cycle. Frontier requests come
 first, then the window whose presented entry is older (smaller stamp, ties to
-level 1). A request needs a free tag in the tracker bank that extraction is
-not reading in that cycle, room in the request FIFO and no pending marker. The
-request pushes {line, tag} into the request FIFO and is broadcast to both
-windows' open-row tables.
+level 1). A request that issue takes is either fetched or attached to a line
+in flight, and neither happens while the marker is pending.
+
+A fetch needs a free tag in the tracker bank that extraction is not reading in
+that cycle and room in the request FIFO. It pushes {line, tag} into the
+request FIFO, writes the tracker record and is broadcast to both windows'
+open-row tables.
 
 The free list holds the 64 tags and hands them out by bank parity. A tag is
 freed when extraction pops its line. The tracker record (``rec_t``, 28 bits)
@@ -276,37 +330,120 @@ first, last  3 + 3  first and last useful word of the line
 spare        8      written as 0
 ===========  =====  ==========================================================
 
+The in-flight line table holds, per tag in flops, the line (34 bits), its
+level (row pointer or column index) and an open flag. Open is set when a
+level-1 or level-2 line is fetched, never for a frontier line. It is cleared
+in the cycle in which extraction looks the tag up in the tracker, and a tag
+looked up in the current cycle already counts as closed. A line is therefore
+open from its issue until extraction looks it up. A request for it after the
+lookup is fetched again.
+
+Each window output is compared with every open line of its own level. When
+issue takes a request that hits, it attaches to the lowest tag that hits. Its
+record, without the spare bits, is written into the waiter pool with that
+tag, and nothing goes to the request FIFO, the tracker or the open-row tables.
+An attach needs a free pool entry, but neither a free tag nor room in the
+request FIFO. A request that hits while no pool entry is free is fetched like
+any other, and the line is then in flight under two tags. Frontier requests
+never attach, and nothing attaches to a frontier line.
+
+``waiter_pool`` holds 16 entries in flops, shared by all lines:
+
+===========  =====  ==========================================================
+Field        Bits   Content
+===========  =====  ==========================================================
+valid        1      the entry holds a waiter
+claimed      1      the line has been looked up, and the entry belongs to it
+tag          6      tag of the line
+level, kind  2 + 2  as in the tracker record
+index        10     as in the tracker record
+first, last  3 + 3  as in the tracker record
+===========  =====  ==========================================================
+
+The pool takes one attach per cycle, into a free entry that it offers from a
+register. An entry freed in cycle n can therefore take an attach from cycle
+n + 2 at the latest. In the cycle extraction looks up tag t, every valid and
+unclaimed entry with tag t becomes claimed. No attach to t can happen in that
+cycle, because t already counts as closed. The claimed entries belong to that
+one line and are served from its beats only, even after its tag has been
+freed and issued again. Waiters of the reissued tag stay unclaimed until the
+lookup of the new line.
+
+The pool bounds the waiters of a line at 16, and all lines share it. The
+waiters are held in flops, so the tracker still sees one write per fetched
+line and one read per extracted line, and a tag keeps one 28-bit record
+(Design review, DR-7).
+
 Extraction
 ----------
 
-``rsp_extract`` reads lines in FIFO order. The tracker record of a line is
-read one line ahead (S0 to S1) and does not hold up the data read. A line
-reads only its useful beats (beat 0 if first is 3 or less, beat 1 if last is 4
-or more), and a beat with no useful word costs no cycle. The read side takes
-at most one beat per cycle, with a regfile read latency of one cycle. The
-words are sent by level:
+``rsp_extract`` reads lines in FIFO order. Each line is looked up one line
+ahead (S0 to S1), which does not hold up the data read. The lookup reads the
+line's record from the tracker, called its primary record below, and claims
+the line's waiters in the pool.
 
-* level 0 to the frontier buffer at index + (w - first),
-* level 2 to the ROB at position index + (w - first), up to four writes per
-  cycle, always to four different banks,
-* level 1 to pair completion.
+A line reads only its useful beats. Beat 0 is useful when the primary record
+or a claimed waiter has first at 3 or less, and beat 1 when one of them has
+last at 4 or more. A beat with no useful word costs no cycle. The read side
+takes at most one beat per cycle, with a regfile read latency of one cycle,
+and the beat queue carries each beat with its tag.
 
-For kind 0, pair j (slot index + j, j from 0 to last - first - 1) is word
-first + j with word first + j + 1. A pair whose words lie in different beats
-uses a held copy of word 3. At most one pair per cycle leaves on ``pair_*``,
-and a beat with more pairs stalls the read side.
+Each beat serves its records, one per cycle. The primary record comes first,
+if it has words in the beat, and then each claimed waiter of the beat's tag
+that has words in it, lowest entry first. A waiter is freed once it has been
+served in the last beat it uses. The words are sent by level:
+
+* level 0 to the frontier buffer at index + (w - first). Frontier lines have
+  no waiters.
+* level 2 to the ROB at position index + (w - first). A record writes only its
+  own consecutive words, so the up to four writes of one cycle always go to
+  four different banks.
+* level 1 to the pair stage.
+
+Frontier and column beats are served at the head of the beat queue. A level-1
+beat moves from the head into the pair stage, which holds one beat with its
+tag and beat number and works through the beat's records while the head goes
+on with frontier and column beats. A level-1 beat waits at the head while the
+pair stage is busy. The head and the pair stage each select their waiters from
+the pool.
+
+The pair stage sends at most one pair per cycle on ``pair_*``. For kind 0,
+pair j (slot index + j, j from 0 to last - first - 1) is word first + j with
+word first + j + 1, and it belongs to the beat of its upper word. A pair of
+words 3 and 4 uses the copy of word 3 held from beat 0 of the same line.
 
 Kinds 1 and 2 are halves of a straddled pair and meet in the level-1 half
 table (two ``sram_256x64`` at address slot, A holding starts from heads and B
-ends from tails) with head_valid[256] and tail_valid[256] in flops. If the
-other half is present, it is read, the pair is sent and the other flag is
-cleared. Otherwise the half is written and its own flag set. The flag is
-updated in the cycle of the write, so a half that follows in the next cycle
-finds the first.
+ends from tails) with head_valid[256] and tail_valid[256] in flops. The pair
+stage handles one half per cycle. If the other half is present, the pair is
+sent and the other flag is cleared. Otherwise the half is written and its own
+flag set. The flags are updated in the cycle of the write, so a half that
+follows in the next cycle finds the first (Design review, DR-8).
+
+The stored half is read ahead, so that a straddled pair leaves on ``pair_*``
+in the cycle an aligned pair of the same beat would:
+
+* When the primary record is a half, the beat that carries it is read from
+  the register file in C0. If the other half's flag is set in that cycle, the
+  other half's macro is read at the slot in the same cycle, and the word is
+  kept until the pair stage uses it.
+* If the other half is written after C0 and before the pair stage serves the
+  beat, its word is forwarded from flops that hold the slot and word of the
+  latest writes, compared by slot.
+* A half whose other half is present but was neither read ahead nor
+  forwarded reads the table when the pair stage serves it, and its pair leaves
+  one cycle later. A waiter's half is never read ahead.
+
+Each macro of the half table has one port, shared by the read ahead and the
+pair stage, which writes a half or reads the other half of one that was not
+read ahead. The pair stage goes first. A read ahead that meets it on the same
+macro is not made, and its half is read in the pair stage.
 
 A line whose tag is not busy is dropped with UNKNOWN_TAG. A line whose framing
-flag is set is dropped with FRAMING. The marker line clears ``await_marker``.
-A low ``rw_ready`` or ``pair_ready`` stalls the read side.
+flag is set is dropped with FRAMING, and the waiters that its lookup claimed
+are freed without being served, so their requests go unanswered like its own.
+The marker line clears ``await_marker``. A low ``rw_ready`` stalls the head,
+and a low ``pair_ready`` the pair stage.
 
 Reorder buffer
 --------------
@@ -344,10 +481,10 @@ The response FIFO holds 32 lines of two beats in four ``regfile_64x64`` side
 by side (256 bits). The mem side registers ``mem_rsp_*`` at the edge and
 writes beat 0 and beat 1 of a line into rows {line, 0} and {line, 1}. The
 line's flags (tag, marker, framing_err) are kept in flops, and framing_err
-records a framing fault as defined in interface.rst. The write pointer is a
-6-bit Gray count of lines and advances after the second beat.
-``mem_rsp_ready`` is a flop, held high only while at least four lines are
-free or while the side drains.
+records a framing fault as defined in the Gather engine interface, section
+Memory port. The write pointer is a 6-bit Gray count of lines and advances
+after the second beat. ``mem_rsp_ready`` is a flop, held high only while at
+least four lines are free or while the side drains.
 
 The request FIFO holds 32 entries of {line, tag} (40 bits, with the upper 6
 bits of the 46-bit regfile written as 0) under Gray pointers. The mem side
@@ -387,39 +524,45 @@ Dependent loop
 
 The loop runs from a row-pointer pair leaving the response FIFO to its first
 column-index request entering the level-2 window. When the generator is
-waiting for that slot and nothing contends, it must take at most five core
-cycles, which is why the bypass is kept short. The stages are, in order:
+waiting for that slot and nothing contends, it takes five core cycles, for an
+aligned pair and for a straddled one alike. The cycles are counted from C0,
+the regfile read of the beat that carries the pair, or of the beat that
+carries the later half of a straddled pair.
 
-1. the regfile read of the beat that holds the pair (``rsp_extract``),
-2. the pair words picked, joined with a stored half where needed, and sent on
-   ``pair_*`` (``rsp_extract``),
-3. the bypass into the generator, the column word and the degree
-   (``addr_gen``),
-4. the allocation of the first chunk's positions (``addr_gen`` and ``rob``),
-5. the level-2 request taken by the window, with its merge compare
-   (``sort_window``).
+=====  ===========  ==========================================================
+Cycle  Unit         Work
+=====  ===========  ==========================================================
+C0     rsp_extract  regfile read of the beat, with the line popped after its
+                    last useful beat, and the stored half read ahead for a
+                    straddled pair
+C1     rsp_extract  beat data registered for the pair stage, stored half at
+                    the macro output
+C2     rsp_extract  pair words picked, joined with the stored half (read
+                    ahead or forwarded), and registered on ``pair_*``
+C3     addr_gen     ``pair_valid``, the pair taken by the bypass, column word
+                    and degree registered
+C4     addr_gen     first chunk split, its positions allocated (with ``rob``)
+                    and registered in the allocation register
+C5     sort_window  level-2 request on ``in_valid``, taken by the window with
+                    its merge compare
+=====  ===========  ==========================================================
 
-The table gives the cycles of each unit as the unit simulations of the RTL
-showed them, counted from the cycle in which the line's beat is read and the
-line is popped (C0).
+The window then takes two more cycles (its compare and write stages) before
+the entry can be chosen. The loop starts at the data read, because the line's
+record and its waiters have been looked up one line ahead. A pair from a
+waiter's record leaves after the records served ahead of it in its beat.
 
-===========  ===========  ====================================================
-Unit         Core cycles  Work
-===========  ===========  ====================================================
-rsp_extract  3            regfile read and pop (C0), beat at the queue head
-                          (C1), pair words picked, ``pair_valid`` (C3)
-addr_gen     2            column word and degree registered (C4), first chunk
-                          in the allocation register with ``in_valid`` to the
-                          level-2 window (C5)
-===========  ===========  ====================================================
+The testbench measures both loops on an idle engine, as the cycle in which
+the level-2 window takes the vertex's first column request (``in_valid`` and
+``in_ready``) minus the cycle of C0 (``rl_rd_en`` of that beat):
 
-The request is offered to the window five cycles after the pop. The window
-then takes two more cycles (its compare and write stages) before the entry
-can be chosen. A straddled pair needs one cycle more, for the read of its
-stored half.
-
-The loop starts at the data read. The line's tracker record has been read
-before it, one line ahead.
+=========================  =========  =========================================
+Figure                     Goal       Pair
+=========================  =========  =========================================
+``loop_cycles_aligned``    at most 5  both words in one row-pointer line
+``loop_cycles_straddled``  at most 5  pair starting in word 7, the worse of the
+                                      two orders in which its lines return
+=========================  =========  =========================================
 
 Memories
 ========
@@ -447,10 +590,12 @@ request FIFO        fakeregfile_32x46  1      {line, tag} of 32 requests
 
 The SRAMs have one port. Their arbitration is:
 
-* level-1 half table: extraction is the only user and handles one half per
-  cycle, which is either a read of the other half or a write of its own,
+* level-1 half table: the pair stage goes first with a write of its own half
+  or a read of the other, and a read ahead that meets it on the same macro is
+  not made,
 * level-2 table: a pair write goes first, and the generator reads only in a
-  cycle without a write,
+  cycle without a write (only pairs for slots eight or more ahead of rd_seq
+  are written),
 * ROB banks: the reader goes first, and a write waits in its bank's queue,
 * tracker: the extraction read goes first, and issue takes only a tag of the
   other bank.
@@ -531,7 +676,8 @@ core reset.
 No port accepts a transfer while the logic behind it is in reset. The response
 port keeps taking beats during a core reset because the logic that takes them,
 the outstanding count and the drain, is reset by ``mem_rst_n`` alone. The
-outcome at each port is listed in interface.rst.
+outcome at each port is listed in the Gather engine interface, section Resets
+at the ports.
 
 Marker
 ------
@@ -616,7 +762,8 @@ Bit  Name          Effect                  Cause
 3    UNKNOWN_TAG   line dropped            a response line whose tag is not
                                            in flight
 4    FRAMING       line dropped            a line with a framing fault (see
-                                           interface.rst)
+                                           Gather engine interface, Memory
+                                           port)
 5    MEM_RESET     open commands closed    a memory reset while the registers
                                            are out of reset
 ===  ============  ======================  ===================================
@@ -632,30 +779,35 @@ um2), eight fakeram7_128x64 of 16.72 x 21.6 um (2,889 um2), two fakeram7_64x28
 of 14.63 x 6.0 um (176 um2), four fakeregfile_64x64 of 8.36 x 28.0 um (936
 um2) and one fakeregfile_32x46 of 6.08 x 16.8 um (102 um2).
 
-The outline was sized for about 13,000 flops and 7,000 to 8,000 um2 of cells
-before the clock tree and repair. With the macros at 53% utilization the core
-is (6,912 + 7,500) / 0.53, about 27,000 um2, or near 172 x 157 um at 1.1:1.
+The block is planned at about 100,000 cells. The trial synthesis at
+``WINDOW_DEPTH`` 16 gave 102,034 cells, 22,519 of them registers. The outline
+was frozen from it, with cells and macros at 53% starting utilization and the
+core at 1.1:1, as a core of 209.898 x 190.890 um (40,067 um2) in a die of
+214.218 x 195.210 um.
 
-Counting the large flop groups from the widths in this document gives more
-than that estimate:
+The large flop groups, counted from the widths in this document, are:
 
 ===============================  ======  =====================================
 Group                            Flops   Count
 ===============================  ======  =====================================
-sort window entries              5,632   2 x 32 x 88 (valid, line, record,
+sort window entries              2,816   2 x 16 x 88 (valid, line, record,
                                          stamp, age, hit)
-sort window age matrices         992     2 x 496
+sort window age matrices         240     2 x 120
 frontier buffer                  5,504   128 x 43
 ROB position flags               3,072   1,024 x 3
 ROB write queues                 2,304   8 x 4 x 72 (valid, row, word)
 level-1 slot records             1,280   256 x 5
 done, head_valid, tail_valid     768     3 x 256
-total of these groups            19,552
+in-flight line table             2,304   64 x 36 (line, level, open)
+waiter pool                      448     16 x 28
+level-2 pair buffer              1,024   8 x 128 (start, end)
+pair stage                       263     256 + 7 (beat, tag, beat number)
+total of these groups            20,023
 ===============================  ======  =====================================
 
-The cell area, and with it the outline, is therefore expected to grow beyond
-the figures above. The trial synthesis gives the real figure, and the outline
-is frozen from it at RTL freeze.
+The last four groups came with the merge in flight and are not in the trial
+synthesis. They add 4,039 flops and their logic, which must place in the
+frozen outline.
 
 Floorplan
 =========
