@@ -10,8 +10,11 @@ const
   MAX_COMMANDS: 2;
   MAX_VERTICES: 3;
   MAX_OUT: 6;
-  SCENARIOS: 6;
+  SCENARIOS: 8;
   RESETS: 2;
+  WAITERS: 2;
+  BEATS: 2;                  -- beat queue entries
+  HALF: LINE_WORDS / 2;      -- words per beat
 
 -- TYPES
 type
@@ -29,6 +32,8 @@ type
   scenario_t: 0..SCENARIOS - 1;
   epoch_t: 0..RESETS;
   level_t: enum { FRONTIER, ROW, COLUMN };
+  waiter_t: 0..WAITERS - 1;
+  beat_t: 0..1;
   kind_t: enum { PAIRS, HEAD, TAIL };
 
   request_t: record
@@ -51,6 +56,25 @@ type
     line: line_t;            -- the data actually returned
     tag: tag_t;
     epoch: epoch_t;
+    rec: request_t;          -- from here on set by the lookup
+    need: array [beat_t] of boolean;
+    first_read: boolean;     -- beat 0 read, beat 1 to come
+  end;
+
+  pool_entry_t: record
+    valid: boolean;
+    claimed: boolean;
+    tag: tag_t;
+    rec: request_t;          -- line is a ghost, the pool keeps none
+    early: boolean;          -- served in beat 0, beat 1 to come
+  end;
+
+  beat_entry_t: record
+    tag: tag_t;
+    beat: beat_t;
+    line: line_t;
+    rec: request_t;
+    primary: boolean;        -- tracker record still to serve
   end;
 
   fb_entry_t: record
@@ -118,9 +142,13 @@ var
   win2: array [0..WINDOW - 1] of request_t;
   win2_count: 0..WINDOW;
 
-  -- tags and tracker
+  -- tags, tracker and lines in flight
   busy: array [tag_t] of boolean;
   tracker: array [tag_t] of request_t;
+  open: array [tag_t] of boolean;
+
+  -- waiter pool
+  pool: array [waiter_t] of pool_entry_t;
 
   -- request FIFO and mem side
   reqq: array [0..TAGS - 1] of mem_request_t;
@@ -136,6 +164,12 @@ var
   -- response FIFO and extraction
   rspq: array [0..TAGS] of rsp_line_t;
   rspq_count: 0..TAGS + 1;
+  looked: 0..2;              -- lines at the head already looked up
+  beatq: array [0..BEATS - 1] of beat_entry_t;
+  beatq_count: 0..BEATS;
+  pair_valid: boolean;
+  pair: beat_entry_t;
+  held_line: line_t;         -- line whose word 1 is held for a pair across beats
   await_marker: boolean;
   epoch: epoch_t;
   resets_left: 0..RESETS;
@@ -153,6 +187,10 @@ var
 -- 3: a count-0 command, then (2, 3) with an empty list and a straddled pair
 -- 4: frontier (0, 2, 1) on one row line, adjacent words that must not merge
 -- 5: frontier (1, 0), list of 1 ends in word 3 and list of 0 starts in word 0 of the same column line
+-- 6: frontier (1, 1, 1), a repeated vertex whose pair straddles two lines, with a list of one,
+--    the frontier's second line is also the head's row line
+-- 7: frontier (2, 1), on one row line and then on one column line the request of 2 lies in beat 1
+--    and the request of 1 crosses both beats
 
 function commands(s: scenario_t): 1..MAX_COMMANDS;
 begin
@@ -160,10 +198,17 @@ begin
   return 1;
 end;
 
+-- One reset is enough for the longest scenario and keeps its state count within the run time.
+function scenario_resets(s: scenario_t): 0..RESETS;
+begin
+  if s = 6 then return 1; end;
+  return RESETS;
+end;
+
 function cmd_fbase(s: scenario_t; c: cmd_t): word_t;
 begin
   if s = 0 then return 3; end;
-  if s = 4 then return 2; end;
+  if s = 4 | s = 6 then return 2; end;
   return 0;
 end;
 
@@ -171,7 +216,7 @@ function cmd_count(s: scenario_t; c: cmd_t): 0..MAX_VERTICES;
 begin
   if s = 2 then return 1; end;
   if s = 3 & c = 0 then return 0; end;
-  if s = 4 then return 3; end;
+  if s = 4 | s = 6 then return 3; end;
   return 2;
 end;
 
@@ -180,13 +225,14 @@ begin
   if s = 0 then return 8; end;
   if s = 1 then return 6; end;
   if s = 4 then return 8; end;
+  if s = 6 then return 6; end;
   return 4;
 end;
 
 function cbase(s: scenario_t): word_t;
 begin
   if s = 1 then return 15; end;
-  if s = 2 then return 8; end;
+  if s = 2 | s = 7 then return 8; end;
   return 12;
 end;
 
@@ -215,6 +261,15 @@ begin
     if a = 0 then return 1; end;
     if a = 5 then return 2; end;
     if a = 6 then return 4; end;
+    return 0;
+  elsif s = 6 then
+    if (a >= 2 & a <= 4) | a = 7 | a = 8 then return 1; end;
+    return 0;
+  elsif s = 7 then
+    if a = 0 then return 2; end;
+    if a = 1 | a = 5 then return 1; end;
+    if a = 6 then return 3; end;
+    if a = 7 then return 4; end;
     return 0;
   else
     if a = 3 | a = 9 then return 2; end;
@@ -320,10 +375,66 @@ begin
   assert !busy[t] "tag handed out twice";
   busy[t] := true;
   tracker[t] := r;
+  open[t] := r.level != FRONTIER;
   reqq[reqq_count].line := r.line;
   reqq[reqq_count].tag := t;
   reqq[reqq_count].epoch := epoch;
   reqq_count := reqq_count + 1;
+end;
+
+-- LINES IN FLIGHT
+function uses(r: request_t; b: beat_t): boolean;
+begin
+  if b = 0 then return r.first < HALF; end;
+  return r.last >= HALF;
+end;
+
+function free_waiter_exists(): boolean;
+begin
+  return exists e: waiter_t do !pool[e].valid end;
+end;
+
+function open_hit(r: request_t): boolean;
+begin
+  return exists h: tag_t do open[h] & tracker[h].line = r.line & tracker[h].level = r.level end;
+end;
+
+-- Ghost view of a pending line, taken from where its tag is rather than from the open flags.
+function looked_up(t: tag_t): boolean;
+begin
+  return exists i: 0..TAGS do i < looked & i < rspq_count & !rspq[i].marker & rspq[i].tag = t end;
+end;
+
+function pending(t: tag_t): boolean;
+begin
+  return busy[t] & tracker[t].level != FRONTIER & !looked_up(t);
+end;
+
+procedure fetch(t: tag_t; r: request_t);
+begin
+  assert !free_waiter_exists()
+       | !exists h: tag_t do pending(h) & tracker[h].line = r.line & tracker[h].level = r.level end
+       "line fetched again while it is pending";
+  issue(t, r);
+end;
+
+procedure attach(e: waiter_t; h: tag_t; r: request_t);
+begin
+  assert !pool[e].valid "waiter entry taken twice";
+  pool[e].valid := true;
+  pool[e].claimed := false;
+  pool[e].tag := h;
+  pool[e].rec := r;
+  pool[e].early := false;
+end;
+
+procedure free_waiter(e: waiter_t);
+begin
+  pool[e].valid := false;
+  undefine pool[e].claimed;
+  undefine pool[e].tag;
+  undefine pool[e].rec;
+  undefine pool[e].early;
 end;
 
 -- WINDOWS
@@ -485,12 +596,22 @@ begin
   win2_count := 0;
   for t: tag_t do
     busy[t] := false;
+    open[t] := false;
   end;
   undefine tracker;
+  for e: waiter_t do
+    free_waiter(e);
+  end;
   undefine reqq;
   reqq_count := 0;
   undefine rspq;
   rspq_count := 0;
+  looked := 0;
+  undefine beatq;
+  beatq_count := 0;
+  pair_valid := false;
+  undefine pair;
+  undefine held_line;
   for p: pos_t do
     rob[p].state := ROB_FREE;
     undefine rob[p].value;
@@ -518,7 +639,7 @@ ruleset s: scenario_t do
     drain := false;
     await_marker := false;
     epoch := 0;
-    resets_left := RESETS;
+    resets_left := scenario_resets(s);
   end;
 end;
 
@@ -716,19 +837,40 @@ end;
 
 -- ISSUE
 ruleset t: tag_t; i: 0..WINDOW - 1 do
-  rule "issue row"
-    i < win1_count & !busy[t] & can_issue()
+  rule "fetch row"
+    i < win1_count & !busy[t] & can_issue() & !(open_hit(win1[i]) & free_waiter_exists())
   ==>
   begin
-    issue(t, win1[i]);
+    fetch(t, win1[i]);
     win1_remove(i);
   end;
 
-  rule "issue column"
-    i < win2_count & !busy[t] & can_issue()
+  rule "fetch column"
+    i < win2_count & !busy[t] & can_issue() & !(open_hit(win2[i]) & free_waiter_exists())
   ==>
   begin
-    issue(t, win2[i]);
+    fetch(t, win2[i]);
+    win2_remove(i);
+  end;
+end;
+
+-- Any hit tag and any free entry may be taken, which covers the lowest-tag choice and the registered free entry.
+ruleset h: tag_t; i: 0..WINDOW - 1; e: waiter_t do
+  rule "attach row"
+    i < win1_count & !await_marker & !pool[e].valid
+    & open[h] & tracker[h].line = win1[i].line & tracker[h].level = ROW
+  ==>
+  begin
+    attach(e, h, win1[i]);
+    win1_remove(i);
+  end;
+
+  rule "attach column"
+    i < win2_count & !await_marker & !pool[e].valid
+    & open[h] & tracker[h].line = win2[i].line & tracker[h].level = COLUMN
+  ==>
+  begin
+    attach(e, h, win2[i]);
     win2_remove(i);
   end;
 end;
@@ -807,89 +949,226 @@ begin
 end;
 
 -- EXTRACTION
-rule "extract line"
-  rspq_count > 0
-==>
-var l: rsp_line_t;
-    r: request_t;
-    i: fb_t;
-    p: pos_t;
-    s: slot_t;
-    v: value_t;
+function beat_of_tag(t: tag_t): boolean;
 begin
-  l := rspq[0];
+  return (exists k: 0..BEATS - 1 do k < beatq_count & beatq[k].tag = t end) | (pair_valid & pair.tag = t);
+end;
+
+procedure pop_line();
+begin
   for k := 0 to TAGS - 1 do
     if k + 1 < rspq_count then rspq[k] := rspq[k + 1]; end;
   end;
   rspq_count := rspq_count - 1;
   undefine rspq[rspq_count];
+  looked := looked - 1;
+end;
 
-  if l.marker then
-    assert await_marker "marker line not expected";
-    await_marker := false;
+-- Hold the lookup while a beat of the same tag is still being served, because the claim and the serve
+-- both go by tag and would otherwise mix the waiters of a reissued tag with those of its last line.
+rule "look up line"
+  looked < rspq_count & looked < 2 & (rspq[looked].marker | !beat_of_tag(rspq[looked].tag))
+==>
+var t: tag_t;
+    r: request_t;
+begin
+  if !rspq[looked].marker then
+    t := rspq[looked].tag;
+    assert busy[t] "line for a free tag";
+    r := tracker[t];
+    assert rspq[looked].epoch = epoch & rspq[looked].line = r.line "stale line read under a reissued tag";
+    open[t] := false;
+    rspq[looked].rec := r;
+    rspq[looked].first_read := false;
+    for b: beat_t do
+      rspq[looked].need[b] := uses(r, b);
+    end;
+
+    -- claim
+    for e: waiter_t do
+      if pool[e].valid & !pool[e].claimed & pool[e].tag = t then
+        pool[e].claimed := true;
+        for b: beat_t do
+          rspq[looked].need[b] := rspq[looked].need[b] | uses(pool[e].rec, b);
+        end;
+      end;
+    end;
+  end;
+  looked := looked + 1;
+end;
+
+rule "pop marker"
+  looked > 0 & rspq[0].marker
+==>
+begin
+  assert await_marker "marker line not expected";
+  await_marker := false;
+  pop_line();
+end;
+
+rule "read beat"
+  looked > 0 & !rspq[0].marker & beatq_count < BEATS
+==>
+var b: beat_t;
+    t: tag_t;
+begin
+  if rspq[0].need[0] & !rspq[0].first_read then b := 0; else b := 1; end;
+  assert rspq[0].need[b] "beat read that no record needs";
+  t := rspq[0].tag;
+  beatq[beatq_count].tag := t;
+  beatq[beatq_count].beat := b;
+  beatq[beatq_count].line := rspq[0].line;
+  beatq[beatq_count].rec := rspq[0].rec;
+  beatq[beatq_count].primary := uses(rspq[0].rec, b);
+  beatq_count := beatq_count + 1;
+  if b = 0 & rspq[0].need[1] then
+    rspq[0].first_read := true;
   else
-    assert busy[l.tag] "line for a free tag";
-    r := tracker[l.tag];
-    assert l.epoch = epoch & l.line = r.line "stale line read under a reissued tag";
+    busy[t] := false;
+    undefine tracker[t];
+    pop_line();
+  end;
+end;
 
-    if r.level = FRONTIER then
-      for w := 0 to LINE_WORDS - 1 do
-        if w >= r.first & w <= r.last then
-          i := (r.index + w - r.first) % FB_DEPTH;
-          assert fb[i].state = FB_RESERVED "frontier word not expected";
-          fb[i].id := memword(scenario, l.line * LINE_WORDS + w);
-          fb[i].state := FB_VALID;
-        end;
-      end;
-
-    elsif r.level = COLUMN then
-      for w := 0 to LINE_WORDS - 1 do
-        if w >= r.first & w <= r.last then
-          p := (r.index + w - r.first) % ROB_SIZE;
-          assert rob[p].state = ROB_ALLOC "column word not expected";
-          rob[p].value := memword(scenario, l.line * LINE_WORDS + w);
-          rob[p].state := ROB_WRITTEN;
-        end;
-      end;
-
-    elsif r.kind = PAIRS then
-      for j := 0 to LINE_WORDS - 2 do
-        if j < r.last - r.first then
-          deliver_pair((r.index + j) % SLOTS,
-                       memword(scenario, l.line * LINE_WORDS + r.first + j),
-                       memword(scenario, l.line * LINE_WORDS + r.first + j + 1));
-        end;
-      end;
-
-    elsif r.kind = HEAD then
-      s := r.index;
-      v := memword(scenario, l.line * LINE_WORDS + r.first);
-      assert !head_valid[s] "second head for a slot";
-      if tail_valid[s] then
-        deliver_pair(s, v, half_b[s]);
-        tail_valid[s] := false;
-        undefine half_b[s];
-      else
-        half_a[s] := v;
-        head_valid[s] := true;
-      end;
-
-    else
-      s := r.index;
-      v := memword(scenario, l.line * LINE_WORDS + r.first);
-      assert !tail_valid[s] "second tail for a slot";
-      if head_valid[s] then
-        deliver_pair(s, half_a[s], v);
-        head_valid[s] := false;
-        undefine half_a[s];
-      else
-        half_b[s] := v;
-        tail_valid[s] := true;
+-- Each record writes its own words of the beat. A pair whose first word is in beat 0 takes the held word.
+procedure serve_record(r: request_t; line: line_t; b: beat_t);
+var i: fb_t;
+    p: pos_t;
+    s: slot_t;
+    v: value_t;
+begin
+  if r.level = FRONTIER then
+    for w := 0 to LINE_WORDS - 1 do
+      if w >= r.first & w <= r.last & w / HALF = b then
+        i := (r.index + w - r.first) % FB_DEPTH;
+        assert fb[i].state = FB_RESERVED "frontier word not expected";
+        fb[i].id := memword(scenario, line * LINE_WORDS + w);
+        fb[i].state := FB_VALID;
       end;
     end;
 
-    busy[l.tag] := false;
-    undefine tracker[l.tag];
+  elsif r.level = COLUMN then
+    for w := 0 to LINE_WORDS - 1 do
+      if w >= r.first & w <= r.last & w / HALF = b then
+        p := (r.index + w - r.first) % ROB_SIZE;
+        assert rob[p].state = ROB_ALLOC "column word not expected";
+        rob[p].value := memword(scenario, line * LINE_WORDS + w);
+        rob[p].state := ROB_WRITTEN;
+      end;
+    end;
+
+  elsif r.kind = PAIRS then
+    for j := 0 to LINE_WORDS - 2 do
+      if j < r.last - r.first & (r.first + j + 1) / HALF = b then
+        if (r.first + j) / HALF != b then
+          assert held_line = line "pair across beats took the held word of another line";
+        end;
+        deliver_pair((r.index + j) % SLOTS,
+                     memword(scenario, line * LINE_WORDS + r.first + j),
+                     memword(scenario, line * LINE_WORDS + r.first + j + 1));
+      end;
+    end;
+
+  elsif r.kind = HEAD then
+    s := r.index;
+    v := memword(scenario, line * LINE_WORDS + r.first);
+    assert !head_valid[s] "second head for a slot";
+    if tail_valid[s] then
+      deliver_pair(s, v, half_b[s]);
+      tail_valid[s] := false;
+      undefine half_b[s];
+    else
+      half_a[s] := v;
+      head_valid[s] := true;
+    end;
+
+  else
+    s := r.index;
+    v := memword(scenario, line * LINE_WORDS + r.first);
+    assert !tail_valid[s] "second tail for a slot";
+    if head_valid[s] then
+      deliver_pair(s, half_a[s], v);
+      head_valid[s] := false;
+      undefine half_a[s];
+    else
+      half_b[s] := v;
+      tail_valid[s] := true;
+    end;
+  end;
+end;
+
+function next_waiter(x: beat_entry_t): 0..WAITERS;
+begin
+  for e := 0 to WAITERS - 1 do
+    if pool[e].valid & pool[e].claimed & pool[e].tag = x.tag & uses(pool[e].rec, x.beat)
+       & !(x.beat = 0 & pool[e].early) then
+      return e;
+    end;
+  end;
+  return WAITERS;
+end;
+
+function beat_left(x: beat_entry_t): boolean;
+begin
+  return x.primary | next_waiter(x) < WAITERS;
+end;
+
+-- One record per step, the tracker record first, then the claimed waiters lowest entry first.
+procedure serve_one(var x: beat_entry_t);
+var e: 0..WAITERS;
+begin
+  if x.primary then
+    serve_record(x.rec, x.line, x.beat);
+    x.primary := false;
+  else
+    e := next_waiter(x);
+    assert e < WAITERS "beat read with nothing to serve";
+    assert pool[e].rec.line = x.line & pool[e].rec.level = x.rec.level "waiter served with another line's data";
+    serve_record(pool[e].rec, x.line, x.beat);
+    if x.beat = 0 & uses(pool[e].rec, 1) then
+      pool[e].early := true;
+    else
+      assert x.beat = 0 | !uses(pool[e].rec, 0) | pool[e].early "waiter freed without its first beat";
+      free_waiter(e);
+    end;
+  end;
+end;
+
+procedure dequeue();
+begin
+  for k := 0 to BEATS - 2 do
+    if k + 1 < beatq_count then beatq[k] := beatq[k + 1]; end;
+  end;
+  beatq_count := beatq_count - 1;
+  undefine beatq[beatq_count];
+end;
+
+rule "serve head"
+  beatq_count > 0 & beatq[0].rec.level != ROW
+==>
+begin
+  serve_one(beatq[0]);
+  if !beat_left(beatq[0]) then dequeue(); end;
+end;
+
+rule "enter pair stage"
+  beatq_count > 0 & beatq[0].rec.level = ROW & !pair_valid
+==>
+begin
+  pair := beatq[0];
+  pair_valid := true;
+  if pair.beat = 0 then held_line := pair.line; end;
+  dequeue();
+end;
+
+rule "serve pair stage"
+  pair_valid
+==>
+begin
+  serve_one(pair);
+  if !beat_left(pair) then
+    pair_valid := false;
+    undefine pair;
   end;
 end;
 
@@ -921,6 +1200,7 @@ rule "core reset"
   resets_left > 0
 ==>
 begin
+  cover "core reset with a waiter pending" exists e: waiter_t do pool[e].valid end;
   clear_core();
   await_marker := true;
   drain := true;
@@ -949,7 +1229,72 @@ invariant "busy tag has its line in flight"
 
 invariant "nothing left at the end"
   !finished() | (forall t: tag_t do !busy[t] end & win1_count = 0 & win2_count = 0
-                 & rob_count = 0 & rspq_count = 0 & !gen_active & fb_count = 0);
+                 & rob_count = 0 & rspq_count = 0 & !gen_active & fb_count = 0
+                 & beatq_count = 0 & !pair_valid & forall e: waiter_t do !pool[e].valid end);
+
+invariant "open exactly while pending"
+  forall t: tag_t do open[t] = pending(t) end;
+
+invariant "unclaimed waiter waits on its own open line"
+  forall e: waiter_t do
+    pool[e].valid & !pool[e].claimed
+    -> open[pool[e].tag] & tracker[pool[e].tag].line = pool[e].rec.line
+       & tracker[pool[e].tag].level = pool[e].rec.level
+  end;
+
+invariant "claimed waiter belongs to a line being read"
+  forall e: waiter_t do
+    pool[e].valid & pool[e].claimed
+    -> (exists i: 0..TAGS do
+          i < looked & i < rspq_count & !rspq[i].marker & rspq[i].tag = pool[e].tag & rspq[i].line = pool[e].rec.line
+        end)
+       | (exists k: 0..BEATS - 1 do
+            k < beatq_count & beatq[k].tag = pool[e].tag & beatq[k].line = pool[e].rec.line
+          end)
+       | (pair_valid & pair.tag = pool[e].tag & pair.line = pool[e].rec.line)
+  end;
+
+invariant "no waiter left on a freed tag"
+  forall e: waiter_t do
+    pool[e].valid & !busy[pool[e].tag] -> pool[e].claimed & beat_of_tag(pool[e].tag)
+  end;
+
+-- REACHED SITUATIONS
+-- A cover that no state reaches fails the run, so each situation below is known to be checked.
+cover "pair waiter"
+  exists e: waiter_t do pool[e].valid & pool[e].rec.level = ROW & pool[e].rec.kind = PAIRS end;
+
+cover "half waiter"
+  exists e: waiter_t do pool[e].valid & pool[e].rec.level = ROW & pool[e].rec.kind != PAIRS end;
+
+cover "column waiter"
+  exists e: waiter_t do pool[e].valid & pool[e].rec.level = COLUMN end;
+
+cover "waiter pool full"
+  forall e: waiter_t do pool[e].valid end;
+
+cover "line fetched twice with the pool full"
+  exists h: tag_t do exists k: tag_t do
+    h != k & open[h] & open[k] & tracker[h].line = tracker[k].line & tracker[h].level = tracker[k].level
+  end end;
+
+cover "pair waiter served in both beats"
+  exists e: waiter_t do pool[e].valid & pool[e].early & pool[e].rec.level = ROW end;
+
+cover "column waiter served in both beats"
+  exists e: waiter_t do pool[e].valid & pool[e].early & pool[e].rec.level = COLUMN end;
+
+cover "beat read for waiters alone"
+  exists k: 0..BEATS - 1 do k < beatq_count & !uses(beatq[k].rec, beatq[k].beat) end;
+
+cover "pair across beats held from a beat read for waiters alone"
+  pair_valid & pair.beat = 0 & !uses(pair.rec, 0)
+  & exists e: waiter_t do
+      pool[e].valid & pool[e].tag = pair.tag & pool[e].rec.first < HALF & pool[e].rec.last >= HALF
+    end;
+
+cover "tag reissued while its last line's waiters wait"
+  exists e: waiter_t do pool[e].valid & pool[e].claimed & open[pool[e].tag] end;
 
 liveness "completion reachable"
   finished();
