@@ -2,16 +2,19 @@
 Design review
 =============
 
-The specification was reviewed before any RTL was written, by reviewers who
-had only the requirements and the specification and who worked concrete cases
-through it. The first review gave DR-1 to DR-10 and a second one SR-1 to
-SR-5. The first also checked, and found consistent, the macro sizes and timing
-against their views, the macro pins on the west edge on M4, the command word's
-field widths, the 28-bit tracker record, the eight-beat response threshold and
-the core area against the outline.
+The specification was reviewed three times by reviewers who had only the
+requirements and the specification and who worked concrete cases through it.
+The first two reviews came before any RTL was written. The first gave DR-1 to
+DR-10 and the second SR-1 to SR-5. The first also checked, and found
+consistent, the macro sizes and timing against their views, the macro pins on
+the west edge on M4, the command word's field widths, the 28-bit tracker
+record, the eight-beat response threshold and the core area against the
+outline. The third review, of the specification as revised for merging with
+lines in flight, gave MR-1 to MR-5.
 
-Two cases are still open. They are limits of the design, and the named run
-reports their figure.
+Two limits are still open: the level-2 table's single port under short lists
+(SR-4, MR-3) and the vertex path's rate under lists of degree 2 (MR-5). Their
+runs report the figure and fail.
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +58,7 @@ reports their figure.
    * - DR-7
      - Merged waiters need about 2.5 tracker accesses a cycle against 2.0, and a merged column line with unrelated positions sends two words of one beat to one ROB bank.
      - high
-     - Requests merge only by continuation, a tag has one 28-bit record, the tracker is banked by tag parity, and a line's words land in four different banks.
+     - A tag has one 28-bit record, and the waiters of a line are held in a pool of flops, so the tracker sees one write per fetched line and one read per extracted line. The tracker is banked by tag parity, and each record writes only its own consecutive words, which land in four different banks.
      - Murphi models (make model), +test=random, +test=sparse
    * - DR-8
      - A straddled pair whose two lines return back to back. The second half is looked up before the first is written, both are stored, and the engine deadlocks once the slots fill.
@@ -85,15 +88,40 @@ reports their figure.
    * - SR-3
      - A frontier of every third vertex with aligned lists of eight fetches each row-pointer line three times, 18 lines for 64 elements, which caps the output near 1.78 elements a cycle.
      - medium
-     - Open. Requests merge by continuation only, which keeps one record per tag.
+     - Fixed. A request merges with every pending request for its line, in its window or in flight, where it attaches to the line as a waiter or widens the last waiter of its level. The first sparse run measures 2.000 elements a cycle.
      - +test=sparse
    * - SR-4
      - Consecutive vertices of degree 3 need 0.67 vertices a cycle, more than a 48-entry frontier buffer and single-port descriptor tables give.
      - medium
-     - Fixed for the buffer, now 128 entries. Open for the level-2 table, which costs a write and a read per vertex unless the bypass serves it and holds such lists to about 0.5 vertices a cycle.
+     - Fixed for the buffer, now 128 entries. Still open for the level-2 table (see MR-3). The pair buffer serves pairs within eight slots of the generator, but on a long command level 1 runs about 200 slots ahead and most vertices cost a table write and a read. The short-list run measures 1.219 elements a cycle.
      - +test=sparse
    * - SR-5
      - A register access performed just before a core reset is acknowledged after it, with its effect lost.
      - high
      - Four-phase handshake. The core's acknowledge is cleared by the core reset, so a pending access is performed again after it and only then acknowledged.
      - +test=reset_core
+   * - MR-1
+     - A register access latched as a core reset ends. The cfg side, still seeing the core in reset through its slower synchroniser, goes from WAIT_ACK to RETRY_LOW with req high, while the core, already out of reset, performs the access and holds ack high for that req. RETRY_LOW waits for ack to fall for good. The hang needs a core reset shorter than one cfg_clk cycle, below the specified minimum.
+     - low at the 60 ns minimum, high for shorter resets
+     - The cfg side drops req on entering RETRY_LOW and raises it again on returning to WAIT_ACK, so the access is performed once more after the reset. The fix is kept although no reset of the minimum length hangs, because it removes the hang for any length. The hang and its cure were seen only on a separate bench of the register block with shorter pulses, which is not part of the project.
+     - +test=reset_edge (396 accesses around the end of a 60 ns reset, phases swept), which passes with and without the fix
+   * - MR-2
+     - A tag freed when its line's last beat is read, while claimed waiters of that line still wait to be served (the pair stage busy with many waiters). The tag is issued again, a new waiter attaches and is claimed by the new line's lookup, and a claim and serve by tag serve it with the old line's data.
+     - high
+     - Each beat carries a 16-bit mask of the pool entries that its line's lookup claimed, fixed when the beat is read, and serves only those. A lookup claims only unclaimed entries, so a reused entry or a reissued tag is never served by the wrong line.
+     - +test=reissue, seen to fail on output data when a lookup was allowed to claim entries already claimed. Murphi tags model (make model), whose invariants tie each waiter to its own line and were each seen to fail on a deliberately wrong rule
+   * - MR-3
+     - Level 1 runs up to 255 slots ahead of level 2 on a long command. Pairs arrive far ahead of rd_seq, miss the eight-entry pair buffer, and each costs a level-2 table write and read on one port, which caps degree-3 lists at 1.5 elements a cycle.
+     - high
+     - Open in this revision. The short-list run, 4,096 consecutive vertices of degree 3, measures 1.219 elements a cycle at about 4.5 useful indices per line, with level 1 about 200 slots ahead.
+     - +test=sparse (short-list run), which fails at 1.219
+   * - MR-4
+     - A straddled pair whose second line is read two cycles after the first. The first half is written by the pair stage in the C0 cycle of the second, so a read ahead in C0 finds no flag, forwarding covered only halves written after C0, and the pair takes 6 cycles.
+     - medium
+     - The read ahead is made in C1, the cycle in which the beat data arrives, so it finds a half written up to and including C0. A half stored in C1 is forwarded from a store register. The pair stage's own table access goes first.
+     - +test=loop with the second line 0 to 7 cycles after the first, in both orders, gives 5 cycles
+   * - MR-5
+     - Lists of degree 2 with adjacent vertices meet four useful indices per line but need 1.0 vertices a cycle, above the vertex path's 0.89. A straddled pair in every eight vertices costs a ninth level-1 request and pair-stage cycle, and the frontier buffer carries 0.94.
+     - medium
+     - None. The vertex path carries about 0.89 vertices a cycle, so 2.0 elements a cycle needs a mean degree of at least 2.25, and such lists are limited to about 1.78. This is listed as a limit of the design.
+     - +test=degree2, which measures 0.834 elements a cycle against the ceiling of 1.78 and fails, a miss

@@ -209,9 +209,10 @@ are still acknowledged. The counters are 32 bits wide and wrap.
 A line is counted in lines_frontier, lines_row or lines_column when issue
 pushes its request into the request FIFO with a tag of its own. A request of
 level 1 or 2 that needs no line of its own is counted in merges instead. It
-either merged into a window entry that it continues or attached at issue to a
-line in flight. The merges counter can advance by up to three in a cycle,
-once for each window and once at issue. Each request that address generation
+either merged into a window entry that it continues, widened the waiter that
+it continues at issue, or attached at issue to a line in flight as a waiter of
+its own. The merges counter can advance by up to three in a cycle, once for
+each window and once at issue. Each request that address generation
 sends is counted once, in merges, lines_row or lines_column. With the counters
 cleared on an idle engine, and read once it is idle again with no reset in
 between:
@@ -242,8 +243,15 @@ Where requests meet
      - the frontier request goes first, then the older presented entry (ties
        to level 1)
    * - a tag freed and issued again
-     - the freed tag can be issued from the next cycle, because the record of
-       the old line is held in flops
+     - the freed tag can be issued two cycles later. The old line's record is
+       held in flops by then, and each of its beats carries the mask of the
+       waiters it serves
+   * - an attach and the lookup of its tag in one cycle
+     - the lookup claims the new waiter with the line's other waiters, and
+       the line reads the beats that the new waiter needs
+   * - a widening and the lookup of the waiter's tag in one cycle
+     - the waiter is not widened. The request attaches as a waiter of its
+       own and is claimed by the lookup, or is fetched if no entry is free
    * - the tracker written and read in one cycle
      - the read goes first, and issue takes only a tag of the other bank
    * - a ROB bank written and read in one cycle
@@ -258,7 +266,9 @@ Where requests meet
        the previous cycle
      - the pair stage handles one half per cycle and the flags update with the
        write, so the later half always finds the earlier one. Its word is read
-       ahead, forwarded or read in the pair stage
+       ahead in the cycle its beat data arrives, forwarded from the store
+       register if the other half was stored in that cycle, or read in the
+       pair stage
    * - the half table's read ahead and the pair stage on one macro in one
        cycle
      - the pair stage goes first. The half that was not read ahead is read in
@@ -284,9 +294,12 @@ Requests for one line
 
 A row-pointer or column-index request meets the earlier requests for its line
 in its sort window and then at issue. A line is open from the issue of its
-fetch until extraction looks it up, which is after both of its beats are in
-the response FIFO and at most one line ahead of the extraction read. The
-outcome depends on where the line is when the request meets it:
+fetch to the end of the cycle in which extraction looks it up, which is after
+both of its beats are in the response FIFO and at most one line ahead of the
+extraction read. Issue compares each window output with the open lines in
+every cycle, registers the result and takes the output from its second cycle
+on, using the result of the cycle before. The outcome depends on where the line
+is when the request meets it:
 
 .. list-table::
    :header-rows: 1
@@ -297,53 +310,66 @@ outcome depends on where the line is when the request meets it:
    * - waiting in the window, in an entry that the request continues
      - it merges into that entry, which then ends at the request's last word
    * - waiting in several entries that the request continues
-     - the entry with the lowest index takes the merge
+     - the lowest-numbered entry takes the merge
    * - waiting in an entry that the request continues, which is moved into
        the output register in the cycle of the compare
      - it takes an entry of its own, because an entry being presented is not
        a merge target, and meets the line again at issue
    * - waiting in an entry that the request does not continue
      - it takes an entry of its own and meets the line again at issue
-   * - fetched in the cycle before the request is taken, as when the request
-       is chosen into the output register in the cycle of the fetch
-     - it attaches, because the fetch opens the line for the next take. Issue
-       takes one request per cycle, so two requests for a line are never
-       taken together
+   * - fetched from the window output just ahead of the request
+     - it attaches. The request reaches the output register in the cycle of
+       the fetch and is compared in the next cycle, when the line is already
+       open. Issue takes one request per cycle, so two requests for a line are
+       never taken together
    * - issued and open, in the request FIFO, on offer at ``mem_req_*``, at
        the controller or back in the response FIFO
-     - it attaches to the lowest open tag of the line, with no tag and no
-       request of its own
+     - it attaches to the line's open tag, with no tag and no request of its
+       own. A line has at most one open tag
+   * - open, with the waiter last written for the request's level on this
+       line and the request continuing it
+     - it widens that waiter, whose last word becomes the request's last
+       word, and takes no entry. The continuation rules are those of the
+       window
    * - open, with all 16 waiter entries in use
-     - it is fetched with a tag of its own, and the line is in flight twice.
-       With no tag free it waits at issue, and it attaches if an entry is
-       freed first
-   * - looked up by extraction in the cycle the request is taken
-     - it is fetched again, because a tag looked up in that cycle is closed
+     - it widens the last waiter if it continues it. Otherwise it is fetched
+       with a tag of its own, the line is in flight twice, and the new fetch
+       does not open its tag. With no tag free it waits at issue, and it
+       attaches if an entry is freed first
+   * - looked up by extraction in the cycle in which the request is taken
+     - it attaches, and the lookup claims it with the line's other waiters
+       and reads the beats it needs. It does not widen a waiter in that cycle
+   * - looked up by extraction in the cycle before the request is taken,
+       while its compare was made
+     - it is fetched again, because a tag looked up during the compare is
+       left out of it
    * - looked up, with its beats being extracted, or wholly extracted with its
        tag freed
      - it is fetched again with a new tag
    * - its tag issued again, for this line or another
      - the tag is open for the new fetch only. Waiters claimed by the old line
-       are served from its beats, and waiters that attach to the new fetch
-       wait for its lookup
+       are served from its beats, which carry the mask of those entries, and
+       waiters that attach to the new fetch wait for its lookup
    * - a line of another level at the same address
      - the two never meet. Each level fetches its own lines, and frontier
        requests never attach
    * - dropped with FRAMING
      - its waiters are dropped with it and go unanswered like its own request
 
-The waiters of all lines share 16 entries, and a single line can hold all 16
-besides its own record. Extraction serves one record per cycle, so a beat of
-such a line takes up to 17 cycles. An entry freed in cycle n takes an attach
-from cycle n + 2 at the latest, and for a request taken in cycle n + 1 the
+A waiter written in the cycle of its tag's lookup is claimed at once and is
+never widened. The waiters of all lines share 16 entries, and a single line
+can hold all 16 besides its own record. Extraction serves one record per
+cycle, so a beat of such a line takes up to 17 cycles. An entry freed in cycle
+n takes an attach from cycle n + 2, and for a request taken in cycle n + 1 the
 outcome is free.
 
-Whether a request attaches or is fetched never changes the data at ``nbr_*``.
-It changes only the requests at ``mem_req_*`` and the counters. A request
-taken before the line's first beat is offered at ``mem_rsp_*`` attaches while
-a waiter entry is free. One taken after extraction has read the line's first
-useful beat is fetched again. Between the two the outcome is free, because
-the lookup is not seen at the ports.
+Whether a request attaches, widens a waiter or is fetched never changes the
+data at ``nbr_*``. It changes only the requests at ``mem_req_*`` and the
+counters. A request taken before the line's first beat is offered at
+``mem_rsp_*`` widens the last waiter of its level if it continues it, and
+otherwise attaches while a waiter entry is free. One taken after extraction
+has read the line's first useful beat is fetched again. Between the two the
+outcome is free, because the lookup is not seen at the ports.
 
 Resets at the ports
 ===================
@@ -361,8 +387,9 @@ Core reset (``core_rst_n`` low):
 * ``mem_rsp_ready`` stays high while the mem side drains. Responses to every
   outstanding line, the one on offer included, are taken and dropped.
 * ``cfg_ack`` is not given during the reset. An access pending at the port is
-  performed after the reset and acknowledged only then. The registers read
-  their reset values.
+  performed once more after the reset and acknowledged only then. It may
+  also have been performed before the reset.
+  The registers read their reset values.
 
 Memory reset (``mem_rst_n`` low):
 

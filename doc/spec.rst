@@ -40,9 +40,9 @@ A command passes through the units in this order:
    merges those that continue one another. Frontier requests bypass the
    windows.
 4. ``req_issue`` takes one request per cycle. A request for a line that is
-   already in flight attaches to it as a waiter in the ``waiter_pool``. Any
-   other request gets a tag and a record in the ``line_tracker`` and is pushed
-   into the request FIFO.
+   already in flight attaches to it as a waiter in the ``waiter_pool``, or
+   widens the waiter it continues. Any other request gets a tag and a record
+   in the ``line_tracker`` and is pushed into the request FIFO.
 5. Responses come back through the response FIFO in any order. ``rsp_extract``
    reads the record and the waiters of each line and sends the useful words of
    each to the frontier buffer, to pair completion or to the reorder buffer.
@@ -55,8 +55,11 @@ A command passes through the units in this order:
 A line is fetched once while its requests overlap. A request merges with any
 request for the same line that is still pending, either in its sort window or
 in flight (issued, with its data not yet looked up by extraction). In the
-window it extends an entry that it continues, and at issue it attaches to the
-line as one of up to 16 waiters.
+window it extends an entry that it continues. At issue it widens the waiter
+last written for its level if it continues that waiter, and otherwise it
+attaches to the line as a waiter of its own. The 16 waiter entries are shared
+by all lines, and a line is fetched a second time only when they are all in
+use.
 
 The sort windows have ``WINDOW_DEPTH`` entries each, and every entry can be
 allocated. The block is built with 16, the depth of the plan, and the
@@ -129,31 +132,46 @@ Unit               Work for eight vertices                        Vertices per
 =================  =============================================  ============
 level-1 generator  nine requests, one per cycle                   0.89
 pair stage         seven pairs and two halves, one per cycle      0.89
-level 2            eight pairs, most of them through the pair     0.80
-                   buffer, and ten chunks, one per cycle
+level-2 generator  ten chunks, one per cycle                      0.80
+level-2 table      eight pairs, each written and read back on     0.50
+                   one port when it arrives eight or more slots
+                   ahead of the generator
 response port      five lines, each fetched once, at 0.55 lines   0.88
                    per cycle
 extraction head    10 beats when each column line has one         0.80 to 0.50
                    record, up to 16 when every chunk is a record
                    of its own
-issue              7 takes when continuations merge in the        1.14 to 0.40
-                   windows, up to 20 when none do
+issue              7 takes when continuations merge, up to 20     1.14 to 0.40
+                   when none do
 =================  =============================================  ============
 
 The generators and the pair stage carry 0.67 vertices per cycle in any case.
-The level-2 table is seldom used, because most pairs arrive within eight slots
-of the generator and go into the pair buffer. The port carries the rate while
-each line is fetched once, which the attach at issue provides for the
-row-pointer lines. Issue and the extraction head carry it only while most
-requests of a line merge by continuation in the windows, because a request
-that attaches at issue instead costs a take there and a cycle at extraction
-for each beat it uses. The short-list run of ``+test=sparse`` measures the
+The port carries it while each line is fetched once, which the attach at issue
+provides for the row-pointer lines. Issue and the extraction head carry it
+while most requests of a line merge by continuation, in the window or into the
+last waiter of their level, because a request that attaches as a waiter of its
+own costs a take at issue and a cycle at extraction for each beat it uses.
+
+The level-2 table does not carry it. A pair for one of the eight slots from
+rd_seq on goes into the pair buffer and costs no table access, but on a long
+command level 1 runs about 200 slots ahead of level 2, so most pairs arrive
+far ahead of the generator. Each of them is written into the table and read
+back through its single port, which holds such lists to about 0.5 vertices, or
+1.5 elements, per cycle. The short-list run of ``+test=sparse`` measures the
 whole chain.
 
+The vertex path sets a ceiling for small degrees. The level-1 generator and
+the pair stage carry about 0.89 vertices per cycle, because one pair in eight
+straddles two lines and costs a ninth request and a ninth pair-stage cycle,
+and the frontier buffer carries 0.94. Two elements per cycle therefore need a
+mean degree of at least 2.25, and consecutive vertices of degree 2 with
+adjacent lists are limited to 16/9, about 1.78 elements per cycle.
+
 The workload run measures two figures over a steady-state window. The window
-lies inside one long command, with ``nbr_ready`` held high. It opens when the
-command's first element is taken at ``nbr_*`` and closes when its last element
-is taken.
+lies inside one long command, with ``nbr_ready`` held high. It opens when 20%
+of the command's elements have been taken at ``nbr_*`` and closes when 80%
+have been taken, which leaves out the fill at the start and the drain at the
+end.
 
 ===========================  =============  ===================================
 Figure                       Goal           Definition
@@ -171,7 +189,34 @@ fill latency                 reported only  core cycles from the command taken
 ===========================  =============  ===================================
 
 The fill latency is kept apart because the three dependent round trips before
-the first element would otherwise pull a long command below 2.0.
+the first element would otherwise pull a long command below 2.0. The other
+rate runs report the same two figures under their own names over the same
+window, and each fails below its floor.
+
+The runs give the following on this RTL, all with a memory latency of 60 ns.
+Run 1 of ``+test=sparse`` takes every third vertex with aligned lists of
+eight. Its run 2 (short lists) and ``+test=degree2`` take 4,096 consecutive
+vertices of degree 3 and 2 with adjacent lists.
+
+=======================  =================================  =====  ========
+Run                      Figure                             Limit  Measured
+=======================  =================================  =====  ========
+``+test=workload``       ``elements_per_cycle``             2.0    2.000
+``+test=workload``       ``useful_indices_per_line``        4.0    3.815
+``+test=workload``       fill latency, core cycles                 254
+``+test=sparse``, run 1  ``sparse_elements_per_cycle``      2.0    2.000
+``+test=sparse``, run 2  ``short_elements_per_cycle``       2.0    1.219
+``+test=sparse``, run 2  ``short_useful_indices_per_line``         about 4.5
+``+test=degree2``        ``degree2_elements_per_cycle``     1.78   0.834
+``+test=loop``           ``loop_cycles_aligned``            5      5
+``+test=loop``           ``loop_cycles_straddled``          5      5
+=======================  =================================  =====  ========
+
+The short-list and degree-2 runs fail. The short-list run is limited by the
+level-2 table as derived above, and it stays below 1.5 because a table read
+waits for a cycle without a write and the pairs arrive in bursts. The degree-2
+run reaches less than half of its ceiling. Both are open (Design review, MR-3
+and MR-5).
 
 Units
 =====
@@ -229,10 +274,19 @@ pairs arrive from extraction in any order and go to one of three places:
 The generator takes slot rd_seq from the pair buffer with no table access. A
 pair that went into the table is read once done is set and the table is not
 being written in that cycle. Pairs that arrive near slot order therefore never
-touch the table, which would otherwise cost a write and a read per vertex.
+touch the table. A pair that arrives further ahead costs a write and a read,
+which is the limit of short lists on a long command (see Rates).
 
 From a pair the generator forms the column word cbase + start and the degree
-end - start. The list is split into line chunks, one per cycle, of
+end - start. A pair from the table or the pair buffer enters a read register
+with both already formed, so that only the bypassed pair forms its own in
+front of the list registers. The list then goes into the current-list
+register, or into a one-list pending register while the current list still
+has chunks to send. A list may enter the current-list register in the cycle
+in which its predecessor sends its last chunk, so lists of one chunk follow
+each other at one per cycle.
+
+The list is split into line chunks, one per cycle, of
 n = min(8 - w0, remaining) words, where w0 is the chunk's first word in its
 line. For each chunk the generator allocates n ROB positions, then sends a
 level-2 request with index = alloc_pos, first = w0 and last = w0 + n - 1.
@@ -262,9 +316,10 @@ entry:
 
 The entry's last word then becomes in.last, and the entry is still one word
 range, one slot range and one position range. Where several entries qualify
-the one with the lowest index takes the merge. A request that continues an
-entry always merges into it, unless that entry is moved into the output
-register in the cycle of the compare.
+the lowest-numbered entry takes the merge. The word compare does not wrap, so
+a level-2 entry that ends in word 7 takes no merge, and neither does a level-1
+half. A request that continues an entry always merges into it, unless that
+entry is moved into the output register in the cycle of the compare.
 
 Any other request for the line takes an entry of its own. It meets the line
 again when issue takes it, and it attaches to the line if the line is then in
@@ -275,7 +330,10 @@ Each cycle the window moves one entry into its one-entry output register when
 that register is empty or being taken. The candidates are the entries whose
 age has reached ``age_limit`` if there are any, else the entries that hit an
 open row if there are any, else all entries. The oldest candidate wins. An
-entry that a later request could still continue is not held back for it.
+entry that a later request could still continue is not held back for it. The
+window's ``MERGE_HOLD`` parameter would keep such an entry out of the choice
+until it is that many cycles old, unless it is aged. The block is built with
+0, which generates no logic.
 
 The bank is the 3 bits of the byte address starting at ``bank_lsb``, and the
 row the 14 bits starting at ``row_lsb``. Bits below 6 and above 39 read as 0.
@@ -306,18 +364,25 @@ Issue and tracker
 
 ``req_issue`` takes at most one request per cycle. Frontier requests come
 first, then the window whose presented entry is older (smaller stamp, ties to
-level 1). A request that issue takes is either fetched or attached to a line
-in flight, and neither happens while the marker is pending.
+level 1). A request that issue takes is fetched, attached to a line in flight
+or used to widen a waiter, and none of these happens while the marker is
+pending.
+
+A window output is taken from its second cycle in the output register on,
+because the compares that decide its outcome are registered (see below). The
+stamp order of the two outputs is registered too, so while the older output
+is in its first cycle the younger one may go first.
 
 A fetch needs a free tag in the tracker bank that extraction is not reading in
 that cycle and room in the request FIFO. It pushes {line, tag} into the
 request FIFO, writes the tracker record and is broadcast to both windows'
 open-row tables.
 
-The free list holds the 64 tags and hands them out by bank parity. A tag is
-freed when extraction pops its line. The tracker record (``rec_t``, 28 bits)
-is written at issue into bank tag[0], row tag[5:1]. Each ``fakeram7_64x28``
-therefore uses its lower 32 rows only.
+The free list holds the 64 tags and hands them out by bank parity. Each bank
+offers one free tag from a register, so a tag freed in cycle n can be issued
+again from cycle n + 2. A tag is freed when extraction pops its line. The
+tracker record (``rec_t``, 28 bits) is written at issue into bank tag[0], row
+tag[5:1]. Each ``fakeram7_64x28`` therefore uses its lower 32 rows only.
 
 ===========  =====  ==========================================================
 Field        Bits   Content
@@ -332,20 +397,42 @@ spare        8      written as 0
 
 The in-flight line table holds, per tag in flops, the line (34 bits), its
 level (row pointer or column index) and an open flag. Open is set when a
-level-1 or level-2 line is fetched, never for a frontier line. It is cleared
-in the cycle in which extraction looks the tag up in the tracker, and a tag
-looked up in the current cycle already counts as closed. A line is therefore
-open from its issue until extraction looks it up. A request for it after the
-lookup is fetched again.
+level-1 or level-2 line is fetched because no open line matched, never for a
+frontier line. It is cleared at the end of the cycle in which extraction looks
+the tag up in the tracker. A line is therefore open from its issue until
+extraction looks it up, and a request for it after the lookup is fetched
+again. A line fetched a second time because the waiter pool was full does not
+open its tag, so a line has at most one open tag and each hit vector below is
+one-hot.
 
-Each window output is compared with every open line of its own level. When
-issue takes a request that hits, it attaches to the lowest tag that hits. Its
-record, without the spare bits, is written into the waiter pool with that
-tag, and nothing goes to the request FIFO, the tracker or the open-row tables.
-An attach needs a free pool entry, but neither a free tag nor room in the
-request FIFO. A request that hits while no pool entry is free is fetched like
-any other, and the line is then in flight under two tags. Frontier requests
-never attach, and nothing attaches to a frontier line.
+Each window output is compared in every cycle with every open line of its own
+level, and the result and the hit tag are registered. The take uses the
+result registered in the cycle before. A tag looked up in the cycle of the
+compare is left out of it, and the request is fetched again. A tag looked up
+in the cycle of the take is still open, and the lookup claims the new waiter
+together with the others (see the waiter pool below). Nothing else can make
+the registered result stale, because only a level's own output opens or joins
+lines of that level and an output is never taken in its first cycle.
+
+When issue takes a request that hits, the request attaches to the hit tag. Its
+record, without the level and spare bits, is written into the waiter pool with
+that tag, and nothing goes to the request FIFO, the tracker or the open-row
+tables. An attach needs a free pool entry, but neither a free tag nor room in
+the request FIFO. A request that hits while no pool entry is free is fetched
+like any other, unless it widens a waiter. Frontier requests never attach, and
+nothing attaches to a frontier line.
+
+Issue keeps, for each level, the waiter it last wrote: its tag, pool entry,
+line, and the index and first word that a continuation would start at. A
+request for the same line that continues that waiter, by the window's rules
+(see Sort windows), widens it instead of taking an entry. The waiter's last
+word becomes the request's last word through a separate pool port, and no
+free entry is needed. The compare is registered with the in-flight compare. A
+waiter is not widened in the cycle in which its tag is looked up, because the
+lookup has already counted the beats it needs, and the request then attaches
+as a waiter of its own. A waiter written in the cycle of its tag's lookup is
+claimed at once and is never widened. Level-1 halves and level-2 waiters that
+end in word 7 are not widened either.
 
 ``waiter_pool`` holds 16 entries in flops, shared by all lines:
 
@@ -355,24 +442,32 @@ Field        Bits   Content
 valid        1      the entry holds a waiter
 claimed      1      the line has been looked up, and the entry belongs to it
 tag          6      tag of the line
-level, kind  2 + 2  as in the tracker record
+kind         2      as in the tracker record
 index        10     as in the tracker record
 first, last  3 + 3  as in the tracker record
 ===========  =====  ==========================================================
 
-The pool takes one attach per cycle, into a free entry that it offers from a
-register. An entry freed in cycle n can therefore take an attach from cycle
-n + 2 at the latest. In the cycle extraction looks up tag t, every valid and
-unclaimed entry with tag t becomes claimed. No attach to t can happen in that
-cycle, because t already counts as closed. The claimed entries belong to that
-one line and are served from its beats only, even after its tag has been
-freed and issued again. Waiters of the reissued tag stay unclaimed until the
-lookup of the new line.
+A waiter takes its level from the line that serves it. The pool takes one
+attach per cycle, into a free entry that it offers from a register, and its
+ready flag is registered too. The next offer is formed both with and without
+the current entry before the cycle's attach is known, and the attach only
+picks between them. An entry freed in cycle n can therefore take an attach
+from cycle n + 2.
+
+In the cycle extraction looks up tag t, every valid and unclaimed entry with
+tag t becomes claimed, and so does an entry that attaches to t in that cycle.
+The lookup returns the mask of the entries it claimed and whether any of them
+has words in beat 0 or beat 1. Each beat of the line is read with the part of
+that mask that has words in it, and only those entries are served from it
+(see Extraction). A line that is freed and whose tag is issued again can
+therefore never serve the waiters of the new line, and the new line's lookup
+claims only entries that are still unclaimed.
 
 The pool bounds the waiters of a line at 16, and all lines share it. The
 waiters are held in flops, so the tracker still sees one write per fetched
 line and one read per extracted line, and a tag keeps one 28-bit record
-(Design review, DR-7).
+(Design review, DR-7). An attach and a widening count as merges, not as lines
+fetched.
 
 Extraction
 ----------
@@ -384,14 +479,18 @@ the line's waiters in the pool.
 
 A line reads only its useful beats. Beat 0 is useful when the primary record
 or a claimed waiter has first at 3 or less, and beat 1 when one of them has
-last at 4 or more. A beat with no useful word costs no cycle. The read side
-takes at most one beat per cycle, with a regfile read latency of one cycle,
-and the beat queue carries each beat with its tag.
+last at 4 or more. A beat with no useful word costs no cycle, and a beat may be
+read for waiters alone. The read side takes at most one beat per cycle, with a
+regfile read latency of one cycle. Each beat is read together with its line's
+primary record and a 16-bit mask of the claimed waiters that have words in it.
+The mask is fixed when the beat is read, before any waiter of the line has
+been served or freed, and it travels with the beat through the two-entry beat
+queue. The tag is freed when the line's last useful beat is read.
 
 Each beat serves its records, one per cycle. The primary record comes first,
-if it has words in the beat, and then each claimed waiter of the beat's tag
-that has words in it, lowest entry first. A waiter is freed once it has been
-served in the last beat it uses. The words are sent by level:
+if it has words in the beat, and then each waiter in the beat's mask, lowest
+entry first. A waiter is freed once it has been served in the last beat it
+uses. The words are sent by level:
 
 * level 0 to the frontier buffer at index + (w - first). Frontier lines have
   no waiters.
@@ -400,17 +499,19 @@ served in the last beat it uses. The words are sent by level:
   four different banks.
 * level 1 to the pair stage.
 
-Frontier and column beats are served at the head of the beat queue. A level-1
-beat moves from the head into the pair stage, which holds one beat with its
-tag and beat number and works through the beat's records while the head goes
-on with frontier and column beats. A level-1 beat waits at the head while the
-pair stage is busy. The head and the pair stage each select their waiters from
-the pool.
+Beats leave the read stage in arrival order, for the head stage (frontier and
+column beats) or the pair stage (row-pointer beats), straight from the read
+stage when nothing waits in the queue and from the queue otherwise. Each stage
+holds one beat with its beat number, primary record and mask, and works
+through its records while the other stage goes on. A beat whose stage is busy
+waits at the front of the queue and holds the beats behind it. The two stages
+select their waiters from the pool through a port each.
 
 The pair stage sends at most one pair per cycle on ``pair_*``. For kind 0,
 pair j (slot index + j, j from 0 to last - first - 1) is word first + j with
 word first + j + 1, and it belongs to the beat of its upper word. A pair of
-words 3 and 4 uses the copy of word 3 held from beat 0 of the same line.
+words 3 and 4 uses the copy of word 3 held from beat 0 of the same line, also
+when that beat was read for waiters alone.
 
 Kinds 1 and 2 are halves of a straddled pair and meet in the level-1 half
 table (two ``sram_256x64`` at address slot, A holding starts from heads and B
@@ -424,20 +525,24 @@ The stored half is read ahead, so that a straddled pair leaves on ``pair_*``
 in the cycle an aligned pair of the same beat would:
 
 * When the primary record is a half, the beat that carries it is read from
-  the register file in C0. If the other half's flag is set in that cycle, the
-  other half's macro is read at the slot in the same cycle, and the word is
-  kept until the pair stage uses it.
-* If the other half is written after C0 and before the pair stage serves the
-  beat, its word is forwarded from flops that hold the slot and word of the
-  latest writes, compared by slot.
+  the register file in C0, and its data arrives in C1. If the other half's
+  flag is set in C1, the other half's macro is read at the slot in that cycle,
+  and the word is on the macro output when the beat enters the pair stage in
+  C2. This covers a half written up to and including C0.
+* A half written in C1 is forwarded. The pair stage keeps the slot and word of
+  the half it stored in the previous cycle in a store register, and a half
+  that finds its slot there takes the word from it.
 * A half whose other half is present but was neither read ahead nor
-  forwarded reads the table when the pair stage serves it, and its pair leaves
-  one cycle later. A waiter's half is never read ahead.
+  forwarded, such as one that waited in the queue, reads the table when the
+  pair stage serves it, and its pair leaves one cycle later. A waiter's half
+  is never read ahead.
 
 Each macro of the half table has one port, shared by the read ahead and the
 pair stage, which writes a half or reads the other half of one that was not
 read ahead. The pair stage goes first. A read ahead that meets it on the same
-macro is not made, and its half is read in the pair stage.
+macro is not made, and its half is read in the pair stage. While a word read
+ahead waits on the macro output for the pair stage, no further read ahead is
+made.
 
 A line whose tag is not busy is dropped with UNKNOWN_TAG. A line whose framing
 flag is set is dropped with FRAMING, and the waiters that its lookup claimed
@@ -487,9 +592,12 @@ after the second beat. ``mem_rsp_ready`` is a flop, held high only while at
 least four lines are free or while the side drains.
 
 The request FIFO holds 32 entries of {line, tag} (40 bits, with the upper 6
-bits of the 46-bit regfile written as 0) under Gray pointers. The mem side
-moves the head into the ``mem_req`` output register when that register is
-empty or being taken and the side is not in DRAIN.
+bits of the 46-bit regfile written as 0) under Gray pointers. Its full flag
+is a flop, set when the FIFO will hold 32 entries after the cycle's push, as
+seen through the synchronised read pointer. The fill is formed from the
+registered pointers, and the push only selects between the two outcomes. The
+mem side moves the head into the ``mem_req`` output register when that
+register is empty or being taken and the side is not in DRAIN.
 
 The mem side counts a line as outstanding from the cycle its request is loaded
 into the output register until the second beat of its response arrives. The
@@ -514,10 +622,12 @@ on cfg_clk. The two meet through a four-phase handshake:
 
 The core's ack flop is reset by the core reset and by the cfg reset, and its
 read-data hold register by neither. If the cfg side sees the core in reset
-while in WAIT_ACK, it goes to RETRY_LOW and waits for ack to fall, then to
-RETRY_REL and waits for the core reset to end, and then returns to WAIT_ACK.
-An access that was pending at the core reset is therefore performed again
-after it and acknowledged only then.
+while in WAIT_ACK, it drops req, goes to RETRY_LOW and waits for ack to fall.
+It then goes to RETRY_REL and waits for the core reset to end, and raises req
+again as it returns to WAIT_ACK. An access that was pending at the core reset
+is therefore performed once more after it and acknowledged only then. The
+request is dropped during the retry so that a core already out of reset, which
+may have performed the access and raised ack, lowers ack again.
 
 Dependent loop
 ==============
@@ -533,14 +643,15 @@ carries the later half of a straddled pair.
 Cycle  Unit         Work
 =====  ===========  ==========================================================
 C0     rsp_extract  regfile read of the beat, with the line popped after its
-                    last useful beat, and the stored half read ahead for a
-                    straddled pair
-C1     rsp_extract  beat data registered for the pair stage, stored half at
-                    the macro output
-C2     rsp_extract  pair words picked, joined with the stored half (read
-                    ahead or forwarded), and registered on ``pair_*``
+                    last useful beat
+C1     rsp_extract  beat data from the regfile, registered into the pair
+                    stage, and the stored half read ahead for a straddled
+                    pair
+C2     rsp_extract  pair words picked, joined with the stored half (from the
+                    macro output or the store register), and registered on
+                    ``pair_*``
 C3     addr_gen     ``pair_valid``, the pair taken by the bypass, column word
-                    and degree registered
+                    and degree registered in the current-list register
 C4     addr_gen     first chunk split, its positions allocated (with ``rob``)
                     and registered in the allocation register
 C5     sort_window  level-2 request on ``in_valid``, taken by the window with
@@ -548,7 +659,8 @@ C5     sort_window  level-2 request on ``in_valid``, taken by the window with
 =====  ===========  ==========================================================
 
 The window then takes two more cycles (its compare and write stages) before
-the entry can be chosen. The loop starts at the data read, because the line's
+the entry can be chosen, and issue takes it from its second cycle in the
+output register. The loop starts at the data read, because the line's
 record and its waiters have been looked up one line ahead. A pair from a
 waiter's record leaves after the records served ahead of it in its beat.
 
@@ -560,9 +672,14 @@ the level-2 window takes the vertex's first column request (``in_valid`` and
 Figure                     Goal       Pair
 =========================  =========  =========================================
 ``loop_cycles_aligned``    at most 5  both words in one row-pointer line
-``loop_cycles_straddled``  at most 5  pair starting in word 7, the worse of the
-                                      two orders in which its lines return
+``loop_cycles_straddled``  at most 5  pair starting in word 7, the worst case
+                                      over both orders in which its lines
+                                      return, with 0 to 7 idle mem_clk cycles
+                                      between them
 =========================  =========  =========================================
+
+Both measure 5 cycles on this RTL, the straddled pair with its later half read
+from the regfile 1 to 8 cycles after the earlier one.
 
 Memories
 ========
@@ -592,7 +709,7 @@ The SRAMs have one port. Their arbitration is:
 
 * level-1 half table: the pair stage goes first with a write of its own half
   or a read of the other, and a read ahead that meets it on the same macro is
-  not made,
+  not made, nor one while an earlier read-ahead word is still unused,
 * level-2 table: a pair write goes first, and the generator reads only in a
   cycle without a write (only pairs for slots eight or more ahead of rd_seq
   are written),
@@ -637,8 +754,9 @@ core_rst       core    core_rst_n               command queue, ``nbr`` output
 pipe_rst       core    core_rst_n or mem_rst_n  frontier fetch and buffer,
                                                 address generation, windows,
                                                 issue, tags, tracker state,
-                                                extraction, ROB contents, core
-                                                halves of both FIFOs
+                                                waiter pool, extraction, ROB
+                                                contents, core halves of both
+                                                FIFOs
 cfgh_rst       core    cfg_rst_n                core half of the handshake
 mem_rst        mem     mem_rst_n                port flops, outstanding count,
                                                 drain state
@@ -703,31 +821,26 @@ the controller loses requests, only ``mem_rst_n`` clears the count.
 Minimum length
 --------------
 
-Each reset must be held low for at least 60 ns, six cfg_clk cycles. The length
-is set by the slowest clock and by the longest chain that a reset must
-complete, which is the register handshake under a core reset. The cfg side
-must see the core in reset, and then see the cleared ack through its
-synchroniser, before the core is out of reset and sets ack again for the
-repeated access. In cfg_clk cycles:
+Each reset must be held low for at least 60 ns, six cfg_clk cycles. That is
+60 core_clk and 66 mem_clk cycles, far more than the two-flop release of each
+``reset_sync`` and the synchronous clear of the pipelines need. The memory and
+cfg resets take the same minimum.
 
-==============  ==============================================================
-cfg_clk cycles  Step
-==============  ==============================================================
-up to 1         from the raw edge to the next cfg_clk edge, where the cfg side
-                leaves WAIT_ACK
-2               the cleared ack through the two-flop synchroniser
-1               a first synchroniser stage that resolves one edge late
-1               the cfg side sees ack low and moves to RETRY_REL
-1               margin
-6               total
-==============  ==============================================================
+The longest chain that a reset starts is the retry of a register access under
+a core reset. The cfg side sees the core in reset through its own
+``reset_sync``, which releases two cfg_clk cycles after the pin, so near the
+end of a reset the core may already have performed the access and raised ack.
+Because the cfg side drops req on entering RETRY_LOW, the core lowers ack, and
+the retry completes for a core reset of any length. With req held high it
+could wait in RETRY_LOW for good, but only after a core reset shorter than one
+cfg_clk cycle.
 
-A shorter core reset can let the core repeat the access and raise ack before
-the cfg side has seen it fall, and the cfg side then waits in RETRY_LOW for
-good. Six cfg_clk cycles are 60 core_clk and 66 mem_clk cycles, far more than
-the two-flop release of each ``reset_sync`` and the synchronous clear of the
-pipelines need. The memory and cfg resets have shorter chains and take the
-same minimum.
+The run ``+test=reset_edge`` checks the port at the minimum length. It offers
+a read of ID and a write of SCRATCH, read back, at each of the three cfg_clk
+edges before and the three after the end of the reset. The end is placed at
+11 points across the cfg_clk cycle, at three phases between cfg_clk and
+core_clk, 396 accesses in all. Every access must be acknowledged within 16
+cfg_clk cycles of its offer, with the right data.
 
 Modes
 =====
@@ -799,14 +912,16 @@ ROB write queues                 2,304   8 x 4 x 72 (valid, row, word)
 level-1 slot records             1,280   256 x 5
 done, head_valid, tail_valid     768     3 x 256
 in-flight line table             2,304   64 x 36 (line, level, open)
-waiter pool                      448     16 x 28
-level-2 pair buffer              1,024   8 x 128 (start, end)
-pair stage                       263     256 + 7 (beat, tag, beat number)
-total of these groups            20,023
+waiter pool                      416     16 x 26
+level-2 pair buffer              1,032   8 x 129 (valid, start, end)
+pair stage                       314     256 + 58 (beat, beat number,
+                                         record, two waiter masks, pair
+                                         position, read-ahead flag)
+total of these groups            20,050
 ===============================  ======  =====================================
 
 The last four groups came with the merge in flight and are not in the trial
-synthesis. They add 4,039 flops and their logic, which must place in the
+synthesis. They add 4,066 flops and their logic, which must place in the
 frozen outline.
 
 Floorplan
