@@ -13,7 +13,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 export FLOW_HOME
 
-.PHONY: all ci place cts route eco finish views picture signoff early equivalence check-floorplan FORCE
+.PHONY: all ci place cts route eco finish views picture signoff early equivalence check-floorplan clock-schedule FORCE
 .SECONDARY:
 
 all: place
@@ -39,10 +39,10 @@ $(BUILD)/place_repair.sum: $(BUILD)/5_stitch.odb flow/place_repair.tcl $(LAYOUT_
 $(BUILD)/report_func.sum: $(BUILD)/6_place.odb flow/report_timing.tcl $(LAYOUT_SETUP)
 $(BUILD)/report_shift.sum: $(BUILD)/6_place.odb flow/report_timing.tcl $(LAYOUT_SETUP) $(SDC_SHIFT)
 $(BUILD)/report_congestion.sum: $(BUILD)/6_place.odb flow/report_congestion.tcl $(LAYOUT_SETUP)
-$(BUILD)/cts.sum: $(BUILD)/6_place.odb flow/cts.tcl flow/clock_taps.tcl $(ROUTE_SETUP)
+$(BUILD)/cts.sum: $(BUILD)/6_place.odb flow/cts.tcl flow/clock_taps.tcl flow/clock_schedule.csv $(ROUTE_SETUP)
 $(BUILD)/global_route.sum: $(BUILD)/7_cts.odb flow/global_route.tcl $(ROUTE_SETUP)
 $(BUILD)/detail_route.sum: $(BUILD)/8_groute.odb flow/detail_route.tcl $(ROUTE_SETUP)
-$(BUILD)/eco.sum: $(BUILD)/9_route.odb flow/eco.tcl $(ROUTE_SETUP)
+$(BUILD)/eco.sum: $(BUILD)/9_route.odb flow/eco.tcl flow/clock_taps.tcl flow/clock_schedule.csv $(ROUTE_SETUP)
 $(BUILD)/finish.sum: $(BUILD)/10_eco.odb flow/finish.tcl $(ROUTE_SETUP)
 $(BUILD)/gds.sum: $(BUILD)/final.def flow/stream_gds.py
 $(BUILD)/offsets.sum: $(BUILD)/final.odb flow/offsets.tcl flow/clock_taps.tcl $(LAYOUT_SETUP)
@@ -76,6 +76,12 @@ $(BUILD)/final.gds: $(BUILD)/gds.sum
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# CLOCK SCHEDULE
+# The macro clock schedule is derived once from the clock tree stage's analysis and committed, and the
+# clock tree stage and the ECO aim at it. The table for the clock offsets document is printed.
+clock-schedule: $(BUILD)/7_cts.odb
+	python3 flow/clock_schedule.py $(BUILD)/macro_clocks.rpt flow/clock_schedule.csv
 
 # PICTURE
 picture: $(BUILD)/final.def

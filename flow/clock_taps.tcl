@@ -173,3 +173,63 @@ proc worst_slack {side args} {
   }
   get_property [lindex $paths 0] slack
 }
+
+proc worst_path {side args} {
+  set paths [find_timing_paths -path_delay $side {*}$args -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    return [list 1000.0 none]
+  }
+  set path [lindex $paths 0]
+  list [get_property $path slack] [get_full_name [get_property $path endpoint]]
+}
+
+# CLOCK SCHEDULE
+# Each line of the schedule holds a macro clock pin and its offset in ps from the balanced arrival of
+# its clock at SS (negative is early). Pins that it does not list aim at the balanced arrival.
+proc read_clock_schedule {path} {
+  set schedule {}
+  set channel [open $path]
+  foreach line [split [read $channel] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set fields [split $line ,]
+    if {[llength $fields] != 2 || ![string is double -strict [lindex $fields 1]]} {
+      close $channel
+      error "$path: cannot read \"$line\""
+    }
+    dict set schedule [string trim [lindex $fields 0]] [lindex $fields 1]
+  }
+  close $channel
+  return $schedule
+}
+
+proc scheduled_offset {schedule pin_name} {
+  set name [string map {\\ ""} $pin_name]
+  if {[dict exists $schedule $name]} {
+    return [dict get $schedule $name]
+  }
+  return 0.0
+}
+
+# Clock pins of the macros, each with the buffer that drives it.
+proc macro_clock_pins {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni {clk rclk wclk} || [$iterm getNet] eq "NULL"} continue
+      lappend found [list $iterm [[driver_of [$iterm getNet]] getInst]]
+    }
+  }
+  return $found
+}
+
+# Register-file clock pins each own one side of the macro's inputs.
+proc inputs_of {inst pin_name} {
+  set patterns [dict get {clk * rclk {raddr_in* ren_in} wclk {waddr_in* wdata_in* wen_in wmask_in*}} $pin_name]
+  set pins {}
+  foreach pattern $patterns {
+    lappend pins {*}[get_pins -of_objects [get_cells $inst] -filter "direction == input && name =~ $pattern"]
+  }
+  return $pins
+}

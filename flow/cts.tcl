@@ -100,16 +100,12 @@ foreach net [$block getNets] {
 }
 puts "$trunk_nets trunk nets with the double rule"
 
-# MACRO CLOCK SCHEDULE
-# Each macro clock pin takes a buffer of its own beside it, hung first on the nearest trunk net.
-# An early clock moves setup slack from the paths into the macro to those out of it, and gains hold
-# at its inputs, whose hold time is 50 ps. The slacks are taken back to a pin at the balanced
-# arrival, and the aim either balances the two setup slacks or brings hold to 25 ps while 40 ps of
-# setup stay, within 0 to 100 ps. Aims under 5 ps are dropped. Each aim stays on its buffer as the
-# property clock_aim, in ps early, for the ECO.
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/${design}_func.sdc
+
+# MACRO CLOCK BUFFERS
+# Each macro clock pin takes a buffer of its own beside it, hung first on the nearest trunk net.
 set macro_buffers {}
 foreach entry $macro_clocks {
   lassign $entry iterm root clock
@@ -122,42 +118,57 @@ foreach entry $macro_clocks {
 detailed_placement
 estimate_parasitics -placement
 
+# MACRO CLOCK ANALYSIS
+# The slacks at each macro clock pin are taken back to the balanced arrival of its clock: setup into
+# and out of the macro at SS, and hold into it at FF, each with its endpoint. flow/clock_schedule.py
+# derives the schedule from this report. Reach is the earliest offset that a buffer of the first size
+# on a trunk net within tap_search gives, and scale the ratio of the FF to the SS arrival.
 set balanced {}
 foreach clock [lsort -unique [lmap entry $macro_clocks { lindex $entry 2 }]] {
   foreach corner {SS FF} {
     dict set balanced $clock $corner [mean_clock_arrival $clock $corner]
   }
 }
+set analysis [open $build_dir/macro_clocks.rpt w]
 foreach entry $macro_buffers {
   lassign $entry iterm buffer taps clock
   set pin_name [iterm_name $iterm]
-  set inputs [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "direction == input"]
+  set inputs [inputs_of [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
   set late [expr {[pin_arrival $pin_name SS] - [dict get $balanced $clock SS]}]
   set late_fast [expr {[pin_arrival $pin_name FF] - [dict get $balanced $clock FF]}]
-  set into [expr {[worst_slack max -to $inputs] - $late}]
-  set out_of [expr {[worst_slack max -from [get_pins $pin_name]] + $late}]
-  set hold [expr {[worst_slack min -to $inputs] + $late_fast}]
-  set for_setup [expr {($into - $out_of) / 2.0}]
-  set for_hold [expr {min($macro_hold_aim - $hold, $into - $macro_setup_reserve)}]
-  set aim [expr {min($max_macro_offset, max(0.0, $for_setup, $for_hold))}]
-  if {$aim < 5.0} {
-    set aim 0.0
+  lassign [worst_path max -to $inputs -scenes SS] into into_end
+  lassign [worst_path max -from [get_pins $pin_name] -scenes SS] out_of out_end
+  lassign [worst_path min -to $inputs -scenes FF] hold hold_end
+  set delay [expr {[pin_arrival $pin_name SS] - [pin_arrival [iterm_name [buffer_input $buffer]] SS]}]
+  set earliest [pin_arrival $pin_name SS]
+  foreach tap $taps {
+    if {![string match macro_clock* [[$tap getInst] getName]] && [distance $iterm $tap] <= [ord::microns_to_dbu $tap_search]} {
+      set earliest [expr {min($earliest, [pin_arrival [iterm_name $tap] SS] + $delay)}]
+    }
   }
-  odb::dbDoubleProperty_create $buffer clock_aim $aim
-  puts [format "macro clock %s: aim %.1f ps early; balanced setup in %.1f, out %.1f, hold in %.1f" \
-    $pin_name $aim $into $out_of $hold]
+  puts $analysis [format "macro %s %s reach %.1f scale %.3f setup_in %.1f %s setup_out %.1f %s hold_in %.1f %s" \
+    [string map {\\ ""} $pin_name] $clock [expr {$earliest - [dict get $balanced $clock SS]}] \
+    [expr {[dict get $balanced $clock FF] / [dict get $balanced $clock SS]}] \
+    [expr {$into - $late}] [string map {\\ ""} $into_end] [expr {$out_of + $late}] [string map {\\ ""} $out_end] \
+    [expr {$hold + $late_fast}] [string map {\\ ""} $hold_end]]
 }
+close $analysis
 
+# MACRO CLOCK SCHEDULE
+# Each buffer moves to the trunk net, and takes the size, whose arrival at its pin comes nearest the
+# pin's schedule entry.
+set schedule [read_clock_schedule $clock_schedule]
 foreach entry $macro_buffers {
   lassign $entry iterm buffer taps clock
-  set target [expr {[dict get $balanced $clock SS] - [[odb::dbDoubleProperty_find $buffer clock_aim] getValue]}]
-  place_macro_clock $buffer $iterm $taps $target
+  set offset [scheduled_offset $schedule [iterm_name $iterm]]
+  place_macro_clock $buffer $iterm $taps [expr {[dict get $balanced $clock SS] + $offset}]
 }
 foreach entry $macro_buffers {
   lassign $entry iterm buffer taps clock
-  puts [format "macro clock %s: %.1f ps early with %s on %s" [iterm_name $iterm] \
-    [expr {[dict get $balanced $clock SS] - [pin_arrival [iterm_name $iterm] SS]}] [[$buffer getMaster] getName] \
-    [[[buffer_input $buffer] getNet] getName]]
+  puts [format "macro clock %s: %.1f ps against %.1f scheduled, with %s on %s" [iterm_name $iterm] \
+    [expr {[pin_arrival [iterm_name $iterm] SS] - [dict get $balanced $clock SS]}] \
+    [scheduled_offset $schedule [iterm_name $iterm]] \
+    [[$buffer getMaster] getName] [[[buffer_input $buffer] getNet] getName]]
 }
 set_dont_touch [lmap entry $macro_buffers { [lindex $entry 1] getName }]
 

@@ -35,44 +35,57 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # MACRO CLOCKS
-# The routed wires move some macro clock pins off the aims that the clock tree stage kept on their
-# buffers. Each buffer takes the size that brings its pin back nearest the aim.
-set balanced {}
-foreach clock {core_clk mem_clk} {
-  dict set balanced $clock [mean_clock_arrival $clock SS]
-}
-foreach inst [$block getInsts] {
-  set aim [odb::dbDoubleProperty_find $inst clock_aim]
-  if {$aim eq "NULL"} continue
-  set output [driver_of_inst $inst]
-  foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set pin_name [iterm_name $iterm]
+# The routed wires move macro clock pins off their schedule entries, and routing a sized buffer's nets
+# again moves its pin by up to 12 ps more. Every round sizes again each buffer whose pin lies more
+# than eco_offset_tolerance from its entry on the wires it finds, and a pin still that far off calls
+# for another round. Pins without an entry keep their buffers, because each new size routes the
+# trunk net again and slows the registers below it.
+set schedule [read_clock_schedule $clock_schedule]
+proc macro_clock_offsets {resize} {
+  global schedule eco_offset_tolerance
+  set balanced {}
+  set misses 0
+  foreach entry [macro_clock_pins] {
+    lassign $entry iterm buffer
+    set pin_name [iterm_name $iterm]
+    set clock [get_name [lindex [get_property [get_pins $pin_name] clocks] 0]]
+    if {![dict exists $balanced $clock]} {
+      dict set balanced $clock [mean_clock_arrival $clock SS]
     }
+    if {![dict exists $schedule [string map {\\ ""} $pin_name]]} continue
+    set entry_offset [dict get $schedule [string map {\\ ""} $pin_name]]
+    set offset [expr {[pin_arrival $pin_name SS] - [dict get $balanced $clock]}]
+    if {$resize && abs($offset - $entry_offset) > $eco_offset_tolerance} {
+      unset_dont_touch [get_cells [$buffer getName]]
+      size_macro_clock $buffer $pin_name [expr {[dict get $balanced $clock] + $entry_offset}]
+      set_dont_touch [get_cells [$buffer getName]]
+    }
+    set now [expr {[pin_arrival $pin_name SS] - [dict get $balanced $clock]}]
+    if {abs($now - $entry_offset) > $eco_offset_tolerance} {
+      incr misses
+    }
+    puts [format "macro clock %s: entry %.1f, offset %.1f, now %.1f with %s" $pin_name $entry_offset $offset $now \
+      [[$buffer getMaster] getName]]
   }
-  set clock [get_name [lindex [get_property [get_pins $pin_name] clocks] 0]]
-  set target [expr {[dict get $balanced $clock] - [$aim getValue]}]
-  set before_offset [expr {[pin_arrival $pin_name SS] - [dict get $balanced $clock]}]
-  unset_dont_touch [get_cells [$inst getName]]
-  size_macro_clock $inst $pin_name $target
-  set_dont_touch [get_cells [$inst getName]]
-  puts [format "macro clock %s: aim %.1f, offset %.1f, now %.1f with %s" $pin_name [expr {-[$aim getValue]}] \
-    $before_offset [expr {[pin_arrival $pin_name SS] - [dict get $balanced $clock]}] [[$inst getMaster] getName]]
+  return $misses
 }
+macro_clock_offsets 1
 
 # TIMING REPAIR
 # A round repairs slew, capacitance, setup and hold, legalises the new and changed cells, and routes
 # again only the nets whose pins changed or moved. Those routes can come out longer than the
 # estimate that repair worked from (a wire that must pass a macro's strap stack), so the round
 # repeats, at most eco_rounds times, while the extracted wires still show a slew, capacitance,
-# setup or hold miss. Each round's figures are in the log.
+# setup or hold miss, or a macro clock pin off its entry. Each round's figures are in the log.
 proc eco_misses {} {
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
   set setup [worst_slack max]
   set hold [worst_slack min]
-  puts [format "eco misses: slew %d, capacitance %d, setup wns %.1f, hold wns %.1f" $slew $cap $setup $hold]
-  expr {$slew + $cap + ($setup < 0) + ($hold < 0)}
+  set offsets [macro_clock_offsets 0]
+  puts [format "eco misses: slew %d, capacitance %d, setup wns %.1f, hold wns %.1f, macro clock offsets %d" $slew $cap \
+    $setup $hold $offsets]
+  expr {$slew + $cap + ($setup < 0) + ($hold < 0) + $offsets}
 }
 
 proc eco_round {round} {
@@ -84,6 +97,7 @@ proc eco_round {round} {
       dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     global_route -start_incremental
+    macro_clock_offsets 1
   }
   repair_design
   repair_timing -setup -repair_tns 100 -few_cells

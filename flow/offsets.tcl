@@ -20,15 +20,6 @@ foreach clock {core_clk mem_clk} {
 # propagated tree and its share of the common path. The derate is found in two steps from the
 # buffer's delay and then put back.
 set report [open $build_dir/offsets_$corner.rpt w]
-proc worst_path {side args} {
-  set paths [find_timing_paths -path_delay $side {*}$args -group_path_count 1 -sort_by_slack]
-  if {![llength $paths]} {
-    return [list 1000.0 none]
-  }
-  set path [lindex $paths 0]
-  list [get_property $path slack] [get_full_name [get_property $path endpoint]]
-}
-
 proc arrival_of {pin} {
   with_output_to_variable text { report_arrival -digits 3 $pin }
   regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
@@ -38,16 +29,6 @@ proc arrival_of {pin} {
 proc scale_buffer {buffer factor} {
   set_timing_derate -cell_delay -early [expr {0.95 * $factor}] $buffer
   set_timing_derate -cell_delay -late [expr {1.05 * $factor}] $buffer
-}
-
-# Register-file clock pins each own one side of the macro's inputs.
-proc inputs_of {inst pin_name} {
-  set patterns [dict get {clk * rclk {raddr_in* ren_in} wclk {waddr_in* wdata_in* wen_in wmask_in*}} $pin_name]
-  set pins {}
-  foreach pattern $patterns {
-    lappend pins {*}[get_pins -of_objects [get_cells $inst] -filter "direction == input && name =~ $pattern"]
-  }
-  return $pins
 }
 
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {

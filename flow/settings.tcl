@@ -55,9 +55,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_skew_aim 60               ;# ps, against 80 allowed
 set macro_clock_buffer BUFx4_ASAP7_75t_SL
 set macro_clock_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
-set max_macro_offset 100.0          ;# ps early of the balanced arrival
-set macro_setup_reserve 40.0        ;# ps of setup kept at a macro's inputs when it clocks early
-set macro_hold_aim 25.0             ;# ps of hold at a macro's inputs that an early clock may buy
+set clock_schedule flow/clock_schedule.csv
 set tap_search 150.0                ;# um from a macro clock pin to the trunk net it may hang on
 set hold_margin 10                  ;# ps
 
@@ -66,6 +64,7 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set route_time_limit 5400           ;# s of detailed routing
 set eco_hold_margin 10              ;# ps, on extracted wires
+set eco_offset_tolerance 5.0        ;# ps between a macro clock pin and its schedule entry
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
