@@ -224,6 +224,46 @@ proc macro_clock_pins {} {
   return $found
 }
 
+# Sinks of the tree that hangs from a net: register and macro pins, past buffers and inverters.
+proc tree_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && [regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+        set output [driver_of_inst [$iterm getInst]]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# Mean rising arrival of one clock over the register pins of a tree, in one scene, in ps.
+proc mean_tree_arrival {net clock scene} {
+  set total 0.0
+  set count 0
+  foreach iterm [tree_sinks $net] {
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 [get_pins [iterm_name $iterm]] }
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      set total [expr {$total + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "no $clock arrival below [$net getName] in $scene"
+  }
+  expr {$total / $count}
+}
+
 # Register-file clock pins each own one side of the macro's inputs.
 proc inputs_of {inst pin_name} {
   set patterns [dict get {clk * rclk {raddr_in* ren_in} wclk {waddr_in* wdata_in* wen_in wmask_in*}} $pin_name]

@@ -34,6 +34,48 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# SCAN CLOCK BALANCE
+# In shift mode scan_clk enters every tree through its mux, and the core tree is the deepest: the
+# cfg_clk registers saw scan_clk up to 113 ps before the core_clk ones, and shift hold from them was
+# repaired with buffers on functional paths, where they cost setup. A chain of buffers on the scan
+# inputs of the shallower trees' muxes brings their registers' mean arrival at SS near the deepest
+# tree's. It is sized here, on the extracted wires, because placement estimates the long scan_clk
+# nets about 100 ps too slow.
+set scan_pins {}
+foreach it [tree_sinks [[$block findBTerm scan_clk] getNet]] {
+  dict lappend scan_pins [[$it getInst] getName] $it
+}
+set tree_arrival {}
+foreach port {core_clk mem_clk cfg_clk} {
+  set mux [[lindex [tree_sinks [[$block findBTerm $port] getNet]] 0] getInst]
+  set root [[driver_of_inst $mux] getNet]
+  dict set tree_arrival [$mux getName] [mean_tree_arrival $root scan_clk shift_SS]
+}
+set deepest [tcl::mathfunc::max {*}[dict values $tree_arrival]]
+set scan_delays {}
+dict for {name arrival} $tree_arrival {
+  set pins [lmap iterm [dict get $scan_pins $name] { iterm_name $iterm }]
+  lassign [location_of [lindex [dict get $scan_pins $name] 0]] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set count 0
+  set delay 0.0
+  while {$deepest - $arrival > 10.0 && $count < 20
+         && ($count == 0 || $deepest - $arrival - $delay > 0.5 * $delay / $count)} {
+    set buffer [insert_buffer -buffer_cell $scan_delay_buffer -load_pins [get_pins $pins] -buffer_name scan_delay \
+      -net_name scan_delay -location $location]
+    lappend scan_delays [get_full_name $buffer]
+    incr count
+    set output [get_pins -of_objects $buffer -filter "direction == output"]
+    set input [get_pins -of_objects $buffer -filter "direction == input"]
+    set delay [expr {$delay + [pin_arrival [get_full_name $output] shift_SS] - [pin_arrival [get_full_name $input] shift_SS]}]
+  }
+  puts [format "scan clock at %s: registers at %.1f ps in shift mode at SS, deepest tree %.1f, %d buffers add %.1f" \
+    $name $arrival $deepest $count $delay]
+}
+if {[llength $scan_delays]} {
+  set_dont_touch $scan_delays
+}
+
 # MACRO CLOCKS
 # The routed wires move macro clock pins off their schedule entries, and routing a sized buffer's nets
 # again moves its pin by up to 12 ps more. Every round sizes again each buffer whose pin lies more
@@ -146,5 +188,10 @@ check_antennas -report_file $build_dir/eco_antenna.rpt
 eco_misses
 report_stage_summary
 report_shift_hold
+foreach name [dict keys $tree_arrival] {
+  set root [[driver_of_inst [$block findInst $name]] getNet]
+  puts [format "scan clock at %s: registers at %.1f ps in shift mode at SS, %.1f at FF" $name \
+    [mean_tree_arrival $root scan_clk shift_SS] [mean_tree_arrival $root scan_clk shift_FF]]
+}
 
 write_db $build_dir/10_eco.odb

@@ -57,6 +57,7 @@ set macro_clock_buffer BUFx4_ASAP7_75t_SL
 set macro_clock_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set clock_schedule flow/clock_schedule.csv
 set tap_search 150.0                ;# um from a macro clock pin to the trunk net it may hang on
+set scan_delay_buffer BUFx2_ASAP7_75t_R
 set hold_margin 10                  ;# ps
 
 # ROUTING
