@@ -24,6 +24,7 @@ final by groups     13 checks, IR fails      signoff_groups      --     --   -- 
 fifth route         GDS after ECO            power_grid          +3.2   0    +2.8         0         0    60%   commit 686ed99        
 first whole run     all checks               signoff_whole       +3.6   0    +1.5         --        0    60%   commit 686ed99        
 final whole run     all checks, OPEN         signoff_final       +3.6   0    +9.1         0         0    60%   commit 933bead        
+sixth route         GDS after ECO            route_schedule      +29.2  0    +10.4        0         0    60%   commit d275112        
 ==================  =======================  ==================  =====  ===  ===========  ========  ===  ====  ========================
 
 The first synthesis, with 32-entry sort windows, was placed before the windows were cut to 16
@@ -31,5 +32,6 @@ entries. The first three routes and the first sign-off ran on uncommitted flow s
 commit 4130b52. The fourth route ran on the working tree from which commit 38a5f67
 was made, and the frozen outline of 6591003 rebuilds the same die. The fifth route ran on the
 working tree from which commit 686ed99 was made, and its ECO stage again at commit 933bead; the
-whole sign-off runs judged those two layouts. ``runs/signoff.csv`` holds the figures that
+whole sign-off runs judged those two layouts. The sixth route ran three times, and its row gives
+the third, the flow of commit d275112. ``runs/signoff.csv`` holds the figures that
 the final whole run recorded (written by the sign-off command's --record).
