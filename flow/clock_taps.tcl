@@ -224,6 +224,26 @@ proc macro_clock_pins {} {
   return $found
 }
 
+# Mean rising arrival of a clock over its register pins, macros left out, in one scene, in ps.
+proc mean_clock_arrival {clock {scene ""}} {
+  set block [ord::get_db_block]
+  set scope [expr {$scene eq "" ? {} : [list -scene $scene]}]
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+    if {[[[$block findInst [get_full_name [$pin instance]]] getMaster] isBlock]} continue
+    with_output_to_variable text { report_arrival {*}$scope -digits 3 $pin }
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      set total [expr {$total + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "no $clock arrival at its registers"
+  }
+  expr {$total / $count}
+}
+
 # Sinks of the tree that hangs from a net: register and macro pins, past buffers and inverters.
 proc tree_sinks {net} {
   set sinks {}
