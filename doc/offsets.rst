@@ -11,10 +11,17 @@ Macro clock pins
 
 The tree builder would put the 19 macros on a tree of their own, so their 24 clock pins (one on
 each SRAM, a read and a write pin on each register file) are taken off before the tree is built.
-Each pin is then hung on a trunk net of its own clock through a buffer placed beside the pin, and
-the buffer is moved to the trunk net, and given the size, whose arrival comes nearest the pin's
-schedule entry. A pin without an entry aims at the balanced arrival, which is the mean arrival of
-its clock's registers, each taken midway between early and late.
+Each pin is then fed by a branch of two buffers: one placed beside the pin, and a branch buffer
+placed beside the pin of a trunk net nearest the macro. The branch moves to the trunk net, and its
+buffers take the sizes, whose arrival comes nearest the pin's schedule entry. A pin without an
+entry aims at the balanced arrival, which is the mean arrival of its clock's registers, each taken
+midway between early and late.
+
+The trunk nets are those of the tree that reach no register, and the output of each clock's mux
+counts as one. A trunk net thus carries only a short stub and one buffer input for each branch. We
+used to hang the buffer beside the macro on the trunk net itself, which drew the net's wire out to
+the macro. The level-4 nets of the core_clk tree then carried up to 93 fF with 75 ps slews, and
+core_clk insertion rose to 369 ps at SS.
 
 Schedule
 --------
@@ -65,11 +72,11 @@ other pins have at least 22 ps of hold slack at FF on the balanced arrival.
 Routed tree
 -----------
 
-The ECO sizes again, after each of its routing rounds, every scheduled pin's buffer when the pin
-lies more than 5 ps from its entry on the extracted wires, because routing a sized buffer's nets
-again moved pins by up to 12 ps. The rounds go on while a pin is still that far off. Pins without
-an entry keep the buffers that the clock tree stage gave them, since each new size routes the trunk
-net again and slows the registers below it.
+The ECO sizes again, after each of its routing rounds, both buffers of every scheduled pin's
+branch when the pin lies more than 5 ps from its entry on the extracted wires, because routing a
+sized buffer's nets again moved pins by up to 12 ps. The rounds go on while a pin is still that far
+off. Pins without an entry keep the buffers that the clock tree stage gave them, since each new size
+routes the branch and its stub on the trunk net again.
 
 ``make own-offsets`` times the final layout at SS and compares each pin's routed offset with its
 entry in this table. The offset is taken against the mean arrival of the clock's flops that have

@@ -60,10 +60,11 @@ proc beside_macro {iterm} {
   list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
 }
 
-# Taps on the trunk, whose nets reach no register, so that a macro buffer on them leaves the
-# registers' arrivals alone.
+# Taps on the trunk, whose nets reach no register, so that a macro branch on them leaves the
+# registers' arrivals alone. The root net's driver counts too, since a branch loads it with one
+# small pin, and a shallow tree has no other net early enough.
 proc trunk_taps {net} {
-  set trunk {}
+  set trunk [list [driver_of $net]]
   foreach tap [tree_taps $net] {
     set leaf 0
     foreach iterm [[$tap getNet] getITerms] {
@@ -88,7 +89,7 @@ proc distance {iterm other} {
 proc nearest_tap {iterm taps} {
   set best ""
   foreach tap $taps {
-    if {[string match macro_clock* [[$tap getInst] getName]]} continue
+    if {[string match macro_* [[$tap getInst] getName]]} continue
     set gap [distance $iterm $tap]
     if {$best eq "" || $gap < $best_gap} {
       set best $tap
@@ -103,7 +104,7 @@ proc closest_tap {iterm taps wanted reach} {
   set best ""
   set limit [ord::microns_to_dbu $reach]
   foreach tap $taps {
-    if {[string match macro_clock* [[$tap getInst] getName]]} continue
+    if {[string match macro_* [[$tap getInst] getName]]} continue
     if {[distance $iterm $tap] > $limit} continue
     set miss [expr {abs([pin_arrival [iterm_name $tap] SS] - $wanted)}]
     if {$best eq "" || $miss < $best_miss} {
@@ -117,12 +118,27 @@ proc closest_tap {iterm taps wanted reach} {
   return $best
 }
 
-# A macro clock buffer moves to the trunk net, and takes the size, whose arrival at its pin comes
-# nearest the target.
-proc place_macro_clock {buffer iterm taps target} {
+# The pin of a trunk net nearest a macro clock pin, where that pin's branch buffer stands, in dbu.
+proc beside_tap {net iterm} {
+  set best ""
+  foreach other [$net getITerms] {
+    if {[string match macro_* [[$other getInst] getName]]} continue
+    set gap [distance $iterm $other]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $other
+      set best_gap $gap
+    }
+  }
+  location_of $best
+}
+
+# A macro clock branch moves to the trunk net, and its two buffers take the sizes, whose arrival at
+# the pin comes nearest the target. The branch buffer follows the tap, so that only a short stub
+# joins the trunk net.
+proc place_macro_clock {buffer branch iterm taps target} {
   global tap_search
   set pin_name [iterm_name $iterm]
-  set input [buffer_input $buffer]
+  set input [buffer_input $branch]
   foreach attempt {1 2 3} {
     set arrival [pin_arrival $pin_name SS]
     set tap_arrival [pin_arrival [iterm_name [driver_of [$input getNet]]] SS]
@@ -130,23 +146,40 @@ proc place_macro_clock {buffer iterm taps target} {
     if {[$best getNet] eq [$input getNet]} break
     $input disconnect
     $input connect [$best getNet]
+    $branch setLocation {*}[beside_tap [$best getNet] $iterm]
     estimate_parasitics -placement
   }
-  size_macro_clock $buffer $pin_name $target
+  size_macro_clock [list $branch $buffer] $pin_name $target
 }
 
-proc size_macro_clock {buffer pin_name target} {
-  global macro_clock_sizes
+# Every pair of sizes is tried, the branch buffer's first.
+proc size_macro_clock {buffers pin_name target} {
+  global macro_clock_sizes macro_branch_sizes
+  set choices [list {}]
+  foreach buffer $buffers {
+    set sizes [expr {[string match macro_branch* [$buffer getName]] ? $macro_branch_sizes : $macro_clock_sizes}]
+    set longer {}
+    foreach choice $choices {
+      foreach master $sizes {
+        lappend longer [concat $choice [list $master]]
+      }
+    }
+    set choices $longer
+  }
   set best_miss ""
-  foreach master $macro_clock_sizes {
-    $buffer swapMaster [[ord::get_db] findMaster $master]
+  foreach choice $choices {
+    foreach buffer $buffers master $choice {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+    }
     set miss [expr {abs([pin_arrival $pin_name SS] - $target)}]
     if {$best_miss eq "" || $miss < $best_miss} {
       set best_miss $miss
-      set best_master $master
+      set best_choice $choice
     }
   }
-  $buffer swapMaster [[ord::get_db] findMaster $best_master]
+  foreach buffer $buffers master $best_choice {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+  }
 }
 
 proc buffer_input {buffer} {
@@ -211,14 +244,17 @@ proc scheduled_offset {schedule pin_name} {
   return 0.0
 }
 
-# Clock pins of the macros, each with the buffer that drives it.
+# Clock pins of the macros, each with the buffers of its branch, the one beside the macro last.
 proc macro_clock_pins {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getName] ni {clk rclk wclk} || [$iterm getNet] eq "NULL"} continue
-      lappend found [list $iterm [[driver_of [$iterm getNet]] getInst]]
+      set buffer [[driver_of [$iterm getNet]] getInst]
+      set branch [[driver_of [[buffer_input $buffer] getNet]] getInst]
+      set buffers [expr {[string match macro_branch* [$branch getName]] ? [list $branch $buffer] : [list $buffer]}]
+      lappend found [list $iterm $buffers]
     }
   }
   return $found

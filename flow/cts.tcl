@@ -104,16 +104,23 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/${design}_func.sdc
 
-# MACRO CLOCK BUFFERS
-# Each macro clock pin takes a buffer of its own beside it, hung first on the nearest trunk net.
+# MACRO CLOCK BRANCHES
+# Each macro clock pin takes a buffer beside it, fed by a branch buffer that stands beside the trunk
+# net it hangs on. A buffer hung on the trunk net itself drew that net's wire out to the macro, and
+# the level-4 nets carried up to 93 fF with 75 ps slews, which slowed every register below them.
 set macro_buffers {}
 foreach entry $macro_clocks {
   lassign $entry iterm root clock
   set taps [trunk_taps $root]
-  $iterm connect [[nearest_tap $iterm $taps] getNet]
+  set tap [nearest_tap $iterm $taps]
+  $iterm connect [$tap getNet]
   set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [iterm_name $iterm]] \
     -buffer_name macro_clock -net_name macro_clock -location [beside_macro $iterm]]
-  lappend macro_buffers [list $iterm [[ord::get_db_block] findInst [get_full_name $buffer]] $taps $clock]
+  set buffer [$block findInst [get_full_name $buffer]]
+  set location [lmap value [beside_tap [$tap getNet] $iterm] { ord::dbu_to_microns $value }]
+  set branch [insert_buffer -buffer_cell $macro_branch_buffer -load_pins [get_pins [iterm_name [buffer_input $buffer]]] \
+    -buffer_name macro_branch -net_name macro_branch -location $location]
+  lappend macro_buffers [list $iterm $buffer [$block findInst [get_full_name $branch]] $taps $clock]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -121,8 +128,8 @@ estimate_parasitics -placement
 # MACRO CLOCK ANALYSIS
 # The slacks at each macro clock pin are taken back to the balanced arrival of its clock: setup into
 # and out of the macro at SS, and hold into it at FF, each with its endpoint. flow/clock_schedule.py
-# derives the schedule from this report. Reach is the earliest offset that a buffer of the first size
-# on a trunk net within tap_search gives, and scale the ratio of the FF to the SS arrival.
+# derives the schedule from this report. Reach is the earliest offset that the branch, as first
+# sized, gives on a trunk net within tap_search, and scale the ratio of the FF to the SS arrival.
 set balanced {}
 foreach clock [lsort -unique [lmap entry $macro_clocks { lindex $entry 2 }]] {
   foreach corner {SS FF} {
@@ -131,7 +138,7 @@ foreach clock [lsort -unique [lmap entry $macro_clocks { lindex $entry 2 }]] {
 }
 set analysis [open $build_dir/macro_clocks.rpt w]
 foreach entry $macro_buffers {
-  lassign $entry iterm buffer taps clock
+  lassign $entry iterm buffer branch taps clock
   set pin_name [iterm_name $iterm]
   set inputs [inputs_of [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
   set late [expr {[pin_arrival $pin_name SS] - [dict get $balanced $clock SS]}]
@@ -139,10 +146,10 @@ foreach entry $macro_buffers {
   lassign [worst_path max -to $inputs -scenes SS] into into_end
   lassign [worst_path max -from [get_pins $pin_name] -scenes SS] out_of out_end
   lassign [worst_path min -to $inputs -scenes FF] hold hold_end
-  set delay [expr {[pin_arrival $pin_name SS] - [pin_arrival [iterm_name [buffer_input $buffer]] SS]}]
+  set delay [expr {[pin_arrival $pin_name SS] - [pin_arrival [iterm_name [buffer_input $branch]] SS]}]
   set earliest [pin_arrival $pin_name SS]
   foreach tap $taps {
-    if {![string match macro_clock* [[$tap getInst] getName]] && [distance $iterm $tap] <= [ord::microns_to_dbu $tap_search]} {
+    if {![string match macro_* [[$tap getInst] getName]] && [distance $iterm $tap] <= [ord::microns_to_dbu $tap_search]} {
       set earliest [expr {min($earliest, [pin_arrival [iterm_name $tap] SS] + $delay)}]
     }
   }
@@ -155,22 +162,22 @@ foreach entry $macro_buffers {
 close $analysis
 
 # MACRO CLOCK SCHEDULE
-# Each buffer moves to the trunk net, and takes the size, whose arrival at its pin comes nearest the
-# pin's schedule entry.
+# Each branch moves to the trunk net, and its buffers take the sizes, whose arrival at its pin comes
+# nearest the pin's schedule entry.
 set schedule [read_clock_schedule $clock_schedule]
 foreach entry $macro_buffers {
-  lassign $entry iterm buffer taps clock
+  lassign $entry iterm buffer branch taps clock
   set offset [scheduled_offset $schedule [iterm_name $iterm]]
-  place_macro_clock $buffer $iterm $taps [expr {[dict get $balanced $clock SS] + $offset}]
+  place_macro_clock $buffer $branch $iterm $taps [expr {[dict get $balanced $clock SS] + $offset}]
 }
 foreach entry $macro_buffers {
-  lassign $entry iterm buffer taps clock
-  puts [format "macro clock %s: %.1f ps against %.1f scheduled, with %s on %s" [iterm_name $iterm] \
+  lassign $entry iterm buffer branch taps clock
+  puts [format "macro clock %s: %.1f ps against %.1f scheduled, with %s and %s on %s" [iterm_name $iterm] \
     [expr {[pin_arrival [iterm_name $iterm] SS] - [dict get $balanced $clock SS]}] \
-    [scheduled_offset $schedule [iterm_name $iterm]] \
-    [[$buffer getMaster] getName] [[[buffer_input $buffer] getNet] getName]]
+    [scheduled_offset $schedule [iterm_name $iterm]] [[$branch getMaster] getName] \
+    [[$buffer getMaster] getName] [[[buffer_input $branch] getNet] getName]]
 }
-set_dont_touch [lmap entry $macro_buffers { [lindex $entry 1] getName }]
+set_dont_touch [concat {*}[lmap entry $macro_buffers { list [[lindex $entry 1] getName] [[lindex $entry 2] getName] }]]
 
 # TIMING REPAIR
 # Port budgets now count from the tree's mean arrival. Setup is repaired at SS and hold at both

@@ -78,17 +78,17 @@ if {[llength $scan_delays]} {
 
 # MACRO CLOCKS
 # The routed wires move macro clock pins off their schedule entries, and routing a sized buffer's nets
-# again moves its pin by up to 12 ps more. Every round sizes again each buffer whose pin lies more
-# than eco_offset_tolerance from its entry on the wires it finds, and a pin still that far off calls
-# for another round. Pins without an entry keep their buffers, because each new size routes the
-# trunk net again and slows the registers below it.
+# again moves its pin by up to 12 ps more. Every round sizes again both buffers of each branch whose
+# pin lies more than eco_offset_tolerance from its entry on the wires it finds, and a pin still that
+# far off calls for another round. Pins without an entry keep their buffers, because each new size
+# routes the branch and its stub on the trunk net again.
 set schedule [read_clock_schedule $clock_schedule]
 proc macro_clock_offsets {resize} {
   global schedule eco_offset_tolerance
   set balanced {}
   set misses 0
   foreach entry [macro_clock_pins] {
-    lassign $entry iterm buffer
+    lassign $entry iterm buffers
     set pin_name [iterm_name $iterm]
     set clock [get_name [lindex [get_property [get_pins $pin_name] clocks] 0]]
     if {![dict exists $balanced $clock]} {
@@ -98,16 +98,17 @@ proc macro_clock_offsets {resize} {
     set entry_offset [dict get $schedule [string map {\\ ""} $pin_name]]
     set offset [expr {[pin_arrival $pin_name SS] - [dict get $balanced $clock]}]
     if {$resize && abs($offset - $entry_offset) > $eco_offset_tolerance} {
-      unset_dont_touch [get_cells [$buffer getName]]
-      size_macro_clock $buffer $pin_name [expr {[dict get $balanced $clock] + $entry_offset}]
-      set_dont_touch [get_cells [$buffer getName]]
+      set names [lmap buffer $buffers { $buffer getName }]
+      unset_dont_touch [get_cells $names]
+      size_macro_clock $buffers $pin_name [expr {[dict get $balanced $clock] + $entry_offset}]
+      set_dont_touch [get_cells $names]
     }
     set now [expr {[pin_arrival $pin_name SS] - [dict get $balanced $clock]}]
     if {abs($now - $entry_offset) > $eco_offset_tolerance} {
       incr misses
     }
     puts [format "macro clock %s: entry %.1f, offset %.1f, now %.1f with %s" $pin_name $entry_offset $offset $now \
-      [[$buffer getMaster] getName]]
+      [join [lmap buffer $buffers { [$buffer getMaster] getName }] " and "]]
   }
   return $misses
 }
