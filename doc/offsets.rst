@@ -53,21 +53,23 @@ in the clock tree stage's analysis, with and without the offset.
 ======================================  ========  ===========  ===================  ========  =========  ============
 Endpoint                                Clock     Offset (ps)  Path                 Slack at  With (ps)  Without (ps)
 ======================================  ========  ===========  ===================  ========  =========  ============
-u_addr_gen.u_table_end.u_macro/clk      core_clk  -22.7        hold to wd_in[43]    FF        25.0       10.2
-u_addr_gen.u_table_start.u_macro/clk    core_clk  -36.3        hold to wd_in[52]    FF        25.0       1.3
-u_rob.g_bank[1].u_ram.u_macro/clk       core_clk  -25.3        hold to wd_in[39]    FF        25.0       8.5
-u_rob.g_bank[3].u_ram.u_macro/clk       core_clk  -18.3        hold to wd_in[42]    FF        25.0       13.1
-u_rob.g_bank[5].u_ram.u_macro/clk       core_clk  -19.9        hold to wd_in[0]     FF        25.0       12.0
-u_rob.g_bank[6].u_ram.u_macro/clk       core_clk  -21.3        hold to wd_in[37]    FF        25.0       11.1
-u_rob.g_bank[7].u_ram.u_macro/clk       core_clk  -20.7        hold to wd_in[39]    FF        25.0       11.5
-u_rsp_fifo.g_ram[0].u_ram.u_macro/rclk  core_clk  -35.4        hold to raddr_in[2]  FF        25.0       1.9
+u_addr_gen.u_table_end.u_macro/clk      core_clk  -29.4        hold to wd_in[43]    FF        25.0       5.9
+u_addr_gen.u_table_start.u_macro/clk    core_clk  -29.8        hold to wd_in[4]     FF        25.0       5.6
+u_rob.g_bank[1].u_ram.u_macro/clk       core_clk  -30.9        hold to wd_in[39]    FF        25.0       4.9
+u_rob.g_bank[3].u_ram.u_macro/clk       core_clk  -19.1        hold to wd_in[40]    FF        25.0       12.6
+u_rob.g_bank[5].u_ram.u_macro/clk       core_clk  -21.2        hold to wd_in[0]     FF        25.0       11.2
+u_rob.g_bank[6].u_ram.u_macro/clk       core_clk  -17.8        hold to wd_in[37]    FF        25.0       13.4
+u_rob.g_bank[7].u_ram.u_macro/clk       core_clk  -21.4        hold to wd_in[39]    FF        25.0       11.1
+u_rsp_fifo.g_ram[0].u_ram.u_macro/rclk  core_clk  -37.0        hold to raddr_in[2]  FF        19.9       -4.2
 ======================================  ========  ===========  ===================  ========  =========  ============
 
-The request FIFO's write pin has 45 ps of setup into its write inputs, so the setup reserve allows
-it only 5 ps, which is dropped, and hold repair buffers those inputs. The mem_clk tree has no trunk
-net early enough for the request FIFO's read pin or the response FIFO's write pins, whose reach is
-about 1 ps, so those stay on the balanced arrival and their inputs are buffered for hold too. The
-other pins have at least 22 ps of hold slack at FF on the balanced arrival.
+The request FIFO's write pin has 29 ps of setup into its write inputs, less than the setup
+reserve, so it gets no offset and hold repair buffers those inputs. The mem_clk tree is too shallow
+for the request FIFO's read pin and the response FIFO's write pins: even a branch on its mux output
+reaches them 6 to 13 ps late, so they stay on the balanced arrival and their inputs are buffered
+for hold too. The read pin of the response FIFO's first RAM (g_ram[0]) is held to its reach of
+37 ps, which leaves 19.9 ps of hold slack. The other pins have at least 24 ps of hold slack at FF on the balanced
+arrival.
 
 Routed tree
 -----------
