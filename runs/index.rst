@@ -25,6 +25,7 @@ fifth route         GDS after ECO            power_grid          +3.2   0    +2.
 first whole run     all checks               signoff_whole       +3.6   0    +1.5         --        0    60%   commit 686ed99        
 final whole run     all checks, OPEN         signoff_final       +3.6   0    +9.1         0         0    60%   commit 933bead        
 sixth route         GDS after ECO            route_schedule      +29.2  0    +10.4        0         0    60%   commit d275112        
+seventh route       GDS after ECO            route_branches      +47.8  0    +11.8        0         0    60%   commit a8e9a4a        
 ==================  =======================  ==================  =====  ===  ===========  ========  ===  ====  ========================
 
 The first synthesis, with 32-entry sort windows, was placed before the windows were cut to 16
@@ -33,5 +34,6 @@ commit 4130b52. The fourth route ran on the working tree from which commit 38a5f
 was made, and the frozen outline of 6591003 rebuilds the same die. The fifth route ran on the
 working tree from which commit 686ed99 was made, and its ECO stage again at commit 933bead; the
 whole sign-off runs judged those two layouts. The sixth route ran three times, and its row gives
-the third, the flow of commit d275112. ``runs/signoff.csv`` holds the figures that
-the final whole run recorded (written by the sign-off command's --record).
+the third, the flow of commit d275112. The seventh route's row gives its second run, the flow of
+commit a8e9a4a, which a repeat in a clean build folder matched. ``runs/signoff.csv`` holds the
+figures that the final whole run recorded (written by the sign-off command's --record).
