@@ -15,7 +15,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME
 
 .PHONY: all ci place cts route eco finish views views-check hold-report picture signoff early equivalence \
-  check-floorplan FORCE
+  check-floorplan clock-schedule FORCE
 .SECONDARY:
 .PRECIOUS: $(VIEWS)/parts/$(DESIGN)_%.lib
 
@@ -42,10 +42,10 @@ $(BUILD)/place_repair.sum: $(BUILD)/5_stitch.odb flow/place_repair.tcl $(LAYOUT_
 $(BUILD)/report_func.sum: $(BUILD)/6_place.odb flow/report_timing.tcl $(LAYOUT_SETUP)
 $(BUILD)/report_shift.sum: $(BUILD)/6_place.odb flow/report_timing.tcl $(LAYOUT_SETUP) $(SDC_SHIFT)
 $(BUILD)/report_congestion.sum: $(BUILD)/6_place.odb flow/report_congestion.tcl $(LAYOUT_SETUP)
-$(BUILD)/cts.sum: $(BUILD)/6_place.odb flow/cts.tcl flow/clock_taps.tcl $(ROUTE_SETUP)
+$(BUILD)/cts.sum: $(BUILD)/6_place.odb flow/cts.tcl flow/clock_taps.tcl flow/clock_schedule.csv $(ROUTE_SETUP)
 $(BUILD)/global_route.sum: $(BUILD)/7_cts.odb flow/global_route.tcl $(ROUTE_SETUP)
 $(BUILD)/detail_route.sum: $(BUILD)/8_groute.odb flow/detail_route.tcl $(ROUTE_SETUP)
-$(BUILD)/eco.sum: $(BUILD)/9_route.odb flow/eco.tcl $(ROUTE_SETUP)
+$(BUILD)/eco.sum: $(BUILD)/9_route.odb flow/eco.tcl flow/clock_taps.tcl flow/clock_schedule.csv $(ROUTE_SETUP)
 $(BUILD)/finish.sum: $(BUILD)/10_eco.odb flow/finish.tcl $(ROUTE_SETUP)
 $(BUILD)/gds.sum: $(BUILD)/final.def flow/stream_gds.py
 $(BUILD)/offsets.sum: $(BUILD)/final.odb flow/offsets.tcl flow/clock_taps.tcl $(LAYOUT_SETUP)
@@ -61,7 +61,7 @@ finish: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/offsets_SS.rpt $(BUILD)/o
 views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_scan.txt \
   $(VIEWS)/$(DESIGN).spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
   $(foreach mode,func shift,$(VIEWS)/$(DESIGN)_$(mode).sdc) \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_offsets_$(corner).rst)
+  $(VIEWS)/$(DESIGN)_offsets.rst $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_offsets_$(corner).rpt)
 
 check-floorplan: $(BUILD)/6_place.odb
 	$(MAKE) --no-print-directory run-check-floorplan CHECK_INPUT=$(BUILD)/6_place.odb
@@ -107,9 +107,15 @@ $(VIEWS)/parts/views_%.sdc: constraints/$(DESIGN)_%.sdc
 $(VIEWS)/$(DESIGN)_scan.txt: $(VIEWS)/$(DESIGN).v flow/scan_description.py checks/scan_chains.py
 	python3 flow/scan_description.py --netlist $< --liberty $(SCAN_LIBERTY) --out $@
 
-$(VIEWS)/$(DESIGN)_offsets_%.rst: $(BUILD)/offsets_%.rpt flow/offset_table.py
+# The offset table is the schedule that the clock tree aims at; each corner's report gives the
+# routed arrivals against it.
+$(VIEWS)/$(DESIGN)_offsets.rst: doc/offsets.rst
 	@mkdir -p $(@D)
-	python3 flow/offset_table.py $< > $@
+	cp $< $@
+
+$(VIEWS)/$(DESIGN)_offsets_%.rpt: $(BUILD)/offsets_%.rpt
+	@mkdir -p $(@D)
+	cp $< $@
 
 # VIEW READ-BACK
 # The views are read by OpenROAD, a reader other than the one that wrote them: the abstract and both
@@ -139,6 +145,12 @@ HOLD_RECORD ?= runs/hold_buffers.rst
 hold-report: $(BUILD)/hold_buffers_func.tsv $(BUILD)/hold_buffers_shift.tsv flow/hold_report.py
 	python3 flow/hold_report.py --func $(word 1,$^) --shift $(word 2,$^) --layout $(BUILD)/final.odb > $(HOLD_RECORD)
 	@sed -n '/^Cells/,/^Clocks/p' $(HOLD_RECORD)
+
+# CLOCK SCHEDULE
+# The macro clock schedule is derived once from the clock tree stage's analysis and committed, and the
+# clock tree stage and the ECO aim at it. The table for the clock offsets document is printed.
+clock-schedule: $(BUILD)/7_cts.odb
+	python3 flow/clock_schedule.py $(BUILD)/macro_clocks.rpt flow/clock_schedule.csv
 
 # PICTURE
 picture: $(BUILD)/final.def

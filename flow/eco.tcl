@@ -34,45 +34,101 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# MACRO CLOCKS
-# The routed wires move some macro clock pins off the aims that the clock tree stage kept on their
-# buffers. Each buffer takes the size that brings its pin back nearest the aim.
-set balanced {}
-foreach clock {core_clk mem_clk} {
-  dict set balanced $clock [mean_clock_arrival $clock SS]
+# SCAN CLOCK BALANCE
+# In shift mode scan_clk enters every tree through its mux, and the core tree is the deepest: the
+# cfg_clk registers saw scan_clk up to 113 ps before the core_clk ones, and shift hold from them was
+# repaired with buffers on functional paths, where they cost setup. A chain of buffers on the scan
+# inputs of the shallower trees' muxes brings their registers' mean arrival at SS near the deepest
+# tree's. It is sized here, on the extracted wires, because placement estimates the long scan_clk
+# nets about 100 ps too slow.
+set scan_pins {}
+foreach it [tree_sinks [[$block findBTerm scan_clk] getNet]] {
+  dict lappend scan_pins [[$it getInst] getName] $it
 }
-foreach inst [$block getInsts] {
-  set aim [odb::dbDoubleProperty_find $inst clock_aim]
-  if {$aim eq "NULL"} continue
-  set output [driver_of_inst $inst]
-  foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set pin_name [iterm_name $iterm]
-    }
+set tree_arrival {}
+foreach port {core_clk mem_clk cfg_clk} {
+  set mux [[lindex [tree_sinks [[$block findBTerm $port] getNet]] 0] getInst]
+  set root [[driver_of_inst $mux] getNet]
+  dict set tree_arrival [$mux getName] [mean_tree_arrival $root scan_clk shift_SS]
+}
+set deepest [tcl::mathfunc::max {*}[dict values $tree_arrival]]
+set scan_delays {}
+dict for {name arrival} $tree_arrival {
+  set pins [lmap iterm [dict get $scan_pins $name] { iterm_name $iterm }]
+  lassign [location_of [lindex [dict get $scan_pins $name] 0]] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set count 0
+  set delay 0.0
+  while {$deepest - $arrival > 10.0 && $count < 20
+         && ($count == 0 || $deepest - $arrival - $delay > 0.5 * $delay / $count)} {
+    set buffer [insert_buffer -buffer_cell $scan_delay_buffer -load_pins [get_pins $pins] -buffer_name scan_delay \
+      -net_name scan_delay -location $location]
+    lappend scan_delays [get_full_name $buffer]
+    incr count
+    set output [get_pins -of_objects $buffer -filter "direction == output"]
+    set input [get_pins -of_objects $buffer -filter "direction == input"]
+    set delay [expr {$delay + [pin_arrival [get_full_name $output] shift_SS] - [pin_arrival [get_full_name $input] shift_SS]}]
   }
-  set clock [get_name [lindex [get_property [get_pins $pin_name] clocks] 0]]
-  set target [expr {[dict get $balanced $clock] - [$aim getValue]}]
-  set before_offset [expr {[pin_arrival $pin_name SS] - [dict get $balanced $clock]}]
-  unset_dont_touch [get_cells [$inst getName]]
-  size_macro_clock $inst $pin_name $target
-  set_dont_touch [get_cells [$inst getName]]
-  puts [format "macro clock %s: aim %.1f, offset %.1f, now %.1f with %s" $pin_name [expr {-[$aim getValue]}] \
-    $before_offset [expr {[pin_arrival $pin_name SS] - [dict get $balanced $clock]}] [[$inst getMaster] getName]]
+  puts [format "scan clock at %s: registers at %.1f ps in shift mode at SS, deepest tree %.1f, %d buffers add %.1f" \
+    $name $arrival $deepest $count $delay]
 }
+if {[llength $scan_delays]} {
+  set_dont_touch $scan_delays
+}
+
+# MACRO CLOCKS
+# The routed wires move macro clock pins off their schedule entries, and routing a sized buffer's nets
+# again moves its pin by up to 12 ps more. Every round sizes again both buffers of each branch whose
+# pin lies more than eco_offset_tolerance from its entry on the wires it finds, and a pin still that
+# far off calls for another round. Pins without an entry keep their buffers, because each new size
+# routes the branch and its stub on the trunk net again.
+set schedule [read_clock_schedule $clock_schedule]
+proc macro_clock_offsets {resize} {
+  global schedule eco_offset_tolerance
+  set balanced {}
+  set misses 0
+  foreach entry [macro_clock_pins] {
+    lassign $entry iterm buffers
+    set pin_name [iterm_name $iterm]
+    set clock [get_name [lindex [get_property [get_pins $pin_name] clocks] 0]]
+    if {![dict exists $balanced $clock]} {
+      dict set balanced $clock [mean_clock_arrival $clock SS]
+    }
+    if {![dict exists $schedule [string map {\\ ""} $pin_name]]} continue
+    set entry_offset [dict get $schedule [string map {\\ ""} $pin_name]]
+    set offset [expr {[pin_arrival $pin_name SS] - [dict get $balanced $clock]}]
+    if {$resize && abs($offset - $entry_offset) > $eco_offset_tolerance} {
+      set names [lmap buffer $buffers { $buffer getName }]
+      unset_dont_touch [get_cells $names]
+      size_macro_clock $buffers $pin_name [expr {[dict get $balanced $clock] + $entry_offset}]
+      set_dont_touch [get_cells $names]
+    }
+    set now [expr {[pin_arrival $pin_name SS] - [dict get $balanced $clock]}]
+    if {abs($now - $entry_offset) > $eco_offset_tolerance} {
+      incr misses
+    }
+    puts [format "macro clock %s: entry %.1f, offset %.1f, now %.1f with %s" $pin_name $entry_offset $offset $now \
+      [join [lmap buffer $buffers { [$buffer getMaster] getName }] " and "]]
+  }
+  return $misses
+}
+macro_clock_offsets 1
 
 # TIMING REPAIR
 # A round repairs slew, capacitance, setup and hold, legalises the new and changed cells, and routes
 # again only the nets whose pins changed or moved. Those routes can come out longer than the
 # estimate that repair worked from (a wire that must pass a macro's strap stack), so the round
 # repeats, at most eco_rounds times, while the extracted wires still show a slew, capacitance,
-# setup or hold miss. Each round's figures are in the log.
+# setup or hold miss, or a macro clock pin off its entry. Each round's figures are in the log.
 proc eco_misses {} {
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
   set setup [worst_slack max]
   set hold [worst_slack min]
-  puts [format "eco misses: slew %d, capacitance %d, setup wns %.1f, hold wns %.1f" $slew $cap $setup $hold]
-  expr {$slew + $cap + ($setup < 0) + ($hold < 0)}
+  set offsets [macro_clock_offsets 0]
+  puts [format "eco misses: slew %d, capacitance %d, setup wns %.1f, hold wns %.1f, macro clock offsets %d" $slew $cap \
+    $setup $hold $offsets]
+  expr {$slew + $cap + ($setup < 0) + ($hold < 0) + $offsets}
 }
 
 proc eco_round {round} {
@@ -84,6 +140,7 @@ proc eco_round {round} {
       dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     global_route -start_incremental
+    macro_clock_offsets 1
   }
   repair_design
   repair_timing -setup -repair_tns 100 -few_cells
@@ -132,5 +189,10 @@ check_antennas -report_file $build_dir/eco_antenna.rpt
 eco_misses
 report_stage_summary
 report_shift_hold
+foreach name [dict keys $tree_arrival] {
+  set root [[driver_of_inst [$block findInst $name]] getNet]
+  puts [format "scan clock at %s: registers at %.1f ps in shift mode at SS, %.1f at FF" $name \
+    [mean_tree_arrival $root scan_clk shift_SS] [mean_tree_arrival $root scan_clk shift_FF]]
+}
 
 write_db $build_dir/10_eco.odb
