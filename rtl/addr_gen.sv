@@ -57,6 +57,7 @@ module addr_gen
 
   localparam int SLOTS = 1 << SLOT_W;
   localparam int NEAR = 8;
+  localparam int PAIR_BOUND = 8;
 
   // SLOT SEQUENCES
   logic [SLOT_W:0]  l1_seq;      // next slot to hand out
@@ -82,6 +83,7 @@ module addr_gen
   logic [LA-1:0]    tail_line;
   logic [SLOT_W-1:0] tail_slot;
   logic             l1_free;
+  logic             l1_hold;
   logic             s1_take;
   logic             accept;
   logic [WA:0]      pair_word;
@@ -89,7 +91,7 @@ module addr_gen
 
   assign l1_free = !l1_in_valid || l1_in_ready;
   assign s1_take = s1_valid && l1_free && !tail_valid;
-  assign fv_ready = slot_free && (!s1_valid || s1_take);
+  assign fv_ready = slot_free && !l1_hold && (!s1_valid || s1_take);
   assign accept = fv_valid && fv_ready;
   assign pair_word = {1'b0, cq_rpbase[fv_cmd]} + {1'b0, fv_id};
 
@@ -258,6 +260,32 @@ module addr_gen
       if (buffer_go) begin
         buffer_valid[rd_entry] <= 1'b0;
       end
+    end
+  end
+
+  // WAITING PAIRS
+  // Level 1 takes no vertex while PAIR_BOUND pairs wait in the buffer or the table and the pair for rd_seq is one
+  // of them. The lead over rd_seq then stays close to the vertices in flight, so that arriving pairs fall within
+  // the buffer. Pairs waiting behind a late pair do not hold level 1, because that would only starve the
+  // generator a round trip later.
+  logic [SLOT_W:0]  pairs_waiting;
+  logic [SLOT_W:0]  waiting_next;
+  logic             pair_kept;
+  logic             pair_taken;
+  logic             rd_waiting;
+
+  assign pair_kept = pair_valid && !bypass;
+  assign pair_taken = read_go || buffer_go;
+  assign waiting_next = pairs_waiting + {{SLOT_W{1'b0}}, pair_kept} - {{SLOT_W{1'b0}}, pair_taken};
+  assign rd_waiting = buffer_valid[rd_entry] || rd_done;
+
+  always_ff @(posedge clk) begin
+    if (pipe_rst) begin
+      pairs_waiting <= '0;
+      l1_hold <= 1'b0;
+    end else begin
+      pairs_waiting <= waiting_next;
+      l1_hold <= (waiting_next >= (SLOT_W + 1)'(PAIR_BOUND)) && rd_waiting;
     end
   end
 
@@ -567,5 +595,16 @@ module addr_gen
                     || (chunk_go && !list_end && (&c_line));
     end
   end
+
+`ifndef SYNTHESIS
+  // WAITING COUNT CHECK
+  always_ff @(posedge clk) begin
+    if (!pipe_rst) begin
+      assert (pairs_waiting == (SLOT_W + 1)'($countones(buffer_valid) + $countones(slot_done)))
+        else $fatal(1, "%0d pairs counted as waiting, %0d in the buffer and table", pairs_waiting,
+                    $countones(buffer_valid) + $countones(slot_done));
+    end
+  end
+`endif
 
 endmodule
