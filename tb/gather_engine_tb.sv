@@ -1928,6 +1928,7 @@ module gather_engine_tb;
   bit          l1_full = 1'b0;
   bit          l2_full = 1'b0;
 
+`ifdef BENCH_PROBES
   always @(negedge core_clk) begin
     if (watch_windows) begin
       if ($countones(dut.u_window_l1.valid_q) > l1_most)
@@ -1938,8 +1939,10 @@ module gather_engine_tb;
       l2_full |= (&dut.u_window_l2.valid_q) === 1'b1;
     end
   end
+`endif
 
   task automatic test_fill();
+`ifdef BENCH_PROBES
     bit [127:0] word;
     longint     total;
     longint     base;
@@ -1994,6 +1997,9 @@ module gather_engine_tb;
     if (!l2_full)
       fail($sformatf("level-2 window never had all %0d entries valid at once", depth));
     check_idle_registers();
+`else
+    fail("fill: the window probes are only in the bench's own build (BENCH_PROBES)");
+`endif
   endtask
 
   // DEPENDENT LOOP
@@ -2004,6 +2010,7 @@ module gather_engine_tb;
   longint      loop_earlier_read = -1;
   int          loop_cycles = -1;
 
+`ifdef BENCH_PROBES
   always @(negedge core_clk) begin
     loop_clock++;
     if (loop_armed) begin
@@ -2016,6 +2023,7 @@ module gather_engine_tb;
       end
     end
   end
+`endif
 
   // One vertex on an idle engine, its pair starting in word `position` of the row-pointer line. A straddled pair
   // (word 7) has its lines returned `spacing` mem_clk cycles apart, or the first one `apart` ns ahead of the other,
@@ -2074,6 +2082,7 @@ module gather_engine_tb;
   endtask
 
   task automatic test_loop();
+`ifdef BENCH_PROBES
     int    cycles;
     int    gap;
     int    aligned;
@@ -2131,6 +2140,9 @@ module gather_engine_tb;
     if (straddled > 5)
       fail($sformatf("dependent loop of a straddled pair takes %0d cycles, more than 5", straddled));
     check_idle_registers();
+`else
+    fail("loop: the level-2 window and regfile probes are only in the bench's own build (BENCH_PROBES)");
+`endif
   endtask
 
   // LINES IN FLIGHT
@@ -2510,6 +2522,42 @@ module gather_engine_tb;
     check_idle_registers();
   endtask
 
+  // TEST LISTS
+  // A run may name several tests, separated by commas, run one after another without a reset between them.
+  function automatic void split_tests(input string list, output string tests[$]);
+    int start;
+    tests.delete();
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  task automatic default_settings();
+    mem_latency_ps = 60000;
+    mem_jitter_ps = 0;
+    mem_reorder = 4;
+    mem_req_ready_pct = 100;
+    mem_req_limit = 64;
+    mem_rsp_gap_pct = 0;
+    mem_beat_gap_pct = 0;
+    mem_rsp_hold = 1'b0;
+    mem_hold_region = 1'b0;
+    mem_hold_from = '0;
+    mem_hold_to = '1;
+    mem_rsp_spacing = 0;
+    mem_batch = 0;
+    mem_batch_order = 0;
+    mem_inject_at = -1;
+    mem_inject_modes = '0;
+    nbr_ready_pct = 100;
+    nbr_hold_low = 1'b0;
+    cmd_gap_pct = 0;
+    cfg_ack_limit = 2000;
+  endtask
+
   // MAIN
   initial begin
     real core_high;
@@ -2520,6 +2568,7 @@ module gather_engine_tb;
     real reset_ns;
     longint core_ps;
     longint mem_ps;
+    string  tests[$];
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2542,15 +2591,18 @@ module gather_engine_tb;
     mem_low = real'(mem_ps - mem_ps / 2) / 1000.0;
     cfg_period_ns = 10.0 * period_ns;
     cfg_half = cfg_period_ns / 2.0;
-    case (test_name)
-      "workload": watchdog_ns = 60000.0;
-      "random":   watchdog_ns = 200000.0;
-      "regs":     watchdog_ns = 150000.0;
-      "reset_edge": watchdog_ns = 600000.0;
-      "reissue":  watchdog_ns = 400000.0;
-      "merge":    watchdog_ns = 400000.0;
-      default:    watchdog_ns = 150000.0;
-    endcase
+    split_tests(test_name, tests);
+    watchdog_ns = 0.0;
+    foreach (tests[i])
+      case (tests[i])
+        "workload":   watchdog_ns += 60000.0;
+        "random":     watchdog_ns += 200000.0;
+        "regs":       watchdog_ns += 150000.0;
+        "reset_edge": watchdog_ns += 600000.0;
+        "reissue":    watchdog_ns += 400000.0;
+        "merge":      watchdog_ns += 400000.0;
+        default:      watchdog_ns += 150000.0;
+      endcase
     $display("test %s, seed %0d, core clock %0.3f ns, memory clock %0.3f ns, register clock %0.3f ns", test_name, seed,
              core_high + core_low, mem_high + mem_low, cfg_period_ns);
 
@@ -2601,8 +2653,8 @@ module gather_engine_tb;
     join_none
 
     // POWER-ON RESET
-    // Every reset is held at its minimum in the reset run, longer elsewhere.
-    reset_ns = (test_name == "reset_min") ? 6.0 * cfg_period_ns : 10.0 * cfg_period_ns;
+    // Every reset is held at its minimum in a run that starts with reset_min, longer elsewhere.
+    reset_ns = (tests[0] == "reset_min") ? 6.0 * cfg_period_ns : 10.0 * cfg_period_ns;
     #(reset_ns);
     core_rst_n = 1'b1;
     mem_rst_n = 1'b1;
@@ -2614,27 +2666,33 @@ module gather_engine_tb;
     sb.err_certain = '0;
     sb.err_possible = '0;
 
-    case (test_name)
-      "workload":   test_workload();
-      "random":     test_random();
-      "corner":     test_corner();
-      "reset_core": test_reset_core();
-      "reset_mem":  test_reset_mem();
-      "reset_cfg":  test_reset_cfg();
-      "reset_min":  test_reset_min();
-      "errors":     test_errors();
-      "regs":       test_regs();
-      "sparse":     test_sparse();
-      "order":      test_order();
-      "shared":     test_shared();
-      "fill":       test_fill();
-      "loop":       test_loop();
-      "reset_edge": test_reset_edge();
-      "reissue":    test_reissue();
-      "merge":      test_merge();
-      "degree2":    test_degree2();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        default_settings();
+        $display("test %s", tests[i]);
+      end
+      case (tests[i])
+        "workload":   test_workload();
+        "random":     test_random();
+        "corner":     test_corner();
+        "reset_core": test_reset_core();
+        "reset_mem":  test_reset_mem();
+        "reset_cfg":  test_reset_cfg();
+        "reset_min":  test_reset_min();
+        "errors":     test_errors();
+        "regs":       test_regs();
+        "sparse":     test_sparse();
+        "order":      test_order();
+        "shared":     test_shared();
+        "fill":       test_fill();
+        "loop":       test_loop();
+        "reset_edge": test_reset_edge();
+        "reissue":    test_reissue();
+        "merge":      test_merge();
+        "degree2":    test_degree2();
+        default:      fail($sformatf("unknown test %s", tests[i]));
+      endcase
+    end
     finish_run();
   end
 
