@@ -10,10 +10,14 @@ BENCH_TB     := tb/ref_model.sv tb/mem_model.sv tb/gather_engine_tb.sv
 BENCH_FILES  := $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_TB)
 BENCH_DIR    := build/tb
 
-# Runs are separated by semicolons. The core clock period goes last, as at sign-off.
-BENCH_RUNS   := +test=workload;+test=random +seed=1;+test=random +seed=2;+test=corner;+test=reset_core;\
-+test=reset_mem;+test=reset_cfg;+test=reset_min;+test=errors;+test=regs;+test=sparse;+test=order;\
-+test=shared +seed=1;+test=shared +seed=2;+test=fill;+test=loop;+test=reset_edge;+test=reissue;+test=merge;+test=degree2
+# Probes inside the design, for the fill and loop runs. Sign-off builds the bench without them.
+BENCH_DEFINES := +define+BENCH_PROBES
+
+# Runs are separated by semicolons. The core clock period goes last, as at sign-off. The first twelve are the
+# sign-off runs, fill and loop need the probes, and the shared runs on their own draw other lists than in random.
+BENCH_RUNS   := +test=workload;+test=random,shared +seed=1;+test=random,shared +seed=2;+test=corner;\
++test=reset_core;+test=reset_mem,reset_cfg;+test=reset_min,reset_edge;+test=errors;+test=regs;\
++test=sparse,degree2;+test=order;+test=reissue,merge;+test=fill;+test=loop;+test=shared +seed=1;+test=shared +seed=2
 BENCH_PERIOD := +period_ns=1.0
 
 # Verilator's own report lines start with "- " and are skipped when the last line is judged.
@@ -38,9 +42,9 @@ define bench_loop
 endef
 
 # VERILATOR, TWO-STATE
-$(BENCH_DIR)/verilator/sim: $(BENCH_FILES)
+$(BENCH_DIR)/verilator/sim: $(BENCH_FILES) tools/sim.mk
 	@mkdir -p $(BENCH_DIR)/verilator
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 3 \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 3 $(BENCH_DEFINES) \
 	  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS '-j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1' \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator -o sim $(BENCH_FILES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
 	  || (tail -n 30 $(BENCH_DIR)/verilator/build.log; false)
@@ -50,6 +54,6 @@ bench-verilator: $(BENCH_DIR)/verilator/sim
 
 # POPPY, FOUR-STATE
 bench:
-	$(call bench_loop,poppy sim --timescale 1ns/1ps --threads 1 --top $(BENCH_TOP) $(BENCH_FILES),$(BENCH_DIR)/poppy/runs)
+	$(call bench_loop,poppy sim --timescale 1ns/1ps --threads 1 $(BENCH_DEFINES) --top $(BENCH_TOP) $(BENCH_FILES),$(BENCH_DIR)/poppy/runs)
 
 .PHONY: bench bench-verilator
