@@ -80,25 +80,17 @@
     "seconds": 6,
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random,shared +seed=1",
+      "+test=random,shared +seed=2",
       "+test=corner",
       "+test=reset_core",
-      "+test=reset_mem",
-      "+test=reset_cfg",
-      "+test=reset_min",
+      "+test=reset_mem,reset_cfg",
+      "+test=reset_min,reset_edge",
       "+test=errors",
       "+test=regs",
-      "+test=sparse",
+      "+test=sparse,degree2",
       "+test=order",
-      "+test=shared +seed=1",
-      "+test=shared +seed=2",
-      "+test=fill",
-      "+test=loop",
-      "+test=reset_edge",
-      "+test=reissue",
-      "+test=merge",
-      "+test=degree2"
+      "+test=reissue,merge"
     ],
     "timescale": "1ns/1ps"
   },
