@@ -74,3 +74,9 @@ model = ["tb/macros/fakeregfile_32x46.v"]
 what = "unread_input"
 names = ["cmd_data[127]"]
 reason = "bit 127 of the command word is reserved and ignored"
+
+# Lists of degree 2 need one vertex a cycle at two elements a cycle; the vertex path carries about
+# 0.89, so the specification states 1.78 as this workload's floor.
+[[goal]]
+figure = "bench_degree2_elements_per_cycle"
+min = 1.78
