@@ -329,3 +329,156 @@ proc inputs_of {inst pin_name} {
   }
   return $pins
 }
+
+# MACRO CROSSINGS
+proc macro_boxes {} {
+  global macro_box_list
+  if {![info exists macro_box_list]} {
+    set macro_box_list {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_box_list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $macro_box_list
+}
+
+# Length of a horizontal or vertical segment that lies over macros, in dbu.
+proc covered_length {x1 y1 x2 y2} {
+  set length 0
+  foreach box [macro_boxes] {
+    lassign $box left bottom right top
+    if {$y1 == $y2} {
+      if {$y1 <= $bottom || $y1 >= $top} continue
+      set low [expr {max(min($x1, $x2), $left)}]
+      set high [expr {min(max($x1, $x2), $right)}]
+    } else {
+      if {$x1 <= $left || $x1 >= $right} continue
+      set low [expr {max(min($y1, $y2), $bottom)}]
+      set high [expr {min(max($y1, $y2), $top)}]
+    }
+    if {$high > $low} {
+      incr length [expr {$high - $low}]
+    }
+  }
+  return $length
+}
+
+# Wire over macros between two points, on the better of the two L-shaped routes, in dbu.
+proc crossing {from to} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  expr {min([covered_length $x1 $y1 $x2 $y1] + [covered_length $x2 $y1 $x2 $y2],
+            [covered_length $x1 $y1 $x1 $y2] + [covered_length $x1 $y2 $x2 $y2])}
+}
+
+proc manhattan {from to} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  expr {abs($x1 - $x2) + abs($y1 - $y2)}
+}
+
+proc is_tree_buffer {inst} {
+  set master [$inst getMaster]
+  expr {![$master isBlock] && [regexp {^(BUF|INV|CKINV)} [$master getName]]}
+}
+
+# Input pins of the tree buffers that a net drives.
+proc buffer_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_tree_buffer [$iterm getInst]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Nets of the tree below a net, level by level, with the net itself alone at level 0.
+proc tree_levels {net} {
+  set levels [list [list $net]]
+  while {1} {
+    set next {}
+    foreach current [lindex $levels end] {
+      foreach iterm [buffer_loads $current] {
+        set output [driver_of_inst [$iterm getInst]]
+        if {[$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+    if {![llength $next]} break
+    lappend levels $next
+  }
+  return $levels
+}
+
+# Wire length and wire over macros, the latter weighted, for a buffer at a place.
+proc crossing_cost {place input_from loads} {
+  global crossing_weight
+  set cost [expr {[manhattan $input_from $place] + $crossing_weight * [crossing $input_from $place]}]
+  foreach load $loads {
+    set cost [expr {$cost + [manhattan $place $load] + $crossing_weight * [crossing $place $load]}]
+  }
+  return $cost
+}
+
+# Tree nets that cross macros are mended in two steps. A buffer that lies across a macro from its
+# driver moves to a net of the same level whose driver reaches it without crossing and lies at most
+# a half farther away, so every register keeps its number of stages. A trunk buffer whose wires
+# still cross a macro then moves beside its own driver, where that costs less wire and crossing.
+proc mend_macro_crossings {root} {
+  global macro_crossing
+  set limit [ord::microns_to_dbu $macro_crossing]
+  set moved 0
+  set levels [tree_levels $root]
+  foreach level $levels {
+    foreach net $level {
+      set here [location_of [driver_of $net]]
+      foreach iterm [buffer_loads $net] {
+        set place [location_of $iterm]
+        if {[crossing $here $place] <= $limit} continue
+        set reach [expr {1.5 * [manhattan $here $place]}]
+        set best ""
+        foreach other $level {
+          if {$other eq $net || [string match macro_* [[[driver_of $other] getInst] getName]]} continue
+          set there [location_of [driver_of $other]]
+          if {[crossing $there $place] > $limit || [manhattan $there $place] > $reach} continue
+          if {$best eq "" || [manhattan $there $place] < $best_gap} {
+            set best $other
+            set best_gap [manhattan $there $place]
+          }
+        }
+        if {$best eq ""} continue
+        $iterm disconnect
+        $iterm connect $best
+        puts [format "tree buffer %s moved from %s to %s, %.1f um over macros before" [[$iterm getInst] getName] \
+          [$net getName] [$best getName] [ord::dbu_to_microns [crossing $here $place]]]
+        incr moved
+      }
+    }
+  }
+
+  foreach level [lrange $levels 1 end] {
+    foreach net $level {
+      set loads [lmap iterm [buffer_loads $net] { location_of $iterm }]
+      if {![llength $loads]} continue
+      set buffer [[driver_of $net] getInst]
+      set from [location_of [driver_of [[buffer_input $buffer] getNet]]]
+      set here [location_of [driver_of $net]]
+      set over [crossing $here $from]
+      foreach load $loads {
+        set over [expr {$over + [crossing $here $load]}]
+      }
+      if {$over <= $limit || [crossing_cost $from $from $loads] >= [crossing_cost $here $from $loads]} continue
+      $buffer setPlacementStatus PLACED
+      $buffer setLocation {*}$from
+      puts [format "tree buffer %s moved beside its driver, %.1f um over macros before" [$buffer getName] \
+        [ord::dbu_to_microns $over]]
+      incr moved
+    }
+  }
+  return $moved
+}

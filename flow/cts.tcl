@@ -80,6 +80,19 @@ clock_tree_synthesis -clk_nets [dict keys $clock_of_root] -buf_list $clock_buffe
   -root_buf $clock_root_buffer -max_skew $clock_skew_aim -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# MACRO CROSSINGS
+# The tree builder places its buffers as if wires ran straight over the macros, and placement
+# estimates them so. Over the ROB column they cannot: the macros take M4 and their grid most of M6
+# and M7, so the router takes such a net round the column or through the gaps between its banks.
+set macro_crossing 10.0             ;# um of a tree wire over macros that calls for a move
+set crossing_weight 3.0             ;# a um over macros counts as this many um of wire
+set crossings 0
+foreach root [dict keys $clock_of_root] {
+  incr crossings [mend_macro_crossings [$block findNet $root]]
+}
+puts "$crossings tree buffers moved off macro crossings"
+detailed_placement
+
 # TRUNK RULE
 # Nets of the tree that reach no register carry the trunk, and get double width and spacing.
 create_ndr -name clock_trunk -width *2 -spacing *2
