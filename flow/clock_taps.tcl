@@ -432,6 +432,7 @@ proc crossing_cost {place input_from loads} {
 proc mend_macro_crossings {root} {
   global macro_crossing
   set limit [ord::microns_to_dbu $macro_crossing]
+  set load_length [ord::microns_to_dbu 8.0]
   set moved 0
   set levels [tree_levels $root]
   foreach level $levels {
@@ -446,9 +447,10 @@ proc mend_macro_crossings {root} {
           if {$other eq $net || [string match macro_* [[[driver_of $other] getInst] getName]]} continue
           set there [location_of [driver_of $other]]
           if {[crossing $there $place] > $limit || [manhattan $there $place] > $reach} continue
-          if {$best eq "" || [manhattan $there $place] < $best_gap} {
+          set cost [expr {[manhattan $there $place] + $load_length * [llength [buffer_loads $other]]}]
+          if {$best eq "" || $cost < $best_cost} {
             set best $other
-            set best_gap [manhattan $there $place]
+            set best_cost $cost
           }
         }
         if {$best eq ""} continue
