@@ -26,6 +26,7 @@ first whole run     all checks               signoff_whole       +3.6   0    +1.
 final whole run     all checks, OPEN         signoff_final       +3.6   0    +9.1         0         0    60%   commit 933bead        
 sixth route         GDS after ECO            route_schedule      +29.2  0    +10.4        0         0    60%   commit d275112        
 seventh route       GDS after ECO            route_branches      +47.8  0    +11.8        0         0    60%   commit a8e9a4a        
+eighth route        GDS after ECO            route_crossings     +24.7  0    +10.4        0         0    70%   commit 0d30268        
 ==================  =======================  ==================  =====  ===  ===========  ========  ===  ====  ========================
 
 The first synthesis, with 32-entry sort windows, was placed before the windows were cut to 16
@@ -35,7 +36,8 @@ was made, and the frozen outline of 6591003 rebuilds the same die. The fifth rou
 working tree from which commit 686ed99 was made, and its ECO stage again at commit 933bead; the
 whole sign-off runs judged those two layouts. The sixth route ran three times, and its row gives
 the third, the flow of commit d275112. The seventh route's row gives its second run, the flow of
-commit a8e9a4a, which a repeat in a clean build folder matched. ``runs/signoff.csv`` holds the
+commit a8e9a4a, which a repeat in a clean build folder matched. The eighth route is the first on the
+revised netlist, and its row gives the third run, the flow of commit 0d30268. ``runs/signoff.csv`` holds the
 figures that the final whole run recorded (written by the sign-off command's --record).
 
 Two records read the final layout of the fifth route (the layout of ``signoff_final``) without
