@@ -97,6 +97,12 @@ Open
 * Insertion is 343.8 ps, 3.8 ps over the 340 ps aim. The latest registers now hang under
   ``clkbuf_4_2_0``, which moved to ``clknet_3_1_0``. That net carries four trunk buffers and ten
   macro clock branches and took 25.7 ps of routed wire against 15.7 estimated.
+* A fourth run moved only leaf buffers to other nets, so that ``clkbuf_4_2_0`` stayed on
+  ``clknet_3_0_0`` and ``clkbuf_3_0_0`` moved beside ``clkbuf_2_0_0``, south of the banks. It gave
+  327.9 ps of insertion, 23.7 ps of skew, setup +18.3 ps and hold +10.1 ps after the ECO, but the
+  address generator's tables lost their early trunk net within reach and came out at +2.1 and
+  -3.4 ps against entries of -29.4 and -29.8, so the offset check would fail. It is not committed.
+  A schedule derived on that tree would hold the tables to their new reach, and is the next step.
 * Every trunk wire is laid at the default width (``TAPER`` on each segment of the DEF). The trunk
   rule's double width is not among the widths that the width tables of M4 to M7 allow, so the
   router tapers the whole net. The placement estimate may still price the double width, which would
