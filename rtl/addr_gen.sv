@@ -607,8 +607,9 @@ module addr_gen
 
 `ifndef SYNTHESIS
   // WAITING COUNT CHECK
+  // The count stays unknown after a memory reset alone while the command side has never been reset.
   always_ff @(posedge clk) begin
-    if (!pipe_rst) begin
+    if (!pipe_rst && !$isunknown(pairs_waiting)) begin
       assert (pairs_waiting == (SLOT_W + 1)'($countones(buffer_valid) + $countones(slot_done)))
         else $fatal(1, "%0d pairs counted as waiting, %0d in the buffer and table", pairs_waiting,
                     $countones(buffer_valid) + $countones(slot_done));
