@@ -93,7 +93,7 @@ runs report the figure and fail.
    * - SR-4
      - Consecutive vertices of degree 3 need 0.67 vertices a cycle, more than a 48-entry frontier buffer and single-port descriptor tables give.
      - medium
-     - Fixed for the buffer, now 128 entries. Still open for the level-2 table (see MR-3). The pair buffer serves pairs within eight slots of the generator, but on a long command level 1 runs about 200 slots ahead and most vertices cost a table write and a read. The short-list run measures 1.219 elements a cycle.
+     - Fixed for the buffer, now 128 entries. The level-2 table is relieved by the pair buffer and the level-1 hold (see MR-3); the short-list run measures 1.331 elements a cycle, below 2.0, and stays open.
      - +test=sparse
    * - SR-5
      - A register access performed just before a core reset is acknowledged after it, with its effect lost.
@@ -113,8 +113,8 @@ runs report the figure and fail.
    * - MR-3
      - Level 1 runs up to 255 slots ahead of level 2 on a long command. Pairs arrive far ahead of rd_seq, miss the eight-entry pair buffer, and each costs a level-2 table write and read on one port, which caps degree-3 lists at 1.5 elements a cycle.
      - high
-     - Open in this revision. The short-list run, 4,096 consecutive vertices of degree 3, measures 1.219 elements a cycle at about 4.5 useful indices per line, with level 1 about 200 slots ahead.
-     - +test=sparse (short-list run), which fails at 1.219
+     - Level 1 takes no vertex while eight completed pairs wait and the generator's next pair is among them. The lead fell from about 195 to 85 slots and the table from 1.9 to 0.8 accesses a vertex. The rate rose from 1.219 to 1.331 elements a cycle and stays below 2.0 for a cause not yet established (run record short-list rate). Open.
+     - +test=sparse (short-list run), goal bench_short_elements_per_cycle, 1.331
    * - MR-4
      - A straddled pair whose second line is read two cycles after the first. The first half is written by the pair stage in the C0 cycle of the second, so a read ahead in C0 finds no flag, forwarding covered only halves written after C0, and the pair takes 6 cycles.
      - medium
@@ -124,4 +124,4 @@ runs report the figure and fail.
      - Lists of degree 2 with adjacent vertices meet four useful indices per line but need 1.0 vertices a cycle, above the vertex path's 0.89. A straddled pair in every eight vertices costs a ninth level-1 request and pair-stage cycle, and the frontier buffer carries 0.94.
      - medium
      - None. The vertex path carries about 0.89 vertices a cycle, so 2.0 elements a cycle needs a mean degree of at least 2.25, and such lists are limited to about 1.78. This is listed as a limit of the design.
-     - +test=degree2, which measures 0.834 elements a cycle against the ceiling of 1.78 and fails, a miss
+     - +test=sparse (degree-2 run), goal bench_degree2_elements_per_cycle, 0.924 against the ceiling of 1.78, a miss

@@ -152,13 +152,17 @@ while most requests of a line merge by continuation, in the window or into the
 last waiter of their level, because a request that attaches as a waiter of its
 own costs a take at issue and a cycle at extraction for each beat it uses.
 
-The level-2 table does not carry it. A pair for one of the eight slots from
-rd_seq on goes into the pair buffer and costs no table access, but on a long
-command level 1 runs about 200 slots ahead of level 2, so most pairs arrive
-far ahead of the generator. Each of them is written into the table and read
-back through its single port, which holds such lists to about 0.5 vertices, or
-1.5 elements, per cycle. The short-list run of ``+test=sparse`` measures the
-whole chain.
+The level-2 table carries it only while most pairs land in the pair buffer. A
+pair for one of the eight slots from rd_seq on goes into the buffer and costs
+no table access. A pair further ahead is written into the table and read back
+through its single port, and at one write and one read per vertex the table
+holds such lists to about 0.5 vertices, or 1.5 elements, per cycle. Level 1
+would otherwise run up to 255 slots ahead of level 2 on a long command, so
+level 1 takes no vertex while eight completed pairs wait in the buffer or the
+table and the pair for rd_seq is one of them (Level 2). Its lead then settles
+near the vertices in flight, about 85 slots in the short-list run, and the
+table takes about 0.8 accesses per vertex there. The short-list run of
+``+test=sparse`` measures the whole chain.
 
 The vertex path sets a ceiling for small degrees. The level-1 generator and
 the pair stage carry about 0.89 vertices per cycle, because one pair in eight
@@ -202,21 +206,22 @@ vertices of degree 3 and 2 with adjacent lists.
 Run                      Figure                             Limit  Measured
 =======================  =================================  =====  ========
 ``+test=workload``       ``elements_per_cycle``             2.0    2.000
-``+test=workload``       ``useful_indices_per_line``        4.0    3.815
+``+test=workload``       ``useful_indices_per_line``        4.0    3.859
 ``+test=workload``       fill latency, core cycles                 254
 ``+test=sparse``, run 1  ``sparse_elements_per_cycle``      2.0    2.000
-``+test=sparse``, run 2  ``short_elements_per_cycle``       2.0    1.219
+``+test=sparse``, run 2  ``short_elements_per_cycle``       2.0    1.331
 ``+test=sparse``, run 2  ``short_useful_indices_per_line``         about 4.5
-``+test=degree2``        ``degree2_elements_per_cycle``     1.78   0.834
+``+test=degree2``        ``degree2_elements_per_cycle``     1.78   0.924
 ``+test=loop``           ``loop_cycles_aligned``            5      5
 ``+test=loop``           ``loop_cycles_straddled``          5      5
 =======================  =================================  =====  ========
 
-The short-list and degree-2 runs fail. The short-list run is limited by the
-level-2 table as derived above, and it stays below 1.5 because a table read
-waits for a cycle without a write and the pairs arrive in bursts. The degree-2
-run reaches less than half of its ceiling. Both are open (Design review, MR-3
-and MR-5).
+The short-list and degree-2 rates miss their floors. Three attempts at the
+short-list rate are recorded in the run records (short-list rate); after the
+level-1 hold the table is no longer the first limit, and what limits the rate
+now is not established. The degree-2 run reaches about half of its ceiling.
+Both are open (Design review, SR-4, MR-3 and MR-5) and are judged as goals at
+sign-off.
 
 Units
 =====
@@ -276,6 +281,18 @@ pair that went into the table is read once done is set and the table is not
 being written in that cycle. Pairs that arrive near slot order therefore never
 touch the table. A pair that arrives further ahead costs a write and a read,
 which is the limit of short lists on a long command (see Rates).
+
+A counter follows the pairs that wait in the buffer or the table: an arrival
+that is not bypassed adds one, and a take from the buffer or the table
+removes one. Level 1 takes no vertex while the count is at least eight and
+the pair for rd_seq is among the waiting ones. The hold reaches the vertex
+input through a flop, so it does not lengthen the dependent loop. It cannot
+deadlock, because it holds only while the generator has its next pair in
+hand, and neither the ROB nor the level-2 window waits for level 1. Eight is
+the most that keeps an in-order arrival within the buffer, and one row-pointer
+line can deliver eight pairs in consecutive cycles, so a lower bound would
+hold level 1 on ordinary bursts. A simulation check compares the count with
+the buffer's and the table's flags.
 
 From a pair the generator forms the column word cbase + start and the degree
 end - start. A pair from the table or the pair buffer enters a read register
