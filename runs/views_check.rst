@@ -4,7 +4,9 @@ Hand-off views, read back
 
 ``make views`` and then ``make views-check`` on the fifth route's final layout (ECO of commit
 ``933bead``, database sha256 ``e350693f684e``, the layout of ``signoff_final``), with four
-threads.
+threads. Both were run again on the layout of the revised RTL (database sha256 ``a0375ae231ec``,
+140,383 cells): the netlist's 37 ports (681 bits) match the LEF and both models, and both modes
+read back with a checked path at every port they time.
 
 Cause
 -----
