@@ -15,9 +15,10 @@ BENCH_DEFINES := +define+BENCH_PROBES
 
 # Runs are separated by semicolons. The core clock period goes last, as at sign-off. The first twelve are the
 # sign-off runs, fill and loop need the probes, and the shared runs on their own draw other lists than in random.
+# Sign-off runs sparse,degree2 without +floors and judges its two rates as goals, so only this list fails on them.
 BENCH_RUNS   := +test=workload;+test=random,shared +seed=1;+test=random,shared +seed=2;+test=corner;\
 +test=reset_core;+test=reset_mem,reset_cfg;+test=reset_min,reset_edge;+test=errors;+test=regs;\
-+test=sparse,degree2;+test=order;+test=reissue,merge;+test=fill;+test=loop;+test=shared +seed=1;+test=shared +seed=2
++test=sparse,degree2 +floors;+test=order;+test=reissue,merge;+test=fill;+test=loop;+test=shared +seed=1;+test=shared +seed=2
 BENCH_PERIOD := +period_ns=1.0
 
 # Verilator's own report lines start with "- " and are skipped when the last line is judged.
