@@ -2526,6 +2526,31 @@ module gather_engine_tb;
     if (requests_for(row, start) != 1)
       fail($sformatf("seventeen requests for one line held in flight after a core reset: fetched %0d times, expected once",
                      requests_for(row, start)));
+
+    // column line held in flight and met again by later commands, with the same or other words of it
+    for (int k = 0; k < 4; k++) begin
+      label = $sformatf("column line in flight, case %0d", k);
+      mem_latency_ps = (k % 2) ? 30000 : 0;
+      degrees = '{3, 3, 2, 4};
+      placed_graph(degrees, rng_test.range(0, 7), 0, rpbase, cbase);
+      second = 34'(cbase >> 3);
+      mem_hold_from = second;
+      mem_hold_to = second;
+      mem_hold_region = 1'b1;
+      start = request_log.size();
+      cmd_queue.push_back(make_command(frontier_at('{64'd1}, rng_test.range(0, 7)), rpbase, cbase, 1));
+      wait_requested(second, start, label);
+      wait_ns(200.0);
+      ids = (k < 2) ? '{64'd0, 64'd2} : '{64'd1, 64'd0, 64'd1};
+      cmd_queue.push_back(make_command(frontier_at(ids, rng_test.range(0, 7)), rpbase, cbase, ids.size()));
+      cmd_queue.push_back(make_command(frontier_at('{64'd2, 64'd1}, rng_test.range(0, 7)), rpbase, cbase, 2));
+      wait_ns(800.0);
+      mem_hold_region = 1'b0;
+      mem_hold_to = '1;
+      wait_idle(20000.0, label);
+      if (requests_for(second, start) != 1)
+        fail($sformatf("%s: column line fetched %0d times, expected once", label, requests_for(second, start)));
+    end
     mem_latency_ps = 60000;
     check_idle_registers();
   endtask
