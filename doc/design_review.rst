@@ -124,4 +124,4 @@ runs report the figure and fail.
      - Lists of degree 2 with adjacent vertices meet four useful indices per line but need 1.0 vertices a cycle, above the vertex path's 0.89. A straddled pair in every eight vertices costs a ninth level-1 request and pair-stage cycle, and the frontier buffer carries 0.94.
      - medium
      - None. The vertex path carries about 0.89 vertices a cycle, so 2.0 elements a cycle needs a mean degree of at least 2.25, and such lists are limited to about 1.78. This is listed as a limit of the design.
-     - +test=sparse (degree-2 run), goal bench_degree2_elements_per_cycle, 0.924 against the ceiling of 1.78, a miss
+     - +test=sparse (degree-2 run), goal bench_degree2_elements_per_cycle, 0.961 against the ceiling of 1.78, a miss

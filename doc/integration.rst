@@ -6,9 +6,9 @@ memory channel. Each copy is a hard block of 214.218 by 195.210 um with 19
 SRAM and register-file macros, timed at SS and FF. These notes give what the
 top needs to place, clock, power and test it. Figures from a layout name the
 run they came from (see the run table under ``runs/``). The current figures
-are from the fifth route with its ECO at commit ``933bead``, judged by the
-final whole sign-off run (``signoff_final``), and the block will be routed
-again from revised RTL.
+are from the eighth route (``route_crossings``), the first layout of the
+revised RTL, and from the sign-off of that layout by groups
+(``signoff_revision``).
 
 Placement and pins
 ------------------
@@ -38,14 +38,13 @@ it. The block's tree is built to at most 350 ps of insertion from that port,
 and the neighbours' trees are balanced to the mean arrival at the block's
 core_clk registers, which is also where every port budget counts from.
 
-============================================  ========  ========  =============
-Figure (fifth route)                          SS        FF        Run
-============================================  ========  ========  =============
-core_clk mean arrival, sign-off's extraction  299.7 ps  --        signoff_final
-core_clk mean arrival, own extraction         296.4 ps  197.8 ps  views_check
-core_clk insertion, latest register           344.1 ps  232.5 ps  views_check
-core_clk skew over the registers              35.4 ps   28.6 ps   views_check
-============================================  ========  ========  =============
+============================================  ========  ========  ================
+Figure (eighth route)                         SS        FF        Run
+============================================  ========  ========  ================
+core_clk mean arrival, own extraction         295.4 ps  201.4 ps  route_crossings
+core_clk insertion, latest register           343.8 ps  240.2 ps  route_crossings
+core_clk skew over the registers              39.3 ps   31.4 ps   route_crossings
+============================================  ========  ========  ================
 
 The timing models carry this insertion on each clock pin, so a top-level
 timer sees it without a latency of its own. mem_clk and cfg_clk are
@@ -169,17 +168,17 @@ number of flops delivers its bits inverted.
 =====  ========  ======  ========
 Chain  Domain    Flops   Inverted
 =====  ========  ======  ========
-0      core_clk  3,611   yes
-1      core_clk  3,610   no
-2      core_clk  3,610   no
-3      core_clk  3,611   yes
-4      core_clk  3,610   no
-5      core_clk  3,610   no
+0      core_clk  4,389   yes
+1      core_clk  4,389   yes
+2      core_clk  4,389   yes
+3      core_clk  4,389   yes
+4      core_clk  4,389   yes
+5      core_clk  4,389   yes
 6      mem_clk   716     no
 7      cfg_clk   127     yes
 =====  ========  ======  ========
 
-The lengths are those of the fifth route. ``make views`` writes the order of
+The lengths are those of the eighth route. ``make views`` writes the order of
 every chain from the netlist.
 
 Hand-off views
@@ -202,7 +201,9 @@ Hand-off views
 - ``gather_engine_func.sdc`` and ``gather_engine_shift.sdc``, the block's
   constraints as the timer reads them on the flat netlist, with every port
   budget tied to its reference register.
-- ``gather_engine_offsets_SS.rst`` and ``_FF.rst``, the macro clock offsets.
+- ``gather_engine_offsets.rst``, the offset table (the schedule that the
+  clock tree aims at), and ``gather_engine_offsets_SS.rpt`` and ``_FF.rpt``,
+  the routed arrivals against it.
 
 The timing models hold func mode. The shift mode's arcs at the scan ports
 (``scan_clk``, ``scan_in``, ``scan_out``) are merged into the same cell, so the

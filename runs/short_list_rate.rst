@@ -70,5 +70,8 @@ stalls that come and go with the order of responses rather than a fixed bottlene
 (one level-1 request per vertex, a ninth for each straddled pair) bounds degree 2 at about 1.78; the
 degree-2 run reaches half of that, which is also unexplained.
 
+The sign-off bench now runs the degree-2 workload after the two sparse runs in one simulation,
+where it measures 0.961; the short-list figure is the same there (1.331).
+
 The goal stays in ``signoff/pending`` with the best figure (1.331) after these three attempts, and
 the short-list and degree-2 parts of the bench fail and are listed there.
