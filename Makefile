@@ -170,11 +170,13 @@ signoff: finish
 
 # CONTINUOUS INTEGRATION
 # The die area is a goal and is measured on a layout, so the function checks and the goals are judged
-# on the placed database, whose outline equals the final one.
+# on the placed database, whose outline equals the final one. The fill and loop runs look inside the
+# design, which the sign-off bench may not, so they run in the bench's own build.
 ci:
 	$(MAKE) --no-print-directory place
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) -D layout=place --only lock,design,bench,coverage,mutants,placement,goals \
 	  --out build/signoff/ci_function
+	$(MAKE) --no-print-directory bench-verilator BENCH_RUNS='+test=fill;+test=loop' BENCH_DIR=build/tb_probes
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early
