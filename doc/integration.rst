@@ -106,12 +106,14 @@ two levels' drops add:
 ==========  ============  ==============  ==============
 Rail        Block         Left to top     Run
 ==========  ============  ==============  ==============
-VDD         1.84%         1.16%           signoff_final
+VDD         1.89%         1.11%           signoff_revision
 VSS         1.45%         1.55%           signoff_final
 ==========  ============  ==============  ==============
 
-The block draws 128.1 mW at SS on the workload, of which the 19 macros draw
-90.2 mW (``signoff_final``). The macros' Liberty views give too little power
+On the layout of the frozen RTL the block drew 128.1 mW at SS on the
+workload, of which the 19 macros drew 90.2 mW (``signoff_final``); the VSS
+figure above is also from that layout, and the revised layout's VDD drop is
+1.89% (``signoff_revision``). The macros' Liberty views give too little power
 for an SRAM, so the sign-off command adds a figure from the specification's
 limits to each macro's Liberty power under the workload, and the IR analysis
 takes the sum. The top's own analysis should do the same:
@@ -223,9 +225,12 @@ Known limits
 
 - The SRAM and register-file views are typical only and carry twice the
   on-chip derate, so every macro figure in the models is an estimate.
-- The design is not signed off: the mutant bar of the testbench is open
-  (``signoff_final``).
-- Setup at SS closes by 3.6 ps and hold at FF by 9.1 ps (``signoff_final``).
+- The design is not signed off: the short-list and degree-2 rates, the mutant
+  bar and the starting utilisation are open, and no whole sign-off run of the
+  revised layout has been made (``signoff_revision`` judged it by groups,
+  without the function group).
+- Setup at SS closes by 65.4 ps in sign-off's timing and 24.7 ps in the flow's;
+  hold at FF closes by 19.0 ps in func mode and 5.1 ps in shift mode
+  (``signoff_revision``).
+- core_clk insertion is 343.8 ps against 350 ps at SS (``route_crossings``).
 - The timing models carry no power and no typical corner.
-- The views come from the fifth route, and the block will be routed again from
-  revised RTL, so every figure above must be taken again from that layout.

@@ -33,6 +33,13 @@ ECO aim at it. It was derived once by ``make clock-schedule``, which runs
 ``build/flow/macro_clocks.rpt``, and it is changed only by running that again and committing the
 result with this table.
 
+The schedule and the slacks in the table below come from the analysis of the seventh route's tree,
+on the netlist before the RTL revision. Derived again on the revised netlist's tree, the schedule
+gives twelve pins instead of eight (ROB banks 2, 4 and 6 at 40 to 50 ps early), and committing it
+hung a branch on the top of the tree and took core_clk insertion to 357.6 ps, over its limit
+(``runs/route_crossings.rst``). The revised layout therefore keeps this schedule, and meets each
+entry within 4.9 ps; the slack columns are not yet taken again on the revised netlist.
+
 The analysis takes each pin back to the balanced arrival and gives the worst setup slack into the
 macro and out of it at SS, the worst hold slack into it at FF, and the earliest offset that a trunk
 net within reach offers. A register file's write pin is judged on its write inputs and its read

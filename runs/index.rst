@@ -27,6 +27,8 @@ final whole run     all checks, OPEN         signoff_final       +3.6   0    +9.
 sixth route         GDS after ECO            route_schedule      +29.2  0    +10.4        0         0    60%   commit d275112        
 seventh route       GDS after ECO            route_branches      +47.8  0    +11.8        0         0    60%   commit a8e9a4a        
 eighth route        GDS after ECO            route_crossings     +24.7  0    +10.4        0         0    70%   commit 0d30268        
+revised RTL ECO     GDS after ECO            synth_revision      +24.7  0    +10.4        0         0    70%   commit 93dc6b4        
+revision by groups  22 groups, no function   signoff_revision    +65.4  0    +5.1         --        0    70%   commit 93dc6b4        
 ==================  =======================  ==================  =====  ===  ===========  ========  ===  ====  ========================
 
 The first synthesis, with 32-entry sort windows, was placed before the windows were cut to 16
@@ -44,3 +46,7 @@ Two records read the final layout of the fifth route (the layout of ``signoff_fi
 changing it. ``hold_buffers`` is written by ``make hold-report`` and gives the hold buffers at FF
 by cell, mode, clock and path group. ``views_check`` records the hand-off views of ``make views``
 and their read-back by ``make views-check``.
+
+``short_list_rate`` records the three attempts at the short-list rate on the bench alone, and
+``synth_revision`` the synthesis of the revised RTL and its layout at commit 93dc6b4, which the
+sign-off by groups (``signoff_revision``) judged.

@@ -1,0 +1,49 @@
+=========================================
+Sign-off of the revised layout, by groups
+=========================================
+
+The eighth route (``runs/route_crossings.rst``), the first layout of the revised RTL, was judged
+by the sign-off command with every check but the function group (bench, gate-level simulation,
+coverage and mutants, which need the machine for longer and run in CI on the RTL):
+
+    signoff run signoff/gather_engine.toml -j 3 --only size,equiv,rtl,structure,crossings,
+      placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,
+      electrical,sdc,constrained,exceptions --out build/signoff/layout2
+
+A first attempt of the same run (``layout1``) was stopped by the out-of-memory killer while other
+runs shared the machine, after six checks had passed.
+
+Results
+-------
+
+@RESULTS@
+
+Timing as sign-off's timer read it, worst slack in ps (setup and hold, with 5% OCV and the
+typical-only macro views derated twice):
+
+=====  ======  =====  ======  =====
+Mode   Corner  Setup  Corner  Hold
+=====  ======  =====  ======  =====
+func   SS      +65.4  FF      +19.0
+shift  SS      +246.3 FF      +5.1
+=====  ======  =====  ======  =====
+
+The flow's own timing of the same layout read +24.7 ps of setup at SS. As on the seventh route,
+sign-off's extraction gives about 40 ps more; the flow's figure is the one the margin was set on.
+The worst setup path at SS is a bounded crossing, from the response FIFO's line flags (mem_clk)
+through the lookup tag to the waiter pool's claim (core_clk), under its set_max_delay.
+
+Lines from the reports::
+
+    func/SS/setup.rpt    0.0654   slack (MET)
+    func/FF/hold.rpt     0.0190   slack (MET)
+    shift/FF/hold.rpt    0.0051   slack (MET)
+    ir/VDD.log           Percentage drop  : 1.89 %
+
+What was not judged
+-------------------
+
+The function group (bench, gate-level simulation, coverage, mutants), goals, frozen, levels,
+faults, rebuilt and record were not part of this run. The bench, coverage, mutants and goals run
+in CI on the RTL and the placed layout; gate-level simulation of the revised netlists has not been
+run. @NOTRUN@
