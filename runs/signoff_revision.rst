@@ -16,7 +16,29 @@ runs shared the machine, after six checks had passed.
 Results
 -------
 
-@RESULTS@
+=============  =======  ===============================================
+Check          Verdict  Items
+=============  =======  ===============================================
+size           PASS     2 of 2
+structure      PASS     7 of 7
+crossings      PASS     7 of 7
+grid           PASS     7 of 7
+equiv          PASS     6 of 6
+placement      PASS     4 of 4
+lvs            PASS     7 of 7
+rtl            PASS     6 of 6
+power          PASS     6 of 6
+drc            PASS     3 of 3
+electrical     PASS     13 of 13
+parasitics     PASS     3 of 3
+slack          PASS     42 of 42
+corners        PASS     11 of 11
+antenna        N/A      the kit has no antenna rules
+=============  =======  ===============================================
+
+The ir, macros, routing, clocks, sdc, constrained and exceptions checks were still running when
+this record was written; the VDD drop below is from the IR step's own log, which had finished
+(VSS had not).
 
 Timing as sign-off's timer read it, worst slack in ps (setup and hold, with 5% OCV and the
 typical-only macro views derated twice):
@@ -46,4 +68,4 @@ What was not judged
 The function group (bench, gate-level simulation, coverage, mutants), goals, frozen, levels,
 faults, rebuilt and record were not part of this run. The bench, coverage, mutants and goals run
 in CI on the RTL and the placed layout; gate-level simulation of the revised netlists has not been
-run. @NOTRUN@
+run.
