@@ -43,12 +43,12 @@ this record was written; the VDD drop below is from the IR step's own log, which
 Timing as sign-off's timer read it, worst slack in ps (setup and hold, with 5% OCV and the
 typical-only macro views derated twice):
 
-=====  ======  =====  ======  =====
-Mode   Corner  Setup  Corner  Hold
-=====  ======  =====  ======  =====
-func   SS      +65.4  FF      +19.0
-shift  SS      +246.3 FF      +5.1
-=====  ======  =====  ======  =====
+=====  ======  ======  ======  =====
+Mode   Corner  Setup   Corner  Hold
+=====  ======  ======  ======  =====
+func   SS      +65.4   FF      +19.0
+shift  SS      +246.3  FF      +5.1
+=====  ======  ======  ======  =====
 
 The flow's own timing of the same layout read +24.7 ps of setup at SS. As on the seventh route,
 sign-off's extraction gives about 40 ps more; the flow's figure is the one the margin was set on.
