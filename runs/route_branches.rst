@@ -53,8 +53,9 @@ Figure                                       Sixth route     Run 1         Run 2
 SS setup, core_clk, after the ECO            +29.2           +30.5         +47.8
 FF hold, functional                          +10.4           +11.1         +11.8
 shift hold, SS and FF                        +46.4, +10.4    +31.1, +11.1  +21.6, +12.1
-shift arrival at SS, core, mem, cfg (ps)     368.8, 357.2,   365.3, 355.5, 356.7, 360.8,
-                                             346.6           351.7         348.6
+shift arrival at SS, core (ps)               368.8           365.3         356.7
+shift arrival at SS, mem (ps)                357.2           355.5         360.8
+shift arrival at SS, cfg (ps)                346.6           351.7         348.6
 core_clk insertion, clock tree stage, SS     349.7           315.8         316.4
 core_clk insertion, late, SS (limit 350)     369.0           332.2         327.8
 core_clk skew, SS (limit 80)                 57.3            22.6          17.9
