@@ -36,9 +36,11 @@ corners        PASS     11 of 11
 antenna        N/A      the kit has no antenna rules
 =============  =======  ===============================================
 
-The ir, macros, routing, clocks, sdc, constrained and exceptions checks were still running when
-this record was written; the VDD drop below is from the IR step's own log, which had finished
-(VSS had not).
+The ir, macros, routing, clocks, sdc, constrained and exceptions checks had not finished after 77
+minutes and the run was stopped, to free the machine for a rehearsal of CI; they are not judged
+on this layout. The VDD drop below is from the IR step's own log, which had finished (VSS had
+not). The early run on the placed DEF of the same flow (``make early``) passed sdc, constrained and
+exceptions.
 
 Timing as sign-off's timer read it, worst slack in ps (setup and hold, with 5% OCV and the
 typical-only macro views derated twice):
