@@ -26,9 +26,9 @@ first whole run     all checks               signoff_whole       +3.6   0    +1.
 final whole run     all checks, OPEN         signoff_final       +3.6   0    +9.1         0         0    60%   commit 933bead        
 sixth route         GDS after ECO            route_schedule      +29.2  0    +10.4        0         0    60%   commit d275112        
 seventh route       GDS after ECO            route_branches      +47.8  0    +11.8        0         0    60%   commit a8e9a4a        
-eighth route        GDS after ECO            route_crossings     +24.7  0    +10.4        0         0    70%   commit 0d30268        
-revised RTL ECO     GDS after ECO            synth_revision      +24.7  0    +10.4        0         0    70%   commit 93dc6b4        
-revision by groups  22 groups, no function   signoff_revision    +65.4  0    +5.1         --        0    70%   commit 93dc6b4        
+eighth route        GDS after ECO            route_crossings     +24.7  0    +10.4        0         0    70%   commit cd57f33        
+revised RTL ECO     GDS after ECO            synth_revision      +24.7  0    +10.4        0         0    70%   commit 28500bd        
+revision by groups  22 groups, no function   signoff_revision    +65.4  0    +5.1         --        0    70%   commit 28500bd        
 ==================  =======================  ==================  =====  ===  ===========  ========  ===  ====  ========================
 
 The first synthesis, with 32-entry sort windows, was placed before the windows were cut to 16
@@ -39,7 +39,7 @@ working tree from which commit 686ed99 was made, and its ECO stage again at comm
 whole sign-off runs judged those two layouts. The sixth route ran three times, and its row gives
 the third, the flow of commit d275112. The seventh route's row gives its second run, the flow of
 commit a8e9a4a, which a repeat in a clean build folder matched. The eighth route is the first on the
-revised netlist, and its row gives the third run, the flow of commit 0d30268. ``runs/signoff.csv`` holds the
+revised netlist, and its row gives the third run, the flow of commit cd57f33. ``runs/signoff.csv`` holds the
 figures that the final whole run recorded (written by the sign-off command's --record).
 
 Two records read the final layout of the fifth route (the layout of ``signoff_final``) without
@@ -48,5 +48,5 @@ by cell, mode, clock and path group. ``views_check`` records the hand-off views 
 and their read-back by ``make views-check``.
 
 ``short_list_rate`` records the three attempts at the short-list rate on the bench alone, and
-``synth_revision`` the synthesis of the revised RTL and its layout at commit 93dc6b4, which the
+``synth_revision`` the synthesis of the revised RTL and its layout at commit 28500bd, which the
 sign-off by groups (``signoff_revision``) judged.
