@@ -210,7 +210,7 @@ Run                      Figure                             Limit  Measured
 ``+test=workload``       fill latency, core cycles                 254
 ``+test=sparse``, run 1  ``sparse_elements_per_cycle``      2.0    2.000
 ``+test=sparse``, run 2  ``short_elements_per_cycle``       2.0    1.331
-``+test=sparse``, run 2  ``short_useful_indices_per_line``         about 4.5
+``+test=sparse``, run 2  ``short_useful_indices_per_line``         4.178
 ``+test=degree2``        ``degree2_elements_per_cycle``     1.78   0.961
 ``+test=loop``           ``loop_cycles_aligned``            5      5
 ``+test=loop``           ``loop_cycles_straddled``          5      5
