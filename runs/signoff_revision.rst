@@ -37,10 +37,31 @@ antenna        N/A      the kit has no antenna rules
 =============  =======  ===============================================
 
 The ir, macros, routing, clocks, sdc, constrained and exceptions checks had not finished after 77
-minutes and the run was stopped, to free the machine for a rehearsal of CI; they are not judged
-on this layout. The VDD drop below is from the IR step's own log, which had finished (VSS had
-not). The early run on the placed DEF of the same flow (``make early``) passed sdc, constrained and
-exceptions.
+minutes and that run was stopped, to free the machine for a rehearsal of CI. They were then run on
+the same layout (the eighth route's build) with the machine otherwise idle, together with gate-level
+simulation of the synthesised and the final netlists:
+
+    signoff run signoff/gather_engine.toml -j 4 --only ir,macros,routing,clocks,sdc,constrained,
+      exceptions,gatesim --out build/signoff/rest
+
+=============  =======  ===============================================
+Check          Verdict  Items
+=============  =======  ===============================================
+ir             PASS     2 of 2 (VDD 1.89%, VSS 1.73%)
+macros         PASS     23 of 23
+gatesim        PASS     24 of 24 (12 runs on each netlist)
+routing        PASS     6 of 6
+clocks         PASS     16 of 16
+sdc            PASS     23 of 23
+constrained    PASS     19 of 19
+exceptions     PASS     3 of 3
+=============  =======  ===============================================
+
+That run took 73 minutes (the timing checks 4,374 s). Its notes: the nets with a non-default rule
+were held to the LEF's spacing rather than to that rule's, and the raw resets are timed by their
+set_max_delay alone. With both runs, every check of the layout and netlist groups has passed on
+this layout; the early run on the placed DEF of the same flow (``make early``) had passed sdc,
+constrained and exceptions before.
 
 Timing as sign-off's timer read it, worst slack in ps (setup and hold, with 5% OCV and the
 typical-only macro views derated twice):
@@ -67,7 +88,7 @@ Lines from the reports::
 What was not judged
 -------------------
 
-The function group (bench, gate-level simulation, coverage, mutants), goals, frozen, levels,
-faults, rebuilt and record were not part of this run. The bench, coverage, mutants and goals run
-in CI on the RTL and the placed layout; gate-level simulation of the revised netlists has not been
-run.
+The bench, coverage, mutants, goals, frozen, levels, faults, rebuilt and record checks were not
+part of these runs. The bench, coverage, mutants and goals run in CI on the RTL and the placed
+layout. No whole run of this layout has been made by these two runs; they judge the same files
+by groups.
