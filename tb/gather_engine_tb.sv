@@ -2321,6 +2321,93 @@ module gather_engine_tb;
     check_idle_registers();
   endtask
 
+  // Offset that starts the next region on a 1,024-word boundary, so that it lies in one bank and row.
+  function automatic int unsigned block_offset();
+    return (1024 - int'({heap_top[9:3], 3'd0})) % 1024;
+  endfunction
+
+  // CONTINUATIONS BEHIND A BLOCKED WINDOW OUTPUT
+  // Sixteen waiters on one held column line fill the pool. Requests that each need a line of their own then take
+  // every free tag, so the last of them waits in the output register and a chain of continuations behind it meets
+  // in the window. The chain must merge into one entry, because a part split off from it would find the pool full
+  // at issue and fetch the line again.
+  task automatic blocked_window();
+    bit [63:0] ids[$];
+    bit [36:0] pool_rows;
+    bit [36:0] pool_front;
+    bit [36:0] pool_cols;
+    bit [36:0] fbase;
+    bit [36:0] rpbase;
+    bit [36:0] cbase;
+    bit [33:0] pool_line;
+    bit [33:0] blocked;
+    bit [33:0] chain;
+    int        start;
+    string     label;
+    label = "column chain behind a blocked window";
+    mem_latency_ps = 0;
+
+    // pool filler, seventeen vertices with a row line each and word 0 of one column line as their list
+    for (int i = 0; i < 17; i++)
+      ids.push_back(64'(8 * i));
+    pool_rows = allocate(8 * 16 + 2, 0);
+    foreach (ids[i]) begin
+      write_word(pool_rows + 37'(ids[i]), 64'd0);
+      write_word(pool_rows + 37'(ids[i]) + 37'd1, 64'd1);
+    end
+    pool_front = write_frontier(ids);
+
+    // The chain shares a bank and row with the list ahead of it, so the oldest entry is chosen.
+    // vertex 0 lists 64 column lines, vertices 8 to 40 one word each at words 0 to 4 of the next line
+    ids.delete();
+    for (int v = 0; v < 6; v++)
+      ids.push_back(64'(8 * v));
+    fbase = write_frontier(ids);
+    rpbase = allocate(8 * 5 + 2, 0);
+    cbase = allocate(512 + 8, block_offset());
+    write_word(rpbase, 64'd0);
+    write_word(rpbase + 37'd1, 64'd512);
+    for (int j = 0; j < 5; j++) begin
+      write_word(rpbase + 37'(8 * j + 8), 64'(512 + j));
+      write_word(rpbase + 37'(8 * j + 9), 64'(513 + j));
+    end
+    blocked = 34'(cbase >> 3) + 34'd63;
+    chain = 34'(cbase >> 3) + 34'd64;
+    pool_cols = allocate(8, 0);
+    pool_line = 34'(pool_cols >> 3);
+
+    mem_hold_from = 34'(rpbase >> 3);
+    mem_hold_to = pool_line;
+    mem_hold_region = 1'b1;
+    start = request_log.size();
+    cmd_queue.push_back(make_command(pool_front, pool_rows, pool_cols, 17));
+    wait_requested(pool_line, start, label);
+    wait_requests_settle(200);
+    if (requests_for(pool_line, start) != 1)
+      fail($sformatf("%s: seventeen requests for one held column line fetched it %0d times, expected once", label,
+                     requests_for(pool_line, start)));
+
+    // row lines held until all six are in flight
+    cmd_queue.push_back(make_command(fbase, rpbase, cbase, ids.size()));
+    wait_requested(34'(rpbase >> 3), start, label);
+    wait_requests_settle(200);
+    mem_hold_from = 34'(cbase >> 3);
+    wait_requests_settle(200);
+    if (requests_for(blocked, start) != 0)
+      fail($sformatf("%s: line %h fetched while every tag was held at the memory", label, blocked));
+
+    // tags back, pool still full
+    mem_hold_from = pool_line;
+    wait_requests_settle(200);
+    mem_hold_region = 1'b0;
+    mem_hold_to = '1;
+    wait_idle(20000.0, label);
+    $display("%s: chain's line fetched %0d times, %0d lines in all", label, requests_for(chain, start),
+             request_log.size() - start);
+    if (requests_for(chain, start) != 1)
+      fail($sformatf("%s: chain's line fetched %0d times, expected once", label, requests_for(chain, start)));
+  endtask
+
   // MERGE SCENARIOS
   task automatic test_merge();
     int         degrees[$];
@@ -2551,6 +2638,8 @@ module gather_engine_tb;
       if (requests_for(second, start) != 1)
         fail($sformatf("%s: column line fetched %0d times, expected once", label, requests_for(second, start)));
     end
+
+    blocked_window();
     mem_latency_ps = 60000;
     check_idle_registers();
   endtask
