@@ -58,3 +58,22 @@ bench:
 	$(call bench_loop,poppy sim --timescale 1ns/1ps --threads 1 $(BENCH_DEFINES) --top $(BENCH_TOP) $(BENCH_FILES),$(BENCH_DIR)/poppy/runs)
 
 .PHONY: bench bench-verilator
+
+# RATE ACCOUNT
+# The bench with a probe that accounts for every output cycle of the rate window. Sign-off never builds it.
+ACCOUNT_FILES := $(BENCH_FILES) tb/probes/rate_account.sv
+ACCOUNT_DIR   := $(BENCH_DIR)/account
+ACCOUNT_RUN   := +test=sparse,degree2
+
+$(ACCOUNT_DIR)/sim: $(ACCOUNT_FILES) tools/sim.mk
+	@mkdir -p $(ACCOUNT_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 3 $(BENCH_DEFINES) \
+	  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS '-j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1' \
+	  --top-module $(BENCH_TOP) -Mdir $(ACCOUNT_DIR) -o sim $(ACCOUNT_FILES) > $(ACCOUNT_DIR)/build.log 2>&1 \
+	  || (tail -n 30 $(ACCOUNT_DIR)/build.log; false)
+
+bench-account: $(ACCOUNT_DIR)/sim
+	$(ACCOUNT_DIR)/sim $(ACCOUNT_RUN) $(BENCH_PERIOD) > $(ACCOUNT_DIR)/run.log 2>&1; \
+	  grep -E '^(ACCOUNT|FIGURE|short|degree2|BENCH)' $(ACCOUNT_DIR)/run.log
+
+.PHONY: bench-account
