@@ -63,15 +63,154 @@ degree 2, 4,096 vertices            0.813      --         0.834      0.924
 What still limits it
 --------------------
 
-Not established. With fetches at about 4.5 useful indices a line the response port is no longer
-the limit, and the extraction head and pair stage were each busy about 46% of the cycles in
-attempt 2. The rate moved by up to 10% with small changes of timing in attempt 3, which points at
-stalls that come and go with the order of responses rather than a fixed bottleneck. The vertex path
-(one level-1 request per vertex, a ninth for each straddled pair) bounds degree 2 at about 1.78; the
-degree-2 run reaches half of that, which is also unexplained.
+The response extraction limits both runs. Its pair stage and head stage take beats from one
+two-entry queue in arrival order, so a row-pointer beat that waits for the busy pair stage holds
+every column and frontier beat behind it, and the read side stops once the queue is full. The two
+stages therefore work one after the other for most of the window, and their work per vertex adds
+up instead of overlapping.
+
+We measured this with a probe that follows every ROB position and every level-1 slot through the
+engine and, in each cycle of the bench's own window, finds where the element the ROB reader needs
+next is held. It is built and run with ``make bench-account`` (the bench with
+``tb/probes/rate_account.sv`` and ``+test=sparse,degree2 +period_ns=1.0``) on the RTL of commit
+999dd70, which this record leaves unchanged. The probe's window is the bench's (5,542 cycles and
+7,374 elements, 5,116 cycles and 4,916 elements), and its cause is taken three cycles ahead at the
+reader, which matched the elements taken at ``nbr_*`` in every cycle. Every figure below comes from
+that run.
+
+Short lists (degree 3), 1,866 of 5,542 cycles short of two elements, 3,710 elements missing:
+
+==========================================================  ======  =====
+Where the next element is held                              Cycles  Share
+==========================================================  ======  =====
+column line in flight, not yet in the response FIFO         438     7.9%
+line in the response FIFO, extraction reading earlier       520     9.4%
+beats
+line in the response FIFO, reads stopped behind a           284     5.1%
+row-pointer beat waiting for the pair stage
+line in the response FIFO, reads stopped behind the head    3       0.1%
+stage
+beat read, in the read stage or the beat queue              357     6.4%
+beat read, held behind a row-pointer beat                   108     1.9%
+beat read, head stage serving earlier records               2       0.0%
+word in its ROB bank's write queue                          154     2.8%
+total                                                       1,866   33.7%
+==========================================================  ======  =====
+
+Degree 2, 2,658 of 5,116 cycles short of two elements, 5,316 elements missing:
+
+==========================================================  ======  =====
+Where the next element is held                              Cycles  Share
+==========================================================  ======  =====
+column line in flight, not yet in the response FIFO         573     11.2%
+line in the response FIFO, extraction reading earlier       637     12.5%
+beats
+line in the response FIFO, reads stopped behind a           460     9.0%
+row-pointer beat waiting for the pair stage
+line in the response FIFO, reads stopped behind the head    5       0.1%
+stage
+beat read, in the read stage or the beat queue              558     10.9%
+beat read, held behind a row-pointer beat                   107     2.1%
+beat read, head stage serving earlier records               14      0.3%
+word in its ROB bank's write queue                          304     5.9%
+total                                                       2,658   52.0%
+==========================================================  ======  =====
+
+In no cycle of either run was the next element held by the frontier, level 1, the level-1 hold,
+the pair buffer or the level-2 table, the generator, the level-2 window, issue, the tags, the
+waiter pool or the output. The ROB was always allocated ahead of the reader and the element's
+column request always issued. A short cycle almost always delivers nothing, because the element
+the reader waits for is the first of a line that has not been written yet.
+
+Every stall is thus in extraction or in memory, and the extraction unit is the one that is short
+of time. It works in 91% (degree 3) and 85% (degree 2) of the cycles, 13.5 and 12.6 lines wait in
+the response FIFO on average, and the response port was held in 670 and 557 mem_clk cycles because
+the FIFO was nearly full (the bench's stalled response beats). The probe splits the cycles of
+extraction as follows:
+
+=================================================  ==============  ==============
+Extraction in the cycle                            Degree 3        Degree 2
+=================================================  ==============  ==============
+both stages working                                780 (14.1%)     690 (13.5%)
+pair stage working, a row-pointer beat waiting     1,843 (33.3%)   1,828 (35.7%)
+at the queue front, head stage idle
+pair stage working alone otherwise                 377 (6.8%)      366 (7.2%)
+head stage working alone                           2,040 (36.8%)   1,438 (28.1%)
+idle, lines in the response FIFO                   380 (6.9%)      427 (8.3%)
+idle, response FIFO empty                          122 (2.2%)      367 (7.2%)
+=================================================  ==============  ==============
+
+The rate follows from these figures. A vertex costs the pair stage 1.22 cycles (degree 3) and 1.19
+cycles (degree 2), and the head stage 1.15 and 0.88 cycles. The two overlap for 0.32 and 0.29
+cycles, and extraction idles for 0.20 and 0.33 cycles, which gives 2.25 and 2.12 cycles a vertex,
+exactly the 0.444 and 0.472 vertices a cycle of the window.
+
+The memory latency shows in the first row of the account because every vertex passes extraction
+twice. The mean path of an element read in the window, in core cycles:
+
+============================================  ========  ========
+Stage                                         Degree 3  Degree 2
+============================================  ========  ========
+vertex taken to row-pointer issue             14.8      12.8
+row-pointer issue to line in the FIFO         80.3      80.1
+row line in the FIFO to pair sent             45.7      45.3
+pair sent to allocation                       47.5      40.2
+allocation to column issue                    10.4      7.8
+column issue to line in the FIFO              81.0      79.8
+column line in the FIFO to beat read          37.4      35.5
+beat read to ROB write                        3.2       3.2
+ROB write to read-out                         17.4      10.0
+============================================  ========  ========
+
+The two FIFO waits add 83 and 81 cycles to each vertex, and pairs that leave extraction out of
+slot order wait a further 40 to 48 cycles for the generator. A column line that is still in flight
+when the reader needs it was issued late on this longer path, because its pair had waited in the
+FIFO first. Level 1 held 86.7 and 85.5 slots on average, about the rate times the 188 and 178
+cycles from a vertex's entry to its allocation. We did not establish how much of the in-flight
+share would remain without the FIFO waits.
+
+Two things were not measured. The in-flight rows were not split between the request FIFO, the
+memory and the crossings, and a stage counts as working in every cycle that it holds a beat, also
+when it waits for the pair output.
 
 The sign-off bench now runs the degree-2 workload after the two sparse runs in one simulation,
 where it measures 0.961; the short-list figure is the same there (1.331).
 
 The goal stays in ``signoff/pending`` with the best figure (1.331) after these three attempts, and
 the short-list and degree-2 parts of the bench fail and are listed there.
+
+Cap
+~~~
+
+From the structure, eight consecutive vertices of degree 3 need at least nine pair-stage cycles
+(seven pairs and two halves) and eight head-stage cycles (one record for each of two frontier
+beats and six column beats). With the stages working one after the other that is 17 cycles, or
+0.47 vertices and 1.41 elements per cycle. The measured 1.331 is 94% of it. For degree 2 the head
+stage needs six cycles (two frontier and four column beats), which gives 15 cycles, 0.53 vertices
+and 1.07 elements per cycle, and the measured 0.961 is 90% of it. The measured stage work lies
+above these minimums because each row-pointer line was fetched 1.6 times (501 row-pointer fetches
+for 2,461 vertices) and some records cost a cycle in a beat where they have no pair.
+
+Some lines of the run:
+
+.. code-block:: text
+
+   ACCOUNT command of 12288 elements: window of 5542 cycles, 7374 elements, 1.331 per cycle
+   ACCOUNT 1866 cycles short of two elements, 3710 elements missing, 0 cycles misaligned
+   ACCOUNT   extraction, pair stage holds queue     1843    0.333 a cycle    0.75 a vertex
+   ACCOUNT command of 8192 elements: window of 5116 cycles, 4916 elements, 0.961 per cycle
+   ACCOUNT   extraction, pair stage holds queue     1828    0.357 a cycle    0.76 a vertex
+
+A fourth attempt
+~~~~~~~~~~~~~~~~
+
+We propose to keep arrival order within each stage only. A column or frontier beat would then
+pass a row-pointer beat that waits for the pair stage, with a queue entry for each stage, and the
+read side would stop only when the stage of the beat being read is full. The pair stage keeps its
+own order, so word 3 of beat 0 still reaches the pair of words 3 and 4. Extraction would then be
+bounded by its busier stage, the pair stage. From the structure that is 0.89 vertices a cycle,
+2.67 elements for degree 3 and the vertex path's 1.78 for degree 2, and from the measured pair
+work 2.46 and 1.68. The short-list run would then be limited by the level-2 generator (0.80
+vertices, 2.4 elements) or by the output itself, and we would expect it near 2.0 if the exposed
+latency falls with the FIFO waits. We would expect the degree-2 run near 1.68. Neither figure is
+measured, and the RTL was not changed here.
