@@ -113,7 +113,7 @@ runs report the figure and fail.
    * - MR-3
      - Level 1 runs up to 255 slots ahead of level 2 on a long command. Pairs arrive far ahead of rd_seq, miss the eight-entry pair buffer, and each costs a level-2 table write and read on one port, which caps degree-3 lists at 1.5 elements a cycle.
      - high
-     - Level 1 takes no vertex while eight completed pairs wait and the generator's next pair is among them. The lead fell from about 195 to 85 slots and the table from 1.9 to 0.8 accesses a vertex. The rate rose from 1.219 to 1.331 elements a cycle and stays below 2.0 for a cause not yet established (run record short-list rate). Open.
+     - Level 1 takes no vertex while eight completed pairs wait and the generator's next pair is among them. The lead fell from about 195 to 85 slots and the table from 1.9 to 0.8 accesses a vertex. The rate rose from 1.219 to 1.331 elements a cycle and stays below 2.0. A later cycle account (run record short-list rate) finds extraction's pair and head stages serialised behind one in-order beat queue, a cap of 1.41. Open.
      - +test=sparse (short-list run), goal bench_short_elements_per_cycle, 1.331
    * - MR-4
      - A straddled pair whose second line is read two cycles after the first. The first half is written by the pair stage in the C0 cycle of the second, so a read ahead in C0 finds no flag, forwarding covered only halves written after C0, and the pair takes 6 cycles.

@@ -218,8 +218,12 @@ Run                      Figure                             Limit  Measured
 
 The short-list and degree-2 rates miss their floors. Three attempts at the
 short-list rate are recorded in the run records (short-list rate); after the
-level-1 hold the table is no longer the first limit, and what limits the rate
-now is not established. The degree-2 run reaches about half of its ceiling.
+level-1 hold the table is no longer the first limit. A cycle account of both
+runs (short-list rate, "What still limits it") finds the response extraction
+short of time: its pair and head stages share one beat queue in arrival order,
+so a row-pointer beat that waits for the pair stage stops every beat behind
+it, and the two stages work one after the other. That caps degree 3 at 1.41
+and degree 2 at 1.07 elements per cycle.
 Both are open (Design review, SR-4, MR-3 and MR-5) and are judged as goals at
 sign-off.
 
