@@ -200,6 +200,17 @@ module gather_engine_tb;
     .rsp_stall_cycles (mem_rsp_stalls)
   );
 
+  // TAG OF EACH REQUEST
+  // The memory model logs a request at the falling edge before its transfer, and mem_req_tag holds until the next
+  // rising edge, so the tag is read a tenth of a period after the falling edge.
+  bit [5:0] request_tags[$];
+
+  always @(negedge mem_clk) begin
+    #(0.1 * period_ns);
+    while (request_tags.size() < request_log.size())
+      request_tags.push_back(mem_req_tag);
+  end
+
   // RUN END
   task automatic finish_run();
     if (sb.pending.size() != 0)
@@ -2408,6 +2419,87 @@ module gather_engine_tb;
       fail($sformatf("%s: chain's line fetched %0d times, expected once", label, requests_for(chain, start)));
   endtask
 
+  // COLUMN LINES MET AGAIN UNDER EVERY TAG
+  // A command's column lines are held at the memory, each under a tag of its own, and two later commands ask for
+  // other words of the last 32 of them, sixteen lines each. Every such request must attach, and each group is
+  // released before the next is met, so the pool never overflows and no held line may be fetched twice. The lines
+  // below `from` only keep tags out, so rounds with different counts place the groups under different tags.
+  task automatic met_again(input int lines, input int from, inout bit [63:0] covered);
+    bit [63:0] ids[$];
+    bit [36:0] rpbase;
+    bit [36:0] cbase;
+    bit [33:0] first;
+    int        start;
+    int        size;
+    int        count;
+    string     label;
+    string     tags;
+    label = $sformatf("column lines %0d to %0d of %0d held, met again", from, lines - 1, lines);
+    mem_latency_ps = 0;
+    start = request_log.size();
+    hold_tags(lines);
+    first = mem_hold_from;
+    cbase = 37'(first) << 3;
+    wait_requests_settle(20);
+    tags = "";
+    for (int i = start; i < request_log.size(); i++)
+      if (request_log[i] >= first + 34'(from) && request_log[i] < first + 34'(lines)) begin
+        covered[request_tags[i]] = 1'b1;
+        tags = {tags, $sformatf(" %0d", request_tags[i])};
+      end
+    $display("%s: tags%s", label, tags);
+
+    // one list per held line in words 4 to 7, its row pair in a row line of its own, the top group first
+    for (int top = lines; top > from; top -= size) begin
+      size = (top - from < 16) ? top - from : 16;
+      rpbase = allocate(8 * size + 2, 0);
+      ids.delete();
+      for (int i = 0; i < size; i++) begin
+        write_word(rpbase + 37'(8 * i), 64'(8 * (top - size + i) + 4 + i % 3));
+        write_word(rpbase + 37'(8 * i + 1), 64'(8 * (top - size + i) + 5 + i % 3 + i % 2));
+        ids.push_back(64'(8 * i));
+      end
+      cmd_queue.push_back(make_command(write_frontier(ids), rpbase, cbase, size));
+      wait_requested(34'(rpbase >> 3) + 34'(size - 1), start, label);
+      wait_requests_settle(300);
+      for (int v = top - size; v < top; v++) begin
+        count = requests_for(first + 34'(v), start);
+        if (count != 1)
+          fail($sformatf("%s: held column line %0d fetched %0d times, expected once", label, v, count));
+      end
+
+      // group released, its waiters served before the next group attaches
+      mem_hold_to = first + 34'(top - size) - 34'd1;
+      while (mem_outstanding > top - size)
+        @(negedge core_clk);
+      wait_requests_settle(200);
+    end
+
+    release_tags(label);
+    for (int v = 0; v < lines; v++) begin
+      count = requests_for(first + 34'(v), start);
+      if (count != 1)
+        fail($sformatf("%s: column line %0d fetched %0d times, expected once", label, v, count));
+    end
+  endtask
+
+  // In the order the free list now hands out tags, the four rounds place a met line under each of the 64 tags.
+  // The tags are printed, and a tag left out shows in the summary.
+  task automatic met_again_every_tag();
+    bit [63:0] covered;
+    string     missing;
+    covered = '0;
+    met_again(32, 0, covered);
+    met_again(48, 16, covered);
+    met_again(63, 31, covered);
+    met_again(56, 24, covered);
+    missing = "";
+    for (int t = 0; t < 64; t++)
+      if (!covered[t])
+        missing = {missing, $sformatf(" %0d", t)};
+    $display("column lines met again: %0d tags covered, missing:%s", $countones(covered), missing);
+  endtask
+
   // MERGE SCENARIOS
   task automatic test_merge();
     int         degrees[$];
@@ -2640,6 +2732,7 @@ module gather_engine_tb;
     end
 
     blocked_window();
+    met_again_every_tag();
     mem_latency_ps = 60000;
     check_idle_registers();
   endtask
