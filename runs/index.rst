@@ -29,6 +29,7 @@ seventh route       GDS after ECO            route_branches      +47.8  0    +11
 eighth route        GDS after ECO            route_crossings     +24.7  0    +10.4        0         0    70%   commit cd57f33        
 revised RTL ECO     GDS after ECO            synth_revision      +24.7  0    +10.4        0         0    70%   commit 28500bd        
 revision by groups  22 groups, no function   signoff_revision    +65.4  0    +5.1         --        0    70%   commit 28500bd        
+whole run           all checks, OPEN         signoff_closing     +31.1  0    +5.1         0         0    70%   commit 40f5f1e
 ==================  =======================  ==================  =====  ===  ===========  ========  ===  ====  ========================
 
 The first synthesis, with 32-entry sort windows, was placed before the windows were cut to 16
@@ -40,7 +41,8 @@ whole sign-off runs judged those two layouts. The sixth route ran three times, a
 the third, the flow of commit d275112. The seventh route's row gives its second run, the flow of
 commit a8e9a4a, which a repeat in a clean build folder matched. The eighth route is the first on the
 revised netlist, and its row gives the third run, the flow of commit cd57f33. ``runs/signoff.csv`` holds the
-figures that the final whole run recorded (written by the sign-off command's --record).
+figures that the whole run of the closing commit recorded (written by the sign-off command's
+--record).
 
 Two records read the final layout of the fifth route (the layout of ``signoff_final``) without
 changing it. ``hold_buffers`` is written by ``make hold-report`` and gives the hold buffers at FF
@@ -49,4 +51,6 @@ and their read-back by ``make views-check``.
 
 ``short_list_rate`` records the three attempts at the short-list rate on the bench alone, and
 ``synth_revision`` the synthesis of the revised RTL and its layout at commit 28500bd, which the
-sign-off by groups (``signoff_revision``) judged.
+sign-off by groups (``signoff_revision``) judged. ``signoff_closing`` is the whole run of the
+closing commit from a clean checkout, whose flow rebuilt the same layout, and it renewed
+``runs/signoff.csv``.
