@@ -63,7 +63,9 @@ set_max_delay alone. With both runs, every check of the layout and netlist group
 this layout; the early run on the placed DEF of the same flow (``make early``) had passed sdc,
 constrained and exceptions before.
 
-Timing as sign-off's timer read it, worst slack in ps (setup and hold, with 5% OCV and the
+Timing as the first path of each of sign-off's setup and hold reports gave it. The slack check of
+the whole run on the same layout (``runs/signoff_closing.rst``) finds worse paths: +31.1 ps of
+setup at SS and +10.5 ps of hold at FF in func mode. Worst slack in ps (setup and hold, with 5% OCV and the
 typical-only macro views derated twice):
 
 =====  ======  ======  ======  =====
