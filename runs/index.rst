@@ -49,7 +49,8 @@ changing it. ``hold_buffers`` is written by ``make hold-report`` and gives the h
 by cell, mode, clock and path group. ``views_check`` records the hand-off views of ``make views``
 and their read-back by ``make views-check``.
 
-``short_list_rate`` records the three attempts at the short-list rate on the bench alone, and
+``short_list_rate`` records the three attempts at the short-list rate on the bench alone and a
+fourth built as an experiment (its patch is ``short_list_rate_attempt4.patch``), and
 ``synth_revision`` the synthesis of the revised RTL and its layout at commit 28500bd, which the
 sign-off by groups (``signoff_revision``) judged. ``signoff_closing`` is the whole run of the
 closing commit from a clean checkout, whose flow rebuilt the same layout, and it renewed

@@ -1,12 +1,13 @@
-===========================================
-Short lists: three attempts at the 2.0 rate
-===========================================
+============================================
+Short lists: attempts at the 2.0 rate
+============================================
 
 The specification's goal is two elements per core cycle on ``+test=sparse``. Its first run (every
 third vertex, aligned lists of eight) met it from the start. Its second run (consecutive vertices of
 degree 3 with adjacent lists) measured 1.216 on the frozen RTL, and the run was lengthened from
 1,400 to 4,096 vertices so that level 1 can fill its 256 slots (review MR-3). Three attempts, each
-at a cause that the one before showed, are recorded here. The figures are the bench's own, from the
+at a cause that the one before showed, are recorded here, and a fourth, built as an experiment and
+not adopted, at the end. The figures are the bench's own, from the
 RTL in Verilator; the last column is the bench run of the integrated RTL (``signoff run ... --only
 bench``), the others come from runs of each change alone (``signoff run ... --only bench`` or ``make bench-verilator``). The table access
 counts and pool figures came from probes that were not committed.
@@ -214,3 +215,62 @@ work 2.46 and 1.68. The short-list run would then be limited by the level-2 gene
 vertices, 2.4 elements) or by the output itself, and we would expect it near 2.0 if the exposed
 latency falls with the FIFO waits. We would expect the degree-2 run near 1.68. Neither figure is
 measured, and the RTL was not changed here.
+
+The fourth attempt, built as an experiment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The proposal above was built on commit ``4bb50f8`` and measured with ``make bench-account``; it
+was not adopted, so the RTL of the release and of this commit is unchanged. The change is kept as
+``runs/short_list_rate_attempt4.patch`` (written by ``git diff`` on the experiment, with the probe
+brought to the new signal names). Apply it with ``git apply`` and run ``make bench-account`` to
+repeat the figures below.
+
+Change: the response extraction keeps a two-entry beat queue for each stage, one for row-pointer
+beats (pair stage) and one for frontier and column beats (head stage). Each stage takes the oldest
+beat of its own queue or the beat in the read stage, and a read goes out only when its stage's queue
+will have room. The pair stage keeps its order, so the straddled pair still meets word 3 of beat 0.
+It adds two queue entries of 294 bits each (588 flops).
+
+Result, from one run of the account build (``+test=sparse,degree2``) on each RTL; the release RTL's
+column comes from the same probe on commit ``4bb50f8``:
+
+============================================  ===========  ===========
+Figure                                        release RTL  attempt 4
+============================================  ===========  ===========
+short list, elements per cycle                1.331        1.524
+degree 2, elements per cycle                  0.961        1.018
+vertices a cycle, short list                  0.444        0.508
+cycles short of two elements, short list      1,866        1,163
+column line in flight, cycles, short list     438          736
+level-1 hold, share of cycles, short list     50.4%        42.9%
+level-1 lead, slots, short list               86.7         72.3
+table reads a vertex, short list              0.49         0.36
+pair sent to allocation, mean cycles          47.5         40.0
+============================================  ===========  ===========
+
+On the changed RTL, ``make bench-verilator`` passed 15 of its 16 runs; the run with ``+floors`` failed
+on the two rates, as it does on the release RTL. Sign-off's bench, mutants and layout were not run on
+it.
+
+Separating the stages removed the serialisation: a row-pointer beat that waits for the pair stage
+now waits beside the head stage (1,574 cycles of the short-list window) instead of in front of it.
+The rate rose by 15% and 6%, far short of 2.0 and 1.78. The element that the reader waits for is
+now most often a column line still in flight (736 of 1,163 short cycles). Level 1 is still held in
+43% of the cycles (50% on the release RTL): eight or more pairs wait and the generator's next pair is
+among them, so the level-2 generator does not keep up for long stretches. Two one-line variants of the hold
+bound (``PAIR_BOUND`` in the address generator, 8 in the RTL) were run on top of the change to see
+whether the hold now starves the lead:
+
+=========================  ==========  ========  ===================  ==================
+Bound                      Short list  Degree 2  Level-1 lead, slots  Pair to allocation
+=========================  ==========  ========  ===================  ==================
+8 (RTL)                    1.524       1.018     72                   40.0
+16                         1.511       0.990     79                   51.6
+none (256)                 1.203       0.836     256                  555
+=========================  ==========  ========  ===================  ==================
+
+A longer lead only made the pairs wait longer for the generator, as in attempt 2, so the hold is not
+what limits the rate now. The level-2 generator is the next place to measure: a pair read
+from the level-2 table waits for a cycle without a table write, and no buffered pair goes in the
+cycle after a read. That account was not made.
+Both goals stay pending with the release RTL's figures.
