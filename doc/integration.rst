@@ -225,11 +225,11 @@ Known limits
 
 - The SRAM and register-file views are typical only and carry twice the
   on-chip derate, so every macro figure in the models is an estimate.
-- The design is not signed off: the whole sign-off run of the closing commit
-  (``signoff_closing``) ended OPEN on the short-list and degree-2 rates, and
-  the starting utilisation is open.
+- Release 1.0 (commit ``40f5f1e``) is not signed off: its release run
+  (``runs/release.rst``) ended FAIL on the short-list and degree-2 rates
+  alone, and the starting utilisation is open.
 - Setup at SS closes by 31.1 ps in sign-off's timing and 24.7 ps in the flow's;
-  hold at FF closes by 10.5 ps in func mode and 5.1 ps in shift mode
-  (``signoff_closing``).
+  hold at FF closes by 10.5 ps in func mode and 5.1 ps in shift mode (release
+  run).
 - core_clk insertion is 343.8 ps against 350 ps at SS (``route_crossings``).
 - The timing models carry no power and no typical corner.

@@ -30,6 +30,7 @@ eighth route        GDS after ECO            route_crossings     +24.7  0    +10
 revised RTL ECO     GDS after ECO            synth_revision      +24.7  0    +10.4        0         0    70%   commit 28500bd        
 revision by groups  22 groups, no function   signoff_revision    +65.4  0    +5.1         --        0    70%   commit 28500bd        
 whole run           all checks, OPEN         signoff_closing     +31.1  0    +5.1         0         0    70%   commit 40f5f1e
+release run         all checks, FAIL         release             +31.1  0    +5.1         0         0    70%   commit 40f5f1e
 ==================  =======================  ==================  =====  ===  ===========  ========  ===  ====  ========================
 
 The first synthesis, with 32-entry sort windows, was placed before the windows were cut to 16
@@ -54,4 +55,5 @@ fourth built as an experiment (its patch is ``short_list_rate_attempt4.patch``),
 ``synth_revision`` the synthesis of the revised RTL and its layout at commit 28500bd, which the
 sign-off by groups (``signoff_revision``) judged. ``signoff_closing`` is the whole run of the
 closing commit from a clean checkout, whose flow rebuilt the same layout, and it renewed
-``runs/signoff.csv``.
+``runs/signoff.csv``. ``release`` is the release run of the same commit on the same build, which
+failed on the two pending rates alone, since a release allows nothing pending.

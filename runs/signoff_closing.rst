@@ -141,4 +141,5 @@ What was not run
 
 The release run (``signoff run ... --release``) of this checkout was started after the target
 ended and stopped at once, since it could not finish within the working session; it is not
-recorded.
+recorded. It was run later in the same checkout, on the same build, and is recorded in
+``runs/release.rst``.
