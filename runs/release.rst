@@ -117,3 +117,7 @@ Figures that the release run made equal those of step 1, and the README's target
 them: setup +31.1 ps (func, SS), hold +10.5 ps (func, FF) and +5.1 ps (shift, FF), IR drop 1.89%
 (VDD) and 1.73% (VSS), 135.4 mW of which 90.2 mW in the macros, die 41,817.5 um2, 125,392 cells at
 synthesis and 140,383 placed.
+
+The hand-off records were made on this layout: the release checkout's ``build/flow/final.odb`` has
+sha256 ``a0375ae231ec...``, the database of ``runs/hold_buffers.rst`` (hold buffers 1.72% at FF)
+and of the second read-back in ``runs/views_check.rst``.
