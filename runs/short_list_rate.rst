@@ -274,3 +274,12 @@ what limits the rate now. The level-2 generator is the next place to measure: a 
 from the level-2 table waits for a cycle without a table write, and no buffered pair goes in the
 cycle after a read. That account was not made.
 Both goals stay pending with the release RTL's figures.
+
+What follows is reasoned from the RTL and was not measured. Two elements a cycle on degree-3
+lists need 0.67 vertices a cycle. The generator sends one chunk a cycle and a degree-3 list at a
+random word takes 1.25 chunks, so it gives at most 0.80 vertices a cycle; the pair stage gives at
+most 0.89. Both would run at 75 to 85% of their capacity, and the pairs of one row-pointer line
+(about eight vertices) arrive together, so the pairs queue in bursts in front of the generator
+whatever the hold does. A fifth attempt would widen one of these stages (two chunks a cycle in the
+generator, or two pairs a cycle from the pair stage) rather than change the hold, at a cost in
+cells that the outline, already at 61% starting utilisation, would have to take.
