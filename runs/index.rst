@@ -56,4 +56,5 @@ fourth built as an experiment (its patch is ``short_list_rate_attempt4.patch``),
 sign-off by groups (``signoff_revision``) judged. ``signoff_closing`` is the whole run of the
 closing commit from a clean checkout, whose flow rebuilt the same layout, and it renewed
 ``runs/signoff.csv``. ``release`` is the release run of the same commit on the same build, which
-failed on the two pending rates alone, since a release allows nothing pending.
+failed on the two pending rates alone, since a release allows nothing pending. ``bench_faults``
+records the faults check that sees two merge-run checks fail on planted faults.

@@ -80,3 +80,19 @@ reason = "bit 127 of the command word is reserved and ignored"
 [[goal]]
 figure = "bench_degree2_elements_per_cycle"
 min = 1.78
+
+# Two checks of the merge run, each seen to fail on a planted fault: an RTL that never joins a column
+# line in flight fetches a held line again, and a bench that lets the held lines return before the
+# held-tags check sees the blocked line fetched. The bench's own build runs the merge run on the
+# faulted copy and prints its mismatches.
+[[fault]]
+name = "held_line_fetched_again"
+patch = "tb/faults/no_column_join.patch"
+command = "make --no-print-directory bench-verilator BENCH_RUNS=+test=merge BENCH_DIR=build/tb_fault || (grep -h MISMATCH build/tb_fault/verilator/runs/*.log; false)"
+says = "seventeen requests for one held column line fetched it"
+
+[[fault]]
+name = "held_tags_released"
+patch = "tb/faults/held_tags_released.patch"
+command = "make --no-print-directory bench-verilator BENCH_RUNS=+test=merge BENCH_DIR=build/tb_fault || (grep -h MISMATCH build/tb_fault/verilator/runs/*.log; false)"
+says = "fetched while every tag was held at the memory"
