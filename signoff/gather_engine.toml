@@ -75,12 +75,6 @@ what = "unread_input"
 names = ["cmd_data[127]"]
 reason = "bit 127 of the command word is reserved and ignored"
 
-# Lists of degree 2 need one vertex a cycle at two elements a cycle; the vertex path carries about
-# 0.89, so the specification states 1.78 as this workload's floor.
-[[goal]]
-figure = "bench_degree2_elements_per_cycle"
-min = 1.78
-
 # Two checks of the merge run, each seen to fail on a planted fault: an RTL that never joins a column
 # line in flight fetches a held line again, and a bench that lets the held lines return before the
 # held-tags check sees the blocked line fetched. The bench's own build runs the merge run on the
