@@ -35,7 +35,9 @@ A command passes through the units in this order:
 1. ``cmd_intake`` queues the command, fetches its frontier lines and fills the
    frontier buffer with vertex IDs.
 2. ``addr_gen`` level 1 gives each vertex a slot (0 to 255) and requests the
-   line or lines that hold its row-pointer pair.
+   line or lines that hold its row-pointer pair. The pairs of consecutive
+   vertices that continue one another in one line are joined into one
+   request.
 3. The level-1 ``sort_window`` orders these requests by DRAM bank and row and
    merges those that continue one another. Frontier requests bypass the
    windows.
@@ -46,9 +48,10 @@ A command passes through the units in this order:
 5. Responses come back through the response FIFO in any order. ``rsp_extract``
    reads the record and the waiters of each line and sends the useful words of
    each to the frontier buffer, to pair completion or to the reorder buffer.
-6. ``addr_gen`` level 2 takes completed pairs in slot order, allocates
-   reorder-buffer positions and requests the column-index lines through the
-   level-2 window.
+6. ``addr_gen`` level 2 takes completed pairs in slot order, up to two per
+   cycle, allocates reorder-buffer positions and requests the column-index
+   lines through the level-2 window. A list that starts in the line where the
+   list before it ends shares that list's request.
 7. The ``rob`` collects the column indices in output order and streams them
    out on ``nbr_*``.
 
@@ -118,58 +121,122 @@ Mean degree  Vertices per cycle  IDs in flight  Entries needed
 3            0.67                85             93
 ===========  ==================  =============  ==============
 
-We use 128 entries, which carry up to 0.94 vertices per cycle.
+We use 128 entries, which carry up to 0.94 vertices per cycle at a round
+trip of 128 cycles. At the round trip of the rate runs, about 80 cycles
+(Level-1 slots), they carry one vertex per cycle, the rate at which the
+buffer pops.
 
-Consecutive vertices of degree 3 with adjacent lists need 0.67 vertices per
-cycle from every unit. Eight such vertices share one frontier line and one
-row-pointer line, and their 24 column indices fill three lines. Their level-1
-requests are seven pairs, a head and a tail, and their lists split into ten
-line chunks. The units carry them as follows:
+Vertex path
+-----------
 
-=================  =============================================  ============
-Unit               Work for eight vertices                        Vertices per
-                                                                  cycle
-=================  =============================================  ============
-level-1 generator  nine requests, one per cycle                   0.89
-pair stage         seven pairs and two halves, one per cycle      0.89
-level-2 generator  ten chunks, one per cycle                      0.80
-level-2 table      eight pairs, each written and read back on     0.50
-                   one port when it arrives eight or more slots
-                   ahead of the generator
-response port      five lines, each fetched once, at 0.55 lines   0.88
-                   per cycle
-extraction head    10 beats when each column line has one         0.80 to 0.50
-                   record, up to 16 when every chunk is a record
-                   of its own
-issue              7 takes when continuations merge, up to 20     1.14 to 0.40
-                   when none do
-=================  =============================================  ============
+Short lists load the vertex path most. Two elements per cycle at degree 3
+need 0.67 vertices per cycle, and the floor of 1.78 at degree 2 needs 0.89.
+Every stage from level-1 issue to ROB allocation therefore sustains at least
+one vertex per cycle. The eight pairs of one row-pointer line arrive
+together, so pair forming and level-2 generation take two per cycle, and the
+queues in front of them drain between lines.
 
-The generators and the pair stage carry 0.67 vertices per cycle in any case.
-The port carries it while each line is fetched once, which the attach at issue
-provides for the row-pointer lines. Issue and the extraction head carry it
-while most requests of a line merge by continuation, in the window or into the
-last waiter of their level, because a request that attaches as a waiter of its
-own costs a take at issue and a cycle at extraction for each beat it uses.
+Consecutive vertices with adjacent lists are the case we size for. Eight such
+vertices share one frontier line and one row-pointer line. At degree 3 their
+24 column indices fill three lines, and at degree 2 their 16 fill two, with
+the lists on even words as in ``+test=degree2``. Level 1 joins their pairs
+into three requests (seven pairs in one request, a head and a tail). The
+generator joins a list with the next one where the next starts in the same
+line, which gives six column requests at degree 3 and four at degree 2. The
+figures below, in vertices per cycle, are derived from the structure:
 
-The level-2 table carries it only while most pairs land in the pair buffer. A
-pair for one of the eight slots from rd_seq on goes into the buffer and costs
-no table access. A pair further ahead is written into the table and read back
-through its single port, and at one write and one read per vertex the table
-holds such lists to about 0.5 vertices, or 1.5 elements, per cycle. Level 1
-would otherwise run up to 255 slots ahead of level 2 on a long command, so
-level 1 takes no vertex while eight completed pairs wait in the buffer or the
-table and the pair for rd_seq is one of them (Level 2). Its lead then settles
-near the vertices in flight, about 85 slots in the short-list run, and the
-table takes about 0.8 accesses per vertex there. The short-list run of
-``+test=sparse`` measures the whole chain.
+=====================  ========================================  ============  ============
+Unit                   Work for eight vertices                   Degree 3      Degree 2
+=====================  ========================================  ============  ============
+level-1 generator      eight vertices, one per cycle             1.00          1.00
+level-1 window         three requests, one per cycle             2.67          2.67
+pair stage             seven pairs two per cycle and two halves  1.33          1.33
+                       one per cycle, at most six cycles
+level-1 half table     one write and one read for the            4.00          4.00
+                       straddled pair
+pair buffer            every pair within its reach, no table     no limit      no limit
+                       access
+level-2 generator      six or four column requests, one per      1.33          2.00
+                       cycle, up to two lists each
+ROB allocation         one allocation per column request         1.33          2.00
+issue                  one frontier, three row-pointer and six   0.80 to 1.14  1.00 to 1.33
+                       or four column takes, three or two when
+                       continuations merge in the window
+response port          five or four lines at 0.55 per cycle      0.88          1.10
+extraction read side   ten or eight useful beats, one per cycle  0.80          1.00
+extraction head stage  two frontier and six or four column       0.80 to 1.00  1.33
+                       beats, eight to ten records at degree 3
+=====================  ========================================  ============  ============
 
-The vertex path sets a ceiling for small degrees. The level-1 generator and
-the pair stage carry about 0.89 vertices per cycle, because one pair in eight
-straddles two lines and costs a ninth request and a ninth pair-stage cycle,
-and the frontier buffer carries 0.94. Two elements per cycle therefore need a
-mean degree of at least 2.25, and consecutive vertices of degree 2 with
-adjacent lists are limited to 16/9, about 1.78 elements per cycle.
+These are the capacities of the path. The level-2 generator and the ROB
+allocation carry 1.33 vertices per cycle on adjacent lists of degree 3 and
+2.0 on those of degree 2, and the pair stage at least 1.33 on consecutive
+vertices. The level-2 table sees no access while the pairs stay within the
+pair buffer's reach. A pair further ahead costs a write and a read on the
+table's single port, which would hold such lists to 0.5 vertices per cycle,
+so the pair buffer and the level-1 hold (Address generation) keep the pairs
+within reach.
+
+The stages that carry lines rather than vertices (issue, the response port,
+the read side and the head stage) carry what the fetched lines need. At
+degree 3 two elements per cycle need 0.83 beats per cycle against the read
+side's one. Extraction's read side takes a beat in every cycle in which the
+response FIFO holds one and the beat's own stage can take it, so no beat waits
+behind a beat of the other stage (Extraction).
+
+Adjacent lists of degree 2 use both beats of every line they fetch and give
+exactly four useful indices per line. Two elements per cycle there would need
+one beat per cycle, the whole capacity of the read side, and at the same time
+every tag (0.5 lines per cycle over the 128-cycle round trip) and every slot
+(one vertex per cycle over 256 cycles). The floor of 1.78 elements per cycle,
+89% of the read side, is therefore the design point for these lists. The
+throughput condition of 2.0 is held by the workload, by sparse lists and by
+short lists of degree 3.
+
+Level-1 slots
+-------------
+
+Level 1 holds 256 slots. At 0.89 vertices per cycle they allow a mean
+lifetime of 256 / 0.89 = 288 cycles, and we budget the whole path of a vertex
+within it, from its entry at level 1 to the read-out of its last element. A
+slot itself is given back once its last column request is allocated (Address
+generation), before the column round trip, which is therefore margin in the
+budget.
+
+The path holds two memory round trips. The memory model of the testbench
+adds the run's latency, 60 ns in every rate run, to the falling mem_clk edge
+at which it sees the request, just before the edge that takes it, and it
+offers a line at the first falling edge at or after that time. Since 66
+mem_clk cycles are 59.994 ns, the first beat is taken 67 mem_clk cycles
+(60.9 ns, 61 core cycles) after the request, and the second beat one mem_clk
+cycle later. The request FIFO, the port flops and the response FIFO's pointer
+crossing add about 13 core cycles, and the response port's queue (any of the
+four oldest ready lines, two beats each, at up to 91% of the port) adds the
+rest. The rate account measured 80.3 and 80.1 core cycles from issue to the
+line in the response FIFO on the short-list and degree-2 runs of release 1.0
+(run record short-list rate), and we take 80.
+
+Two round trips take about 160 cycles, which leaves about 128 for every
+pipeline stage and queue on the path: level 1 and its window, issue, the
+response FIFO waits, the pair stage, the pair buffer, the generator, the
+level-2 window and the ROB. At the 128-cycle round trip that the tags cover
+only 32 cycles would remain, and the slots would bound degree 2, so the slot
+budget holds at the latency of the rate runs and not at the limit of the
+tags.
+
+After a late line
+-----------------
+
+A row-pointer line that returns about 40 cycles late (a row miss) holds the
+pairs of its vertices while level 1 goes on. At 0.89 vertices per cycle about
+36 pairs arrive behind it. They wait in the pair buffer in flops together
+with the late line's own eight, so none of them costs a table access, and
+once the line arrives the generator takes them at up to two lists per cycle,
+faster than new pairs arrive. A table round trip would pass only 0.5 vertices
+per cycle, and the backlog would never drain (Design review, VR-3).
+
+Rate runs
+---------
 
 The workload run measures two figures over a steady-state window. The window
 lies inside one long command, with ``nbr_ready`` held high. It opens when 20%
@@ -197,35 +264,38 @@ the first element would otherwise pull a long command below 2.0. The other
 rate runs report the same two figures under their own names over the same
 window, and each fails below its floor.
 
-The runs give the following on this RTL, all with a memory latency of 60 ns.
-Run 1 of ``+test=sparse`` takes every third vertex with aligned lists of
-eight. Its run 2 (short lists) and ``+test=degree2`` take 4,096 consecutive
-vertices of degree 3 and 2 with adjacent lists.
+All rate runs use a memory latency of 60 ns. Run 1 of ``+test=sparse`` takes
+every third vertex with aligned lists of eight. Its run 2 (short lists) and
+``+test=degree2`` take 4,096 consecutive vertices of degree 3 and 2 with
+adjacent lists. The floors are these, and the measured values stand in the
+README and the run records:
 
-=======================  =================================  =====  ========
-Run                      Figure                             Limit  Measured
-=======================  =================================  =====  ========
-``+test=workload``       ``elements_per_cycle``             2.0    2.000
-``+test=workload``       ``useful_indices_per_line``        4.0    3.859
-``+test=workload``       fill latency, core cycles                 254
-``+test=sparse``, run 1  ``sparse_elements_per_cycle``      2.0    2.000
-``+test=sparse``, run 2  ``short_elements_per_cycle``       2.0    1.331
-``+test=sparse``, run 2  ``short_useful_indices_per_line``         4.178
-``+test=degree2``        ``degree2_elements_per_cycle``     1.78   0.961
-``+test=loop``           ``loop_cycles_aligned``            5      5
-``+test=loop``           ``loop_cycles_straddled``          5      5
-=======================  =================================  =====  ========
+=======================  =================================  ===========
+Run                      Figure                             Floor
+=======================  =================================  ===========
+``+test=workload``       ``elements_per_cycle``             2.0
+``+test=workload``       ``useful_indices_per_line``        at most 4.0
+``+test=sparse``, run 1  ``sparse_elements_per_cycle``      2.0
+``+test=sparse``, run 2  ``short_elements_per_cycle``       2.0
+``+test=degree2``        ``degree2_elements_per_cycle``     1.78
+``+test=loop``           ``loop_cycles_aligned``            at most 5
+``+test=loop``           ``loop_cycles_straddled``          at most 5
+=======================  =================================  ===========
 
-The short-list and degree-2 rates miss their floors. Three attempts at the
-short-list rate are recorded in the run records (short-list rate); after the
-level-1 hold the table is no longer the first limit. A cycle account of both
-runs (short-list rate, "What still limits it") finds the response extraction
-short of time: its pair and head stages share one beat queue in arrival order,
-so a row-pointer beat that waits for the pair stage stops every beat behind
-it, and the two stages work one after the other. That caps degree 3 at 1.41
-and degree 2 at 1.07 elements per cycle.
-Both are open (Design review, SR-4, MR-3 and MR-5) and are judged as goals at
-sign-off.
+The rate account (``make bench-account``, the short-list and degree-2 runs
+with a probe) measures the level-1 and level-2 table accesses per vertex. The
+half table is budgeted at one write and one read for each straddled pair, 0.25
+accesses per vertex on consecutive vertices, and the level-2 table at none
+while the pairs stay within the pair buffer's reach. Neither table may see
+more than one access per cycle.
+
+Release 1.0 measured 1.331 and 0.961 elements per cycle on the short-list and
+degree-2 runs (run record short-list rate). Its cycle account found
+extraction's pair and head stages serialised behind one in-order beat queue,
+a pair stage of 0.89 vertices per cycle and a level-2 generator of 0.80, with
+the eight pairs of one row-pointer line arriving together. Revision 1.1
+widens the vertex path to the figures above (Design review, Review of
+revision 1.1).
 
 Units
 =====
@@ -256,69 +326,96 @@ buffer pops in order into the vertex stream, one entry per cycle.
 Address generation
 ------------------
 
-Level 1 takes a vertex when a slot is free, that is when l1_seq - l2_seq is
-below 256, and the level-1 window can take a request. The slot is
-l1_seq mod 256, and its command index, last flag and kind (normal, empty or
-token) are kept in flops. The pair's word address is rpbase + id, and w =
+Level 1 takes up to one vertex per cycle while a slot is free, that is while
+l1_seq - l2_seq is below 256, and its request register can take the vertex. The
+slot is l1_seq mod 256, and its command index, last flag and kind (normal,
+empty or token) are kept in flops, where the dependent loop reads them
+without a table access. The pair's word address is rpbase + id, and w =
 word[2:0]:
 
-* For w up to 6 one request is sent (kind 0, first word w, last word w + 1,
-  index = slot).
+* For w up to 6 the pair lies in words w and w + 1 of one line (kind 0).
 * For w = 7 the pair straddles two lines. A head request (kind 1) on line L
   with first = last = 7 is followed in the next cycle by a tail request
-  (kind 2) on line L + 1 with first = last = 0.
+  (kind 2) on line L + 1 with first = last = 0. Level 1 takes the next vertex
+  in the cycle of the tail request, so a straddled vertex costs it no cycle
+  of its own.
 * A bad vertex or a token sends nothing. Its slot completes at once as empty
   or as a token, flagged in flops, with no table write.
 
-Level 2 takes slots in order of rd_seq, the next slot to generate. Completed
-pairs arrive from extraction in any order and go to one of three places:
+Pairs of kind 0 are joined before the window. The request register holds
+one kind-0 request (first word, last word, index = its first slot). The next
+vertex continues it when its slot is the next one and its pair starts at the
+register's last word in the same line without straddling, and the register's
+last word then becomes w + 1. The register is offered to the level-1 window
+only when the next vertex does not continue it, when its last word is 7, or
+when no vertex waits. A request of n vertices thus carries words first to
+first + n and slots index to index + n - 1, the form that the window's merge
+rule and extraction already take. Eight consecutive vertices make three
+requests instead of nine, a joined request of seven pairs, a head and a tail
+(Design review, VR-1). Each vertex joined into the register counts as a
+merge.
 
-* A pair for slot rd_seq while the generator waits for it goes straight into
-  the generator (the bypass).
-* Any other pair for a slot from rd_seq to rd_seq + 7 goes into the pair
-  buffer, eight entries of start and end in flops, indexed by slot mod 8.
+Level 2 takes slots in order of rd_seq, the next slot to generate, up to two
+per cycle. Completed pairs arrive from extraction in any order, up to two per
+cycle, and go to one of three places:
+
+* A pair that the generator waits for goes straight into it (the bypass), so
+  pairs that arrive in slot order never wait.
+* Any other pair for a slot within the pair buffer's reach of rd_seq goes into
+  the pair buffer, in flops, at its slot.
 * A pair for a slot further ahead is written into the level-2 table (two
   ``sram_256x64``, start and end, at address slot), and done[slot] is set.
 
-The generator takes slot rd_seq from the pair buffer with no table access. A
-pair that went into the table is read once done is set and the table is not
-being written in that cycle. Pairs that arrive near slot order therefore never
-touch the table. A pair that arrives further ahead costs a write and a read,
-which is the limit of short lists on a long command (see Rates).
+The pair buffer holds each pair in a compact form with what the generator
+needs: the column word cbase + start, the degree end - start, and the
+PAIR_ORDER and ADDR_WRAP flags. A pair whose degree does not fit the compact
+form takes the table, like a pair further ahead. The buffer must reach far
+enough from rd_seq to hold the pairs behind a row-pointer line that returns
+40 cycles late, about 36 at 0.89 vertices per cycle and the late line's own
+eight (Rates, After a late line), so it reaches at least 44 slots. The
+generator takes a pair from the buffer with no table access. A pair that went
+into the table is read once done is set and the table is not being written in
+that cycle. The table therefore sees at most one access per cycle, and only
+pairs that arrive beyond the buffer's reach pay a write and a read.
 
 A counter follows the pairs that wait in the buffer or the table: an arrival
 that is not bypassed adds one, and a take from the buffer or the table
-removes one. Level 1 takes no vertex while the count is at least eight and
-the pair for rd_seq is among the waiting ones. The hold reaches the vertex
-input through a flop, so it does not lengthen the dependent loop. It cannot
-deadlock, because it holds only while the generator has its next pair in
-hand, and neither the ROB nor the level-2 window waits for level 1. Eight is
-the most that keeps an in-order arrival within the buffer, and one row-pointer
-line can deliver eight pairs in consecutive cycles, so a lower bound would
-hold level 1 on ordinary bursts. A simulation check compares the count with
-the buffer's and the table's flags.
+removes one. Level 1 takes no vertex while the count has reached the buffer's
+reach and the pair for rd_seq is among the waiting ones. A lower bound would
+stop level 1 while the buffer still has room for the pairs that a late line
+holds back. The hold reaches the vertex input through a flop, so it does not
+lengthen the dependent loop. It cannot deadlock, because it holds only while the generator has its next pair
+in hand, and neither the ROB nor the level-2 window waits for level 1. A
+simulation check compares the count with the buffer's and the table's flags.
 
 From a pair the generator forms the column word cbase + start and the degree
-end - start. A pair from the table or the pair buffer enters a read register
-with both already formed, so that only the bypassed pair forms its own in
-front of the list registers. The list then goes into the current-list
-register, or into a one-list pending register while the current list still
-has chunks to send. A list may enter the current-list register in the cycle
-in which its predecessor sends its last chunk, so lists of one chunk follow
-each other at one per cycle.
+end - start, which a pair from the buffer or the table brings already formed.
+It holds the current list and the next list and loads up to two lists per
+cycle, so one list may enter as its predecessor sends its last request, and
+two may enter together.
 
-The list is split into line chunks, one per cycle, of
-n = min(8 - w0, remaining) words, where w0 is the chunk's first word in its
-line. For each chunk the generator allocates n ROB positions, then sends a
-level-2 request with index = alloc_pos, first = w0 and last = w0 + n - 1.
-``alloc_eov`` marks the chunk with the list's last element, and ``alloc_eoc``
-the last chunk, or the empty position, of the command's last vertex. The slot
-is freed, and l2_seq advances, when its last chunk has been allocated and
-sent.
+The generator sends at most one column request per cycle. A request covers
+the current list's words in the current line, n0 = min(8 - w0, remaining)
+words from word w0. When the next list belongs to the same command, is not
+empty and starts at word w0 + n0 of the same line, the request also covers
+its first n1 = min(8 - w0 - n0, degree) words, and n = n0 + n1. Otherwise n
+= n0. For each request the generator allocates its n ROB positions, then sends a level-2
+request with index = alloc_pos, first = w0 and last = w0 + n - 1. The
+positions of the two lists follow each other, so word first + k still maps to
+position index + k. ``alloc_eov`` is a mask with one bit per allocated
+position, set on the last element of each list that ends inside the request,
+and ``alloc_eoc`` marks the last position of the command's last vertex. A
+slot is freed, and l2_seq advances, when its last request has been allocated
+and sent, by two in a cycle in which a request ends both lists. Each list
+joined into the request of the list before it counts as a merge.
 
-An empty list, a bad vertex and a pair out of order each take one position,
-allocated as written with keep 0 and eov 1. A count-0 token takes one position
-with keep 0, eov 0 and eoc 1.
+Adjacent lists of degree 3 then take six requests for eight vertices, and
+lists of degree 2 on even words take four, each covering two lists.
+
+An empty list, a bad vertex and a pair out of order each take one position
+alone, allocated as written with keep 0 and eov 1. A count-0 token takes one
+position alone with keep 0, eov 0 and eoc 1. None of them is joined with
+another list.
 
 Sort windows
 ------------
@@ -501,17 +598,29 @@ the line's waiters in the pool.
 A line reads only its useful beats. Beat 0 is useful when the primary record
 or a claimed waiter has first at 3 or less, and beat 1 when one of them has
 last at 4 or more. A beat with no useful word costs no cycle, and a beat may be
-read for waiters alone. The read side takes at most one beat per cycle, with a
-regfile read latency of one cycle. Each beat is read together with its line's
-primary record and a 16-bit mask of the claimed waiters that have words in it.
-The mask is fixed when the beat is read, before any waiter of the line has
-been served or freed, and it travels with the beat through the two-entry beat
-queue. The tag is freed when the line's last useful beat is read.
+read for waiters alone. Each beat is read together with its line's primary
+record and a 16-bit mask of the claimed waiters that have words in it. The
+mask is fixed when the beat is read, before any waiter of the line has been
+served or freed, and it travels with the beat through its stage's beat queue.
+The tag is freed when the line's last useful beat is read.
 
-Each beat serves its records, one per cycle. The primary record comes first,
-if it has words in the beat, and then each waiter in the beat's mask, lowest
-entry first. A waiter is freed once it has been served in the last beat it
-uses. The words are sent by level:
+Each stage has a two-entry beat queue of its own, the pair stage for
+row-pointer beats and the head stage for frontier and column beats. The read
+side takes one beat in every cycle in which the response FIFO holds a useful
+beat and the queue of that beat's stage will have room, with a regfile read
+latency of one cycle. Each stage takes the oldest beat of its own queue, or
+the beat in the read stage when its queue is empty. A beat of one stage can
+therefore pass a beat of the other, and no beat waits behind a beat of the
+other stage. Each stage keeps arrival order among its own beats, so word 3 of
+beat 0 still reaches the pair of words 3 and 4 in beat 1. Each stage holds
+one beat with its beat number, primary record and mask, and works through its
+records while the other stage goes on. The two stages select their waiters
+from the pool through a port each.
+
+Each beat serves its records in order. The primary record comes first, if it
+has words in the beat, and then each waiter in the beat's mask, lowest entry
+first. The head stage serves one record per cycle. A waiter is freed once it
+has been served in the last beat it uses. The words are sent by level:
 
 * level 0 to the frontier buffer at index + (w - first). Frontier lines have
   no waiters.
@@ -520,19 +629,25 @@ uses. The words are sent by level:
   four different banks.
 * level 1 to the pair stage.
 
-Beats leave the read stage in arrival order, for the head stage (frontier and
-column beats) or the pair stage (row-pointer beats), straight from the read
-stage when nothing waits in the queue and from the queue otherwise. Each stage
-holds one beat with its beat number, primary record and mask, and works
-through its records while the other stage goes on. A beat whose stage is busy
-waits at the front of the queue and holds the beats behind it. The two stages
-select their waiters from the pool through a port each.
+The pair stage sends up to two pairs per cycle on ``pair_*``, on two lanes.
+For kind 0, pair j (slot index + j, j from 0 to last - first - 1) is word
+first + j with word first + j + 1, and it belongs to the beat of its upper
+word. A pair of words 3 and 4 uses the copy of word 3 held from beat 0 of the
+same line, also when that beat was read for waiters alone. In a cycle the two
+lanes carry two consecutive pairs of one record, or a straddled pair joined
+from a half together with a pair. Lane 0 carries the pair that comes first in
+the beat's order, and lane 1 is valid only with lane 0. Both lanes are taken
+in a cycle with ``pair_ready`` high, and they may carry any two slots.
 
-The pair stage sends at most one pair per cycle on ``pair_*``. For kind 0,
-pair j (slot index + j, j from 0 to last - first - 1) is word first + j with
-word first + j + 1, and it belongs to the beat of its upper word. A pair of
-words 3 and 4 uses the copy of word 3 held from beat 0 of the same line, also
-when that beat was read for waiters alone.
+==============  ======  =======================================================
+Signal          Bits    Content
+==============  ======  =======================================================
+pair_valid      2       lane 1 is valid only while lane 0 is
+pair_ready      1       every valid lane is taken in a cycle with it high
+pair_slot       2 x 8   slot of each lane
+pair_start      2 x 64  rp[v] of each lane
+pair_end        2 x 64  rp[v + 1] of each lane
+==============  ======  =======================================================
 
 Kinds 1 and 2 are halves of a straddled pair and meet in the level-1 half
 table (two ``sram_256x64`` at address slot, A holding starts from heads and B
@@ -540,7 +655,10 @@ ends from tails) with head_valid[256] and tail_valid[256] in flops. The pair
 stage handles one half per cycle. If the other half is present, the pair is
 sent and the other flag is cleared. Otherwise the half is written and its own
 flag set. The flags are updated in the cycle of the write, so a half that
-follows in the next cycle finds the first (Design review, DR-8).
+follows in the next cycle finds the first (Design review, DR-8). Pairs of
+kind 0 never use the table. It sees one write and one read for each
+straddled pair, and at most one access per cycle on each macro (Design
+review, VR-2).
 
 The stored half is read ahead, so that a straddled pair leaves on ``pair_*``
 in the cycle an aligned pair of the same beat would:
@@ -578,8 +696,10 @@ The ROB has 1,024 positions, allocated at the tail in output order before the
 line is requested. The oldest element always has room, and responses do not
 wait for space. ``alloc_ready`` is registered and high while at least eight
 positions are free. Each position has written, keep and eov flags in flops.
-Allocation sets keep for list elements, sets written for an empty position at
-once, and sets eov as given on the last allocated position. A four-entry queue
+An allocation covers up to eight positions of one column request, which may
+hold the ends of two lists. It sets keep for list elements, sets written for
+an empty position at once, and sets eov on each position that its
+``alloc_eov`` mask marks, one bit per allocated position. A four-entry queue
 of command last positions gives eoc.
 
 Position p lives in bank p[2:0] at row p[9:3], and the up to four words of one
@@ -673,8 +793,8 @@ C2     rsp_extract  pair words picked, joined with the stored half (from the
                     ``pair_*``
 C3     addr_gen     ``pair_valid``, the pair taken by the bypass, column word
                     and degree registered in the current-list register
-C4     addr_gen     first chunk split, its positions allocated (with ``rob``)
-                    and registered in the allocation register
+C4     addr_gen     first column request formed, its positions allocated
+                    (with ``rob``) and registered in the allocation register
 C5     sort_window  level-2 request on ``in_valid``, taken by the window with
                     its merge compare
 =====  ===========  ==========================================================
@@ -684,6 +804,11 @@ the entry can be chosen, and issue takes it from its second cycle in the
 output register. The loop starts at the data read, because the line's
 record and its waiters have been looked up one line ahead. A pair from a
 waiter's record leaves after the records served ahead of it in its beat.
+
+The five cycles hold for one pair without contention. The other pairs of the
+same beat leave with it on the second lane or after it, and they wait behind
+it at the generator, which is contention (Design review, VR-4). So does a
+pair whose beat waits in its stage's queue.
 
 The testbench measures both loops on an idle engine, as the cycle in which
 the level-2 window takes the vertex's first column request (``in_valid`` and
@@ -699,8 +824,9 @@ Figure                     Goal       Pair
                                       between them
 =========================  =========  =========================================
 
-Both measure 5 cycles on this RTL, the straddled pair with its later half read
-from the regfile 1 to 8 cycles after the earlier one.
+Both are measured by ``+test=loop``. Release 1.0 gave 5 cycles for both, the
+straddled pair with its later half read from the regfile 1 to 8 cycles after
+the earlier one.
 
 Memories
 ========
@@ -728,12 +854,13 @@ request FIFO        fakeregfile_32x46  1      {line, tag} of 32 requests
 
 The SRAMs have one port. Their arbitration is:
 
-* level-1 half table: the pair stage goes first with a write of its own half
-  or a read of the other, and a read ahead that meets it on the same macro is
-  not made, nor one while an earlier read-ahead word is still unused,
+* level-1 half table: only straddled halves use it. The pair stage goes
+  first with a write of its own half or a read of the other, and a read ahead
+  that meets it on the same macro is not made, nor one while an earlier
+  read-ahead word is still unused,
 * level-2 table: a pair write goes first, and the generator reads only in a
-  cycle without a write (only pairs for slots eight or more ahead of rd_seq
-  are written),
+  cycle without a write (only pairs for slots beyond the pair buffer's reach
+  of rd_seq are written),
 * ROB banks: the reader goes first, and a write waits in its bank's queue,
 * tracker: the extraction read goes first, and issue takes only a tag of the
   other bank.
@@ -944,6 +1071,12 @@ total of these groups            20,050
 The last four groups came with the merge in flight and are not in the trial
 synthesis. They add 4,066 flops and their logic, which must place in the
 frozen outline.
+
+The table counts release 1.0. Revision 1.1 replaces the eight-entry pair
+buffer with one of at least 44 compact entries (column word, degree and error
+flags) and adds a second beat queue in extraction, a second pair lane and the
+generator's next-list register. Their flops are counted at the revision's
+synthesis, and every macro keeps its size.
 
 Floorplan
 =========
