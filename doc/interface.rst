@@ -195,7 +195,7 @@ Adr    Name            Access  Reset        Content
 0x0C   lines_row       RO      0            row-pointer lines fetched
 0x0D   lines_column    RO      0            column-index lines fetched
 0x0E   merges          RO      0            requests that fetched no line
-                                            of their own
+                                            of their own, joins included
 0x0F   row_hits        RO      0            window requests fetched with
                                             an open row when chosen
 0x10   stall_cycles    RO      0            core cycles with ``nbr_valid``
@@ -209,13 +209,29 @@ are still acknowledged. The counters are 32 bits wide and wrap.
 A line is counted in lines_frontier, lines_row or lines_column when issue
 pushes its request into the request FIFO with a tag of its own. A request of
 level 1 or 2 that needs no line of its own is counted in merges instead. It
-either merged into a window entry that it continues, widened the waiter that
-it continues at issue, or attached at issue to a line in flight as a waiter of
-its own. The merges counter can advance by up to three in a cycle, once for
-each window and once at issue. Each request that address generation
-sends is counted once, in merges, lines_row or lines_column. With the counters
-cleared on an idle engine, and read once it is idle again with no reset in
-between:
+was joined into the request before it in address generation, merged into a
+window entry that it continues, widened the waiter that it continues at
+issue, or attached at issue to a line in flight as a waiter of its own.
+
+Address generation joins requests before the windows:
+
+* A vertex whose pair continues the pairs of the vertex before it in the same
+  row-pointer line (next slot, pair starting at the last word of the request,
+  not straddled) joins that vertex's level-1 request if the request has not
+  yet been offered to the window. The request waits for the next vertex only
+  while one is ready.
+* A list that belongs to the same command as the list before it, is not empty
+  and starts at the word after that list's words in the same column line
+  joins that list's column request if its pair has reached the generator when
+  the request is formed.
+
+Whether a request is joined therefore depends on when its vertex or pair
+arrives, and is free. Each join counts once in merges, so the sums below do
+not depend on it. The merges counter can advance by up to five in a
+cycle, once in each generator, once in each window and once at issue. Each
+request that the commands make, as counted below, is counted once, in merges,
+lines_row or lines_column. With the counters cleared on an idle engine, and
+read once it is idle again with no reset in between:
 
 * lines_frontier + lines_row + lines_column equals the requests taken at
   ``mem_req_*``.
@@ -274,9 +290,23 @@ Where requests meet
      - the pair stage goes first. The half that was not read ahead is read in
        the pair stage, and its pair leaves one cycle later
    * - a level-2 table write and a generator read
-     - the write goes first. Only pairs for slots eight or more ahead of the
-       generator are written, because the others bypass the table or go into
-       the pair buffer
+     - the write goes first. Only pairs for slots beyond the pair buffer's
+       reach of the generator (at least 44 slots) are written, because the
+       others bypass the table or go into the pair buffer
+   * - a row-pointer beat and a frontier or column beat in the response FIFO
+     - each of extraction's two stages keeps arrival order among its own
+       beats, and a beat of one stage may be read and served before an older
+       beat of the other. The output is not affected
+   * - two pairs of one beat, or pairs of several lines, ready in one cycle
+     - the pair stage sends up to two per cycle, in the order of their
+       records, and the generator takes them in slot order whatever their
+       arrival order. The output stays in command order, and within a command
+       in frontier order
+   * - two lists in one column line
+     - the second joins the first list's request if it belongs to the same
+       command, is not empty and starts at the next word. Word first + k of
+       the request fills position index + k, and both lists come out in
+       frontier order with eov on the last element of each
    * - a counter clear and an increment
      - the clear wins, and the counter reads 0
    * - an error pulse and a write-1-to-clear of the same bit
@@ -307,6 +337,13 @@ is when the request meets it:
 
    * - Where the line is
      - Outcome for the request
+   * - in level 1's request register, whose pairs the request's vertex
+       continues
+     - it joins the request before the window, and the join counts in merges.
+       The joined request then meets the line as below
+   * - in the generator's current column request, which the request's list
+       continues in the same line
+     - it joins that request, and the join counts in merges
    * - waiting in the window, in an entry that the request continues
      - it merges into that entry, which then ends at the request's last word
    * - waiting in several entries that the request continues
@@ -363,9 +400,9 @@ cycle, so a beat of such a line takes up to 17 cycles. An entry freed in cycle
 n takes an attach from cycle n + 2, and for a request taken in cycle n + 1 the
 outcome is free.
 
-Whether a request attaches, widens a waiter or is fetched never changes the
-data at ``nbr_*``. It changes only the requests at ``mem_req_*`` and the
-counters. A request taken before the line's first beat is offered at
+Whether a request is joined, attaches, widens a waiter or is fetched never
+changes the data at ``nbr_*``. It changes only the requests at ``mem_req_*``
+and the counters. A request taken before the line's first beat is offered at
 ``mem_rsp_*`` widens the last waiter of its level if it continues it, and
 otherwise attaches while a waiter entry is free. One taken after extraction
 has read the line's first useful beat is fetched again. Between the two the
