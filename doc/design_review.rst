@@ -10,11 +10,14 @@ consistent, the macro sizes and timing against their views, the macro pins on
 the west edge on M4, the command word's field widths, the 28-bit tracker
 record, the eight-beat response threshold and the core area against the
 outline. The third review, of the specification as revised for merging with
-lines in flight, gave MR-1 to MR-5.
+lines in flight, gave MR-1 to MR-5. The plan of revision 1.1 was then
+reviewed against its budgets, which gave VR-1 to VR-5 (Review of revision
+1.1, below).
 
-Two limits are still open: the level-2 table's single port under short lists
-(SR-4, MR-3) and the vertex path's rate under lists of degree 2 (MR-5). Their
-runs report the figure and fail.
+Two limits are open on release 1.0: the level-2 table's single port under
+short lists (SR-4, MR-3) and the vertex path's rate under lists of degree 2
+(MR-5). Their runs report the figure and fail. Revision 1.1 widens the vertex
+path for both.
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +128,51 @@ runs report the figure and fail.
      - medium
      - None. The vertex path carries about 0.89 vertices a cycle, so 2.0 elements a cycle needs a mean degree of at least 2.25, and such lists are limited to about 1.78. This is listed as a limit of the design.
      - +test=sparse (degree-2 run), goal bench_degree2_elements_per_cycle, 0.961 against the ceiling of 1.78, a miss
+
+Review of revision 1.1
+======================
+
+The plan of revision 1.1 widens the vertex path and enlarges the outline. It
+was reviewed with only the requirements and the revised plan, against its
+budgets. The ROB (about 150 of 1,024 positions needed), the tags (0.42 to
+0.45 lines per cycle against 0.5) and the macro power were found consistent.
+The five findings were fixed in the plan, and the specification was revised
+to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 31 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - VR-1
+     - The slot budget assumed an 80-cycle round trip while the tags are sized for 128, and at 128 the 288-cycle slot lifetime leaves 32 cycles for the pipeline, not 128. Consecutive vertices make nine level-1 requests per eight vertices, so one request a cycle caps the path at 0.89 vertices. Degree 2 was asked to reach 2.0.
+     - high
+     - The slot lifetime is derived from the rate runs' memory latency, about 80 cycles from issue to the response FIFO, and what would remain at 128 is stated. Level 1 joins a line's pairs into one request before the window, three requests per eight vertices. Degree 2 at 2.0 would need the whole read side, every tag and every slot at once, so its floor of 1.78 stays the design point (Gather engine specification, Rates).
+     - +test=sparse (short-list run, at least 2.0) and +test=degree2 (at least 1.78) on the locked bench, and the rate account (make bench-account) with level-1 and level-2 table accesses a vertex
+   * - VR-2
+     - Degree 2 at 0.89 vertices a cycle. A write per vertex at entry, a read per row-pointer beat and the straddled write-backs give 1.22 accesses a cycle on the single-port level-1 table, a cap of 0.73 vertices (1.45 elements).
+     - high
+     - What C0 needs of a vertex in flight stays in flops (slot kind, command and last flags in address generation, half flags in extraction). Only straddled halves use the half table, one write and one read each, and each table sees at most one access a cycle.
+     - +test=sparse (short-list run) and +test=degree2 on the locked bench, and the rate account (make bench-account) with level-1 and level-2 table accesses a vertex
+   * - VR-3
+     - One row-pointer line returns 40 cycles late. The pairs behind it are written to the level-2 table and read back, which passes 0.5 vertices a cycle against 0.89 arriving, and the backlog never drains.
+     - high
+     - Pairs within reach of the generator wait in a pair buffer in flops that holds the about 36 pairs behind the late line and its own eight, at least 44 slots. Pairs that arrive in order go straight to the generator, which takes two lists a cycle, so the backlog drains faster than it grows.
+     - A run of the extra bench with one row-pointer line of a short-list command held 40 cycles longer, whose rate recovers to the floor after it
+   * - VR-4
+     - Pairs 3 and 4 of a beat, and the pairs of the second beat, reach the level-2 window in 6 and 7 cycles on a path two pairs wide.
+     - medium
+     - None. The five-cycle loop is for one pair without contention, and the other pairs of the beat wait behind it, which is contention. The specification says so (Gather engine specification, Dependent loop).
+     - +test=loop (aligned and straddled pairs on an idle engine)
+   * - VR-5
+     - In a 53% outline for 125,000 to 135,000 cells the southwest-to-northeast half-perimeter grows 7 to 10%, and at release 1.0's 0.86 ps per um the core_clk tree reaches 356 to 379 ps against 350.
+     - medium
+     - A tree budget of 335 ps at SS (0.77 ps per um) for a trial tree on the release netlist in the projected outline before the freeze. If three tree designs miss it, the outline is derived at the lowest starting utilization above 53% that meets 335 ps, and the utilization is listed as a miss.
+     - The trial clock-tree run recorded before the freeze, and the project's own clock-tree check on the routed layout
+
+A fresh review of the revised specification follows, and its findings will
+be entered in this section.
