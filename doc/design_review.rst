@@ -166,7 +166,7 @@ to it.
    * - VR-4
      - Pairs 3 and 4 of a beat, and the pairs of the second beat, reach the level-2 window in 6 and 7 cycles on a path two pairs wide.
      - medium
-     - None. The five-cycle loop is for one pair without contention, and the other pairs of the beat wait behind it, which is contention. The specification says so (Gather engine specification, Dependent loop).
+     - None. The five-cycle loop is for one pair without contention, and the other pairs of the beat wait behind it, which is contention. The Gather engine specification says so (Dependent loop).
      - +test=loop (aligned and straddled pairs on an idle engine)
    * - VR-5
      - In a 53% outline for 125,000 to 135,000 cells the southwest-to-northeast half-perimeter grows 7 to 10%, and at release 1.0's 0.86 ps per um the core_clk tree reaches 356 to 379 ps against 350.
