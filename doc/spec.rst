@@ -193,6 +193,11 @@ every tag (0.5 lines per cycle over the 128-cycle round trip) and every slot
 throughput condition of 2.0 is held by the workload, by sparse lists and by
 short lists of degree 3.
 
+The widening leaves the ordering rules as they are: the merge rule and the
+waiter pool (Issue and tracker), the tag rule, the ROB order, every sort
+window entry usable, and the dependent loop of at most five cycles for one
+pair without contention (Dependent loop).
+
 Level-1 slots
 -------------
 
