@@ -50,6 +50,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[extra_bench]]
+top = "gather_engine_extra_tb"
+files = ["tb/macros/fakeram_256x64.v", "tb/macros/fakeram7_128x64.v", "tb/macros/fakeram7_64x28.v",
+         "tb/macros/fakeregfile_64x64.v", "tb/macros/fakeregfile_32x46.v", "tb/ref_model.sv", "tb/mem_model.sv",
+         "tb/gather_engine_extra_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=late_line", "+test=late_line_degree2"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]

@@ -1,0 +1,655 @@
+// Holds every response of one line address for a fixed time and passes all other lines as they come.
+module late_line_delay (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         enable,
+  input  logic [33:0]  line,
+  input  longint       delay_ps,
+
+  input  logic         req_valid,
+  input  logic         req_ready,
+  input  logic [39:0]  req_addr,
+  input  logic [5:0]   req_tag,
+
+  input  logic         model_valid,
+  output logic         model_ready,
+  input  logic [255:0] model_data,
+  input  logic [5:0]   model_tag,
+  input  logic         model_last,
+
+  output logic         rsp_valid,
+  input  logic         rsp_ready,
+  output logic [255:0] rsp_data,
+  output logic [5:0]   rsp_tag,
+  output logic         rsp_last,
+
+  output int           requests,       // requests taken for the line
+  output int           held,           // responses of the line taken from the model
+  output int           returned,       // responses of the line taken by the engine
+  output longint       first_held_ps,  // the model offered the first response's beat 0, and it was taken
+  output longint       first_sent_ps,  // the engine took the first response's beat 0
+  output longint       last_done_ps    // the engine took the last response's beat 1
+);
+
+  localparam int Slots = 4;
+
+  logic [63:0]  target_tag;
+  logic [255:0] capture_data;
+  longint       capture_ps;
+  longint       edge_ps;
+  longint       period_ps;
+  logic         in_line;              // a passed line has given its beat 0 and not its beat 1
+  logic         sending;
+  logic         send_beat;
+
+  logic [255:0] slot_data [Slots][2];
+  logic [5:0]   slot_tag [Slots];
+  longint       slot_release [Slots];
+  int           write_slot;
+  int           read_slot;
+
+  initial begin
+    target_tag = '0;
+    in_line = 1'b0;
+    sending = 1'b0;
+    send_beat = 1'b0;
+    write_slot = 0;
+    read_slot = 0;
+    edge_ps = 0;
+    period_ps = 0;
+    requests = 0;
+    held = 0;
+    returned = 0;
+    first_held_ps = -1;
+    first_sent_ps = -1;
+    last_done_ps = -1;
+  end
+
+  // PORT MUX
+  // A held beat never depends on the model, and the model sees the engine's ready unless a held line is on offer.
+  always_comb begin
+    if (sending) begin
+      rsp_valid = 1'b1;
+      rsp_data = slot_data[read_slot][send_beat];
+      rsp_tag = slot_tag[read_slot];
+      rsp_last = send_beat;
+      model_ready = 1'b0;
+    end else begin
+      rsp_valid = model_valid && !(enable && target_tag[model_tag]);
+      rsp_data = model_data;
+      rsp_tag = model_tag;
+      rsp_last = model_last;
+      model_ready = rsp_ready;
+    end
+  end
+
+  // STATE
+  // Every update is nonblocking, so the engine samples the mux at this edge as the model saw it.
+  always @(posedge clk) begin
+    longint now_ps;
+    bit     passed;
+    bit     next_in_line;
+    now_ps = longint'($realtime * 1000.0);
+    period_ps = now_ps - edge_ps;
+    edge_ps = now_ps;
+    passed = !sending && model_valid === 1'b1 && model_ready === 1'b1 && !(enable && target_tag[model_tag]);
+    next_in_line = passed ? !model_last : in_line;
+
+    if (!rst_n) begin
+      target_tag <= '0;
+      in_line <= 1'b0;
+      sending <= 1'b0;
+      send_beat <= 1'b0;
+      write_slot <= 0;
+      read_slot <= 0;
+    end else begin
+      // requests for the line
+      if (enable && req_valid === 1'b1 && req_ready === 1'b1 && req_addr[39:6] == line) begin
+        target_tag[req_tag] <= 1'b1;
+        requests <= requests + 1;
+      end
+
+      // beats from the model
+      if (!sending && model_valid === 1'b1 && model_ready === 1'b1) begin
+        if (enable && target_tag[model_tag]) begin
+          if (!model_last) begin
+            capture_data <= model_data;
+            capture_ps <= now_ps;
+            if (first_held_ps < 0)
+              first_held_ps <= now_ps;
+          end else begin
+                  slot_data[write_slot][0] <= capture_data;
+            slot_data[write_slot][1] <= model_data;
+            slot_tag[write_slot] <= model_tag;
+            slot_release[write_slot] <= capture_ps + delay_ps;
+            write_slot <= (write_slot + 1) % Slots;
+            target_tag[model_tag] <= 1'b0;
+            held <= held + 1;
+          end
+        end
+      end
+      in_line <= next_in_line;
+
+      // held line out
+      if (sending && rsp_ready === 1'b1) begin
+        if (!send_beat) begin
+          send_beat <= 1'b1;
+          if (first_sent_ps < 0)
+            first_sent_ps <= now_ps;
+        end else begin
+          sending <= 1'b0;
+          send_beat <= 1'b0;
+          read_slot <= (read_slot + 1) % Slots;
+          returned <= returned + 1;
+          last_done_ps <= now_ps;
+        end
+      end
+
+      // A held line goes out only between two lines of the model, so no line is split. It is offered one edge
+      // early, because the engine takes it at the next edge.
+      if (!sending && read_slot != write_slot && now_ps + period_ps >= slot_release[read_slot] && !next_in_line)
+        sending <= 1'b1;
+    end
+  end
+
+endmodule
+
+module gather_engine_extra_tb;
+  import ge_ref_pkg::*;
+
+  localparam bit [5:0] RegId    = 6'h00;
+  localparam bit [5:0] RegError = 6'h03;
+  localparam bit [31:0] IdValue = 32'h4745_0100;
+
+  // Rates are measured in two windows of core cycles. The one before closes where the late line is taken from the
+  // memory. The one after opens a settling time after the last element of the late line's vertices is taken, so
+  // that the ROB's backlog from the hold has drained before the engine is judged.
+  localparam int BeforeWindowCycles   = 1024;
+  localparam int RecoverySettleCycles = 256;
+  localparam int RecoveryWindowCycles = 1024;
+  localparam int LateCycles           = 40;
+  localparam int Vertices             = 4096;
+
+  // CLOCKS AND RESETS
+  real    period_ns = 1.0;
+  real    cfg_period_ns = 10.0;
+  logic   core_clk = 1'b0;
+  logic   mem_clk = 1'b0;
+  logic   cfg_clk = 1'b0;
+  logic   scan_clk = 1'b0;
+  logic   core_rst_n = 1'b0;
+  logic   mem_rst_n = 1'b0;
+  logic   cfg_rst_n = 1'b0;
+
+  // DUT PORTS
+  logic         cmd_valid = 1'b0;
+  logic         cmd_ready;
+  logic [127:0] cmd_data = '0;
+  logic         nbr_valid;
+  logic         nbr_ready = 1'b0;
+  logic [127:0] nbr_data;
+  logic [1:0]   nbr_keep;
+  logic [1:0]   nbr_eov;
+  logic         nbr_eoc;
+  logic         mem_req_valid;
+  logic         mem_req_ready;
+  logic [39:0]  mem_req_addr;
+  logic [5:0]   mem_req_tag;
+  logic         mem_rsp_valid;
+  logic         mem_rsp_ready;
+  logic [255:0] mem_rsp_data;
+  logic [5:0]   mem_rsp_tag;
+  logic         mem_rsp_last;
+  logic         cfg_cyc = 1'b0;
+  logic         cfg_stb = 1'b0;
+  logic         cfg_we = 1'b0;
+  logic [5:0]   cfg_adr = '0;
+  logic [3:0]   cfg_sel = '0;
+  logic [31:0]  cfg_wdat = '0;
+  logic [31:0]  cfg_rdat;
+  logic         cfg_ack;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+
+  // MEMORY MODEL SIDE
+  logic         model_valid;
+  logic         model_ready;
+  logic [255:0] model_data;
+  logic [5:0]   model_tag;
+  logic         model_last;
+  int           mem_accepted;
+  int           mem_outstanding;
+  int           mem_lines_started;
+  int           mem_rsp_stalls;
+
+  // LATE LINE
+  logic         late_enable = 1'b0;
+  logic [33:0]  late_line = '0;
+  longint       late_delay_ps = 40000;
+  int           late_requests;
+  int           late_held;
+  int           late_returned;
+  longint       late_held_ps;
+  longint       late_sent_ps;
+  longint       late_done_ps;
+
+  // RUN STATE
+  string      test_name = "late_line";
+  string      plant = "";
+  int         seed = 1;
+  bit         checks_on = 1'b0;
+  Scoreboard  sb;
+  longint     core_cycles = 0;
+  bit [127:0] cmd_queue[$];
+  bit         cmd_taken = 1'b0;
+
+  gather_engine dut (
+    .core_clk      (core_clk),
+    .mem_clk       (mem_clk),
+    .cfg_clk       (cfg_clk),
+    .scan_clk      (scan_clk),
+    .core_rst_n    (core_rst_n),
+    .mem_rst_n     (mem_rst_n),
+    .cfg_rst_n     (cfg_rst_n),
+    .cmd_valid     (cmd_valid),
+    .cmd_ready     (cmd_ready),
+    .cmd_data      (cmd_data),
+    .nbr_valid     (nbr_valid),
+    .nbr_ready     (nbr_ready),
+    .nbr_data      (nbr_data),
+    .nbr_keep      (nbr_keep),
+    .nbr_eov       (nbr_eov),
+    .nbr_eoc       (nbr_eoc),
+    .mem_req_valid (mem_req_valid),
+    .mem_req_ready (mem_req_ready),
+    .mem_req_addr  (mem_req_addr),
+    .mem_req_tag   (mem_req_tag),
+    .mem_rsp_valid (mem_rsp_valid),
+    .mem_rsp_ready (mem_rsp_ready),
+    .mem_rsp_data  (mem_rsp_data),
+    .mem_rsp_tag   (mem_rsp_tag),
+    .mem_rsp_last  (mem_rsp_last),
+    .cfg_cyc       (cfg_cyc),
+    .cfg_stb       (cfg_stb),
+    .cfg_we        (cfg_we),
+    .cfg_adr       (cfg_adr),
+    .cfg_sel       (cfg_sel),
+    .cfg_wdat      (cfg_wdat),
+    .cfg_rdat      (cfg_rdat),
+    .cfg_ack       (cfg_ack),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode)
+  );
+
+  ge_mem_model u_mem (
+    .mem_clk          (mem_clk),
+    .mem_rst_n        (mem_rst_n),
+    .mem_req_valid    (mem_req_valid),
+    .mem_req_ready    (mem_req_ready),
+    .mem_req_addr     (mem_req_addr),
+    .mem_req_tag      (mem_req_tag),
+    .mem_rsp_valid    (model_valid),
+    .mem_rsp_ready    (model_ready),
+    .mem_rsp_data     (model_data),
+    .mem_rsp_tag      (model_tag),
+    .mem_rsp_last     (model_last),
+    .checks_on        (checks_on),
+    .seed             (seed),
+    .latency_ps       (60000),
+    .jitter_ps        (0),
+    .reorder          (4),
+    .req_ready_pct    (100),
+    .req_limit        (64),
+    .rsp_gap_pct      (0),
+    .beat_gap_pct     (0),
+    .rsp_hold         (1'b0),
+    .hold_region      (1'b0),
+    .hold_from        (34'd0),
+    .hold_to          ('1),
+    .rsp_spacing      (0),
+    .batch            (0),
+    .batch_order      (0),
+    .inject_at        (-1),
+    .inject_modes     (32'd0),
+    .accepted         (mem_accepted),
+    .outstanding      (mem_outstanding),
+    .lines_started    (mem_lines_started),
+    .rsp_stall_cycles (mem_rsp_stalls)
+  );
+
+  late_line_delay u_late (
+    .clk           (mem_clk),
+    .rst_n         (mem_rst_n),
+    .enable        (late_enable),
+    .line          (late_line),
+    .delay_ps      (late_delay_ps),
+    .req_valid     (mem_req_valid),
+    .req_ready     (mem_req_ready),
+    .req_addr      (mem_req_addr),
+    .req_tag       (mem_req_tag),
+    .model_valid   (model_valid),
+    .model_ready   (model_ready),
+    .model_data    (model_data),
+    .model_tag     (model_tag),
+    .model_last    (model_last),
+    .rsp_valid     (mem_rsp_valid),
+    .rsp_ready     (mem_rsp_ready),
+    .rsp_data      (mem_rsp_data),
+    .rsp_tag       (mem_rsp_tag),
+    .rsp_last      (mem_rsp_last),
+    .requests      (late_requests),
+    .held          (late_held),
+    .returned      (late_returned),
+    .first_held_ps (late_held_ps),
+    .first_sent_ps (late_sent_ps),
+    .last_done_ps  (late_done_ps)
+  );
+
+  // RUN END
+  task automatic finish_run();
+    if (sb.pending.size() != 0)
+      fail($sformatf("%0d commands never ended", sb.pending.size()));
+    if (mismatches == 0) begin
+      $display("%0d commands, %0d elements, %0d beats checked in %0.0f ns", sb.total_accepted, sb.total_elements,
+               sb.beats, $realtime);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d mismatches)", mismatches);
+    end
+    $finish;
+  endtask
+
+  // OUTPUT SINK
+  // The tile always takes the beat, as in the rate runs. Transfers are judged at falling edges.
+  always @(negedge core_clk) begin
+    core_cycles++;
+    nbr_ready = core_rst_n;
+    if (checks_on && core_rst_n) begin
+      if ($isunknown(nbr_valid))
+        fail("nbr_valid unknown");
+      if (nbr_valid === 1'b1) begin
+        if ($isunknown({nbr_keep, nbr_eov, nbr_eoc}))
+          fail($sformatf("nbr flags unknown: keep %b eov %b eoc %b", nbr_keep, nbr_eov, nbr_eoc));
+        sb.beat(nbr_data, nbr_keep, nbr_eov, nbr_eoc, $realtime);
+      end
+    end
+    if (mismatches >= 25)
+      finish_run();
+  end
+
+  // COMMAND DRIVER
+  always @(negedge core_clk) begin
+    if (cmd_taken || !cmd_valid) begin
+      cmd_taken = 1'b0;
+      cmd_valid = cmd_queue.size() > 0 && core_rst_n;
+      cmd_data = cmd_valid ? cmd_queue.pop_front() : '0;
+    end
+    if (cmd_valid && cmd_ready === 1'b1 && core_rst_n) begin
+      CmdExpect c;
+      c = sb.accept(cmd_data, $realtime);
+      if (plant == "element") begin
+        slot_t changed;
+        changed = c.slots[c.slots.size() / 2];
+        changed.data = changed.data ^ 64'h1;
+        c.slots[c.slots.size() / 2] = changed;
+        $display("planted: expected slot %0d of the command changed", c.slots.size() / 2);
+      end
+      cmd_taken = 1'b1;
+    end
+  end
+
+  // REGISTER HOST
+  task automatic reg_read(input bit [5:0] address, output bit [31:0] value);
+    int waited;
+    @(negedge cfg_clk);
+    cfg_cyc = 1'b1;
+    cfg_stb = 1'b1;
+    cfg_we = 1'b0;
+    cfg_adr = address;
+    cfg_sel = 4'hF;
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+    end while (cfg_ack !== 1'b1 && waited < 200);
+    if (cfg_ack !== 1'b1)
+      fail($sformatf("register %h: no cfg_ack after 200 cycles", address));
+    value = cfg_rdat;
+    cfg_cyc = 1'b0;
+    cfg_stb = 1'b0;
+  endtask
+
+  task automatic reg_expect(input bit [5:0] address, input bit [31:0] expected);
+    bit [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      fail($sformatf("register %h reads %h, expected %h", address, value, expected));
+  endtask
+
+  // GRAPH
+  // Consecutive vertices of one degree with adjacent lists, frontier 0 to count - 1.
+  task automatic build_command(input int degree, input int count, input int column_offset, output bit [127:0] word,
+                               output bit [36:0] rpbase);
+    bit [36:0] cbase;
+    bit [36:0] fbase;
+    rpbase = allocate(count + 1, 0);
+    cbase = allocate(degree * count + 8, column_offset);
+    for (int v = 0; v <= count; v++)
+      write_word(rpbase + 37'(v), 64'(degree * v));
+    fbase = allocate(count + 1, 0);
+    for (int v = 0; v < count; v++)
+      write_word(fbase + 37'(v), 64'(v));
+    word = make_command(fbase, rpbase, cbase, count);
+  endtask
+
+  // LATE-LINE RUN
+  task automatic test_late_line(input int degree, input real floor, input int decimals, input string name);
+    bit [127:0] word;
+    bit [36:0]  rpbase;
+    bit [36:0]  middle;
+    int         last_vertex;
+    longint     total;
+    longint     base;
+    longint     accept_cycle;
+    longint     held_cycle;
+    longint     elements_at [$];
+    longint     before_low;
+    longint     after_low;
+    longint     after_high;
+    real        before_rate;
+    real        after_rate;
+    real        held_cycles;
+
+    build_command(degree, Vertices, (degree == 2) ? 0 : 3, word, rpbase);
+    total = longint'(degree) * Vertices;
+
+    // the row-pointer line of the middle vertex, and the last vertex whose pair touches it
+    middle = rpbase + 37'(Vertices / 2);
+    late_line = middle[36:3];
+    last_vertex = int'({middle[36:3], 3'd7} - rpbase);
+    if (plant == "unreached")
+      late_line = late_line + 34'd4096;
+    late_delay_ps = longint'(real'(LateCycles) * period_ns * 1000.0);
+    late_enable = 1'b1;
+    $display("%s: %0d vertices of degree %0d, row-pointer line %h (vertices up to %0d) held %0d core cycles", name,
+             Vertices, degree, {late_line, 6'd0}, last_vertex, LateCycles);
+
+    // per-cycle count of elements taken, from the command's acceptance
+    base = sb.total_elements;
+    held_cycle = -1;
+    after_low = -1;
+    after_high = -1;
+    cmd_queue.push_back(word);
+    while (sb.pending.size() == 0)
+      @(negedge core_clk);
+    accept_cycle = core_cycles;
+    while (sb.pending.size() != 0) begin
+      @(negedge core_clk);
+      elements_at.push_back(sb.total_elements - base);
+      if (held_cycle < 0 && late_held_ps >= 0)
+        held_cycle = elements_at.size() - 1;
+      if (after_low < 0 && late_returned > 0 &&
+          elements_at[elements_at.size() - 1] >= longint'(last_vertex + 1) * degree)
+        after_low = elements_at.size() - 1 + RecoverySettleCycles;
+      if (after_low >= 0 && after_high < 0 && elements_at.size() - 1 == after_low + RecoveryWindowCycles)
+        after_high = elements_at.size() - 1;
+      if (core_cycles - accept_cycle > 60000) begin
+        fail($sformatf("%s: command not finished after 60000 cycles", name));
+        finish_run();
+      end
+    end
+
+    // windows
+    if (late_held == 0 || late_returned != late_held) begin
+      fail($sformatf("%s: the late line was held %0d times and returned %0d times", name, late_held, late_returned));
+      return;
+    end
+    held_cycles = real'(late_sent_ps - late_held_ps) / (1000.0 * period_ns);
+    before_low = held_cycle - BeforeWindowCycles;
+    if (before_low < 0 || elements_at[before_low] == 0) begin
+      fail($sformatf("%s: the window before the late line opens at cycle %0d, before the first element", name,
+                     before_low));
+      return;
+    end
+    if (after_high < 0 || elements_at[after_high] >= total) begin
+      fail($sformatf("%s: the recovery window does not close before the command's last element", name));
+      return;
+    end
+    before_rate = real'(elements_at[held_cycle] - elements_at[before_low]) / real'(BeforeWindowCycles);
+    after_rate = real'(elements_at[after_high] - elements_at[after_low]) / real'(RecoveryWindowCycles);
+
+    $display("%s: %0d elements in %0d cycles; late line requested %0d times, held from cycle %0d for %0.1f cycles",
+             name, total, elements_at.size(), late_requests, held_cycle, held_cycles);
+    $display("%s: before window cycles %0d to %0d, recovery window cycles %0d to %0d", name, before_low, held_cycle,
+             after_low, after_high);
+    $display("FIGURE %s_rate_before %0.3f", name, before_rate);
+    $display("FIGURE %s_rate_after %0.3f", name, after_rate);
+    $display("FIGURE %s_held_cycles %0.1f", name, held_cycles);
+    if (held_cycles < real'(LateCycles) - 0.5)
+      fail($sformatf("%s: the late line was held %0.1f cycles, fewer than %0d", name, held_cycles, LateCycles));
+
+    // judged at the precision of the floor
+    if ($rtoi(after_rate * 10.0 ** decimals + 0.5) < $rtoi(floor * 10.0 ** decimals + 0.5))
+      fail($sformatf("%s: %0.3f elements per cycle after the late line, below the floor %0.2f", name, after_rate,
+                     floor));
+    else
+      $display("%s: %0.3f elements per cycle after the late line, at or above the floor %0.2f", name, after_rate,
+               floor);
+  endtask
+
+  task automatic wait_idle(input string label);
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 40) begin
+      @(negedge core_clk);
+      waited++;
+      quiet = (sb.pending.size() == 0 && cmd_queue.size() == 0 && !cmd_valid && mem_outstanding == 0 &&
+               mem_req_valid !== 1'b1 && nbr_valid !== 1'b1) ? quiet + 1 : 0;
+      if (waited > 5000) begin
+        fail($sformatf("%s: not idle 5000 cycles after the command", label));
+        finish_run();
+      end
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    real    core_high;
+    real    core_low;
+    real    mem_high;
+    real    mem_low;
+    real    cfg_half;
+    longint core_ps;
+    longint mem_ps;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("plant=%s", plant));
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    sb = new;
+
+    // Clock periods scale with the core period; half periods are whole picoseconds.
+    core_ps = longint'(period_ns * 1000.0);
+    mem_ps = longint'(period_ns * 909.0);
+    core_high = real'(core_ps / 2) / 1000.0;
+    core_low = real'(core_ps - core_ps / 2) / 1000.0;
+    mem_high = real'(mem_ps / 2) / 1000.0;
+    mem_low = real'(mem_ps - mem_ps / 2) / 1000.0;
+    cfg_period_ns = 10.0 * period_ns;
+    cfg_half = cfg_period_ns / 2.0;
+    $display("test %s, core clock %0.3f ns, memory clock %0.3f ns, register clock %0.3f ns", test_name,
+             core_high + core_low, mem_high + mem_low, cfg_period_ns);
+
+    fork
+      begin
+        #(0.30 * period_ns);
+        forever begin
+          core_clk = 1'b1;
+          #(core_high);
+          core_clk = 1'b0;
+          #(core_low);
+        end
+      end
+      begin
+        #(0.713 * period_ns);
+        forever begin
+          mem_clk = 1'b1;
+          #(mem_high);
+          mem_clk = 1'b0;
+          #(mem_low);
+        end
+      end
+      begin
+        #(2.9 * period_ns);
+        forever begin
+          cfg_clk = 1'b1;
+          #(cfg_half);
+          cfg_clk = 1'b0;
+          #(cfg_half);
+        end
+      end
+      begin
+        #(6.1 * period_ns);
+        forever begin
+          scan_clk = 1'b1;
+          #(cfg_half);
+          scan_clk = 1'b0;
+          #(cfg_half);
+        end
+      end
+      begin
+        #(40000.0 * period_ns);
+        $display("watchdog: test %s still running after %0.0f ns", test_name, 40000.0 * period_ns);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    // POWER-ON RESET
+    #(10.0 * cfg_period_ns);
+    core_rst_n = 1'b1;
+    mem_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    repeat (30)
+      @(negedge core_clk);
+    checks_on = 1'b1;
+    reg_expect(RegId, IdValue);
+
+    case (test_name)
+      "late_line":         test_late_line(3, 2.0, 3, "late_line");
+      "late_line_degree2": test_late_line(2, 1.78, 2, "late_line_degree2");
+      default:             fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_idle(test_name);
+    reg_expect(RegError, 32'h0);
+    finish_run();
+  end
+
+endmodule
