@@ -77,3 +77,49 @@ bench-account: $(ACCOUNT_DIR)/sim
 	  grep -E '^(ACCOUNT|FIGURE|short|degree2|BENCH)' $(ACCOUNT_DIR)/run.log
 
 .PHONY: bench-account
+
+# EXTRA BENCH
+# The late-line runs of the project's own bench. Sign-off runs them as an extra bench.
+EXTRA_TOP   := gather_engine_extra_tb
+EXTRA_FILES := $(BENCH_RTL) $(BENCH_MACROS) tb/ref_model.sv tb/mem_model.sv tb/gather_engine_extra_tb.sv
+EXTRA_DIR   := $(BENCH_DIR)/extra
+EXTRA_RUNS  := +test=late_line;+test=late_line_degree2
+
+$(EXTRA_DIR)/verilator/sim: $(EXTRA_FILES) tools/sim.mk
+	@mkdir -p $(EXTRA_DIR)/verilator
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 2 \
+	  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS '-j 2 OPT_FAST=-O1 OPT_GLOBAL=-O1' \
+	  --top-module $(EXTRA_TOP) -Mdir $(EXTRA_DIR)/verilator -o sim $(EXTRA_FILES) > $(EXTRA_DIR)/verilator/build.log 2>&1 \
+	  || (tail -n 30 $(EXTRA_DIR)/verilator/build.log; false)
+
+# The figures are printed whether the runs pass or not.
+bench-extra: BENCH_RUNS := $(EXTRA_RUNS)
+bench-extra: $(EXTRA_DIR)/verilator/sim
+	$(call bench_loop,$(EXTRA_DIR)/verilator/sim,$(EXTRA_DIR)/verilator/runs); status=$$?; \
+	  grep -h '^FIGURE' $(EXTRA_DIR)/verilator/runs/*.log; exit $$status
+
+bench-extra-poppy: BENCH_RUNS := $(EXTRA_RUNS)
+bench-extra-poppy:
+	$(call bench_loop,poppy sim --timescale 1ns/1ps --threads 1 --top $(EXTRA_TOP) $(EXTRA_FILES),$(EXTRA_DIR)/poppy/runs); \
+	  status=$$?; grep -h '^FIGURE' $(EXTRA_DIR)/poppy/runs/*.log; exit $$status
+
+# Each planted input must fail its run with the message of the check it feeds: a changed expected element, and a
+# late line that the command never fetches.
+bench-extra-plants: $(EXTRA_DIR)/verilator/sim
+	@mkdir -p $(EXTRA_DIR)/plants; failed=0; \
+	for plant in element unreached; do \
+	  case $$plant in \
+	    element)   says='slot [01] got keep 1 eov [01] data' ;; \
+	    unreached) says='the late line was held 0 times' ;; \
+	  esac; \
+	  log=$(EXTRA_DIR)/plants/$$plant.log; \
+	  $(EXTRA_DIR)/verilator/sim +test=late_line +plant=$$plant $(BENCH_PERIOD) > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if grep -q "$$says" $$log && [ "$$last" != "BENCH PASS" ]; then \
+	    printf 'caught  %-10s %s\n' $$plant "$$(grep -m 1 "$$says" $$log)"; \
+	  else \
+	    failed=$$((failed + 1)); printf 'MISSED  %-10s %s\n' $$plant $$log; \
+	  fi; \
+	done; test $$failed -eq 0
+
+.PHONY: bench-extra bench-extra-poppy bench-extra-plants
