@@ -60,8 +60,9 @@ bench:
 .PHONY: bench bench-verilator
 
 # RATE ACCOUNT
-# The bench with a probe that accounts for every output cycle of the rate window. Sign-off never builds it.
-ACCOUNT_FILES := $(BENCH_FILES) tb/probes/rate_account.sv
+# The bench with probes that account for every output cycle of the rate window and for the table accesses in it.
+# Sign-off never builds it.
+ACCOUNT_FILES := $(BENCH_FILES) tb/probes/rate_account.sv tb/probes/table_account.sv
 ACCOUNT_DIR   := $(BENCH_DIR)/account
 ACCOUNT_RUN   := +test=sparse,degree2
 
