@@ -1,159 +1,3 @@
-// Holds every response of one line address for a fixed time and passes all other lines as they come.
-module late_line_delay (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         enable,
-  input  logic [33:0]  line,
-  input  longint       delay_ps,
-
-  input  logic         req_valid,
-  input  logic         req_ready,
-  input  logic [39:0]  req_addr,
-  input  logic [5:0]   req_tag,
-
-  input  logic         model_valid,
-  output logic         model_ready,
-  input  logic [255:0] model_data,
-  input  logic [5:0]   model_tag,
-  input  logic         model_last,
-
-  output logic         rsp_valid,
-  input  logic         rsp_ready,
-  output logic [255:0] rsp_data,
-  output logic [5:0]   rsp_tag,
-  output logic         rsp_last,
-
-  output int           requests,       // requests taken for the line
-  output int           held,           // responses of the line taken from the model
-  output int           returned,       // responses of the line taken by the engine
-  output longint       first_held_ps,  // the model offered the first response's beat 0, and it was taken
-  output longint       first_sent_ps,  // the engine took the first response's beat 0
-  output longint       last_done_ps    // the engine took the last response's beat 1
-);
-
-  localparam int Slots = 4;
-
-  logic [63:0]  target_tag;
-  logic [255:0] capture_data;
-  longint       capture_ps;
-  longint       edge_ps;
-  longint       period_ps;
-  logic         in_line;              // a passed line has given its beat 0 and not its beat 1
-  logic         sending;
-  logic         send_beat;
-
-  logic [255:0] slot_data [Slots][2];
-  logic [5:0]   slot_tag [Slots];
-  longint       slot_release [Slots];
-  int           write_slot;
-  int           read_slot;
-
-  initial begin
-    target_tag = '0;
-    in_line = 1'b0;
-    sending = 1'b0;
-    send_beat = 1'b0;
-    write_slot = 0;
-    read_slot = 0;
-    edge_ps = 0;
-    period_ps = 0;
-    requests = 0;
-    held = 0;
-    returned = 0;
-    first_held_ps = -1;
-    first_sent_ps = -1;
-    last_done_ps = -1;
-  end
-
-  // PORT MUX
-  // A held beat never depends on the model, and the model sees the engine's ready unless a held line is on offer.
-  always_comb begin
-    if (sending) begin
-      rsp_valid = 1'b1;
-      rsp_data = slot_data[read_slot][send_beat];
-      rsp_tag = slot_tag[read_slot];
-      rsp_last = send_beat;
-      model_ready = 1'b0;
-    end else begin
-      rsp_valid = model_valid && !(enable && target_tag[model_tag]);
-      rsp_data = model_data;
-      rsp_tag = model_tag;
-      rsp_last = model_last;
-      model_ready = rsp_ready;
-    end
-  end
-
-  // STATE
-  // Every update is nonblocking, so the engine samples the mux at this edge as the model saw it.
-  always @(posedge clk) begin
-    longint now_ps;
-    bit     passed;
-    bit     next_in_line;
-    now_ps = longint'($realtime * 1000.0);
-    period_ps = now_ps - edge_ps;
-    edge_ps = now_ps;
-    passed = !sending && model_valid === 1'b1 && model_ready === 1'b1 && !(enable && target_tag[model_tag]);
-    next_in_line = passed ? !model_last : in_line;
-
-    if (!rst_n) begin
-      target_tag <= '0;
-      in_line <= 1'b0;
-      sending <= 1'b0;
-      send_beat <= 1'b0;
-      write_slot <= 0;
-      read_slot <= 0;
-    end else begin
-      // requests for the line
-      if (enable && req_valid === 1'b1 && req_ready === 1'b1 && req_addr[39:6] == line) begin
-        target_tag[req_tag] <= 1'b1;
-        requests <= requests + 1;
-      end
-
-      // beats from the model
-      if (!sending && model_valid === 1'b1 && model_ready === 1'b1) begin
-        if (enable && target_tag[model_tag]) begin
-          if (!model_last) begin
-            capture_data <= model_data;
-            capture_ps <= now_ps;
-            if (first_held_ps < 0)
-              first_held_ps <= now_ps;
-          end else begin
-                  slot_data[write_slot][0] <= capture_data;
-            slot_data[write_slot][1] <= model_data;
-            slot_tag[write_slot] <= model_tag;
-            slot_release[write_slot] <= capture_ps + delay_ps;
-            write_slot <= (write_slot + 1) % Slots;
-            target_tag[model_tag] <= 1'b0;
-            held <= held + 1;
-          end
-        end
-      end
-      in_line <= next_in_line;
-
-      // held line out
-      if (sending && rsp_ready === 1'b1) begin
-        if (!send_beat) begin
-          send_beat <= 1'b1;
-          if (first_sent_ps < 0)
-            first_sent_ps <= now_ps;
-        end else begin
-          sending <= 1'b0;
-          send_beat <= 1'b0;
-          read_slot <= (read_slot + 1) % Slots;
-          returned <= returned + 1;
-          last_done_ps <= now_ps;
-        end
-      end
-
-      // A held line goes out only between two lines of the model, so no line is split. It is offered one edge
-      // early, because the engine takes it at the next edge.
-      if (!sending && read_slot != write_slot && now_ps + period_ps >= slot_release[read_slot] && !next_in_line)
-        sending <= 1'b1;
-    end
-  end
-
-endmodule
-
 module gather_engine_extra_tb;
   import ge_ref_pkg::*;
 
@@ -650,6 +494,163 @@ module gather_engine_extra_tb;
     wait_idle(test_name);
     reg_expect(RegError, 32'h0);
     finish_run();
+  end
+
+endmodule
+
+// LATE-LINE WRAPPER
+// Every response of one line address is held for a fixed time, and all other lines pass as they come.
+module late_line_delay (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         enable,
+  input  logic [33:0]  line,
+  input  longint       delay_ps,
+
+  input  logic         req_valid,
+  input  logic         req_ready,
+  input  logic [39:0]  req_addr,
+  input  logic [5:0]   req_tag,
+
+  input  logic         model_valid,
+  output logic         model_ready,
+  input  logic [255:0] model_data,
+  input  logic [5:0]   model_tag,
+  input  logic         model_last,
+
+  output logic         rsp_valid,
+  input  logic         rsp_ready,
+  output logic [255:0] rsp_data,
+  output logic [5:0]   rsp_tag,
+  output logic         rsp_last,
+
+  output int           requests,       // requests taken for the line
+  output int           held,           // responses of the line taken from the model
+  output int           returned,       // responses of the line taken by the engine
+  output longint       first_held_ps,  // the model offered the first response's beat 0, and it was taken
+  output longint       first_sent_ps,  // the engine took the first response's beat 0
+  output longint       last_done_ps    // the engine took the last response's beat 1
+);
+
+  localparam int Slots = 4;
+
+  logic [63:0]  target_tag;
+  logic [255:0] capture_data;
+  longint       capture_ps;
+  longint       edge_ps;
+  longint       period_ps;
+  logic         in_line;              // a passed line has given its beat 0 and not its beat 1
+  logic         sending;
+  logic         send_beat;
+
+  logic [255:0] slot_data [Slots][2];
+  logic [5:0]   slot_tag [Slots];
+  longint       slot_release [Slots];
+  int           write_slot;
+  int           read_slot;
+
+  initial begin
+    target_tag = '0;
+    in_line = 1'b0;
+    sending = 1'b0;
+    send_beat = 1'b0;
+    write_slot = 0;
+    read_slot = 0;
+    edge_ps = 0;
+    period_ps = 0;
+    requests = 0;
+    held = 0;
+    returned = 0;
+    first_held_ps = -1;
+    first_sent_ps = -1;
+    last_done_ps = -1;
+  end
+
+  // PORT MUX
+  // A held beat never depends on the model, and the model sees the engine's ready unless a held line is on offer.
+  always_comb begin
+    if (sending) begin
+      rsp_valid = 1'b1;
+      rsp_data = slot_data[read_slot][send_beat];
+      rsp_tag = slot_tag[read_slot];
+      rsp_last = send_beat;
+      model_ready = 1'b0;
+    end else begin
+      rsp_valid = model_valid && !(enable && target_tag[model_tag]);
+      rsp_data = model_data;
+      rsp_tag = model_tag;
+      rsp_last = model_last;
+      model_ready = rsp_ready;
+    end
+  end
+
+  // STATE
+  // Every update is nonblocking, so the engine samples the mux at this edge as the model saw it.
+  always @(posedge clk) begin
+    longint now_ps;
+    bit     passed;
+    bit     next_in_line;
+    now_ps = longint'($realtime * 1000.0);
+    period_ps = now_ps - edge_ps;
+    edge_ps = now_ps;
+    passed = !sending && model_valid === 1'b1 && model_ready === 1'b1 && !(enable && target_tag[model_tag]);
+    next_in_line = passed ? !model_last : in_line;
+
+    if (!rst_n) begin
+      target_tag <= '0;
+      in_line <= 1'b0;
+      sending <= 1'b0;
+      send_beat <= 1'b0;
+      write_slot <= 0;
+      read_slot <= 0;
+    end else begin
+      // requests for the line
+      if (enable && req_valid === 1'b1 && req_ready === 1'b1 && req_addr[39:6] == line) begin
+        target_tag[req_tag] <= 1'b1;
+        requests <= requests + 1;
+      end
+
+      // beats from the model
+      if (!sending && model_valid === 1'b1 && model_ready === 1'b1) begin
+        if (enable && target_tag[model_tag]) begin
+          if (!model_last) begin
+            capture_data <= model_data;
+            capture_ps <= now_ps;
+            if (first_held_ps < 0)
+              first_held_ps <= now_ps;
+          end else begin
+                  slot_data[write_slot][0] <= capture_data;
+            slot_data[write_slot][1] <= model_data;
+            slot_tag[write_slot] <= model_tag;
+            slot_release[write_slot] <= capture_ps + delay_ps;
+            write_slot <= (write_slot + 1) % Slots;
+            target_tag[model_tag] <= 1'b0;
+            held <= held + 1;
+          end
+        end
+      end
+      in_line <= next_in_line;
+
+      // held line out
+      if (sending && rsp_ready === 1'b1) begin
+        if (!send_beat) begin
+          send_beat <= 1'b1;
+          if (first_sent_ps < 0)
+            first_sent_ps <= now_ps;
+        end else begin
+          sending <= 1'b0;
+          send_beat <= 1'b0;
+          read_slot <= (read_slot + 1) % Slots;
+          returned <= returned + 1;
+          last_done_ps <= now_ps;
+        end
+      end
+
+      // A held line goes out only between two lines of the model, so no line is split. It is offered one edge
+      // early, because the engine takes it at the next edge.
+      if (!sending && read_slot != write_slot && now_ps + period_ps >= slot_release[read_slot] && !next_in_line)
+        sending <= 1'b1;
+    end
   end
 
 endmodule
