@@ -133,8 +133,6 @@ module table_account;
       vertices = real'(b.vertices - a.vertices);
       $display("ACCOUNT table accesses, command of %0d elements: window of %0d cycles, %0.0f vertices ended at nbr_*",
                total, cycles, vertices);
-      $display("ACCOUNT table   %-52s %9s %9s %9s %9s %9s", "macro", "accesses", "a vertex", "writes", "a cycle",
-               "most");
       for (int m = 0; m < Macros; m++) begin
         int unsigned accesses;
         int unsigned writes;
@@ -145,10 +143,10 @@ module table_account;
         for (int c = low + 1; c <= high; c++)
           if (cycle_log[c][m] > most)
             most = cycle_log[c][m];
-        $display("ACCOUNT table   %-52s %9d %9.3f %9d %9.3f %9d", macro_name[m], accesses, real'(accesses) / vertices,
-                 writes, real'(accesses) / real'(cycles), most);
+        $display("ACCOUNT table   %s: %0d accesses (%0d writes), %0.3f a vertex, %0.3f a cycle, at most %0d in one cycle",
+                 macro_name[m], accesses, writes, real'(accesses) / vertices, real'(accesses) / real'(cycles), most);
         if (b.edges[m] - a.edges[m] != cycles)
-          $display("ACCOUNT table   %s: %0d clock edges in %0d core cycles, so its most in one cycle is per core cycle",
+          $display("ACCOUNT table   %s: %0d clock edges in %0d core cycles, and its figures a cycle are per core cycle",
                    macro_name[m], b.edges[m] - a.edges[m], cycles);
       end
     end
