@@ -15,7 +15,7 @@ const
   FIFO_LINES: 2;
   QUEUE: 2;
   COLUMN_LINES: 2;
-  SCENARIOS: 3;
+  SCENARIOS: 5;
   PAIR_Q: 0;                 -- row-pointer beats
   HEAD_Q: 1;                 -- column beats
 
@@ -142,6 +142,8 @@ var
 -- 0: 2 3 4 5 6, a straddled pair between runs, two pairs of one record and a half with a pair in one cycle
 -- 1: 3 7 3 6 7, straddled pairs sharing line 1, a repeated vertex and a reused slot
 -- 2: 1 3 0 7 5, pairs across the beats of both lines and a straddled pair on each line boundary
+-- 3: 1 2 3 4 5, a record of two pairs across and within beat 1, and a half with a pair in beat 0 of line 1
+-- 4: 7 3 7 4 3, two straddled vertices twice each, and slot 0 reused by the other straddled vertex
 function scenario_id(s: scenario_t; p: pos_t): id_t;
 begin
   if s = 0 then
@@ -150,6 +152,12 @@ begin
     if p = 0 | p = 2 then return 3; end;
     if p = 3 then return 6; end;
     return 7;
+  elsif s = 3 then
+    return 1 + p;
+  elsif s = 4 then
+    if p = 0 | p = 2 then return 7; end;
+    if p = 3 then return 4; end;
+    return 3;
   else
     if p = 0 then return 1; end;
     if p = 1 then return 3; end;
