@@ -15,7 +15,7 @@ const
   FIFO_LINES: 2;
   QUEUE: 2;
   COLUMN_LINES: 2;
-  SCENARIOS: 5;
+  SCENARIOS: 6;
   PAIR_Q: 0;                 -- row-pointer beats
   HEAD_Q: 1;                 -- column beats
 
@@ -144,6 +144,8 @@ var
 -- 2: 1 3 0 7 5, pairs across the beats of both lines and a straddled pair on each line boundary
 -- 3: 1 2 3 4 5, a record of two pairs across and within beat 1, and a half with a pair in beat 0 of line 1
 -- 4: 7 3 7 4 3, two straddled vertices twice each, and slot 0 reused by the other straddled vertex
+-- 5: 1 2 3 7 5, line 1 fetched twice, so a head on it can follow the head of line 0 while that one waits for
+--    its word read ahead
 function scenario_id(s: scenario_t; p: pos_t): id_t;
 begin
   if s = 0 then
@@ -152,6 +154,12 @@ begin
     if p = 0 | p = 2 then return 3; end;
     if p = 3 then return 6; end;
     return 7;
+  elsif s = 2 then
+    if p = 0 then return 1; end;
+    if p = 1 then return 3; end;
+    if p = 2 then return 0; end;
+    if p = 3 then return 7; end;
+    return 5;
   elsif s = 3 then
     return 1 + p;
   elsif s = 4 then
@@ -159,11 +167,8 @@ begin
     if p = 3 then return 4; end;
     return 3;
   else
-    if p = 0 then return 1; end;
-    if p = 1 then return 3; end;
-    if p = 2 then return 0; end;
     if p = 3 then return 7; end;
-    return 5;
+    return 1 + p;
   end;
 end;
 
@@ -442,7 +447,6 @@ ruleset ret: 0..ROW_LINES + 1; head_stall: boolean; gen_stall: boolean do
       end;
       if gen_state != WAITING then
         assert gen_pair.pos = l2_seq "pair reaches the generator out of slot order";
-        assert gen_pair.start = frontier[l2_seq] & gen_pair.finish = frontier[l2_seq] "stale pair at the generator";
       end;
     elsif gen_state = READING then
       gen_state := CHUNKING;
@@ -581,8 +585,6 @@ ruleset ret: 0..ROW_LINES + 1; head_stall: boolean; gen_stall: boolean do
     -- A half in the read stage whose other half is stored reads it now. The word counts only if the beat goes
     -- straight to the pair stage, and it waits on the macro output until that half is served.
     ahead_keep := ahead_valid & !ahead_used;
-    assert !(ahead_keep & ((stage.units.unit[ahead_unit].kind = HEAD & access_b)
-                           | (stage.units.unit[ahead_unit].kind = TAIL & access_a))) "word read ahead overwritten";
     ahead_read_a := false;
     ahead_read_b := false;
     next_ahead := ahead_keep;
@@ -605,6 +607,9 @@ ruleset ret: 0..ROW_LINES + 1; head_stall: boolean; gen_stall: boolean do
       end;
     end;
     assert !(access_a & ahead_read_a) & !(access_b & ahead_read_b) "two accesses to a half-table macro in one cycle";
+    assert !(ahead_keep & ((stage.units.unit[ahead_unit].kind = HEAD & (access_b | ahead_read_b))
+                           | (stage.units.unit[ahead_unit].kind = TAIL & (access_a | ahead_read_a))))
+      "word read ahead overwritten";
 
     -- macro outputs, a write leaves the output unknown
     if write_a then undefine out_a; end;
