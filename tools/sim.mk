@@ -43,12 +43,30 @@ define bench_loop
 endef
 
 # VERILATOR, TWO-STATE
+# The bench's main initial block becomes one coroutine in a C++ file of about 25 MB, which took
+# 20 minutes to compile at -O1, against 3 for the whole build with that file at -O0. Files above
+# BENCH_LARGE are therefore moved to the group built without optimisation, and the design's code
+# stays at -O1.
+BENCH_JOBS ?= 4
+BENCH_LARGE := 8M
+
+# verilator_build: folder, files
+define verilator_build
+	@mkdir -p $(1)
+	verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(BENCH_JOBS) \
+	  $(BENCH_DEFINES) --output-groups 4 --output-split-cfuncs 1000 --top-module $(BENCH_TOP) -Mdir $(1) -o sim \
+	  $(2) > $(1)/build.log 2>&1 || (tail -n 30 $(1)/build.log; false)
+	@for file in $$(find $(1) -maxdepth 1 -name 'V$(BENCH_TOP)_*.cpp' -size +$(BENCH_LARGE)); do \
+	  class=$$(basename $$file .cpp); echo "built without optimisation: $$class"; \
+	  printf 'VM_CLASSES_FAST := $$(filter-out %s,$$(VM_CLASSES_FAST))\nVM_CLASSES_SLOW += %s\n' $$class $$class \
+	    >> $(1)/V$(BENCH_TOP)_classes.mk; \
+	done
+	env MAKEFLAGS= make -C $(1) -f V$(BENCH_TOP).mk -j $(BENCH_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	  >> $(1)/build.log 2>&1 || (tail -n 30 $(1)/build.log; false)
+endef
+
 $(BENCH_DIR)/verilator/sim: $(BENCH_FILES) tools/sim.mk
-	@mkdir -p $(BENCH_DIR)/verilator
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 3 $(BENCH_DEFINES) \
-	  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS '-j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1' \
-	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator -o sim $(BENCH_FILES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
-	  || (tail -n 30 $(BENCH_DIR)/verilator/build.log; false)
+	$(call verilator_build,$(BENCH_DIR)/verilator,$(BENCH_FILES))
 
 bench-verilator: $(BENCH_DIR)/verilator/sim
 	$(call bench_loop,$(BENCH_DIR)/verilator/sim,$(BENCH_DIR)/verilator/runs)
@@ -66,11 +84,7 @@ ACCOUNT_DIR   := $(BENCH_DIR)/account
 ACCOUNT_RUN   := +test=sparse,degree2
 
 $(ACCOUNT_DIR)/sim: $(ACCOUNT_FILES) tools/sim.mk
-	@mkdir -p $(ACCOUNT_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 3 $(BENCH_DEFINES) \
-	  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS '-j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1' \
-	  --top-module $(BENCH_TOP) -Mdir $(ACCOUNT_DIR) -o sim $(ACCOUNT_FILES) > $(ACCOUNT_DIR)/build.log 2>&1 \
-	  || (tail -n 30 $(ACCOUNT_DIR)/build.log; false)
+	$(call verilator_build,$(ACCOUNT_DIR),$(ACCOUNT_FILES))
 
 bench-account: $(ACCOUNT_DIR)/sim
 	$(ACCOUNT_DIR)/sim $(ACCOUNT_RUN) $(BENCH_PERIOD) > $(ACCOUNT_DIR)/run.log 2>&1; \
