@@ -169,17 +169,67 @@ signoff: finish
 	  status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # CONTINUOUS INTEGRATION
-# The die area is a goal and is measured on a layout, so the function checks and the goals are judged
-# on the placed database, whose outline equals the final one. The fill and loop runs look inside the
-# design, which the sign-off bench may not, so they run in the bench's own build.
+# The function checks and the bench's own build need only the sources, so they start beside the
+# flow. The placement check, the equivalence proof, the floorplan and scan check and the early
+# sign-off each need only the placed design, and run side by side once it is there. The fill and
+# loop runs look inside the design, which the sign-off bench may not, so they run in the bench's
+# own build. Thread counts are pinned to 15 in all: the function checks 7 and the bench build 2
+# throughout, with the flow's 6 up to placement, and the early sign-off's 3 and 1 for each other
+# step after it.
+CI_DIR := build/ci
+CI_FUNCTION_JOBS := 7
+CI_BENCH_JOBS := 2
+CI_FLOW_THREADS := 6
+CI_EARLY_JOBS := 3
+CI_STEPS := function probes place placement equivalence floorplan early
+CI_AFTER_PLACE := placement equivalence floorplan early
+
+# Each step's make runs alone, outside the job slots of the make that starts the steps.
+CI_MAKE = env MAKEFLAGS= $(MAKE) --no-print-directory
+PLACED := -o $(BUILD)/6_place.odb -o $(BUILD)/synth.v
+
+CI_COMMAND_function = signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only lock,design,bench,coverage,mutants,goals \
+  --out build/signoff/ci_function
+CI_COMMAND_probes = $(CI_MAKE) bench-verilator BENCH_RUNS='+test=fill;+test=loop' BENCH_DIR=build/tb_probes \
+  BENCH_JOBS=$(CI_BENCH_JOBS)
+CI_COMMAND_place = $(CI_MAKE) place THREADS=$(CI_FLOW_THREADS)
+CI_COMMAND_placement = signoff run $(SIGNOFF_CONFIG) -j 1 -D layout=place --only placement --out build/signoff/ci_placement
+CI_COMMAND_equivalence = $(CI_MAKE) equivalence THREADS=1 $(PLACED)
+CI_COMMAND_floorplan = $(CI_MAKE) check-floorplan THREADS=1 $(PLACED)
+CI_COMMAND_early = $(CI_MAKE) early THREADS=$(CI_EARLY_JOBS) $(PLACED)
+
+.PHONY: $(addprefix ci-,$(CI_STEPS)) ci-times
+
+# Every step runs even after another has failed, but for those after a failed placement.
 ci:
-	$(MAKE) --no-print-directory place
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) -D layout=place --only lock,design,bench,coverage,mutants,placement,goals \
-	  --out build/signoff/ci_function
-	$(MAKE) --no-print-directory bench-verilator BENCH_RUNS='+test=fill;+test=loop' BENCH_DIR=build/tb_probes
-	$(MAKE) --no-print-directory equivalence
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory early
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && date +%s > $(CI_DIR)/start
+	@echo "ci: steps $(CI_STEPS), logs in $(CI_DIR)"
+	@$(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) $(addprefix ci-,$(CI_STEPS)); status=$$?; \
+	  $(MAKE) --no-print-directory ci-times; exit $$status
+
+$(addprefix ci-,$(CI_AFTER_PLACE)): ci-place
+
+$(addprefix ci-,$(CI_STEPS)): ci-%:
+	@date +%s > $(CI_DIR)/$*.start
+	@/usr/bin/time -v -o $(CI_DIR)/$*.time $(CI_COMMAND_$*) > $(CI_DIR)/$*.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo passed > $(CI_DIR)/$*.status; echo "ci: $* passed"; exit 0; fi; \
+	  echo "FAILED (exit $$status)" > $(CI_DIR)/$*.status; \
+	  echo "ci: $* FAILED (exit $$status), the end of $(CI_DIR)/$*.log:"; tail -n 40 $(CI_DIR)/$*.log; exit 1
+
+# STEP TIMES
+# Wall and CPU seconds of each step, its start after the start of CI, and its largest process.
+ci-times:
+	@start=$$(cat $(CI_DIR)/start); \
+	{ printf '%-12s %7s %7s %7s %7s  %s\n' step start_s wall_s cpu_s rss_gb result; \
+	  for step in $(CI_STEPS); do \
+	    if [ -f $(CI_DIR)/$$step.status ]; then \
+	      awk -v step=$$step -v start=$$(( $$(cat $(CI_DIR)/$$step.start) - start )) -v result="$$(cat $(CI_DIR)/$$step.status)" \
+	        '/Elapsed/ { n = split($$NF, part, ":"); wall = part[n] + 60 * part[n - 1] + (n == 3 ? 3600 * part[1] : 0) } \
+	         /User time|System time/ { cpu += $$NF } /Maximum resident/ { rss = $$NF / 1048576 } \
+	         END { printf "%-12s %7d %7.0f %7.0f %7.1f  %s\n", step, start, wall, cpu, rss, result }' $(CI_DIR)/$$step.time; \
+	    else printf '%-12s %7s %7s %7s %7s  %s\n' $$step - - - - "not run"; fi; \
+	  done; \
+	  echo "ci wall $$(( $$(date +%s) - start )) s"; } | tee $(CI_DIR)/times.txt
 
 include tools/*.mk
 include model/model.mk
