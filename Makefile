@@ -173,14 +173,15 @@ signoff: finish
 # flow. The placement check, the equivalence proof, the floorplan and scan check and the early
 # sign-off each need only the placed design, and run side by side once it is there. The fill and
 # loop runs look inside the design, which the sign-off bench may not, so they run in the bench's
-# own build. Thread counts are pinned to 15 in all: the function checks 7 and the bench build 2
-# throughout, with the flow's 6 up to placement, and the early sign-off's 3 and 1 for each other
-# step after it.
+# own build. Thread counts are pinned to 15 in all: the function checks 7 and the bench build 1
+# throughout, with the flow's 7 up to placement, and the early sign-off's 4 and 1 for each other
+# step after it. The early sign-off runs its two audits side by side only from 4 jobs up, and
+# the audit of the shift mode alone takes most of its time.
 CI_DIR := build/ci
 CI_FUNCTION_JOBS := 7
-CI_BENCH_JOBS := 2
-CI_FLOW_THREADS := 6
-CI_EARLY_JOBS := 3
+CI_BENCH_JOBS := 1
+CI_FLOW_THREADS := 7
+CI_EARLY_JOBS := 4
 CI_STEPS := function probes place placement equivalence floorplan early
 CI_AFTER_PLACE := placement equivalence floorplan early
 
