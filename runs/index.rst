@@ -31,6 +31,7 @@ revised RTL ECO     GDS after ECO            synth_revision      +24.7  0    +10
 revision by groups  22 groups, no function   signoff_revision    +65.4  0    +5.1         --        0    70%   commit 28500bd        
 whole run           all checks, OPEN         signoff_closing     +31.1  0    +5.1         0         0    70%   commit 40f5f1e
 release run         all checks, FAIL         release             +31.1  0    +5.1         0         0    70%   commit 40f5f1e
+CI in steps         placement                ci_time             +36.0  0    +18.4 ideal  0         --   --    commit 20d1f38
 ==================  =======================  ==================  =====  ===  ===========  ========  ===  ====  ========================
 
 The first synthesis, with 32-entry sort windows, was placed before the windows were cut to 16
@@ -58,3 +59,6 @@ closing commit from a clean checkout, whose flow rebuilt the same layout, and it
 ``runs/signoff.csv``. ``release`` is the release run of the same commit on the same build, which
 failed on the two pending rates alone, since a release allows nothing pending. ``bench_faults``
 records the faults check that sees two merge-run checks fail on planted faults.
+
+``ci_time`` records the step times of CI before and after its steps were run side by side, and
+its row gives the placement that the first run of the new CI made on a shared machine.
