@@ -98,11 +98,40 @@ jobs (judged by how many timing sessions started together) the audits ran side b
 with 2 jobs one after the other. Commit 510968c therefore gives it 4 jobs, takes one from the bench
 build and gives the flow 7.
 
-A second run at the present thread counts was started on the same machine at commit 510968c.
+Run 2
+~~~~~
+
+The same command at commit 510968c, with the load on the machine higher (15 to 17 on 15 cores).
+Every step passed, with the same verdicts, and the placement read the same slack.
+
+.. code-block:: text
+
+   step         start_s  wall_s   cpu_s  rss_gb  result
+   function           1    2045    5092     8.0  passed
+   probes             1     546     282     3.0  passed
+   place              1     256     310     1.5  passed
+   placement        257      62      31     0.6  passed
+   equivalence      257     311     161     1.9  passed
+   floorplan        257       9       4     0.5  passed
+   early            257    1863    2127     1.7  passed
+   ci wall 2120 s
+
+The early sign-off now ran its two audits side by side, and the function checks became the longest
+step. The whole run took 2,120 s of wall time and 8,009 s of CPU time, and the summed memory
+peaked at 21.4 GB.
 
 On a quiet machine we expect the function checks to set the time. At ``THREADS=8`` they took
 863 s, and the flow with the early sign-off 742 s, so CI should take about 15 to 16 minutes at
 ``-j 7``. This is an estimate from the b037beb log, not a measurement.
+
+Failure handling
+----------------
+
+The step commands are make variables (``CI_COMMAND_<step>``), so we ran ``make ci`` with stand-in
+commands to see failures handled. With the equivalence step replaced by one that exits 2, CI
+printed ``ci: equivalence FAILED (exit 2)`` with the end of its log, ran every other step, and
+exited 2. With the placement step failing, the four steps after it were listed as ``not run`` and
+CI failed. A real tool failing inside a step was not tried.
 
 What was shared and what is unchecked
 -------------------------------------
