@@ -141,6 +141,8 @@ What was shared and what is unchecked
   it is. The quiet timing is still to be made, as ``/usr/bin/time -v bash .ci/run`` in a fresh
   clone, whose ``build/ci/times.txt`` then gives the steps.
 - The old form of the bench's own build was not timed on this commit.
+- The new build recipe was run only for the fill and loop runs. The sign-off faults check, which
+  runs the merge run in the bench's own build, and ``make bench-account`` were not run with it.
 - The early sign-off is the longest step after placement, because one audit of the shift mode at
   SS runs alone for about 9 minutes of the 11 at ``THREADS=8``. More jobs for it do not shorten
   that audit.
