@@ -266,12 +266,17 @@ module req_issue
   assign grant = take_fr | fetch_l1 | fetch_l2;
 
   // ATTACH OR EXTEND
+  // The fields follow the level whose turn it is, which is known before the join, so the pool's compare of the
+  // attach tag with the lookup tag does not wait for the grant. Only one level's output can be on its turn.
+  logic l1_side;
+
+  assign l1_side = l1_valid && l1_turn;
   assign attach_valid = (attach_l1 && !l1_extend) || (attach_l2 && !l2_extend);
-  assign attach_tag = attach_l1 ? l1_tag_q : l2_tag_q;
-  assign attach_rec = attach_l1 ? wait_of(l1_rec) : wait_of(l2_rec);
+  assign attach_tag = l1_side ? l1_tag_q : l2_tag_q;
+  assign attach_rec = l1_side ? wait_of(l1_rec) : wait_of(l2_rec);
   assign extend_valid = (attach_l1 && l1_extend) || (attach_l2 && l2_extend);
-  assign extend_entry = attach_l1 ? last_entry[0] : last_entry[1];
-  assign extend_last = attach_l1 ? l1_rec.last : l2_rec.last;
+  assign extend_entry = l1_side ? last_entry[0] : last_entry[1];
+  assign extend_last = l1_side ? l1_rec.last : l2_rec.last;
 
   always_ff @(posedge clk) begin
     if (rst) begin

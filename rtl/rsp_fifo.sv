@@ -196,9 +196,29 @@ module rsp_fifo
 
   assign rl_rptr = read_ptr[4:0];
 
-  // Flags are read across the clock boundary. A line's flags are stable once
-  // rl_avail counts it, and rl_flags_1 only means something when rl_avail >= 2.
-  assign rl_flags_0 = flags[read_ptr[4:0]];
-  assign rl_flags_1 = flags[read_ptr[4:0] + 5'd1];
+  // FLAG OUTPUT REGISTERS
+  // Flags are read across the clock boundary into registers loaded with rl_avail, so the lookup starts
+  // from a flop rather than from the read pointer's decode. A line that rl_avail counts was already
+  // counted by the synchronised write pointer when its flags were sampled, and rl_flags_1 only means
+  // something when rl_avail >= 2. The pop only picks between reads formed from the current pointer.
+  logic [4:0] flag_row;
+  rsp_flags_t flags_at [3];
+
+  assign flag_row = read_ptr[4:0];
+
+  always_comb begin
+    for (int i = 0; i < 3; i++)
+      flags_at[i] = flags[flag_row + 5'(i)];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (pipe_rst) begin
+      rl_flags_0 <= '0;
+      rl_flags_1 <= '0;
+    end else begin
+      rl_flags_0 <= rl_pop ? flags_at[1] : flags_at[0];
+      rl_flags_1 <= rl_pop ? flags_at[2] : flags_at[1];
+    end
+  end
 
 endmodule
