@@ -57,4 +57,6 @@ sign-off by groups (``signoff_revision``) judged. ``signoff_closing`` is the who
 closing commit from a clean checkout, whose flow rebuilt the same layout, and it renewed
 ``runs/signoff.csv``. ``release`` is the release run of the same commit on the same build, which
 failed on the two pending rates alone, since a release allows nothing pending. ``bench_faults``
-records the faults check that sees two merge-run checks fail on planted faults.
+records the faults check that sees two merge-run checks fail on planted faults. ``synth_1_1``
+records the synthesis timing of revision 1.1 at synthesis's own estimate, with the change to
+extraction and generation that met the clock kept as ``synth_1_1_pair_degree.patch``.
