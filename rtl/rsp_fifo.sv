@@ -197,27 +197,39 @@ module rsp_fifo
   assign rl_rptr = read_ptr[4:0];
 
   // FLAG OUTPUT REGISTERS
-  // Flags are read across the clock boundary into registers loaded with rl_avail, so the lookup starts
-  // from a flop rather than from the read pointer's decode. A line that rl_avail counts was already
-  // counted by the synchronised write pointer when its flags were sampled, and rl_flags_1 only means
-  // something when rl_avail >= 2. The pop only picks between reads formed from the current pointer.
+  // Flags cross into registers, so the lookup starts from a flop and not from the read pointer's decode.
+  // A register loads only when the synchronised write pointer counts its line, a cycle before rl_avail
+  // does, so its flags are settled and the load is qualified by the synchroniser. rl_flags_1 only means
+  // something when rl_avail >= 2.
   logic [4:0] flag_row;
   rsp_flags_t flags_at [3];
+  logic [5:0] stored;                    // lines counted past the read pointer
+  logic [2:0] counted;                   // counted[i]: line read_ptr + i is counted
+  logic       load_0;
+  logic       load_1;
 
   assign flag_row = read_ptr[4:0];
+  assign stored = write_ptr_sync - read_ptr;
 
   always_comb begin
-    for (int i = 0; i < 3; i++)
+    for (int i = 0; i < 3; i++) begin
       flags_at[i] = flags[flag_row + 5'(i)];
+      counted[i] = stored > 6'(i);
+    end
   end
+
+  assign load_0 = rl_pop ? counted[1] : counted[0];
+  assign load_1 = rl_pop ? counted[2] : counted[1];
 
   always_ff @(posedge core_clk) begin
     if (pipe_rst) begin
       rl_flags_0 <= '0;
       rl_flags_1 <= '0;
     end else begin
-      rl_flags_0 <= rl_pop ? flags_at[1] : flags_at[0];
-      rl_flags_1 <= rl_pop ? flags_at[2] : flags_at[1];
+      if (load_0)
+        rl_flags_0 <= rl_pop ? flags_at[1] : flags_at[0];
+      if (load_1)
+        rl_flags_1 <= rl_pop ? flags_at[2] : flags_at[1];
     end
   end
 
