@@ -82,8 +82,8 @@ Bench
 failed on the two rate goals alone, as on the release RTL. The bench printed a short-list rate of
 1.331 and a degree-2 rate of 0.961 elements per cycle, the release figures. The dependent loop took
 5 cycles for aligned and for straddled pairs, and the fill run had all 16 entries of both windows
-valid. Every run printed the same lines at both commits (Verilator's own timing lines aside),
-with the times of the two rate mismatches included.
+valid. Every run printed the same lines at both commits as at 257c794, built in a scratch folder
+(Verilator's own timing lines aside), with the times of the two rate mismatches included.
 
 The same bench was built in a scratch folder on c548d59 with the patch's change, before its long
 lines were wrapped and commented. It passed the same 15 runs, and every run printed the same lines
@@ -95,6 +95,12 @@ Open
 * On this branch the clock is still missed, by 338 ps at c607a71. It is met only with the patch,
   which belongs to extraction and generation, and then with no time to spare.
 * The patch's figures are from synthesis and the bench alone. Nothing was placed, and no
-  equivalence check or sign-off check was run on either change.
+  equivalence check was run on either change.
+* The early sign-off run on the synthesised netlist of c607a71 (``signoff run
+  signoff/gather_engine.toml -j 4 --early build/flow/synth.v``) passed the sdc and constrained
+  checks. The exceptions check failed on the four scan-port exceptions alone, which match no path
+  before the scan chains are stitched, and the line-flag bound matched its paths. The crossings
+  check, which judges the qualified structure of the flag registers, needs the final layout and
+  was not run.
 * The line-flag bound of the constraints now ends at the response FIFO's own flag registers. Its
   comment still names extraction as the reader.
