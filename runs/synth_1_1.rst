@@ -92,7 +92,7 @@ as on c548d59.
 Open
 ----
 
-* On this branch the clock is still missed, by 338 ps at c607a71. It is met only with the patch,
+* At c607a71 the clock is still missed by 338 ps. It is met only with the patch,
   which belongs to extraction and generation, and then with no time to spare.
 * The patch's figures are from synthesis and the bench alone. Nothing was placed, and no
   equivalence check was run on either change.
