@@ -22,12 +22,12 @@ module addr_gen
   output logic [LA-1:0]       l1_in_line,
   output rec_t                l1_in_rec,
 
-  // ROW-POINTER PAIRS
-  input  logic                pair_valid,
+  // ROW-POINTER PAIRS, TWO LANES
+  input  logic [1:0]          pair_valid,
   output logic                pair_ready,
-  input  logic [SLOT_W-1:0]   pair_slot,
-  input  logic [63:0]         pair_start,
-  input  logic [63:0]         pair_end,
+  input  logic [SLOT_W-1:0]   pair_slot [2],
+  input  logic [63:0]         pair_start [2],
+  input  logic [63:0]         pair_end [2],
 
   // LEVEL-2 WINDOW INPUT
   output logic                l2_in_valid,
@@ -40,12 +40,13 @@ module addr_gen
   input  logic                alloc_ready,
   output logic [3:0]          alloc_count,
   output logic                alloc_empty,
-  output logic                alloc_eov,
+  output logic [7:0]          alloc_eov,        // a bit per position of the allocation
   output logic                alloc_eoc,
   input  logic [ROB_W-1:0]    alloc_pos,
 
   // COUNTERS AND ERRORS
   output logic                cnt_vertex,
+  output logic [1:0]          cnt_join,         // level-1 and level-2 requests joined
   output logic                err_pair_order,
   output logic                err_addr_wrap,
   output logic                err_vertex_range
@@ -56,13 +57,15 @@ module addr_gen
   localparam logic [1:0] SLOT_TOKEN = 2'd2;
 
   localparam int SLOTS = 1 << SLOT_W;
-  localparam int NEAR = 8;
-  localparam int PAIR_BOUND = 8;
+  localparam int REACH = 48;          // pair buffer entries, slots rd_seq to rd_seq + 47
+  localparam int ENTRY_W = 6;
+  localparam int DEGREE_W = 10;       // degree held in the pair buffer
+  localparam int PAIR_BOUND = 16;
 
   // SLOT SEQUENCES
   logic [SLOT_W:0]  l1_seq;      // next slot to hand out
   logic [SLOT_W:0]  l2_seq;      // oldest slot still in use
-  logic [SLOT_W:0]  rd_seq;      // next slot for level-2 generation
+  logic [SLOT_W:0]  rd_seq;      // next slot to load into the generator
   logic [SLOT_W:0]  slots_used;
   logic             slot_free;
 
@@ -73,24 +76,24 @@ module addr_gen
   logic [SLOTS-1:0][1:0]       slot_kind;
   logic [SLOTS-1:0][CQ_W-1:0]  slot_cmd;
   logic [SLOTS-1:0]            slot_last;
-  logic [SLOTS-1:0]            slot_done;
+  logic [SLOTS-1:0]            slot_done;     // pair in the level-2 table
 
   // LEVEL-1 ACCEPT
-  logic             s1_valid;
-  logic [WA-1:0]    s1_word;
+  logic              s1_valid;
+  logic [WA-1:0]     s1_word;
   logic [SLOT_W-1:0] s1_slot;
-  logic             tail_valid;
-  logic [LA-1:0]    tail_line;
-  logic [SLOT_W-1:0] tail_slot;
-  logic             l1_free;
-  logic             l1_hold;
-  logic             s1_take;
-  logic             accept;
-  logic [WA:0]      pair_word;
-  logic             l1_wrap;
+  logic              s1_join;           // pair continues the pair of the vertex before
+  logic              chain_valid;       // last vertex taken was normal
+  logic [WA-1:0]     chain_next_id;
+  logic [CQ_W-1:0]   chain_cmd;
+  logic              chain_open;        // its pair ends before word 7
+  logic              l1_hold;
+  logic              s1_take;
+  logic              absorb;
+  logic              accept;
+  logic [WA:0]       pair_word;
+  logic              l1_wrap;
 
-  assign l1_free = !l1_in_valid || l1_in_ready;
-  assign s1_take = s1_valid && l1_free && !tail_valid;
   assign fv_ready = slot_free && !l1_hold && (!s1_valid || s1_take);
   assign accept = fv_valid && fv_ready;
   assign pair_word = {1'b0, cq_rpbase[fv_cmd]} + {1'b0, fv_id};
@@ -101,6 +104,11 @@ module addr_gen
       s1_valid <= 1'b0;
       s1_word <= '0;
       s1_slot <= '0;
+      s1_join <= 1'b0;
+      chain_valid <= 1'b0;
+      chain_next_id <= '0;
+      chain_cmd <= '0;
+      chain_open <= 1'b0;
       slot_kind <= '0;
       slot_cmd <= '0;
       slot_last <= '0;
@@ -110,12 +118,17 @@ module addr_gen
         slot_cmd[l1_seq[SLOT_W-1:0]] <= fv_cmd;
         slot_last[l1_seq[SLOT_W-1:0]] <= fv_last;
         l1_seq <= l1_seq + 1'b1;
+        chain_valid <= !fv_token && !fv_bad;
+        chain_next_id <= fv_id + 1'b1;
+        chain_cmd <= fv_cmd;
+        chain_open <= pair_word[2:0] <= 3'd5;
       end
 
       if (accept && !fv_token && !fv_bad) begin
         s1_valid <= 1'b1;
         s1_word <= pair_word[WA-1:0];
         s1_slot <= l1_seq[SLOT_W-1:0];
+        s1_join <= chain_valid && chain_open && (fv_cmd == chain_cmd) && (fv_id == chain_next_id);
       end else if (s1_take) begin
         s1_valid <= 1'b0;
       end
@@ -123,27 +136,41 @@ module addr_gen
   end
 
   // LEVEL-1 REQUEST REGISTER
-  logic [2:0] s1_first;
+  // The request is kept back while the vertex behind it continues it, and then takes that vertex's pair as one
+  // more word. A vertex continues only a pair that ends before word 7, so a request ending at word 7 is never
+  // kept back.
+  logic             req_valid;
+  logic             req_free;
+  logic             tail_valid;
+  logic [LA-1:0]    tail_line;
+  logic [SLOT_W-1:0] tail_slot;
+  logic [2:0]       s1_first;
 
   assign s1_first = s1_word[2:0];
-  assign l1_wrap = s1_take && (s1_first == 3'd7) && (&s1_word[WA-1:3]);
+  assign absorb = s1_valid && s1_join && req_valid;
+  assign l1_in_valid = req_valid && !(s1_valid && s1_join);
+  assign req_free = !req_valid || (l1_in_valid && l1_in_ready);
+  assign s1_take = absorb || (s1_valid && req_free && !tail_valid);
+  assign l1_wrap = s1_take && !absorb && (s1_first == 3'd7) && (&s1_word[WA-1:3]);
 
   always_ff @(posedge clk) begin
     if (pipe_rst) begin
-      l1_in_valid <= 1'b0;
+      req_valid <= 1'b0;
       l1_in_line <= '0;
       l1_in_rec <= '0;
       tail_valid <= 1'b0;
       tail_line <= '0;
       tail_slot <= '0;
     end else begin
-      if (tail_valid && l1_free) begin
-        l1_in_valid <= 1'b1;
+      if (absorb) begin
+        l1_in_rec.last <= l1_in_rec.last + 3'd1;
+      end else if (tail_valid && req_free) begin
+        req_valid <= 1'b1;
         l1_in_line <= tail_line;
         l1_in_rec <= '{level: LVL_ROW, kind: KIND_TAIL, index: {2'b00, tail_slot}, first: 3'd0, last: 3'd0, spare: '0};
         tail_valid <= 1'b0;
       end else if (s1_take) begin
-        l1_in_valid <= 1'b1;
+        req_valid <= 1'b1;
         l1_in_line <= s1_word[WA-1:3];
         if (s1_first == 3'd7) begin
           l1_in_rec <= '{level: LVL_ROW, kind: KIND_HEAD, index: {2'b00, s1_slot}, first: 3'd7, last: 3'd7, spare: '0};
@@ -153,128 +180,407 @@ module addr_gen
         end else begin
           l1_in_rec <= '{level: LVL_ROW, kind: KIND_PAIRS, index: {2'b00, s1_slot}, first: s1_first, last: s1_first + 3'd1, spare: '0};
         end
-      end else if (l1_in_ready) begin
-        l1_in_valid <= 1'b0;
+      end else if (l1_in_valid && l1_in_ready) begin
+        req_valid <= 1'b0;
       end
     end
   end
 
-  // READER SLOT INFO
-  logic             w_valid;
-  logic [1:0]       w_kind;
-  logic             w_last;
-  logic [WA-1:0]    w_cbase;
-  logic [SLOT_W:0]  rd_next;
-  logic             rd_adv;
+  // LIST AND PAIR FORMS
+  typedef struct packed {
+    logic [1:0]       kind;
+    logic             last;
+    logic [CQ_W-1:0]  cmd;
+  } info_t;
 
-  assign rd_next = rd_seq + 1'b1;
+  // A pair with its column word and degree formed, as the pair buffer holds it.
+  typedef struct packed {
+    logic                order;   // end below start
+    logic                none;    // end equal to start
+    logic                wrap;    // column word carried out, or start above 37 bits
+    logic [WA-1:0]       column;
+    logic [DEGREE_W-1:0] degree;
+  } formed_t;
+
+  typedef struct packed {
+    logic             token;
+    logic             empty;
+    logic             order;
+    logic             wrap;
+    logic             last;
+    logic [LA-1:0]    line;
+    logic [2:0]       word;
+    logic [63:0]      rem;
+  } list_t;
+
+  function automatic info_t info_of(input logic [SLOT_W:0] seq);
+    return '{kind: slot_kind[seq[SLOT_W-1:0]], last: slot_last[seq[SLOT_W-1:0]], cmd: slot_cmd[seq[SLOT_W-1:0]]};
+  endfunction
+
+  function automatic list_t list_of(input info_t info, input logic order, input logic none, input logic wrap,
+                                    input logic [WA-1:0] column, input logic [63:0] degree);
+    list_t list;
+    list.token = 1'b0;
+    list.empty = order || none;
+    list.order = order;
+    list.wrap = !(order || none) && wrap;
+    list.last = info.last;
+    list.line = column[WA-1:3];
+    list.word = column[2:0];
+    list.rem = degree;
+    return list;
+  endfunction
+
+  function automatic list_t list_alone(input info_t info);
+    list_t list;
+    list = '0;
+    list.token = info.kind == SLOT_TOKEN;
+    list.empty = 1'b1;
+    list.last = info.last;
+    return list;
+  endfunction
+
+  // NEXT TWO SLOTS
+  // Flags of slots rd_seq and rd_seq + 1, looked up a cycle ahead. A slot counts as taken one cycle after level 1
+  // takes it, once its flags are written.
+  logic [SLOT_W:0]  rd_seq1;
+  logic [SLOT_W:0]  rd_seq2;
+  logic [SLOT_W:0]  rd_seq3;
+  logic [SLOT_W:0]  rd_avail;
+  logic             w0_valid;
+  logic             w1_valid;
+  info_t            w0;
+  info_t            w1;
+  logic             w0_normal;
+  logic             w1_normal;
+  logic [1:0]       rd_adv;
+  logic [ENTRY_W-1:0] rd_entry;      // buffer entry of rd_seq
+  logic [ENTRY_W-1:0] rd_entry1;     // of rd_seq + 1
+
+  assign rd_seq2 = rd_seq + (SLOT_W + 1)'(2);
+  assign rd_seq3 = rd_seq + (SLOT_W + 1)'(3);
+  assign rd_avail = l1_seq - rd_seq;
+  assign w0_normal = w0_valid && (w0.kind == SLOT_NORMAL);
+  assign w1_normal = w1_valid && (w1.kind == SLOT_NORMAL);
+
+  function automatic logic [ENTRY_W-1:0] entry_step(input logic [ENTRY_W-1:0] entry, input logic [1:0] step);
+    logic [ENTRY_W:0] sum;
+    sum = {1'b0, entry} + {{(ENTRY_W - 1){1'b0}}, step};
+    return (sum >= (ENTRY_W + 1)'(REACH)) ? ENTRY_W'(sum - (ENTRY_W + 1)'(REACH)) : sum[ENTRY_W-1:0];
+  endfunction
 
   always_ff @(posedge clk) begin
     if (pipe_rst) begin
       rd_seq <= '0;
-      w_valid <= 1'b0;
-      w_kind <= '0;
-      w_last <= 1'b0;
-      w_cbase <= '0;
-    end else if (rd_adv) begin
-      rd_seq <= rd_next;
-      w_valid <= (rd_next != l1_seq);
-      w_kind <= slot_kind[rd_next[SLOT_W-1:0]];
-      w_last <= slot_last[rd_next[SLOT_W-1:0]];
-      w_cbase <= cq_cbase[slot_cmd[rd_next[SLOT_W-1:0]]];
-    end else if (!w_valid) begin
-      w_valid <= (rd_seq != l1_seq);
-      w_kind <= slot_kind[rd_seq[SLOT_W-1:0]];
-      w_last <= slot_last[rd_seq[SLOT_W-1:0]];
-      w_cbase <= cq_cbase[slot_cmd[rd_seq[SLOT_W-1:0]]];
+      rd_seq1 <= (SLOT_W + 1)'(1);
+      rd_entry <= '0;
+      rd_entry1 <= ENTRY_W'(1);
+      w0_valid <= 1'b0;
+      w1_valid <= 1'b0;
+      w0 <= '0;
+      w1 <= '0;
+    end else begin
+      case (rd_adv)
+        2'd1: begin
+          rd_seq <= rd_seq1;
+          rd_seq1 <= rd_seq2;
+          rd_entry <= rd_entry1;
+          rd_entry1 <= entry_step(rd_entry1, 2'd1);
+          w0 <= info_of(rd_seq1);
+          w1 <= info_of(rd_seq2);
+          w0_valid <= rd_avail > (SLOT_W + 1)'(1);
+          w1_valid <= rd_avail > (SLOT_W + 1)'(2);
+        end
+        2'd2: begin
+          rd_seq <= rd_seq2;
+          rd_seq1 <= rd_seq3;
+          rd_entry <= entry_step(rd_entry, 2'd2);
+          rd_entry1 <= entry_step(rd_entry1, 2'd2);
+          w0 <= info_of(rd_seq2);
+          w1 <= info_of(rd_seq3);
+          w0_valid <= rd_avail > (SLOT_W + 1)'(2);
+          w1_valid <= rd_avail > (SLOT_W + 1)'(3);
+        end
+        default: begin
+          w0 <= info_of(rd_seq);
+          w1 <= info_of(rd_seq1);
+          w0_valid <= rd_avail > (SLOT_W + 1)'(0);
+          w1_valid <= rd_avail > (SLOT_W + 1)'(1);
+        end
+      endcase
+    end
+  end
+
+  // PAIR ARRIVAL
+  // Each lane's pair has its column word and degree formed as it arrives. A pair for one of the REACH slots from
+  // rd_seq on waits in the buffer in that form, and one further ahead, or with a degree too wide for the buffer,
+  // goes to the level-2 table.
+  logic [1:0]         lane_take;
+  formed_t            lane_formed [2];
+  logic [64:0]        lane_degree [2];
+  logic [1:0]         lane_compact;
+  logic [1:0]         lane_near;
+  logic [ENTRY_W-1:0] lane_entry [2];
+  logic [1:0]         lane_hit0;         // pair for rd_seq, ready to load
+  logic [1:0]         lane_hit1;         // for rd_seq + 1
+  logic [1:0]         lane_table;
+  list_t              lane_list [2];
+  info_t              lane_info [2];
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      logic [WA:0]         column;
+      logic [SLOT_W-1:0]   ahead;
+      logic [ENTRY_W:0]    entry;
+      lane_take[l] = pair_valid[l] && pair_ready;
+      column = {1'b0, cq_cbase[slot_cmd[pair_slot[l]]]} + {1'b0, pair_start[l][WA-1:0]};
+      lane_degree[l] = {1'b0, pair_end[l]} - {1'b0, pair_start[l]};
+      lane_formed[l].order = lane_degree[l][64];
+      lane_formed[l].none = pair_end[l] == pair_start[l];
+      lane_formed[l].wrap = column[WA] || (|pair_start[l][63:WA]);
+      lane_formed[l].column = column[WA-1:0];
+      lane_formed[l].degree = lane_degree[l][DEGREE_W-1:0];
+      lane_compact[l] = lane_degree[l][64] || (lane_degree[l][63:DEGREE_W] == '0);
+
+      ahead = pair_slot[l] - rd_seq[SLOT_W-1:0];
+      lane_near[l] = ahead < SLOT_W'(REACH);
+      entry = {1'b0, rd_entry} + {1'b0, ahead[ENTRY_W-1:0]};
+      lane_entry[l] = (entry >= (ENTRY_W + 1)'(REACH)) ? ENTRY_W'(entry - (ENTRY_W + 1)'(REACH)) : entry[ENTRY_W-1:0];
+
+      lane_hit0[l] = lane_take[l] && lane_compact[l] && (pair_slot[l] == rd_seq[SLOT_W-1:0]);
+      lane_hit1[l] = lane_take[l] && lane_compact[l] && (pair_slot[l] == rd_seq1[SLOT_W-1:0]);
+      lane_table[l] = lane_take[l] && !(lane_near[l] && lane_compact[l]);
+
+      lane_info[l] = '{kind: SLOT_NORMAL, last: (lane_hit0[l] ? w0.last : w1.last), cmd: '0};
+      lane_list[l] = list_of(lane_info[l], lane_formed[l].order, lane_formed[l].none, lane_formed[l].wrap,
+                             lane_formed[l].column, lane_degree[l][63:0]);
     end
   end
 
   // PAIR BUFFER
-  // Pairs for the eight slots from rd_seq on are kept in flops at slot mod 8, and only pairs further ahead
-  // take the table port.
-  logic [NEAR-1:0]        buffer_valid;
-  logic [NEAR-1:0][63:0]  buffer_start;
-  logic [NEAR-1:0][63:0]  buffer_end;
-  logic [SLOT_W-1:0]      pair_ahead;
-  logic                   pair_near;
-  logic                   table_write;
-  logic [2:0]             rd_entry;
+  logic [REACH-1:0]   buffer_valid;
+  formed_t            buffer [REACH];
+  logic               buffer_hit0;
+  logic               buffer_hit1;
+  formed_t            buffer_pair0;
+  formed_t            buffer_pair1;
 
-  assign pair_ahead = pair_slot - rd_seq[SLOT_W-1:0];
-  assign pair_near = (pair_ahead < SLOT_W'(NEAR));
-  assign table_write = pair_valid && !pair_near;
-  assign rd_entry = rd_seq[2:0];
+  assign buffer_pair0 = buffer[rd_entry];
+  assign buffer_pair1 = buffer[rd_entry1];
+  assign buffer_hit0 = buffer_valid[rd_entry];
+  assign buffer_hit1 = buffer_valid[rd_entry1];
 
-  // READER DECISIONS
-  logic             t_valid;
-  logic             t_last;
-  logic [WA-1:0]    t_cbase;
-  logic             r_valid;
-  logic             r_last;
-  logic             p_valid;
-  logic             w_normal;
-  logic             rd_done;
-  logic [1:0]       in_flight;
-  logic             read_go;
-  logic             buffer_go;
-  logic             bypass;
-  logic             empty_go;
-  logic             r_go;
-  logic             rec_valid;
-  logic             list_room;
+  // LEVEL-2 TABLE
+  // Two lanes can both reach past the buffer in one cycle, so the second waits in the hold register and the
+  // lanes are closed for that cycle.
+  logic               hold_valid;
+  logic [SLOT_W-1:0]  hold_slot;
+  logic [63:0]        hold_start;
+  logic [63:0]        hold_end;
+  logic               table_write;
+  logic [SLOT_W-1:0]  write_slot;
+  logic [63:0]        write_start;
+  logic [63:0]        write_end;
+  logic               hold_load;
+  logic               rd_done;
+  logic               read_go;
+  logic               t_valid;
+  logic               r_valid;
+  list_t              r_list;
 
-  assign w_normal = w_valid && (w_kind == SLOT_NORMAL);
+  assign pair_ready = !hold_valid;
+  assign table_write = hold_valid || (|lane_table);
+  assign hold_load = &lane_table;
+  assign write_slot = hold_valid ? hold_slot : (lane_table[0] ? pair_slot[0] : pair_slot[1]);
+  assign write_start = hold_valid ? hold_start : (lane_table[0] ? pair_start[0] : pair_start[1]);
+  assign write_end = hold_valid ? hold_end : (lane_table[0] ? pair_end[0] : pair_end[1]);
   assign rd_done = slot_done[rd_seq[SLOT_W-1:0]];
-  assign in_flight = {1'b0, t_valid} + {1'b0, r_valid} + {1'b0, p_valid};
 
-  // A read waits for a cycle in which no pair is written to the table.
-  assign read_go = w_normal && rd_done && !table_write && (in_flight <= 2'd1);
-  assign buffer_go = w_normal && buffer_valid[rd_entry] && !t_valid && (!r_valid || r_go);
-  assign bypass = w_normal && !rd_done && !t_valid && !r_valid && list_room && pair_valid && (pair_slot == rd_seq[SLOT_W-1:0]);
-  assign empty_go = w_valid && !w_normal && !t_valid && !r_valid && list_room;
-  assign r_go = r_valid && list_room;
-  assign rec_valid = r_go || bypass || empty_go;
-  assign rd_adv = read_go || buffer_go || bypass || empty_go;
-  assign pair_ready = 1'b1;
+  // A read waits for a cycle without a table write, and one read is in flight at a time.
+  assign read_go = w0_normal && rd_done && !table_write && !t_valid && !r_valid;
+
+  always_ff @(posedge clk) begin
+    if (pipe_rst) begin
+      hold_valid <= 1'b0;
+      hold_slot <= '0;
+      hold_start <= '0;
+      hold_end <= '0;
+    end else begin
+      hold_valid <= hold_load;
+      if (hold_load) begin
+        hold_slot <= pair_slot[1];
+        hold_start <= pair_start[1];
+        hold_end <= pair_end[1];
+      end
+    end
+  end
+
+  logic [63:0] table_start;
+  logic [63:0] table_end;
+
+  sram_256x64 u_table_start (
+    .clk        (clk),
+    .enable     (table_write || read_go),
+    .write      (table_write),
+    .address    (table_write ? write_slot : rd_seq[SLOT_W-1:0]),
+    .write_data (write_start),
+    .read_data  (table_start)
+  );
+
+  sram_256x64 u_table_end (
+    .clk        (clk),
+    .enable     (table_write || read_go),
+    .write      (table_write),
+    .address    (table_write ? write_slot : rd_seq[SLOT_W-1:0]),
+    .write_data (write_end),
+    .read_data  (table_end)
+  );
+
+  always_ff @(posedge clk) begin
+    if (pipe_rst) begin
+      slot_done <= '0;
+    end else begin
+      if (table_write) begin
+        slot_done[write_slot] <= 1'b1;
+      end
+      if (read_go) begin
+        slot_done[rd_seq[SLOT_W-1:0]] <= 1'b0;
+      end
+    end
+  end
+
+  // TABLE READ PIPELINE
+  // The read register holds its list formed, so a list from the table loads like one from the buffer.
+  logic [WA-1:0] t_cbase;
+  info_t         t_info;
+
+  always_ff @(posedge clk) begin
+    if (pipe_rst) begin
+      t_valid <= 1'b0;
+      t_cbase <= '0;
+      t_info <= '0;
+      r_valid <= 1'b0;
+      r_list <= '0;
+    end else begin
+      t_valid <= read_go;
+      if (read_go) begin
+        t_cbase <= cq_cbase[w0.cmd];
+        t_info <= w0;
+      end
+
+      if (t_valid) begin
+        logic [WA:0]  column;
+        logic [64:0]  degree;
+        column = {1'b0, t_cbase} + {1'b0, table_start[WA-1:0]};
+        degree = {1'b0, table_end} - {1'b0, table_start};
+        r_valid <= 1'b1;
+        r_list <= list_of(t_info, degree[64], table_end == table_start, column[WA] || (|table_start[63:WA]),
+                          column[WA-1:0], degree[63:0]);
+      end else if (rd_adv != 2'd0) begin
+        r_valid <= 1'b0;
+      end
+    end
+  end
+
+  // LOADING
+  // The list registers take the lists of rd_seq and rd_seq + 1 in order, from the buffer, the table read
+  // register, a lane or, for an empty or token slot, with no pair at all.
+  logic   ready0;
+  logic   ready1;
+  list_t  new0;
+  list_t  new1;
+  logic   load0;
+  logic   load1;
+  logic [1:0] load_room;
+
+  always_comb begin
+    ready0 = 1'b0;
+    new0 = list_alone(w0);
+    if (w0_valid && !w0_normal) begin
+      ready0 = 1'b1;
+    end else if (w0_normal && buffer_hit0) begin
+      ready0 = 1'b1;
+      new0 = list_of(w0, buffer_pair0.order, buffer_pair0.none, buffer_pair0.wrap, buffer_pair0.column,
+                     64'(buffer_pair0.degree));
+    end else if (w0_normal && r_valid) begin
+      ready0 = 1'b1;
+      new0 = r_list;
+    end else if (w0_normal && lane_hit0[0]) begin
+      ready0 = 1'b1;
+      new0 = lane_list[0];
+    end else if (w0_normal && lane_hit0[1]) begin
+      ready0 = 1'b1;
+      new0 = lane_list[1];
+    end
+
+    ready1 = 1'b0;
+    new1 = list_alone(w1);
+    if (w1_valid && !w1_normal) begin
+      ready1 = 1'b1;
+    end else if (w1_normal && buffer_hit1) begin
+      ready1 = 1'b1;
+      new1 = list_of(w1, buffer_pair1.order, buffer_pair1.none, buffer_pair1.wrap, buffer_pair1.column,
+                     64'(buffer_pair1.degree));
+    end else if (w1_normal && lane_hit1[0]) begin
+      ready1 = 1'b1;
+      new1 = lane_list[0];
+    end else if (w1_normal && lane_hit1[1]) begin
+      ready1 = 1'b1;
+      new1 = lane_list[1];
+    end
+  end
+
+  assign load0 = ready0 && (load_room != 2'd0);
+  assign load1 = load0 && ready1 && (load_room == 2'd2);
+  assign rd_adv = {1'b0, load0} + {1'b0, load1};
 
   // PAIR BUFFER UPDATE
-  // A bypassed pair also writes its entry's data but leaves it invalid, which keeps the bypass decision off
-  // the enables of the data flops.
+  // A pair loaded straight from its lane also writes its entry's data but leaves it invalid, which keeps the
+  // load decision off the enables of the data flops.
+  logic [1:0] lane_loaded;
+
+  assign lane_loaded[0] = (load0 && !buffer_hit0 && !r_valid && lane_hit0[0]) || (load1 && !buffer_hit1 && lane_hit1[0]);
+  assign lane_loaded[1] = (load0 && !buffer_hit0 && !r_valid && !lane_hit0[0] && lane_hit0[1])
+                        || (load1 && !buffer_hit1 && !lane_hit1[0] && lane_hit1[1]);
+
   always_ff @(posedge clk) begin
     if (pipe_rst) begin
       buffer_valid <= '0;
-      buffer_start <= '0;
-      buffer_end <= '0;
+      for (int e = 0; e < REACH; e++)
+        buffer[e] <= '0;
     end else begin
-      if (pair_valid && pair_near) begin
-        buffer_start[pair_slot[2:0]] <= pair_start;
-        buffer_end[pair_slot[2:0]] <= pair_end;
+      for (int l = 0; l < 2; l++) begin
+        if (lane_take[l] && lane_near[l] && lane_compact[l]) begin
+          buffer[lane_entry[l]] <= lane_formed[l];
+        end
+        if (lane_take[l] && lane_near[l] && lane_compact[l] && !lane_loaded[l]) begin
+          buffer_valid[lane_entry[l]] <= 1'b1;
+        end
       end
-      if (pair_valid && pair_near && !bypass) begin
-        buffer_valid[pair_slot[2:0]] <= 1'b1;
-      end
-      if (buffer_go) begin
+      if (load0 && buffer_hit0) begin
         buffer_valid[rd_entry] <= 1'b0;
+      end
+      if (load1 && buffer_hit1) begin
+        buffer_valid[rd_entry1] <= 1'b0;
       end
     end
   end
 
   // WAITING PAIRS
-  // Level 1 takes no vertex while PAIR_BOUND pairs wait in the buffer or the table and the pair for rd_seq is one
-  // of them. The lead over rd_seq then stays close to the vertices in flight, so that arriving pairs fall within
-  // the buffer. Pairs waiting behind a late pair do not hold level 1, because that would only starve the
-  // generator a round trip later.
+  // Level 1 takes no vertex while PAIR_BOUND pairs wait in the buffer, the hold register or the table and the
+  // pair for rd_seq is one of them. The lead over rd_seq then stays close to the vertices in flight, so that
+  // arriving pairs fall within the buffer. Pairs waiting behind a late pair do not hold level 1, because that
+  // would only starve the generator a round trip later.
   logic [SLOT_W:0]  pairs_waiting;
   logic [SLOT_W:0]  waiting_next;
-  logic             pair_kept;
-  logic             pair_taken;
+  logic [1:0]       pairs_kept;
+  logic [1:0]       pairs_taken;
   logic             rd_waiting;
 
-  assign pair_kept = pair_valid && !bypass;
-  assign pair_taken = read_go || buffer_go;
-  assign waiting_next = pairs_waiting + {{SLOT_W{1'b0}}, pair_kept} - {{SLOT_W{1'b0}}, pair_taken};
-  assign rd_waiting = buffer_valid[rd_entry] || rd_done;
+  assign pairs_kept = {1'b0, lane_take[0] && !lane_loaded[0]} + {1'b0, lane_take[1] && !lane_loaded[1]};
+  assign pairs_taken = {1'b0, read_go} + {1'b0, load0 && buffer_hit0} + {1'b0, load1 && buffer_hit1};
+  assign waiting_next = pairs_waiting + (SLOT_W + 1)'(pairs_kept) - (SLOT_W + 1)'(pairs_taken);
+  assign rd_waiting = buffer_hit0 || rd_done;
 
   always_ff @(posedge clk) begin
     if (pipe_rst) begin
@@ -286,137 +592,13 @@ module addr_gen
     end
   end
 
-  // LEVEL-2 DESCRIPTOR TABLE
-  logic [SLOT_W-1:0] table_address;
-  logic [63:0]       table_start;
-  logic [63:0]       table_end;
-
-  assign table_address = table_write ? pair_slot : rd_seq[SLOT_W-1:0];
-
-  sram_256x64 u_table_start (
-    .clk        (clk),
-    .enable     (table_write || read_go),
-    .write      (table_write),
-    .address    (table_address),
-    .write_data (pair_start),
-    .read_data  (table_start)
-  );
-
-  sram_256x64 u_table_end (
-    .clk        (clk),
-    .enable     (table_write || read_go),
-    .write      (table_write),
-    .address    (table_address),
-    .write_data (pair_end),
-    .read_data  (table_end)
-  );
-
-  always_ff @(posedge clk) begin
-    if (pipe_rst) begin
-      slot_done <= '0;
-    end else begin
-      if (table_write) begin
-        slot_done[pair_slot] <= 1'b1;
-      end
-      if (read_go) begin
-        slot_done[rd_seq[SLOT_W-1:0]] <= 1'b0;
-      end
-    end
-  end
-
-  // TABLE READ PIPELINE
-  // The read register takes its list's degree and column word already formed, so that the list
-  // start needs no carry chain after the source select.
-  logic [63:0]      load_start;
-  logic [63:0]      load_end;
-  logic [WA-1:0]    load_cbase;
-  logic [WA:0]      r_col_sum;
-  logic [64:0]      r_degree;
-  logic             r_none;
-  logic             r_high;
-
-  assign load_start = t_valid ? table_start : buffer_start[rd_entry];
-  assign load_end = t_valid ? table_end : buffer_end[rd_entry];
-  assign load_cbase = t_valid ? t_cbase : w_cbase;
-
-  always_ff @(posedge clk) begin
-    if (pipe_rst) begin
-      t_valid <= 1'b0;
-      t_last <= 1'b0;
-      t_cbase <= '0;
-      r_valid <= 1'b0;
-      r_last <= 1'b0;
-      r_col_sum <= '0;
-      r_degree <= '0;
-      r_none <= 1'b0;
-      r_high <= 1'b0;
-    end else begin
-      t_valid <= read_go;
-      if (read_go) begin
-        t_last <= w_last;
-        t_cbase <= w_cbase;
-      end
-
-      if (t_valid || buffer_go) begin
-        r_valid <= 1'b1;
-        r_last <= t_valid ? t_last : w_last;
-        r_col_sum <= {1'b0, load_cbase} + {1'b0, load_start[WA-1:0]};
-        r_degree <= {1'b0, load_end} - {1'b0, load_start};
-        r_none <= load_end == load_start;
-        r_high <= |load_start[63:WA];
-      end else if (r_go) begin
-        r_valid <= 1'b0;
-      end
-    end
-  end
-
-  // COLUMN ADDRESS AND DEGREE
-  logic             src_last;
-  logic [WA:0]      pair_col_sum;
-  logic [64:0]      pair_degree;
-  logic [WA:0]      col_sum;
-  logic [64:0]      degree;
-  logic             src_none;
-  logic             src_high;
-  logic             rec_token;
-  logic             rec_empty;
-  logic             rec_order;
-  logic             rec_wrap;
-
-  assign src_last = r_valid ? r_last : w_last;
-
-  assign pair_col_sum = {1'b0, w_cbase} + {1'b0, pair_start[WA-1:0]};
-  assign pair_degree = {1'b0, pair_end} - {1'b0, pair_start};
-  assign col_sum = r_valid ? r_col_sum : pair_col_sum;
-  assign degree = r_valid ? r_degree : pair_degree;
-  assign src_none = r_valid ? r_none : (pair_end == pair_start);
-  assign src_high = r_valid ? r_high : (|pair_start[63:WA]);
-
-  assign rec_token = empty_go && (w_kind == SLOT_TOKEN);
-  assign rec_order = !empty_go && degree[64];
-  assign rec_empty = empty_go || degree[64] || src_none;
-  assign rec_wrap = !rec_empty && (col_sum[WA] || src_high);
-
-  // PENDING AND CURRENT LISTS
+  // LIST REGISTERS
+  // c holds the list being split into line requests and p the list after it.
   logic             c_valid;
-  logic             c_token;
-  logic             c_empty;
-  logic             c_order;
-  logic             c_wrap;
-  logic             c_last;
   logic             c_first;
-  logic [LA-1:0]    c_line;
-  logic [2:0]       c_word;
-  logic [63:0]      c_rem;
-
-  logic             p_token;
-  logic             p_empty;
-  logic             p_order;
-  logic             p_wrap;
-  logic             p_last;
-  logic [LA-1:0]    p_line;
-  logic [2:0]       p_word;
-  logic [63:0]      p_rem;
+  list_t            c_list;
+  logic             p_valid;
+  list_t            p_list;
 
   // LINE SPLIT
   logic             hi_zero;
@@ -428,46 +610,76 @@ module addr_gen
   logic [60:0]      rem_hi_next;
   logic [2:0]       rem_lo_next;
 
-  assign hi_zero = (c_rem[63:3] == 61'd0);
-  assign hi_one = (c_rem[63:3] == 61'd1);
-  assign room = 4'd8 - {1'b0, c_word};
-  assign sum_low = {1'b0, c_rem[2:0]} + {1'b0, c_word};
-  assign list_end = c_empty || (hi_zero ? ({1'b0, c_rem[2:0]} <= room) : (hi_one && !sum_low[3] && (sum_low[2:0] == 3'd0)));
+  assign hi_zero = (c_list.rem[63:3] == 61'd0);
+  assign hi_one = (c_list.rem[63:3] == 61'd1);
+  assign room = 4'd8 - {1'b0, c_list.word};
+  assign sum_low = {1'b0, c_list.rem[2:0]} + {1'b0, c_list.word};
+  assign list_end = c_list.empty || (hi_zero ? ({1'b0, c_list.rem[2:0]} <= room) : (hi_one && !sum_low[3] && (sum_low[2:0] == 3'd0)));
 
   always_comb begin
-    if (c_empty) begin
+    if (c_list.empty) begin
       chunk_words = 4'd1;
-    end else if (hi_zero && ({1'b0, c_rem[2:0]} <= room)) begin
-      chunk_words = {1'b0, c_rem[2:0]};
+    end else if (hi_zero && ({1'b0, c_list.rem[2:0]} <= room)) begin
+      chunk_words = {1'b0, c_list.rem[2:0]};
     end else begin
       chunk_words = room;
     end
   end
 
   // A chunk takes at most one line from the upper part of the count, because only the first line of a list starts past word 0.
-  assign rem_hi_next = sum_low[3] ? c_rem[63:3] : c_rem[63:3] - 61'd1;
+  assign rem_hi_next = sum_low[3] ? c_list.rem[63:3] : c_list.rem[63:3] - 61'd1;
   assign rem_lo_next = sum_low[2:0];
+
+  // JOIN
+  // The next list joins the request when it belongs to the same command, is not empty and starts at the word after
+  // the current list's last word in the same line. It then contributes its words up to the line end.
+  logic             join_go;
+  logic             next_hi_zero;
+  logic [3:0]       next_room;
+  logic             next_end;
+  logic [3:0]       next_words;
+  logic [3:0]       next_sum;
+  logic [60:0]      next_hi_rest;
+  logic [2:0]       next_lo_rest;
+
+  assign join_go = c_valid && p_valid && !c_list.empty && !c_list.last && !p_list.empty && hi_zero && !sum_low[3]
+                   && (p_list.word == sum_low[2:0]) && (p_list.line == c_list.line);
+  assign next_hi_zero = (p_list.rem[63:3] == 61'd0);
+  assign next_room = 4'd8 - {1'b0, p_list.word};
+  assign next_end = next_hi_zero && ({1'b0, p_list.rem[2:0]} <= next_room);
+  assign next_words = next_end ? {1'b0, p_list.rem[2:0]} : next_room;
+  assign next_sum = {1'b0, p_list.rem[2:0]} + {1'b0, p_list.word};
+  assign next_hi_rest = next_sum[3] ? p_list.rem[63:3] : p_list.rem[63:3] - 61'd1;
+  assign next_lo_rest = next_sum[2:0];
 
   // ALLOCATION REGISTER
   logic             a_valid;
   logic             a_empty;
-  logic             a_slot_end;
+  logic [1:0]       a_ends;          // lists that end in the request
+  logic [3:0]       a_split;         // positions of the first list
   logic [3:0]       a_count;
-  logic             a_eov;
+  logic [7:0]       a_eov;
   logic             a_eoc;
   logic [LA-1:0]    a_line;
   logic [2:0]       a_first;
   logic [2:0]       a_last;
+  logic             a_join;
   logic             a_fire;
   logic             chunk_go;
-  logic             c_free;
+  logic [3:0]       total_words;
+  logic [7:0]       eov_mask;
 
   assign a_fire = a_valid && alloc_ready && (a_empty || l2_in_ready);
   assign chunk_go = c_valid && (!a_valid || a_fire);
+  assign total_words = chunk_words + (join_go ? next_words : 4'd0);
 
-  // A list may follow into the current list register in the cycle its predecessor sends its last chunk.
-  assign c_free = !c_valid || (chunk_go && list_end);
-  assign list_room = !p_valid || c_free;
+  always_comb begin
+    eov_mask = '0;
+    if (list_end && !c_list.token)
+      eov_mask[3'(chunk_words - 4'd1)] = 1'b1;
+    if (join_go && next_end)
+      eov_mask[3'(total_words - 4'd1)] = 1'b1;
+  end
 
   assign alloc_valid = a_valid && (a_empty || l2_in_ready);
   assign alloc_count = a_count;
@@ -484,23 +696,27 @@ module addr_gen
     if (pipe_rst) begin
       a_valid <= 1'b0;
       a_empty <= 1'b0;
-      a_slot_end <= 1'b0;
+      a_ends <= '0;
+      a_split <= '0;
       a_count <= '0;
-      a_eov <= 1'b0;
+      a_eov <= '0;
       a_eoc <= 1'b0;
       a_line <= '0;
       a_first <= '0;
       a_last <= '0;
+      a_join <= 1'b0;
     end else if (chunk_go) begin
       a_valid <= 1'b1;
-      a_empty <= c_empty;
-      a_slot_end <= list_end;
-      a_count <= chunk_words;
-      a_eov <= list_end && !c_token;
-      a_eoc <= list_end && c_last;
-      a_line <= c_line;
-      a_first <= c_word;
-      a_last <= 3'(c_word + chunk_words[2:0] - 3'd1);
+      a_empty <= c_list.empty;
+      a_ends <= {1'b0, list_end} + {1'b0, join_go && next_end};
+      a_split <= chunk_words;
+      a_count <= total_words;
+      a_eov <= eov_mask;
+      a_eoc <= (list_end && c_list.last) || (join_go && next_end && p_list.last);
+      a_line <= c_list.line;
+      a_first <= c_list.word;
+      a_last <= 3'(c_list.word + total_words[2:0] - 3'd1);
+      a_join <= join_go;
     end else if (a_fire) begin
       a_valid <= 1'b0;
     end
@@ -509,81 +725,71 @@ module addr_gen
   always_ff @(posedge clk) begin
     if (pipe_rst) begin
       l2_seq <= '0;
-    end else if (a_fire && a_slot_end) begin
-      l2_seq <= l2_seq + 1'b1;
+    end else if (a_fire) begin
+      l2_seq <= l2_seq + (SLOT_W + 1)'(a_ends);
     end
   end
 
-  // CURRENT LIST
+  // LIST REGISTER UPDATE
+  // After this cycle's request, `kept` lists stay: the current list when it has more lines, or the next list,
+  // whole or after its joined words. Loaded lists fill the registers behind them.
+  logic [1:0]  listed;
+  logic [1:0]  used;
+  logic [1:0]  kept;
+  list_t       c_stepped;
+  list_t       p_stepped;
+
+  assign listed = {1'b0, c_valid} + {1'b0, p_valid};
+  assign used = !chunk_go ? 2'd0 : (!list_end ? 2'd0 : ((join_go && next_end) ? 2'd2 : 2'd1));
+  assign kept = listed - used;
+  assign load_room = 2'd2 - kept;
+
+  always_comb begin
+    c_stepped = c_list;
+    c_stepped.line = c_list.line + 1'b1;
+    c_stepped.word = 3'd0;
+    c_stepped.rem = {rem_hi_next, rem_lo_next};
+    p_stepped = p_list;
+    p_stepped.line = p_list.line + 1'b1;
+    p_stepped.word = 3'd0;
+    p_stepped.rem = {next_hi_rest, next_lo_rest};
+  end
+
   always_ff @(posedge clk) begin
     if (pipe_rst) begin
       c_valid <= 1'b0;
-      c_token <= 1'b0;
-      c_empty <= 1'b0;
-      c_order <= 1'b0;
-      c_wrap <= 1'b0;
-      c_last <= 1'b0;
       c_first <= 1'b0;
-      c_line <= '0;
-      c_word <= '0;
-      c_rem <= '0;
-    end else if (p_valid && c_free) begin
-      c_valid <= 1'b1;
-      c_token <= p_token;
-      c_empty <= p_empty;
-      c_order <= p_order;
-      c_wrap <= p_wrap;
-      c_last <= p_last;
-      c_first <= 1'b1;
-      c_line <= p_line;
-      c_word <= p_word;
-      c_rem <= p_rem;
-    end else if (rec_valid && c_free) begin
-      c_valid <= 1'b1;
-      c_token <= rec_token;
-      c_empty <= rec_empty;
-      c_order <= rec_order;
-      c_wrap <= rec_wrap;
-      c_last <= src_last;
-      c_first <= 1'b1;
-      c_line <= col_sum[WA-1:3];
-      c_word <= col_sum[2:0];
-      c_rem <= degree[63:0];
-    end else if (chunk_go) begin
-      if (list_end) begin
-        c_valid <= 1'b0;
+      c_list <= '0;
+      p_valid <= 1'b0;
+      p_list <= '0;
+    end else begin
+      if (used == 2'd0) begin
+        if (chunk_go) begin
+          c_list <= c_stepped;
+          c_first <= 1'b0;
+        end
+        if (!c_valid) begin
+          c_valid <= load0;
+          c_first <= 1'b1;
+          c_list <= new0;
+          p_valid <= load1;
+          p_list <= new1;
+        end else if (!p_valid) begin
+          p_valid <= load0;
+          p_list <= new0;
+        end
+      end else if (kept == 2'd1) begin
+        c_list <= join_go ? p_stepped : p_list;
+        c_first <= !join_go;
+        p_valid <= load0;
+        p_list <= new0;
+      end else begin
+        c_valid <= load0;
+        c_first <= 1'b1;
+        c_list <= new0;
+        p_valid <= load1;
+        p_list <= new1;
       end
-      c_first <= 1'b0;
-      c_line <= c_line + 1'b1;
-      c_word <= 3'd0;
-      c_rem <= {rem_hi_next, rem_lo_next};
-    end
-  end
-
-  // PENDING LIST
-  always_ff @(posedge clk) begin
-    if (pipe_rst) begin
-      p_valid <= 1'b0;
-      p_token <= 1'b0;
-      p_empty <= 1'b0;
-      p_order <= 1'b0;
-      p_wrap <= 1'b0;
-      p_last <= 1'b0;
-      p_line <= '0;
-      p_word <= '0;
-      p_rem <= '0;
-    end else if (rec_valid && (p_valid || !c_free)) begin
-      p_valid <= 1'b1;
-      p_token <= rec_token;
-      p_empty <= rec_empty;
-      p_order <= rec_order;
-      p_wrap <= rec_wrap;
-      p_last <= src_last;
-      p_line <= col_sum[WA-1:3];
-      p_word <= col_sum[2:0];
-      p_rem <= degree[63:0];
-    end else if (p_valid && c_free) begin
-      p_valid <= 1'b0;
     end
   end
 
@@ -591,17 +797,21 @@ module addr_gen
   always_ff @(posedge clk) begin
     if (pipe_rst) begin
       cnt_vertex <= 1'b0;
+      cnt_join <= '0;
       err_vertex_range <= 1'b0;
       err_pair_order <= 1'b0;
       err_addr_wrap <= 1'b0;
     end else begin
       cnt_vertex <= accept && !fv_token;
+      cnt_join <= {a_fire && a_join, absorb};
       err_vertex_range <= accept && !fv_token && fv_bad;
-      err_pair_order <= chunk_go && c_first && c_order;
+      err_pair_order <= chunk_go && c_first && c_list.order;
       err_addr_wrap <= (accept && !fv_token && !fv_bad && pair_word[WA])
                     || l1_wrap
-                    || (chunk_go && c_first && c_wrap)
-                    || (chunk_go && !list_end && (&c_line));
+                    || (chunk_go && c_first && c_list.wrap)
+                    || (chunk_go && join_go && p_list.wrap)
+                    || (chunk_go && !list_end && (&c_list.line))
+                    || (chunk_go && join_go && !next_end && (&c_list.line));
     end
   end
 
@@ -610,9 +820,9 @@ module addr_gen
   // The count stays unknown after a memory reset alone while the command side has never been reset.
   always_ff @(posedge clk) begin
     if (!pipe_rst && !$isunknown(pairs_waiting)) begin
-      assert (pairs_waiting == (SLOT_W + 1)'($countones(buffer_valid) + $countones(slot_done)))
-        else $fatal(1, "%0d pairs counted as waiting, %0d in the buffer and table", pairs_waiting,
-                    $countones(buffer_valid) + $countones(slot_done));
+      assert (pairs_waiting == (SLOT_W + 1)'($countones(buffer_valid) + $countones(slot_done) + 32'(hold_valid)))
+        else $fatal(1, "%0d pairs counted as waiting, %0d in the buffer, hold register and table", pairs_waiting,
+                    $countones(buffer_valid) + $countones(slot_done) + 32'(hold_valid));
     end
   end
 `endif

@@ -202,19 +202,20 @@ module gather_engine
   logic               l2_in_ready;
   logic [LA-1:0]      l2_in_line;
   rec_t               l2_in_rec;
-  logic               pair_valid;
+  logic [1:0]         pair_valid;
   logic               pair_ready;
-  logic [SLOT_W-1:0]  pair_slot;
-  logic [63:0]        pair_start;
-  logic [63:0]        pair_end;
+  logic [SLOT_W-1:0]  pair_slot [2];
+  logic [63:0]        pair_start [2];
+  logic [63:0]        pair_end [2];
   logic               alloc_valid;
   logic               alloc_ready;
   logic [3:0]         alloc_count;
   logic               alloc_empty;
-  logic               alloc_eov;
+  logic [7:0]         alloc_eov;
   logic               alloc_eoc;
   logic [ROB_W-1:0]   alloc_pos;
   logic               cnt_vertex;
+  logic [1:0]         cnt_join;
   logic               err_pair_order;
   logic               gen_addr_wrap;
   logic               err_vertex_range;
@@ -252,6 +253,7 @@ module gather_engine
     .alloc_eoc        (alloc_eoc),
     .alloc_pos        (alloc_pos),
     .cnt_vertex       (cnt_vertex),
+    .cnt_join         (cnt_join),
     .err_pair_order   (err_pair_order),
     .err_addr_wrap    (gen_addr_wrap),
     .err_vertex_range (err_vertex_range)
@@ -550,15 +552,21 @@ module gather_engine
     .rw_pos          (rw_pos),
     .rw_data         (rw_data),
     .rw_ready        (rw_ready),
-    .pair_valid      (pair_valid),
+    .pair_valid      (pair_valid[0]),
     .pair_ready      (pair_ready),
-    .pair_slot       (pair_slot),
-    .pair_start      (pair_start),
-    .pair_end        (pair_end),
+    .pair_slot       (pair_slot[0]),
+    .pair_start      (pair_start[0]),
+    .pair_end        (pair_end[0]),
     .await_marker    (await_marker),
     .err_unknown_tag (err_unknown_tag),
     .err_framing     (err_framing)
   );
+
+  // Extraction sends one pair a cycle for now, on lane 0.
+  assign pair_valid[1] = 1'b0;
+  assign pair_slot[1] = '0;
+  assign pair_start[1] = '0;
+  assign pair_end[1] = '0;
 
   // REORDER BUFFER
   logic [1:0] cnt_elem;
@@ -591,6 +599,36 @@ module gather_engine
     .cnt_stall      (cnt_stall)
   );
 
+  // MERGE COUNT
+  // The register block counts up to three merges a cycle, and the two generators' joins come on top of the
+  // windows' merges and the attaches. Joins wait in a count and go out in cycles with a merge input free, so the
+  // merges register is exact once the engine is idle.
+  logic [2:0]  merge_pulse;
+  logic [9:0]  joins_waiting;
+  logic [1:0]  joins_sent;
+
+  always_comb begin
+    logic [9:0] left;
+    left = joins_waiting;
+    merge_pulse = cnt_merge;
+    joins_sent = '0;
+    for (int i = 0; i < 3; i++) begin
+      if (!cnt_merge[i] && left != '0) begin
+        merge_pulse[i] = 1'b1;
+        left = left - 10'd1;
+        joins_sent = joins_sent + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (pipe_rst) begin
+      joins_waiting <= '0;
+    end else begin
+      joins_waiting <= joins_waiting + 10'(cnt_join[0]) + 10'(cnt_join[1]) - 10'(joins_sent);
+    end
+  end
+
   // REGISTERS
   cfg_regs u_cfg_regs (
     .cfg_clk          (clk_cfg),
@@ -613,7 +651,7 @@ module gather_engine
     .cnt_line_fr      (cnt_line_fr),
     .cnt_line_l1      (cnt_line_l1),
     .cnt_line_l2      (cnt_line_l2),
-    .cnt_merge        (cnt_merge),
+    .cnt_merge        (merge_pulse),
     .cnt_row_hit      (cnt_row_hit),
     .cnt_stall        (cnt_stall),
     .err_pair_order   (err_pair_order),

@@ -8,7 +8,7 @@ module rob (
   output logic         alloc_ready,
   input  logic [3:0]   alloc_count,
   input  logic         alloc_empty,
-  input  logic         alloc_eov,
+  input  logic [7:0]   alloc_eov,       // a bit per position of the allocation
   input  logic         alloc_eoc,
   output logic [9:0]   alloc_pos,
 
@@ -56,7 +56,7 @@ module rob (
   // ALLOCATION
   logic       alloc_fire;
   logic [7:0] alloc_hit;
-  logic [7:0] alloc_last;
+  logic [7:0] alloc_eov_bank;
   logic [6:0] alloc_row [8];
   logic [9:0] alloc_end;
 
@@ -69,7 +69,7 @@ module rob (
       logic [2:0] offset;
       offset = 3'(b) - tail[2:0];
       alloc_hit[b] = alloc_fire && ({1'b0, offset} < alloc_count);
-      alloc_last[b] = {1'b0, offset} == alloc_count - 4'd1;
+      alloc_eov_bank[b] = alloc_eov[offset];
       alloc_row[b] = tail[9:3] + {6'd0, 3'(b) < tail[2:0]};
     end
   end
@@ -227,7 +227,7 @@ module rob (
           if (alloc_hit[b] && alloc_row[b] == 7'(r)) begin
             written[b][r] <= alloc_empty;
             keep[b][r] <= !alloc_empty;
-            eov[b][r] <= alloc_eov && alloc_last[b];
+            eov[b][r] <= alloc_eov_bank[b];
           end else if (commit[b] && queue_row[b][queue_head[b]] == 7'(r)) begin
             written[b][r] <= 1'b1;
           end

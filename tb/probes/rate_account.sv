@@ -65,6 +65,8 @@ module rate_account;
     S_L2_WINDOW, S_L2_FULL, S_TABLE_WRITE, S_TABLE_READ, S_PAIRS, S_VERTICES, S_FETCH_FR, S_FETCH_L1,
     S_FETCH_L2, S_ATTACH, S_ISSUE_IDLE, S_NO_TAG, S_ROW_BEATS, S_COL_BEATS, S_FR_BEATS, S_HEAD_RECORDS,
     S_PAIR_RECORDS, S_MISALIGNED,
+    S_L1_START, S_L1_END, S_L2_START, S_L2_END, S_L1_REQUESTS, S_L1_JOINS, S_L2_REQUESTS, S_L2_JOINS,
+    S_LOAD_TWO, S_LANE_PAIRS,
     S_X_BOTH, S_X_PAIR_HOLDS, S_X_PAIR_ONLY, S_X_HEAD_ONLY, S_X_IDLE_WAITING, S_X_IDLE_EMPTY,
     S_L_COUNT, S_L_ROW_ISSUE, S_L_ROW_MEMORY, S_L_ROW_EXTRACT, S_L_GENERATOR, S_L_WINDOW, S_L_MEMORY, S_L_FIFO,
     S_L_EXTRACT, S_L_ORDER,
@@ -141,7 +143,8 @@ module rate_account;
   wire         stage_valid  = gather_engine_tb.dut.u_rsp_extract.stage_valid;
   wire         pair_free    = gather_engine_tb.dut.u_rsp_extract.pair_free;
   wire         stage_step   = gather_engine_tb.dut.u_rsp_extract.stage_step;
-  wire         pair_out     = gather_engine_tb.dut.u_rsp_extract.pair_valid;
+  wire [1:0]   pair_out     = gather_engine_tb.dut.u_addr_gen.pair_valid;
+  wire         pair_ready   = gather_engine_tb.dut.u_addr_gen.pair_ready;
   wire [1:0]   next_level   = gather_engine_tb.dut.u_rsp_extract.next_beat.level;
 
   wire         fv_valid     = gather_engine_tb.dut.u_addr_gen.fv_valid;
@@ -154,10 +157,11 @@ module rate_account;
   wire         l1_in_valid  = gather_engine_tb.dut.u_addr_gen.l1_in_valid;
   wire         l1_in_ready  = gather_engine_tb.dut.u_addr_gen.l1_in_ready;
   rec_t        l1_in_rec;
-  wire         w_valid      = gather_engine_tb.dut.u_addr_gen.w_valid;
-  wire         w_normal     = gather_engine_tb.dut.u_addr_gen.w_normal;
+  wire         w_valid      = gather_engine_tb.dut.u_addr_gen.w0_valid;
+  wire         w_normal     = gather_engine_tb.dut.u_addr_gen.w0_normal;
   wire         rd_done      = gather_engine_tb.dut.u_addr_gen.rd_done;
-  wire [7:0]   buffer_valid = gather_engine_tb.dut.u_addr_gen.buffer_valid;
+  wire         buffer_hit   = gather_engine_tb.dut.u_addr_gen.buffer_hit0;
+  wire [1:0]   rd_adv       = gather_engine_tb.dut.u_addr_gen.rd_adv;
   wire         t_valid      = gather_engine_tb.dut.u_addr_gen.t_valid;
   wire         r_valid      = gather_engine_tb.dut.u_addr_gen.r_valid;
   wire         p_valid      = gather_engine_tb.dut.u_addr_gen.p_valid;
@@ -165,11 +169,21 @@ module rate_account;
   wire         a_valid      = gather_engine_tb.dut.u_addr_gen.a_valid;
   wire         a_empty      = gather_engine_tb.dut.u_addr_gen.a_empty;
   wire         a_fire       = gather_engine_tb.dut.u_addr_gen.a_fire;
-  wire         a_slot_end   = gather_engine_tb.dut.u_addr_gen.a_slot_end;
+  wire [1:0]   a_ends       = gather_engine_tb.dut.u_addr_gen.a_ends;
+  wire [3:0]   a_split      = gather_engine_tb.dut.u_addr_gen.a_split;
+  wire         a_join       = gather_engine_tb.dut.u_addr_gen.a_join;
+  wire         absorb       = gather_engine_tb.dut.u_addr_gen.absorb;
+  wire         l2_in_valid  = gather_engine_tb.dut.u_addr_gen.l2_in_valid;
   wire         ag_alloc_ready = gather_engine_tb.dut.u_addr_gen.alloc_ready;
   wire         l2_in_ready  = gather_engine_tb.dut.u_addr_gen.l2_in_ready;
   wire         table_write  = gather_engine_tb.dut.u_addr_gen.table_write;
   wire         read_go      = gather_engine_tb.dut.u_addr_gen.read_go;
+
+  // DESCRIPTOR TABLE ACCESSES
+  wire         l1_start_en  = gather_engine_tb.dut.u_rsp_extract.u_table_start.enable;
+  wire         l1_end_en    = gather_engine_tb.dut.u_rsp_extract.u_table_end.enable;
+  wire         l2_start_en  = gather_engine_tb.dut.u_addr_gen.u_table_start.enable;
+  wire         l2_end_en    = gather_engine_tb.dut.u_addr_gen.u_table_end.enable;
 
   wire [15:0]  l1_window    = gather_engine_tb.dut.u_window_l1.valid_q;
   wire [15:0]  l2_window    = gather_engine_tb.dut.u_window_l2.valid_q;
@@ -289,7 +303,7 @@ module rate_account;
         return C_VTX_SLOTS;
       return C_VTX_INPUT;
     end
-    if (w_normal && !buffer_valid[rd_seq[2:0]])
+    if (w_normal && !buffer_hit)
       return row_cause(rd_seq[7:0]);
     return C_GEN_OTHER;
   endfunction
@@ -398,8 +412,18 @@ module rate_account;
       tally[S_L2_FULL] += 32'(!l2_in_ready);
       tally[S_TABLE_WRITE] += 32'(table_write);
       tally[S_TABLE_READ] += 32'(read_go);
-      tally[S_PAIRS] += 32'(pair_out);
-      tally[S_VERTICES] += 32'(a_fire && a_slot_end);
+      tally[S_PAIRS] += pair_ready ? 32'(pair_out[0]) + 32'(pair_out[1]) : 0;
+      tally[S_LANE_PAIRS] += 32'(pair_ready && pair_out[1]);
+      tally[S_VERTICES] += a_fire ? 32'(a_ends) : 0;
+      tally[S_L1_START] += 32'(l1_start_en);
+      tally[S_L1_END] += 32'(l1_end_en);
+      tally[S_L2_START] += 32'(l2_start_en);
+      tally[S_L2_END] += 32'(l2_end_en);
+      tally[S_L1_REQUESTS] += 32'(l1_in_valid && l1_in_ready);
+      tally[S_L1_JOINS] += 32'(absorb);
+      tally[S_L2_REQUESTS] += 32'(l2_in_valid && l2_in_ready);
+      tally[S_L2_JOINS] += 32'(a_fire && a_join);
+      tally[S_LOAD_TWO] += 32'(rd_adv == 2'd2);
       tally[S_FETCH_FR] += 32'(take_fr);
       tally[S_FETCH_L1] += 32'(fetch_l1);
       tally[S_FETCH_L2] += 32'(fetch_l2);
@@ -452,7 +476,7 @@ module rate_account;
           if (i < 32'(alloc_count)) begin
             bit [7:0] slot;
             p = tail + 10'(i);
-            slot = gather_engine_tb.dut.u_addr_gen.l2_seq[7:0];
+            slot = gather_engine_tb.dut.u_addr_gen.l2_seq[7:0] + 8'(i >= 32'(a_split));
             pos_state[p] = alloc_empty ? P_QUEUED : P_WINDOW;
             pos_time[p][0] = slot_accept[slot];
             pos_time[p][1] = half_time[slot][0];
@@ -536,13 +560,15 @@ module rate_account;
       end
 
       // A pair leaves with the later arrival of its halves' lines, whose tags cannot have been reused yet.
-      if (pair_out && gather_engine_tb.dut.u_rsp_extract.pair_ready) begin
-        bit [7:0] slot;
-        slot = gather_engine_tb.dut.u_rsp_extract.pair_slot;
-        slot_pair[slot] = now;
-        slot_arrive[slot] = arrive_time[half_tag[slot][0]];
-        if (half_state[slot][1] == R_ISSUED && arrive_time[half_tag[slot][1]] > slot_arrive[slot])
-          slot_arrive[slot] = arrive_time[half_tag[slot][1]];
+      for (int l = 0; l < 2; l++) begin
+        if (pair_out[l] && pair_ready) begin
+          bit [7:0] slot;
+          slot = gather_engine_tb.dut.u_addr_gen.pair_slot[l];
+          slot_pair[slot] = now;
+          slot_arrive[slot] = arrive_time[half_tag[slot][0]];
+          if (half_state[slot][1] == R_ISSUED && arrive_time[half_tag[slot][1]] > slot_arrive[slot])
+            slot_arrive[slot] = arrive_time[half_tag[slot][1]];
+        end
       end
 
       for (int i = 0; i < 4; i++) begin
@@ -630,6 +656,16 @@ module rate_account;
       show("head records served", a, b, S_HEAD_RECORDS, cycles, vertices);
       show("pair records served", a, b, S_PAIR_RECORDS, cycles, vertices);
       show("pairs sent", a, b, S_PAIRS, cycles, vertices);
+      show("pairs sent on lane 1", a, b, S_LANE_PAIRS, cycles, vertices);
+      show("level-1 requests offered", a, b, S_L1_REQUESTS, cycles, vertices);
+      show("level-1 joins", a, b, S_L1_JOINS, cycles, vertices);
+      show("level-2 requests", a, b, S_L2_REQUESTS, cycles, vertices);
+      show("level-2 joins", a, b, S_L2_JOINS, cycles, vertices);
+      show("two lists loaded", a, b, S_LOAD_TWO, cycles, vertices);
+      show("level-1 table start accesses", a, b, S_L1_START, cycles, vertices);
+      show("level-1 table end accesses", a, b, S_L1_END, cycles, vertices);
+      show("level-2 table start accesses", a, b, S_L2_START, cycles, vertices);
+      show("level-2 table end accesses", a, b, S_L2_END, cycles, vertices);
       show("lines in response FIFO", a, b, S_FIFO_LINES, cycles, vertices);
       show("tags busy", a, b, S_TAGS, cycles, vertices);
       show("no tag offered", a, b, S_NO_TAG, cycles, vertices);
