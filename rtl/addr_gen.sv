@@ -57,9 +57,10 @@ module addr_gen
   localparam logic [1:0] SLOT_TOKEN = 2'd2;
 
   localparam int SLOTS = 1 << SLOT_W;
-  localparam int REACH = 48;          // pair buffer entries, slots rd_seq to rd_seq + 47
+  localparam int REACH = 44;          // pair buffer entries, slots rd_seq to rd_seq + 43
+  localparam int HALF = REACH / 2;    // entries of each bank
   localparam int ENTRY_W = 6;
-  localparam int DEGREE_W = 10;       // degree held in the pair buffer
+  localparam int DEGREE_W = 12;       // degree held in the pair buffer
   localparam int PAIR_BOUND = 16;
 
   // SLOT SEQUENCES
@@ -73,10 +74,15 @@ module addr_gen
   assign slot_free = !slots_used[SLOT_W];
 
   // PER-SLOT FLAGS
-  logic [SLOTS-1:0][1:0]       slot_kind;
-  logic [SLOTS-1:0][CQ_W-1:0]  slot_cmd;
-  logic [SLOTS-1:0]            slot_last;
-  logic [SLOTS-1:0]            slot_done;     // pair in the level-2 table
+  typedef struct packed {
+    logic [1:0]       kind;
+    logic             last;
+    logic [CQ_W-1:0]  cmd;
+  } info_t;
+
+  // Kept in two banks by slot parity, so the four slots after rd_seq take a lookup of half depth each.
+  info_t [1:0][SLOTS/2-1:0]  slot_info;
+  logic [SLOTS-1:0]          slot_done;     // pair in the level-2 table
 
   // LEVEL-1 ACCEPT
   logic              s1_valid;
@@ -109,14 +115,11 @@ module addr_gen
       chain_next_id <= '0;
       chain_cmd <= '0;
       chain_open <= 1'b0;
-      slot_kind <= '0;
-      slot_cmd <= '0;
-      slot_last <= '0;
+      slot_info <= '0;
     end else begin
       if (accept) begin
-        slot_kind[l1_seq[SLOT_W-1:0]] <= fv_token ? SLOT_TOKEN : (fv_bad ? SLOT_EMPTY : SLOT_NORMAL);
-        slot_cmd[l1_seq[SLOT_W-1:0]] <= fv_cmd;
-        slot_last[l1_seq[SLOT_W-1:0]] <= fv_last;
+        slot_info[l1_seq[0]][l1_seq[SLOT_W-1:1]] <= '{kind: fv_token ? SLOT_TOKEN : (fv_bad ? SLOT_EMPTY : SLOT_NORMAL),
+                                                     last: fv_last, cmd: fv_cmd};
         l1_seq <= l1_seq + 1'b1;
         chain_valid <= !fv_token && !fv_bad;
         chain_next_id <= fv_id + 1'b1;
@@ -187,12 +190,6 @@ module addr_gen
   end
 
   // LIST AND PAIR FORMS
-  typedef struct packed {
-    logic [1:0]       kind;
-    logic             last;
-    logic [CQ_W-1:0]  cmd;
-  } info_t;
-
   // A pair with its column word and degree formed, as the pair buffer holds it.
   typedef struct packed {
     logic                order;   // end below start
@@ -212,10 +209,6 @@ module addr_gen
     logic [2:0]       word;
     logic [63:0]      rem;
   } list_t;
-
-  function automatic info_t info_of(input logic [SLOT_W:0] seq);
-    return '{kind: slot_kind[seq[SLOT_W-1:0]], last: slot_last[seq[SLOT_W-1:0]], cmd: slot_cmd[seq[SLOT_W-1:0]]};
-  endfunction
 
   function automatic list_t list_of(input info_t info, input logic order, input logic none, input logic wrap,
                                     input logic [WA-1:0] column, input logic [63:0] degree);
@@ -259,6 +252,22 @@ module addr_gen
 
   assign rd_seq2 = rd_seq + (SLOT_W + 1)'(2);
   assign rd_seq3 = rd_seq + (SLOT_W + 1)'(3);
+
+  // Slots rd_seq to rd_seq + 3 lie two in each bank.
+  logic [SLOT_W-2:0] bank_row;
+  info_t             even_info [2];
+  info_t             odd_info [2];
+  info_t             ahead_info [4];
+
+  assign bank_row = rd_seq[SLOT_W-1:1];
+  assign even_info[0] = slot_info[0][bank_row + (SLOT_W - 1)'(rd_seq[0])];
+  assign even_info[1] = slot_info[0][bank_row + (SLOT_W - 1)'(rd_seq[0]) + (SLOT_W - 1)'(1)];
+  assign odd_info[0] = slot_info[1][bank_row];
+  assign odd_info[1] = slot_info[1][bank_row + (SLOT_W - 1)'(1)];
+  assign ahead_info[0] = rd_seq[0] ? odd_info[0] : even_info[0];
+  assign ahead_info[1] = rd_seq[0] ? even_info[0] : odd_info[0];
+  assign ahead_info[2] = rd_seq[0] ? odd_info[1] : even_info[1];
+  assign ahead_info[3] = rd_seq[0] ? even_info[1] : odd_info[1];
   assign rd_avail = l1_seq - rd_seq;
   assign w0_normal = w0_valid && (w0.kind == SLOT_NORMAL);
   assign w1_normal = w1_valid && (w1.kind == SLOT_NORMAL);
@@ -286,8 +295,8 @@ module addr_gen
           rd_seq1 <= rd_seq2;
           rd_entry <= rd_entry1;
           rd_entry1 <= entry_step(rd_entry1, 2'd1);
-          w0 <= info_of(rd_seq1);
-          w1 <= info_of(rd_seq2);
+          w0 <= ahead_info[1];
+          w1 <= ahead_info[2];
           w0_valid <= rd_avail > (SLOT_W + 1)'(1);
           w1_valid <= rd_avail > (SLOT_W + 1)'(2);
         end
@@ -296,14 +305,14 @@ module addr_gen
           rd_seq1 <= rd_seq3;
           rd_entry <= entry_step(rd_entry, 2'd2);
           rd_entry1 <= entry_step(rd_entry1, 2'd2);
-          w0 <= info_of(rd_seq2);
-          w1 <= info_of(rd_seq3);
+          w0 <= ahead_info[2];
+          w1 <= ahead_info[3];
           w0_valid <= rd_avail > (SLOT_W + 1)'(2);
           w1_valid <= rd_avail > (SLOT_W + 1)'(3);
         end
         default: begin
-          w0 <= info_of(rd_seq);
-          w1 <= info_of(rd_seq1);
+          w0 <= ahead_info[0];
+          w1 <= ahead_info[1];
           w0_valid <= rd_avail > (SLOT_W + 1)'(0);
           w1_valid <= rd_avail > (SLOT_W + 1)'(1);
         end
@@ -313,11 +322,10 @@ module addr_gen
 
   // PAIR ARRIVAL
   // Each lane's pair has its column word and degree formed as it arrives. A pair for one of the REACH slots from
-  // rd_seq on waits in the buffer in that form, and one further ahead, or with a degree too wide for the buffer,
-  // goes to the level-2 table.
+  // rd_seq on waits in the buffer in that form, and one further ahead goes to the level-2 table. So does a pair
+  // whose ends differ above the buffer's degree bits, which keeps the wide difference off the load decision.
   logic [1:0]         lane_take;
   formed_t            lane_formed [2];
-  logic [64:0]        lane_degree [2];
   logic [1:0]         lane_compact;
   logic [1:0]         lane_near;
   logic [ENTRY_W-1:0] lane_entry [2];
@@ -330,17 +338,18 @@ module addr_gen
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       logic [WA:0]         column;
+      logic [DEGREE_W:0]   degree;
       logic [SLOT_W-1:0]   ahead;
       logic [ENTRY_W:0]    entry;
       lane_take[l] = pair_valid[l] && pair_ready;
-      column = {1'b0, cq_cbase[slot_cmd[pair_slot[l]]]} + {1'b0, pair_start[l][WA-1:0]};
-      lane_degree[l] = {1'b0, pair_end[l]} - {1'b0, pair_start[l]};
-      lane_formed[l].order = lane_degree[l][64];
-      lane_formed[l].none = pair_end[l] == pair_start[l];
+      column = {1'b0, cq_cbase[slot_info[pair_slot[l][0]][pair_slot[l][SLOT_W-1:1]].cmd]} + {1'b0, pair_start[l][WA-1:0]};
+      degree = {1'b0, pair_end[l][DEGREE_W-1:0]} - {1'b0, pair_start[l][DEGREE_W-1:0]};
+      lane_formed[l].order = degree[DEGREE_W];
+      lane_formed[l].none = pair_end[l][DEGREE_W-1:0] == pair_start[l][DEGREE_W-1:0];
       lane_formed[l].wrap = column[WA] || (|pair_start[l][63:WA]);
       lane_formed[l].column = column[WA-1:0];
-      lane_formed[l].degree = lane_degree[l][DEGREE_W-1:0];
-      lane_compact[l] = lane_degree[l][64] || (lane_degree[l][63:DEGREE_W] == '0);
+      lane_formed[l].degree = degree[DEGREE_W-1:0];
+      lane_compact[l] = pair_end[l][63:DEGREE_W] == pair_start[l][63:DEGREE_W];
 
       ahead = pair_slot[l] - rd_seq[SLOT_W-1:0];
       lane_near[l] = ahead < SLOT_W'(REACH);
@@ -353,22 +362,32 @@ module addr_gen
 
       lane_info[l] = '{kind: SLOT_NORMAL, last: (lane_hit0[l] ? w0.last : w1.last), cmd: '0};
       lane_list[l] = list_of(lane_info[l], lane_formed[l].order, lane_formed[l].none, lane_formed[l].wrap,
-                             lane_formed[l].column, lane_degree[l][63:0]);
+                             lane_formed[l].column, 64'(lane_formed[l].degree));
     end
   end
 
   // PAIR BUFFER
-  logic [REACH-1:0]   buffer_valid;
-  formed_t            buffer [REACH];
-  logic               buffer_hit0;
-  logic               buffer_hit1;
-  formed_t            buffer_pair0;
-  formed_t            buffer_pair1;
+  // Entry e lies in bank e mod 2, and the entries of rd_seq and rd_seq + 1 are always in different banks.
+  logic [1:0][HALF-1:0] buffer_valid;
+  formed_t              buffer [2][HALF];
+  logic [ENTRY_W-2:0]   bank_entry [2];
+  formed_t              bank_pair [2];
+  logic                 buffer_hit0;
+  logic                 buffer_hit1;
+  formed_t              buffer_pair0;
+  formed_t              buffer_pair1;
 
-  assign buffer_pair0 = buffer[rd_entry];
-  assign buffer_pair1 = buffer[rd_entry1];
-  assign buffer_hit0 = buffer_valid[rd_entry];
-  assign buffer_hit1 = buffer_valid[rd_entry1];
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_entry[b] = (rd_entry[0] == 1'(b)) ? rd_entry[ENTRY_W-1:1] : rd_entry1[ENTRY_W-1:1];
+      bank_pair[b] = buffer[b][bank_entry[b]];
+    end
+  end
+
+  assign buffer_pair0 = bank_pair[rd_entry[0]];
+  assign buffer_pair1 = bank_pair[!rd_entry[0]];
+  assign buffer_hit0 = buffer_valid[rd_entry[0]][rd_entry[ENTRY_W-1:1]];
+  assign buffer_hit1 = buffer_valid[rd_entry1[0]][rd_entry1[ENTRY_W-1:1]];
 
   // LEVEL-2 TABLE
   // Two lanes can both reach past the buffer in one cycle, so the second waits in the hold register and the
@@ -543,25 +562,29 @@ module addr_gen
   assign lane_loaded[1] = (load0 && !buffer_hit0 && !r_valid && !lane_hit0[0] && lane_hit0[1])
                         || (load1 && !buffer_hit1 && !lane_hit1[0] && lane_hit1[1]);
 
+  // The entries' data needs no reset, because an entry is read only while valid.
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (lane_take[l] && lane_near[l] && lane_compact[l]) begin
+        buffer[lane_entry[l][0]][lane_entry[l][ENTRY_W-1:1]] <= lane_formed[l];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pipe_rst) begin
       buffer_valid <= '0;
-      for (int e = 0; e < REACH; e++)
-        buffer[e] <= '0;
     end else begin
       for (int l = 0; l < 2; l++) begin
-        if (lane_take[l] && lane_near[l] && lane_compact[l]) begin
-          buffer[lane_entry[l]] <= lane_formed[l];
-        end
         if (lane_take[l] && lane_near[l] && lane_compact[l] && !lane_loaded[l]) begin
-          buffer_valid[lane_entry[l]] <= 1'b1;
+          buffer_valid[lane_entry[l][0]][lane_entry[l][ENTRY_W-1:1]] <= 1'b1;
         end
       end
       if (load0 && buffer_hit0) begin
-        buffer_valid[rd_entry] <= 1'b0;
+        buffer_valid[rd_entry[0]][rd_entry[ENTRY_W-1:1]] <= 1'b0;
       end
       if (load1 && buffer_hit1) begin
-        buffer_valid[rd_entry1] <= 1'b0;
+        buffer_valid[rd_entry1[0]][rd_entry1[ENTRY_W-1:1]] <= 1'b0;
       end
     end
   end
