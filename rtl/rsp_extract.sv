@@ -120,12 +120,19 @@ module rsp_extract
     logic [WAITERS-1:0] waiters;         // claimed waiters with words in this beat
   } beat_t;
 
+  localparam int HEAD_Q = 0;             // frontier and column beats, for the head stage
+  localparam int ROW_Q = 1;              // row-pointer beats, for the pair stage
+
   logic         read_valid_q;            // beat data arrives from the register file this cycle
   beat_t        read_beat_q;
-  logic [1:0]   queue_valid;
-  beat_t        queue_beat [2];
-  logic [255:0] queue_data [2];
-  logic         depart;
+  logic [1:0]   q_in;                    // the beat in the read stage belongs to queue s
+  logic [1:0]   q_free;                  // the stage of queue s takes a beat this cycle if one is there
+  logic [1:0]   q_queued;                // queue s holds a beat
+  logic [1:0]   q_next_valid;
+  beat_t        q_next_beat [2];
+  logic [255:0] q_next_data [2];
+  logic [1:0]   q_depart;
+  logic [1:0]   q_space;                 // a read for queue s finds room after this cycle's departure
 
   // LOOKUP
   logic       look_cur;
@@ -152,6 +159,7 @@ module rsp_extract
   logic  beat1_useful;
   logic  read_beat;
   logic  line_done;
+  logic  cur_row;
   logic  space;
   logic  work;
 
@@ -162,8 +170,10 @@ module rsp_extract
   assign read_beat = cur_second | !beat0_useful;
   assign line_done = cur_special | read_beat | !beat1_useful;
 
-  // Two queue entries, so a read goes out only if its beat will find room after this cycle's departure.
-  assign space = 2'(queue_valid[0]) + 2'(queue_valid[1]) + 2'(read_valid_q) <= 2'(depart) + 2'd1;
+  // Each stage has two queue entries, so a read goes out only if its beat will find room in its own stage's
+  // queue after this cycle's departure from that queue.
+  assign cur_row = cur.rec.level == LVL_ROW;
+  assign space = cur_row ? q_space[ROW_Q] : q_space[HEAD_Q];
   assign work = cur_looked && (cur_special || space);
 
   assign rl_rd_en = work && !cur_special;
@@ -271,52 +281,67 @@ module rsp_extract
   end
 
   // DEPARTURE
-  // Beats leave in arrival order, from the queue or straight from the read stage, for the pair stage (level 1) or
-  // the head stage (levels 0 and 2).
-  logic         next_valid;
-  beat_t        next_beat;
-  logic [255:0] next_data;
-  logic         next_row;
+  // Beats keep arrival order within each stage only. A row-pointer beat (level 1) queues for the pair stage, a
+  // frontier or column beat (levels 0 and 2) for the head stage, and each stage takes the oldest beat of its own
+  // queue, or the beat in the read stage when its queue is empty. A beat waiting for one stage does not stop the
+  // beats of the other, and the two beats of a row-pointer line still reach the pair stage one after the other.
   logic         head_free;
   logic         pair_free;
-  logic         direct;
+  logic         direct;                  // the pair stage takes its beat straight from the read stage
   logic         depart_head;
   logic         depart_pair;
+  beat_t        head_next;
+  beat_t        row_next;
 
-  assign next_valid = queue_valid[0] || read_valid_q;
-  assign next_beat = queue_valid[0] ? queue_beat[0] : read_beat_q;
-  assign next_data = queue_valid[0] ? queue_data[0] : rl_rd_data;
-  assign next_row = next_beat.level == LVL_ROW;
-  assign depart = next_valid && (next_row ? pair_free : head_free);
-  assign direct = depart && !queue_valid[0];
-  assign depart_head = depart && !next_row;
-  assign depart_pair = depart && next_row;
+  assign q_in[HEAD_Q] = read_valid_q && read_beat_q.level != LVL_ROW;
+  assign q_in[ROW_Q] = read_valid_q && read_beat_q.level == LVL_ROW;
+  assign q_free[HEAD_Q] = head_free;
+  assign q_free[ROW_Q] = pair_free;
+  assign depart_head = q_depart[HEAD_Q];
+  assign depart_pair = q_depart[ROW_Q];
+  assign head_next = q_next_beat[HEAD_Q];
+  assign row_next = q_next_beat[ROW_Q];
 
-  // BEAT QUEUE
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      queue_valid <= '0;
-      queue_beat[0] <= '0;
-      queue_beat[1] <= '0;
-      queue_data[0] <= '0;
-      queue_data[1] <= '0;
-    end else if (queue_valid[0] && depart) begin
-      queue_valid[0] <= queue_valid[1] || read_valid_q;
-      queue_valid[1] <= queue_valid[1] && read_valid_q;
-      queue_beat[0] <= queue_valid[1] ? queue_beat[1] : read_beat_q;
-      queue_data[0] <= queue_valid[1] ? queue_data[1] : rl_rd_data;
-      queue_beat[1] <= read_beat_q;
-      queue_data[1] <= rl_rd_data;
-    end else if (!queue_valid[0]) begin
-      queue_valid[0] <= read_valid_q && !depart;
-      queue_beat[0] <= read_beat_q;
-      queue_data[0] <= rl_rd_data;
-    end else if (!queue_valid[1]) begin
-      queue_valid[1] <= read_valid_q;
-      queue_beat[1] <= read_beat_q;
-      queue_data[1] <= rl_rd_data;
+  // BEAT QUEUES
+  for (genvar s = 0; s < 2; s++) begin : g_queue
+    logic [1:0]   valid;
+    beat_t        beat [2];
+    logic [255:0] data [2];
+
+    assign q_queued[s] = valid[0];
+    assign q_next_valid[s] = valid[0] || q_in[s];
+    assign q_next_beat[s] = valid[0] ? beat[0] : read_beat_q;
+    assign q_next_data[s] = valid[0] ? data[0] : rl_rd_data;
+    assign q_depart[s] = q_next_valid[s] && q_free[s];
+    assign q_space[s] = 2'(valid[0]) + 2'(valid[1]) + 2'(q_in[s]) <= 2'(q_depart[s]) + 2'd1;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid <= '0;
+        beat[0] <= '0;
+        beat[1] <= '0;
+        data[0] <= '0;
+        data[1] <= '0;
+      end else if (valid[0] && q_depart[s]) begin
+        valid[0] <= valid[1] || q_in[s];
+        valid[1] <= valid[1] && q_in[s];
+        beat[0] <= valid[1] ? beat[1] : read_beat_q;
+        data[0] <= valid[1] ? data[1] : rl_rd_data;
+        beat[1] <= read_beat_q;
+        data[1] <= rl_rd_data;
+      end else if (!valid[0]) begin
+        valid[0] <= q_in[s] && !q_depart[s];
+        beat[0] <= read_beat_q;
+        data[0] <= rl_rd_data;
+      end else if (!valid[1]) begin
+        valid[1] <= q_in[s];
+        beat[1] <= read_beat_q;
+        data[1] <= rl_rd_data;
+      end
     end
   end
+
+  assign direct = depart_pair && !q_queued[ROW_Q];
 
   // HEAD STAGE
   // The head serves the line's own record and then each waiter with words in the beat, one record per cycle.
@@ -335,7 +360,7 @@ module rsp_extract
   assign head_more = head_rest != '0;
   assign head_free = !head_valid || (head_done && !head_more);
   assign head_step = head_valid && head_done && head_more;
-  assign head_pick = head_step ? lowest(head_rest) : lowest(next_beat.waiters);
+  assign head_pick = head_step ? lowest(head_rest) : lowest(head_next.waiters);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -352,17 +377,17 @@ module rsp_extract
       head_rest <= head_rest & ~head_pick;
     end else if (depart_head) begin
       head_valid <= 1'b1;
-      head_level <= next_beat.level;
-      head_beat <= next_beat.beat;
-      head_data <= next_data;
-      if (next_beat.own) begin
-        head_rec <= next_beat.rec;
+      head_level <= head_next.level;
+      head_beat <= head_next.beat;
+      head_data <= q_next_data[HEAD_Q];
+      if (head_next.own) begin
+        head_rec <= head_next.rec;
         head_entry <= '0;
-        head_rest <= next_beat.waiters;
+        head_rest <= head_next.waiters;
       end else begin
         head_rec <= head_wait;
         head_entry <= head_pick;
-        head_rest <= next_beat.waiters & ~head_pick;
+        head_rest <= head_next.waiters & ~head_pick;
       end
     end else if (head_done) begin
       head_valid <= 1'b0;
@@ -448,10 +473,10 @@ module rsp_extract
   assign stage_more = stage_rest != '0;
   assign pair_free = !stage_valid || (stage_done && !stage_more);
   assign stage_step = stage_valid && stage_done && stage_more;
-  assign pair_pick = stage_step ? lowest(stage_rest) : lowest(next_beat.waiters);
+  assign pair_pick = stage_step ? lowest(stage_rest) : lowest(row_next.waiters);
 
-  assign load_rec = (stage_step || !next_beat.own) ? pair_wait : next_beat.rec;
-  assign load_span = pair_span(load_rec, stage_step ? stage_beat : next_beat.beat);
+  assign load_rec = (stage_step || !row_next.own) ? pair_wait : row_next.rec;
+  assign load_span = pair_span(load_rec, stage_step ? stage_beat : row_next.beat);
 
   // HALF TABLE
   // Flags change in the cycle of the table access, so a head and tail of one slot in back-to-back beats meet.
@@ -575,11 +600,11 @@ module rsp_extract
         stage_ahead <= 1'b0;
       end else if (depart_pair) begin
         stage_valid <= 1'b1;
-        stage_beat <= next_beat.beat;
-        stage_data <= next_data;
+        stage_beat <= row_next.beat;
+        stage_data <= q_next_data[ROW_Q];
         stage_rec <= load_rec;
-        stage_entry <= next_beat.own ? '0 : pair_pick;
-        stage_rest <= next_beat.own ? next_beat.waiters : next_beat.waiters & ~pair_pick;
+        stage_entry <= row_next.own ? '0 : pair_pick;
+        stage_rest <= row_next.own ? row_next.waiters : row_next.waiters & ~pair_pick;
         {stage_upper, stage_left} <= load_span;
         stage_ahead <= direct && (ahead_start || ahead_end);
       end else begin

@@ -130,9 +130,10 @@ module rate_account;
   wire [5:0]   cur_tag      = gather_engine_tb.dut.u_rsp_extract.cur_tag;
   wire         cur_looked   = gather_engine_tb.dut.u_rsp_extract.cur_looked;
   wire         space        = gather_engine_tb.dut.u_rsp_extract.space;
-  wire         next_valid   = gather_engine_tb.dut.u_rsp_extract.next_valid;
-  wire         next_row     = gather_engine_tb.dut.u_rsp_extract.next_row;
-  wire         depart       = gather_engine_tb.dut.u_rsp_extract.depart;
+  // The head queue is q_*[0] and the row-pointer queue q_*[1], each kept in its own order.
+  wire         head_next_valid = gather_engine_tb.dut.u_rsp_extract.q_next_valid[0];
+  wire         row_next_valid  = gather_engine_tb.dut.u_rsp_extract.q_next_valid[1];
+  wire         next_valid   = head_next_valid || row_next_valid;
   wire         depart_head  = gather_engine_tb.dut.u_rsp_extract.depart_head;
   wire         depart_pair  = gather_engine_tb.dut.u_rsp_extract.depart_pair;
   wire         head_valid   = gather_engine_tb.dut.u_rsp_extract.head_valid;
@@ -142,7 +143,7 @@ module rate_account;
   wire         pair_free    = gather_engine_tb.dut.u_rsp_extract.pair_free;
   wire         stage_step   = gather_engine_tb.dut.u_rsp_extract.stage_step;
   wire         pair_out     = gather_engine_tb.dut.u_rsp_extract.pair_valid;
-  wire [1:0]   next_level   = gather_engine_tb.dut.u_rsp_extract.next_beat.level;
+  wire [1:0]   next_level   = gather_engine_tb.dut.u_rsp_extract.head_next.level;
 
   wire         fv_valid     = gather_engine_tb.dut.u_addr_gen.fv_valid;
   wire         accept       = gather_engine_tb.dut.u_addr_gen.accept;
@@ -240,7 +241,7 @@ module rate_account;
     base = column ? C_COL_FIFO_PAIR : C_ROW_FIFO_PAIR;
     if (rl_rd_en)
       return cause_t'(base + 2);
-    if (cur_looked && !space && next_valid && next_row && !pair_free)
+    if (cur_looked && !space && row_next_valid && !pair_free)
       return base;
     if (cur_looked && !space)
       return cause_t'(base + 1);
@@ -266,7 +267,7 @@ module rate_account;
       return fifo_cause(1'b0);
     if (stage_valid && !pair_free)
       return C_ROW_PAIR;
-    if (next_valid && !next_row && !head_free)
+    if (head_next_valid && !head_free)
       return C_ROW_HOL;
     return C_ROW_PIPE;
   endfunction
@@ -314,7 +315,7 @@ module rate_account;
       return fifo_cause(1'b1);
     if (head_valid && !head_free)
       return C_COL_HEAD;
-    if (next_valid && next_row && !pair_free)
+    if (row_next_valid && !pair_free)
       return C_COL_HOL;
     return C_COL_PIPE;
   endfunction
@@ -381,8 +382,8 @@ module rate_account;
       tally[S_HEAD_BUSY] += 32'(head_valid);
       tally[S_BOTH_BUSY] += 32'(stage_valid && head_valid);
       tally[S_EITHER_BUSY] += 32'(stage_valid || head_valid);
-      tally[S_ROW_HOL] += 32'(next_valid && next_row && !pair_free && head_free);
-      tally[S_COL_HOL] += 32'(next_valid && !next_row && !head_free && pair_free);
+      tally[S_ROW_HOL] += 32'(row_next_valid && !pair_free && head_free);
+      tally[S_COL_HOL] += 32'(head_next_valid && !head_free && pair_free);
       tally[S_NO_SPACE] += 32'(cur_looked && !space);
       tally[S_READS] += 32'(rl_rd_en);
       tally[S_POPS] += 32'(rl_pop);
@@ -415,7 +416,7 @@ module rate_account;
       // extraction state
       if (stage_valid && head_valid)
         tally[S_X_BOTH]++;
-      else if (stage_valid && next_valid && next_row)
+      else if (stage_valid && row_next_valid)
         tally[S_X_PAIR_HOLDS]++;
       else if (stage_valid)
         tally[S_X_PAIR_ONLY]++;
