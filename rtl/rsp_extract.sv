@@ -42,11 +42,11 @@ module rsp_extract
   output logic [63:0]        rw_data [4],
   input  logic               rw_ready,
 
-  output logic               pair_valid,
+  output logic [1:0]         pair_valid,      // lane 1 only with lane 0
   input  logic               pair_ready,
-  output logic [7:0]         pair_slot,
-  output logic [63:0]        pair_start,
-  output logic [63:0]        pair_end,
+  output logic [7:0]         pair_slot [2],
+  output logic [63:0]        pair_start [2],
+  output logic [63:0]        pair_end [2],
 
   output logic               await_marker,
   output logic               err_unknown_tag,
@@ -453,7 +453,9 @@ module rsp_extract
   logic               stage_more;
   logic               stage_step;
   logic               emit;
+  logic               emit_two;          // a second pair of the record on lane 1
   logic [2:0]         lower;
+  logic [2:0]         upper_next;
   wait_t              load_rec;
   logic [5:0]         load_span;
 
@@ -462,14 +464,16 @@ module rsp_extract
       stage_word[k] = stage_data[64 * k +: 64];
   end
 
-  assign pair_room = !pend_valid && (!pair_valid || pair_ready);
+  assign pair_room = !pend_valid && (!pair_valid[0] || pair_ready);
   assign stage_pairs = stage_valid && stage_rec.kind == KIND_PAIRS;
   assign stage_half = stage_valid && stage_rec.kind != KIND_PAIRS;
   assign emit = stage_pairs && stage_left != 3'd0 && pair_room;
+  assign emit_two = emit && stage_left[2:1] != 2'd0;
   assign lower = stage_upper - 3'd1;
+  assign upper_next = stage_upper + 3'd1;
 
   // The departure check uses these terms too, so they stay free of the half-flag lookup.
-  assign stage_done = stage_half ? pair_room : (stage_left == 3'd0 || (stage_left == 3'd1 && pair_room));
+  assign stage_done = stage_half ? pair_room : (stage_left == 3'd0 || (stage_left <= 3'd2 && pair_room));
   assign stage_more = stage_rest != '0;
   assign pair_free = !stage_valid || (stage_done && !stage_more);
   assign stage_step = stage_valid && stage_done && stage_more;
@@ -611,8 +615,8 @@ module rsp_extract
         if (stage_done)
           stage_valid <= 1'b0;
         if (emit) begin
-          stage_upper <= stage_upper + 3'd1;
-          stage_left <= stage_left - 3'd1;
+          stage_upper <= stage_upper + 3'd2;
+          stage_left <= emit_two ? stage_left - 3'd2 : 3'd0;
         end
       end
       if (stage_valid && !stage_beat)
@@ -633,16 +637,18 @@ module rsp_extract
   end
 
   // PAIR OUTPUT
+  // Lane 0 takes a joined half or the record's next pair, and lane 1 the pair after it. The lanes are taken
+  // together, so a low pair_ready holds both.
   always_ff @(posedge clk) begin
     if (rst) begin
       pend_valid <= 1'b0;
       pend_head <= 1'b0;
       pend_slot <= '0;
       pend_word <= '0;
-      pair_valid <= 1'b0;
-      pair_slot <= '0;
-      pair_start <= '0;
-      pair_end <= '0;
+      pair_valid <= '0;
+      pair_slot <= '{default: '0};
+      pair_start <= '{default: '0};
+      pair_end <= '{default: '0};
     end else begin
       pend_valid <= join_read;
       if (join_read) begin
@@ -651,22 +657,25 @@ module rsp_extract
         pend_word <= half_word;
       end
       if (pend_valid) begin
-        pair_valid <= 1'b1;
-        pair_slot <= pend_slot;
-        pair_start <= pend_head ? pend_word : table_start_data;
-        pair_end <= pend_head ? table_end_data : pend_word;
+        pair_valid <= 2'b01;
+        pair_slot[0] <= pend_slot;
+        pair_start[0] <= pend_head ? pend_word : table_start_data;
+        pair_end[0] <= pend_head ? table_end_data : pend_word;
       end else if (join_now) begin
-        pair_valid <= 1'b1;
-        pair_slot <= half_slot;
-        pair_start <= half_is_head ? half_word : other_word;
-        pair_end <= half_is_head ? other_word : half_word;
+        pair_valid <= 2'b01;
+        pair_slot[0] <= half_slot;
+        pair_start[0] <= half_is_head ? half_word : other_word;
+        pair_end[0] <= half_is_head ? other_word : half_word;
       end else if (emit) begin
-        pair_valid <= 1'b1;
-        pair_slot <= stage_rec.index[7:0] + 8'(lower - stage_rec.first);
-        pair_start <= (stage_upper == 3'd4) ? word3_q : stage_word[lower[1:0]];
-        pair_end <= stage_word[stage_upper[1:0]];
+        pair_valid <= {emit_two, 1'b1};
+        pair_slot[0] <= stage_rec.index[7:0] + 8'(lower - stage_rec.first);
+        pair_start[0] <= (stage_upper == 3'd4) ? word3_q : stage_word[lower[1:0]];
+        pair_end[0] <= stage_word[stage_upper[1:0]];
+        pair_slot[1] <= stage_rec.index[7:0] + 8'(stage_upper - stage_rec.first);
+        pair_start[1] <= stage_word[stage_upper[1:0]];
+        pair_end[1] <= stage_word[upper_next[1:0]];
       end else if (pair_ready) begin
-        pair_valid <= 1'b0;
+        pair_valid <= '0;
       end
     end
   end

@@ -142,7 +142,8 @@ module rate_account;
   wire         stage_valid  = gather_engine_tb.dut.u_rsp_extract.stage_valid;
   wire         pair_free    = gather_engine_tb.dut.u_rsp_extract.pair_free;
   wire         stage_step   = gather_engine_tb.dut.u_rsp_extract.stage_step;
-  wire         pair_out     = gather_engine_tb.dut.u_rsp_extract.pair_valid;
+  wire [1:0]   pair_out     = gather_engine_tb.dut.u_rsp_extract.pair_valid;   // lanes 0 and 1
+  wire         pair_ready   = gather_engine_tb.dut.u_rsp_extract.pair_ready;
   wire [1:0]   next_level   = gather_engine_tb.dut.u_rsp_extract.head_next.level;
 
   wire         fv_valid     = gather_engine_tb.dut.u_addr_gen.fv_valid;
@@ -399,7 +400,7 @@ module rate_account;
       tally[S_L2_FULL] += 32'(!l2_in_ready);
       tally[S_TABLE_WRITE] += 32'(table_write);
       tally[S_TABLE_READ] += 32'(read_go);
-      tally[S_PAIRS] += 32'(pair_out);
+      tally[S_PAIRS] += pair_ready ? 32'($countones(pair_out)) : 32'd0;
       tally[S_VERTICES] += 32'(a_fire && a_slot_end);
       tally[S_FETCH_FR] += 32'(take_fr);
       tally[S_FETCH_L1] += 32'(fetch_l1);
@@ -537,13 +538,15 @@ module rate_account;
       end
 
       // A pair leaves with the later arrival of its halves' lines, whose tags cannot have been reused yet.
-      if (pair_out && gather_engine_tb.dut.u_rsp_extract.pair_ready) begin
-        bit [7:0] slot;
-        slot = gather_engine_tb.dut.u_rsp_extract.pair_slot;
-        slot_pair[slot] = now;
-        slot_arrive[slot] = arrive_time[half_tag[slot][0]];
-        if (half_state[slot][1] == R_ISSUED && arrive_time[half_tag[slot][1]] > slot_arrive[slot])
-          slot_arrive[slot] = arrive_time[half_tag[slot][1]];
+      for (int lane = 0; lane < 2; lane++) begin
+        if (pair_out[lane] && pair_ready) begin
+          bit [7:0] slot;
+          slot = gather_engine_tb.dut.u_rsp_extract.pair_slot[lane];
+          slot_pair[slot] = now;
+          slot_arrive[slot] = arrive_time[half_tag[slot][0]];
+          if (half_state[slot][1] == R_ISSUED && arrive_time[half_tag[slot][1]] > slot_arrive[slot])
+            slot_arrive[slot] = arrive_time[half_tag[slot][1]];
+        end
       end
 
       for (int i = 0; i < 4; i++) begin
