@@ -552,21 +552,15 @@ module gather_engine
     .rw_pos          (rw_pos),
     .rw_data         (rw_data),
     .rw_ready        (rw_ready),
-    .pair_valid      (pair_valid[0]),
+    .pair_valid      (pair_valid),
     .pair_ready      (pair_ready),
-    .pair_slot       (pair_slot[0]),
-    .pair_start      (pair_start[0]),
-    .pair_end        (pair_end[0]),
+    .pair_slot       (pair_slot),
+    .pair_start      (pair_start),
+    .pair_end        (pair_end),
     .await_marker    (await_marker),
     .err_unknown_tag (err_unknown_tag),
     .err_framing     (err_framing)
   );
-
-  // Extraction sends one pair a cycle for now, on lane 0.
-  assign pair_valid[1] = 1'b0;
-  assign pair_slot[1] = '0;
-  assign pair_start[1] = '0;
-  assign pair_end[1] = '0;
 
   // REORDER BUFFER
   logic [1:0] cnt_elem;
