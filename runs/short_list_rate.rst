@@ -283,3 +283,77 @@ most 0.89. Both would run at 75 to 85% of their capacity, and the pairs of one r
 whatever the hold does. A fifth attempt would widen one of these stages (two chunks a cycle in the
 generator, or two pairs a cycle from the pair stage) rather than change the hold, at a cost in
 cells that the outline, already at 61% starting utilisation, would have to take.
+
+Attempt 5: the vertex path of revision 1.1
+------------------------------------------
+
+Cause: the account of the release RTL left both goals to the vertex path. Extraction's two stages
+worked one after the other, the level-1 path sent nine requests for eight vertices on a window port
+of one a cycle, the generator sent one line request a cycle (0.80 vertices on degree 3), and the
+pairs of one row-pointer line arrived together and went to the level-2 table when they ran ahead of
+the generator.
+
+Change, in the address generator, the ROB and the top (with extraction's per-stage queues and
+two-lane pair output merged from its own branch):
+
+* Level 1 keeps its PAIRS request back while the vertex behind it continues it (next slot, pair
+  starting at the request's last word, same line, not straddled) and widens it by one word. A
+  straddled vertex still sends a HEAD and a TAIL request.
+* Arriving pairs, on either lane, get their column word and degree formed at once. A pair for one of
+  the 44 slots from the generator's next slot waits in a flop buffer at slot mod 44, in two banks
+  by parity, in the formed form (column word, 12-bit degree, error flags). A pair further ahead,
+  or whose ends differ above the 12 degree bits, takes the level-2 table, and a second such pair in
+  one cycle waits in a hold register while the lanes are closed. Pairs in order load straight from
+  their lane.
+* The generator loads up to two lists a cycle into its current and next list registers. A line
+  request covers the current list's words in its line and, when the next list belongs to the same
+  command, is not empty and starts at the following word of the same line, the next list's words up
+  to the line end.
+* The ROB takes an eov bit for each position of an allocation.
+* The register block counts at most three merges a cycle, so the joins of both generators wait in a
+  count at the top and go out in cycles with a merge input free. The merges register is exact once
+  the engine is idle, which is when the bench reads it.
+
+The buffer holds 44 entries because a row-pointer line that returns 40 cycles late leaves about 36
+pairs behind it at 0.89 vertices a cycle, plus its own eight. Forming the degree from the low 12 bits
+keeps the 65-bit difference off the load decision, and the address generator alone then meets the
+909 ps clock at synthesis's estimate (23,750 cells with both lanes).
+
+Result, from ``make bench-account`` on commit ``c79598c`` (the release column as measured above):
+
+============================================  ===========  ===========
+Figure                                        release RTL  attempt 5
+============================================  ===========  ===========
+short list, elements per cycle                1.331        2.000
+degree 2, elements per cycle                  0.961        1.703
+vertices a cycle, short list                  0.444        0.707
+vertices a cycle, degree 2                    0.472        0.868
+level-1 requests a vertex, short list         --           0.38
+level-1 table accesses a vertex, short list   --           0.24
+level-1 table accesses a vertex, degree 2     --           0.25
+level-2 table accesses a vertex, both runs    --           0.00
+pairs on lane 1 a vertex, degree 2            --           0.37
+level-1 lead, slots, short list               86.7         124.5
+pair sent to allocation, mean cycles          47.5         18.7
+============================================  ===========  ===========
+
+The level-1 table counts are reads and writes of each of the two halves (start and end), added,
+and the level-2 table took 10 and 12 accesses a macro in the two windows. On the single-lane
+extraction, before the merge, the same changes gave 1.594 and 1.189 (commit ``93f254e``).
+
+``make bench-verilator`` on the merged RTL passed 15 of its 16 runs. The run with ``+floors`` fails
+on degree 2 alone; its other figures are sparse 2.000, short lists 2.000, the workload 2.000 at
+3.858 useful indices a line, the loop 5 cycles aligned and straddled, and fill reached 16 of 16
+entries in both windows. The bench binaries were compiled with the C++ optimiser off, which changes
+nothing that is simulated; each make target then ran them as it is written.
+
+The degree-2 window holds 429 short cycles, and every one of them is in extraction or memory. The
+read side takes a beat in 96.5% of the cycles, and a vertex costs it 1.11 beats, where one fetch of
+each line would cost 1.00 (0.25 frontier, 0.25 row pointer, 0.50 column). The difference is
+row-pointer lines fetched twice: 233 of the 549 row-pointer fetches in the window found their line
+still open and fetched it again, because the waiter pool was full (in 44% of the cycles). Each
+row-pointer line gets three requests (the TAIL of the vertex straddling into it, the joined PAIRS
+and the HEAD of the vertex straddling out of it), which cannot merge in the window because their
+kinds differ, so two of them need a pool entry each for about 85 cycles. At 0.87 vertices a cycle
+that alone is about 0.22 attaches a cycle, more than the 16 entries hold. These counts come from
+the probe's new lines for fetches of a line already open, on the same RTL.

@@ -66,7 +66,8 @@ module rate_account;
     S_FETCH_L2, S_ATTACH, S_ISSUE_IDLE, S_NO_TAG, S_ROW_BEATS, S_COL_BEATS, S_FR_BEATS, S_HEAD_RECORDS,
     S_PAIR_RECORDS, S_MISALIGNED,
     S_L1_START, S_L1_END, S_L2_START, S_L2_END, S_L1_REQUESTS, S_L1_JOINS, S_L2_REQUESTS, S_L2_JOINS,
-    S_LOAD_TWO, S_LANE_PAIRS,
+    S_LOAD_TWO, S_LANE_PAIRS, S_ROW_AGAIN_OPEN, S_ROW_AGAIN_CLOSED, S_COL_AGAIN_OPEN, S_COL_AGAIN_CLOSED,
+    S_L1_ATTACH_NEW, S_L1_ATTACH_WIDEN, S_L2_ATTACH_NEW, S_L2_ATTACH_WIDEN, S_L1_PAIRS, S_L1_HEADS, S_L1_TAILS,
     S_X_BOTH, S_X_PAIR_HOLDS, S_X_PAIR_ONLY, S_X_HEAD_ONLY, S_X_IDLE_WAITING, S_X_IDLE_EMPTY,
     S_L_COUNT, S_L_ROW_ISSUE, S_L_ROW_MEMORY, S_L_ROW_EXTRACT, S_L_GENERATOR, S_L_WINDOW, S_L_MEMORY, S_L_FIFO,
     S_L_EXTRACT, S_L_ORDER,
@@ -118,6 +119,12 @@ module rate_account;
   rec_t        l1_rec;
   rec_t        l2_rec;
   wire [1:0]   bank_ok      = gather_engine_tb.dut.u_req_issue.bank_ok;
+  wire [33:0]  l1_line      = gather_engine_tb.dut.u_req_issue.l1_line;
+  wire [33:0]  l2_line      = gather_engine_tb.dut.u_req_issue.l2_line;
+  wire         l1_hit_q     = gather_engine_tb.dut.u_req_issue.l1_hit_q;
+  wire         l1_extend    = gather_engine_tb.dut.u_req_issue.l1_extend;
+  wire         l2_extend    = gather_engine_tb.dut.u_req_issue.l2_extend;
+  wire         l2_hit_q     = gather_engine_tb.dut.u_req_issue.l2_hit_q;
   wire         rq_full      = gather_engine_tb.dut.u_req_issue.rq_full;
   wire [63:0]  tag_busy     = gather_engine_tb.dut.u_req_issue.tag_busy;
   wire         attach_ready = gather_engine_tb.dut.u_req_issue.attach_ready;
@@ -192,6 +199,10 @@ module rate_account;
   assign l1_rec = gather_engine_tb.dut.u_req_issue.l1_rec;
   assign l2_rec = gather_engine_tb.dut.u_req_issue.l2_rec;
   assign l1_in_rec = gather_engine_tb.dut.u_addr_gen.l1_in_rec;
+
+  // LINES FETCHED BEFORE
+  bit          row_seen [bit [33:0]];
+  bit          column_seen [bit [33:0]];
 
   // LINE STATE BY TAG
   // Each fetch gets a number, so a position or slot can tell its own line from a later one on the same tag.
@@ -425,6 +436,23 @@ module rate_account;
       tally[S_L2_REQUESTS] += 32'(l2_in_valid && l2_in_ready);
       tally[S_L2_JOINS] += 32'(a_fire && a_join);
       tally[S_LOAD_TWO] += 32'(rd_adv == 2'd2);
+      tally[S_L1_ATTACH_NEW] += 32'(attach_l1 && !l1_extend);
+      tally[S_L1_ATTACH_WIDEN] += 32'(attach_l1 && l1_extend);
+      tally[S_L2_ATTACH_NEW] += 32'(attach_l2 && !l2_extend);
+      tally[S_L2_ATTACH_WIDEN] += 32'(attach_l2 && l2_extend);
+      tally[S_L1_PAIRS] += 32'(l1_in_valid && l1_in_ready && l1_in_rec.kind == KIND_PAIRS);
+      tally[S_L1_HEADS] += 32'(l1_in_valid && l1_in_ready && l1_in_rec.kind == KIND_HEAD);
+      tally[S_L1_TAILS] += 32'(l1_in_valid && l1_in_ready && l1_in_rec.kind == KIND_TAIL);
+      if (fetch_l1) begin
+        tally[S_ROW_AGAIN_OPEN] += 32'(l1_hit_q);
+        tally[S_ROW_AGAIN_CLOSED] += 32'(!l1_hit_q && row_seen.exists(l1_line));
+        row_seen[l1_line] = 1'b1;
+      end
+      if (fetch_l2) begin
+        tally[S_COL_AGAIN_OPEN] += 32'(l2_hit_q);
+        tally[S_COL_AGAIN_CLOSED] += 32'(!l2_hit_q && column_seen.exists(l2_line));
+        column_seen[l2_line] = 1'b1;
+      end
       tally[S_FETCH_FR] += 32'(take_fr);
       tally[S_FETCH_L1] += 32'(fetch_l1);
       tally[S_FETCH_L2] += 32'(fetch_l2);
@@ -683,6 +711,17 @@ module rate_account;
       show("frontier fetches", a, b, S_FETCH_FR, cycles, vertices);
       show("row-pointer fetches", a, b, S_FETCH_L1, cycles, vertices);
       show("column fetches", a, b, S_FETCH_L2, cycles, vertices);
+      show("level-1 pair requests", a, b, S_L1_PAIRS, cycles, vertices);
+      show("level-1 head requests", a, b, S_L1_HEADS, cycles, vertices);
+      show("level-1 tail requests", a, b, S_L1_TAILS, cycles, vertices);
+      show("level-1 attaches, own waiter", a, b, S_L1_ATTACH_NEW, cycles, vertices);
+      show("level-1 attaches, widened", a, b, S_L1_ATTACH_WIDEN, cycles, vertices);
+      show("level-2 attaches, own waiter", a, b, S_L2_ATTACH_NEW, cycles, vertices);
+      show("level-2 attaches, widened", a, b, S_L2_ATTACH_WIDEN, cycles, vertices);
+      show("row fetched again, line open", a, b, S_ROW_AGAIN_OPEN, cycles, vertices);
+      show("row fetched again, line closed", a, b, S_ROW_AGAIN_CLOSED, cycles, vertices);
+      show("column fetched again, line open", a, b, S_COL_AGAIN_OPEN, cycles, vertices);
+      show("column fetched again, line closed", a, b, S_COL_AGAIN_CLOSED, cycles, vertices);
       show("attaches and widenings", a, b, S_ATTACH, cycles, vertices);
       show("issue idle", a, b, S_ISSUE_IDLE, cycles, vertices);
       show("extraction, both stages", a, b, S_X_BOTH, cycles, vertices);
