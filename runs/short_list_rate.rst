@@ -357,3 +357,36 @@ and the HEAD of the vertex straddling out of it), which cannot merge in the wind
 kinds differ, so two of them need a pool entry each for about 85 cycles. At 0.87 vertices a cycle
 that alone is about 0.22 attaches a cycle, more than the 16 entries hold. These counts come from
 the probe's new lines for fetches of a line already open, on the same RTL.
+
+Attempt 6: one column request a line, not adopted
+-------------------------------------------------
+
+Cause: the waiter pool is full in 44% of the degree-2 window, and row-pointer lines are fetched
+again for it. Of the pool's attaches there, 101 were column requests that arrived after their line
+had left the window.
+
+Change: the allocation register keeps its request back while the list in the current register
+starts at the following word of the same line, and then widens it with that list's chunk (as level 1
+does with its PAIRS request), so one request can carry every list of a line. The request is offered
+as soon as no such list is ready, so the loop is unchanged.
+
+Result, from ``make bench-account`` on the change (kept as ``runs/short_list_rate_attempt6.patch``,
+written by ``git diff`` against commit ``a24dc1f``, probe included):
+
+============================================  ===========  ===========
+Figure, degree 2                              attempt 5    attempt 6
+============================================  ===========  ===========
+elements per cycle                            1.703        1.702
+level-2 requests a vertex                     0.66         0.31
+level-2 attaches with a waiter of their own   101          18
+row-pointer lines fetched again, line open    233          266
+pool full, share of cycles                    44%          56%
+lines waiting in the response FIFO            6.6          21.1
+============================================  ===========  ===========
+
+The short-list run stayed at 2.000 and ``make bench-verilator`` passed 15 of 16 as before, with the
+loop at five cycles. The pool freed by the column requests went to longer holds: lines now wait
+longer in the response FIFO, so each row-pointer waiter holds its entry longer, and the row-pointer
+lines fetched again rose. The level-1 waiters alone need more than the pool holds (two a row-pointer
+line for about 85 cycles each), so no change on the column side can free it. The RTL keeps attempt
+5's generator.
