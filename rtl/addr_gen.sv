@@ -46,7 +46,7 @@ module addr_gen
 
   // COUNTERS AND ERRORS
   output logic                cnt_vertex,
-  output logic [1:0]          cnt_join,         // level-1 and level-2 requests joined
+  output logic [1:0]          cnt_join,         // requests joined or left out, up to three a cycle
   output logic                err_pair_order,
   output logic                err_addr_wrap,
   output logic                err_vertex_range
@@ -82,13 +82,15 @@ module addr_gen
 
   // Kept in two banks by slot parity, so the four slots after rd_seq take a lookup of half depth each.
   info_t [1:0][SLOTS/2-1:0]  slot_info;
-  logic [SLOTS-1:0]          slot_done;     // pair in the level-2 table
+  logic [SLOTS-1:0]          slot_done;     // pair in the level-2 table, or the end of a formed pair
+  logic [SLOTS-1:0]          slot_derived;  // pair formed from the pairs of the slots on either side
 
   // LEVEL-1 ACCEPT
   logic              s1_valid;
   logic [WA-1:0]     s1_word;
   logic [SLOT_W-1:0] s1_slot;
   logic              s1_join;           // pair continues the pair of the vertex before
+  logic              s1_follow;         // vertex follows the vertex before, in the same command
   logic              chain_valid;       // last vertex taken was normal
   logic [WA-1:0]     chain_next_id;
   logic [CQ_W-1:0]   chain_cmd;
@@ -99,10 +101,13 @@ module addr_gen
   logic              accept;
   logic [WA:0]       pair_word;
   logic              l1_wrap;
+  logic              follow_now;
+  logic              derive;
 
   assign fv_ready = slot_free && !l1_hold && (!s1_valid || s1_take);
   assign accept = fv_valid && fv_ready;
   assign pair_word = {1'b0, cq_rpbase[fv_cmd]} + {1'b0, fv_id};
+  assign follow_now = chain_valid && (fv_cmd == chain_cmd) && (fv_id == chain_next_id) && !fv_token && !fv_bad;
 
   always_ff @(posedge clk) begin
     if (pipe_rst) begin
@@ -111,6 +116,7 @@ module addr_gen
       s1_word <= '0;
       s1_slot <= '0;
       s1_join <= 1'b0;
+      s1_follow <= 1'b0;
       chain_valid <= 1'b0;
       chain_next_id <= '0;
       chain_cmd <= '0;
@@ -131,7 +137,8 @@ module addr_gen
         s1_valid <= 1'b1;
         s1_word <= pair_word[WA-1:0];
         s1_slot <= l1_seq[SLOT_W-1:0];
-        s1_join <= chain_valid && chain_open && (fv_cmd == chain_cmd) && (fv_id == chain_next_id);
+        s1_join <= follow_now && chain_open;
+        s1_follow <= follow_now;
       end else if (s1_take) begin
         s1_valid <= 1'b0;
       end
@@ -142,6 +149,10 @@ module addr_gen
   // The request is kept back while the vertex behind it continues it, and then takes that vertex's pair as one
   // more word. A vertex continues only a pair that ends before word 7, so a request ending at word 7 is never
   // kept back.
+  //
+  // A straddled vertex that follows the vertex before it sends no request if the next vertex, which follows
+  // it, is taken in the cycle it leaves s1. Its pair then lies in the words that the pairs on either side
+  // bring: word 7 ends the pair before, and word 0 of the next line starts the pair after.
   logic             req_valid;
   logic             req_free;
   logic             tail_valid;
@@ -154,6 +165,7 @@ module addr_gen
   assign l1_in_valid = req_valid && !(s1_valid && s1_join);
   assign req_free = !req_valid || (l1_in_valid && l1_in_ready);
   assign s1_take = absorb || (s1_valid && req_free && !tail_valid);
+  assign derive = s1_take && !absorb && (s1_first == 3'd7) && s1_follow && accept && follow_now;
   assign l1_wrap = s1_take && !absorb && (s1_first == 3'd7) && (&s1_word[WA-1:3]);
 
   always_ff @(posedge clk) begin
@@ -172,7 +184,7 @@ module addr_gen
         l1_in_line <= tail_line;
         l1_in_rec <= '{level: LVL_ROW, kind: KIND_TAIL, index: {2'b00, tail_slot}, first: 3'd0, last: 3'd0, spare: '0};
         tail_valid <= 1'b0;
-      end else if (s1_take) begin
+      end else if (s1_take && !derive) begin
         req_valid <= 1'b1;
         l1_in_line <= s1_word[WA-1:3];
         if (s1_first == 3'd7) begin
@@ -390,46 +402,158 @@ module addr_gen
   assign buffer_hit1 = buffer_valid[rd_entry1[0]][rd_entry1[ENTRY_W-1:1]];
 
   // LEVEL-2 TABLE
-  // Two lanes can both reach past the buffer in one cycle, so the second waits in the hold register and the
-  // lanes are closed for that cycle.
+  // The generator's read goes first, so that it never waits behind arriving pairs. Pairs for the table that find
+  // it busy wait in a two-entry hold register. The table also collects the two ends of each formed pair: the end
+  // of the pair before a formed slot goes into the start macro at that slot, and the start of the pair after it
+  // into the end macro. An end that finds its macro busy waits in a two-entry queue of that macro. The lanes are
+  // closed while anything waits.
+  logic [1:0]         hold_count;
   logic               hold_valid;
-  logic [SLOT_W-1:0]  hold_slot;
-  logic [63:0]        hold_start;
-  logic [63:0]        hold_end;
+  logic [SLOT_W-1:0]  hold_slot [2];
+  logic [63:0]        hold_start [2];
+  logic [63:0]        hold_end [2];
   logic               table_write;
   logic [SLOT_W-1:0]  write_slot;
   logic [63:0]        write_start;
   logic [63:0]        write_end;
-  logic               hold_load;
   logic               rd_done;
+  logic               rd_raw;
   logic               read_go;
   logic               t_valid;
   logic               r_valid;
   list_t              r_list;
 
-  assign pair_ready = !hold_valid;
-  assign table_write = hold_valid || (|lane_table);
-  assign hold_load = &lane_table;
-  assign write_slot = hold_valid ? hold_slot : (lane_table[0] ? pair_slot[0] : pair_slot[1]);
-  assign write_start = hold_valid ? hold_start : (lane_table[0] ? pair_start[0] : pair_start[1]);
-  assign write_end = hold_valid ? hold_end : (lane_table[0] ? pair_end[0] : pair_end[1]);
-  assign rd_done = slot_done[rd_seq[SLOT_W-1:0]];
+  // Ends of formed pairs found on the lanes. Slot rd_seq's neighbours are checked to be in use in this round:
+  // the slot after a lane's pair must not be l1_seq, and a lane's pair must not be the oldest slot.
+  logic [1:0]         cap_start;
+  logic [1:0]         cap_end;
+  logic [SLOT_W-1:0]  cap_start_slot [2];
+  logic [SLOT_W-1:0]  cap_end_slot [2];
 
-  // A read waits for a cycle without a table write, and one read is in flight at a time.
-  assign read_go = w0_normal && rd_done && !table_write && !t_valid && !r_valid;
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      cap_start_slot[l] = pair_slot[l] + SLOT_W'(1);
+      cap_end_slot[l] = pair_slot[l] - SLOT_W'(1);
+      cap_start[l] = lane_take[l] && slot_derived[cap_start_slot[l]] && (cap_start_slot[l] != l1_seq[SLOT_W-1:0]);
+      cap_end[l] = lane_take[l] && slot_derived[cap_end_slot[l]] && (pair_slot[l] != l2_seq[SLOT_W-1:0]);
+    end
+  end
 
+  // END QUEUES
+  // Index 0 is the start macro and index 1 the end macro.
+  logic [1:0]         end_count [2];
+  logic [SLOT_W-1:0]  end_slot [2][2];
+  logic [63:0]        end_word [2][2];
+  logic [1:0]         cap [2];
+  logic [SLOT_W-1:0]  cap_slot [2][2];
+  logic [63:0]        cap_word [2][2];
+  logic [1:0]         half_write;
+  logic [SLOT_W-1:0]  half_slot [2];
+  logic [63:0]        half_word [2];
+  logic [1:0]         direct;
+
+  always_comb begin
+    cap[0] = cap_start;
+    cap[1] = cap_end;
+    for (int l = 0; l < 2; l++) begin
+      cap_slot[0][l] = cap_start_slot[l];
+      cap_word[0][l] = pair_end[l];
+      cap_slot[1][l] = cap_end_slot[l];
+      cap_word[1][l] = pair_start[l];
+    end
+    for (int m = 0; m < 2; m++) begin
+      direct[m] = 1'b0;
+      half_write[m] = 1'b0;
+      half_slot[m] = end_slot[m][0];
+      half_word[m] = end_word[m][0];
+      if (!read_go && !hold_valid && (|lane_table) == 1'b0) begin
+        if (end_count[m] != 2'd0) begin
+          half_write[m] = 1'b1;
+        end else if (cap[m] != 2'b00) begin
+          half_write[m] = 1'b1;
+          direct[m] = 1'b1;
+          half_slot[m] = cap[m][0] ? cap_slot[m][0] : cap_slot[m][1];
+          half_word[m] = cap[m][0] ? cap_word[m][0] : cap_word[m][1];
+        end
+      end
+    end
+  end
+
+  assign hold_valid = hold_count != 2'd0;
+  assign pair_ready = !hold_valid && (end_count[0] == 2'd0) && (end_count[1] == 2'd0);
+  assign table_write = !read_go && (hold_valid || (|lane_table));
+  assign write_slot = hold_valid ? hold_slot[0] : (lane_table[0] ? pair_slot[0] : pair_slot[1]);
+  assign write_start = hold_valid ? hold_start[0] : (lane_table[0] ? pair_start[0] : pair_start[1]);
+  assign write_end = hold_valid ? hold_end[0] : (lane_table[0] ? pair_end[0] : pair_end[1]);
+  // The start of a formed pair came with the pair before it, which the generator has already taken, so it is in
+  // the table once the start macro's queue is empty.
+  assign rd_raw = slot_done[rd_seq[SLOT_W-1:0]] && !slot_derived[rd_seq[SLOT_W-1:0]];
+  assign rd_done = slot_done[rd_seq[SLOT_W-1:0]] && (!slot_derived[rd_seq[SLOT_W-1:0]] || (end_count[0] == 2'd0));
+
+  // One read is in flight at a time.
+  assign read_go = w0_normal && rd_done && !t_valid && !r_valid;
+
+  // The lanes bring pairs only while the hold register is empty, so it takes at most the two of one cycle.
   always_ff @(posedge clk) begin
     if (pipe_rst) begin
-      hold_valid <= 1'b0;
-      hold_slot <= '0;
-      hold_start <= '0;
-      hold_end <= '0;
+      hold_count <= '0;
+      for (int e = 0; e < 2; e++) begin
+        hold_slot[e] <= '0;
+        hold_start[e] <= '0;
+        hold_end[e] <= '0;
+      end
+    end else if (hold_valid) begin
+      if (table_write) begin
+        hold_slot[0] <= hold_slot[1];
+        hold_start[0] <= hold_start[1];
+        hold_end[0] <= hold_end[1];
+        hold_count <= hold_count - 2'd1;
+      end
+    end else if (read_go) begin
+      hold_slot[0] <= lane_table[0] ? pair_slot[0] : pair_slot[1];
+      hold_start[0] <= lane_table[0] ? pair_start[0] : pair_start[1];
+      hold_end[0] <= lane_table[0] ? pair_end[0] : pair_end[1];
+      hold_slot[1] <= pair_slot[1];
+      hold_start[1] <= pair_start[1];
+      hold_end[1] <= pair_end[1];
+      hold_count <= 2'(lane_table[0]) + 2'(lane_table[1]);
+    end else if (&lane_table) begin
+      hold_slot[0] <= pair_slot[1];
+      hold_start[0] <= pair_start[1];
+      hold_end[0] <= pair_end[1];
+      hold_count <= 2'd1;
+    end
+  end
+
+  // The lanes bring ends only while both queues are empty, so a queue takes at most the two of one cycle.
+  always_ff @(posedge clk) begin
+    if (pipe_rst) begin
+      for (int m = 0; m < 2; m++) begin
+        end_count[m] <= '0;
+        end_slot[m][0] <= '0;
+        end_slot[m][1] <= '0;
+        end_word[m][0] <= '0;
+        end_word[m][1] <= '0;
+      end
     end else begin
-      hold_valid <= hold_load;
-      if (hold_load) begin
-        hold_slot <= pair_slot[1];
-        hold_start <= pair_start[1];
-        hold_end <= pair_end[1];
+      for (int m = 0; m < 2; m++) begin
+        if (end_count[m] != 2'd0) begin
+          if (half_write[m]) begin
+            end_slot[m][0] <= end_slot[m][1];
+            end_word[m][0] <= end_word[m][1];
+            end_count[m] <= end_count[m] - 2'd1;
+          end
+        end else if (cap[m] == 2'b11 && direct[m]) begin
+          end_slot[m][0] <= cap_slot[m][1];
+          end_word[m][0] <= cap_word[m][1];
+          end_count[m] <= 2'd1;
+        end else if (!direct[m]) begin
+          end_slot[m][0] <= cap[m][0] ? cap_slot[m][0] : cap_slot[m][1];
+          end_word[m][0] <= cap[m][0] ? cap_word[m][0] : cap_word[m][1];
+          end_slot[m][1] <= cap_slot[m][1];
+          end_word[m][1] <= cap_word[m][1];
+          end_count[m] <= 2'(cap[m][0]) + 2'(cap[m][1]);
+        end
       end
     end
   end
@@ -439,28 +563,38 @@ module addr_gen
 
   sram_256x64 u_table_start (
     .clk        (clk),
-    .enable     (table_write || read_go),
-    .write      (table_write),
-    .address    (table_write ? write_slot : rd_seq[SLOT_W-1:0]),
-    .write_data (write_start),
+    .enable     (table_write || half_write[0] || read_go),
+    .write      (table_write || half_write[0]),
+    .address    (table_write ? write_slot : (half_write[0] ? half_slot[0] : rd_seq[SLOT_W-1:0])),
+    .write_data (table_write ? write_start : half_word[0]),
     .read_data  (table_start)
   );
 
   sram_256x64 u_table_end (
     .clk        (clk),
-    .enable     (table_write || read_go),
-    .write      (table_write),
-    .address    (table_write ? write_slot : rd_seq[SLOT_W-1:0]),
-    .write_data (write_end),
+    .enable     (table_write || half_write[1] || read_go),
+    .write      (table_write || half_write[1]),
+    .address    (table_write ? write_slot : (half_write[1] ? half_slot[1] : rd_seq[SLOT_W-1:0])),
+    .write_data (table_write ? write_end : half_word[1]),
     .read_data  (table_end)
   );
 
   always_ff @(posedge clk) begin
     if (pipe_rst) begin
       slot_done <= '0;
+      slot_derived <= '0;
     end else begin
       if (table_write) begin
         slot_done[write_slot] <= 1'b1;
+      end
+      if (half_write[1]) begin
+        slot_done[half_slot[1]] <= 1'b1;
+      end
+      if (accept) begin
+        slot_derived[l1_seq[SLOT_W-1:0]] <= 1'b0;
+      end
+      if (derive) begin
+        slot_derived[s1_slot] <= 1'b1;
       end
       if (read_go) begin
         slot_done[rd_seq[SLOT_W-1:0]] <= 1'b0;
@@ -601,7 +735,7 @@ module addr_gen
   logic             rd_waiting;
 
   assign pairs_kept = {1'b0, lane_take[0] && !lane_loaded[0]} + {1'b0, lane_take[1] && !lane_loaded[1]};
-  assign pairs_taken = {1'b0, read_go} + {1'b0, load0 && buffer_hit0} + {1'b0, load1 && buffer_hit1};
+  assign pairs_taken = {1'b0, read_go && rd_raw} + {1'b0, load0 && buffer_hit0} + {1'b0, load1 && buffer_hit1};
   assign waiting_next = pairs_waiting + (SLOT_W + 1)'(pairs_kept) - (SLOT_W + 1)'(pairs_taken);
   assign rd_waiting = buffer_hit0 || rd_done;
 
@@ -826,7 +960,7 @@ module addr_gen
       err_addr_wrap <= 1'b0;
     end else begin
       cnt_vertex <= accept && !fv_token;
-      cnt_join <= {a_fire && a_join, absorb};
+      cnt_join <= 2'(a_fire && a_join) + 2'(absorb) + (derive ? 2'd2 : 2'd0);
       err_vertex_range <= accept && !fv_token && fv_bad;
       err_pair_order <= chunk_go && c_first && c_list.order;
       err_addr_wrap <= (accept && !fv_token && !fv_bad && pair_word[WA])
@@ -843,9 +977,10 @@ module addr_gen
   // The count stays unknown after a memory reset alone while the command side has never been reset.
   always_ff @(posedge clk) begin
     if (!pipe_rst && !$isunknown(pairs_waiting)) begin
-      assert (pairs_waiting == (SLOT_W + 1)'($countones(buffer_valid) + $countones(slot_done) + 32'(hold_valid)))
+      assert (pairs_waiting == (SLOT_W + 1)'($countones(buffer_valid) + $countones(slot_done & ~slot_derived)
+                                             + 32'(hold_count)))
         else $fatal(1, "%0d pairs counted as waiting, %0d in the buffer, hold register and table", pairs_waiting,
-                    $countones(buffer_valid) + $countones(slot_done) + 32'(hold_valid));
+                    $countones(buffer_valid) + $countones(slot_done & ~slot_derived) + 32'(hold_count));
     end
   end
 `endif

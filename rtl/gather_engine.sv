@@ -619,7 +619,7 @@ module gather_engine
     if (pipe_rst) begin
       joins_waiting <= '0;
     end else begin
-      joins_waiting <= joins_waiting + 10'(cnt_join[0]) + 10'(cnt_join[1]) - 10'(joins_sent);
+      joins_waiting <= joins_waiting + 10'(cnt_join) - 10'(joins_sent);
     end
   end
 

@@ -12,7 +12,7 @@ module rate_account;
     C_GEN_ROB_FULL, C_GEN_WINDOW_FULL, C_GEN_LIST, C_GEN_TABLE, C_GEN_OTHER,
     C_ROW_PAIR, C_ROW_HOL, C_ROW_PIPE,
     C_ROW_FIFO_PAIR, C_ROW_FIFO_HEAD, C_ROW_FIFO_READ, C_ROW_FIFO_LOOK,
-    C_ROW_FLIGHT, C_ROW_ISSUE,
+    C_ROW_FLIGHT, C_ROW_ISSUE, C_ROW_FORMED,
     C_VTX_FRONTIER, C_VTX_HOLD, C_VTX_SLOTS, C_VTX_INPUT,
     CAUSES
   } cause_t;
@@ -46,6 +46,7 @@ module rate_account;
     "row line in FIFO, lookup",
     "row-pointer line in flight",
     "row-pointer request not yet issued",
+    "formed pair, a pair on either side missing",
     "vertex not yet in the frontier buffer",
     "vertex held by the level-1 hold",
     "vertex waiting for a free slot",
@@ -67,7 +68,7 @@ module rate_account;
     S_PAIR_RECORDS, S_MISALIGNED,
     S_L1_START, S_L1_END, S_L2_START, S_L2_END, S_L1_REQUESTS, S_L1_JOINS, S_L2_REQUESTS, S_L2_JOINS,
     S_LOAD_TWO, S_LANE_PAIRS, S_ROW_AGAIN_OPEN, S_ROW_AGAIN_CLOSED, S_COL_AGAIN_OPEN, S_COL_AGAIN_CLOSED,
-    S_L1_ATTACH_NEW, S_L1_ATTACH_WIDEN, S_L2_ATTACH_NEW, S_L2_ATTACH_WIDEN, S_L1_PAIRS, S_L1_HEADS, S_L1_TAILS,
+    S_DERIVED, S_L1_ATTACH_NEW, S_L1_ATTACH_WIDEN, S_L2_ATTACH_NEW, S_L2_ATTACH_WIDEN, S_L1_PAIRS, S_L1_HEADS, S_L1_TAILS,
     S_X_BOTH, S_X_PAIR_HOLDS, S_X_PAIR_ONLY, S_X_HEAD_ONLY, S_X_IDLE_WAITING, S_X_IDLE_EMPTY,
     S_L_COUNT, S_L_ROW_ISSUE, S_L_ROW_MEMORY, S_L_ROW_EXTRACT, S_L_GENERATOR, S_L_WINDOW, S_L_MEMORY, S_L_FIFO,
     S_L_EXTRACT, S_L_ORDER,
@@ -181,6 +182,8 @@ module rate_account;
   wire [3:0]   a_split      = gather_engine_tb.dut.u_addr_gen.a_split;
   wire         a_join       = gather_engine_tb.dut.u_addr_gen.a_join;
   wire         absorb       = gather_engine_tb.dut.u_addr_gen.absorb;
+  wire         derive       = gather_engine_tb.dut.u_addr_gen.derive;
+  wire [7:0]   s1_slot      = gather_engine_tb.dut.u_addr_gen.s1_slot;
   wire         l2_in_valid  = gather_engine_tb.dut.u_addr_gen.l2_in_valid;
   wire         ag_alloc_ready = gather_engine_tb.dut.u_addr_gen.alloc_ready;
   wire         l2_in_ready  = gather_engine_tb.dut.u_addr_gen.l2_in_ready;
@@ -232,6 +235,7 @@ module rate_account;
   int unsigned slot_accept [256];
   int unsigned slot_pair [256];
   int unsigned slot_arrive [256];
+  bit          slot_formed [256];
 
   initial begin
     for (int t = 0; t < 64; t++) begin
@@ -276,6 +280,8 @@ module rate_account;
   function automatic cause_t row_cause(input bit [7:0] slot);
     int place;
     int worst;
+    if (slot_formed[slot])
+      return C_ROW_FORMED;
     worst = 3;
     for (int h = 0; h < 2; h++) begin
       if (half_state[slot][h] == R_WAIT)
@@ -436,6 +442,7 @@ module rate_account;
       tally[S_L2_REQUESTS] += 32'(l2_in_valid && l2_in_ready);
       tally[S_L2_JOINS] += 32'(a_fire && a_join);
       tally[S_LOAD_TWO] += 32'(rd_adv == 2'd2);
+      tally[S_DERIVED] += 32'(derive);
       tally[S_L1_ATTACH_NEW] += 32'(attach_l1 && !l1_extend);
       tally[S_L1_ATTACH_WIDEN] += 32'(attach_l1 && l1_extend);
       tally[S_L2_ATTACH_NEW] += 32'(attach_l2 && !l2_extend);
@@ -568,6 +575,19 @@ module rate_account;
         half_state[l1_seq[7:0]][0] = R_WAIT;
         half_state[l1_seq[7:0]][1] = R_NONE;
         slot_accept[l1_seq[7:0]] = now;
+        slot_formed[l1_seq[7:0]] = 1'b0;
+      end
+
+      // A formed pair has no request of its own; it counts as issued when formed and as sent when read.
+      if (derive) begin
+        half_state[s1_slot][0] = R_NONE;
+        half_time[s1_slot][0] = now;
+        slot_formed[s1_slot] = 1'b1;
+      end
+      if (read_go && slot_formed[rd_seq[7:0]]) begin
+        slot_pair[rd_seq[7:0]] = now;
+        slot_arrive[rd_seq[7:0]] = now;
+        slot_formed[rd_seq[7:0]] = 1'b0;
       end
       if (l1_in_valid && l1_in_ready && l1_in_rec.kind == KIND_HEAD)
         half_state[l1_in_rec.index[7:0]][1] = R_WAIT;
@@ -711,6 +731,7 @@ module rate_account;
       show("frontier fetches", a, b, S_FETCH_FR, cycles, vertices);
       show("row-pointer fetches", a, b, S_FETCH_L1, cycles, vertices);
       show("column fetches", a, b, S_FETCH_L2, cycles, vertices);
+      show("straddled pairs formed", a, b, S_DERIVED, cycles, vertices);
       show("level-1 pair requests", a, b, S_L1_PAIRS, cycles, vertices);
       show("level-1 head requests", a, b, S_L1_HEADS, cycles, vertices);
       show("level-1 tail requests", a, b, S_L1_TAILS, cycles, vertices);
