@@ -343,6 +343,25 @@ module addr_gen
   logic [ENTRY_W-1:0] lane_entry [2];
   logic [1:0]         lane_hit0;         // pair for rd_seq, ready to load
   logic [1:0]         lane_hit1;         // for rd_seq + 1
+  logic [WA-1:0]      near_cbase;        // column base of w0's command, taken a cycle after w0
+  logic [CQ_W-1:0]    near_cmd;
+  logic               near_ok0;
+  logic               near_ok1;
+
+  // A pair loaded straight from its lane takes its column word from near_cbase, so that the slot's own lookup
+  // and the sum that follows it stay off the load; a lane is loaded only while near_cbase is its command's.
+  always_ff @(posedge clk) begin
+    if (pipe_rst) begin
+      near_cbase <= '0;
+      near_cmd <= '0;
+    end else begin
+      near_cbase <= cq_cbase[w0.cmd];
+      near_cmd <= w0.cmd;
+    end
+  end
+
+  assign near_ok0 = near_cmd == w0.cmd;
+  assign near_ok1 = near_ok0 && (w1.cmd == w0.cmd);
   logic [1:0]         lane_table;
   list_t              lane_list [2];
   info_t              lane_info [2];
@@ -350,6 +369,7 @@ module addr_gen
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       logic [WA:0]         column;
+      logic [WA:0]         near_column;
       logic [DEGREE_W:0]   degree;
       logic [SLOT_W-1:0]   ahead;
       logic [ENTRY_W:0]    entry;
@@ -368,13 +388,15 @@ module addr_gen
       entry = {1'b0, rd_entry} + {1'b0, ahead[ENTRY_W-1:0]};
       lane_entry[l] = (entry >= (ENTRY_W + 1)'(REACH)) ? ENTRY_W'(entry - (ENTRY_W + 1)'(REACH)) : entry[ENTRY_W-1:0];
 
-      lane_hit0[l] = lane_take[l] && lane_compact[l] && (pair_slot[l] == rd_seq[SLOT_W-1:0]);
-      lane_hit1[l] = lane_take[l] && lane_compact[l] && (pair_slot[l] == rd_seq1[SLOT_W-1:0]);
+      lane_hit0[l] = lane_take[l] && lane_compact[l] && near_ok0 && (pair_slot[l] == rd_seq[SLOT_W-1:0]);
+      lane_hit1[l] = lane_take[l] && lane_compact[l] && near_ok1 && (pair_slot[l] == rd_seq1[SLOT_W-1:0]);
       lane_table[l] = lane_take[l] && !(lane_near[l] && lane_compact[l]);
 
       lane_info[l] = '{kind: SLOT_NORMAL, last: (lane_hit0[l] ? w0.last : w1.last), cmd: '0};
-      lane_list[l] = list_of(lane_info[l], lane_formed[l].order, lane_formed[l].none, lane_formed[l].wrap,
-                             lane_formed[l].column, 64'(lane_formed[l].degree));
+      near_column = {1'b0, near_cbase} + {1'b0, pair_start[l][WA-1:0]};
+      lane_list[l] = list_of(lane_info[l], lane_formed[l].order, lane_formed[l].none,
+                             near_column[WA] || (|pair_start[l][63:WA]), near_column[WA-1:0],
+                             64'(lane_formed[l].degree));
     end
   end
 
