@@ -439,11 +439,14 @@ module addr_gen
   logic [63:0]        write_start;
   logic [63:0]        write_end;
   logic               rd_done;
-  logic               rd_raw;
+  logic               rd1_done;
+  logic               read_raw;
   logic               read_go;
+  logic [SLOT_W:0]    read_seq;          // slot the table read is for
+  logic [SLOT_W:0]    rq_seq;            // slot after the last read
+  logic               read_next;         // read_seq is rd_seq + 1
   logic               t_valid;
   logic               r_valid;
-  list_t              r_list;
 
   // Ends of formed pairs found on the lanes. Slot rd_seq's neighbours are checked to be in use in this round:
   // the slot after a lane's pair must not be l1_seq, and a lane's pair must not be the oldest slot.
@@ -507,13 +510,20 @@ module addr_gen
   assign write_slot = hold_valid ? hold_slot[0] : (lane_table[0] ? pair_slot[0] : pair_slot[1]);
   assign write_start = hold_valid ? hold_start[0] : (lane_table[0] ? pair_start[0] : pair_start[1]);
   assign write_end = hold_valid ? hold_end[0] : (lane_table[0] ? pair_end[0] : pair_end[1]);
-  // The start of a formed pair came with the pair before it, which the generator has already taken, so it is in
-  // the table once the start macro's queue is empty.
-  assign rd_raw = slot_done[rd_seq[SLOT_W-1:0]] && !slot_derived[rd_seq[SLOT_W-1:0]];
-  assign rd_done = slot_done[rd_seq[SLOT_W-1:0]] && (!slot_derived[rd_seq[SLOT_W-1:0]] || (end_count[0] == 2'd0));
+  // The start of a formed pair came with the pair before it, which the generator has taken once the formed slot
+  // is rd_seq, so it is in the table once the start macro's queue is empty. A formed pair is read only as rd_seq.
+  logic [1:0] r_count;
+  logic       read_room;
 
-  // One read is in flight at a time.
-  assign read_go = w0_normal && rd_done && !t_valid && !r_valid;
+  assign rd_done = slot_done[rd_seq[SLOT_W-1:0]] && (!slot_derived[rd_seq[SLOT_W-1:0]] || (end_count[0] == 2'd0));
+  assign rd1_done = slot_done[rd_seq1[SLOT_W-1:0]] && !slot_derived[rd_seq1[SLOT_W-1:0]];
+
+  // Reads go out for rd_seq and rd_seq + 1 in slot order, one a cycle, while the two result registers have room.
+  assign read_seq = (t_valid || r_count != 2'd0) ? rq_seq : rd_seq;
+  assign read_next = read_seq != rd_seq;
+  assign read_room = (2'(t_valid) + r_count) < 2'd2;
+  assign read_go = read_room && (read_next ? ((read_seq == rd_seq1) && w1_normal && rd1_done) : (w0_normal && rd_done));
+  assign read_raw = slot_done[read_seq[SLOT_W-1:0]] && !slot_derived[read_seq[SLOT_W-1:0]];
 
   // The lanes bring pairs only while the hold register is empty, so it takes at most the two of one cycle.
   always_ff @(posedge clk) begin
@@ -587,7 +597,7 @@ module addr_gen
     .clk        (clk),
     .enable     (table_write || half_write[0] || read_go),
     .write      (table_write || half_write[0]),
-    .address    (table_write ? write_slot : (half_write[0] ? half_slot[0] : rd_seq[SLOT_W-1:0])),
+    .address    (table_write ? write_slot : (half_write[0] ? half_slot[0] : read_seq[SLOT_W-1:0])),
     .write_data (table_write ? write_start : half_word[0]),
     .read_data  (table_start)
   );
@@ -596,7 +606,7 @@ module addr_gen
     .clk        (clk),
     .enable     (table_write || half_write[1] || read_go),
     .write      (table_write || half_write[1]),
-    .address    (table_write ? write_slot : (half_write[1] ? half_slot[1] : rd_seq[SLOT_W-1:0])),
+    .address    (table_write ? write_slot : (half_write[1] ? half_slot[1] : read_seq[SLOT_W-1:0])),
     .write_data (table_write ? write_end : half_word[1]),
     .read_data  (table_end)
   );
@@ -619,41 +629,78 @@ module addr_gen
         slot_derived[s1_slot] <= 1'b1;
       end
       if (read_go) begin
-        slot_done[rd_seq[SLOT_W-1:0]] <= 1'b0;
+        slot_done[read_seq[SLOT_W-1:0]] <= 1'b0;
       end
     end
   end
 
   // TABLE READ PIPELINE
-  // The read register holds its list formed, so a list from the table loads like one from the buffer.
-  logic [WA-1:0] t_cbase;
-  info_t         t_info;
+  // The result registers hold their lists formed, in slot order, so a list from the table loads like one from
+  // the buffer.
+  logic [WA-1:0]   t_cbase;
+  info_t           t_info;
+  logic [SLOT_W:0] t_seq;
+  logic [SLOT_W:0] r_seq [2];
+  list_t           r_list [2];
+  list_t           t_list;
+  logic            r_hit0;               // r_list[0] is for rd_seq
+  logic            r_hit1;               // a result is for rd_seq + 1
+  list_t           r_pick1;
+  logic [1:0]      r_pop;
+
+  assign r_valid = r_count != 2'd0;
+  assign r_hit0 = r_valid && (r_seq[0] == rd_seq);
+  assign r_hit1 = (r_valid && (r_seq[0] == rd_seq1)) || ((r_count == 2'd2) && (r_seq[1] == rd_seq1));
+  assign r_pick1 = (r_seq[0] == rd_seq1) ? r_list[0] : r_list[1];
+
+  always_comb begin
+    logic [WA:0]  column;
+    logic [64:0]  degree;
+    column = {1'b0, t_cbase} + {1'b0, table_start[WA-1:0]};
+    degree = {1'b0, table_end} - {1'b0, table_start};
+    t_list = list_of(t_info, degree[64], table_end == table_start, column[WA] || (|table_start[63:WA]),
+                     column[WA-1:0], degree[63:0]);
+  end
 
   always_ff @(posedge clk) begin
     if (pipe_rst) begin
       t_valid <= 1'b0;
       t_cbase <= '0;
       t_info <= '0;
-      r_valid <= 1'b0;
-      r_list <= '0;
+      t_seq <= '0;
+      rq_seq <= '0;
+      r_count <= '0;
+      r_seq[0] <= '0;
+      r_seq[1] <= '0;
+      r_list[0] <= '0;
+      r_list[1] <= '0;
     end else begin
       t_valid <= read_go;
       if (read_go) begin
-        t_cbase <= cq_cbase[w0.cmd];
-        t_info <= w0;
+        t_cbase <= cq_cbase[read_next ? w1.cmd : w0.cmd];
+        t_info <= read_next ? w1 : w0;
+        t_seq <= read_seq;
+        rq_seq <= read_seq + 1'b1;
       end
 
+      // Loads take results from the front, and a read's result joins behind what is left.
+      case (r_pop)
+        2'd1: begin
+          r_seq[0] <= r_seq[1];
+          r_list[0] <= r_list[1];
+        end
+        default: ;
+      endcase
       if (t_valid) begin
-        logic [WA:0]  column;
-        logic [64:0]  degree;
-        column = {1'b0, t_cbase} + {1'b0, table_start[WA-1:0]};
-        degree = {1'b0, table_end} - {1'b0, table_start};
-        r_valid <= 1'b1;
-        r_list <= list_of(t_info, degree[64], table_end == table_start, column[WA] || (|table_start[63:WA]),
-                          column[WA-1:0], degree[63:0]);
-      end else if (rd_adv != 2'd0) begin
-        r_valid <= 1'b0;
+        if (r_count == r_pop) begin
+          r_seq[0] <= t_seq;
+          r_list[0] <= t_list;
+        end else begin
+          r_seq[1] <= t_seq;
+          r_list[1] <= t_list;
+        end
       end
+      r_count <= r_count - r_pop + 2'(t_valid);
     end
   end
 
@@ -677,9 +724,9 @@ module addr_gen
       ready0 = 1'b1;
       new0 = list_of(w0, buffer_pair0.order, buffer_pair0.none, buffer_pair0.wrap, buffer_pair0.column,
                      64'(buffer_pair0.degree));
-    end else if (w0_normal && r_valid) begin
+    end else if (w0_normal && r_hit0) begin
       ready0 = 1'b1;
-      new0 = r_list;
+      new0 = r_list[0];
     end else if (w0_normal && lane_hit0[0]) begin
       ready0 = 1'b1;
       new0 = lane_list[0];
@@ -696,6 +743,9 @@ module addr_gen
       ready1 = 1'b1;
       new1 = list_of(w1, buffer_pair1.order, buffer_pair1.none, buffer_pair1.wrap, buffer_pair1.column,
                      64'(buffer_pair1.degree));
+    end else if (w1_normal && r_hit1) begin
+      ready1 = 1'b1;
+      new1 = r_pick1;
     end else if (w1_normal && lane_hit1[0]) begin
       ready1 = 1'b1;
       new1 = lane_list[0];
@@ -708,15 +758,17 @@ module addr_gen
   assign load0 = ready0 && (load_room != 2'd0);
   assign load1 = load0 && ready1 && (load_room == 2'd2);
   assign rd_adv = {1'b0, load0} + {1'b0, load1};
+  assign r_pop = 2'(load0 && !buffer_hit0 && r_hit0) + 2'(load1 && !buffer_hit1 && r_hit1);
 
   // PAIR BUFFER UPDATE
   // A pair loaded straight from its lane also writes its entry's data but leaves it invalid, which keeps the
   // load decision off the enables of the data flops.
   logic [1:0] lane_loaded;
 
-  assign lane_loaded[0] = (load0 && !buffer_hit0 && !r_valid && lane_hit0[0]) || (load1 && !buffer_hit1 && lane_hit1[0]);
-  assign lane_loaded[1] = (load0 && !buffer_hit0 && !r_valid && !lane_hit0[0] && lane_hit0[1])
-                        || (load1 && !buffer_hit1 && !lane_hit1[0] && lane_hit1[1]);
+  assign lane_loaded[0] = (load0 && !buffer_hit0 && !r_hit0 && lane_hit0[0])
+                        || (load1 && !buffer_hit1 && !r_hit1 && lane_hit1[0]);
+  assign lane_loaded[1] = (load0 && !buffer_hit0 && !r_hit0 && !lane_hit0[0] && lane_hit0[1])
+                        || (load1 && !buffer_hit1 && !r_hit1 && !lane_hit1[0] && lane_hit1[1]);
 
   // The entries' data needs no reset, because an entry is read only while valid.
   always_ff @(posedge clk) begin
@@ -757,9 +809,9 @@ module addr_gen
   logic             rd_waiting;
 
   assign pairs_kept = {1'b0, lane_take[0] && !lane_loaded[0]} + {1'b0, lane_take[1] && !lane_loaded[1]};
-  assign pairs_taken = {1'b0, read_go && rd_raw} + {1'b0, load0 && buffer_hit0} + {1'b0, load1 && buffer_hit1};
+  assign pairs_taken = {1'b0, read_go && read_raw} + {1'b0, load0 && buffer_hit0} + {1'b0, load1 && buffer_hit1};
   assign waiting_next = pairs_waiting + (SLOT_W + 1)'(pairs_kept) - (SLOT_W + 1)'(pairs_taken);
-  assign rd_waiting = buffer_hit0 || rd_done;
+  assign rd_waiting = buffer_hit0 || rd_done || r_hit0;
 
   always_ff @(posedge clk) begin
     if (pipe_rst) begin

@@ -184,6 +184,7 @@ module rate_account;
   wire         absorb       = gather_engine_tb.dut.u_addr_gen.absorb;
   wire         derive       = gather_engine_tb.dut.u_addr_gen.derive;
   wire [7:0]   s1_slot      = gather_engine_tb.dut.u_addr_gen.s1_slot;
+  wire [7:0]   read_slot    = gather_engine_tb.dut.u_addr_gen.read_seq[7:0];
   wire         l2_in_valid  = gather_engine_tb.dut.u_addr_gen.l2_in_valid;
   wire         ag_alloc_ready = gather_engine_tb.dut.u_addr_gen.alloc_ready;
   wire         l2_in_ready  = gather_engine_tb.dut.u_addr_gen.l2_in_ready;
@@ -584,10 +585,10 @@ module rate_account;
         half_time[s1_slot][0] = now;
         slot_formed[s1_slot] = 1'b1;
       end
-      if (read_go && slot_formed[rd_seq[7:0]]) begin
-        slot_pair[rd_seq[7:0]] = now;
-        slot_arrive[rd_seq[7:0]] = now;
-        slot_formed[rd_seq[7:0]] = 1'b0;
+      if (read_go && slot_formed[read_slot]) begin
+        slot_pair[read_slot] = now;
+        slot_arrive[read_slot] = now;
+        slot_formed[read_slot] = 1'b0;
       end
       if (l1_in_valid && l1_in_ready && l1_in_rec.kind == KIND_HEAD)
         half_state[l1_in_rec.index[7:0]][1] = R_WAIT;
