@@ -390,3 +390,66 @@ longer in the response FIFO, so each row-pointer waiter holds its entry longer, 
 lines fetched again rose. The level-1 waiters alone need more than the pool holds (two a row-pointer
 line for about 85 cycles each), so no change on the column side can free it. The RTL keeps attempt
 5's generator.
+
+Attempt 7: no requests for straddled pairs between followers
+------------------------------------------------------------
+
+Cause: as attempt 6 showed, each row-pointer line needs two waiters (the TAIL of the vertex that
+straddles into it and the HEAD of the one that straddles out), and at 0.87 vertices a cycle they
+overfill the pool, so 233 of 549 row-pointer lines in the degree-2 window were fetched twice.
+
+Change, a refinement of the decided design, which still sends a HEAD and a TAIL for every straddled
+vertex:
+
+* A straddled vertex whose predecessor has the ID before it (same command) sends no request if the
+  vertex after it, with the next ID, is taken in the cycle it leaves level 1. Its pair is then made
+  of words that the pairs on either side already bring, because the pair of the vertex before ends
+  in word 7 and the pair of the vertex after starts in word 0 of the next line. Its two requests
+  count in merges. A straddled vertex without such neighbours (the loop's single vertex among them)
+  still sends a HEAD and a TAIL.
+* When the pair of the slot before arrives on a lane, its end is written into the level-2 start
+  macro at the formed slot, and the start of the pair after into the end macro. An end that finds
+  its macro busy waits in a two-entry queue of that macro. The generator reads the formed pair like
+  one from the table, once its slot is the next to load.
+* Table reads go ahead of writes, and the generator reads the table for its next two slots one a
+  cycle into two result registers in slot order. Pairs that find the table busy wait in a two-entry
+  hold register, and the lanes close while anything waits.
+
+The first build read one slot at a time and let writes go first. Its short-list run fell to 0.800:
+pairs passed the buffer's reach, went to the table, and the reads starved behind their writes.
+Reads first fixed the account runs. The extra bench's late-line runs (run here from a copy of that
+bench against this RTL, not from this branch) then showed the degree-3 run recovering to only 1.000
+after the late line, because the table gave one slot in three cycles; the pipelined reads fixed it.
+The same copy also hung once, when the late line was fetched four times while the pool was full:
+its delay model keeps held lines in a ring of four whose read and write indices are equal when it is
+full, so it loses the fourth. That is a weakness of the bench, not of the RTL, and is reported.
+
+Result, from ``make bench-account`` on commit ``8032fcf``:
+
+============================================  ===========  ===========
+Figure                                        attempt 5    attempt 7
+============================================  ===========  ===========
+short list, elements per cycle                2.000        2.000
+degree 2, elements per cycle                  1.703        2.000
+vertices a cycle, degree 2                    0.868        1.001
+beats read a vertex, degree 2                 1.11         1.00
+level-1 requests a vertex, degree 2           0.38         0.13
+row-pointer lines fetched again, degree 2     233          0
+pool full, share of cycles, degree 2          44%          0%
+level-1 table accesses a vertex, degree 2     0.25         0.00
+level-2 table accesses a vertex, degree 2     0.00         0.25
+level-1 table accesses a vertex, short list   0.24         0.02
+level-2 table accesses a vertex, short list   0.00         0.29
+============================================  ===========  ===========
+
+Each table count is a macro's accesses (the start and end macros take the same number). In the
+degree-2 window 308 straddled pairs were formed (one a row-pointer line) and no HEAD or TAIL was
+sent; the window has no cycle short of two elements, and the read side takes a beat every cycle.
+``make bench-verilator`` passed 16 of 16: sparse 2.000, short lists 2.000, degree 2 2.000 (4.003
+useful indices a line), the workload 2.000 at 3.862, the loop 5 cycles aligned and straddled, and
+fill 16 of 16 in both windows. The extra bench's copy gave 2.000 before and 2.000 after the late
+line on degree 3, and 2.000 and 1.982 on degree 2.
+
+Synthesis of the address generator alone (the team's settings, the 909 ps clock, ports timed at
+120 ps) meets the clock at its estimate. Not checked here: the bench in four states, sign-off's
+bench, coverage and mutants, and the layout.
