@@ -369,12 +369,16 @@ module addr_gen
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       logic [WA:0]         column;
+      logic [WA:0]         command_column [4];
       logic [WA:0]         near_column;
       logic [DEGREE_W:0]   degree;
       logic [SLOT_W-1:0]   ahead;
       logic [ENTRY_W:0]    entry;
       lane_take[l] = pair_valid[l] && pair_ready;
-      column = {1'b0, cq_cbase[slot_info[pair_slot[l][0]][pair_slot[l][SLOT_W-1:1]].cmd]} + {1'b0, pair_start[l][WA-1:0]};
+      // The sum for each command's base is formed beside the slot's command lookup, which then picks one.
+      for (int c = 0; c < 4; c++)
+        command_column[c] = {1'b0, cq_cbase[c]} + {1'b0, pair_start[l][WA-1:0]};
+      column = command_column[slot_info[pair_slot[l][0]][pair_slot[l][SLOT_W-1:1]].cmd];
       degree = {1'b0, pair_end[l][DEGREE_W-1:0]} - {1'b0, pair_start[l][DEGREE_W-1:0]};
       lane_formed[l].order = degree[DEGREE_W];
       lane_formed[l].none = pair_end[l][DEGREE_W-1:0] == pair_start[l][DEGREE_W-1:0];
