@@ -453,3 +453,22 @@ line on degree 3, and 2.000 and 1.982 on degree 2.
 Synthesis of the address generator alone (the team's settings, the 909 ps clock, ports timed at
 120 ps) meets the clock at its estimate. Not checked here: the bench in four states, sign-off's
 bench, coverage and mutants, and the layout.
+
+Synthesis of the final RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A buffered pair's column word first took its command's base from a lookup by slot and then added
+it, and synthesis named that path and relaxed the whole clock. The sum is now formed for each of the
+four command bases beside the lookup, which picks one. ``make build/flow/synth.v THREADS=2`` on
+commit ``a031d6e`` then reported, in ``build/flow/logs/synth.log``:
+
+.. code-block:: text
+
+   [FLOW-040] 142304 cells, 30266 of them registers, area 26731.3; the clock of 909 ps is met with 1 ps to spare
+   [FLOW-046] the latest path runs from u_addr_gen.c_list[4] to u_addr_gen.c_list[63]
+
+The next path runs from ``u_addr_gen.rd_seq`` to ``u_addr_gen.w0`` with 1.9 ps. The netlist has
+17,000 cells more than the planned 125,000, most of them in the address generator (about 30,500
+cells alone, against 14,800 in the release). On this RTL ``make bench-verilator`` passed 16 of 16,
+``make bench-account`` gave 2.000 on both short-list runs, and the extra bench's copy gave 2.000 and
+1.982 after the late line. Placement, routing and sign-off were not run.
