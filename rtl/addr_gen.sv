@@ -452,8 +452,8 @@ module addr_gen
   logic               t_valid;
   logic               r_valid;
 
-  // Ends of formed pairs found on the lanes. Slot rd_seq's neighbours are checked to be in use in this round:
-  // the slot after a lane's pair must not be l1_seq, and a lane's pair must not be the oldest slot.
+  // Ends of formed pairs found on the lanes. A formed flag counts only for a slot of this round, so the slot after
+  // a lane's pair must not be l1_seq, and the slot before it is checked only when the pair is not the oldest.
   logic [1:0]         cap_start;
   logic [1:0]         cap_end;
   logic [SLOT_W-1:0]  cap_start_slot [2];
