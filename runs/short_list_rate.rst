@@ -283,3 +283,192 @@ most 0.89. Both would run at 75 to 85% of their capacity, and the pairs of one r
 whatever the hold does. A fifth attempt would widen one of these stages (two chunks a cycle in the
 generator, or two pairs a cycle from the pair stage) rather than change the hold, at a cost in
 cells that the outline, already at 61% starting utilisation, would have to take.
+
+Attempt 5: the vertex path of revision 1.1
+------------------------------------------
+
+Cause: the account of the release RTL left both goals to the vertex path. Extraction's two stages
+worked one after the other, the level-1 path sent nine requests for eight vertices on a window port
+of one a cycle, the generator sent one line request a cycle (0.80 vertices on degree 3), and the
+pairs of one row-pointer line arrived together and went to the level-2 table when they ran ahead of
+the generator.
+
+Change, in the address generator, the ROB and the top (with extraction's per-stage queues and
+two-lane pair output merged from its own branch):
+
+* Level 1 keeps its PAIRS request back while the vertex behind it continues it (next slot, pair
+  starting at the request's last word, same line, not straddled) and widens it by one word. A
+  straddled vertex still sends a HEAD and a TAIL request.
+* Arriving pairs, on either lane, get their column word and degree formed at once. A pair for one of
+  the 44 slots from the generator's next slot waits in a flop buffer at slot mod 44, in two banks
+  by parity, in the formed form (column word, 12-bit degree, error flags). A pair further ahead,
+  or whose ends differ above the 12 degree bits, takes the level-2 table, and a second such pair in
+  one cycle waits in a hold register while the lanes are closed. Pairs in order load straight from
+  their lane.
+* The generator loads up to two lists a cycle into its current and next list registers. A line
+  request covers the current list's words in its line and, when the next list belongs to the same
+  command, is not empty and starts at the following word of the same line, the next list's words up
+  to the line end.
+* The ROB takes an eov bit for each position of an allocation.
+* The register block counts at most three merges a cycle, so the joins of both generators wait in a
+  count at the top and go out in cycles with a merge input free. The merges register is exact once
+  the engine is idle, which is when the bench reads it.
+
+The buffer holds 44 entries because a row-pointer line that returns 40 cycles late leaves about 36
+pairs behind it at 0.89 vertices a cycle, plus its own eight. Forming the degree from the low 12 bits
+keeps the 65-bit difference off the load decision, and the address generator alone then meets the
+909 ps clock at synthesis's estimate (23,750 cells with both lanes).
+
+Result, from ``make bench-account`` on commit ``c79598c`` (the release column as measured above):
+
+============================================  ===========  ===========
+Figure                                        release RTL  attempt 5
+============================================  ===========  ===========
+short list, elements per cycle                1.331        2.000
+degree 2, elements per cycle                  0.961        1.703
+vertices a cycle, short list                  0.444        0.707
+vertices a cycle, degree 2                    0.472        0.868
+level-1 requests a vertex, short list         --           0.38
+level-1 table accesses a vertex, short list   --           0.24
+level-1 table accesses a vertex, degree 2     --           0.25
+level-2 table accesses a vertex, both runs    --           0.00
+pairs on lane 1 a vertex, degree 2            --           0.37
+level-1 lead, slots, short list               86.7         124.5
+pair sent to allocation, mean cycles          47.5         18.7
+============================================  ===========  ===========
+
+The level-1 table counts are reads and writes of each of the two halves (start and end), added,
+and the level-2 table took 10 and 12 accesses a macro in the two windows. On the single-lane
+extraction, before the merge, the same changes gave 1.594 and 1.189 (commit ``93f254e``).
+
+``make bench-verilator`` on the merged RTL passed 15 of its 16 runs. The run with ``+floors`` fails
+on degree 2 alone; its other figures are sparse 2.000, short lists 2.000, the workload 2.000 at
+3.858 useful indices a line, the loop 5 cycles aligned and straddled, and fill reached 16 of 16
+entries in both windows. The bench binaries were compiled with the C++ optimiser off, which changes
+nothing that is simulated; each make target then ran them as it is written.
+
+The degree-2 window holds 429 short cycles, and every one of them is in extraction or memory. The
+read side takes a beat in 96.5% of the cycles, and a vertex costs it 1.11 beats, where one fetch of
+each line would cost 1.00 (0.25 frontier, 0.25 row pointer, 0.50 column). The difference is
+row-pointer lines fetched twice: 233 of the 549 row-pointer fetches in the window found their line
+still open and fetched it again, because the waiter pool was full (in 44% of the cycles). Each
+row-pointer line gets three requests (the TAIL of the vertex straddling into it, the joined PAIRS
+and the HEAD of the vertex straddling out of it), which cannot merge in the window because their
+kinds differ, so two of them need a pool entry each for about 85 cycles. At 0.87 vertices a cycle
+that alone is about 0.22 attaches a cycle, more than the 16 entries hold. These counts come from
+the probe's new lines for fetches of a line already open, on the same RTL.
+
+Attempt 6: one column request a line, not adopted
+-------------------------------------------------
+
+Cause: the waiter pool is full in 44% of the degree-2 window, and row-pointer lines are fetched
+again for it. Of the pool's attaches there, 101 were column requests that arrived after their line
+had left the window.
+
+Change: the allocation register keeps its request back while the list in the current register
+starts at the following word of the same line, and then widens it with that list's chunk (as level 1
+does with its PAIRS request), so one request can carry every list of a line. The request is offered
+as soon as no such list is ready, so the loop is unchanged.
+
+Result, from ``make bench-account`` on the change (kept as ``runs/short_list_rate_attempt6.patch``,
+written by ``git diff`` against commit ``a24dc1f``, probe included):
+
+============================================  ===========  ===========
+Figure, degree 2                              attempt 5    attempt 6
+============================================  ===========  ===========
+elements per cycle                            1.703        1.702
+level-2 requests a vertex                     0.66         0.31
+level-2 attaches with a waiter of their own   101          18
+row-pointer lines fetched again, line open    233          266
+pool full, share of cycles                    44%          56%
+lines waiting in the response FIFO            6.6          21.1
+============================================  ===========  ===========
+
+The short-list run stayed at 2.000 and ``make bench-verilator`` passed 15 of 16 as before, with the
+loop at five cycles. The pool freed by the column requests went to longer holds: lines now wait
+longer in the response FIFO, so each row-pointer waiter holds its entry longer, and the row-pointer
+lines fetched again rose. The level-1 waiters alone need more than the pool holds (two a row-pointer
+line for about 85 cycles each), so no change on the column side can free it. The RTL keeps attempt
+5's generator.
+
+Attempt 7: no requests for straddled pairs between followers
+------------------------------------------------------------
+
+Cause: as attempt 6 showed, each row-pointer line needs two waiters (the TAIL of the vertex that
+straddles into it and the HEAD of the one that straddles out), and at 0.87 vertices a cycle they
+overfill the pool, so 233 of 549 row-pointer lines in the degree-2 window were fetched twice.
+
+Change, a refinement of the decided design, which still sends a HEAD and a TAIL for every straddled
+vertex:
+
+* A straddled vertex whose predecessor has the ID before it (same command) sends no request if the
+  vertex after it, with the next ID, is taken in the cycle it leaves level 1. Its pair is then made
+  of words that the pairs on either side already bring, because the pair of the vertex before ends
+  in word 7 and the pair of the vertex after starts in word 0 of the next line. Its two requests
+  count in merges. A straddled vertex without such neighbours (the loop's single vertex among them)
+  still sends a HEAD and a TAIL.
+* When the pair of the slot before arrives on a lane, its end is written into the level-2 start
+  macro at the formed slot, and the start of the pair after into the end macro. An end that finds
+  its macro busy waits in a two-entry queue of that macro. The generator reads the formed pair like
+  one from the table, once its slot is the next to load.
+* Table reads go ahead of writes, and the generator reads the table for its next two slots one a
+  cycle into two result registers in slot order. Pairs that find the table busy wait in a two-entry
+  hold register, and the lanes close while anything waits.
+
+The first build read one slot at a time and let writes go first. Its short-list run fell to 0.800:
+pairs passed the buffer's reach, went to the table, and the reads starved behind their writes.
+Reads first fixed the account runs. The extra bench's late-line runs (run here from a copy of that
+bench against this RTL, not from this branch) then showed the degree-3 run recovering to only 1.000
+after the late line, because the table gave one slot in three cycles; the pipelined reads fixed it.
+The same copy also hung once, when the late line was fetched four times while the pool was full:
+its delay model keeps held lines in a ring of four whose read and write indices are equal when it is
+full, so it loses the fourth. That is a weakness of the bench, not of the RTL, and is reported.
+
+Result, from ``make bench-account`` on commit ``8032fcf``:
+
+============================================  ===========  ===========
+Figure                                        attempt 5    attempt 7
+============================================  ===========  ===========
+short list, elements per cycle                2.000        2.000
+degree 2, elements per cycle                  1.703        2.000
+vertices a cycle, degree 2                    0.868        1.001
+beats read a vertex, degree 2                 1.11         1.00
+level-1 requests a vertex, degree 2           0.38         0.13
+row-pointer lines fetched again, degree 2     233          0
+pool full, share of cycles, degree 2          44%          0%
+level-1 table accesses a vertex, degree 2     0.25         0.00
+level-2 table accesses a vertex, degree 2     0.00         0.25
+level-1 table accesses a vertex, short list   0.24         0.02
+level-2 table accesses a vertex, short list   0.00         0.29
+============================================  ===========  ===========
+
+Each table count is a macro's accesses (the start and end macros take the same number). In the
+degree-2 window 308 straddled pairs were formed (one a row-pointer line) and no HEAD or TAIL was
+sent; the window has no cycle short of two elements, and the read side takes a beat every cycle.
+``make bench-verilator`` passed 16 of 16: sparse 2.000, short lists 2.000, degree 2 2.000 (4.003
+useful indices a line), the workload 2.000 at 3.862, the loop 5 cycles aligned and straddled, and
+fill 16 of 16 in both windows. The extra bench's copy gave 2.000 before and 2.000 after the late
+line on degree 3, and 2.000 and 1.982 on degree 2.
+
+Synthesis of the address generator alone (the team's settings, the 909 ps clock, ports timed at
+120 ps) meets the clock at its estimate. Not checked here: the bench in four states, sign-off's
+bench, coverage and mutants, and the layout.
+
+Synthesis of the final RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A buffered pair's column word first took its command's base from a lookup by slot and then added
+it, and synthesis named that path and relaxed the whole clock. The sum is now formed for each of the
+four command bases beside the lookup, which picks one. ``make build/flow/synth.v THREADS=2`` on
+commit ``a031d6e`` then reported, in ``build/flow/logs/synth.log``:
+
+.. code-block:: text
+
+   [FLOW-040] 142304 cells, 30266 of them registers, area 26731.3; the clock of 909 ps is met with 1 ps to spare
+   [FLOW-046] the latest path runs from u_addr_gen.c_list[4] to u_addr_gen.c_list[63]
+
+The next path runs from ``u_addr_gen.rd_seq`` to ``u_addr_gen.w0`` with 1.9 ps. The netlist has
+17,000 cells more than the planned 125,000, most of them in the address generator (about 30,500
+cells alone, against 14,800 in the release). On this RTL ``make bench-verilator`` passed 16 of 16,
+``make bench-account`` gave 2.000 on both short-list runs, and the extra bench's copy gave 2.000 and
+1.982 after the late line. Placement, routing and sign-off were not run.

@@ -12,7 +12,7 @@ module rate_account;
     C_GEN_ROB_FULL, C_GEN_WINDOW_FULL, C_GEN_LIST, C_GEN_TABLE, C_GEN_OTHER,
     C_ROW_PAIR, C_ROW_HOL, C_ROW_PIPE,
     C_ROW_FIFO_PAIR, C_ROW_FIFO_HEAD, C_ROW_FIFO_READ, C_ROW_FIFO_LOOK,
-    C_ROW_FLIGHT, C_ROW_ISSUE,
+    C_ROW_FLIGHT, C_ROW_ISSUE, C_ROW_FORMED,
     C_VTX_FRONTIER, C_VTX_HOLD, C_VTX_SLOTS, C_VTX_INPUT,
     CAUSES
   } cause_t;
@@ -46,6 +46,7 @@ module rate_account;
     "row line in FIFO, lookup",
     "row-pointer line in flight",
     "row-pointer request not yet issued",
+    "formed pair, a pair on either side missing",
     "vertex not yet in the frontier buffer",
     "vertex held by the level-1 hold",
     "vertex waiting for a free slot",
@@ -65,6 +66,9 @@ module rate_account;
     S_L2_WINDOW, S_L2_FULL, S_TABLE_WRITE, S_TABLE_READ, S_PAIRS, S_VERTICES, S_FETCH_FR, S_FETCH_L1,
     S_FETCH_L2, S_ATTACH, S_ISSUE_IDLE, S_NO_TAG, S_ROW_BEATS, S_COL_BEATS, S_FR_BEATS, S_HEAD_RECORDS,
     S_PAIR_RECORDS, S_MISALIGNED,
+    S_L1_START, S_L1_END, S_L2_START, S_L2_END, S_L1_REQUESTS, S_L1_JOINS, S_L2_REQUESTS, S_L2_JOINS,
+    S_LOAD_TWO, S_LANE_PAIRS, S_ROW_AGAIN_OPEN, S_ROW_AGAIN_CLOSED, S_COL_AGAIN_OPEN, S_COL_AGAIN_CLOSED,
+    S_DERIVED, S_L1_ATTACH_NEW, S_L1_ATTACH_WIDEN, S_L2_ATTACH_NEW, S_L2_ATTACH_WIDEN, S_L1_PAIRS, S_L1_HEADS, S_L1_TAILS,
     S_X_BOTH, S_X_PAIR_HOLDS, S_X_PAIR_ONLY, S_X_HEAD_ONLY, S_X_IDLE_WAITING, S_X_IDLE_EMPTY,
     S_L_COUNT, S_L_ROW_ISSUE, S_L_ROW_MEMORY, S_L_ROW_EXTRACT, S_L_GENERATOR, S_L_WINDOW, S_L_MEMORY, S_L_FIFO,
     S_L_EXTRACT, S_L_ORDER,
@@ -116,6 +120,12 @@ module rate_account;
   rec_t        l1_rec;
   rec_t        l2_rec;
   wire [1:0]   bank_ok      = gather_engine_tb.dut.u_req_issue.bank_ok;
+  wire [33:0]  l1_line      = gather_engine_tb.dut.u_req_issue.l1_line;
+  wire [33:0]  l2_line      = gather_engine_tb.dut.u_req_issue.l2_line;
+  wire         l1_hit_q     = gather_engine_tb.dut.u_req_issue.l1_hit_q;
+  wire         l1_extend    = gather_engine_tb.dut.u_req_issue.l1_extend;
+  wire         l2_extend    = gather_engine_tb.dut.u_req_issue.l2_extend;
+  wire         l2_hit_q     = gather_engine_tb.dut.u_req_issue.l2_hit_q;
   wire         rq_full      = gather_engine_tb.dut.u_req_issue.rq_full;
   wire [63:0]  tag_busy     = gather_engine_tb.dut.u_req_issue.tag_busy;
   wire         attach_ready = gather_engine_tb.dut.u_req_issue.attach_ready;
@@ -130,9 +140,10 @@ module rate_account;
   wire [5:0]   cur_tag      = gather_engine_tb.dut.u_rsp_extract.cur_tag;
   wire         cur_looked   = gather_engine_tb.dut.u_rsp_extract.cur_looked;
   wire         space        = gather_engine_tb.dut.u_rsp_extract.space;
-  wire         next_valid   = gather_engine_tb.dut.u_rsp_extract.next_valid;
-  wire         next_row     = gather_engine_tb.dut.u_rsp_extract.next_row;
-  wire         depart       = gather_engine_tb.dut.u_rsp_extract.depart;
+  // The head queue is q_*[0] and the row-pointer queue q_*[1], each kept in its own order.
+  wire         head_next_valid = gather_engine_tb.dut.u_rsp_extract.q_next_valid[0];
+  wire         row_next_valid  = gather_engine_tb.dut.u_rsp_extract.q_next_valid[1];
+  wire         next_valid   = head_next_valid || row_next_valid;
   wire         depart_head  = gather_engine_tb.dut.u_rsp_extract.depart_head;
   wire         depart_pair  = gather_engine_tb.dut.u_rsp_extract.depart_pair;
   wire         head_valid   = gather_engine_tb.dut.u_rsp_extract.head_valid;
@@ -141,8 +152,9 @@ module rate_account;
   wire         stage_valid  = gather_engine_tb.dut.u_rsp_extract.stage_valid;
   wire         pair_free    = gather_engine_tb.dut.u_rsp_extract.pair_free;
   wire         stage_step   = gather_engine_tb.dut.u_rsp_extract.stage_step;
-  wire         pair_out     = gather_engine_tb.dut.u_rsp_extract.pair_valid;
-  wire [1:0]   next_level   = gather_engine_tb.dut.u_rsp_extract.next_beat.level;
+  wire [1:0]   pair_out     = gather_engine_tb.dut.u_rsp_extract.pair_valid;   // lanes 0 and 1
+  wire         pair_ready   = gather_engine_tb.dut.u_rsp_extract.pair_ready;
+  wire [1:0]   next_level   = gather_engine_tb.dut.u_rsp_extract.head_next.level;
 
   wire         fv_valid     = gather_engine_tb.dut.u_addr_gen.fv_valid;
   wire         accept       = gather_engine_tb.dut.u_addr_gen.accept;
@@ -154,10 +166,11 @@ module rate_account;
   wire         l1_in_valid  = gather_engine_tb.dut.u_addr_gen.l1_in_valid;
   wire         l1_in_ready  = gather_engine_tb.dut.u_addr_gen.l1_in_ready;
   rec_t        l1_in_rec;
-  wire         w_valid      = gather_engine_tb.dut.u_addr_gen.w_valid;
-  wire         w_normal     = gather_engine_tb.dut.u_addr_gen.w_normal;
+  wire         w_valid      = gather_engine_tb.dut.u_addr_gen.w0_valid;
+  wire         w_normal     = gather_engine_tb.dut.u_addr_gen.w0_normal;
   wire         rd_done      = gather_engine_tb.dut.u_addr_gen.rd_done;
-  wire [7:0]   buffer_valid = gather_engine_tb.dut.u_addr_gen.buffer_valid;
+  wire         buffer_hit   = gather_engine_tb.dut.u_addr_gen.buffer_hit0;
+  wire [1:0]   rd_adv       = gather_engine_tb.dut.u_addr_gen.rd_adv;
   wire         t_valid      = gather_engine_tb.dut.u_addr_gen.t_valid;
   wire         r_valid      = gather_engine_tb.dut.u_addr_gen.r_valid;
   wire         p_valid      = gather_engine_tb.dut.u_addr_gen.p_valid;
@@ -165,11 +178,24 @@ module rate_account;
   wire         a_valid      = gather_engine_tb.dut.u_addr_gen.a_valid;
   wire         a_empty      = gather_engine_tb.dut.u_addr_gen.a_empty;
   wire         a_fire       = gather_engine_tb.dut.u_addr_gen.a_fire;
-  wire         a_slot_end   = gather_engine_tb.dut.u_addr_gen.a_slot_end;
+  wire [1:0]   a_ends       = gather_engine_tb.dut.u_addr_gen.a_ends;
+  wire [3:0]   a_split      = gather_engine_tb.dut.u_addr_gen.a_split;
+  wire         a_join       = gather_engine_tb.dut.u_addr_gen.a_join;
+  wire         absorb       = gather_engine_tb.dut.u_addr_gen.absorb;
+  wire         derive       = gather_engine_tb.dut.u_addr_gen.derive;
+  wire [7:0]   s1_slot      = gather_engine_tb.dut.u_addr_gen.s1_slot;
+  wire [7:0]   read_slot    = gather_engine_tb.dut.u_addr_gen.read_seq[7:0];
+  wire         l2_in_valid  = gather_engine_tb.dut.u_addr_gen.l2_in_valid;
   wire         ag_alloc_ready = gather_engine_tb.dut.u_addr_gen.alloc_ready;
   wire         l2_in_ready  = gather_engine_tb.dut.u_addr_gen.l2_in_ready;
   wire         table_write  = gather_engine_tb.dut.u_addr_gen.table_write;
   wire         read_go      = gather_engine_tb.dut.u_addr_gen.read_go;
+
+  // DESCRIPTOR TABLE ACCESSES
+  wire         l1_start_en  = gather_engine_tb.dut.u_rsp_extract.u_table_start.enable;
+  wire         l1_end_en    = gather_engine_tb.dut.u_rsp_extract.u_table_end.enable;
+  wire         l2_start_en  = gather_engine_tb.dut.u_addr_gen.u_table_start.enable;
+  wire         l2_end_en    = gather_engine_tb.dut.u_addr_gen.u_table_end.enable;
 
   wire [15:0]  l1_window    = gather_engine_tb.dut.u_window_l1.valid_q;
   wire [15:0]  l2_window    = gather_engine_tb.dut.u_window_l2.valid_q;
@@ -177,6 +203,10 @@ module rate_account;
   assign l1_rec = gather_engine_tb.dut.u_req_issue.l1_rec;
   assign l2_rec = gather_engine_tb.dut.u_req_issue.l2_rec;
   assign l1_in_rec = gather_engine_tb.dut.u_addr_gen.l1_in_rec;
+
+  // LINES FETCHED BEFORE
+  bit          row_seen [bit [33:0]];
+  bit          column_seen [bit [33:0]];
 
   // LINE STATE BY TAG
   // Each fetch gets a number, so a position or slot can tell its own line from a later one on the same tag.
@@ -206,6 +236,7 @@ module rate_account;
   int unsigned slot_accept [256];
   int unsigned slot_pair [256];
   int unsigned slot_arrive [256];
+  bit          slot_formed [256];
 
   initial begin
     for (int t = 0; t < 64; t++) begin
@@ -240,7 +271,7 @@ module rate_account;
     base = column ? C_COL_FIFO_PAIR : C_ROW_FIFO_PAIR;
     if (rl_rd_en)
       return cause_t'(base + 2);
-    if (cur_looked && !space && next_valid && next_row && !pair_free)
+    if (cur_looked && !space && row_next_valid && !pair_free)
       return base;
     if (cur_looked && !space)
       return cause_t'(base + 1);
@@ -250,6 +281,8 @@ module rate_account;
   function automatic cause_t row_cause(input bit [7:0] slot);
     int place;
     int worst;
+    if (slot_formed[slot])
+      return C_ROW_FORMED;
     worst = 3;
     for (int h = 0; h < 2; h++) begin
       if (half_state[slot][h] == R_WAIT)
@@ -266,7 +299,7 @@ module rate_account;
       return fifo_cause(1'b0);
     if (stage_valid && !pair_free)
       return C_ROW_PAIR;
-    if (next_valid && !next_row && !head_free)
+    if (head_next_valid && !head_free)
       return C_ROW_HOL;
     return C_ROW_PIPE;
   endfunction
@@ -289,7 +322,7 @@ module rate_account;
         return C_VTX_SLOTS;
       return C_VTX_INPUT;
     end
-    if (w_normal && !buffer_valid[rd_seq[2:0]])
+    if (w_normal && !buffer_hit)
       return row_cause(rd_seq[7:0]);
     return C_GEN_OTHER;
   endfunction
@@ -314,7 +347,7 @@ module rate_account;
       return fifo_cause(1'b1);
     if (head_valid && !head_free)
       return C_COL_HEAD;
-    if (next_valid && next_row && !pair_free)
+    if (row_next_valid && !pair_free)
       return C_COL_HOL;
     return C_COL_PIPE;
   endfunction
@@ -381,8 +414,8 @@ module rate_account;
       tally[S_HEAD_BUSY] += 32'(head_valid);
       tally[S_BOTH_BUSY] += 32'(stage_valid && head_valid);
       tally[S_EITHER_BUSY] += 32'(stage_valid || head_valid);
-      tally[S_ROW_HOL] += 32'(next_valid && next_row && !pair_free && head_free);
-      tally[S_COL_HOL] += 32'(next_valid && !next_row && !head_free && pair_free);
+      tally[S_ROW_HOL] += 32'(row_next_valid && !pair_free && head_free);
+      tally[S_COL_HOL] += 32'(head_next_valid && !head_free && pair_free);
       tally[S_NO_SPACE] += 32'(cur_looked && !space);
       tally[S_READS] += 32'(rl_rd_en);
       tally[S_POPS] += 32'(rl_pop);
@@ -398,8 +431,36 @@ module rate_account;
       tally[S_L2_FULL] += 32'(!l2_in_ready);
       tally[S_TABLE_WRITE] += 32'(table_write);
       tally[S_TABLE_READ] += 32'(read_go);
-      tally[S_PAIRS] += 32'(pair_out);
-      tally[S_VERTICES] += 32'(a_fire && a_slot_end);
+      tally[S_PAIRS] += pair_ready ? 32'($countones(pair_out)) : 32'd0;
+      tally[S_LANE_PAIRS] += 32'(pair_ready && pair_out[1]);
+      tally[S_VERTICES] += a_fire ? 32'(a_ends) : 0;
+      tally[S_L1_START] += 32'(l1_start_en);
+      tally[S_L1_END] += 32'(l1_end_en);
+      tally[S_L2_START] += 32'(l2_start_en);
+      tally[S_L2_END] += 32'(l2_end_en);
+      tally[S_L1_REQUESTS] += 32'(l1_in_valid && l1_in_ready);
+      tally[S_L1_JOINS] += 32'(absorb);
+      tally[S_L2_REQUESTS] += 32'(l2_in_valid && l2_in_ready);
+      tally[S_L2_JOINS] += 32'(a_fire && a_join);
+      tally[S_LOAD_TWO] += 32'(rd_adv == 2'd2);
+      tally[S_DERIVED] += 32'(derive);
+      tally[S_L1_ATTACH_NEW] += 32'(attach_l1 && !l1_extend);
+      tally[S_L1_ATTACH_WIDEN] += 32'(attach_l1 && l1_extend);
+      tally[S_L2_ATTACH_NEW] += 32'(attach_l2 && !l2_extend);
+      tally[S_L2_ATTACH_WIDEN] += 32'(attach_l2 && l2_extend);
+      tally[S_L1_PAIRS] += 32'(l1_in_valid && l1_in_ready && l1_in_rec.kind == KIND_PAIRS);
+      tally[S_L1_HEADS] += 32'(l1_in_valid && l1_in_ready && l1_in_rec.kind == KIND_HEAD);
+      tally[S_L1_TAILS] += 32'(l1_in_valid && l1_in_ready && l1_in_rec.kind == KIND_TAIL);
+      if (fetch_l1) begin
+        tally[S_ROW_AGAIN_OPEN] += 32'(l1_hit_q);
+        tally[S_ROW_AGAIN_CLOSED] += 32'(!l1_hit_q && row_seen.exists(l1_line));
+        row_seen[l1_line] = 1'b1;
+      end
+      if (fetch_l2) begin
+        tally[S_COL_AGAIN_OPEN] += 32'(l2_hit_q);
+        tally[S_COL_AGAIN_CLOSED] += 32'(!l2_hit_q && column_seen.exists(l2_line));
+        column_seen[l2_line] = 1'b1;
+      end
       tally[S_FETCH_FR] += 32'(take_fr);
       tally[S_FETCH_L1] += 32'(fetch_l1);
       tally[S_FETCH_L2] += 32'(fetch_l2);
@@ -415,7 +476,7 @@ module rate_account;
       // extraction state
       if (stage_valid && head_valid)
         tally[S_X_BOTH]++;
-      else if (stage_valid && next_valid && next_row)
+      else if (stage_valid && row_next_valid)
         tally[S_X_PAIR_HOLDS]++;
       else if (stage_valid)
         tally[S_X_PAIR_ONLY]++;
@@ -452,7 +513,7 @@ module rate_account;
           if (i < 32'(alloc_count)) begin
             bit [7:0] slot;
             p = tail + 10'(i);
-            slot = gather_engine_tb.dut.u_addr_gen.l2_seq[7:0];
+            slot = gather_engine_tb.dut.u_addr_gen.l2_seq[7:0] + 8'(i >= 32'(a_split));
             pos_state[p] = alloc_empty ? P_QUEUED : P_WINDOW;
             pos_time[p][0] = slot_accept[slot];
             pos_time[p][1] = half_time[slot][0];
@@ -515,6 +576,19 @@ module rate_account;
         half_state[l1_seq[7:0]][0] = R_WAIT;
         half_state[l1_seq[7:0]][1] = R_NONE;
         slot_accept[l1_seq[7:0]] = now;
+        slot_formed[l1_seq[7:0]] = 1'b0;
+      end
+
+      // A formed pair has no request of its own; it counts as issued when formed and as sent when read.
+      if (derive) begin
+        half_state[s1_slot][0] = R_NONE;
+        half_time[s1_slot][0] = now;
+        slot_formed[s1_slot] = 1'b1;
+      end
+      if (read_go && slot_formed[read_slot]) begin
+        slot_pair[read_slot] = now;
+        slot_arrive[read_slot] = now;
+        slot_formed[read_slot] = 1'b0;
       end
       if (l1_in_valid && l1_in_ready && l1_in_rec.kind == KIND_HEAD)
         half_state[l1_in_rec.index[7:0]][1] = R_WAIT;
@@ -536,13 +610,15 @@ module rate_account;
       end
 
       // A pair leaves with the later arrival of its halves' lines, whose tags cannot have been reused yet.
-      if (pair_out && gather_engine_tb.dut.u_rsp_extract.pair_ready) begin
-        bit [7:0] slot;
-        slot = gather_engine_tb.dut.u_rsp_extract.pair_slot;
-        slot_pair[slot] = now;
-        slot_arrive[slot] = arrive_time[half_tag[slot][0]];
-        if (half_state[slot][1] == R_ISSUED && arrive_time[half_tag[slot][1]] > slot_arrive[slot])
-          slot_arrive[slot] = arrive_time[half_tag[slot][1]];
+      for (int lane = 0; lane < 2; lane++) begin
+        if (pair_out[lane] && pair_ready) begin
+          bit [7:0] slot;
+          slot = gather_engine_tb.dut.u_rsp_extract.pair_slot[lane];
+          slot_pair[slot] = now;
+          slot_arrive[slot] = arrive_time[half_tag[slot][0]];
+          if (half_state[slot][1] == R_ISSUED && arrive_time[half_tag[slot][1]] > slot_arrive[slot])
+            slot_arrive[slot] = arrive_time[half_tag[slot][1]];
+        end
       end
 
       for (int i = 0; i < 4; i++) begin
@@ -630,6 +706,16 @@ module rate_account;
       show("head records served", a, b, S_HEAD_RECORDS, cycles, vertices);
       show("pair records served", a, b, S_PAIR_RECORDS, cycles, vertices);
       show("pairs sent", a, b, S_PAIRS, cycles, vertices);
+      show("pairs sent on lane 1", a, b, S_LANE_PAIRS, cycles, vertices);
+      show("level-1 requests offered", a, b, S_L1_REQUESTS, cycles, vertices);
+      show("level-1 joins", a, b, S_L1_JOINS, cycles, vertices);
+      show("level-2 requests", a, b, S_L2_REQUESTS, cycles, vertices);
+      show("level-2 joins", a, b, S_L2_JOINS, cycles, vertices);
+      show("two lists loaded", a, b, S_LOAD_TWO, cycles, vertices);
+      show("level-1 table start accesses", a, b, S_L1_START, cycles, vertices);
+      show("level-1 table end accesses", a, b, S_L1_END, cycles, vertices);
+      show("level-2 table start accesses", a, b, S_L2_START, cycles, vertices);
+      show("level-2 table end accesses", a, b, S_L2_END, cycles, vertices);
       show("lines in response FIFO", a, b, S_FIFO_LINES, cycles, vertices);
       show("tags busy", a, b, S_TAGS, cycles, vertices);
       show("no tag offered", a, b, S_NO_TAG, cycles, vertices);
@@ -646,6 +732,18 @@ module rate_account;
       show("frontier fetches", a, b, S_FETCH_FR, cycles, vertices);
       show("row-pointer fetches", a, b, S_FETCH_L1, cycles, vertices);
       show("column fetches", a, b, S_FETCH_L2, cycles, vertices);
+      show("straddled pairs formed", a, b, S_DERIVED, cycles, vertices);
+      show("level-1 pair requests", a, b, S_L1_PAIRS, cycles, vertices);
+      show("level-1 head requests", a, b, S_L1_HEADS, cycles, vertices);
+      show("level-1 tail requests", a, b, S_L1_TAILS, cycles, vertices);
+      show("level-1 attaches, own waiter", a, b, S_L1_ATTACH_NEW, cycles, vertices);
+      show("level-1 attaches, widened", a, b, S_L1_ATTACH_WIDEN, cycles, vertices);
+      show("level-2 attaches, own waiter", a, b, S_L2_ATTACH_NEW, cycles, vertices);
+      show("level-2 attaches, widened", a, b, S_L2_ATTACH_WIDEN, cycles, vertices);
+      show("row fetched again, line open", a, b, S_ROW_AGAIN_OPEN, cycles, vertices);
+      show("row fetched again, line closed", a, b, S_ROW_AGAIN_CLOSED, cycles, vertices);
+      show("column fetched again, line open", a, b, S_COL_AGAIN_OPEN, cycles, vertices);
+      show("column fetched again, line closed", a, b, S_COL_AGAIN_CLOSED, cycles, vertices);
       show("attaches and widenings", a, b, S_ATTACH, cycles, vertices);
       show("issue idle", a, b, S_ISSUE_IDLE, cycles, vertices);
       show("extraction, both stages", a, b, S_X_BOTH, cycles, vertices);
