@@ -15,7 +15,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME
 
 .PHONY: all ci place cts route eco finish views views-check hold-report picture signoff early equivalence \
-  check-floorplan clock-schedule FORCE
+  check-floorplan clock-schedule outline FORCE
 .SECONDARY:
 .PRECIOUS: $(VIEWS)/parts/$(DESIGN)_%.lib
 
@@ -65,6 +65,17 @@ views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEW
 
 check-floorplan: $(BUILD)/6_place.odb
 	$(MAKE) --no-print-directory run-check-floorplan CHECK_INPUT=$(BUILD)/6_place.odb
+
+# OUTLINE
+# The outline is derived from a synthesised netlist at the starting utilisation and aspect of the
+# settings, and is then committed there. OUTLINE_FLAGS can project the cell area to another cell
+# count (--cells) or take another utilisation (--utilisation).
+OUTLINE_LEFS := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
+OUTLINE_FLAGS ?=
+
+outline: $(BUILD)/synth.v flow/outline.py
+	python3 flow/outline.py --netlist $< --lef $(OUTLINE_LEFS) $(OUTLINE_FLAGS)
 
 # GDS
 # The DEF is streamed with the platform's layer map and the cells' own layouts. The macros have no

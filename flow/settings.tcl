@@ -11,6 +11,16 @@ set core_utilisation 0.53
 set core_aspect 1.1                 ;# width over height
 set core_sites 3887                 ;# frozen outline, 209.898 um
 set core_rows 707                   ;# frozen outline, 190.890 um
+# A trial outline comes in through FLOW_CORE_SITES and FLOW_CORE_ROWS and is built in a folder of
+# its own, because the stage stamps do not see the environment.
+foreach {name variable} {core_sites FLOW_CORE_SITES core_rows FLOW_CORE_ROWS} {
+  if {[info exists ::env($variable)]} {
+    if {![string is integer -strict $::env($variable)] || $::env($variable) <= 0} {
+      error "$variable is \"$::env($variable)\", not a count"
+    }
+    set $name $::env($variable)
+  }
+}
 set core_margin 2.16
 set site_width 0.054
 set row_height 0.27
