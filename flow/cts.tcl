@@ -80,6 +80,19 @@ clock_tree_synthesis -clk_nets [dict keys $clock_of_root] -buf_list $clock_buffe
   -root_buf $clock_root_buffer -max_skew $clock_skew_aim -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# ENTRY REPEATERS
+# The tree builder carries each clock from its mux to the first branching buffer through buffers
+# that drive one buffer each. On the trunk rule below that wire is faster without them, so they
+# are removed and the buffer before them drives the whole wire.
+set repeaters {}
+foreach root [dict keys $clock_of_root] {
+  lappend repeaters {*}[repeaters [$block findNet $root]]
+}
+if {[llength $repeaters]} {
+  puts "repeaters removed: [lmap inst $repeaters { $inst getName }]"
+  remove_buffers [get_cells [lmap inst $repeaters { $inst getName }]]
+}
+
 # MACRO CROSSINGS
 # The tree builder places its buffers as if wires ran straight over the macros, and placement
 # estimates them so. Over the ROB column they cannot: the macros take M4 and their grid most of M6
@@ -94,8 +107,11 @@ puts "$crossings tree buffers moved off macro crossings"
 detailed_placement
 
 # TRUNK RULE
-# Nets of the tree that reach no register carry the trunk, and get double width and spacing.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Nets of the tree that reach no register carry the trunk on M6 and M7. They take 0.16 um, the
+# narrowest width above the minimum in those layers' width tables, with the spacing that the tables
+# ask of a wide wire. The router laid the earlier rule of twice the minimum width, which the tables
+# do not list, at the minimum width. The other layers keep their own width and spacing.
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 set trunk_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -111,7 +127,7 @@ foreach net [$block getNets] {
     incr trunk_nets
   }
 }
-puts "$trunk_nets trunk nets with the double rule"
+puts "$trunk_nets trunk nets with the trunk rule"
 
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -205,6 +221,9 @@ global_connect
 
 # REPORTS
 estimate_parasitics -placement
+dict for {root clock} $clock_of_root {
+  report_tree_levels [$block findNet $root] $clock
+}
 report_clock_spread
 report_stage_summary
 

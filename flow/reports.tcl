@@ -86,3 +86,39 @@ proc report_shift_hold {} {
       [llength $failing]]
   }
 }
+
+# TREE LEVELS
+# The nets of a clock tree level by level from its root: their drivers, loads, half-perimeter and
+# the register and macro pins that they clock. It needs the queries of flow/clock_taps.tcl.
+proc report_tree_levels {root clock} {
+  set level 0
+  foreach nets [tree_levels $root] {
+    set drivers {}
+    set fanouts {}
+    set length 0
+    set sinks 0
+    foreach net $nets {
+      dict incr drivers [[[[driver_of $net] getInst] getMaster] getName]
+      set loads 0
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        lassign [location_of $iterm] x y
+        lappend xs $x
+        lappend ys $y
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        if {![is_tree_buffer [$iterm getInst]]} {
+          incr sinks
+        }
+      }
+      lappend fanouts $loads
+      set length [expr {$length + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    }
+    puts [format "tree %s level %d: %d nets, fanout %d to %d, %.0f um, %d sinks, driven by %s" $clock $level \
+      [llength $nets] [tcl::mathfunc::min {*}$fanouts] [tcl::mathfunc::max {*}$fanouts] \
+      [ord::dbu_to_microns $length] $sinks [join [lsort [dict keys $drivers]] ", "]]
+    incr level
+  }
+}

@@ -74,7 +74,7 @@ set hold_margin 10                  ;# ps
 
 # ROUTING
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7              ;# trunk nets, which reach no register
 set route_time_limit 5400           ;# s of detailed routing
 set eco_hold_margin 10              ;# ps, on extracted wires
 set eco_offset_tolerance 5.0        ;# ps between a macro clock pin and its schedule entry
