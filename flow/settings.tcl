@@ -60,7 +60,7 @@ set place_density 0.60
 
 # CLOCK TREE
 set port_buffer BUFx4_ASAP7_75t_SL     ;# clock ports and those under case analysis
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_skew_aim 60               ;# ps, against 80 allowed
 set macro_clock_buffer BUFx4_ASAP7_75t_SL
