@@ -433,6 +433,18 @@ proc repeaters {root} {
   return $found
 }
 
+# Nets that every sink of a tree is clocked through, from the root buffer's output down to the
+# first net that branches.
+proc trunk_spine {root} {
+  set spine {}
+  set net $root
+  while {[llength [$net getITerms]] == 2 && [llength [buffer_loads $net]] == 1} {
+    set net [[driver_of_inst [[lindex [buffer_loads $net] 0] getInst]] getNet]
+    lappend spine $net
+  }
+  return $spine
+}
+
 # Wire length and wire over macros, the latter weighted, for a buffer at a place.
 proc crossing_cost {place input_from loads} {
   global crossing_weight
