@@ -199,7 +199,7 @@ foreach entry $macro_buffers {
   set delay [expr {[pin_arrival $pin_name SS] - [pin_arrival [iterm_name [buffer_input $branch]] SS]}]
   set earliest [pin_arrival $pin_name SS]
   foreach tap $taps {
-    if {![string match macro_* [[$tap getInst] getName]] && [distance $iterm $tap] <= [ord::microns_to_dbu $tap_search]} {
+    if {![string match macro_* [[$tap getInst] getName]] && [tap_distance $iterm $tap] <= [ord::microns_to_dbu $tap_search]} {
       set earliest [expr {min($earliest, [pin_arrival [iterm_name $tap] SS] + $delay)}]
     }
   }
