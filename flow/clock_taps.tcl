@@ -86,21 +86,6 @@ proc distance {iterm other} {
   expr {abs($x - $u) + abs($y - $v)}
 }
 
-# Distance from a macro clock pin to the nearest pin of a tap's net, where its branch buffer would
-# stand. The wide nets at the top of a tree span the core, so their drivers can lie far from a
-# macro that one of their pins passes.
-proc tap_distance {iterm tap} {
-  set best ""
-  foreach other [[$tap getNet] getITerms] {
-    if {[string match macro_* [[$other getInst] getName]]} continue
-    set gap [distance $iterm $other]
-    if {$best eq "" || $gap < $best} {
-      set best $gap
-    }
-  }
-  return $best
-}
-
 proc nearest_tap {iterm taps} {
   set best ""
   foreach tap $taps {
@@ -120,7 +105,7 @@ proc closest_tap {iterm taps wanted reach} {
   set limit [ord::microns_to_dbu $reach]
   foreach tap $taps {
     if {[string match macro_* [[$tap getInst] getName]]} continue
-    if {[tap_distance $iterm $tap] > $limit} continue
+    if {[distance $iterm $tap] > $limit} continue
     set miss [expr {abs([pin_arrival [iterm_name $tap] SS] - $wanted)}]
     if {$best eq "" || $miss < $best_miss} {
       set best $tap
@@ -446,18 +431,6 @@ proc repeaters {root} {
     }
   }
   return $found
-}
-
-# Nets that every sink of a tree is clocked through, from the root buffer's output down to the
-# first net that branches.
-proc trunk_spine {root} {
-  set spine {}
-  set net $root
-  while {[llength [$net getITerms]] == 2 && [llength [buffer_loads $net]] == 1} {
-    set net [[driver_of_inst [[lindex [buffer_loads $net] 0] getInst]] getNet]
-    lappend spine $net
-  }
-  return $spine
 }
 
 # Wire length and wire over macros, the latter weighted, for a buffer at a place.

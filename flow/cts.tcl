@@ -107,29 +107,15 @@ puts "$crossings tree buffers moved off macro crossings"
 detailed_placement
 
 # TRUNK RULES
-# Nets of the tree that reach no register carry the trunk on M6 and M7. The nets that every
-# register is clocked through, and any other net with a single load, carry the clock across the
-# core and take 0.16 um, the narrowest width above the minimum in those layers' width tables, with
-# the spacing that the tables ask of a wide wire. The first branching net crosses the core to every
-# quadrant, so its driver takes the root's cell. Other branching nets keep the minimum width with
-# twice the spacing, since at 0.16 um their capacitance doubled and their drivers slowed by more than
-# the wire gained. The other layers keep their own width and spacing.
-create_ndr -name clock_wide -width {M6:M7 0.16} -spacing {M6:M7 0.072}
+# Nets of the tree that reach no register carry the trunk on M6 and M7. A net with a single load
+# only carries the clock across the core, and takes 0.16 um, the narrowest width above the minimum
+# in those layers' width tables, with the spacing that the tables ask of a wide wire. A branching
+# net keeps the minimum width with twice the spacing, since at 0.16 um its capacitance doubled and
+# its driver slowed by more than the wire gained. The other layers keep their own width and spacing.
+create_ndr -name clock_entry -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 create_ndr -name clock_trunk -spacing {M6:M7 0.064}
-set wide_nets {}
-foreach root [dict keys $clock_of_root] {
-  set spine [trunk_spine [$block findNet $root]]
-  if {![llength $spine]} continue
-  lappend wide_nets {*}$spine
-  set driver [[driver_of [lindex $spine end]] getInst]
-  if {[[$driver getMaster] getName] ne $clock_root_buffer} {
-    puts "[$driver getName] of [[lindex $spine end] getName] takes $clock_root_buffer"
-    $driver swapMaster [[ord::get_db] findMaster $clock_root_buffer]
-  }
-}
-detailed_placement
-set wide_count 0
-set spaced_count 0
+set trunk_nets 0
+set entry_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set leaf 0
@@ -140,15 +126,15 @@ foreach net [$block getNets] {
     }
   }
   if {$leaf || [llength [$net getITerms]] < 2} continue
-  if {[llength [$net getITerms]] == 2 || $net in $wide_nets} {
-    assign_ndr -ndr clock_wide -net [$net getName]
-    incr wide_count
+  if {[llength [$net getITerms]] == 2} {
+    assign_ndr -ndr clock_entry -net [$net getName]
+    incr entry_nets
   } else {
     assign_ndr -ndr clock_trunk -net [$net getName]
-    incr spaced_count
+    incr trunk_nets
   }
 }
-puts "$wide_count trunk nets with the wide rule, $spaced_count with the spaced rule"
+puts "$entry_nets single-load trunk nets with the wide rule, $trunk_nets with the spaced rule"
 
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -199,7 +185,7 @@ foreach entry $macro_buffers {
   set delay [expr {[pin_arrival $pin_name SS] - [pin_arrival [iterm_name [buffer_input $branch]] SS]}]
   set earliest [pin_arrival $pin_name SS]
   foreach tap $taps {
-    if {![string match macro_* [[$tap getInst] getName]] && [tap_distance $iterm $tap] <= [ord::microns_to_dbu $tap_search]} {
+    if {![string match macro_* [[$tap getInst] getName]] && [distance $iterm $tap] <= [ord::microns_to_dbu $tap_search]} {
       set earliest [expr {min($earliest, [pin_arrival [iterm_name $tap] SS] + $delay)}]
     }
   }
