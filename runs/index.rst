@@ -31,6 +31,7 @@ revised RTL ECO     GDS after ECO            synth_revision      +24.7  0    +10
 revision by groups  22 groups, no function   signoff_revision    +65.4  0    +5.1         --        0    70%   commit 28500bd        
 whole run           all checks, OPEN         signoff_closing     +31.1  0    +5.1         0         0    70%   commit 40f5f1e
 release run         all checks, FAIL         release             +31.1  0    +5.1         0         0    70%   commit 40f5f1e
+trial tree          final database, trial    trial_tree          +23.3  0    +9.7         0         0    57%   commit 5ac2c61
 ==================  =======================  ==================  =====  ===  ===========  ========  ===  ====  ========================
 
 The first synthesis, with 32-entry sort windows, was placed before the windows were cut to 16
@@ -58,3 +59,8 @@ closing commit from a clean checkout, whose flow rebuilt the same layout, and it
 ``runs/signoff.csv``. ``release`` is the release run of the same commit on the same build, which
 failed on the two pending rates alone, since a release allows nothing pending. ``bench_faults``
 records the faults check that sees two merge-run checks fail on planted faults.
+
+``trial_tree`` places and routes the 1.0 netlist in the outline projected for 135,000 cells
+(231.444 x 210.600 um), through the ECO and the final database but not the GDS, to measure the
+core_clk tree before the revision's outline is fixed. Its row gives design 1, the committed tree,
+and the record compares three further tree designs, each a commit of its own.
