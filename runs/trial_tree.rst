@@ -147,7 +147,9 @@ Release 1.0 outline
 
 Designs 3 and 4 were also run on the 1.0 outline, without the override (``build/trial_t`` and
 ``build/trial_r``). Placement there is bit for bit that of release 1.0, so the stage scripts serve
-both outlines. The release column gives the own checks on the release build and its ECO's summary.
+both outlines. The committed flow, run to the tree stage on the 1.0 outline (``build/trial_u``),
+gave the release's placement bit for bit and the release's tree-stage figures (323.6 ps, 33.8 ps
+of skew). The release column gives the own checks on the release build and its ECO's summary.
 
 =========================================  ===========  ===========  ===========
 Figure                                     Release 1.0  Design 3     Design 4
