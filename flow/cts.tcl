@@ -205,6 +205,9 @@ global_connect
 
 # REPORTS
 estimate_parasitics -placement
+dict for {root clock} $clock_of_root {
+  report_tree_levels [$block findNet $root] $clock
+}
 report_clock_spread
 report_stage_summary
 

@@ -32,6 +32,7 @@ revision by groups  22 groups, no function   signoff_revision    +65.4  0    +5.
 whole run           all checks, OPEN         signoff_closing     +31.1  0    +5.1         0         0    70%   commit 40f5f1e
 release run         all checks, FAIL         release             +31.1  0    +5.1         0         0    70%   commit 40f5f1e
 CI in steps         placement                ci_time             +36.0  0    +18.4 ideal  0         --   --    commit 20d1f38
+trial tree          final database, trial    trial_tree          +23.3  0    +9.7         0         0    57%   commit 5ac2c61
 ==================  =======================  ==================  =====  ===  ===========  ========  ===  ====  ========================
 
 The first synthesis, with 32-entry sort windows, was placed before the windows were cut to 16
@@ -106,15 +107,14 @@ sign-off by groups (``signoff_revision``) judged. ``signoff_closing`` is the who
 closing commit from a clean checkout, whose flow rebuilt the same layout, and it renewed
 ``runs/signoff.csv``. ``release`` is the release run of the same commit on the same build, which
 failed on the two pending rates alone, since a release allows nothing pending. ``bench_faults``
-<<<<<<< HEAD
-records the faults check that sees two merge-run checks fail on planted faults.
-
-``ci_time`` records the step times of CI before and after its steps were run side by side, and
-its row gives the placement that the first run of the new CI made on a shared machine.
-=======
 records the faults check that sees two merge-run checks fail on planted faults. ``synth_1_1``
 records the synthesis timing of revision 1.1 at synthesis's own estimate, with the change to
 extraction and generation that met the clock kept as ``synth_1_1_pair_degree.patch``.
 
 ``ci_time`` records the step times of CI before and after its steps were run side by side, and
 its row gives the placement that the first run of the new CI made on a shared machine.
+
+``trial_tree`` places and routes the 1.0 netlist in the outline projected for 135,000 cells
+(231.444 x 210.600 um), through the ECO and the final database but not the GDS, to measure the
+core_clk tree before the revision's outline is fixed. Its row gives design 1, the committed tree,
+and the record compares three further tree designs, each a commit of its own.
