@@ -96,9 +96,10 @@ set_false_path -hold -from $write_gray -to $write_sync
 # Gray read pointer, core_clk to mem_clk, bounded likewise.
 set_max_delay 909 -ignore_clock_latency -from $read_gray -to $read_sync
 set_false_path -hold -from $read_gray -to $read_sync
-# Line flags, written on mem_clk and read by extraction on core_clk. A line's flags are written a
-# mem_clk cycle before its Gray write pointer moves and stay until the line is popped, so one
-# mem_clk period bounds them like the pointer.
+# Line flags, written on mem_clk and loaded on core_clk into the response FIFO's own flag registers,
+# which extraction reads. A line's flags are written a mem_clk cycle before its Gray write pointer
+# moves and stay until the line is popped, and a flag register loads them only once the synchronised
+# pointer counts the line, so one mem_clk period bounds them like the pointer.
 set_max_delay 909 -ignore_clock_latency -from $line_flags -to [get_clocks core_clk]
 set_false_path -hold -from $line_flags -to [get_clocks core_clk]
 
