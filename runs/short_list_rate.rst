@@ -460,12 +460,10 @@ Synthesis of the final RTL
 A buffered pair's column word first took its command's base from a lookup by slot and then added
 it, and synthesis named that path and relaxed the whole clock. The sum is now formed for each of the
 four command bases beside the lookup, which picks one. ``make build/flow/synth.v THREADS=2`` on
-commit ``a031d6e`` then reported, in ``build/flow/logs/synth.log``:
-
-.. code-block:: text
-
-   [FLOW-040] 142304 cells, 30266 of them registers, area 26731.3; the clock of 909 ps is met with 1 ps to spare
-   [FLOW-046] the latest path runs from u_addr_gen.c_list[4] to u_addr_gen.c_list[63]
+commit ``a031d6e`` then gave 142,304 cells, 30,266 of them registers, and an area of 26,731.3, and
+met the 909 ps clock at its own estimate with 1 ps to spare. The latest path runs within the
+generator's current-list register, from ``u_addr_gen.c_list[4]`` to ``u_addr_gen.c_list[63]``, and
+the log lines are kept with the revision's other synthesis excerpts under ``tools/``.
 
 The next path runs from ``u_addr_gen.rd_seq`` to ``u_addr_gen.w0`` with 1.9 ps. The netlist has
 17,000 cells more than the planned 125,000, most of them in the address generator (about 30,500
