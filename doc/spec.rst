@@ -9,10 +9,12 @@ row-pointer pair, then the column indices of its neighbour list, and it
 returns the lists in command order, two 64-bit indices per core cycle.
 
 The block is hardened flat as ``gather_engine`` in ASAP7 for 1.0 GHz at SS
-(0.63 V, 100 C) with OCV. It is planned at about 100,000 standard cells and
-holds 19 SRAM macros. The trial synthesis at ``WINDOW_DEPTH`` 16 gave 102,034
-cells, the outline was frozen from it at a die of 214.218 x 195.210 um, and
-the routed layout holds 113,894 cells. We keep one level because the dependent
+(0.63 V, 100 C) with OCV and holds 19 SRAM macros. Revision 1.1 is planned at
+about 125,000 standard cells, and synthesis of its final RTL gave 142,304
+cells (run record short-list rate, Synthesis of the final RTL). Release 1.0
+was planned at about 100,000 cells. Its trial synthesis at ``WINDOW_DEPTH`` 16
+gave 102,034 cells, its outline was frozen from it at a die of 214.218 x
+195.210 um, and its routed layout holds 113,894 cells. We keep one level because the dependent
 loop and the reorder buffer's crossbar both span the block, and a partition
 boundary would only add budgets to the paths that are hardest to close.
 
@@ -37,7 +39,8 @@ A command passes through the units in this order:
 2. ``addr_gen`` level 1 gives each vertex a slot (0 to 255) and requests the
    line or lines that hold its row-pointer pair. The pairs of consecutive
    vertices that continue one another in one line are joined into one
-   request.
+   request, and a vertex whose pair straddles two lines between two such
+   neighbours sends no request at all.
 3. The level-1 ``sort_window`` orders these requests by DRAM bank and row and
    merges those that continue one another. Frontier requests bypass the
    windows.
@@ -49,8 +52,9 @@ A command passes through the units in this order:
    reads the record and the waiters of each line and sends the useful words of
    each to the frontier buffer, to pair completion or to the reorder buffer.
 6. ``addr_gen`` level 2 takes completed pairs in slot order, up to two per
-   cycle, allocates reorder-buffer positions and requests the column-index
-   lines through the level-2 window. A list that starts in the line where the
+   cycle, and builds the pairs of straddled vertices that sent no request
+   from the ends of their neighbours' pairs. It allocates reorder-buffer
+   positions and requests the column-index lines through the level-2 window. A list that starts in the line where the
    list before it ends shares that list's request.
 7. The ``rob`` collects the column indices in output order and streams them
    out on ``nbr_*``.
@@ -131,35 +135,42 @@ Vertex path
 
 Short lists load the vertex path most. Two elements per cycle at degree 3
 need 0.67 vertices per cycle, and the floor of 1.78 at degree 2 needs 0.89.
-Every stage from level-1 issue to ROB allocation therefore sustains at least
-one vertex per cycle. The eight pairs of one row-pointer line arrive
-together, so pair forming and level-2 generation take two per cycle, and the
-queues in front of them drain between lines.
+The eight pairs of one row-pointer line arrive together, so pair forming and
+level-2 generation take two per cycle, and the queues in front of them drain
+between lines.
 
 Consecutive vertices with adjacent lists are the case we size for. Eight such
 vertices share one frontier line and one row-pointer line. At degree 3 their
 24 column indices fill three lines, and at degree 2 their 16 fill two, with
-the lists on even words as in ``+test=degree2``. Level 1 joins their pairs
-into three requests (seven pairs in one request, a head and a tail). The
-generator joins a list with the next one where the next starts in the same
-line, which gives six column requests at degree 3 and four at degree 2. The
-figures below, in vertices per cycle, are derived from the structure:
+the lists on even words as in ``+test=degree2``. Level 1 joins the pairs of
+the seven vertices whose pairs lie in the line into one request of words 0 to
+7. The pair of the eighth starts in word 7 and straddles into the next line.
+Its neighbours' requests bring both of its words, so it sends no request, and
+its pair is formed in the level-2 table (Address generation). The generator
+joins a list with the next one where the next starts in the same line, which
+gives six column requests at degree 3 and four at degree 2. The capacities
+below, in vertices per cycle, follow from the structure of the RTL:
 
 =====================  ========================================  ============  ============
 Unit                   Work for eight vertices                   Degree 3      Degree 2
 =====================  ========================================  ============  ============
 level-1 generator      eight vertices, one per cycle             1.00          1.00
-level-1 window         three requests, one per cycle             2.67          2.67
-pair stage             seven pairs two per cycle and two halves  1.33          1.33
-                       one per cycle, at most six cycles
-level-1 half table     one write and one read for the            4.00          4.00
-                       straddled pair
+level-1 window         one request, an output taken every        4.00          4.00
+                       second cycle
+pair stage             seven pairs of one record, two per cycle  2.00          2.00
+                       in four cycles
+level-1 half table     no access                                 no limit      no limit
 pair buffer            every pair within its reach, no table     no limit      no limit
                        access
+level-2 table          one write on each macro and one read of   4.00          4.00
+                       both for the formed pair
 level-2 generator      six or four column requests, one per      1.33          2.00
                        cycle, up to two lists each
+level-2 window         six or four requests, an output taken     0.67 to 1.33  1.00 to 2.00
+                       every second cycle, three or two outputs
+                       when continuations merge in the window
 ROB allocation         one allocation per column request         1.33          2.00
-issue                  one frontier, three row-pointer and six   0.80 to 1.14  1.00 to 1.33
+issue                  one frontier, one row-pointer and six     1.00 to 1.60  1.33 to 2.00
                        or four column takes, three or two when
                        continuations merge in the window
 response port          five or four lines at 0.55 per cycle      0.88          1.10
@@ -168,14 +179,31 @@ extraction head stage  two frontier and six or four column       0.80 to 1.00  1
                        beats, eight to ten records at degree 3
 =====================  ========================================  ============  ============
 
-These are the capacities of the path. The level-2 generator and the ROB
-allocation carry 1.33 vertices per cycle on adjacent lists of degree 3 and
-2.0 on those of degree 2, and the pair stage at least 1.33 on consecutive
-vertices. The level-2 table sees no access while the pairs stay within the
-pair buffer's reach. A pair further ahead costs a write and a read on the
-table's single port, which would hold such lists to 0.5 vertices per cycle,
-so the pair buffer and the level-1 hold (Address generation) keep the pairs
-within reach.
+These are the capacities of the path on these lists. The level-2 window is
+the narrowest unit at degree 3. An output of either window is taken from its
+second cycle in the output register on (Issue and tracker), so a window gives
+at most one output every second cycle. Six column requests for eight vertices
+then carry exactly the 0.67 vertices per cycle that two elements per cycle
+need, and more where a request merges in the window into the entry it
+continues, which it does while that entry still waits there. At degree 2 the
+four requests carry 1.0. We keep the output as it is while the rate runs hold
+their floors (Design review, RR-3).
+
+A straddled vertex whose pair is not formed sends a head and a tail request
+from the one request register, and the vertex after it enters the register
+only with the tail (Address generation). Each such vertex costs level 1 one
+cycle and the pair stage one cycle for each half, and its pair costs the half
+table one write and one read. Eight consecutive vertices of this kind would
+pass level 1 at 0.89 vertices per cycle (eight in nine cycles), the level-1
+window at 1.33 (three requests), the pair stage at 1.33 (seven pairs and two
+halves in six cycles) and the half table at 4.00. The formed pair removes all
+of these costs on consecutive vertices.
+
+The level-2 table sees only the formed pairs while the other pairs stay within
+the pair buffer's reach. A pair further ahead costs a write and a read on each
+of the table's two single-port macros, which would hold such lists to 0.5
+vertices per cycle, so the pair buffer and the level-1 hold (Address
+generation) keep the pairs within reach.
 
 The stages that carry lines rather than vertices (issue, the response port,
 the read side and the head stage) carry what the fetched lines need. At
@@ -233,12 +261,18 @@ After a late line
 -----------------
 
 A row-pointer line that returns about 40 cycles late (a row miss) holds the
-pairs of its vertices while level 1 goes on. At 0.89 vertices per cycle about
-36 pairs arrive behind it. They wait in the pair buffer in flops together
-with the late line's own eight, so none of them costs a table access, and
-once the line arrives the generator takes them at up to two lists per cycle,
-faster than new pairs arrive. A table round trip would pass only 0.5 vertices
-per cycle, and the backlog would never drain (Design review, VR-3).
+pairs of its vertices while level 1 goes on. The level-1 hold does not stop
+level 1 while the generator's next pair is the late one, so at up to one
+vertex per cycle about 40 pairs arrive behind it, and with the late line's
+own eight that is 48 slots against the pair buffer's 44. The pairs within
+reach wait in the buffer in flops and cost no table access. The few beyond it
+are written to the level-2 table, one per cycle, and a second such pair in a
+cycle waits in the table's hold register with the pair lanes closed (Address
+generation). Once the line arrives the generator takes the buffered pairs at
+up to two lists per cycle and reads the others from the table one per cycle
+for its next two slots, faster than new pairs arrive. A table round trip for every
+pair would pass only 0.5 vertices per cycle, and the backlog would never
+drain (Design review, VR-3 and RR-2).
 
 Rate runs
 ---------
@@ -288,14 +322,17 @@ Run                      Figure                             Floor
 =======================  =================================  ===========
 
 The rate account (``make bench-account``, the short-list and degree-2 runs
-with a probe) measures the level-1 and level-2 table accesses per vertex. The
-half table is budgeted at one write and one read for each straddled pair, 0.25
-accesses per vertex on consecutive vertices, and the level-2 table at none
-while the pairs stay within the pair buffer's reach. Neither table may see
-more than one access per cycle.
+with a probe) measures the level-1 and level-2 table accesses per vertex,
+counted for each macro. The half table is budgeted at one write and one read
+for each straddled pair that sends halves, and at none on consecutive vertices
+whose straddled pairs are formed. The level-2 table is budgeted at one write
+and one read on each macro for each formed pair, 0.25 accesses per vertex on
+consecutive vertices, and a write and a read for each pair beyond the pair
+buffer's reach. No macro of either table may see more than one access per
+cycle.
 
-Release 1.0 measured 1.331 and 0.961 elements per cycle on the short-list and
-degree-2 runs (run record short-list rate). Its cycle account found
+Release 1.0 missed the short-list and degree-2 floors (run record short-list
+rate). Its cycle account found
 extraction's pair and head stages serialised behind one in-order beat queue,
 a pair stage of 0.89 vertices per cycle and a level-2 generator of 0.80, with
 the eight pairs of one row-pointer line arriving together. Revision 1.1
@@ -331,81 +368,138 @@ buffer pops in order into the vertex stream, one entry per cycle.
 Address generation
 ------------------
 
-Level 1 takes up to one vertex per cycle while a slot is free, that is while
-l1_seq - l2_seq is below 256, and its request register can take the vertex. The
+Level 1 takes up to one vertex per cycle into its accept register while a
+slot is free, that is while l1_seq - l2_seq is below 256, the level-1 hold
+(below) is off, and the accept register is empty or passes its vertex on. The
 slot is l1_seq mod 256, and its command index, last flag and kind (normal,
-empty or token) are kept in flops, where the dependent loop reads them
-without a table access. The pair's word address is rpbase + id, and w =
-word[2:0]:
+empty or token) are kept in flops in two banks by slot parity, where the
+generator reads them without a table access. The pair's word address is
+rpbase + id, and w = word[2:0]:
 
 * For w up to 6 the pair lies in words w and w + 1 of one line (kind 0).
-* For w = 7 the pair straddles two lines. A head request (kind 1) on line L
-  with first = last = 7 is followed in the next cycle by a tail request
-  (kind 2) on line L + 1 with first = last = 0. Level 1 takes the next vertex
-  in the cycle of the tail request, so a straddled vertex costs it no cycle
-  of its own.
+* For w = 7 the pair straddles two lines. Unless the pair is formed (below),
+  the vertex sends a head request (kind 1) on line L with first = last = 7
+  and then a tail request (kind 2) on line L + 1 with first = last = 0.
 * A bad vertex or a token sends nothing. Its slot completes at once as empty
   or as a token, flagged in flops, with no table write.
 
-Pairs of kind 0 are joined before the window. The request register holds
-one kind-0 request (first word, last word, index = its first slot). The next
-vertex continues it when its slot is the next one and its pair starts at the
-register's last word in the same line without straddling, and the register's
-last word then becomes w + 1. The register is offered to the level-1 window
-only when the next vertex does not continue it, when its last word is 7, or
-when no vertex waits. A request of n vertices thus carries words first to
-first + n and slots index to index + n - 1, the form that the window's merge
-rule and extraction already take. Eight consecutive vertices make three
-requests instead of nine, a joined request of seven pairs, a head and a tail
-(Design review, VR-1). Each vertex joined into the register counts as a
-merge.
+Level 1 has one request register. A kind-0 request is kept back while the
+vertex in the accept register continues it, that is while that vertex has
+the ID after the vertex before it in the same command, both are good, and
+the pair before ends before word 7. The vertex then joins the request, whose
+last word becomes w + 1, and the join counts as a merge. A request of n
+vertices thus carries words first to first + n and slots index to
+index + n - 1, the form that the window's merge rule and extraction already
+take. The register is offered to the level-1 window as soon as the vertex in
+the accept register does not continue it or no vertex waits, and a request
+that ends in word 7 is never kept back.
 
-Level 2 takes slots in order of rd_seq, the next slot to generate, up to two
-per cycle. Completed pairs arrive from extraction in any order, up to two per
-cycle, and go to one of three places:
+A straddled vertex whose pair is formed sends no request. That is the case
+when it has the ID after the vertex before it and the vertex with the next ID
+is taken into the accept register in the cycle the straddled vertex leaves
+it, all three good and in one command. The pair before then ends in word 7 of
+line L with rp[v], and the pair after starts in word 0 of line L + 1 with
+rp[v + 1]. The slot is marked formed, its pair is built in the level-2 table
+(below), and its two saved requests count in merges. Eight consecutive
+vertices thus make one request, the seven joined pairs of their line (Design
+review, VR-1). Every other straddled vertex, the loop's single vertex among
+them, sends its halves. The head goes out from the request register and the
+tail from a register of its own in the next cycle in which the request
+register is free. The vertex after the straddled one passes into the request
+register only in the cycle the tail is taken, so a straddled vertex with
+halves costs level 1 one cycle (Design review, RR-5).
 
-* A pair that the generator waits for goes straight into it (the bypass), so
-  pairs that arrive in slot order never wait.
-* Any other pair for a slot within the pair buffer's reach of rd_seq goes into
-  the pair buffer, in flops, at its slot.
+Level 2 takes slots in order of rd_seq, the next slot to load into the
+generator, up to two per cycle. The flags of rd_seq and rd_seq + 1 are looked
+up a cycle ahead. Completed pairs arrive from extraction in any order, up to
+two per cycle, one on each lane. Each pair has its column word cbase + start,
+its degree and its flags formed as it arrives, and it goes to one of three
+places:
+
+* A pair for rd_seq or rd_seq + 1 loads straight from its lane into the
+  generator (the bypass) when the list registers have room, so pairs that
+  arrive in slot order never wait. The bypass takes its column base from a
+  register that follows rd_seq's command one cycle late, so it is refused for
+  one cycle after rd_seq enters a new command, and for rd_seq + 1 while that
+  slot belongs to another command than rd_seq. The pair then loads from the
+  pair buffer in a later cycle.
+* Any other pair for one of the 44 slots rd_seq to rd_seq + 43 goes into the
+  pair buffer.
 * A pair for a slot further ahead is written into the level-2 table (two
   ``sram_256x64``, start and end, at address slot), and done[slot] is set.
 
-The pair buffer holds each pair in a compact form with what the generator
-needs: the column word cbase + start, the degree end - start, and the
-PAIR_ORDER and ADDR_WRAP flags. A pair whose degree does not fit the compact
-form takes the table, like a pair further ahead. The buffer must reach far
-enough from rd_seq to hold the pairs behind a row-pointer line that returns
-40 cycles late, about 36 at 0.89 vertices per cycle and the late line's own
-eight (Rates, After a late line), so it reaches at least 44 slots. The
-generator takes a pair from the buffer with no table access. A pair that went
-into the table is read once done is set and the table is not being written in
-that cycle. The table therefore sees at most one access per cycle, and only
-pairs that arrive beyond the buffer's reach pay a write and a read.
+The pair buffer holds 44 entries in flops, in two banks of 22 by entry
+parity. A slot's entry is its distance from rd_seq added to the entry of
+rd_seq, modulo 44, so the entries of rd_seq and rd_seq + 1 always lie in
+different banks and both can load in one cycle. An entry holds a valid flag
+and the pair as the generator loads it: the column word cbase + start (37
+bits), the low 12 bits of end - start as the degree, and the flags order (end
+below start), none (end equal to start) and wrap (a carry out of the column
+word, or a start with any of bits [63:37] set). A pair whose start and end
+differ in any bit above bit 11 does not fit this form. It goes to the table
+like a pair further ahead, also when it is for rd_seq, which keeps the 64-bit
+difference off the load decision. That is every list of 4,096 elements or
+more and any shorter list that crosses a multiple of 4,096 in rp. The buffer
+reaches 44 slots to hold the pairs behind a row-pointer line that returns 40
+cycles late, about 36 at 0.89 vertices per cycle and the late line's own
+eight (Rates, After a late line).
 
-A counter follows the pairs that wait in the buffer or the table: an arrival
-that is not bypassed adds one, and a take from the buffer or the table
-removes one. Level 1 takes no vertex while the count has reached the buffer's
-reach and the pair for rd_seq is among the waiting ones. A lower bound would
-stop level 1 while the buffer still has room for the pairs that a late line
-holds back. The hold reaches the vertex input through a flop, so it does not
-lengthen the dependent loop. It cannot deadlock, because it holds only while the generator has its next pair
-in hand, and neither the ROB nor the level-2 window waits for level 1. A
-simulation check compares the count with the buffer's and the table's flags.
+The level-2 table also collects the two ends of each formed pair. When a pair
+arrives whose next slot is formed, its end is that slot's start and is
+written into the start macro at the formed slot. When a pair arrives whose
+previous slot is formed, its start is that slot's end and is written into the
+end macro there, which sets done. A formed flag counts only for a slot of the
+current round of slot numbers, so the slot after a pair must not be l1_seq,
+and the slot before it is checked only when the pair's slot is not l2_seq.
 
-From a pair the generator forms the column word cbase + start and the degree
-end - start, which a pair from the buffer or the table brings already formed.
-It holds the current list and the next list and loads up to two lists per
-cycle, so one list may enter as its predecessor sends its last request, and
-two may enter together.
+Each macro has one port and serves one access per cycle, in this order:
+
+1. the generator's read,
+2. a pair write, from the hold register if it holds a pair, else from a lane,
+3. the macro's write of a formed pair's end, from its write queue if that
+   holds one, else from a lane.
+
+A table-bound pair that finds the table busy, and the second of two such
+pairs in one cycle, wait in a two-entry hold register. An end that finds its
+macro busy waits in that macro's two-entry write queue. ``pair_ready`` is low
+while the hold register or either write queue holds anything, so the lanes
+close, each of these fills from the two lanes of one cycle at most, and the
+table never has two writes for one cycle (Design review, RR-2 and PM-1).
+
+The generator reads the table for rd_seq and then for rd_seq + 1, one read
+per cycle and in slot order, into two result registers that hold their lists
+formed, and it reads only while those registers have room. A slot is read
+once done is set. A formed pair is read only as rd_seq and only once the
+start macro's write queue is empty, because its start came with the pair
+before, which the generator has taken by then.
+
+A counter follows the pairs that wait in the buffer, the hold register or the
+table: a pair kept from a lane adds one, and a take from the buffer or a read
+of a pair from the table removes one. Level 1 takes no vertex while 16 or
+more pairs wait and the pair for rd_seq is ready to load. This keeps level
+1's lead over rd_seq close to the vertices in flight, so that arriving pairs
+fall within the buffer. Pairs waiting behind a pair that has not arrived do
+not hold level 1, because that would only starve the generator a round trip
+later. The hold reaches the vertex input through a flop, so it does not
+lengthen the dependent loop. It cannot deadlock, because it holds only while
+the generator has its next pair in hand, and neither the ROB nor the level-2
+window waits for level 1. A simulation assertion compares the count with the
+buffer's valid flags, the done flags of slots that are not formed and the
+hold register.
+
+The generator holds the current list and the next list and loads up to two
+lists per cycle, from the buffer, a result register or a lane, or with no
+pair for an empty or token slot. One list may enter as its predecessor sends
+its last request, and two may enter together.
 
 The generator sends at most one column request per cycle. A request covers
 the current list's words in the current line, n0 = min(8 - w0, remaining)
 words from word w0. When the next list belongs to the same command, is not
 empty and starts at word w0 + n0 of the same line, the request also covers
 its first n1 = min(8 - w0 - n0, degree) words, and n = n0 + n1. Otherwise n
-= n0. For each request the generator allocates its n ROB positions, then sends a level-2
-request with index = alloc_pos, first = w0 and last = w0 + n - 1. The
+= n0. For each request the generator allocates its n ROB positions and, in
+the same cycle, sends a level-2 request with index = alloc_pos, first = w0
+and last = w0 + n - 1. The
 positions of the two lists follow each other, so word first + k still maps to
 position index + k. ``alloc_eov`` is a mask with one bit per allocated
 position, set on the last element of each list that ends inside the request,
@@ -493,8 +587,10 @@ pending.
 
 A window output is taken from its second cycle in the output register on,
 because the compares that decide its outcome are registered (see below). The
-stamp order of the two outputs is registered too, so while the older output
-is in its first cycle the younger one may go first.
+next output is loaded in the cycle of the take, so each window gives at most
+one output every second cycle. The stamp order of the two outputs is
+registered too, so while the older output is in its first cycle the younger
+one may go first.
 
 A fetch needs a free tag in the tracker bank that extraction is not reading in
 that cycle and room in the request FIFO. It pushes {line, tag} into the
@@ -553,9 +649,15 @@ word becomes the request's last word through a separate pool port, and no
 free entry is needed. The compare is registered with the in-flight compare. A
 waiter is not widened in the cycle in which its tag is looked up, because the
 lookup has already counted the beats it needs, and the request then attaches
-as a waiter of its own. A waiter written in the cycle of its tag's lookup is
-claimed at once and is never widened. Level-1 halves and level-2 waiters that
-end in word 7 are not widened either.
+as a waiter of its own. The register is cleared at the end of the cycle in
+which extraction looks its tag up, so a waiter is widened only while its line
+is open. The tag that the request hits is then the waiter's own, because a
+line has at most one open tag. Without the clear, a request that hits a later
+fetch of the same line could widen a waiter that has already been served and
+freed, and its words would never be delivered (Design review, RR-1). A waiter
+written in the cycle of its tag's lookup is claimed at once and is never
+widened. Level-1 halves and level-2 waiters that end in word 7 are not widened
+either.
 
 ``waiter_pool`` holds 16 entries in flops, shared by all lines:
 
@@ -591,6 +693,31 @@ waiters are held in flops, so the tracker still sees one write per fetched
 line and one read per extracted line, and a tag keeps one 28-bit record
 (Design review, DR-7). An attach and a widening count as merges, not as lines
 fetched.
+
+The pool's load is the rate of attaches times the cycles an entry is held. An
+entry is held from its attach until the last beat it uses is served, about
+one round trip (80 cycles, Level-1 slots) and the line's wait in the response
+FIFO. The row-pointer waiters of the rate runs were held about 85 cycles (run
+record short-list rate, attempt 5), so 16 entries carry about 0.19 attaches
+per cycle. A widening takes no entry. The loads at the design points are
+these:
+
+* Level 1 attaches nothing on consecutive vertices, because each row-pointer
+  line gets one request, the joined pairs, which fetches it.
+* A straddled vertex with halves adds two attaches, since its head and tail
+  meet the lines fetched for its neighbours. One such vertex per row-pointer
+  line at 0.89 vertices per cycle would need 0.22 attaches per cycle, more
+  than the pool carries, which is why the formed pair matters to the pool as
+  much as to level 1.
+* A column line gets up to two requests at both design points, and the second
+  continues the first. It attaches only when it missed the first in the
+  window and cannot widen it, at most 0.25 per cycle (three per eight
+  vertices at 0.67 per cycle, two per eight at 1.0).
+
+The pool is therefore sized for formed straddled pairs and for column
+continuations that mostly merge in the window. A request refused for a full
+pool is fetched again, which costs a line and never changes the data (Design
+review, RR-4).
 
 Extraction
 ----------
@@ -639,16 +766,19 @@ For kind 0, pair j (slot index + j, j from 0 to last - first - 1) is word
 first + j with word first + j + 1, and it belongs to the beat of its upper
 word. A pair of words 3 and 4 uses the copy of word 3 held from beat 0 of the
 same line, also when that beat was read for waiters alone. In a cycle the two
-lanes carry two consecutive pairs of one record, or a straddled pair joined
-from a half together with a pair. Lane 0 carries the pair that comes first in
-the beat's order, and lane 1 is valid only with lane 0. Both lanes are taken
-in a cycle with ``pair_ready`` high, and they may carry any two slots.
+lanes carry two consecutive pairs of one record, lane 0 the first of them, or
+a straddled pair joined from a half on lane 0 alone. Lane 1 is valid only
+with lane 0. Both lanes are taken in a cycle with ``pair_ready`` high, which
+address generation drives low while its level-2 table has writes waiting
+(Address generation).
 
 ==============  ======  =======================================================
 Signal          Bits    Content
 ==============  ======  =======================================================
 pair_valid      2       lane 1 is valid only while lane 0 is
-pair_ready      1       every valid lane is taken in a cycle with it high
+pair_ready      1       every valid lane is taken in a cycle with it high,
+                        low while the level-2 table's hold register or
+                        either write queue holds anything
 pair_slot       2 x 8   slot of each lane
 pair_start      2 x 64  rp[v] of each lane
 pair_end        2 x 64  rp[v + 1] of each lane
@@ -661,9 +791,9 @@ stage handles one half per cycle. If the other half is present, the pair is
 sent and the other flag is cleared. Otherwise the half is written and its own
 flag set. The flags are updated in the cycle of the write, so a half that
 follows in the next cycle finds the first (Design review, DR-8). Pairs of
-kind 0 never use the table. It sees one write and one read for each
-straddled pair, and at most one access per cycle on each macro (Design
-review, VR-2).
+kind 0 and formed pairs never use the table. It sees one write and one read
+for each straddled pair with halves, and at most one access per cycle on
+each macro (Design review, VR-2).
 
 The stored half is read ahead, so that a straddled pair leaves on ``pair_*``
 in the cycle an aligned pair of the same beat would:
@@ -684,9 +814,23 @@ in the cycle an aligned pair of the same beat would:
 Each macro of the half table has one port, shared by the read ahead and the
 pair stage, which writes a half or reads the other half of one that was not
 read ahead. The pair stage goes first. A read ahead that meets it on the same
-macro is not made, and its half is read in the pair stage. While a word read
-ahead waits on the macro output for the pair stage, no further read ahead is
-made.
+macro is not made, and its half is read in the pair stage.
+
+A word read ahead must stay on its macro's output until its half has been
+served, because a later read ahead on that macro would replace it with
+another slot's word. The RTL keeps this as follows:
+
+* A read ahead is made only for the line's own record, never for a waiter,
+  and the own record is the first record its beat serves. The word is used
+  only if the beat enters the pair stage in the next cycle straight from the
+  read stage. Otherwise the half reads the table when the pair stage serves
+  it.
+* The half is then served in the first cycle with room on the pair output.
+  While it waits for that room, no read ahead is made on either macro.
+
+A half whose word was read ahead thus never waits behind another record of
+its beat, and the word is held until the half is served (Design review,
+PM-2).
 
 A line whose tag is not busy is dropped with UNKNOWN_TAG. A line whose framing
 flag is set is dropped with FRAMING, and the waiters that its lookup claimed
@@ -847,7 +991,9 @@ Use                 Macro              Count  Content
 level-1 half table  fakeram_256x64     2      starts from heads (A) and ends
                                               from tails (B), row slot
 level-2 table       fakeram_256x64     2      start and end of completed
-                                              pairs, row slot
+                                              pairs beyond the pair buffer's
+                                              reach and of formed pairs, row
+                                              slot
 ROB banks           fakeram7_128x64    8      column indices, bank p[2:0],
                                               row p[9:3]
 line tracker        fakeram7_64x28     2      tag records, bank tag[0], row
@@ -861,11 +1007,12 @@ The SRAMs have one port. Their arbitration is:
 
 * level-1 half table: only straddled halves use it. The pair stage goes
   first with a write of its own half or a read of the other, and a read ahead
-  that meets it on the same macro is not made, nor one while an earlier
-  read-ahead word is still unused,
-* level-2 table: a pair write goes first, and the generator reads only in a
-  cycle without a write (only pairs for slots beyond the pair buffer's reach
-  of rd_seq are written),
+  that meets it on the same macro is not made, nor one while a half whose
+  word was read ahead waits for room on the pair output,
+* level-2 table: the generator's read goes first, then a pair write, then
+  the macro's write of a formed pair's end. A write that waits goes into the
+  hold register or the macro's write queue, and the pair lanes close while
+  either holds anything,
 * ROB banks: the reader goes first, and a write waits in its bank's queue,
 * tracker: the extraction read goes first, and issue takes only a tag of the
   other bank.
@@ -1045,9 +1192,12 @@ um2), eight fakeram7_128x64 of 16.72 x 21.6 um (2,889 um2), two fakeram7_64x28
 of 14.63 x 6.0 um (176 um2), four fakeregfile_64x64 of 8.36 x 28.0 um (936
 um2) and one fakeregfile_32x46 of 6.08 x 16.8 um (102 um2).
 
-The block is planned at about 100,000 cells. The trial synthesis at
-``WINDOW_DEPTH`` 16 gave 102,034 cells, 22,519 of them registers. The outline
-was frozen from it, with cells and macros at 53% starting utilization and the
+Revision 1.1 is planned at about 125,000 cells. Synthesis of its final RTL
+gave 142,304 cells, 30,266 of them registers, which is 17,304 cells above the
+plan, most of them in address generation (run record short-list rate,
+Synthesis of the final RTL). Release 1.0 was planned at about 100,000 cells.
+Its trial synthesis at ``WINDOW_DEPTH`` 16 gave 102,034 cells, 22,519 of them
+registers. The release outline was frozen from it, with cells and macros at 53% starting utilization and the
 core at 1.1:1, as a core of 209.898 x 190.890 um (40,067 um2) in a die of
 214.218 x 195.210 um.
 
@@ -1078,10 +1228,11 @@ synthesis. They add 4,066 flops and their logic, which must place in the
 frozen outline.
 
 The table counts release 1.0. Revision 1.1 replaces the eight-entry pair
-buffer with one of at least 44 compact entries (column word, degree and error
-flags) and adds a second beat queue in extraction, a second pair lane and the
-generator's next-list register. Their flops are counted at the revision's
-synthesis, and every macro keeps its size.
+buffer with one of 44 entries of 53 bits (valid, column word, 12-bit degree
+and three flags), 2,332 flops. It adds the level-2 table's hold register and
+write queues, its two result registers, a second beat queue in extraction, a
+second pair lane and the generator's next-list register. Their flops are in
+the revision's synthesis figure above, and every macro keeps its size.
 
 Floorplan
 =========
