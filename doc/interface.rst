@@ -220,17 +220,29 @@ Address generation joins requests before the windows:
   not straddled) joins that vertex's level-1 request if the request has not
   yet been offered to the window. The request waits for the next vertex only
   while one is ready.
+* A vertex whose pair straddles two lines sends no request when the vertex
+  before it has the ID before it and the vertex with the next ID is taken in
+  the cycle the straddled vertex leaves level 1, all in one command. Its pair
+  is formed from the end of the pair before and the start of the pair after,
+  and its two requests count as two merges.
 * A list that belongs to the same command as the list before it, is not empty
   and starts at the word after that list's words in the same column line
   joins that list's column request if its pair has reached the generator when
   the request is formed.
 
-Whether a request is joined therefore depends on when its vertex or pair
-arrives, and is free. Each join counts once in merges, so the sums below do
-not depend on it. The merges counter can advance by up to five in a
-cycle, once in each generator, once in each window and once at issue. Each
-request that the commands make, as counted below, is counted once, in merges,
-lines_row or lines_column. With the counters cleared on an idle engine, and
+Whether a request is joined or a straddled pair formed therefore depends on
+when its vertex or pair arrives, and is free. Each join counts once in merges,
+and a formed pair twice, so the sums below do not depend on it. Each request
+that the commands make, as counted below, is counted once, in merges,
+lines_row or lines_column.
+
+The merges counter advances by at most three in a cycle. The merges of the
+two windows and of issue are counted in the cycle they happen, and the joins
+and formed pairs of address generation wait in a count of their own and are
+added in cycles in which a window or issue leaves an input free. While the
+engine works, merges may therefore lag by the joins of a few cycles, and it
+is exact once the engine is idle. A memory reset clears the joins still
+waiting, and they are never counted. With the counters cleared on an idle engine, and
 read once it is idle again with no reset in between:
 
 * lines_frontier + lines_row + lines_column equals the requests taken at
@@ -290,9 +302,14 @@ Where requests meet
      - the pair stage goes first. The half that was not read ahead is read in
        the pair stage, and its pair leaves one cycle later
    * - a level-2 table write and a generator read
-     - the write goes first. Only pairs for slots beyond the pair buffer's
-       reach of the generator (at least 44 slots) are written, because the
-       others bypass the table or go into the pair buffer
+     - the read goes first, and the write waits in the table's hold register
+       or in the macro's write queue. The table takes the pairs for slots
+       beyond the pair buffer's reach of the generator (44 slots), the pairs
+       whose ends differ above bit 11 and the ends of formed pairs
+   * - two pairs for the level-2 table in one cycle
+     - one is written and the other waits in the hold register, or both wait
+       if the generator reads. ``pair_ready`` is low while anything waits, so
+       no further pair arrives until the table has taken them
    * - a row-pointer beat and a frontier or column beat in the response FIFO
      - each of extraction's two stages keeps arrival order among its own
        beats, and a beat of one stage may be read and served before an older
@@ -341,6 +358,11 @@ is when the request meets it:
        continues
      - it joins the request before the window, and the join counts in merges.
        The joined request then meets the line as below
+   * - requested by the vertices on either side of a straddled vertex that
+       follows the one before it, with the next vertex taken as it leaves
+       level 1
+     - the straddled vertex sends no request, its pair is formed from its
+       neighbours' pairs, and its two requests count in merges
    * - in the generator's current column request, which the request's list
        continues in the same line
      - it joins that request, and the join counts in merges
@@ -367,7 +389,8 @@ is when the request meets it:
        line and the request continuing it
      - it widens that waiter, whose last word becomes the request's last
        word, and takes no entry. The continuation rules are those of the
-       window
+       window. Issue forgets the last waiter when its tag is looked up, so a
+       waiter already served is never widened
    * - open, with all 16 waiter entries in use
      - it widens the last waiter if it continues it. Otherwise it is fetched
        with a tag of its own, the line is in flight twice, and the new fetch
