@@ -174,5 +174,60 @@ to it.
      - A tree budget of 335 ps at SS (0.77 ps per um) for a trial tree on the release netlist in the projected outline before the freeze. If three tree designs miss it, the outline is derived at the lowest starting utilization above 53% that meets 335 ps, and the utilization is listed as a miss.
      - The trial clock-tree run recorded before the freeze, and the project's own clock-tree check on the routed layout
 
-A fresh review of the revised specification follows, and its findings will
-be entered in this section.
+A fresh review of the specification as revised to the plan gave RR-1 to RR-5,
+and the pipeline model of the revision's extraction and pair rules (make
+model) gave PM-1 and PM-2. The model is scaled to four-word lines, three
+row-pointer lines, five vertices and four slots, and it leaves out waiters,
+the lookup, frontier beats, the head stage, the level-1 hold, list joining,
+ROB allocation and the eov mask, so those parts rest on the benches alone.
+Both worked from the specification's rules, which the RTL had refined (run
+record short-list rate, attempts 5 and 7), and the specification now
+describes the RTL as built.
+The extra bench's runs ``+test=stale_waiter``, ``+test=table_burst`` and
+``+test=read_ahead`` are named below as the cover of their findings, and
+their results stand in the run records once they are run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 31 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RR-1
+     - A request widens a stale waiter. Command A's slots join into waiter W on row-pointer line X, W is served and freed and its tag freed, and command B fetches X again. B's next request continues W by the window's rules and widens W's freed entry, so no waiter stands for it on the new fetch, its pair never returns and the engine hangs.
+     - high
+     - Issue clears the register of its level's last-written waiter at the end of the cycle in which that waiter's tag is looked up, so only a waiter of an open line is widened, under its own tag. The RTL already did so, and the rule is now stated (Gather engine specification, Issue and tracker).
+     - extra bench, +test=stale_waiter
+   * - RR-2
+     - On the degree-2 run a row-pointer line returns 60 cycles late. The level-1 hold does not engage, because the generator's next pair is the late one, and level 1 goes on at one vertex a cycle. A later line then sends two pairs beyond the pair buffer's reach on both lanes in one cycle, two writes for the single-port level-2 table, and ``pair_ready`` was not defined.
+     - high
+     - A table-bound pair that finds the table busy, and the second of two in one cycle, wait in a two-entry hold register, and ``pair_ready`` is low while it or either macro's write queue holds anything. The generator's reads go first, one a cycle for its next two slots. The buffer keeps 44 slots, and the few pairs of a 40-cycle late line beyond it take the table.
+     - extra bench, +test=table_burst, +test=late_line and +test=late_line_degree2
+   * - RR-3
+     - An output of a sort window is taken from its second cycle in the output register, so a window gives one output every second cycle. Adjacent lists of degree 3 make six column requests per eight vertices, and at 0.67 vertices a cycle they need the whole of the level-2 window's output unless continuations merge in the window.
+     - high
+     - None. The specification states the output's capacity in its vertex-path table. The level-2 window received 0.66 requests a vertex on the degree-2 run (rate account at attempt 5, whose generator the RTL keeps). The rate account of the final RTL gave 2.000 elements a cycle on both of its runs, short lists and degree 2 (run record short-list rate, synthesis of the final RTL), so the output is left as it is while those rates hold.
+     - locked bench, +test=sparse (short-list run) and +test=degree2, and the rate account (make bench-account)
+   * - RR-4
+     - The 16-entry waiter pool had no budget. Each row-pointer line got three requests (a tail, the joined pairs and a head), two of them waiters for most of a round trip, and unmerged column continuations add more, so the pool is full at the degree-2 design point and the refused requests become second fetches.
+     - medium
+     - The formed pair of attempt 7 removes the head and tail of consecutive vertices, so level 1 attaches nothing there. The pool was full in 0% of the degree-2 window after it, from 44%, and no row-pointer line was fetched twice, from 233 (run record short-list rate, attempt 7). The pool keeps 16 entries, and its load is derived in the Gather engine specification (Issue and tracker).
+     - the rate account (make bench-account)
+   * - RR-5
+     - Eight aligned vertices with one straddled vertex. With one request register the head and the tail go out one after the other and the next vertex waits for the tail, so level 1 passes eight vertices in nine cycles, 0.89 a cycle, below the 1.00 in the vertex-path table.
+     - medium
+     - A straddled vertex between two consecutive vertices sends no request, and its pair is formed from its neighbours' pairs, so eight consecutive vertices pass level 1 in eight cycles. A straddled vertex that sends halves still costs level 1 one cycle, as the specification now states (Address generation). The separate half register proposed was not built.
+     - the degree-2 run in the rate account, 1.001 vertices a cycle (run record short-list rate, attempt 7)
+   * - PM-1
+     - Frontier 2 3 4 5 6 with line 1's beat 1 returning late. Vertices 5 and 6, two pairs of one record, leave on both lanes in one cycle while the generator waits at slot 1, both beyond the buffer's reach, and both write the level-2 table in one cycle.
+     - high
+     - As RR-2. The table takes one write a cycle, the second pair waits in the hold register, and the lanes close until the table has taken it.
+     - extra bench, +test=table_burst, +test=late_line and +test=late_line_degree2
+   * - PM-2
+     - Frontier 1 2 3 7 5. Line 0's beat 1 reads ahead the tail macro for the head of vertex 3, and in the model's rules that head waits behind the pairs of vertices 1 and 2 in its beat. A second fetch of line 1 right behind it reads the same macro ahead for vertex 7 and replaces the word, so vertex 3's head would be joined with vertex 7's tail. Release 1.0's hold, only while the pair output is full, does not prevent it.
+     - high
+     - A word read ahead must stay on its macro's output until its half is served. The RTL keeps this rule because it reads ahead only for a line's own half, which is a record of its own and the first its beat serves, and it makes no read ahead on either macro while that half waits for room on the pair output (Gather engine specification, Extraction). The model's case of a half behind pairs in one record does not arise in the RTL.
+     - extra bench, +test=read_ahead
