@@ -424,9 +424,10 @@ places:
   slot belongs to another command than rd_seq. The pair then loads from the
   pair buffer in a later cycle.
 * Any other pair for one of the 44 slots rd_seq to rd_seq + 43 goes into the
-  pair buffer.
-* A pair for a slot further ahead is written into the level-2 table (two
-  ``sram_256x64``, start and end, at address slot), and done[slot] is set.
+  pair buffer if it fits its form (below).
+* A pair for a slot further ahead, or one that does not fit the buffer's
+  form, is written into the level-2 table (two ``sram_256x64``, start and
+  end, at address slot), and done[slot] is set.
 
 The pair buffer holds 44 entries in flops, in two banks of 22 by entry
 parity. A slot's entry is its distance from rd_seq added to the entry of
@@ -475,17 +476,17 @@ before, which the generator has taken by then.
 
 A counter follows the pairs that wait in the buffer, the hold register or the
 table: a pair kept from a lane adds one, and a take from the buffer or a read
-of a pair from the table removes one. Level 1 takes no vertex while 16 or
-more pairs wait and the pair for rd_seq is ready to load. This keeps level
-1's lead over rd_seq close to the vertices in flight, so that arriving pairs
-fall within the buffer. Pairs waiting behind a pair that has not arrived do
-not hold level 1, because that would only starve the generator a round trip
-later. The hold reaches the vertex input through a flop, so it does not
-lengthen the dependent loop. It cannot deadlock, because it holds only while
-the generator has its next pair in hand, and neither the ROB nor the level-2
-window waits for level 1. A simulation assertion compares the count with the
-buffer's valid flags, the done flags of slots that are not formed and the
-hold register.
+of a pair from the table removes one. Level 1 takes no vertex while 16 or more
+pairs wait and the pair for rd_seq is already in the buffer, the table or a
+result register. This keeps level 1's lead over rd_seq close to the vertices
+in flight, so that arriving pairs fall within the buffer. Pairs waiting behind
+a pair that has not arrived do not hold level 1, because that would only
+starve the generator a round trip later. The hold reaches the vertex input
+through a flop, so it does not lengthen the dependent loop. It cannot
+deadlock, because it holds only while the generator has its next pair in hand,
+and neither the ROB nor the level-2 window waits for level 1. A simulation
+assertion compares the count with the buffer's valid flags, the done flags of
+slots that are not formed and the hold register.
 
 The generator holds the current list and the next list and loads up to two
 lists per cycle, from the buffer, a result register or a lane, or with no
