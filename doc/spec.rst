@@ -440,10 +440,11 @@ word, or a start with any of bits [63:37] set). A pair whose start and end
 differ in any bit above bit 11 does not fit this form. It goes to the table
 like a pair further ahead, also when it is for rd_seq, which keeps the 64-bit
 difference off the load decision. That is every list of 4,096 elements or
-more and any shorter list that crosses a multiple of 4,096 in rp. The buffer
-reaches 44 slots to hold the pairs behind a row-pointer line that returns 40
-cycles late, about 36 at 0.89 vertices per cycle and the late line's own
-eight (Rates, After a late line).
+more and any shorter list that crosses a multiple of 4,096 in rp. The
+buffer's reach of 44 slots holds the pairs behind a row-pointer line that
+returns 40 cycles late at 0.89 vertices per cycle, about 36, and the late
+line's own eight. At one vertex per cycle a few more arrive, and they take
+the table (Rates, After a late line).
 
 The level-2 table also collects the two ends of each formed pair. When a pair
 arrives whose next slot is formed, its end is that slot's start and is
