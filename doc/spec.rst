@@ -12,9 +12,10 @@ The block is hardened flat as ``gather_engine`` in ASAP7 for 1.0 GHz at SS
 (0.63 V, 100 C) with OCV and holds 19 SRAM macros. Revision 1.1 is planned at
 about 125,000 standard cells, and synthesis of its final RTL gave 142,304
 cells (run record short-list rate, Synthesis of the final RTL). Release 1.0
-was planned at about 100,000 cells. Its trial synthesis at ``WINDOW_DEPTH`` 16
-gave 102,034 cells, its outline was frozen from it at a die of 214.218 x
-195.210 um, and its routed layout holds 113,894 cells. We keep one level because the dependent
+was planned at about 100,000 cells. Its outline was frozen from the trial
+synthesis at ``WINDOW_DEPTH`` 16 (102,034 cells) at a die of 214.218 x
+195.210 um, and the released RTL synthesised to 125,392 cells (run record
+Release 1.0). We keep one level because the dependent
 loop and the reorder buffer's crossbar both span the block, and a partition
 boundary would only add budgets to the paths that are hardest to close.
 
@@ -1199,9 +1200,9 @@ gave 142,304 cells, 30,266 of them registers, which is 17,304 cells above the
 plan, most of them in address generation (run record short-list rate,
 Synthesis of the final RTL). Release 1.0 was planned at about 100,000 cells.
 Its trial synthesis at ``WINDOW_DEPTH`` 16 gave 102,034 cells, 22,519 of them
-registers. The release outline was frozen from it, with cells and macros at 53% starting utilization and the
-core at 1.1:1, as a core of 209.898 x 190.890 um (40,067 um2) in a die of
-214.218 x 195.210 um.
+registers. The release outline was frozen from it, with cells and macros at
+53% starting utilization and the core at 1.1:1, as a core of 209.898 x
+190.890 um (40,067 um2) in a die of 214.218 x 195.210 um.
 
 The large flop groups, counted from the widths in this document, are:
 
