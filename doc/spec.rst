@@ -962,6 +962,15 @@ same beat leave with it on the second lane or after it, and they wait behind
 it at the generator, which is contention (Design review, VR-4). So does a
 pair whose beat waits in its stage's queue.
 
+A formed pair takes three cycles more, counted from C0 of the beat that
+carries the later of its neighbours' pairs. That pair's end or start is
+written into the level-2 table in C3, the generator reads the formed pair in
+C4, the result register takes it in C5 and the current-list register in C6.
+These cycles are read from the RTL and not measured. The loop runs measure a
+single vertex, whose straddled pair is never formed, and a formed pair
+exists only among consecutive vertices, whose pairs wait behind one another
+at the generator anyway.
+
 The testbench measures both loops on an idle engine, as the cycle in which
 the level-2 window takes the vertex's first column request (``in_valid`` and
 ``in_ready``) minus the cycle of C0 (``rl_rd_en`` of that beat):
