@@ -237,13 +237,15 @@ that the commands make, as counted below, is counted once, in merges,
 lines_row or lines_column.
 
 The merges counter advances by at most three in a cycle. The merges of the
-two windows and of issue are counted in the cycle they happen, and the joins
-and formed pairs of address generation wait in a count of their own and are
-added in cycles in which a window or issue leaves an input free. While the
-engine works, merges may therefore lag by the joins of a few cycles, and it
-is exact once the engine is idle. A memory reset clears the joins still
-waiting, and they are never counted. With the counters cleared on an idle engine, and
-read once it is idle again with no reset in between:
+two windows and of issue are counted at once, and the joins and formed pairs
+of address generation wait in a count of their own and are added in cycles
+in which a window or issue leaves an input free. While the engine works,
+merges may therefore lag by the joins of a few cycles, and it is exact once
+the engine is idle. A memory reset clears the joins still waiting, and they
+are never counted.
+
+With the counters cleared on an idle engine, and read once it is idle again
+with no reset in between:
 
 * lines_frontier + lines_row + lines_column equals the requests taken at
   ``mem_req_*``.
