@@ -230,4 +230,4 @@ their results stand in the run records once they are run.
      - Frontier 1 2 3 7 5. Line 0's beat 1 reads ahead the tail macro for the head of vertex 3, and in the model's rules that head waits behind the pairs of vertices 1 and 2 in its beat. A second fetch of line 1 right behind it reads the same macro ahead for vertex 7 and replaces the word, so vertex 3's head would be joined with vertex 7's tail. Release 1.0's hold, only while the pair output is full, does not prevent it.
      - high
      - A word read ahead must stay on its macro's output until its half is served. The RTL keeps this rule because it reads ahead only for a line's own half, which is a record of its own and the first its beat serves, and it makes no read ahead on either macro while that half waits for room on the pair output (Gather engine specification, Extraction). The model's case of a half behind pairs in one record does not arise in the RTL.
-     - extra bench, +test=read_ahead
+     - extra bench, +test=read_ahead. The pipeline model (make model) checks the rule itself, with a hold until the half is served, and was seen to fail on this frontier with release 1.0's hold
