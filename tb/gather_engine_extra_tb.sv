@@ -71,6 +71,7 @@ module gather_engine_extra_tb;
   // LATE LINE
   logic         late_enable = 1'b0;
   logic [33:0]  late_line = '0;
+  int           late_lines = 1;
   longint       late_delay_ps = 40000;
   int           late_requests;
   int           late_held;
@@ -170,6 +171,7 @@ module gather_engine_extra_tb;
     .rst_n         (mem_rst_n),
     .enable        (late_enable),
     .line          (late_line),
+    .lines         (late_lines),
     .delay_ps      (late_delay_ps),
     .req_valid     (mem_req_valid),
     .req_ready     (mem_req_ready),
@@ -385,6 +387,37 @@ module gather_engine_extra_tb;
                floor);
   endtask
 
+  // FOUR HELD LINES
+  // Four row-pointer lines are held together, so the wrapper holds four lines at once.
+  task automatic test_held_four();
+    bit [127:0] word;
+    bit [36:0]  rpbase;
+    longint     accept_cycle;
+
+    build_command(3, 256, 3, word, rpbase);
+    late_line = rpbase[36:3] + 34'd4;
+    late_lines = 4;
+    late_delay_ps = longint'(200.0 * period_ns * 1000.0);
+    late_enable = 1'b1;
+    $display("held_four: row-pointer lines %h to %h held 200 core cycles", {late_line, 6'd0}, {late_line + 34'd3, 6'd0});
+    cmd_queue.push_back(word);
+    while (sb.pending.size() == 0)
+      @(negedge core_clk);
+    accept_cycle = core_cycles;
+    while (sb.pending.size() != 0) begin
+      @(negedge core_clk);
+      if (core_cycles - accept_cycle > 5000) begin
+        fail($sformatf("held_four: command not finished after 5000 cycles, lines held %0d and returned %0d",
+                       late_held, late_returned));
+        finish_run();
+      end
+    end
+    if (late_held != 4 || late_returned != 4)
+      fail($sformatf("held_four: lines held %0d times and returned %0d times, expected 4", late_held, late_returned));
+    $display("held_four: %0d lines held and returned, command ended after %0d cycles", late_returned,
+             core_cycles - accept_cycle);
+  endtask
+
   task automatic wait_idle(input string label);
     int quiet;
     int waited;
@@ -489,6 +522,7 @@ module gather_engine_extra_tb;
     case (test_name)
       "late_line":         test_late_line(3, 2.0, 3, "late_line");
       "late_line_degree2": test_late_line(2, 1.78, 2, "late_line_degree2");
+      "held_four":         test_held_four();
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle(test_name);
@@ -505,6 +539,7 @@ module late_line_delay (
   input  logic         rst_n,
   input  logic         enable,
   input  logic [33:0]  line,
+  input  int           lines,          // consecutive lines held from line
   input  longint       delay_ps,
 
   input  logic         req_valid,
@@ -605,7 +640,7 @@ module late_line_delay (
       read_slot <= 0;
     end else begin
       // requests for the line
-      if (enable && req_valid === 1'b1 && req_ready === 1'b1 && req_addr[39:6] == line) begin
+      if (enable && req_valid === 1'b1 && req_ready === 1'b1 && req_addr[39:6] - line < 34'(lines)) begin
         target_tag[req_tag] <= 1'b1;
         requests <= requests + 1;
       end
