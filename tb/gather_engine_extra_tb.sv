@@ -80,6 +80,27 @@ module gather_engine_extra_tb;
   longint       late_sent_ps;
   longint       late_done_ps;
 
+  // HELD LINES
+  // Watch 0 is the late line. The others hold their lines until the run allows each response out.
+  localparam int Watches = 8;
+  logic         hold_on [Watches];
+  logic [33:0]  hold_line [Watches];
+  int           hold_lines [Watches];
+  longint       hold_delay_ps [Watches];
+  int           hold_allow [Watches];
+  int           hold_requests [Watches];
+  int           hold_held [Watches];
+  int           hold_returned [Watches];
+
+  initial
+    for (int w = 0; w < Watches; w++) begin
+      hold_on[w] = 1'b0;
+      hold_line[w] = '0;
+      hold_lines[w] = 1;
+      hold_delay_ps[w] = 0;
+      hold_allow[w] = 0;
+    end
+
   // RUN STATE
   string      test_name = "late_line";
   string      plant = "";
@@ -166,7 +187,7 @@ module gather_engine_extra_tb;
     .rsp_stall_cycles (mem_rsp_stalls)
   );
 
-  late_line_delay u_late (
+  late_line_delay #(.Watches(Watches)) u_late (
     .clk           (mem_clk),
     .rst_n         (mem_rst_n),
     .enable        (late_enable),
@@ -192,7 +213,15 @@ module gather_engine_extra_tb;
     .returned      (late_returned),
     .first_held_ps (late_held_ps),
     .first_sent_ps (late_sent_ps),
-    .last_done_ps  (late_done_ps)
+    .last_done_ps  (late_done_ps),
+    .watch_on       (hold_on),
+    .watch_line     (hold_line),
+    .watch_lines    (hold_lines),
+    .watch_delay_ps (hold_delay_ps),
+    .watch_allow    (hold_allow),
+    .watch_requests (hold_requests),
+    .watch_held     (hold_held),
+    .watch_returned (hold_returned)
   );
 
   // RUN END
@@ -533,14 +562,23 @@ module gather_engine_extra_tb;
 endmodule
 
 // LATE-LINE WRAPPER
-// Every response of one line address is held for a fixed time, and all other lines pass as they come.
-module late_line_delay (
+// Every response of a held line waits until its release, and all other lines pass as they come. Watch 0 holds a run
+// of lines for a fixed time. Each further watch holds one run of lines until the bench allows its next response out.
+module late_line_delay #(
+  parameter int Watches = 8
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         enable,
   input  logic [33:0]  line,
   input  int           lines,          // consecutive lines held from line
   input  longint       delay_ps,
+
+  input  logic         watch_on [Watches],
+  input  logic [33:0]  watch_line [Watches],
+  input  int           watch_lines [Watches],
+  input  longint       watch_delay_ps [Watches],
+  input  int           watch_allow [Watches],   // responses of the watch allowed out so far
 
   input  logic         req_valid,
   input  logic         req_ready,
@@ -559,17 +597,20 @@ module late_line_delay (
   output logic [5:0]   rsp_tag,
   output logic         rsp_last,
 
-  output int           requests,       // requests taken for the line
-  output int           held,           // responses of the line taken from the model
-  output int           returned,       // responses of the line taken by the engine
+  output int           requests,       // requests taken for watch 0
+  output int           held,           // responses of watch 0 taken from the model
+  output int           returned,       // responses of watch 0 taken by the engine
   output longint       first_held_ps,  // the model offered the first response's beat 0, and it was taken
   output longint       first_sent_ps,  // the engine took the first response's beat 0
-  output longint       last_done_ps    // the engine took the last response's beat 1
+  output longint       last_done_ps,   // the engine took the last response's beat 1
+  output int           watch_requests [Watches],
+  output int           watch_held [Watches],
+  output int           watch_returned [Watches]
 );
 
-  localparam int Slots = 4;
+  localparam int Slots = 8;
 
-  logic [63:0]  target_tag;
+  int           tag_watch [64];       // watch of the line in flight on each tag, or -1
   logic [255:0] capture_data;
   longint       capture_ps;
   longint       edge_ps;
@@ -577,45 +618,88 @@ module late_line_delay (
   logic         in_line;              // a passed line has given its beat 0 and not its beat 1
   logic         sending;
   logic         send_beat;
+  int           send_slot;
 
+  // Held lines are kept with a valid flag each, so a full store and an empty one differ, and a line of one watch
+  // can leave ahead of an older line of another.
+  logic         slot_valid [Slots];
   logic [255:0] slot_data [Slots][2];
   logic [5:0]   slot_tag [Slots];
+  int           slot_watch [Slots];
+  int           slot_number [Slots];  // order of the response within its watch
+  longint       slot_order [Slots];   // order of capture
   longint       slot_release [Slots];
-  int           write_slot;
-  int           read_slot;
+  int           used;
+  longint       captures;
 
   initial begin
-    target_tag = '0;
+    foreach (tag_watch[t])
+      tag_watch[t] = -1;
+    foreach (slot_valid[k])
+      slot_valid[k] = 1'b0;
+    foreach (watch_requests[w]) begin
+      watch_requests[w] = 0;
+      watch_held[w] = 0;
+      watch_returned[w] = 0;
+    end
     in_line = 1'b0;
     sending = 1'b0;
     send_beat = 1'b0;
-    write_slot = 0;
-    read_slot = 0;
+    send_slot = 0;
+    used = 0;
+    captures = 0;
     edge_ps = 0;
     period_ps = 0;
-    requests = 0;
-    held = 0;
-    returned = 0;
     first_held_ps = -1;
     first_sent_ps = -1;
     last_done_ps = -1;
   end
 
+  assign requests = watch_requests[0];
+  assign held = watch_held[0];
+  assign returned = watch_returned[0];
+
+  function automatic int watch_of(logic [33:0] address);
+    if (enable && address - line < 34'(lines))
+      return 0;
+    for (int w = 1; w < Watches; w++)
+      if (watch_on[w] && address - watch_line[w] < 34'(watch_lines[w]))
+        return w;
+    return -1;
+  endfunction
+
+  function automatic bit held_tag(logic [5:0] tag);
+    return tag_watch[tag] >= 0;
+  endfunction
+
+  // The oldest held line that may leave by the next edge, or -1.
+  function automatic int next_slot(longint by_ps, int skip);
+    int chosen;
+    chosen = -1;
+    for (int k = 0; k < Slots; k++)
+      if (slot_valid[k] && k != skip && by_ps >= slot_release[k] &&
+          (slot_watch[k] == 0 || slot_number[k] < watch_allow[slot_watch[k]]) &&
+          (chosen < 0 || slot_order[k] < slot_order[chosen]))
+        chosen = k;
+    return chosen;
+  endfunction
+
   // PORT MUX
   // A held beat never depends on the model, and the model sees the engine's ready unless a held line is on offer.
+  // A held line's beat 0 waits in the model while the store is full.
   always_comb begin
     if (sending) begin
       rsp_valid = 1'b1;
-      rsp_data = slot_data[read_slot][send_beat];
-      rsp_tag = slot_tag[read_slot];
+      rsp_data = slot_data[send_slot][send_beat];
+      rsp_tag = slot_tag[send_slot];
       rsp_last = send_beat;
       model_ready = 1'b0;
     end else begin
-      rsp_valid = model_valid && !(enable && target_tag[model_tag]);
+      rsp_valid = model_valid && !held_tag(model_tag);
       rsp_data = model_data;
       rsp_tag = model_tag;
       rsp_last = model_last;
-      model_ready = rsp_ready;
+      model_ready = held_tag(model_tag) ? (used < Slots || model_last === 1'b1) : rsp_ready;
     end
   end
 
@@ -625,43 +709,59 @@ module late_line_delay (
     longint now_ps;
     bit     passed;
     bit     next_in_line;
+    int     free;
+    int     watch;
+    int     following;
     now_ps = longint'($realtime * 1000.0);
     period_ps = now_ps - edge_ps;
     edge_ps = now_ps;
-    passed = !sending && model_valid === 1'b1 && model_ready === 1'b1 && !(enable && target_tag[model_tag]);
+    passed = !sending && model_valid === 1'b1 && model_ready === 1'b1 && !held_tag(model_tag);
     next_in_line = passed ? !model_last : in_line;
 
     if (!rst_n) begin
-      target_tag <= '0;
+      foreach (tag_watch[t])
+        tag_watch[t] <= -1;
+      foreach (slot_valid[k])
+        slot_valid[k] <= 1'b0;
       in_line <= 1'b0;
       sending <= 1'b0;
       send_beat <= 1'b0;
-      write_slot <= 0;
-      read_slot <= 0;
+      used <= 0;
     end else begin
-      // requests for the line
-      if (enable && req_valid === 1'b1 && req_ready === 1'b1 && req_addr[39:6] - line < 34'(lines)) begin
-        target_tag[req_tag] <= 1'b1;
-        requests <= requests + 1;
+      // requests for the held lines
+      if (req_valid === 1'b1 && req_ready === 1'b1) begin
+        watch = watch_of(req_addr[39:6]);
+        if (watch >= 0) begin
+          tag_watch[req_tag] <= watch;
+          watch_requests[watch] <= watch_requests[watch] + 1;
+        end
       end
 
       // beats from the model
-      if (!sending && model_valid === 1'b1 && model_ready === 1'b1) begin
-        if (enable && target_tag[model_tag]) begin
-          if (!model_last) begin
-            capture_data <= model_data;
-            capture_ps <= now_ps;
-            if (first_held_ps < 0)
-              first_held_ps <= now_ps;
-          end else begin
-                  slot_data[write_slot][0] <= capture_data;
-            slot_data[write_slot][1] <= model_data;
-            slot_tag[write_slot] <= model_tag;
-            slot_release[write_slot] <= capture_ps + delay_ps;
-            write_slot <= (write_slot + 1) % Slots;
-            target_tag[model_tag] <= 1'b0;
-            held <= held + 1;
-          end
+      if (!sending && model_valid === 1'b1 && model_ready === 1'b1 && held_tag(model_tag)) begin
+        watch = tag_watch[model_tag];
+        if (!model_last) begin
+          capture_data <= model_data;
+          capture_ps <= now_ps;
+          if (watch == 0 && first_held_ps < 0)
+            first_held_ps <= now_ps;
+        end else begin
+          free = -1;
+          for (int k = Slots - 1; k >= 0; k--)
+            if (!slot_valid[k])
+              free = k;
+          slot_valid[free] <= 1'b1;
+          slot_data[free][0] <= capture_data;
+          slot_data[free][1] <= model_data;
+          slot_tag[free] <= model_tag;
+          slot_watch[free] <= watch;
+          slot_number[free] <= watch_held[watch];
+          slot_order[free] <= captures;
+          slot_release[free] <= capture_ps + ((watch == 0) ? delay_ps : watch_delay_ps[watch]);
+          captures <= captures + 1;
+          used <= used + 1;
+          tag_watch[model_tag] <= -1;
+          watch_held[watch] <= watch_held[watch] + 1;
         end
       end
       in_line <= next_in_line;
@@ -670,21 +770,32 @@ module late_line_delay (
       if (sending && rsp_ready === 1'b1) begin
         if (!send_beat) begin
           send_beat <= 1'b1;
-          if (first_sent_ps < 0)
+          if (slot_watch[send_slot] == 0 && first_sent_ps < 0)
             first_sent_ps <= now_ps;
         end else begin
-          sending <= 1'b0;
+          // the next held line follows with no gap when it may leave
+          following = next_slot(now_ps + period_ps, send_slot);
+          sending <= following >= 0;
+          send_slot <= (following >= 0) ? following : send_slot;
           send_beat <= 1'b0;
-          read_slot <= (read_slot + 1) % Slots;
-          returned <= returned + 1;
-          last_done_ps <= now_ps;
+          slot_valid[send_slot] <= 1'b0;
+          used <= used - 1;
+          watch = slot_watch[send_slot];
+          watch_returned[watch] <= watch_returned[watch] + 1;
+          if (watch == 0)
+            last_done_ps <= now_ps;
         end
       end
 
       // A held line goes out only between two lines of the model, so no line is split. It is offered one edge
       // early, because the engine takes it at the next edge.
-      if (!sending && read_slot != write_slot && now_ps + period_ps >= slot_release[read_slot] && !next_in_line)
-        sending <= 1'b1;
+      if (!sending && !next_in_line) begin
+        following = next_slot(now_ps + period_ps, -1);
+        if (following >= 0) begin
+          sending <= 1'b1;
+          send_slot <= following;
+        end
+      end
     end
   end
 
