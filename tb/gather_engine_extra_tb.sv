@@ -424,7 +424,7 @@ module gather_engine_extra_tb;
     longint     accept_cycle;
 
     build_command(3, 256, 3, word, rpbase);
-    late_line = rpbase[36:3] + 34'd4;
+    late_line = rpbase[36:3] + ((plant == "unreached") ? 34'd4096 : 34'd4);
     late_lines = 4;
     late_delay_ps = longint'(200.0 * period_ns * 1000.0);
     late_enable = 1'b1;
@@ -445,6 +445,377 @@ module gather_engine_extra_tb;
       fail($sformatf("held_four: lines held %0d times and returned %0d times, expected 4", late_held, late_returned));
     $display("held_four: %0d lines held and returned, command ended after %0d cycles", late_returned,
              core_cycles - accept_cycle);
+  endtask
+
+  // COMMON STEPS
+  task automatic wait_commands(input string label, input int limit);
+    longint start;
+    start = core_cycles;
+    while (sb.pending.size() != 0 || cmd_queue.size() != 0 || cmd_valid) begin
+      @(negedge core_clk);
+      if (core_cycles - start > limit) begin
+        fail($sformatf("%s: %0d commands not finished after %0d cycles", label, sb.pending.size() + cmd_queue.size(),
+                       limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic bit [33:0] row_line(bit [36:0] rpbase, int vertex);
+    bit [36:0] address;
+    address = rpbase + 37'(vertex);
+    return address[36:3];
+  endfunction
+
+  // Row pointers of vertices 0 to count, with degrees 1 to 5 in a fixed pattern, so a pair joined from the wrong
+  // words gives a list of another start or length.
+  task automatic build_rows(input int count, output bit [36:0] rpbase, output bit [36:0] cbase);
+    longint total;
+    rpbase = allocate(count + 1, 0);
+    total = 0;
+    for (int v = 0; v <= count; v++) begin
+      write_word(rpbase + 37'(v), 64'(total));
+      total += 1 + (v * 7) % 5;
+    end
+    cbase = allocate(total + 8, 3);
+  endtask
+
+  function automatic bit [127:0] frontier_command(bit [63:0] ids[$], int offset, bit [36:0] rpbase,
+                                                  bit [36:0] cbase, output bit [36:0] fbase);
+    fbase = allocate(ids.size(), offset);
+    foreach (ids[i])
+      write_word(fbase + 37'(i), ids[i]);
+    return make_command(fbase, rpbase, cbase, ids.size());
+  endfunction
+
+  // RESPONSE MONITOR
+  // Row-pointer lines taken by the engine beyond the pair buffer's reach of the late line's first slot while the
+  // late line is held.
+  bit [33:0] tag_line [64];
+  bit        burst_on = 1'b0;
+  bit [33:0] burst_low;
+  bit [33:0] burst_high;
+  int        burst_lines;
+
+  // Lines taken by the engine right after one another (beat 0 at the edge after the other's beat 1), and watched
+  // lines taken at least FarEdges mem_clk cycles after another.
+  localparam int FarEdges = 100;
+  longint    mem_edges = 0;
+  bit [33:0] done_line;
+  longint    done_edge = -2;
+  longint    taken_edge [bit [33:0]];
+  int        adjacent [bit [67:0]];
+  int        apart [bit [67:0]];
+
+  function automatic bit watched(bit [33:0] address);
+    for (int w = 1; w < Watches; w++)
+      if (hold_on[w] && address == hold_line[w])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  always @(posedge mem_clk) begin
+    mem_edges++;
+    if (mem_rsp_valid === 1'b1 && mem_rsp_ready === 1'b1) begin
+      if (mem_rsp_last === 1'b1) begin
+        done_line = tag_line[mem_rsp_tag];
+        done_edge = mem_edges;
+      end else begin
+        if (mem_edges == done_edge + 1)
+          adjacent[{done_line, tag_line[mem_rsp_tag]}]++;
+        if (watched(tag_line[mem_rsp_tag])) begin
+          foreach (taken_edge[other])
+            if (mem_edges - taken_edge[other] >= FarEdges)
+              apart[{other, tag_line[mem_rsp_tag]}]++;
+          taken_edge[tag_line[mem_rsp_tag]] = mem_edges;
+        end
+      end
+    end
+  end
+
+  function automatic int count_of(int counts[bit [67:0]], bit [33:0] first, bit [33:0] second);
+    return counts.exists({first, second}) ? counts[{first, second}] : 0;
+  endfunction
+
+  always @(posedge mem_clk) begin
+    if (mem_req_valid === 1'b1 && mem_req_ready === 1'b1)
+      tag_line[mem_req_tag] <= mem_req_addr[39:6];
+    if (burst_on && mem_rsp_valid === 1'b1 && mem_rsp_ready === 1'b1 && mem_rsp_last === 1'b1 &&
+        late_held > late_returned && tag_line[mem_rsp_tag] >= burst_low && tag_line[mem_rsp_tag] <= burst_high)
+      burst_lines <= burst_lines + 1;
+  end
+
+  // TABLE BURST
+  // One row-pointer line is held far longer than the pair buffer reaches, so level 1 runs on to the end of its slots
+  // and the pairs of the later lines arrive two a cycle beyond the reach.
+  localparam int BurstVertices = 1024;
+  localparam int BurstFirst    = 64;     // first vertex of the held line
+  localparam int PairReach     = 44;
+  localparam int BurstMinLines = 8;
+
+  task automatic test_table_burst();
+    bit [127:0] word;
+    bit [36:0]  rpbase;
+    int         hold_cycles;
+
+    foreach (build_degrees[phase]) begin
+      build_command(build_degrees[phase], BurstVertices, 3, word, rpbase);
+      hold_cycles = (plant == "short_hold") ? 20 : 400;
+      late_line = row_line(rpbase, BurstFirst);
+      late_lines = 1;
+      late_delay_ps = longint'(real'(hold_cycles) * period_ns * 1000.0);
+      late_enable = 1'b1;
+      burst_low = row_line(rpbase, BurstFirst + 8 + PairReach + 4);
+      burst_high = row_line(rpbase, BurstVertices);
+      burst_lines = 0;
+      burst_on = 1'b1;
+      $display("table_burst: degree %0d, %0d vertices, row-pointer line of vertices %0d to %0d held %0d cycles",
+               build_degrees[phase], BurstVertices, BurstFirst, BurstFirst + 7, hold_cycles);
+      cmd_queue.push_back(word);
+      wait_commands("table_burst", 8000);
+      burst_on = 1'b0;
+      $display("table_burst: degree %0d, line held %0d times and returned %0d times, %0d row-pointer lines from vertex %0d on taken while it was held",
+               build_degrees[phase], late_held, late_returned, burst_lines, BurstFirst + 8 + PairReach + 4);
+      if (late_held != phase + 1 || late_returned != late_held)
+        fail($sformatf("table_burst: degree %0d, the held line was held %0d times and returned %0d times",
+                       build_degrees[phase], late_held, late_returned));
+      if (burst_lines < BurstMinLines)
+        fail($sformatf("table_burst: degree %0d, only %0d row-pointer lines beyond the pair buffer's reach were taken while the line was held, fewer than %0d",
+                       build_degrees[phase], burst_lines, BurstMinLines));
+      wait_idle("table_burst");
+      late_enable = 1'b0;
+    end
+  endtask
+
+  int build_degrees[2] = '{3, 2};
+
+  // READ AHEAD
+  // Vertices 8a+3 to 8a+7 and 8a+15, with a = 2. Line a+1 is returned and looked up before the frontier line that
+  // holds 8a+15 is let through, so 8a+15's head fetches line a+1 a second time. Line a+2 (tail of 8a+15) comes
+  // next, then line a, and the second fetch of line a+1 right behind line a's beat 1.
+  localparam int WatchRowA     = 1;
+  localparam int WatchRowNext  = 2;
+  localparam int WatchRowAfter = 3;
+  localparam int WatchFrontier = 4;
+
+  bit event_flag;
+
+  task automatic test_read_ahead();
+    bit [127:0] word;
+    bit [36:0]  rpbase;
+    bit [36:0]  cbase;
+    bit [36:0]  fbase;
+    bit [63:0]  ids[$];
+    int         a;
+
+    a = 2;
+    build_rows(8 * a + 24, rpbase, cbase);
+    ids = '{64'(8 * a + 3), 64'(8 * a + 4), 64'(8 * a + 5), 64'(8 * a + 6), 64'(8 * a + 7), 64'(8 * a + 15)};
+    word = frontier_command(ids, 3, rpbase, cbase, fbase);
+
+    hold_line[WatchRowA] = row_line(rpbase, 8 * a);
+    hold_allow[WatchRowA] = 0;
+    hold_line[WatchRowNext] = row_line(rpbase, 8 * a + 8);
+    hold_allow[WatchRowNext] = 1;
+    hold_line[WatchRowAfter] = row_line(rpbase, 8 * a + 16);
+    hold_allow[WatchRowAfter] = 1 << 30;
+    hold_line[WatchFrontier] = fbase[36:3] + 34'd1;
+    hold_allow[WatchFrontier] = (plant == "early_frontier") ? 1 : 0;
+    foreach (hold_on[w])
+      hold_on[w] = w >= WatchRowA && w <= WatchFrontier;
+    $display("read_ahead: vertices %0d to %0d and %0d, row-pointer lines %h, %h, %h", 8 * a + 3, 8 * a + 7,
+             8 * a + 15, {hold_line[WatchRowA], 6'd0}, {hold_line[WatchRowNext], 6'd0},
+             {hold_line[WatchRowAfter], 6'd0});
+    cmd_queue.push_back(word);
+
+    // line a+1 back and looked up, then the frontier line of 8a+15
+    event_flag = 1'b0;
+    for (int waited = 0; waited < 1000 && !event_flag; waited++) begin
+      @(negedge core_clk);
+      event_flag = hold_returned[WatchRowNext] >= 1;
+    end
+    if (!event_flag)
+      fail("read_ahead: line a+1 not returned within 1000 cycles");
+    repeat (30)
+      @(negedge core_clk);
+    hold_allow[WatchFrontier] = 1;
+
+    // line a+2 back, line a and the second fetch of line a+1 held
+    event_flag = 1'b0;
+    for (int waited = 0; waited < 1000 && !event_flag; waited++) begin
+      @(negedge core_clk);
+      event_flag = hold_returned[WatchRowAfter] >= 1 && hold_held[WatchRowA] >= 1 && hold_held[WatchRowNext] >= 2;
+    end
+    if (!event_flag)
+      fail($sformatf("read_ahead: after 1000 cycles line a+2 returned %0d times, line a held %0d times, line a+1 held %0d times",
+                     hold_returned[WatchRowAfter], hold_held[WatchRowA], hold_held[WatchRowNext]));
+    repeat (10)
+      @(negedge core_clk);
+
+    // line a, then the second fetch of line a+1 back to back
+    hold_allow[WatchRowA] = 1 << 30;
+    repeat ((plant == "spaced") ? 20 : 1)
+      @(negedge core_clk);
+    hold_allow[WatchRowNext] = 1 << 30;
+    wait_commands("read_ahead", 3000);
+    $display("read_ahead: line a requested %0d times, line a+1 %0d times, line a+2 %0d times",
+             hold_requests[WatchRowA], hold_requests[WatchRowNext], hold_requests[WatchRowAfter]);
+    if (hold_requests[WatchRowNext] != 2)
+      fail($sformatf("read_ahead: line a+1 was fetched %0d times, expected twice", hold_requests[WatchRowNext]));
+    if (count_of(adjacent, hold_line[WatchRowA], hold_line[WatchRowNext]) == 0)
+      fail("read_ahead: the second fetch of line a+1 did not follow line a's beat 1 at the next edge");
+  endtask
+
+  // STALE WAITER
+  // IDs 0 to 7 lie in words 0 to 7 of row-pointer line X. Command A (5, 0, 1, 2 and 255 IDs out of range) leaves
+  // the waiter of slots 1 to 3 (words 0 to 3) as level 1's last written, and is served and freed. Command B (5, 3)
+  // takes slots 259 and 260, so slot 260's request (words 3 and 4) continues that freed waiter, and slot 259
+  // fetches X again.
+  localparam int WatchX = 1;
+
+  task automatic test_stale_waiter();
+    bit [127:0] word;
+    bit [36:0]  rpbase;
+    bit [36:0]  cbase;
+    bit [36:0]  fbase;
+    bit [63:0]  ids[$];
+
+    build_rows(16, rpbase, cbase);
+    hold_line[WatchX] = row_line(rpbase, 0);
+    hold_allow[WatchX] = (plant == "stuck") ? 0 : 1 << 30;
+    hold_delay_ps[WatchX] = (plant == "late_x") ? longint'(300.0 * period_ns * 1000.0) : 0;
+    hold_on[WatchX] = 1'b1;
+
+    ids = '{64'd5, 64'd0, 64'd1, 64'd2};
+    for (int k = 0; k < ((plant == "late_x") ? 8 : 255); k++)
+      ids.push_back(64'h8000_0000_0000_0000 | 64'(k));
+    word = frontier_command(ids, 0, rpbase, cbase, fbase);
+    cmd_queue.push_back(word);
+    $display("stale_waiter: command A with 4 IDs in line %h and %0d out of range, command B with IDs 5 and 3 on slots %0d and %0d",
+             {hold_line[WatchX], 6'd0}, ids.size() - 4, ids.size(), ids.size() + 1);
+    ids = '{64'd5, 64'd3};
+    word = frontier_command(ids, 0, rpbase, cbase, fbase);
+    cmd_queue.push_back(word);
+
+    // the second fetch of X only after the first was returned
+    event_flag = 1'b0;
+    for (int waited = 0; waited < 2000 && hold_requests[WatchX] < 2; waited++) begin
+      @(negedge core_clk);
+      event_flag = hold_requests[WatchX] >= 2 && hold_returned[WatchX] >= 1;
+    end
+    wait_commands("stale_waiter", 3000);
+    $display("stale_waiter: line X requested %0d times and returned %0d times", hold_requests[WatchX],
+             hold_returned[WatchX]);
+    if (hold_requests[WatchX] != 2 || !event_flag)
+      fail($sformatf("stale_waiter: line X was fetched %0d times, %0s; command B must fetch it again after command A's fetch was returned",
+                     hold_requests[WatchX], event_flag ? "the second time after the first return" :
+                     "never a second time after the first return"));
+  endtask
+
+  // STRADDLED PAIRS
+  // Vertices 8a+6, 8a+7, 8a+8, then 8b+7 alone and 8c+7 last, in two commands of the same IDs. Each round returns
+  // the two lines of every straddled pair in a given order, back to back or far apart.
+  localparam int StraddleGap = 150;
+
+  int  pair_first [3];
+  int  pair_second [3];
+  int  pairs_both [3];
+  bit  releasing = 1'b0;
+
+  function automatic bit waiting(int w);
+    return hold_held[w] > hold_allow[w];
+  endfunction
+
+  task automatic release_pair(input int pair, input int gap);
+    int first;
+    int second;
+    int waited;
+    first = pair_first[pair];
+    second = pair_second[pair];
+    while (releasing) begin
+      @(negedge core_clk);
+      if (!waiting(first) && !waiting(second))
+        continue;
+      waited = 0;
+      while (!(waiting(first) && waiting(second)) && waited < 300) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (waiting(first) && waiting(second))
+        pairs_both[pair]++;
+      if (waiting(first))
+        hold_allow[first]++;
+      repeat (gap)
+        @(negedge core_clk);
+      if (waiting(second))
+        hold_allow[second]++;
+    end
+  endtask
+
+  task automatic test_straddle();
+    bit [127:0] word;
+    bit [36:0]  rpbase;
+    bit [36:0]  cbase;
+    bit [36:0]  fbase;
+    bit [63:0]  ids[$];
+    int         a;
+    int         b;
+    int         c;
+    int         heads [3];
+    bit         tail_first;
+    int         gap;
+
+    a = 1;
+    b = 4;
+    c = 7;
+    build_rows(8 * c + 16, rpbase, cbase);
+    ids = '{64'(8 * a + 6), 64'(8 * a + 7), 64'(8 * a + 8), 64'(8 * b + 7), 64'(8 * c + 7)};
+    heads = '{a, b, c};
+    for (int p = 0; p < 3; p++) begin
+      hold_line[1 + 2 * p] = row_line(rpbase, 8 * heads[p]) + ((plant == "unstraddled") ? 34'd40 : 34'd0);
+      hold_line[2 + 2 * p] = row_line(rpbase, 8 * heads[p] + 8) + ((plant == "unstraddled") ? 34'd40 : 34'd0);
+      hold_on[1 + 2 * p] = 1'b1;
+      hold_on[2 + 2 * p] = 1'b1;
+    end
+
+    for (int round = 0; round < 4; round++) begin
+      int earlier [3];
+      tail_first = round[0];
+      if (round[1])
+        gap = (plant == "close") ? 1 : StraddleGap;
+      else
+        gap = (plant == "spaced") ? 20 : 1;
+      for (int p = 0; p < 3; p++) begin
+        pair_first[p] = tail_first ? 2 + 2 * p : 1 + 2 * p;
+        pair_second[p] = tail_first ? 1 + 2 * p : 2 + 2 * p;
+        pairs_both[p] = 0;
+        earlier[p] = count_of(round[1] ? apart : adjacent, hold_line[pair_first[p]], hold_line[pair_second[p]]);
+      end
+      $display("straddle: round %0d, %0s line first, %0s", round, tail_first ? "tail" : "head",
+               round[1] ? $sformatf("%0d cycles apart", StraddleGap) : "back to back");
+      releasing = 1'b1;
+      fork
+        release_pair(0, gap);
+        release_pair(1, gap);
+        release_pair(2, gap);
+      join_none
+      for (int k = 0; k < 2; k++) begin
+        word = frontier_command(ids, round + k, rpbase, cbase, fbase);
+        cmd_queue.push_back(word);
+      end
+      wait_commands("straddle", 4000);
+      releasing = 1'b0;
+      wait_idle("straddle");
+      for (int p = 0; p < 3; p++) begin
+        if (pairs_both[p] == 0)
+          fail($sformatf("straddle: round %0d, the two lines of vertex %0d were never held together", round,
+                         8 * heads[p] + 7));
+        else if (count_of(round[1] ? apart : adjacent, hold_line[pair_first[p]], hold_line[pair_second[p]]) ==
+                 earlier[p])
+          fail($sformatf("straddle: round %0d, the two lines of vertex %0d were not returned %0s", round,
+                         8 * heads[p] + 7, round[1] ? "far apart in the given order" : "back to back"));
+      end
+    end
   endtask
 
   task automatic wait_idle(input string label);
@@ -552,10 +923,14 @@ module gather_engine_extra_tb;
       "late_line":         test_late_line(3, 2.0, 3, "late_line");
       "late_line_degree2": test_late_line(2, 1.78, 2, "late_line_degree2");
       "held_four":         test_held_four();
+      "table_burst":       test_table_burst();
+      "read_ahead":        test_read_ahead();
+      "stale_waiter":      test_stale_waiter();
+      "straddle":          test_straddle();
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle(test_name);
-    reg_expect(RegError, 32'h0);
+    reg_expect(RegError, 32'(sb.err_certain));
     finish_run();
   end
 
@@ -629,8 +1004,10 @@ module late_line_delay #(
   int           slot_number [Slots];  // order of the response within its watch
   longint       slot_order [Slots];   // order of capture
   longint       slot_release [Slots];
+  longint       slot_ready [Slots];   // order in which held lines became free to leave, or -1
   int           used;
   longint       captures;
+  longint       readies;
 
   initial begin
     foreach (tag_watch[t])
@@ -648,6 +1025,7 @@ module late_line_delay #(
     send_slot = 0;
     used = 0;
     captures = 0;
+    readies = 0;
     edge_ps = 0;
     period_ps = 0;
     first_held_ps = -1;
@@ -672,14 +1050,20 @@ module late_line_delay #(
     return tag_watch[tag] >= 0;
   endfunction
 
-  // The oldest held line that may leave by the next edge, or -1.
-  function automatic int next_slot(longint by_ps, int skip);
+  function automatic bit may_leave(int k, longint by_ps);
+    return slot_valid[k] && by_ps >= slot_release[k] &&
+           (slot_watch[k] == 0 || slot_number[k] < watch_allow[slot_watch[k]]);
+  endfunction
+
+  // Of the held lines that may leave by the next edge, the one freed first, or -1. Lines freed at one edge leave in
+  // the order they were taken from the model.
+  function automatic int next_slot(int skip);
     int chosen;
     chosen = -1;
     for (int k = 0; k < Slots; k++)
-      if (slot_valid[k] && k != skip && by_ps >= slot_release[k] &&
-          (slot_watch[k] == 0 || slot_number[k] < watch_allow[slot_watch[k]]) &&
-          (chosen < 0 || slot_order[k] < slot_order[chosen]))
+      if (slot_valid[k] && k != skip && slot_ready[k] >= 0 &&
+          (chosen < 0 || slot_ready[k] < slot_ready[chosen] ||
+           (slot_ready[k] == slot_ready[chosen] && slot_order[k] < slot_order[chosen])))
         chosen = k;
     return chosen;
   endfunction
@@ -728,6 +1112,12 @@ module late_line_delay #(
       send_beat <= 1'b0;
       used <= 0;
     end else begin
+      // lines free to leave by the next edge, in the order they became free
+      for (int k = 0; k < Slots; k++)
+        if (slot_ready[k] < 0 && may_leave(k, now_ps + period_ps))
+          slot_ready[k] = readies;
+      readies++;
+
       // requests for the held lines
       if (req_valid === 1'b1 && req_ready === 1'b1) begin
         watch = watch_of(req_addr[39:6]);
@@ -758,6 +1148,7 @@ module late_line_delay #(
           slot_number[free] <= watch_held[watch];
           slot_order[free] <= captures;
           slot_release[free] <= capture_ps + ((watch == 0) ? delay_ps : watch_delay_ps[watch]);
+          slot_ready[free] <= -1;
           captures <= captures + 1;
           used <= used + 1;
           tag_watch[model_tag] <= -1;
@@ -774,7 +1165,7 @@ module late_line_delay #(
             first_sent_ps <= now_ps;
         end else begin
           // the next held line follows with no gap when it may leave
-          following = next_slot(now_ps + period_ps, send_slot);
+          following = next_slot(send_slot);
           sending <= following >= 0;
           send_slot <= (following >= 0) ? following : send_slot;
           send_beat <= 1'b0;
@@ -790,7 +1181,7 @@ module late_line_delay #(
       // A held line goes out only between two lines of the model, so no line is split. It is offered one edge
       // early, because the engine takes it at the next edge.
       if (!sending && !next_in_line) begin
-        following = next_slot(now_ps + period_ps, -1);
+        following = next_slot(-1);
         if (following >= 0) begin
           sending <= 1'b1;
           send_slot <= following;
