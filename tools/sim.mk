@@ -98,7 +98,8 @@ bench-account: $(ACCOUNT_DIR)/sim
 EXTRA_TOP   := gather_engine_extra_tb
 EXTRA_FILES := $(BENCH_RTL) $(BENCH_MACROS) tb/ref_model.sv tb/mem_model.sv tb/gather_engine_extra_tb.sv
 EXTRA_DIR   := $(BENCH_DIR)/extra
-EXTRA_RUNS  := +test=late_line;+test=late_line_degree2
+EXTRA_RUNS  := +test=late_line;+test=late_line_degree2;+test=held_four;+test=table_burst;+test=read_ahead;\
++test=stale_waiter;+test=straddle
 
 $(EXTRA_DIR)/verilator/sim: $(EXTRA_FILES) tools/sim.mk
 	@mkdir -p $(EXTRA_DIR)/verilator
@@ -118,22 +119,36 @@ bench-extra-poppy:
 	$(call bench_loop,poppy sim --timescale 1ns/1ps --threads 1 --top $(EXTRA_TOP) $(EXTRA_FILES),$(EXTRA_DIR)/poppy/runs); \
 	  status=$$?; grep -h '^FIGURE' $(EXTRA_DIR)/poppy/runs/*.log; exit $$status
 
-# Each planted input must fail its run with the message of the check it feeds: a changed expected element, and a
-# late line that the command never fetches.
+# Each planted input must fail its run with the message of the check it feeds. An entry is run:plant:message, and a
+# dot in the message stands for any character.
+EXTRA_PLANTS := \
+  late_line:element:slot.[01].got.keep.1.eov.[01].data \
+  late_line:unreached:the.late.line.was.held.0.times \
+  held_four:unreached:lines.held.0.times.and.returned.0.times \
+  table_burst:element:slot.[01].got.keep.1.eov.[01].data \
+  table_burst:short_hold:lines.beyond.the.pair.buffer.s.reach.were.taken \
+  read_ahead:element:slot.[01].got.keep.1.eov.[01].data \
+  read_ahead:early_frontier:line.a.1.was.fetched.1.times \
+  read_ahead:spaced:did.not.follow.line.a.s.beat.1 \
+  stale_waiter:element:slot.[01].got.keep.1.eov.[01].data \
+  stale_waiter:late_x:line.X.was.fetched.1.times \
+  stale_waiter:stuck:commands.not.finished.after \
+  straddle:element:slot.[01].got.keep.1.eov.[01].data \
+  straddle:unstraddled:were.never.held.together \
+  straddle:spaced:were.not.returned.back.to.back \
+  straddle:close:were.not.returned.far.apart
+
 bench-extra-plants: $(EXTRA_DIR)/verilator/sim
 	@mkdir -p $(EXTRA_DIR)/plants; failed=0; \
-	for plant in element unreached; do \
-	  case $$plant in \
-	    element)   says='slot [01] got keep 1 eov [01] data' ;; \
-	    unreached) says='the late line was held 0 times' ;; \
-	  esac; \
-	  log=$(EXTRA_DIR)/plants/$$plant.log; \
-	  $(EXTRA_DIR)/verilator/sim +test=late_line +plant=$$plant $(BENCH_PERIOD) > $$log 2>&1; \
+	for entry in $(EXTRA_PLANTS); do \
+	  run=$${entry%%:*}; rest=$${entry#*:}; plant=$${rest%%:*}; says=$${rest#*:}; \
+	  log=$(EXTRA_DIR)/plants/$$run.$$plant.log; \
+	  $(EXTRA_DIR)/verilator/sim +test=$$run +plant=$$plant $(BENCH_PERIOD) > $$log 2>&1; \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  if grep -q "$$says" $$log && [ "$$last" != "BENCH PASS" ]; then \
-	    printf 'caught  %-10s %s\n' $$plant "$$(grep -m 1 "$$says" $$log)"; \
+	    printf 'caught  %-12s %-14s %s\n' $$run $$plant "$$(grep -m 1 "$$says" $$log)"; \
 	  else \
-	    failed=$$((failed + 1)); printf 'MISSED  %-10s %s\n' $$plant $$log; \
+	    failed=$$((failed + 1)); printf 'MISSED  %-12s %-14s %s\n' $$run $$plant $$log; \
 	  fi; \
 	done; test $$failed -eq 0
 
