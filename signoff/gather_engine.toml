@@ -56,7 +56,8 @@ files = ["tb/macros/fakeram_256x64.v", "tb/macros/fakeram7_128x64.v", "tb/macros
          "tb/macros/fakeregfile_64x64.v", "tb/macros/fakeregfile_32x46.v", "tb/ref_model.sv", "tb/mem_model.sv",
          "tb/gather_engine_extra_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=late_line", "+test=late_line_degree2"]
+plusargs = ["+test=late_line", "+test=late_line_degree2", "+test=held_four", "+test=table_burst", "+test=read_ahead",
+            "+test=stale_waiter", "+test=straddle"]
 
 [[macro]]
 name = "fakeram_256x64"
