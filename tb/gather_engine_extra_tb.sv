@@ -3,6 +3,7 @@ module gather_engine_extra_tb;
 
   localparam bit [5:0] RegId    = 6'h00;
   localparam bit [5:0] RegError = 6'h03;
+  localparam bit [5:0] RegCommands = 6'h08;
   localparam bit [31:0] IdValue = 32'h4745_0100;
 
   // Rates are measured in two windows of core cycles. The one before closes where the late line is taken from the
@@ -818,6 +819,28 @@ module gather_engine_extra_tb;
     end
   endtask
 
+  // COUNTERS
+  // Read on the idle engine at the end of the run. No reset or clear comes between, so they count the whole run.
+  task automatic check_counters();
+    bit [31:0] value [7];
+    int        requests;
+    for (int i = 0; i < 7; i++)
+      reg_read(RegCommands + 6'(i), value[i]);
+    requests = sb.row_requests + sb.column_requests + ((plant == "count") ? 1 : 0);
+    $display("counters: commands %0d vertices %0d elements %0d lines %0d/%0d/%0d merges %0d", value[0], value[1],
+             value[2], value[3], value[4], value[5], value[6]);
+    if (value[0] != sb.commands || value[1] != sb.vertices || value[2] != sb.elements || value[3] != sb.frontier_lines)
+      fail($sformatf("counters commands %0d vertices %0d elements %0d frontier lines %0d, expected %0d %0d %0d %0d",
+                     value[0], value[1], value[2], value[3], sb.commands, sb.vertices, sb.elements,
+                     sb.frontier_lines));
+    if (value[4] + value[5] + value[6] != requests)
+      fail($sformatf("row lines %0d + column lines %0d + merges %0d, expected %0d requests", value[4], value[5],
+                     value[6], requests));
+    if (value[3] + value[4] + value[5] != mem_accepted)
+      fail($sformatf("line counters sum to %0d, %0d lines were requested", value[3] + value[4] + value[5],
+                     mem_accepted));
+  endtask
+
   task automatic wait_idle(input string label);
     int quiet;
     int waited;
@@ -931,6 +954,7 @@ module gather_engine_extra_tb;
     endcase
     wait_idle(test_name);
     reg_expect(RegError, 32'(sb.err_certain));
+    check_counters();
     finish_run();
   end
 
