@@ -136,7 +136,8 @@ EXTRA_PLANTS := \
   straddle:element:slot.[01].got.keep.1.eov.[01].data \
   straddle:unstraddled:were.never.held.together \
   straddle:spaced:were.not.returned.back.to.back \
-  straddle:close:were.not.returned.far.apart
+  straddle:close:were.not.returned.far.apart \
+  straddle:count:merges.[0-9]*,.expected.[0-9]*.requests
 
 bench-extra-plants: $(EXTRA_DIR)/verilator/sim
 	@mkdir -p $(EXTRA_DIR)/plants; failed=0; \
