@@ -548,11 +548,14 @@ module gather_engine_extra_tb;
 
   // TABLE BURST
   // One row-pointer line is held far longer than the pair buffer reaches, so level 1 runs on to the end of its slots
-  // and the pairs of the later lines arrive two a cycle beyond the reach.
+  // and the pairs of the later lines arrive two a cycle beyond the reach. The lines counted start 128 slots past the
+  // held line, beyond any reach from the specification's least of 44 up to half the slots.
   localparam int BurstVertices = 1024;
   localparam int BurstFirst    = 64;     // first vertex of the held line
-  localparam int PairReach     = 44;
+  localparam int BurstDistance = 128;
   localparam int BurstMinLines = 8;
+
+  int build_degrees[2] = '{3, 2};
 
   task automatic test_table_burst();
     bit [127:0] word;
@@ -566,7 +569,7 @@ module gather_engine_extra_tb;
       late_lines = 1;
       late_delay_ps = longint'(real'(hold_cycles) * period_ns * 1000.0);
       late_enable = 1'b1;
-      burst_low = row_line(rpbase, BurstFirst + 8 + PairReach + 4);
+      burst_low = row_line(rpbase, BurstFirst + 8 + BurstDistance);
       burst_high = row_line(rpbase, BurstVertices);
       burst_lines = 0;
       burst_on = 1'b1;
@@ -576,7 +579,7 @@ module gather_engine_extra_tb;
       wait_commands("table_burst", 8000);
       burst_on = 1'b0;
       $display("table_burst: degree %0d, line held %0d times and returned %0d times, %0d row-pointer lines from vertex %0d on taken while it was held",
-               build_degrees[phase], late_held, late_returned, burst_lines, BurstFirst + 8 + PairReach + 4);
+               build_degrees[phase], late_held, late_returned, burst_lines, BurstFirst + 8 + BurstDistance);
       if (late_held != phase + 1 || late_returned != late_held)
         fail($sformatf("table_burst: degree %0d, the held line was held %0d times and returned %0d times",
                        build_degrees[phase], late_held, late_returned));
@@ -587,8 +590,6 @@ module gather_engine_extra_tb;
       late_enable = 1'b0;
     end
   endtask
-
-  int build_degrees[2] = '{3, 2};
 
   // READ AHEAD
   // Vertices 8a+3 to 8a+7 and 8a+15, with a = 2. Line a+1 is returned and looked up before the frontier line that
