@@ -592,15 +592,17 @@ module gather_engine_extra_tb;
   endtask
 
   // READ AHEAD
-  // Vertices 8a+3 to 8a+7 and 8a+15, with a = 2. Line a+1 is returned and looked up before the frontier line that
-  // holds 8a+15 is let through, so 8a+15's head fetches line a+1 a second time. Line a+2 (tail of 8a+15) comes
-  // next, then line a, and the second fetch of line a+1 right behind line a's beat 1.
+  // Vertices 8a+3 to 8a+7 and 8a+15. Line a+1 is returned and looked up before the frontier line that holds 8a+15
+  // is let through, so 8a+15's head fetches line a+1 a second time. Line a+2 (tail of 8a+15) comes next, then line
+  // a, and the second fetch of line a+1 behind line a's beat 1: at the next edge in the first command, and let out
+  // 2, 4 and 8 core cycles after line a in the others.
   localparam int WatchRowA     = 1;
   localparam int WatchRowNext  = 2;
   localparam int WatchRowAfter = 3;
   localparam int WatchFrontier = 4;
 
   bit event_flag;
+  int read_ahead_spacing[4] = '{1, 2, 4, 8};
 
   task automatic test_read_ahead();
     bit [127:0] word;
@@ -609,63 +611,79 @@ module gather_engine_extra_tb;
     bit [36:0]  fbase;
     bit [63:0]  ids[$];
     int         a;
+    int         base_held [Watches];
+    int         base_returned [Watches];
+    int         base_requests [Watches];
 
-    a = 2;
-    build_rows(8 * a + 24, rpbase, cbase);
-    ids = '{64'(8 * a + 3), 64'(8 * a + 4), 64'(8 * a + 5), 64'(8 * a + 6), 64'(8 * a + 7), 64'(8 * a + 15)};
-    word = frontier_command(ids, 3, rpbase, cbase, fbase);
+    foreach (read_ahead_spacing[round]) begin
+      a = 2 + 3 * round;
+      build_rows(8 * a + 24, rpbase, cbase);
+      ids = '{64'(8 * a + 3), 64'(8 * a + 4), 64'(8 * a + 5), 64'(8 * a + 6), 64'(8 * a + 7), 64'(8 * a + 15)};
+      word = frontier_command(ids, 3, rpbase, cbase, fbase);
 
-    hold_line[WatchRowA] = row_line(rpbase, 8 * a);
-    hold_allow[WatchRowA] = 0;
-    hold_line[WatchRowNext] = row_line(rpbase, 8 * a + 8);
-    hold_allow[WatchRowNext] = 1;
-    hold_line[WatchRowAfter] = row_line(rpbase, 8 * a + 16);
-    hold_allow[WatchRowAfter] = 1 << 30;
-    hold_line[WatchFrontier] = fbase[36:3] + 34'd1;
-    hold_allow[WatchFrontier] = (plant == "early_frontier") ? 1 : 0;
-    foreach (hold_on[w])
-      hold_on[w] = w >= WatchRowA && w <= WatchFrontier;
-    $display("read_ahead: vertices %0d to %0d and %0d, row-pointer lines %h, %h, %h", 8 * a + 3, 8 * a + 7,
-             8 * a + 15, {hold_line[WatchRowA], 6'd0}, {hold_line[WatchRowNext], 6'd0},
-             {hold_line[WatchRowAfter], 6'd0});
-    cmd_queue.push_back(word);
+      base_held = hold_held;
+      base_returned = hold_returned;
+      base_requests = hold_requests;
+      hold_line[WatchRowA] = row_line(rpbase, 8 * a);
+      hold_allow[WatchRowA] = base_held[WatchRowA];
+      hold_line[WatchRowNext] = row_line(rpbase, 8 * a + 8);
+      hold_allow[WatchRowNext] = base_held[WatchRowNext] + 1;
+      hold_line[WatchRowAfter] = row_line(rpbase, 8 * a + 16);
+      hold_allow[WatchRowAfter] = 1 << 30;
+      hold_line[WatchFrontier] = fbase[36:3] + 34'd1;
+      hold_allow[WatchFrontier] = base_held[WatchFrontier] + ((plant == "early_frontier") ? 1 : 0);
+      foreach (hold_on[w])
+        hold_on[w] = w >= WatchRowA && w <= WatchFrontier;
+      $display("read_ahead: vertices %0d to %0d and %0d, row-pointer lines %h, %h, %h, line a+1 let out %0d cycles after line a",
+               8 * a + 3, 8 * a + 7, 8 * a + 15, {hold_line[WatchRowA], 6'd0}, {hold_line[WatchRowNext], 6'd0},
+               {hold_line[WatchRowAfter], 6'd0}, read_ahead_spacing[round]);
+      cmd_queue.push_back(word);
 
-    // line a+1 back and looked up, then the frontier line of 8a+15
-    event_flag = 1'b0;
-    for (int waited = 0; waited < 1000 && !event_flag; waited++) begin
-      @(negedge core_clk);
-      event_flag = hold_returned[WatchRowNext] >= 1;
+      // line a+1 back and looked up, then the frontier line of 8a+15
+      event_flag = 1'b0;
+      for (int waited = 0; waited < 1000 && !event_flag; waited++) begin
+        @(negedge core_clk);
+        event_flag = hold_returned[WatchRowNext] > base_returned[WatchRowNext];
+      end
+      if (!event_flag)
+        fail("read_ahead: line a+1 not returned within 1000 cycles");
+      repeat (30)
+        @(negedge core_clk);
+      hold_allow[WatchFrontier] = base_held[WatchFrontier] + 1;
+
+      // line a+2 back, line a and the second fetch of line a+1 held
+      event_flag = 1'b0;
+      for (int waited = 0; waited < 1000 && !event_flag; waited++) begin
+        @(negedge core_clk);
+        event_flag = hold_returned[WatchRowAfter] > base_returned[WatchRowAfter] &&
+                     hold_held[WatchRowA] > base_held[WatchRowA] && hold_held[WatchRowNext] > base_held[WatchRowNext] + 1;
+      end
+      if (!event_flag)
+        fail($sformatf("read_ahead: after 1000 cycles line a+2 returned %0d times, line a held %0d times, line a+1 held %0d times",
+                       hold_returned[WatchRowAfter] - base_returned[WatchRowAfter],
+                       hold_held[WatchRowA] - base_held[WatchRowA], hold_held[WatchRowNext] - base_held[WatchRowNext]));
+      repeat (10)
+        @(negedge core_clk);
+
+      // line a, then the second fetch of line a+1
+      hold_allow[WatchRowA] = 1 << 30;
+      repeat ((plant == "spaced") ? 20 : read_ahead_spacing[round])
+        @(negedge core_clk);
+      hold_allow[WatchRowNext] = 1 << 30;
+      wait_commands("read_ahead", 3000);
+      wait_idle("read_ahead");
+      $display("read_ahead: line a requested %0d times, line a+1 %0d times, line a+2 %0d times",
+               hold_requests[WatchRowA] - base_requests[WatchRowA],
+               hold_requests[WatchRowNext] - base_requests[WatchRowNext],
+               hold_requests[WatchRowAfter] - base_requests[WatchRowAfter]);
+      if (hold_requests[WatchRowNext] - base_requests[WatchRowNext] != 2)
+        fail($sformatf("read_ahead: line a+1 was fetched %0d times, expected twice",
+                       hold_requests[WatchRowNext] - base_requests[WatchRowNext]));
+      if (round == 0 && count_of(adjacent, hold_line[WatchRowA], hold_line[WatchRowNext]) == 0)
+        fail("read_ahead: the second fetch of line a+1 did not follow line a's beat 1 at the next edge");
+      if (plant != "" && plant != "element")
+        break;
     end
-    if (!event_flag)
-      fail("read_ahead: line a+1 not returned within 1000 cycles");
-    repeat (30)
-      @(negedge core_clk);
-    hold_allow[WatchFrontier] = 1;
-
-    // line a+2 back, line a and the second fetch of line a+1 held
-    event_flag = 1'b0;
-    for (int waited = 0; waited < 1000 && !event_flag; waited++) begin
-      @(negedge core_clk);
-      event_flag = hold_returned[WatchRowAfter] >= 1 && hold_held[WatchRowA] >= 1 && hold_held[WatchRowNext] >= 2;
-    end
-    if (!event_flag)
-      fail($sformatf("read_ahead: after 1000 cycles line a+2 returned %0d times, line a held %0d times, line a+1 held %0d times",
-                     hold_returned[WatchRowAfter], hold_held[WatchRowA], hold_held[WatchRowNext]));
-    repeat (10)
-      @(negedge core_clk);
-
-    // line a, then the second fetch of line a+1 back to back
-    hold_allow[WatchRowA] = 1 << 30;
-    repeat ((plant == "spaced") ? 20 : 1)
-      @(negedge core_clk);
-    hold_allow[WatchRowNext] = 1 << 30;
-    wait_commands("read_ahead", 3000);
-    $display("read_ahead: line a requested %0d times, line a+1 %0d times, line a+2 %0d times",
-             hold_requests[WatchRowA], hold_requests[WatchRowNext], hold_requests[WatchRowAfter]);
-    if (hold_requests[WatchRowNext] != 2)
-      fail($sformatf("read_ahead: line a+1 was fetched %0d times, expected twice", hold_requests[WatchRowNext]));
-    if (count_of(adjacent, hold_line[WatchRowA], hold_line[WatchRowNext]) == 0)
-      fail("read_ahead: the second fetch of line a+1 did not follow line a's beat 1 at the next edge");
   endtask
 
   // STALE WAITER
