@@ -3,6 +3,7 @@ module gather_engine_extra_tb;
 
   localparam bit [5:0] RegId    = 6'h00;
   localparam bit [5:0] RegError = 6'h03;
+  localparam bit [5:0] RegCommands = 6'h08;
   localparam bit [31:0] IdValue = 32'h4745_0100;
 
   // Rates are measured in two windows of core cycles. The one before closes where the late line is taken from the
@@ -71,6 +72,7 @@ module gather_engine_extra_tb;
   // LATE LINE
   logic         late_enable = 1'b0;
   logic [33:0]  late_line = '0;
+  int           late_lines = 1;
   longint       late_delay_ps = 40000;
   int           late_requests;
   int           late_held;
@@ -78,6 +80,27 @@ module gather_engine_extra_tb;
   longint       late_held_ps;
   longint       late_sent_ps;
   longint       late_done_ps;
+
+  // HELD LINES
+  // Watch 0 is the late line. The others hold their lines until the run allows each response out.
+  localparam int Watches = 8;
+  logic         hold_on [Watches];
+  logic [33:0]  hold_line [Watches];
+  int           hold_lines [Watches];
+  longint       hold_delay_ps [Watches];
+  int           hold_allow [Watches];
+  int           hold_requests [Watches];
+  int           hold_held [Watches];
+  int           hold_returned [Watches];
+
+  initial
+    for (int w = 0; w < Watches; w++) begin
+      hold_on[w] = 1'b0;
+      hold_line[w] = '0;
+      hold_lines[w] = 1;
+      hold_delay_ps[w] = 0;
+      hold_allow[w] = 0;
+    end
 
   // RUN STATE
   string      test_name = "late_line";
@@ -165,11 +188,12 @@ module gather_engine_extra_tb;
     .rsp_stall_cycles (mem_rsp_stalls)
   );
 
-  late_line_delay u_late (
+  late_line_delay #(.Watches(Watches)) u_late (
     .clk           (mem_clk),
     .rst_n         (mem_rst_n),
     .enable        (late_enable),
     .line          (late_line),
+    .lines         (late_lines),
     .delay_ps      (late_delay_ps),
     .req_valid     (mem_req_valid),
     .req_ready     (mem_req_ready),
@@ -190,7 +214,15 @@ module gather_engine_extra_tb;
     .returned      (late_returned),
     .first_held_ps (late_held_ps),
     .first_sent_ps (late_sent_ps),
-    .last_done_ps  (late_done_ps)
+    .last_done_ps  (late_done_ps),
+    .watch_on       (hold_on),
+    .watch_line     (hold_line),
+    .watch_lines    (hold_lines),
+    .watch_delay_ps (hold_delay_ps),
+    .watch_allow    (hold_allow),
+    .watch_requests (hold_requests),
+    .watch_held     (hold_held),
+    .watch_returned (hold_returned)
   );
 
   // RUN END
@@ -385,6 +417,449 @@ module gather_engine_extra_tb;
                floor);
   endtask
 
+  // FOUR HELD LINES
+  // Four row-pointer lines are held together, so the wrapper holds four lines at once.
+  task automatic test_held_four();
+    bit [127:0] word;
+    bit [36:0]  rpbase;
+    longint     accept_cycle;
+
+    build_command(3, 256, 3, word, rpbase);
+    late_line = rpbase[36:3] + ((plant == "unreached") ? 34'd4096 : 34'd4);
+    late_lines = 4;
+    late_delay_ps = longint'(200.0 * period_ns * 1000.0);
+    late_enable = 1'b1;
+    $display("held_four: row-pointer lines %h to %h held 200 core cycles", {late_line, 6'd0}, {late_line + 34'd3, 6'd0});
+    cmd_queue.push_back(word);
+    while (sb.pending.size() == 0)
+      @(negedge core_clk);
+    accept_cycle = core_cycles;
+    while (sb.pending.size() != 0) begin
+      @(negedge core_clk);
+      if (core_cycles - accept_cycle > 5000) begin
+        fail($sformatf("held_four: command not finished after 5000 cycles, lines held %0d and returned %0d",
+                       late_held, late_returned));
+        finish_run();
+      end
+    end
+    if (late_held != 4 || late_returned != 4)
+      fail($sformatf("held_four: lines held %0d times and returned %0d times, expected 4", late_held, late_returned));
+    $display("held_four: %0d lines held and returned, command ended after %0d cycles", late_returned,
+             core_cycles - accept_cycle);
+  endtask
+
+  // COMMON STEPS
+  task automatic wait_commands(input string label, input int limit);
+    longint start;
+    start = core_cycles;
+    while (sb.pending.size() != 0 || cmd_queue.size() != 0 || cmd_valid) begin
+      @(negedge core_clk);
+      if (core_cycles - start > limit) begin
+        fail($sformatf("%s: %0d commands not finished after %0d cycles", label, sb.pending.size() + cmd_queue.size(),
+                       limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic bit [33:0] row_line(bit [36:0] rpbase, int vertex);
+    bit [36:0] address;
+    address = rpbase + 37'(vertex);
+    return address[36:3];
+  endfunction
+
+  // Row pointers of vertices 0 to count, with degrees 1 to 5 in a fixed pattern, so a pair joined from the wrong
+  // words gives a list of another start or length.
+  task automatic build_rows(input int count, output bit [36:0] rpbase, output bit [36:0] cbase);
+    longint total;
+    rpbase = allocate(count + 1, 0);
+    total = 0;
+    for (int v = 0; v <= count; v++) begin
+      write_word(rpbase + 37'(v), 64'(total));
+      total += 1 + (v * 7) % 5;
+    end
+    cbase = allocate(total + 8, 3);
+  endtask
+
+  function automatic bit [127:0] frontier_command(bit [63:0] ids[$], int offset, bit [36:0] rpbase,
+                                                  bit [36:0] cbase, output bit [36:0] fbase);
+    fbase = allocate(ids.size(), offset);
+    foreach (ids[i])
+      write_word(fbase + 37'(i), ids[i]);
+    return make_command(fbase, rpbase, cbase, ids.size());
+  endfunction
+
+  // RESPONSE MONITOR
+  // Row-pointer lines taken by the engine beyond the pair buffer's reach of the late line's first slot while the
+  // late line is held.
+  bit [33:0] tag_line [64];
+  bit        burst_on = 1'b0;
+  bit [33:0] burst_low;
+  bit [33:0] burst_high;
+  int        burst_lines;
+
+  // Lines taken by the engine right after one another (beat 0 at the edge after the other's beat 1), and watched
+  // lines taken at least FarEdges mem_clk cycles after another.
+  localparam int FarEdges = 100;
+  longint    mem_edges = 0;
+  bit [33:0] done_line;
+  longint    done_edge = -2;
+  longint    taken_edge [bit [33:0]];
+  int        adjacent [bit [67:0]];
+  int        apart [bit [67:0]];
+
+  function automatic bit watched(bit [33:0] address);
+    for (int w = 1; w < Watches; w++)
+      if (hold_on[w] && address == hold_line[w])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  always @(posedge mem_clk) begin
+    mem_edges++;
+    if (mem_rsp_valid === 1'b1 && mem_rsp_ready === 1'b1) begin
+      if (mem_rsp_last === 1'b1) begin
+        done_line = tag_line[mem_rsp_tag];
+        done_edge = mem_edges;
+      end else begin
+        if (mem_edges == done_edge + 1)
+          adjacent[{done_line, tag_line[mem_rsp_tag]}]++;
+        if (watched(tag_line[mem_rsp_tag])) begin
+          foreach (taken_edge[other])
+            if (mem_edges - taken_edge[other] >= FarEdges)
+              apart[{other, tag_line[mem_rsp_tag]}]++;
+          taken_edge[tag_line[mem_rsp_tag]] = mem_edges;
+        end
+      end
+    end
+  end
+
+  function automatic int count_of(int counts[bit [67:0]], bit [33:0] first, bit [33:0] second);
+    return counts.exists({first, second}) ? counts[{first, second}] : 0;
+  endfunction
+
+  always @(posedge mem_clk) begin
+    if (mem_req_valid === 1'b1 && mem_req_ready === 1'b1)
+      tag_line[mem_req_tag] <= mem_req_addr[39:6];
+    if (burst_on && mem_rsp_valid === 1'b1 && mem_rsp_ready === 1'b1 && mem_rsp_last === 1'b1 &&
+        late_held > late_returned && tag_line[mem_rsp_tag] >= burst_low && tag_line[mem_rsp_tag] <= burst_high)
+      burst_lines <= burst_lines + 1;
+  end
+
+  // TABLE BURST
+  // One row-pointer line is held far longer than the pair buffer reaches, so level 1 runs on to the end of its slots
+  // and the pairs of the later lines arrive two a cycle beyond the reach. The lines counted start 128 slots past the
+  // held line, beyond any reach from the specification's least of 44 up to half the slots.
+  localparam int BurstVertices = 1024;
+  localparam int BurstFirst    = 64;     // first vertex of the held line
+  localparam int BurstDistance = 128;
+  localparam int BurstMinLines = 8;
+
+  int build_degrees[2] = '{3, 2};
+
+  task automatic test_table_burst();
+    bit [127:0] word;
+    bit [36:0]  rpbase;
+    int         hold_cycles;
+
+    foreach (build_degrees[phase]) begin
+      build_command(build_degrees[phase], BurstVertices, 3, word, rpbase);
+      hold_cycles = (plant == "short_hold") ? 20 : 400;
+      late_line = row_line(rpbase, BurstFirst);
+      late_lines = 1;
+      late_delay_ps = longint'(real'(hold_cycles) * period_ns * 1000.0);
+      late_enable = 1'b1;
+      burst_low = row_line(rpbase, BurstFirst + 8 + BurstDistance);
+      burst_high = row_line(rpbase, BurstVertices);
+      burst_lines = 0;
+      burst_on = 1'b1;
+      $display("table_burst: degree %0d, %0d vertices, row-pointer line of vertices %0d to %0d held %0d cycles",
+               build_degrees[phase], BurstVertices, BurstFirst, BurstFirst + 7, hold_cycles);
+      cmd_queue.push_back(word);
+      wait_commands("table_burst", 8000);
+      burst_on = 1'b0;
+      $display("table_burst: degree %0d, line held %0d times and returned %0d times, %0d row-pointer lines from vertex %0d on taken while it was held",
+               build_degrees[phase], late_held, late_returned, burst_lines, BurstFirst + 8 + BurstDistance);
+      if (late_held != phase + 1 || late_returned != late_held)
+        fail($sformatf("table_burst: degree %0d, the held line was held %0d times and returned %0d times",
+                       build_degrees[phase], late_held, late_returned));
+      if (burst_lines < BurstMinLines)
+        fail($sformatf("table_burst: degree %0d, only %0d row-pointer lines beyond the pair buffer's reach were taken while the line was held, fewer than %0d",
+                       build_degrees[phase], burst_lines, BurstMinLines));
+      wait_idle("table_burst");
+      late_enable = 1'b0;
+    end
+  endtask
+
+  // READ AHEAD
+  // Vertices 8a+3 to 8a+7 and 8a+15. Line a+1 is returned and looked up before the frontier line that holds 8a+15
+  // is let through, so 8a+15's head fetches line a+1 a second time. Line a+2 (tail of 8a+15) comes next, then line
+  // a, and the second fetch of line a+1 behind line a's beat 1: at the next edge in the first command, and let out
+  // 2, 4 and 8 core cycles after line a in the others.
+  localparam int WatchRowA     = 1;
+  localparam int WatchRowNext  = 2;
+  localparam int WatchRowAfter = 3;
+  localparam int WatchFrontier = 4;
+
+  bit event_flag;
+  int read_ahead_spacing[4] = '{1, 2, 4, 8};
+
+  task automatic test_read_ahead();
+    bit [127:0] word;
+    bit [36:0]  rpbase;
+    bit [36:0]  cbase;
+    bit [36:0]  fbase;
+    bit [63:0]  ids[$];
+    int         a;
+    int         base_held [Watches];
+    int         base_returned [Watches];
+    int         base_requests [Watches];
+
+    foreach (read_ahead_spacing[round]) begin
+      a = 2 + 3 * round;
+      build_rows(8 * a + 24, rpbase, cbase);
+      ids = '{64'(8 * a + 3), 64'(8 * a + 4), 64'(8 * a + 5), 64'(8 * a + 6), 64'(8 * a + 7), 64'(8 * a + 15)};
+      word = frontier_command(ids, 3, rpbase, cbase, fbase);
+
+      base_held = hold_held;
+      base_returned = hold_returned;
+      base_requests = hold_requests;
+      hold_line[WatchRowA] = row_line(rpbase, 8 * a);
+      hold_allow[WatchRowA] = base_held[WatchRowA];
+      hold_line[WatchRowNext] = row_line(rpbase, 8 * a + 8);
+      hold_allow[WatchRowNext] = base_held[WatchRowNext] + 1;
+      hold_line[WatchRowAfter] = row_line(rpbase, 8 * a + 16);
+      hold_allow[WatchRowAfter] = 1 << 30;
+      hold_line[WatchFrontier] = fbase[36:3] + 34'd1;
+      hold_allow[WatchFrontier] = base_held[WatchFrontier] + ((plant == "early_frontier") ? 1 : 0);
+      foreach (hold_on[w])
+        hold_on[w] = w >= WatchRowA && w <= WatchFrontier;
+      $display("read_ahead: vertices %0d to %0d and %0d, row-pointer lines %h, %h, %h, line a+1 let out %0d cycles after line a",
+               8 * a + 3, 8 * a + 7, 8 * a + 15, {hold_line[WatchRowA], 6'd0}, {hold_line[WatchRowNext], 6'd0},
+               {hold_line[WatchRowAfter], 6'd0}, read_ahead_spacing[round]);
+      cmd_queue.push_back(word);
+
+      // line a+1 back and looked up, then the frontier line of 8a+15
+      event_flag = 1'b0;
+      for (int waited = 0; waited < 1000 && !event_flag; waited++) begin
+        @(negedge core_clk);
+        event_flag = hold_returned[WatchRowNext] > base_returned[WatchRowNext];
+      end
+      if (!event_flag)
+        fail("read_ahead: line a+1 not returned within 1000 cycles");
+      repeat (30)
+        @(negedge core_clk);
+      hold_allow[WatchFrontier] = base_held[WatchFrontier] + 1;
+
+      // line a+2 back, line a and the second fetch of line a+1 held
+      event_flag = 1'b0;
+      for (int waited = 0; waited < 1000 && !event_flag; waited++) begin
+        @(negedge core_clk);
+        event_flag = hold_returned[WatchRowAfter] > base_returned[WatchRowAfter] &&
+                     hold_held[WatchRowA] > base_held[WatchRowA] && hold_held[WatchRowNext] > base_held[WatchRowNext] + 1;
+      end
+      if (!event_flag)
+        fail($sformatf("read_ahead: after 1000 cycles line a+2 returned %0d times, line a held %0d times, line a+1 held %0d times",
+                       hold_returned[WatchRowAfter] - base_returned[WatchRowAfter],
+                       hold_held[WatchRowA] - base_held[WatchRowA], hold_held[WatchRowNext] - base_held[WatchRowNext]));
+      repeat (10)
+        @(negedge core_clk);
+
+      // line a, then the second fetch of line a+1
+      hold_allow[WatchRowA] = 1 << 30;
+      repeat ((plant == "spaced") ? 20 : read_ahead_spacing[round])
+        @(negedge core_clk);
+      hold_allow[WatchRowNext] = 1 << 30;
+      wait_commands("read_ahead", 3000);
+      wait_idle("read_ahead");
+      $display("read_ahead: line a requested %0d times, line a+1 %0d times, line a+2 %0d times",
+               hold_requests[WatchRowA] - base_requests[WatchRowA],
+               hold_requests[WatchRowNext] - base_requests[WatchRowNext],
+               hold_requests[WatchRowAfter] - base_requests[WatchRowAfter]);
+      if (hold_requests[WatchRowNext] - base_requests[WatchRowNext] != 2)
+        fail($sformatf("read_ahead: line a+1 was fetched %0d times, expected twice",
+                       hold_requests[WatchRowNext] - base_requests[WatchRowNext]));
+      if (round == 0 && count_of(adjacent, hold_line[WatchRowA], hold_line[WatchRowNext]) == 0)
+        fail("read_ahead: the second fetch of line a+1 did not follow line a's beat 1 at the next edge");
+      if (plant != "" && plant != "element")
+        break;
+    end
+  endtask
+
+  // STALE WAITER
+  // IDs 0 to 7 lie in words 0 to 7 of row-pointer line X. Command A (5, 0, 1, 2 and 255 IDs out of range) leaves
+  // the waiter of slots 1 to 3 (words 0 to 3) as level 1's last written, and is served and freed. Command B (5, 3)
+  // takes slots 259 and 260, so slot 260's request (words 3 and 4) continues that freed waiter, and slot 259
+  // fetches X again.
+  localparam int WatchX = 1;
+
+  task automatic test_stale_waiter();
+    bit [127:0] word;
+    bit [36:0]  rpbase;
+    bit [36:0]  cbase;
+    bit [36:0]  fbase;
+    bit [63:0]  ids[$];
+
+    build_rows(16, rpbase, cbase);
+    hold_line[WatchX] = row_line(rpbase, 0);
+    hold_allow[WatchX] = (plant == "stuck") ? 0 : 1 << 30;
+    hold_delay_ps[WatchX] = (plant == "late_x") ? longint'(300.0 * period_ns * 1000.0) : 0;
+    hold_on[WatchX] = 1'b1;
+
+    ids = '{64'd5, 64'd0, 64'd1, 64'd2};
+    for (int k = 0; k < ((plant == "late_x") ? 8 : 255); k++)
+      ids.push_back(64'h8000_0000_0000_0000 | 64'(k));
+    word = frontier_command(ids, 0, rpbase, cbase, fbase);
+    cmd_queue.push_back(word);
+    $display("stale_waiter: command A with 4 IDs in line %h and %0d out of range, command B with IDs 5 and 3 on slots %0d and %0d",
+             {hold_line[WatchX], 6'd0}, ids.size() - 4, ids.size(), ids.size() + 1);
+    ids = '{64'd5, 64'd3};
+    word = frontier_command(ids, 0, rpbase, cbase, fbase);
+    cmd_queue.push_back(word);
+
+    // the second fetch of X only after the first was returned
+    event_flag = 1'b0;
+    for (int waited = 0; waited < 2000 && hold_requests[WatchX] < 2; waited++) begin
+      @(negedge core_clk);
+      event_flag = hold_requests[WatchX] >= 2 && hold_returned[WatchX] >= 1;
+    end
+    wait_commands("stale_waiter", 3000);
+    $display("stale_waiter: line X requested %0d times and returned %0d times", hold_requests[WatchX],
+             hold_returned[WatchX]);
+    if (hold_requests[WatchX] != 2 || !event_flag)
+      fail($sformatf("stale_waiter: line X was fetched %0d times, %0s; command B must fetch it again after command A's fetch was returned",
+                     hold_requests[WatchX], event_flag ? "the second time after the first return" :
+                     "never a second time after the first return"));
+  endtask
+
+  // STRADDLED PAIRS
+  // Vertices 8a+6, 8a+7, 8a+8, then 8b+7 alone and 8c+7 last, in two commands of the same IDs. Each round returns
+  // the two lines of every straddled pair in a given order, back to back or far apart.
+  localparam int StraddleGap = 150;
+
+  int  pair_first [3];
+  int  pair_second [3];
+  int  pairs_both [3];
+  bit  releasing = 1'b0;
+
+  function automatic bit waiting(int w);
+    return hold_held[w] > hold_allow[w];
+  endfunction
+
+  task automatic release_pair(input int pair, input int gap);
+    int first;
+    int second;
+    int waited;
+    first = pair_first[pair];
+    second = pair_second[pair];
+    while (releasing) begin
+      @(negedge core_clk);
+      if (!waiting(first) && !waiting(second))
+        continue;
+      waited = 0;
+      while (!(waiting(first) && waiting(second)) && waited < 300) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (waiting(first) && waiting(second))
+        pairs_both[pair]++;
+      if (waiting(first))
+        hold_allow[first]++;
+      repeat (gap)
+        @(negedge core_clk);
+      if (waiting(second))
+        hold_allow[second]++;
+    end
+  endtask
+
+  task automatic test_straddle();
+    bit [127:0] word;
+    bit [36:0]  rpbase;
+    bit [36:0]  cbase;
+    bit [36:0]  fbase;
+    bit [63:0]  ids[$];
+    int         a;
+    int         b;
+    int         c;
+    int         heads [3];
+    bit         tail_first;
+    int         gap;
+
+    a = 1;
+    b = 4;
+    c = 7;
+    build_rows(8 * c + 16, rpbase, cbase);
+    ids = '{64'(8 * a + 6), 64'(8 * a + 7), 64'(8 * a + 8), 64'(8 * b + 7), 64'(8 * c + 7)};
+    heads = '{a, b, c};
+    for (int p = 0; p < 3; p++) begin
+      hold_line[1 + 2 * p] = row_line(rpbase, 8 * heads[p]) + ((plant == "unstraddled") ? 34'd40 : 34'd0);
+      hold_line[2 + 2 * p] = row_line(rpbase, 8 * heads[p] + 8) + ((plant == "unstraddled") ? 34'd40 : 34'd0);
+      hold_on[1 + 2 * p] = 1'b1;
+      hold_on[2 + 2 * p] = 1'b1;
+    end
+
+    for (int round = 0; round < 4; round++) begin
+      int earlier [3];
+      tail_first = round[0];
+      if (round[1])
+        gap = (plant == "close") ? 1 : StraddleGap;
+      else
+        gap = (plant == "spaced") ? 20 : 1;
+      for (int p = 0; p < 3; p++) begin
+        pair_first[p] = tail_first ? 2 + 2 * p : 1 + 2 * p;
+        pair_second[p] = tail_first ? 1 + 2 * p : 2 + 2 * p;
+        pairs_both[p] = 0;
+        earlier[p] = count_of(round[1] ? apart : adjacent, hold_line[pair_first[p]], hold_line[pair_second[p]]);
+      end
+      $display("straddle: round %0d, %0s line first, %0s", round, tail_first ? "tail" : "head",
+               round[1] ? $sformatf("%0d cycles apart", StraddleGap) : "back to back");
+      releasing = 1'b1;
+      fork
+        release_pair(0, gap);
+        release_pair(1, gap);
+        release_pair(2, gap);
+      join_none
+      for (int k = 0; k < 2; k++) begin
+        word = frontier_command(ids, round + k, rpbase, cbase, fbase);
+        cmd_queue.push_back(word);
+      end
+      wait_commands("straddle", 4000);
+      releasing = 1'b0;
+      wait_idle("straddle");
+      for (int p = 0; p < 3; p++) begin
+        if (pairs_both[p] == 0)
+          fail($sformatf("straddle: round %0d, the two lines of vertex %0d were never held together", round,
+                         8 * heads[p] + 7));
+        else if (count_of(round[1] ? apart : adjacent, hold_line[pair_first[p]], hold_line[pair_second[p]]) ==
+                 earlier[p])
+          fail($sformatf("straddle: round %0d, the two lines of vertex %0d were not returned %0s", round,
+                         8 * heads[p] + 7, round[1] ? "far apart in the given order" : "back to back"));
+      end
+    end
+  endtask
+
+  // COUNTERS
+  // Read on the idle engine at the end of the run. No reset or clear comes between, so they count the whole run.
+  task automatic check_counters();
+    bit [31:0] value [7];
+    int        requests;
+    for (int i = 0; i < 7; i++)
+      reg_read(RegCommands + 6'(i), value[i]);
+    requests = sb.row_requests + sb.column_requests + ((plant == "count") ? 1 : 0);
+    $display("counters: commands %0d vertices %0d elements %0d lines %0d/%0d/%0d merges %0d", value[0], value[1],
+             value[2], value[3], value[4], value[5], value[6]);
+    if (value[0] != sb.commands || value[1] != sb.vertices || value[2] != sb.elements || value[3] != sb.frontier_lines)
+      fail($sformatf("counters commands %0d vertices %0d elements %0d frontier lines %0d, expected %0d %0d %0d %0d",
+                     value[0], value[1], value[2], value[3], sb.commands, sb.vertices, sb.elements,
+                     sb.frontier_lines));
+    if (value[4] + value[5] + value[6] != requests)
+      fail($sformatf("row lines %0d + column lines %0d + merges %0d, expected %0d requests", value[4], value[5],
+                     value[6], requests));
+    if (value[3] + value[4] + value[5] != mem_accepted)
+      fail($sformatf("line counters sum to %0d, %0d lines were requested", value[3] + value[4] + value[5],
+                     mem_accepted));
+  endtask
+
   task automatic wait_idle(input string label);
     int quiet;
     int waited;
@@ -489,23 +964,39 @@ module gather_engine_extra_tb;
     case (test_name)
       "late_line":         test_late_line(3, 2.0, 3, "late_line");
       "late_line_degree2": test_late_line(2, 1.78, 2, "late_line_degree2");
+      "held_four":         test_held_four();
+      "table_burst":       test_table_burst();
+      "read_ahead":        test_read_ahead();
+      "stale_waiter":      test_stale_waiter();
+      "straddle":          test_straddle();
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle(test_name);
-    reg_expect(RegError, 32'h0);
+    reg_expect(RegError, 32'(sb.err_certain));
+    check_counters();
     finish_run();
   end
 
 endmodule
 
 // LATE-LINE WRAPPER
-// Every response of one line address is held for a fixed time, and all other lines pass as they come.
-module late_line_delay (
+// Every response of a held line waits until its release, and all other lines pass as they come. Watch 0 holds a run
+// of lines for a fixed time. Each further watch holds one run of lines until the bench allows its next response out.
+module late_line_delay #(
+  parameter int Watches = 8
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         enable,
   input  logic [33:0]  line,
+  input  int           lines,          // consecutive lines held from line
   input  longint       delay_ps,
+
+  input  logic         watch_on [Watches],
+  input  logic [33:0]  watch_line [Watches],
+  input  int           watch_lines [Watches],
+  input  longint       watch_delay_ps [Watches],
+  input  int           watch_allow [Watches],   // responses of the watch allowed out so far
 
   input  logic         req_valid,
   input  logic         req_ready,
@@ -524,17 +1015,20 @@ module late_line_delay (
   output logic [5:0]   rsp_tag,
   output logic         rsp_last,
 
-  output int           requests,       // requests taken for the line
-  output int           held,           // responses of the line taken from the model
-  output int           returned,       // responses of the line taken by the engine
+  output int           requests,       // requests taken for watch 0
+  output int           held,           // responses of watch 0 taken from the model
+  output int           returned,       // responses of watch 0 taken by the engine
   output longint       first_held_ps,  // the model offered the first response's beat 0, and it was taken
   output longint       first_sent_ps,  // the engine took the first response's beat 0
-  output longint       last_done_ps    // the engine took the last response's beat 1
+  output longint       last_done_ps,   // the engine took the last response's beat 1
+  output int           watch_requests [Watches],
+  output int           watch_held [Watches],
+  output int           watch_returned [Watches]
 );
 
-  localparam int Slots = 4;
+  localparam int Slots = 8;
 
-  logic [63:0]  target_tag;
+  int           tag_watch [64];       // watch of the line in flight on each tag, or -1
   logic [255:0] capture_data;
   longint       capture_ps;
   longint       edge_ps;
@@ -542,45 +1036,97 @@ module late_line_delay (
   logic         in_line;              // a passed line has given its beat 0 and not its beat 1
   logic         sending;
   logic         send_beat;
+  int           send_slot;
 
+  // Held lines are kept with a valid flag each, so a full store and an empty one differ, and a line of one watch
+  // can leave ahead of an older line of another.
+  logic         slot_valid [Slots];
   logic [255:0] slot_data [Slots][2];
   logic [5:0]   slot_tag [Slots];
+  int           slot_watch [Slots];
+  int           slot_number [Slots];  // order of the response within its watch
+  longint       slot_order [Slots];   // order of capture
   longint       slot_release [Slots];
-  int           write_slot;
-  int           read_slot;
+  longint       slot_ready [Slots];   // order in which held lines became free to leave, or -1
+  int           used;
+  longint       captures;
+  longint       readies;
 
   initial begin
-    target_tag = '0;
+    foreach (tag_watch[t])
+      tag_watch[t] = -1;
+    foreach (slot_valid[k])
+      slot_valid[k] = 1'b0;
+    foreach (watch_requests[w]) begin
+      watch_requests[w] = 0;
+      watch_held[w] = 0;
+      watch_returned[w] = 0;
+    end
     in_line = 1'b0;
     sending = 1'b0;
     send_beat = 1'b0;
-    write_slot = 0;
-    read_slot = 0;
+    send_slot = 0;
+    used = 0;
+    captures = 0;
+    readies = 0;
     edge_ps = 0;
     period_ps = 0;
-    requests = 0;
-    held = 0;
-    returned = 0;
     first_held_ps = -1;
     first_sent_ps = -1;
     last_done_ps = -1;
   end
 
+  assign requests = watch_requests[0];
+  assign held = watch_held[0];
+  assign returned = watch_returned[0];
+
+  function automatic int watch_of(logic [33:0] address);
+    if (enable && address - line < 34'(lines))
+      return 0;
+    for (int w = 1; w < Watches; w++)
+      if (watch_on[w] && address - watch_line[w] < 34'(watch_lines[w]))
+        return w;
+    return -1;
+  endfunction
+
+  function automatic bit held_tag(logic [5:0] tag);
+    return tag_watch[tag] >= 0;
+  endfunction
+
+  function automatic bit may_leave(int k, longint by_ps);
+    return slot_valid[k] && by_ps >= slot_release[k] &&
+           (slot_watch[k] == 0 || slot_number[k] < watch_allow[slot_watch[k]]);
+  endfunction
+
+  // Of the held lines that may leave by the next edge, the one freed first, or -1. Lines freed at one edge leave in
+  // the order they were taken from the model.
+  function automatic int next_slot(int skip);
+    int chosen;
+    chosen = -1;
+    for (int k = 0; k < Slots; k++)
+      if (slot_valid[k] && k != skip && slot_ready[k] >= 0 &&
+          (chosen < 0 || slot_ready[k] < slot_ready[chosen] ||
+           (slot_ready[k] == slot_ready[chosen] && slot_order[k] < slot_order[chosen])))
+        chosen = k;
+    return chosen;
+  endfunction
+
   // PORT MUX
   // A held beat never depends on the model, and the model sees the engine's ready unless a held line is on offer.
+  // A held line's beat 0 waits in the model while the store is full.
   always_comb begin
     if (sending) begin
       rsp_valid = 1'b1;
-      rsp_data = slot_data[read_slot][send_beat];
-      rsp_tag = slot_tag[read_slot];
+      rsp_data = slot_data[send_slot][send_beat];
+      rsp_tag = slot_tag[send_slot];
       rsp_last = send_beat;
       model_ready = 1'b0;
     end else begin
-      rsp_valid = model_valid && !(enable && target_tag[model_tag]);
+      rsp_valid = model_valid && !held_tag(model_tag);
       rsp_data = model_data;
       rsp_tag = model_tag;
       rsp_last = model_last;
-      model_ready = rsp_ready;
+      model_ready = held_tag(model_tag) ? (used < Slots || model_last === 1'b1) : rsp_ready;
     end
   end
 
@@ -590,43 +1136,66 @@ module late_line_delay (
     longint now_ps;
     bit     passed;
     bit     next_in_line;
+    int     free;
+    int     watch;
+    int     following;
     now_ps = longint'($realtime * 1000.0);
     period_ps = now_ps - edge_ps;
     edge_ps = now_ps;
-    passed = !sending && model_valid === 1'b1 && model_ready === 1'b1 && !(enable && target_tag[model_tag]);
+    passed = !sending && model_valid === 1'b1 && model_ready === 1'b1 && !held_tag(model_tag);
     next_in_line = passed ? !model_last : in_line;
 
     if (!rst_n) begin
-      target_tag <= '0;
+      foreach (tag_watch[t])
+        tag_watch[t] <= -1;
+      foreach (slot_valid[k])
+        slot_valid[k] <= 1'b0;
       in_line <= 1'b0;
       sending <= 1'b0;
       send_beat <= 1'b0;
-      write_slot <= 0;
-      read_slot <= 0;
+      used <= 0;
     end else begin
-      // requests for the line
-      if (enable && req_valid === 1'b1 && req_ready === 1'b1 && req_addr[39:6] == line) begin
-        target_tag[req_tag] <= 1'b1;
-        requests <= requests + 1;
+      // lines free to leave by the next edge, in the order they became free
+      for (int k = 0; k < Slots; k++)
+        if (slot_ready[k] < 0 && may_leave(k, now_ps + period_ps))
+          slot_ready[k] = readies;
+      readies++;
+
+      // requests for the held lines
+      if (req_valid === 1'b1 && req_ready === 1'b1) begin
+        watch = watch_of(req_addr[39:6]);
+        if (watch >= 0) begin
+          tag_watch[req_tag] <= watch;
+          watch_requests[watch] <= watch_requests[watch] + 1;
+        end
       end
 
       // beats from the model
-      if (!sending && model_valid === 1'b1 && model_ready === 1'b1) begin
-        if (enable && target_tag[model_tag]) begin
-          if (!model_last) begin
-            capture_data <= model_data;
-            capture_ps <= now_ps;
-            if (first_held_ps < 0)
-              first_held_ps <= now_ps;
-          end else begin
-                  slot_data[write_slot][0] <= capture_data;
-            slot_data[write_slot][1] <= model_data;
-            slot_tag[write_slot] <= model_tag;
-            slot_release[write_slot] <= capture_ps + delay_ps;
-            write_slot <= (write_slot + 1) % Slots;
-            target_tag[model_tag] <= 1'b0;
-            held <= held + 1;
-          end
+      if (!sending && model_valid === 1'b1 && model_ready === 1'b1 && held_tag(model_tag)) begin
+        watch = tag_watch[model_tag];
+        if (!model_last) begin
+          capture_data <= model_data;
+          capture_ps <= now_ps;
+          if (watch == 0 && first_held_ps < 0)
+            first_held_ps <= now_ps;
+        end else begin
+          free = -1;
+          for (int k = Slots - 1; k >= 0; k--)
+            if (!slot_valid[k])
+              free = k;
+          slot_valid[free] <= 1'b1;
+          slot_data[free][0] <= capture_data;
+          slot_data[free][1] <= model_data;
+          slot_tag[free] <= model_tag;
+          slot_watch[free] <= watch;
+          slot_number[free] <= watch_held[watch];
+          slot_order[free] <= captures;
+          slot_release[free] <= capture_ps + ((watch == 0) ? delay_ps : watch_delay_ps[watch]);
+          slot_ready[free] <= -1;
+          captures <= captures + 1;
+          used <= used + 1;
+          tag_watch[model_tag] <= -1;
+          watch_held[watch] <= watch_held[watch] + 1;
         end
       end
       in_line <= next_in_line;
@@ -635,21 +1204,32 @@ module late_line_delay (
       if (sending && rsp_ready === 1'b1) begin
         if (!send_beat) begin
           send_beat <= 1'b1;
-          if (first_sent_ps < 0)
+          if (slot_watch[send_slot] == 0 && first_sent_ps < 0)
             first_sent_ps <= now_ps;
         end else begin
-          sending <= 1'b0;
+          // the next held line follows with no gap when it may leave
+          following = next_slot(send_slot);
+          sending <= following >= 0;
+          send_slot <= (following >= 0) ? following : send_slot;
           send_beat <= 1'b0;
-          read_slot <= (read_slot + 1) % Slots;
-          returned <= returned + 1;
-          last_done_ps <= now_ps;
+          slot_valid[send_slot] <= 1'b0;
+          used <= used - 1;
+          watch = slot_watch[send_slot];
+          watch_returned[watch] <= watch_returned[watch] + 1;
+          if (watch == 0)
+            last_done_ps <= now_ps;
         end
       end
 
       // A held line goes out only between two lines of the model, so no line is split. It is offered one edge
       // early, because the engine takes it at the next edge.
-      if (!sending && read_slot != write_slot && now_ps + period_ps >= slot_release[read_slot] && !next_in_line)
-        sending <= 1'b1;
+      if (!sending && !next_in_line) begin
+        following = next_slot(-1);
+        if (following >= 0) begin
+          sending <= 1'b1;
+          send_slot <= following;
+        end
+      end
     end
   end
 
