@@ -838,6 +838,207 @@ module gather_engine_extra_tb;
     end
   endtask
 
+`ifdef BENCH_PROBES
+  // FORMED-PAIR LOOP
+  // Vertex 8a+7 straddles lines L and L+1. Alone it fetches both lines itself, and between 8a+6 and 8a+8 its
+  // pair is formed in the level-2 table from the ends of theirs. Both lines are held together and then let out in
+  // a given order. A case takes the cycles from the regfile read of the later half of the pair (L beat 1 or L+1
+  // beat 0) to the level-2 window's take of the first request with the vertex's first column word.
+  localparam int FormedFar = 200;        // core cycles between the lines far apart
+
+  longint    formed_clock = 0;
+  bit        formed_on = 1'b0;
+  bit [33:0] formed_head;                // line L
+  bit [33:0] formed_column_line;
+  bit [2:0]  formed_column_word;
+  longint    formed_head_read;
+  longint    formed_tail_read;
+  longint    formed_take;
+  int        formed_derived;
+  bit        formed_trace = 1'b0;
+  string     formed_log [$];
+
+  // mem_clk edges of the held lines' beats
+  longint    formed_edges = 0;
+  longint    formed_beat0_edge [2];
+  longint    formed_last_edge [2];
+
+  always @(posedge mem_clk) begin
+    bit [33:0] line;
+    formed_edges++;
+    if (formed_on && mem_rsp_valid === 1'b1 && mem_rsp_ready === 1'b1) begin
+      line = tag_line[mem_rsp_tag];
+      if (line == formed_head || line == formed_head + 34'd1) begin
+        if (mem_rsp_last === 1'b1)
+          formed_last_edge[line != formed_head] = formed_edges;
+        else
+          formed_beat0_edge[line != formed_head] = formed_edges;
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
+    bit [33:0] line;
+    formed_clock++;
+    if (formed_on) begin
+      if (dut.u_rsp_extract.rl_rd_en === 1'b1) begin
+        line = tag_line[dut.u_rsp_extract.cur_tag];
+        if (line == formed_head && dut.u_rsp_extract.read_beat === 1'b1)
+          formed_head_read = formed_clock;
+        if (line == formed_head + 34'd1 && dut.u_rsp_extract.read_beat === 1'b0)
+          formed_tail_read = formed_clock;
+      end
+      if (formed_trace && formed_take < 0 && (formed_head_read >= 0 || formed_tail_read >= 0))
+        formed_log.push_back($sformatf(
+          "  %0d: read %b lane %b%b cap %b%b half %b%b q %0d%0d go %b derived %b t %b r %0d load %b%b c %b p %b chunk %b a %b l2 %b%b line %0h words %0d-%0d rd_seq %0d",
+          formed_clock, dut.u_rsp_extract.rl_rd_en, dut.u_addr_gen.pair_valid[1], dut.u_addr_gen.pair_valid[0],
+          dut.u_addr_gen.cap_start, dut.u_addr_gen.cap_end, dut.u_addr_gen.half_write[0],
+          dut.u_addr_gen.half_write[1], dut.u_addr_gen.end_count[0], dut.u_addr_gen.end_count[1],
+          dut.u_addr_gen.read_go, dut.u_addr_gen.slot_derived[dut.u_addr_gen.read_seq[7:0]],
+          dut.u_addr_gen.t_valid, dut.u_addr_gen.r_count, dut.u_addr_gen.load0, dut.u_addr_gen.load1,
+          dut.u_addr_gen.c_valid, dut.u_addr_gen.p_valid, dut.u_addr_gen.chunk_go, dut.u_addr_gen.a_valid,
+          dut.u_window_l2.in_valid, dut.u_window_l2.in_ready, dut.u_window_l2.in_line,
+          dut.u_window_l2.in_rec.first, dut.u_window_l2.in_rec.last, dut.u_addr_gen.rd_seq));
+      if (formed_take < 0 && dut.u_window_l2.in_valid === 1'b1 && dut.u_window_l2.in_ready === 1'b1 &&
+          dut.u_window_l2.in_line == formed_column_line && dut.u_window_l2.in_rec.first <= formed_column_word &&
+          formed_column_word <= dut.u_window_l2.in_rec.last)
+        formed_take = formed_clock;
+      if (dut.u_addr_gen.derive === 1'b1)
+        formed_derived++;
+    end
+  end
+
+  function automatic longint row_pointer(int vertex);
+    longint total;
+    total = 0;
+    for (int v = 0; v < vertex; v++)
+      total += 1 + (v * 7) % 5;
+    return total;
+  endfunction
+
+  task automatic formed_case(input bit three, input int a, input bit tail_first, input int gap, input int phase,
+                             input bit [36:0] rpbase,
+                             input bit [36:0] cbase, input int offset, output int cycles, output int idle,
+                             output int apart);
+    bit [63:0] ids[$];
+    bit [36:0] fbase;
+    bit [36:0] column;
+    bit [127:0] word;
+    int        id;
+    int        first;
+    int        second;
+    int        waited;
+    id = 8 * a + 7;
+    ids = three ? '{64'(id - 1), 64'(id), 64'(id + 1)} : '{64'(id)};
+    if (three && plant == "unformed")
+      ids = '{64'(id + 1), 64'(id), 64'(id - 1)};
+    if (!three && plant == "formed")
+      ids = '{64'(id - 1), 64'(id), 64'(id + 1)};
+    hold_line[1] = row_line(rpbase, id);
+    hold_line[2] = row_line(rpbase, id + 1);
+    hold_on[1] = 1'b1;
+    hold_on[2] = 1'b1;
+    first = tail_first ? 2 : 1;
+    second = tail_first ? 1 : 2;
+    column = cbase + 37'(row_pointer(id));
+    formed_head = hold_line[1];
+    formed_column_line = column[36:3];
+    formed_column_word = column[2:0];
+    formed_head_read = -1;
+    formed_tail_read = -1;
+    formed_take = -1;
+    formed_derived = 0;
+    formed_beat0_edge = '{-1, -1};
+    formed_last_edge = '{-1, -1};
+    formed_log.delete();
+    formed_on = 1'b1;
+
+    word = frontier_command(ids, offset, rpbase, cbase, fbase);
+    cmd_queue.push_back(word);
+    waited = 0;
+    while (!(waiting(first) && waiting(second)) && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!(waiting(first) && waiting(second)))
+      fail($sformatf("formed_loop: the lines of vertex %0d were never held together", id));
+    hold_allow[first]++;
+    repeat (gap)
+      @(negedge core_clk);
+    #(0.3 * phase * period_ns);
+    hold_allow[second]++;
+    wait_commands("formed_loop", 4000);
+    wait_idle("formed_loop");
+    formed_on = 1'b0;
+    hold_on[1] = 1'b0;
+    hold_on[2] = 1'b0;
+
+    idle = int'(formed_beat0_edge[!tail_first] - formed_last_edge[tail_first]) - 1;
+    apart = int'(formed_tail_read - formed_head_read);
+    if (formed_head_read < 0 || formed_tail_read < 0 || formed_take < 0) begin
+      fail($sformatf("formed_loop: vertex %0d, halves read at %0d and %0d, request taken at %0d", id,
+                     formed_head_read, formed_tail_read, formed_take));
+      cycles = 1000;
+    end else begin
+      cycles = int'(formed_take - ((formed_head_read > formed_tail_read) ? formed_head_read : formed_tail_read));
+    end
+    if (three && formed_derived == 0)
+      fail($sformatf("formed_loop: the pair of vertex %0d was not formed from its neighbours' pairs", id));
+    if (!three && formed_derived != 0)
+      fail($sformatf("formed_loop: the pair of lone vertex %0d was formed", id));
+    foreach (formed_log[i])
+      $display("%s", formed_log[i]);
+  endtask
+
+  task automatic test_formed_loop(input bit three);
+    bit [36:0] rpbase;
+    bit [36:0] cbase;
+    int        gaps [$];
+    int        cycles;
+    int        idle;
+    int        apart;
+    int        worst;
+    int        a;
+    bit        idle_seen [2][8];
+    string     missing;
+    string     name;
+    name = three ? "formed_loop" : "formed_loop_single";
+    formed_trace = $test$plusargs("trace");
+    gaps = '{1, 2, 3, 4, 5, 6, 7, 8, 9, FormedFar};
+    if (plant == "near")
+      gaps = '{1, FormedFar};
+    build_rows(8 * (6 * gaps.size() + 4) + 16, rpbase, cbase);
+    worst = 0;
+    a = 1;
+    for (int order = 0; order < 2; order++) begin
+      foreach (gaps[g]) begin
+        for (int phase = 0; phase < ((gaps[g] == FormedFar) ? 1 : 3); phase++) begin
+          formed_case(three, a, order[0], gaps[g], phase, rpbase, cbase, a % 8, cycles, idle, apart);
+          $display("%s: vertex %0d, %s line first, let out %0d.%0d cycles apart, %0d idle mem_clk cycles, halves read %0d cycles apart, %0d cycles",
+                   name, 8 * a + 7, order ? "tail" : "head", gaps[g], 3 * phase, idle, apart, cycles);
+          if (idle >= 0 && idle <= 7)
+            idle_seen[order][idle] = 1'b1;
+          if (cycles > worst)
+            worst = cycles;
+          a++;
+        end
+      end
+    end
+
+    // lines back to back and 1 to 7 idle mem_clk cycles apart, in both orders
+    missing = "";
+    for (int order = 0; order < 2; order++)
+      for (int wanted = 0; wanted <= 7; wanted++)
+        if (!idle_seen[order][wanted])
+          missing = {missing, $sformatf(" %0d (%s line first)", wanted, order ? "tail" : "head")};
+    if (missing != "")
+      fail($sformatf("%s: lines never returned with these idle cycles between them:%s", name, missing));
+    $display("FIGURE %s_cycles %0d", name, worst);
+    if (worst > 5)
+      fail($sformatf("%s: dependent loop of a straddled pair takes %0d cycles, more than 5", name, worst));
+  endtask
+`endif
+
   // COUNTERS
   // Read on the idle engine at the end of the run. No reset or clear comes between, so they count the whole run.
   task automatic check_counters();
@@ -969,6 +1170,10 @@ module gather_engine_extra_tb;
       "read_ahead":        test_read_ahead();
       "stale_waiter":      test_stale_waiter();
       "straddle":          test_straddle();
+`ifdef BENCH_PROBES
+      "formed_loop":        test_formed_loop(1'b1);
+      "formed_loop_single": test_formed_loop(1'b0);
+`endif
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle(test_name);
