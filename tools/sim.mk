@@ -154,3 +154,45 @@ bench-extra-plants: $(EXTRA_DIR)/verilator/sim
 	done; test $$failed -eq 0
 
 .PHONY: bench-extra bench-extra-poppy bench-extra-plants
+
+# FORMED-PAIR LOOP
+# The extra bench with the probes, for the dependent loop of a straddled pair formed from its neighbours' pairs
+# and of the same pair fetched alone. Sign-off never builds it. Add +trace to a run for a cycle trace of each case.
+FORMED_DIR  := $(BENCH_DIR)/formed
+FORMED_RUNS := +test=formed_loop;+test=formed_loop_single
+
+$(FORMED_DIR)/sim: $(EXTRA_FILES) tools/sim.mk
+	@mkdir -p $(FORMED_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 2 $(BENCH_DEFINES) \
+	  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS '-j 2 OPT_FAST=-O1 OPT_GLOBAL=-O1' \
+	  --top-module $(EXTRA_TOP) -Mdir $(FORMED_DIR) -o sim $(EXTRA_FILES) > $(FORMED_DIR)/build.log 2>&1 \
+	  || (tail -n 30 $(FORMED_DIR)/build.log; false)
+
+bench-formed: BENCH_RUNS := $(FORMED_RUNS)
+bench-formed: $(FORMED_DIR)/sim
+	$(call bench_loop,$(FORMED_DIR)/sim,$(FORMED_DIR)/runs); status=$$?; \
+	  grep -h '^FIGURE' $(FORMED_DIR)/runs/*.log; exit $$status
+
+# Each planted input must fail its run with the message of the check it feeds, as in bench-extra-plants. The
+# formed_loop run fails on its figure too, so a plant counts only with its own message.
+FORMED_PLANTS := \
+  formed_loop:unformed:was.not.formed.from.its.neighbours \
+  formed_loop:near:lines.never.returned.with.these.idle.cycles \
+  formed_loop_single:near:lines.never.returned.with.these.idle.cycles \
+  formed_loop_single:formed:the.pair.of.lone.vertex.[0-9]*.was.formed
+
+bench-formed-plants: $(FORMED_DIR)/sim
+	@mkdir -p $(FORMED_DIR)/plants; failed=0; \
+	for entry in $(FORMED_PLANTS); do \
+	  run=$${entry%%:*}; rest=$${entry#*:}; plant=$${rest%%:*}; says=$${rest#*:}; \
+	  log=$(FORMED_DIR)/plants/$$run.$$plant.log; \
+	  $(FORMED_DIR)/sim +test=$$run +plant=$$plant $(BENCH_PERIOD) > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if grep -q "$$says" $$log && [ "$$last" != "BENCH PASS" ]; then \
+	    printf 'caught  %-18s %-10s %s\n' $$run $$plant "$$(grep -m 1 "$$says" $$log)"; \
+	  else \
+	    failed=$$((failed + 1)); printf 'MISSED  %-18s %-10s %s\n' $$run $$plant $$log; \
+	  fi; \
+	done; test $$failed -eq 0
+
+.PHONY: bench-formed bench-formed-plants
