@@ -10,8 +10,7 @@ to its first column request entering the level-2 window, without contention, for
 too (Dependent loop).
 
 We measured the path with ``formed_loop`` in the extra bench, built with the probes by ``make
-bench-formed`` (commits 8dacfe5 and 02abe49 on top of ebd3a00, RTL unchanged). The RTL was not
-changed for this record.
+bench-formed`` (commits 8dacfe5 and 02abe49 on top of ebd3a00, RTL unchanged).
 
 Set-up
 ------
@@ -49,9 +48,9 @@ formed (3 vertices) L            0 to 9                 27     2 to 10 apart 8 i
 formed (3 vertices) L            218                    1      200 apart     8
 formed (3 vertices) L+1          0 to 9                 27     2 to 10 apart 8 in each
 formed (3 vertices) L+1          218                    1      200 apart     8
-alone               L            0 to 9                 27     2 to 10 apart 5 in each
+alone               L            0 to 9                 27     1 to 10 apart 5 in each
 alone               L            218                    1      200 apart     5
-alone               L+1          0 to 9                 27     2 to 10 apart 5 in each
+alone               L+1          0 to 9                 27     1 to 10 apart 5 in each
 alone               L+1          218                    1      200 apart     5
 ==================  ===========  =====================  =====  ============  ============
 
@@ -102,8 +101,9 @@ When that half comes on a lane (``cap_start`` or ``cap_end`` for the slot), the 
 formed from the lane word and the stored half with ``near_cbase``, as ``lane_list`` is, and loaded
 through the lane path (``new0``, ``new1``, ``r_pop``), while the half's table write is dropped
 (``half_write``, ``slot_done``, ``pairs_waiting``). The load then comes at cycle 3 and the take at
-5. The halves were read at least two cycles apart in every case, which leaves the early read time
-to finish. A pair whose ends differ above the buffer's degree bits would keep the table path, as a
+5. The halves of a formed pair were read at least two cycles apart in every case, which leaves the
+early read time to finish. Halves one cycle apart would also need the first half's lane word held
+in a register for a cycle. A pair whose ends differ above the buffer's degree bits would keep the table path, as a
 lane pair does. With L+1 first, the vertex's request would then follow 8a+6's by a cycle unless
 the two join, which is contention that the limit excludes.
 
