@@ -118,3 +118,7 @@ its row gives the placement that the first run of the new CI made on a shared ma
 (231.444 x 210.600 um), through the ECO and the final database but not the GDS, to measure the
 core_clk tree before the revision's outline is fixed. Its row gives design 1, the committed tree,
 and the record compares three further tree designs, each a commit of its own.
+
+``formed_pair_loop`` times the dependent loop of a straddled pair formed in the level-2 table from its
+neighbours' pairs, with the extra bench built with the probes (``make bench-formed``), and finds 8
+cycles against the limit of 5.
