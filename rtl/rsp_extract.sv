@@ -80,6 +80,18 @@ module rsp_extract
     return {upper_low[2:0], count};
   endfunction
 
+  // A level-1 record may carry a half at either end besides its pairs: the tail of slot index in word 0 (kind bit
+  // 1, beat 0) and the head of the slot after its last pair in word 7 (kind bit 0, beat 1).
+  function automatic logic half_in(input wait_t rec, input logic beat);
+    return beat ? rec.kind[0] : rec.kind[1];
+  endfunction
+
+  function automatic logic [7:0] half_slot_of(input wait_t rec, input logic beat);
+    logic [3:0] to_end;
+    to_end = 4'd7 - {1'b0, rec.first} + {3'd0, rec.kind[1]};
+    return beat ? rec.index[7:0] + {4'd0, to_end} : rec.index[7:0];
+  endfunction
+
   // LOOKUP STATE
   // cur is the line at the read pointer and next the one after it. A record, with the waiters claimed by its
   // lookup, is on the tracker and pool outputs for one cycle (fresh) and is held in flops after that.
@@ -125,6 +137,7 @@ module rsp_extract
 
   logic         read_valid_q;            // beat data arrives from the register file this cycle
   beat_t        read_beat_q;
+  logic [7:0]   read_half_slot_q;        // slot of the own record's half in this beat, if it has one
   logic [1:0]   q_in;                    // the beat in the read stage belongs to queue s
   logic [1:0]   q_free;                  // the stage of queue s takes a beat this cycle if one is there
   logic [1:0]   q_queued;                // queue s holds a beat
@@ -268,6 +281,7 @@ module rsp_extract
     if (rst) begin
       read_valid_q <= 1'b0;
       read_beat_q <= '0;
+      read_half_slot_q <= '0;
     end else begin
       read_valid_q <= rl_rd_en;
       if (rl_rd_en) begin
@@ -276,6 +290,7 @@ module rsp_extract
         read_beat_q.own <= read_beat ? cur.rec.last[2] : !cur.rec.first[2];
         read_beat_q.rec <= wait_of(cur.rec);
         read_beat_q.waiters <= cur.claims & (read_beat ? wait_beat1 : wait_beat0);
+        read_half_slot_q <= half_slot_of(wait_of(cur.rec), read_beat);
       end
     end
   end
@@ -433,12 +448,14 @@ module rsp_extract
   logic               stage_valid;
   logic               stage_beat;
   logic [255:0]       stage_data;
-  wait_t              stage_rec;
   logic [WAITERS-1:0] stage_rest;        // waiters still to serve in this beat
-  logic [WAITERS-1:0] stage_entry;       // pool entry of stage_rec, none for the line's own record
+  logic [WAITERS-1:0] stage_entry;       // pool entry of the record served, none for the line's own record
   logic [2:0]         stage_upper;       // upper word of the next pair
-  logic [2:0]         stage_left;        // pairs of stage_rec left in this beat
-  logic               stage_ahead;       // the other half of stage_rec is on the table output
+  logic [2:0]         stage_left;        // pairs of the record left in this beat
+  logic               stage_half_left;   // the record has a half in this beat, not yet served
+  logic [7:0]         stage_half_slot;
+  logic [7:0]         stage_base;        // slot of the pair whose lower word is word 0
+  logic               stage_ahead;       // the other half of the record's half is on the table output
   logic [63:0]        word3_q;
 
   logic [63:0]        stage_word [4];
@@ -447,16 +464,16 @@ module rsp_extract
   logic [7:0]         pend_slot;
   logic [63:0]        pend_word;
   logic               pair_room;
-  logic               stage_pairs;
-  logic               stage_half;
+  logic               stage_half;        // the half is served in this cycle, with at most one pair
   logic               stage_done;
   logic               stage_more;
   logic               stage_step;
-  logic               emit;
-  logic               emit_two;          // a second pair of the record on lane 1
+  logic               emit;              // the pair at stage_upper leaves
+  logic               emit_two;          // and the pair after it
   logic [2:0]         lower;
   logic [2:0]         upper_next;
   wait_t              load_rec;
+  logic               load_beat;
   logic [5:0]         load_span;
 
   always_comb begin
@@ -464,23 +481,26 @@ module rsp_extract
       stage_word[k] = stage_data[64 * k +: 64];
   end
 
+  // A tail in beat 0 is served before the record's pairs and a head in beat 1 with its last pair, each together
+  // with one pair, so a record takes as many cycles as it has pairs and halves, halved and rounded up.
   assign pair_room = !pend_valid && (!pair_valid[0] || pair_ready);
-  assign stage_pairs = stage_valid && stage_rec.kind == KIND_PAIRS;
-  assign stage_half = stage_valid && stage_rec.kind != KIND_PAIRS;
-  assign emit = stage_pairs && stage_left != 3'd0 && pair_room;
-  assign emit_two = emit && stage_left[2:1] != 2'd0;
+  assign stage_half = stage_valid && stage_half_left && (!stage_beat || stage_left <= 3'd1);
+  assign emit = stage_valid && stage_left != 3'd0 && pair_room;
+  assign emit_two = emit && !stage_half && stage_left[2:1] != 2'd0;
   assign lower = stage_upper - 3'd1;
   assign upper_next = stage_upper + 3'd1;
 
   // The departure check uses these terms too, so they stay free of the half-flag lookup.
-  assign stage_done = stage_half ? pair_room : (stage_left == 3'd0 || (stage_left <= 3'd2 && pair_room));
+  assign stage_done = stage_half ? (pair_room && stage_left <= 3'd1)
+                                 : (!stage_half_left && (stage_left == 3'd0 || (stage_left <= 3'd2 && pair_room)));
   assign stage_more = stage_rest != '0;
   assign pair_free = !stage_valid || (stage_done && !stage_more);
   assign stage_step = stage_valid && stage_done && stage_more;
   assign pair_pick = stage_step ? lowest(stage_rest) : lowest(row_next.waiters);
 
   assign load_rec = (stage_step || !row_next.own) ? pair_wait : row_next.rec;
-  assign load_span = pair_span(load_rec, stage_step ? stage_beat : row_next.beat);
+  assign load_beat = stage_step ? stage_beat : row_next.beat;
+  assign load_span = pair_span(load_rec, load_beat);
 
   // HALF TABLE
   // Flags change in the cycle of the table access, so a head and tail of one slot in back-to-back beats meet.
@@ -503,8 +523,8 @@ module rsp_extract
   logic [7:0]  store_slot_q;
   logic [63:0] store_word_q;
 
-  assign half_slot = stage_rec.index[7:0];
-  assign half_is_head = stage_rec.kind == KIND_HEAD;
+  assign half_slot = stage_half_slot;
+  assign half_is_head = stage_beat;
   assign half_word = half_is_head ? stage_word[3] : stage_word[0];
   assign other_present = half_is_head ? tail_flags[half_slot] : head_flags[half_slot];
   assign forward = store_valid_q && store_slot_q == half_slot && store_head_q != half_is_head;
@@ -527,12 +547,12 @@ module rsp_extract
   logic       ahead_start;
   logic       ahead_end;
 
-  assign ahead_slot = read_beat_q.rec.index[7:0];
-  assign ahead_is_head = read_beat_q.rec.kind == KIND_HEAD;
+  assign ahead_slot = read_half_slot_q;
+  assign ahead_is_head = read_beat_q.beat;
   assign ahead_want = read_valid_q && read_beat_q.level == LVL_ROW && read_beat_q.own
-                      && read_beat_q.rec.kind != KIND_PAIRS
+                      && half_in(read_beat_q.rec, read_beat_q.beat)
                       && (ahead_is_head ? tail_flags[ahead_slot] : head_flags[ahead_slot]);
-  assign ahead_hold = stage_valid && stage_ahead && !pair_room;
+  assign ahead_hold = stage_valid && stage_ahead && stage_half_left && !(stage_half && pair_room);
   assign stage_start_access = (half_store && half_is_head) || (join_read && !half_is_head);
   assign stage_end_access = (half_store && !half_is_head) || (join_read && half_is_head);
   assign ahead_start = ahead_want && !ahead_is_head && !stage_start_access && !ahead_hold;
@@ -588,35 +608,41 @@ module rsp_extract
       stage_valid <= 1'b0;
       stage_beat <= 1'b0;
       stage_data <= '0;
-      stage_rec <= '0;
       stage_rest <= '0;
       stage_entry <= '0;
       stage_upper <= '0;
       stage_left <= '0;
+      stage_half_left <= 1'b0;
+      stage_half_slot <= '0;
+      stage_base <= '0;
       stage_ahead <= 1'b0;
       word3_q <= '0;
     end else begin
+      if (stage_step || depart_pair) begin
+        {stage_upper, stage_left} <= load_span;
+        stage_half_left <= half_in(load_rec, load_beat);
+        stage_half_slot <= half_slot_of(load_rec, load_beat);
+        stage_base <= load_rec.index[7:0] + 8'(load_rec.kind[1]) - 8'(load_rec.first);
+      end
       if (stage_step) begin
-        stage_rec <= load_rec;
         stage_entry <= pair_pick;
         stage_rest <= stage_rest & ~pair_pick;
-        {stage_upper, stage_left} <= load_span;
         stage_ahead <= 1'b0;
       end else if (depart_pair) begin
         stage_valid <= 1'b1;
         stage_beat <= row_next.beat;
         stage_data <= q_next_data[ROW_Q];
-        stage_rec <= load_rec;
         stage_entry <= row_next.own ? '0 : pair_pick;
         stage_rest <= row_next.own ? row_next.waiters : row_next.waiters & ~pair_pick;
-        {stage_upper, stage_left} <= load_span;
         stage_ahead <= direct && (ahead_start || ahead_end);
       end else begin
         if (stage_done)
           stage_valid <= 1'b0;
+        if (stage_half && pair_room)
+          stage_half_left <= 1'b0;
         if (emit) begin
-          stage_upper <= stage_upper + 3'd2;
-          stage_left <= emit_two ? stage_left - 3'd2 : 3'd0;
+          stage_upper <= emit_two ? stage_upper + 3'd2 : upper_next;
+          stage_left <= emit_two ? stage_left - 3'd2 : stage_left - 3'd1;
         end
       end
       if (stage_valid && !stage_beat)
@@ -637,8 +663,16 @@ module rsp_extract
   end
 
   // PAIR OUTPUT
-  // Lane 0 takes a joined half or the record's next pair, and lane 1 the pair after it. The lanes are taken
+  // Lane 0 takes a joined half or the record's next pair, and lane 1 the pair after either. The lanes are taken
   // together, so a low pair_ready holds both.
+  logic [7:0]  first_slot;
+  logic [63:0] first_start;
+  logic [63:0] first_end;
+
+  assign first_slot = stage_base + 8'(lower);
+  assign first_start = (stage_upper == 3'd4) ? word3_q : stage_word[lower[1:0]];
+  assign first_end = stage_word[stage_upper[1:0]];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pend_valid <= 1'b0;
@@ -662,16 +696,19 @@ module rsp_extract
         pair_start[0] <= pend_head ? pend_word : table_start_data;
         pair_end[0] <= pend_head ? table_end_data : pend_word;
       end else if (join_now) begin
-        pair_valid <= 2'b01;
+        pair_valid <= {emit, 1'b1};
         pair_slot[0] <= half_slot;
         pair_start[0] <= half_is_head ? half_word : other_word;
         pair_end[0] <= half_is_head ? other_word : half_word;
+        pair_slot[1] <= first_slot;
+        pair_start[1] <= first_start;
+        pair_end[1] <= first_end;
       end else if (emit) begin
         pair_valid <= {emit_two, 1'b1};
-        pair_slot[0] <= stage_rec.index[7:0] + 8'(lower - stage_rec.first);
-        pair_start[0] <= (stage_upper == 3'd4) ? word3_q : stage_word[lower[1:0]];
-        pair_end[0] <= stage_word[stage_upper[1:0]];
-        pair_slot[1] <= stage_rec.index[7:0] + 8'(stage_upper - stage_rec.first);
+        pair_slot[0] <= first_slot;
+        pair_start[0] <= first_start;
+        pair_end[0] <= first_end;
+        pair_slot[1] <= stage_base + 8'(stage_upper);
         pair_start[1] <= stage_word[stage_upper[1:0]];
         pair_end[1] <= stage_word[upper_next[1:0]];
       end else if (pair_ready) begin
