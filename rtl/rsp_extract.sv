@@ -130,6 +130,7 @@ module rsp_extract
     logic               own;             // the line's own record has words in this beat
     wait_t              rec;             // the line's own record
     logic [WAITERS-1:0] waiters;         // claimed waiters with words in this beat
+    logic [WAITERS-1:0] first;           // lowest of them
   } beat_t;
 
   localparam int HEAD_Q = 0;             // frontier and column beats, for the head stage
@@ -156,7 +157,8 @@ module rsp_extract
 
   assign look_cur = !cur_looked && rl_avail != 6'd0;
   assign look_next = cur_looked && !next_looked && rl_avail >= 6'd2;
-  assign look_flags = look_cur ? rl_flags_0 : rl_flags_1;
+  // The select comes from a flop alone, to keep the tag off the FIFO's count on its way to the pool's claims.
+  assign look_flags = cur_looked ? rl_flags_1 : rl_flags_0;
 
   // A duplicate tag right behind the line that frees it must not free it again.
   assign look_unknown = !tag_busy[look_flags.tag] || (free_now && look_flags.tag == cur_tag);
@@ -276,6 +278,10 @@ module rsp_extract
   end
 
   // READ STAGE
+  logic [WAITERS-1:0] beat_waiters;
+
+  assign beat_waiters = cur.claims & (read_beat ? wait_beat1 : wait_beat0);
+
   // The waiters of a beat are fixed here, before any waiter of the line is served and its entry freed.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -289,7 +295,8 @@ module rsp_extract
         read_beat_q.beat <= read_beat;
         read_beat_q.own <= read_beat ? cur.rec.last[2] : !cur.rec.first[2];
         read_beat_q.rec <= wait_of(cur.rec);
-        read_beat_q.waiters <= cur.claims & (read_beat ? wait_beat1 : wait_beat0);
+        read_beat_q.waiters <= beat_waiters;
+        read_beat_q.first <= lowest(beat_waiters);
         read_half_slot_q <= half_slot_of(wait_of(cur.rec), read_beat);
       end
     end
@@ -366,6 +373,7 @@ module rsp_extract
   logic [255:0]       head_data;
   wait_t              head_rec;
   logic [WAITERS-1:0] head_rest;         // waiters still to serve in this beat
+  logic [WAITERS-1:0] head_first;        // lowest of them
   logic [WAITERS-1:0] head_entry;        // pool entry of head_rec, none for the line's own record
   logic               head_done;
   logic               head_more;
@@ -375,7 +383,8 @@ module rsp_extract
   assign head_more = head_rest != '0;
   assign head_free = !head_valid || (head_done && !head_more);
   assign head_step = head_valid && head_done && head_more;
-  assign head_pick = head_step ? lowest(head_rest) : lowest(head_next.waiters);
+  // The pool is read for the head's next waiter whenever it has one, so the pick does not wait for head_done.
+  assign head_pick = (head_valid && head_more) ? head_first : head_next.first;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -385,11 +394,13 @@ module rsp_extract
       head_data <= '0;
       head_rec <= '0;
       head_rest <= '0;
+      head_first <= '0;
       head_entry <= '0;
     end else if (head_step) begin
       head_rec <= head_wait;
       head_entry <= head_pick;
       head_rest <= head_rest & ~head_pick;
+      head_first <= lowest(head_rest & ~head_pick);
     end else if (depart_head) begin
       head_valid <= 1'b1;
       head_level <= head_next.level;
@@ -399,10 +410,12 @@ module rsp_extract
         head_rec <= head_next.rec;
         head_entry <= '0;
         head_rest <= head_next.waiters;
+        head_first <= head_next.first;
       end else begin
         head_rec <= head_wait;
         head_entry <= head_pick;
         head_rest <= head_next.waiters & ~head_pick;
+        head_first <= lowest(head_next.waiters & ~head_pick);
       end
     end else if (head_done) begin
       head_valid <= 1'b0;
@@ -449,12 +462,13 @@ module rsp_extract
   logic               stage_beat;
   logic [255:0]       stage_data;
   logic [WAITERS-1:0] stage_rest;        // waiters still to serve in this beat
+  logic [WAITERS-1:0] stage_first;       // lowest of them
   logic [WAITERS-1:0] stage_entry;       // pool entry of the record served, none for the line's own record
   logic [2:0]         stage_upper;       // upper word of the next pair
   logic [2:0]         stage_left;        // pairs of the record left in this beat
   logic               stage_half_left;   // the record has a half in this beat, not yet served
   logic [7:0]         stage_half_slot;
-  logic [7:0]         stage_base;        // slot of the pair whose lower word is word 0
+  logic [7:0]         stage_base;
   logic               stage_ahead;       // the other half of the record's half is on the table output
   logic [63:0]        word3_q;
 
@@ -472,9 +486,23 @@ module rsp_extract
   logic               emit_two;          // and the pair after it
   logic [2:0]         lower;
   logic [2:0]         upper_next;
-  wait_t              load_rec;
-  logic               load_beat;
-  logic [5:0]         load_span;
+
+  typedef struct packed {
+    logic [5:0] span;
+    logic       half;
+    logic [7:0] half_slot;
+    logic [7:0] base;                    // slot of the pair whose lower word is word 0
+  } load_t;
+
+  function automatic load_t load_of(input wait_t rec, input logic beat);
+    return '{span: pair_span(rec, beat), half: half_in(rec, beat), half_slot: half_slot_of(rec, beat),
+             base: rec.index[7:0] + 8'(rec.kind[1]) - 8'(rec.first)};
+  endfunction
+
+  logic               wait_beat;
+  load_t              load_wait;
+  load_t              load_own;
+  load_t              load;
 
   always_comb begin
     for (int k = 0; k < 4; k++)
@@ -496,11 +524,14 @@ module rsp_extract
   assign stage_more = stage_rest != '0;
   assign pair_free = !stage_valid || (stage_done && !stage_more);
   assign stage_step = stage_valid && stage_done && stage_more;
-  assign pair_pick = stage_step ? lowest(stage_rest) : lowest(row_next.waiters);
 
-  assign load_rec = (stage_step || !row_next.own) ? pair_wait : row_next.rec;
-  assign load_beat = stage_step ? stage_beat : row_next.beat;
-  assign load_span = pair_span(load_rec, load_beat);
+  // The pool is read for the stage's next waiter whenever it has one, so the pick does not wait for stage_done,
+  // and the waiter's and the beat's own record are both prepared before the step chooses.
+  assign pair_pick = (stage_valid && stage_more) ? stage_first : row_next.first;
+  assign wait_beat = (stage_valid && stage_more) ? stage_beat : row_next.beat;
+  assign load_wait = load_of(pair_wait, wait_beat);
+  assign load_own = load_of(row_next.rec, row_next.beat);
+  assign load = (stage_step || !row_next.own) ? load_wait : load_own;
 
   // HALF TABLE
   // Flags change in the cycle of the table access, so a head and tail of one slot in back-to-back beats meet.
@@ -609,6 +640,7 @@ module rsp_extract
       stage_beat <= 1'b0;
       stage_data <= '0;
       stage_rest <= '0;
+      stage_first <= '0;
       stage_entry <= '0;
       stage_upper <= '0;
       stage_left <= '0;
@@ -619,14 +651,15 @@ module rsp_extract
       word3_q <= '0;
     end else begin
       if (stage_step || depart_pair) begin
-        {stage_upper, stage_left} <= load_span;
-        stage_half_left <= half_in(load_rec, load_beat);
-        stage_half_slot <= half_slot_of(load_rec, load_beat);
-        stage_base <= load_rec.index[7:0] + 8'(load_rec.kind[1]) - 8'(load_rec.first);
+        {stage_upper, stage_left} <= load.span;
+        stage_half_left <= load.half;
+        stage_half_slot <= load.half_slot;
+        stage_base <= load.base;
       end
       if (stage_step) begin
         stage_entry <= pair_pick;
         stage_rest <= stage_rest & ~pair_pick;
+        stage_first <= lowest(stage_rest & ~pair_pick);
         stage_ahead <= 1'b0;
       end else if (depart_pair) begin
         stage_valid <= 1'b1;
@@ -634,6 +667,7 @@ module rsp_extract
         stage_data <= q_next_data[ROW_Q];
         stage_entry <= row_next.own ? '0 : pair_pick;
         stage_rest <= row_next.own ? row_next.waiters : row_next.waiters & ~pair_pick;
+        stage_first <= row_next.own ? row_next.first : lowest(row_next.waiters & ~pair_pick);
         stage_ahead <= direct && (ahead_start || ahead_end);
       end else begin
         if (stage_done)
