@@ -283,3 +283,42 @@ most 0.89. Both would run at 75 to 85% of their capacity, and the pairs of one r
 whatever the hold does. A fifth attempt would widen one of these stages (two chunks a cycle in the
 generator, or two pairs a cycle from the pair stage) rather than change the hold, at a cost in
 cells that the outline, already at 61% starting utilisation, would have to take.
+
+Extraction: halves in level-1 records
+-------------------------------------
+
+With both pair lanes and the joined level-1 requests in place, the degree-2 run is held by the
+waiter pool. Each row-pointer line of consecutive vertices carries three level-1 requests (the tail
+of the vertex before the line, the joined pairs and the head of the vertex after it), two of them
+wait in the pool, and once the pool is full the later requests fetch the line again. Extraction
+then reads 0.97 beats a cycle, which is its whole read side.
+
+Extraction therefore takes a level-1 record that carries the straddled halves at its ends. Kind
+bit 1 makes word 0 the tail of slot index, with the record's pairs from slot index + 1, and kind
+bit 0 makes word 7 the head of the slot after the last pair. The pair stage serves a tail together
+with the record's first pair and a head together with its last pair, so the eight vertices of one
+line take five pair-stage cycles. A record with a single half keeps its meaning.
+
+We measured it with a test-only change to the address generator of ``a24dc1f``: a straddled vertex
+joins the request of the vertex before it, and the vertices after it join its tail request, so that
+consecutive vertices make one request a row-pointer line. Both columns below come from builds of
+this extraction (``27440cf``) with the generator, ROB and top level of ``a24dc1f``, run through the
+16 bench runs and the rate account (``+test=sparse,degree2``) in Verilator. The builds were
+compiled at -O0 to save time, which gave the same figures as the project's build on ``3d27d88``.
+
+=========================================  =====================  ==================
+Figure                                     generator of a24dc1f   with the half join
+=========================================  =====================  ==================
+short list, elements per cycle             2.000                  2.000
+degree 2, elements per cycle               1.703                  1.777
+degree 2, lines fetched (2,050 needed)     2,488                  2,050
+degree 2, cycles with the pool full        1,281                  0
+degree 2, beats read a cycle               0.965                  0.889
+bench runs passed                          15 of 16               16 of 16
+loop cycles, aligned and straddled         5 and 5                5 and 5
+=========================================  =====================  ==================
+
+The bench reports 1.777 as at or above its floor of 1.78, so there is no margin. Of the 308
+degree-2 cycles short of two elements, the next element waited in its ROB bank's write queue in 191
+and in extraction's head stage or queue in 101. The generator change is not committed here,
+and signoff's bench, mutants and layout were not run on it.
