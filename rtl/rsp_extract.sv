@@ -138,7 +138,6 @@ module rsp_extract
 
   logic         read_valid_q;            // beat data arrives from the register file this cycle
   beat_t        read_beat_q;
-  logic [7:0]   read_half_slot_q;        // slot of the own record's half in this beat, if it has one
   logic [1:0]   q_in;                    // the beat in the read stage belongs to queue s
   logic [1:0]   q_free;                  // the stage of queue s takes a beat this cycle if one is there
   logic [1:0]   q_queued;                // queue s holds a beat
@@ -278,16 +277,18 @@ module rsp_extract
   end
 
   // READ STAGE
-  logic [WAITERS-1:0] beat_waiters;
+  // Both beats' waiters are formed ahead of read_beat, which waits on the tracker.
+  logic [WAITERS-1:0] beat0_waiters;
+  logic [WAITERS-1:0] beat1_waiters;
 
-  assign beat_waiters = cur.claims & (read_beat ? wait_beat1 : wait_beat0);
+  assign beat0_waiters = cur.claims & wait_beat0;
+  assign beat1_waiters = cur.claims & wait_beat1;
 
   // The waiters of a beat are fixed here, before any waiter of the line is served and its entry freed.
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid_q <= 1'b0;
       read_beat_q <= '0;
-      read_half_slot_q <= '0;
     end else begin
       read_valid_q <= rl_rd_en;
       if (rl_rd_en) begin
@@ -295,9 +296,8 @@ module rsp_extract
         read_beat_q.beat <= read_beat;
         read_beat_q.own <= read_beat ? cur.rec.last[2] : !cur.rec.first[2];
         read_beat_q.rec <= wait_of(cur.rec);
-        read_beat_q.waiters <= beat_waiters;
-        read_beat_q.first <= lowest(beat_waiters);
-        read_half_slot_q <= half_slot_of(wait_of(cur.rec), read_beat);
+        read_beat_q.waiters <= read_beat ? beat1_waiters : beat0_waiters;
+        read_beat_q.first <= read_beat ? lowest(beat1_waiters) : lowest(beat0_waiters);
       end
     end
   end
@@ -568,7 +568,8 @@ module rsp_extract
   // READ-AHEAD
   // A half in the read stage whose other half is stored reads it now, so the word is on the table output when
   // the beat enters the pair stage. The pair stage's own access to a table goes first, and a word read ahead but
-  // not yet used keeps both tables until it is used.
+  // not yet used keeps both tables until it is used. Only a half at slot index is read ahead (a tail, or a head
+  // alone in its record), which keeps an adder off the tracker's path; a head after pairs reads in the stage.
   logic [7:0] ahead_slot;
   logic       ahead_is_head;
   logic       ahead_want;
@@ -578,10 +579,11 @@ module rsp_extract
   logic       ahead_start;
   logic       ahead_end;
 
-  assign ahead_slot = read_half_slot_q;
+  assign ahead_slot = read_beat_q.rec.index[7:0];
   assign ahead_is_head = read_beat_q.beat;
   assign ahead_want = read_valid_q && read_beat_q.level == LVL_ROW && read_beat_q.own
                       && half_in(read_beat_q.rec, read_beat_q.beat)
+                      && (!ahead_is_head || read_beat_q.rec.first == 3'd7)
                       && (ahead_is_head ? tail_flags[ahead_slot] : head_flags[ahead_slot]);
   assign ahead_hold = stage_valid && stage_ahead && stage_half_left && !(stage_half && pair_room);
   assign stage_start_access = (half_store && half_is_head) || (join_read && !half_is_head);
