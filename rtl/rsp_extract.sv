@@ -726,7 +726,14 @@ module rsp_extract
         pend_slot <= half_slot;
         pend_word <= half_word;
       end
-      if (pend_valid) begin
+      // A pair sent with the half that read the table can still wait on lane 0, and the read word is gone after
+      // this cycle, so the joined pair then takes lane 1.
+      if (pend_valid && pair_valid[0] && !pair_ready) begin
+        pair_valid <= 2'b11;
+        pair_slot[1] <= pend_slot;
+        pair_start[1] <= pend_head ? pend_word : table_start_data;
+        pair_end[1] <= pend_head ? table_end_data : pend_word;
+      end else if (pend_valid) begin
         pair_valid <= 2'b01;
         pair_slot[0] <= pend_slot;
         pair_start[0] <= pend_head ? pend_word : table_start_data;

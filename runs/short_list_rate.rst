@@ -322,3 +322,12 @@ The bench reports 1.777 as at or above its floor of 1.78, so there is no margin.
 degree-2 cycles short of two elements, the next element waited in its ROB bank's write queue in 191
 and in extraction's head stage or queue in 101. The generator change is not committed here,
 and signoff's bench, mutants and layout were not run on it.
+
+A first build of the record handling lost a pair. A half whose table read went out together with
+the record's first pair sent that pair on lane 0, and when ``pair_ready`` was low in the next cycle
+the joined pair overwrote it. The generator then waited for the lost slot and the engine stopped.
+Only records with a half and pairs can meet this, so the bench on the revision's generator never
+did. It showed once the read side was made to wait for a free queue entry (an experiment), on
+``+test=random,shared +seed=1`` with the half join. The joined pair now takes lane 1 in that case.
+With the fix both builds print the same figures as above, and ``+test=random,shared`` and
+``+test=shared`` with seeds 3 to 12 pass with the half join, with and without the slower read side.
