@@ -80,18 +80,6 @@ module rsp_extract
     return {upper_low[2:0], count};
   endfunction
 
-  // A level-1 record may carry a half at either end besides its pairs: the tail of slot index in word 0 (kind bit
-  // 1, beat 0) and the head of the slot after its last pair in word 7 (kind bit 0, beat 1).
-  function automatic logic half_in(input wait_t rec, input logic beat);
-    return beat ? rec.kind[0] : rec.kind[1];
-  endfunction
-
-  function automatic logic [7:0] half_slot_of(input wait_t rec, input logic beat);
-    logic [3:0] to_end;
-    to_end = 4'd7 - {1'b0, rec.first} + {3'd0, rec.kind[1]};
-    return beat ? rec.index[7:0] + {4'd0, to_end} : rec.index[7:0];
-  endfunction
-
   // LOOKUP STATE
   // cur is the line at the read pointer and next the one after it. A record, with the waiters claimed by its
   // lookup, is on the tracker and pool outputs for one cycle (fresh) and is held in flops after that.
@@ -466,10 +454,10 @@ module rsp_extract
   logic [WAITERS-1:0] stage_entry;       // pool entry of the record served, none for the line's own record
   logic [2:0]         stage_upper;       // upper word of the next pair
   logic [2:0]         stage_left;        // pairs of the record left in this beat
-  logic               stage_half_left;   // the record has a half in this beat, not yet served
-  logic [7:0]         stage_half_slot;
-  logic [7:0]         stage_base;
-  logic               stage_ahead;       // the other half of the record's half is on the table output
+  logic               stage_is_half;     // the record is a straddled half, of slot stage_index
+  logic [7:0]         stage_index;
+  logic [2:0]         stage_first_word;
+  logic               stage_ahead;       // the other half is on the table output
   logic [63:0]        word3_q;
 
   logic [63:0]        stage_word [4];
@@ -478,7 +466,7 @@ module rsp_extract
   logic [7:0]         pend_slot;
   logic [63:0]        pend_word;
   logic               pair_room;
-  logic               stage_half;        // the half is served in this cycle, with at most one pair
+  logic               stage_half;
   logic               stage_done;
   logic               stage_more;
   logic               stage_step;
@@ -490,13 +478,12 @@ module rsp_extract
   typedef struct packed {
     logic [5:0] span;
     logic       half;
-    logic [7:0] half_slot;
-    logic [7:0] base;                    // slot of the pair whose lower word is word 0
+    logic [7:0] index;
+    logic [2:0] first;
   } load_t;
 
   function automatic load_t load_of(input wait_t rec, input logic beat);
-    return '{span: pair_span(rec, beat), half: half_in(rec, beat), half_slot: half_slot_of(rec, beat),
-             base: rec.index[7:0] + 8'(rec.kind[1]) - 8'(rec.first)};
+    return '{span: pair_span(rec, beat), half: rec.kind != KIND_PAIRS, index: rec.index[7:0], first: rec.first};
   endfunction
 
   logic               wait_beat;
@@ -509,18 +496,15 @@ module rsp_extract
       stage_word[k] = stage_data[64 * k +: 64];
   end
 
-  // A tail in beat 0 is served before the record's pairs and a head in beat 1 with its last pair, each together
-  // with one pair, so a record takes as many cycles as it has pairs and halves, halved and rounded up.
   assign pair_room = !pend_valid && (!pair_valid[0] || pair_ready);
-  assign stage_half = stage_valid && stage_half_left && (!stage_beat || stage_left <= 3'd1);
+  assign stage_half = stage_valid && stage_is_half;
   assign emit = stage_valid && stage_left != 3'd0 && pair_room;
-  assign emit_two = emit && !stage_half && stage_left[2:1] != 2'd0;
+  assign emit_two = emit && stage_left[2:1] != 2'd0;
   assign lower = stage_upper - 3'd1;
   assign upper_next = stage_upper + 3'd1;
 
   // The departure check uses these terms too, so they stay free of the half-flag lookup.
-  assign stage_done = stage_half ? (pair_room && stage_left <= 3'd1)
-                                 : (!stage_half_left && (stage_left == 3'd0 || (stage_left <= 3'd2 && pair_room)));
+  assign stage_done = stage_half ? pair_room : (stage_left == 3'd0 || (stage_left <= 3'd2 && pair_room));
   assign stage_more = stage_rest != '0;
   assign pair_free = !stage_valid || (stage_done && !stage_more);
   assign stage_step = stage_valid && stage_done && stage_more;
@@ -554,7 +538,7 @@ module rsp_extract
   logic [7:0]  store_slot_q;
   logic [63:0] store_word_q;
 
-  assign half_slot = stage_half_slot;
+  assign half_slot = stage_index;
   assign half_is_head = stage_beat;
   assign half_word = half_is_head ? stage_word[3] : stage_word[0];
   assign other_present = half_is_head ? tail_flags[half_slot] : head_flags[half_slot];
@@ -568,8 +552,7 @@ module rsp_extract
   // READ-AHEAD
   // A half in the read stage whose other half is stored reads it now, so the word is on the table output when
   // the beat enters the pair stage. The pair stage's own access to a table goes first, and a word read ahead but
-  // not yet used keeps both tables until it is used. Only a half at slot index is read ahead (a tail, or a head
-  // alone in its record), which keeps an adder off the tracker's path; a head after pairs reads in the stage.
+  // not yet used keeps both tables until it is used.
   logic [7:0] ahead_slot;
   logic       ahead_is_head;
   logic       ahead_want;
@@ -582,10 +565,9 @@ module rsp_extract
   assign ahead_slot = read_beat_q.rec.index[7:0];
   assign ahead_is_head = read_beat_q.beat;
   assign ahead_want = read_valid_q && read_beat_q.level == LVL_ROW && read_beat_q.own
-                      && half_in(read_beat_q.rec, read_beat_q.beat)
-                      && (!ahead_is_head || read_beat_q.rec.first == 3'd7)
+                      && read_beat_q.rec.kind != KIND_PAIRS
                       && (ahead_is_head ? tail_flags[ahead_slot] : head_flags[ahead_slot]);
-  assign ahead_hold = stage_valid && stage_ahead && stage_half_left && !(stage_half && pair_room);
+  assign ahead_hold = stage_valid && stage_ahead && !pair_room;
   assign stage_start_access = (half_store && half_is_head) || (join_read && !half_is_head);
   assign stage_end_access = (half_store && !half_is_head) || (join_read && half_is_head);
   assign ahead_start = ahead_want && !ahead_is_head && !stage_start_access && !ahead_hold;
@@ -646,17 +628,17 @@ module rsp_extract
       stage_entry <= '0;
       stage_upper <= '0;
       stage_left <= '0;
-      stage_half_left <= 1'b0;
-      stage_half_slot <= '0;
-      stage_base <= '0;
+      stage_is_half <= 1'b0;
+      stage_index <= '0;
+      stage_first_word <= '0;
       stage_ahead <= 1'b0;
       word3_q <= '0;
     end else begin
       if (stage_step || depart_pair) begin
         {stage_upper, stage_left} <= load.span;
-        stage_half_left <= load.half;
-        stage_half_slot <= load.half_slot;
-        stage_base <= load.base;
+        stage_is_half <= load.half;
+        stage_index <= load.index;
+        stage_first_word <= load.first;
       end
       if (stage_step) begin
         stage_entry <= pair_pick;
@@ -674,11 +656,9 @@ module rsp_extract
       end else begin
         if (stage_done)
           stage_valid <= 1'b0;
-        if (stage_half && pair_room)
-          stage_half_left <= 1'b0;
         if (emit) begin
-          stage_upper <= emit_two ? stage_upper + 3'd2 : upper_next;
-          stage_left <= emit_two ? stage_left - 3'd2 : stage_left - 3'd1;
+          stage_upper <= stage_upper + 3'd2;
+          stage_left <= emit_two ? stage_left - 3'd2 : 3'd0;
         end
       end
       if (stage_valid && !stage_beat)
@@ -699,16 +679,8 @@ module rsp_extract
   end
 
   // PAIR OUTPUT
-  // Lane 0 takes a joined half or the record's next pair, and lane 1 the pair after either. The lanes are taken
+  // Lane 0 takes a joined half or the record's next pair, and lane 1 the pair after it. The lanes are taken
   // together, so a low pair_ready holds both.
-  logic [7:0]  first_slot;
-  logic [63:0] first_start;
-  logic [63:0] first_end;
-
-  assign first_slot = stage_base + 8'(lower);
-  assign first_start = (stage_upper == 3'd4) ? word3_q : stage_word[lower[1:0]];
-  assign first_end = stage_word[stage_upper[1:0]];
-
   always_ff @(posedge clk) begin
     if (rst) begin
       pend_valid <= 1'b0;
@@ -726,32 +698,22 @@ module rsp_extract
         pend_slot <= half_slot;
         pend_word <= half_word;
       end
-      // A pair sent with the half that read the table can still wait on lane 0, and the read word is gone after
-      // this cycle, so the joined pair then takes lane 1.
-      if (pend_valid && pair_valid[0] && !pair_ready) begin
-        pair_valid <= 2'b11;
-        pair_slot[1] <= pend_slot;
-        pair_start[1] <= pend_head ? pend_word : table_start_data;
-        pair_end[1] <= pend_head ? table_end_data : pend_word;
-      end else if (pend_valid) begin
+      if (pend_valid) begin
         pair_valid <= 2'b01;
         pair_slot[0] <= pend_slot;
         pair_start[0] <= pend_head ? pend_word : table_start_data;
         pair_end[0] <= pend_head ? table_end_data : pend_word;
       end else if (join_now) begin
-        pair_valid <= {emit, 1'b1};
+        pair_valid <= 2'b01;
         pair_slot[0] <= half_slot;
         pair_start[0] <= half_is_head ? half_word : other_word;
         pair_end[0] <= half_is_head ? other_word : half_word;
-        pair_slot[1] <= first_slot;
-        pair_start[1] <= first_start;
-        pair_end[1] <= first_end;
       end else if (emit) begin
         pair_valid <= {emit_two, 1'b1};
-        pair_slot[0] <= first_slot;
-        pair_start[0] <= first_start;
-        pair_end[0] <= first_end;
-        pair_slot[1] <= stage_base + 8'(stage_upper);
+        pair_slot[0] <= stage_index + 8'(lower - stage_first_word);
+        pair_start[0] <= (stage_upper == 3'd4) ? word3_q : stage_word[lower[1:0]];
+        pair_end[0] <= stage_word[stage_upper[1:0]];
+        pair_slot[1] <= stage_index + 8'(stage_upper - stage_first_word);
         pair_start[1] <= stage_word[stage_upper[1:0]];
         pair_end[1] <= stage_word[upper_next[1:0]];
       end else if (pair_ready) begin

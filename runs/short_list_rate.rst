@@ -331,3 +331,10 @@ did. It showed once the read side was made to wait for a free queue entry (an ex
 ``+test=random,shared +seed=1`` with the half join. The joined pair now takes lane 1 in that case.
 With the fix both builds print the same figures as above, and ``+test=random,shared`` and
 ``+test=shared`` with seeds 3 to 12 pass with the half join, with and without the slower read side.
+
+The generator took another route instead (``aa42d8f``): a straddled vertex whose neighbours follow
+it sends no half request, and its pair is formed from the pairs on either side, which gives 2.000 on
+degree 2. Extraction then meets only single halves, so its record handling for halves beside pairs
+was taken out again, and with it the fault above. On the RTL of ``ad52b2d`` with this extraction the
+16 bench runs pass (2.000, 2.000 and 2.000 for sparse, short lists and degree 2, the loop 5 and 5),
+and the rate account prints the same lines as with the extraction of ``ba89d9a``.
