@@ -92,6 +92,7 @@ module addr_gen
   logic              s1_join;           // pair continues the pair of the vertex before
   logic              s1_follow;         // vertex follows the vertex before, in the same command
   logic              chain_valid;       // last vertex taken was normal
+  logic              chain_recent;      // a vertex was taken in the last cycle
   logic [WA-1:0]     chain_next_id;
   logic [CQ_W-1:0]   chain_cmd;
   logic              chain_open;        // its pair ends before word 7
@@ -118,11 +119,14 @@ module addr_gen
       s1_join <= 1'b0;
       s1_follow <= 1'b0;
       chain_valid <= 1'b0;
+      chain_recent <= 1'b0;
       chain_next_id <= '0;
       chain_cmd <= '0;
       chain_open <= 1'b0;
       slot_info <= '0;
     end else begin
+      chain_recent <= accept;
+
       if (accept) begin
         slot_info[l1_seq[0]][l1_seq[SLOT_W-1:1]] <= '{kind: fv_token ? SLOT_TOKEN : (fv_bad ? SLOT_EMPTY : SLOT_NORMAL),
                                                      last: fv_last, cmd: fv_cmd};
@@ -138,7 +142,7 @@ module addr_gen
         s1_word <= pair_word[WA-1:0];
         s1_slot <= l1_seq[SLOT_W-1:0];
         s1_join <= follow_now && chain_open;
-        s1_follow <= follow_now;
+        s1_follow <= follow_now && chain_recent;
       end else if (s1_take) begin
         s1_valid <= 1'b0;
       end
@@ -152,7 +156,9 @@ module addr_gen
   //
   // A straddled vertex that follows the vertex before it sends no request if the next vertex, which follows
   // it, is taken in the cycle it leaves s1. Its pair then lies in the words that the pairs on either side
-  // bring: word 7 ends the pair before, and word 0 of the next line starts the pair after.
+  // bring: word 7 ends the pair before, and word 0 of the next line starts the pair after. The vertex before
+  // must have been taken in the cycle before, because after a pause its pair could arrive before the slot is
+  // marked as formed, and the end it brings would then never reach the table.
   logic             req_valid;
   logic             req_free;
   logic             tail_valid;
