@@ -365,6 +365,7 @@ module addr_gen
   logic [1:0]         lane_table;
   list_t              lane_list [2];
   info_t              lane_info [2];
+  logic [WA-1:0]      lane_cbase [2];
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -379,6 +380,7 @@ module addr_gen
       for (int c = 0; c < 4; c++)
         command_column[c] = {1'b0, cq_cbase[c]} + {1'b0, pair_start[l][WA-1:0]};
       column = command_column[slot_info[pair_slot[l][0]][pair_slot[l][SLOT_W-1:1]].cmd];
+      lane_cbase[l] = cq_cbase[slot_info[pair_slot[l][0]][pair_slot[l][SLOT_W-1:1]].cmd];
       degree = {1'b0, pair_end[l][DEGREE_W-1:0]} - {1'b0, pair_start[l][DEGREE_W-1:0]};
       lane_formed[l].order = degree[DEGREE_W];
       lane_formed[l].none = pair_end[l][DEGREE_W-1:0] == pair_start[l][DEGREE_W-1:0];
@@ -454,6 +456,8 @@ module addr_gen
 
   // Ends of formed pairs found on the lanes. A formed flag counts only for a slot of this round, so the slot after
   // a lane's pair must not be l1_seq, and the slot before it is checked only when the pair is not the oldest.
+  logic [1:0]         cap_start_raw;
+  logic [1:0]         cap_end_raw;
   logic [1:0]         cap_start;
   logic [1:0]         cap_end;
   logic [SLOT_W-1:0]  cap_start_slot [2];
@@ -463,8 +467,68 @@ module addr_gen
     for (int l = 0; l < 2; l++) begin
       cap_start_slot[l] = pair_slot[l] + SLOT_W'(1);
       cap_end_slot[l] = pair_slot[l] - SLOT_W'(1);
-      cap_start[l] = lane_take[l] && slot_derived[cap_start_slot[l]] && (cap_start_slot[l] != l1_seq[SLOT_W-1:0]);
-      cap_end[l] = lane_take[l] && slot_derived[cap_end_slot[l]] && (pair_slot[l] != l2_seq[SLOT_W-1:0]);
+      cap_start_raw[l] = lane_take[l] && slot_derived[cap_start_slot[l]]
+                         && (cap_start_slot[l] != l1_seq[SLOT_W-1:0]);
+      cap_end_raw[l] = lane_take[l] && slot_derived[cap_end_slot[l]] && (pair_slot[l] != l2_seq[SLOT_W-1:0]);
+    end
+  end
+
+  // FORMED PAIR REGISTER
+  // The first end of a formed pair to arrive is kept here instead of in the table while the register is free, and
+  // the other end completes the pair from its lane. The pair then loads straight from that lane, as a lane's own
+  // pair does, or waits here formed. Neither end goes to the table, so the slot is never read. Ends that find the
+  // register busy, and ends of two formed pairs in one cycle, take the table path.
+  logic               part_valid;
+  logic               part_complete;     // both ends in, list formed
+  logic               part_end;          // the end is held, the start is missing
+  logic [SLOT_W-1:0]  part_seq;
+  logic [SLOT_W-1:0]  part_match;        // slot whose pair brings the missing end
+  logic [63:0]        part_half;
+  logic [WA-1:0]      part_cbase;
+  list_t              part_list;
+  logic [SLOTS-1:0]   slot_half;         // one end of the formed pair has arrived
+  logic [1:0]         part_arrive;       // lane brings the missing end
+  logic [1:0]         first_start;
+  logic [1:0]         first_end;
+  logic               part_take;
+  logic               part_take_end;
+  logic [SLOT_W-1:0]  part_take_seq;
+  logic [SLOT_W-1:0]  part_take_match;
+  logic [63:0]        part_take_half;
+  logic [WA-1:0]      part_take_cbase;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      part_arrive[l] = part_valid && !part_complete && lane_take[l] && (pair_slot[l] == part_match);
+      first_start[l] = cap_start_raw[l] && !slot_half[cap_start_slot[l]];
+      first_end[l] = cap_end_raw[l] && !slot_half[cap_end_slot[l]];
+    end
+  end
+
+  // Only a lone end in its cycle is taken, which leaves out both ends of one pair arriving together.
+  always_comb begin
+    logic [2:0] ends;
+    ends = 3'(cap_start_raw[0]) + 3'(cap_start_raw[1]) + 3'(cap_end_raw[0]) + 3'(cap_end_raw[1]);
+    part_take = !part_valid && (ends == 3'd1) && (|first_start || |first_end);
+    part_take_end = |first_end;
+    if (first_end[0] || first_start[0]) begin
+      part_take_seq = first_end[0] ? cap_end_slot[0] : cap_start_slot[0];
+      part_take_match = first_end[0] ? pair_slot[0] - SLOT_W'(2) : pair_slot[0] + SLOT_W'(2);
+      part_take_half = first_end[0] ? pair_start[0] : pair_end[0];
+      part_take_cbase = lane_cbase[0];
+    end else begin
+      part_take_seq = first_end[1] ? cap_end_slot[1] : cap_start_slot[1];
+      part_take_match = first_end[1] ? pair_slot[1] - SLOT_W'(2) : pair_slot[1] + SLOT_W'(2);
+      part_take_half = first_end[1] ? pair_start[1] : pair_end[1];
+      part_take_cbase = lane_cbase[1];
+    end
+  end
+
+  // The ends kept out of the table
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      cap_start[l] = cap_start_raw[l] && !(part_arrive[l] && part_end) && !(part_take && first_start[l]);
+      cap_end[l] = cap_end_raw[l] && !(part_arrive[l] && !part_end) && !(part_take && first_end[l]);
     end
   end
 
@@ -619,7 +683,19 @@ module addr_gen
     if (pipe_rst) begin
       slot_done <= '0;
       slot_derived <= '0;
+      slot_half <= '0;
     end else begin
+      for (int l = 0; l < 2; l++) begin
+        if (cap_start_raw[l]) begin
+          slot_half[cap_start_slot[l]] <= 1'b1;
+        end
+        if (cap_end_raw[l]) begin
+          slot_half[cap_end_slot[l]] <= 1'b1;
+        end
+      end
+      if (derive) begin
+        slot_half[s1_slot] <= 1'b0;
+      end
       if (table_write) begin
         slot_done[write_slot] <= 1'b1;
       end
@@ -708,9 +784,61 @@ module addr_gen
     end
   end
 
+  // FORMED PAIR FORMS
+  // The missing end comes on a lane and is formed with the held end as a lane's own pair is, with near_cbase, and
+  // in full for the register.
+  logic        part_hit0;                // formed pair for rd_seq, loads from its lane
+  logic        part_hit1;
+  logic        part_ready0;              // formed pair for rd_seq, waiting formed
+  logic        part_ready1;
+  list_t       part_lane_list;
+  list_t       part_full_list;
+  logic        part_at0;
+  logic        part_at1;
+
+  assign part_at0 = part_seq == rd_seq[SLOT_W-1:0];
+  assign part_at1 = part_seq == rd_seq1[SLOT_W-1:0];
+  assign part_ready0 = part_valid && part_complete && part_at0;
+  assign part_ready1 = part_valid && part_complete && part_at1;
+
+  always_comb begin
+    logic [63:0]         start_word [2];
+    logic [63:0]         end_word [2];
+    logic [1:0]          compact;
+    logic [63:0]         arrive_start;
+    logic [63:0]         arrive_end;
+    logic [WA:0]         near_column;
+    logic [WA:0]         column;
+    logic [DEGREE_W:0]   degree;
+    logic [64:0]         full_degree;
+    for (int l = 0; l < 2; l++) begin
+      start_word[l] = part_end ? pair_end[l] : part_half;
+      end_word[l] = part_end ? part_half : pair_start[l];
+      compact[l] = end_word[l][63:DEGREE_W] == start_word[l][63:DEGREE_W];
+    end
+    part_hit0 = (part_arrive[0] && compact[0]) || (part_arrive[1] && compact[1]);
+    part_hit0 = part_hit0 && part_at0 && near_ok0;
+    part_hit1 = (part_arrive[0] && compact[0]) || (part_arrive[1] && compact[1]);
+    part_hit1 = part_hit1 && part_at1 && near_ok1;
+
+    arrive_start = part_arrive[0] ? start_word[0] : start_word[1];
+    arrive_end = part_arrive[0] ? end_word[0] : end_word[1];
+    near_column = {1'b0, near_cbase} + {1'b0, arrive_start[WA-1:0]};
+    degree = {1'b0, arrive_end[DEGREE_W-1:0]} - {1'b0, arrive_start[DEGREE_W-1:0]};
+    part_lane_list = list_of('{kind: SLOT_NORMAL, last: 1'b0, cmd: '0}, degree[DEGREE_W],
+                             arrive_end[DEGREE_W-1:0] == arrive_start[DEGREE_W-1:0],
+                             near_column[WA] || (|arrive_start[63:WA]), near_column[WA-1:0],
+                             64'(degree[DEGREE_W-1:0]));
+
+    column = {1'b0, part_cbase} + {1'b0, arrive_start[WA-1:0]};
+    full_degree = {1'b0, arrive_end} - {1'b0, arrive_start};
+    part_full_list = list_of('{kind: SLOT_NORMAL, last: 1'b0, cmd: '0}, full_degree[64], arrive_end == arrive_start,
+                             column[WA] || (|arrive_start[63:WA]), column[WA-1:0], full_degree[63:0]);
+  end
+
   // LOADING
   // The list registers take the lists of rd_seq and rd_seq + 1 in order, from the buffer, the table read
-  // register, a lane or, for an empty or token slot, with no pair at all.
+  // register, a lane, the formed pair register or, for an empty or token slot, with no pair at all.
   logic   ready0;
   logic   ready1;
   list_t  new0;
@@ -737,6 +865,14 @@ module addr_gen
     end else if (w0_normal && lane_hit0[1]) begin
       ready0 = 1'b1;
       new0 = lane_list[1];
+    end else if (w0_normal && part_ready0) begin
+      ready0 = 1'b1;
+      new0 = part_list;
+      new0.last = w0.last;
+    end else if (w0_normal && part_hit0) begin
+      ready0 = 1'b1;
+      new0 = part_lane_list;
+      new0.last = w0.last;
     end
 
     ready1 = 1'b0;
@@ -756,6 +892,14 @@ module addr_gen
     end else if (w1_normal && lane_hit1[1]) begin
       ready1 = 1'b1;
       new1 = lane_list[1];
+    end else if (w1_normal && part_ready1) begin
+      ready1 = 1'b1;
+      new1 = part_list;
+      new1.last = w1.last;
+    end else if (w1_normal && part_hit1) begin
+      ready1 = 1'b1;
+      new1 = part_lane_list;
+      new1.last = w1.last;
     end
   end
 
@@ -763,6 +907,43 @@ module addr_gen
   assign load1 = load0 && ready1 && (load_room == 2'd2);
   assign rd_adv = {1'b0, load0} + {1'b0, load1};
   assign r_pop = 2'(load0 && !buffer_hit0 && r_hit0) + 2'(load1 && !buffer_hit1 && r_hit1);
+
+  // FORMED PAIR REGISTER UPDATE
+  // A slot's own pair, buffer entry or table result never exists for a formed slot, so the register's two forms are
+  // the only sources that can load it.
+  logic part_loaded;
+
+  assign part_loaded = (load0 && (part_ready0 || part_hit0)) || (load1 && (part_ready1 || part_hit1));
+
+  always_ff @(posedge clk) begin
+    if (pipe_rst) begin
+      part_valid <= 1'b0;
+      part_complete <= 1'b0;
+      part_end <= 1'b0;
+      part_seq <= '0;
+      part_match <= '0;
+      part_half <= '0;
+      part_cbase <= '0;
+      part_list <= '0;
+    end else begin
+      if (part_take) begin
+        part_valid <= 1'b1;
+        part_complete <= 1'b0;
+        part_end <= part_take_end;
+        part_seq <= part_take_seq;
+        part_match <= part_take_match;
+        part_half <= part_take_half;
+        part_cbase <= part_take_cbase;
+      end else if (part_loaded) begin
+        part_valid <= 1'b0;
+      end else if (|part_arrive) begin
+        part_complete <= 1'b1;
+      end
+      if (|part_arrive) begin
+        part_list <= part_full_list;
+      end
+    end
+  end
 
   // PAIR BUFFER UPDATE
   // A pair loaded straight from its lane also writes its entry's data but leaves it invalid, which keeps the
@@ -1051,6 +1232,21 @@ module addr_gen
   end
 
 `ifndef SYNTHESIS
+  // FORMED PAIR REGISTER CHECK
+  // The end that completes the held pair must be one that the table path would have taken, and a slot that the
+  // register holds is never read from the table.
+  always_ff @(posedge clk) begin
+    if (!pipe_rst) begin
+      for (int l = 0; l < 2; l++) begin
+        assert (!part_arrive[l] || (part_end ? cap_start_raw[l] : cap_end_raw[l]))
+          else $fatal(1, "lane %0d pair for slot %0d completes held slot %0d without its end", l, pair_slot[l],
+                      part_seq);
+      end
+      assert (!(read_go && part_valid && (read_seq[SLOT_W-1:0] == part_seq)))
+        else $fatal(1, "table read of slot %0d, which the formed pair register holds", part_seq);
+    end
+  end
+
   // WAITING COUNT CHECK
   // The count stays unknown after a memory reset alone while the command side has never been reset.
   always_ff @(posedge clk) begin
