@@ -855,6 +855,7 @@ module gather_engine_extra_tb;
   longint    formed_tail_read;
   longint    formed_take;
   int        formed_derived;
+  int        formed_ahead;               // other level-2 requests taken after the later half, before the vertex's
   bit        formed_trace = 1'b0;
   string     formed_log [$];
 
@@ -903,6 +904,9 @@ module gather_engine_extra_tb;
           dut.u_window_l2.in_line == formed_column_line && dut.u_window_l2.in_rec.first <= formed_column_word &&
           formed_column_word <= dut.u_window_l2.in_rec.last)
         formed_take = formed_clock;
+      else if (formed_take < 0 && formed_head_read >= 0 && formed_tail_read >= 0 &&
+               dut.u_window_l2.in_valid === 1'b1 && dut.u_window_l2.in_ready === 1'b1)
+        formed_ahead++;
       if (dut.u_addr_gen.derive === 1'b1)
         formed_derived++;
     end
@@ -919,7 +923,7 @@ module gather_engine_extra_tb;
   task automatic formed_case(input bit three, input int a, input bit tail_first, input int gap, input int phase,
                              input bit [36:0] rpbase,
                              input bit [36:0] cbase, input int offset, output int cycles, output int idle,
-                             output int apart);
+                             output int apart, output int ahead);
     bit [63:0] ids[$];
     bit [36:0] fbase;
     bit [36:0] column;
@@ -948,6 +952,7 @@ module gather_engine_extra_tb;
     formed_tail_read = -1;
     formed_take = -1;
     formed_derived = 0;
+    formed_ahead = 0;
     formed_beat0_edge = '{-1, -1};
     formed_last_edge = '{-1, -1};
     formed_log.delete();
@@ -975,6 +980,7 @@ module gather_engine_extra_tb;
 
     idle = int'(formed_beat0_edge[!tail_first] - formed_last_edge[tail_first]) - 1;
     apart = int'(formed_tail_read - formed_head_read);
+    ahead = formed_ahead;
     if (formed_head_read < 0 || formed_tail_read < 0 || formed_take < 0) begin
       fail($sformatf("formed_loop: vertex %0d, halves read at %0d and %0d, request taken at %0d", id,
                      formed_head_read, formed_tail_read, formed_take));
@@ -998,6 +1004,8 @@ module gather_engine_extra_tb;
     int        idle;
     int        apart;
     int        worst;
+    int        ahead;
+    int        worst_free;                 // over the cases with no other request taken ahead of the vertex's
     int        a;
     bit        idle_seen [2][8];
     string     missing;
@@ -1009,13 +1017,16 @@ module gather_engine_extra_tb;
       gaps = '{1, FormedFar};
     build_rows(8 * (6 * gaps.size() + 4) + 16, rpbase, cbase);
     worst = 0;
+    worst_free = 0;
     a = 1;
     for (int order = 0; order < 2; order++) begin
       foreach (gaps[g]) begin
         for (int phase = 0; phase < ((gaps[g] == FormedFar) ? 1 : 3); phase++) begin
-          formed_case(three, a, order[0], gaps[g], phase, rpbase, cbase, a % 8, cycles, idle, apart);
-          $display("%s: vertex %0d, %s line first, let out %0d.%0d cycles apart, %0d idle mem_clk cycles, halves read %0d cycles apart, %0d cycles",
-                   name, 8 * a + 7, order ? "tail" : "head", gaps[g], 3 * phase, idle, apart, cycles);
+          formed_case(three, a, order[0], gaps[g], phase, rpbase, cbase, a % 8, cycles, idle, apart, ahead);
+          $display("%s: vertex %0d, %s line first, let out %0d.%0d cycles apart, %0d idle mem_clk cycles, halves read %0d cycles apart, %0d cycles, %0d requests taken ahead",
+                   name, 8 * a + 7, order ? "tail" : "head", gaps[g], 3 * phase, idle, apart, cycles, ahead);
+          if (ahead == 0 && cycles > worst_free)
+            worst_free = cycles;
           if (idle >= 0 && idle <= 7)
             idle_seen[order][idle] = 1'b1;
           if (cycles > worst)
@@ -1034,6 +1045,7 @@ module gather_engine_extra_tb;
     if (missing != "")
       fail($sformatf("%s: lines never returned with these idle cycles between them:%s", name, missing));
     $display("FIGURE %s_cycles %0d", name, worst);
+    $display("FIGURE %s_free_cycles %0d", name, worst_free);
     if (worst > 5)
       fail($sformatf("%s: dependent loop of a straddled pair takes %0d cycles, more than 5", name, worst));
   endtask
