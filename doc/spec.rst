@@ -455,6 +455,13 @@ end macro there, which sets done. A formed flag counts only for a slot of the
 current round of slot numbers, so the slot after a pair must not be l1_seq,
 and the slot before it is checked only when the pair's slot is not l2_seq.
 
+While the formed-pair register is free, the first end of a formed pair to
+arrive goes into it instead, when it is the only end in its cycle, and the
+pair is completed from the lane that brings the other end. Neither end is
+then written into the table, and the pair loads from that lane like a lane's
+own pair (column word from the bypass register, 12-bit degree) or, when it
+does not fit that form or cannot load, waits formed in the register.
+
 Each macro has one port and serves one access per cycle, in this order:
 
 1. the generator's read,
@@ -491,8 +498,8 @@ assertion compares the count with the buffer's valid flags, the done flags of
 slots that are not formed and the hold register.
 
 The generator holds the current list and the next list and loads up to two
-lists per cycle, from the buffer, a result register or a lane, or with no
-pair for an empty or token slot. One list may enter as its predecessor sends
+lists per cycle, from the buffer, a result register, a lane or the
+formed-pair register, or with no pair for an empty or token slot. One list may enter as its predecessor sends
 its last request, and two may enter together.
 
 The generator sends at most one column request per cycle. A request covers
@@ -962,14 +969,13 @@ same beat leave with it on the second lane or after it, and they wait behind
 it at the generator, which is contention (Design review, VR-4). So does a
 pair whose beat waits in its stage's queue.
 
-A formed pair takes three cycles more, counted from C0 of the beat that
-carries the later of its neighbours' pairs. That pair's end or start is
-written into the level-2 table in C3, the generator reads the formed pair in
-C4, the result register takes it in C5 and the current-list register in C6.
-These cycles are read from the RTL and not measured. The loop runs measure a
-single vertex, whose straddled pair is never formed, and a formed pair
-exists only among consecutive vertices, whose pairs wait behind one another
-at the generator anyway.
+A formed pair counts from C0 of the beat that carries the later of its
+neighbours' pairs. When its first end waits in the formed-pair register, the
+pair loads from the lane of the later end in C3 and keeps the five cycles.
+When that beat also carries the pair before, whose request ends a line, the
+formed pair's request follows that request by a cycle, which is contention.
+A formed pair whose ends took the table path takes three cycles more (the
+table write, the table read and the result register).
 
 The testbench measures both loops on an idle engine, as the cycle in which
 the level-2 window takes the vertex's first column request (``in_valid`` and
@@ -988,6 +994,11 @@ Figure                     Goal       Pair
 Both are measured by ``+test=loop``. Release 1.0 gave 5 cycles for both, the
 straddled pair with its later half read from the regfile 1 to 8 cycles after
 the earlier one.
+
+The extra bench's ``formed_loop`` run (``make bench-formed``) measures formed
+pairs in the same way. It gave 5 cycles in all 28 cases with line L first,
+and with line L + 1 first 5 in 17 cases and 6 in the 11 cases in which the
+pair before took the window the cycle ahead (``formed_loop_free_cycles`` 5).
 
 Memories
 ========

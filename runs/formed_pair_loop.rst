@@ -114,3 +114,72 @@ The change above was neither made nor simulated. The bench's own loop run (``mak
 bench-verilator``) was not rerun, and the single-vertex figure here comes from
 ``formed_loop_single``. Only one graph, one core period (1.0 ns) and an otherwise idle engine were
 run, and sign-off was not run.
+
+Fix
+---
+
+The early table read described above does not reach five cycles when the halves are read two
+cycles apart: the first half is written in C1, read in C2 and registered in C4, a cycle after the
+other half is on its lane. We therefore keep the first end of a formed pair out of the table
+altogether. ``addr_gen`` has one formed-pair register (``part_*``) and a flag per slot
+(``slot_half``) that tells a first end from a second one. While the register is free, a first
+end that is the only end of its cycle goes into it, with the slot whose pair will bring the other
+end and the command's column base. When that pair arrives, the end on its lane completes the pair.
+It loads in the same cycle through ``new0`` or ``new1``, formed as a lane pair with ``near_cbase``
+and a 12-bit degree, or else waits formed in the register (full 64-bit degree) and loads from there.
+Neither end is written into the table, so the slot never sets ``done`` and is never read. Ends that
+find the register busy, or that share their cycle with another end, keep the table path and its
+three extra cycles. Two simulation assertions check that the completing end is one the table path
+would have taken and that a slot held in the register is never read from the table; each was seen
+to fail on a planted wrong slot or wrong end in ``formed_loop``.
+
+The extra bench now also counts the level-2 requests that the window takes after the later half is
+read and before the vertex's request, and prints the worst loop over the cases with none
+(``formed_loop_free_cycles``).
+
+From ``make bench-formed`` at 1.0 ns on the fixed RTL::
+
+  FAIL  test=formed_loop
+  pass  test=formed_loop_single
+  FIGURE formed_loop_cycles 6
+  FIGURE formed_loop_free_cycles 5
+  FIGURE formed_loop_single_cycles 5
+  FIGURE formed_loop_single_free_cycles 5
+
+==================  ===========  =====  ======  =====  ===========================
+Pair                Line first   Cases  Before  After  Requests taken ahead, after
+==================  ===========  =====  ======  =====  ===========================
+formed (3 vertices) L            28     8       5      none in 14, one in 14
+formed (3 vertices) L+1          17     8       5      none
+formed (3 vertices) L+1          11     8       6      one, 8a+6's last line
+alone               L or L+1     56     5       5      none
+==================  ===========  =====  ======  =====  ===========================
+
+With line L+1 first, 8a+6's pair and the formed pair's start come on one lane in C3, and both load
+together. In the 11 cases that still take 6 cycles, 8a+6's list ends at word 7 of its line
+(``+trace``: words 3-7 or 4-7 taken in C5) and the formed pair starts the next line, so the two
+requests cannot join and the window takes 8a+6's request first. This is contention by the
+specification's terms, but the run judges the worst case over all cases, so ``formed_loop``
+still fails on its figure and stays in as a listed miss.
+
+On the fixed RTL ``make bench-verilator`` passed 16 of 16 (``loop_cycles_aligned`` and
+``loop_cycles_straddled`` 5, fill 16 of 16 in both windows, short 2.000 and degree 2 1.998
+elements per cycle with ``+floors``). ``make bench-account`` gave 2.000 for the short list and 1.998
+for degree 2, and its table account saw 2 accesses on each level-2 macro in the window of 420
+vertices (0.005 a vertex), where formed pairs are budgeted at 0.25. ``make bench-extra`` passed 7 of
+7 (2.000 and 1.984 after the late line on degree 3 and 2), ``make bench-extra-plants`` caught 16 of
+16 and ``make bench-formed-plants`` 4 of 4.
+
+``make build/flow/synth.v THREADS=4`` gave 147,118 cells, 30,763 of them registers, and an area of
+27,261.8, and met the 909 ps clock at its own estimate with 1 ps to spare (0.619 ps). The latest
+path now runs within the command intake, from ``u_cmd_intake.fb_tail[2]`` to
+``u_cmd_intake.fb_last[60]``. The fix costs 4,626 cells over the 142,492 of the RTL before it,
+most of them in the slot flags and their four lookups and in the 64-bit form of the register. By
+synthesis's timing before repair the deepest new path ends at ``part_match``, through the formed
+flags' lookup that also feeds the end queues. The log lines are kept with the revision's other
+synthesis excerpts under ``tools/``.
+
+Not checked: the four-state bench, sign-off's bench, coverage and mutants, the layout and
+sign-off. Ends that take the table path because the register is busy were not timed, and the
+register's own stored form (a pair that cannot load from its lane) was reached only where the
+extra and main benches happened to reach it, with no run aimed at it.
