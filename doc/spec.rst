@@ -499,8 +499,9 @@ slots that are not formed and the hold register.
 
 The generator holds the current list and the next list and loads up to two
 lists per cycle, from the buffer, a result register, a lane or the
-formed-pair register, or with no pair for an empty or token slot. One list may enter as its predecessor sends
-its last request, and two may enter together.
+formed-pair register, or with no pair for an empty or token slot. One list
+may enter as its predecessor sends its last request, and two may enter
+together.
 
 The generator sends at most one column request per cycle. A request covers
 the current list's words in the current line, n0 = min(8 - w0, remaining)
@@ -972,8 +973,9 @@ pair whose beat waits in its stage's queue.
 A formed pair counts from C0 of the beat that carries the later of its
 neighbours' pairs. When its first end waits in the formed-pair register, the
 pair loads from the lane of the later end in C3 and keeps the five cycles.
-When that beat also carries the pair before, whose request ends a line, the
-formed pair's request follows that request by a cycle, which is contention.
+When that beat also carries the pair before and that pair's list ends at
+word 7, the two requests cannot join, and the formed pair's request follows
+the other by a cycle, which is contention.
 A formed pair whose ends took the table path takes three cycles more (the
 table write, the table read and the result register).
 

@@ -174,12 +174,17 @@ vertices (0.005 a vertex), where formed pairs are budgeted at 0.25. ``make bench
 27,261.8, and met the 909 ps clock at its own estimate with 1 ps to spare (0.619 ps). The latest
 path now runs within the command intake, from ``u_cmd_intake.fb_tail[2]`` to
 ``u_cmd_intake.fb_last[60]``. The fix costs 4,626 cells over the 142,492 of the RTL before it,
-most of them in the slot flags and their four lookups and in the 64-bit form of the register. By
-synthesis's timing before repair the deepest new path ends at ``part_match``, through the formed
-flags' lookup that also feeds the end queues. The log lines are kept with the revision's other
+which we did not break down. By synthesis's timing before repair (ideal clock) the worst endpoint
+is now ``u_addr_gen.part_match[7]`` at -205.6 ps, so the register's capture select, which follows
+the formed and half flags' lookups, is the first place to look if the clock is lost later. The log lines are kept with the revision's other
 synthesis excerpts under ``tools/``.
 
+A copy of the RTL with counters, outside the repository, showed that the extra bench reaches all
+three ways a formed pair loads. ``late_line`` took 261 first ends into the register, loaded 157
+pairs from their lanes and 104 from the register's stored form, and read 205 formed pairs from the
+table. ``table_burst`` gave 109, 15 and 84, and ``formed_loop`` 56 from the lanes and none from the
+table.
+
 Not checked: the four-state bench, sign-off's bench, coverage and mutants, the layout and
-sign-off. Ends that take the table path because the register is busy were not timed, and the
-register's own stored form (a pair that cannot load from its lane) was reached only where the
-extra and main benches happened to reach it, with no run aimed at it.
+sign-off. Formed pairs that take the table path because the register is busy were not timed, and
+no run is aimed at the register's stored form.
