@@ -183,7 +183,8 @@ A copy of the RTL with counters, outside the repository, showed that the extra b
 three ways a formed pair loads. ``late_line`` took 261 first ends into the register, loaded 157
 pairs from their lanes and 104 from the register's stored form, and read 205 formed pairs from the
 table. ``table_burst`` gave 109, 15 and 84, and ``formed_loop`` 56 from the lanes and none from the
-table.
+table. In the main bench, ``+test=sparse,degree2 +floors`` gave 638, 122 and 234, and the two
+``random,shared`` seeds 25, 31 and 44 and 24, 28 and 27, all passing against the reference model.
 
 Not checked: the four-state bench, sign-off's bench, coverage and mutants, the layout and
 sign-off. Formed pairs that take the table path because the register is busy were not timed, and
