@@ -114,6 +114,8 @@ extraction and generation that met the clock kept as ``synth_1_1_pair_degree.pat
 ``ci_time`` records the step times of CI before and after its steps were run side by side, and
 its row gives the placement that the first run of the new CI made on a shared machine.
 
+``freeze_1_1`` declares the RTL freeze of revision 1.1 and gives its synthesis and bench figures.
+
 ``trial_tree`` places and routes the 1.0 netlist in the outline projected for 135,000 cells
 (231.444 x 210.600 um), through the ECO and the final database but not the GDS, to measure the
 core_clk tree before the revision's outline is fixed. Its row gives design 1, the committed tree,
