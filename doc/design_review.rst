@@ -185,7 +185,9 @@ record short-list rate, attempts 5 and 7), and the specification now
 describes the RTL as built.
 The extra bench's runs ``+test=stale_waiter``, ``+test=table_burst`` and
 ``+test=read_ahead`` are named below as the cover of their findings, and
-their results stand in the run records once they are run.
+their results stand in the run records once they are run. The model was then
+extended to the formed straddled pair, which gave PM-3, and the bench's own
+measurement of the formed pair's loop gave PM-4.
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +233,13 @@ their results stand in the run records once they are run.
      - high
      - A word read ahead must stay on its macro's output until its half is served. The RTL keeps this rule because it reads ahead only for a line's own half, which is a record of its own and the first its beat serves, and it makes no read ahead on either macro while that half waits for room on the pair output (Gather engine specification, Extraction). The model's case of a half behind pairs in one record does not arise in the RTL.
      - extra bench, +test=read_ahead. The pipeline model (make model) checks the rule itself, with a hold until the half is served, and was seen to fail on this frontier with release 1.0's hold
+   * - PM-3
+     - Vertices 6, 7 and 8 of one command, with the vertex stream stopped after 6 for longer than its pair's round trip. The pair of 6 arrives before 7 reaches level 1, so its end is not captured for 7's formed slot, and 7 and 8 are then taken together and 7's pair is formed. The slot is read with a stale start word.
+     - high
+     - A pair is formed only when the vertex before was taken in the cycle before, so the pair before cannot have arrived (Gather engine specification, Address generation). The RTL before the fix gave wrong lists on the bench's case.
+     - extra bench, +test=formed_pause (the second frontier line held until the first vertex's row-pointer line is back), seen to fail on the RTL before the fix (run record formed_pause)
+   * - PM-4
+     - Vertices 8a+6, 8a+7 and 8a+8 on an idle engine, with 8a+7's pair formed from its neighbours. The formed pair went through a level-2 table write, a table read and the read's result register, and its first column request entered the level-2 window 8 cycles after the read of its second half, against 5.
+     - high
+     - The first half of a formed pair waits in a register of its own, and the pair loads through the lane path when the second half arrives. Where another request stands ahead of it in the window, or a second formed pair finds the register busy, the loop is longer, which is contention.
+     - make bench-formed: 5 cycles with no request ahead in every case, 7 at worst with one (run record formed_pair_loop)

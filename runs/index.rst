@@ -114,6 +114,8 @@ extraction and generation that met the clock kept as ``synth_1_1_pair_degree.pat
 ``ci_time`` records the step times of CI before and after its steps were run side by side, and
 its row gives the placement that the first run of the new CI made on a shared machine.
 
+``formed_pause`` records the pipeline model's case of a formed pair after a pause in the vertex stream, its test and its fix.
+
 ``freeze_1_1`` declares the RTL freeze of revision 1.1 and gives its synthesis and bench figures.
 
 ``trial_tree`` places and routes the 1.0 netlist in the outline projected for 135,000 cells
