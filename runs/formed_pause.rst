@@ -26,7 +26,7 @@ arrived (``chain_recent`` in the address generator). A vertex after a pause send
 The rate runs take vertices one a cycle and are not affected.
 
 =====================================  ============================  ==================
-Run                                    RTL before the fix            RTL freeze 1.1
+Run                                    RTL before the fix (116ec76)  RTL freeze 1.1
 =====================================  ============================  ==================
 ``+test=formed_pause``, two rounds     wrong lists from the first    BENCH PASS
                                        formed vertex, BENCH FAIL
@@ -34,6 +34,6 @@ Run                                    RTL before the fix            RTL freeze 
 short list / degree 2, rate account    2.000 / 2.000                 2.000 / 2.000
 =====================================  ============================  ==================
 
-The first column is a build of the extra bench against the address generator of the commit before
-the fix, in a scratch copy outside the repository; its first mismatch was an element of the formed
+The first column is a build of the extra bench against the address generator of commit ``116ec76``,
+before the fix, in a scratch copy outside the repository; its first mismatch was an element of the formed
 vertex's list (``slot 0 got keep 1 eov 0 data 1cf33b5cd81a6388, expected ... b1e70a5961af79d9``).
