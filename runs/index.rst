@@ -33,6 +33,7 @@ whole run           all checks, OPEN         signoff_closing     +31.1  0    +5.
 release run         all checks, FAIL         release             +31.1  0    +5.1         0         0    70%   commit 40f5f1e
 CI in steps         placement                ci_time             +36.0  0    +18.4 ideal  0         --   --    commit 20d1f38
 trial tree          final database, trial    trial_tree          +23.3  0    +9.7         0         0    57%   commit 5ac2c61
+1.1 integration     final database, derived  freeze_outline      +8.2   0    +10.4        0         0    61%   commit 0e98ac4, design 3
 ==================  =======================  ==================  =====  ===  ===========  ========  ===  ====  ========================
 
 The first synthesis, with 32-entry sort windows, was placed before the windows were cut to 16
@@ -118,3 +119,7 @@ its row gives the placement that the first run of the new CI made on a shared ma
 (231.444 x 210.600 um), through the ECO and the final database but not the GDS, to measure the
 core_clk tree before the revision's outline is fixed. Its row gives design 1, the committed tree,
 and the record compares three further tree designs, each a commit of its own.
+
+``freeze_outline`` derives revision 1.1's outline from its own netlist at 53% and 1.1:1, places the
+netlist in it and routes tree designs 1 and 3 of ``trial_tree`` there. Its row gives design 3 on the
+integration netlist, run from commit 0e98ac4 with the tree stage of commit 7fe637d.
