@@ -119,4 +119,9 @@ The schedule derived on design 3's tree (``flow/clock_schedule.py`` on
 ``build/integ_c/macro_clocks.rpt``, kept as ``build/integ_c/clock_schedule_derived.csv``) lists 13
 pins where the committed one lists 8. It drops the response FIFO's read clock, adds ROB banks 0, 2
 and 4 at 27 to 38 ps early for hold and the request FIFO's write clock at 21 ps, and takes both
-tracker banks 59 and 68 ps early for setup out of the macro. It was not built.
+tracker banks 59 and 68 ps early for setup out of the macro. We built it once with design 3 in
+``build/integ_s``, from the same placement, with that file in place of ``flow/clock_schedule.csv``
+and its table as ``OFFSET_TABLE``. Four branches then hang on the top branching net (fan-out 7
+against 3). Routed insertion came to 319.1 ps with 20.2 ps of skew, every entry was met within
+3.3 ps (``make own-offsets`` passed on 13 entries), and setup after the ECO fell to +4.7 ps with
+hold at +10.9 ps. The schedule is not committed, since the committed one already passes.
