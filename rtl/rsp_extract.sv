@@ -118,6 +118,7 @@ module rsp_extract
     logic               own;             // the line's own record has words in this beat
     wait_t              rec;             // the line's own record
     logic [WAITERS-1:0] waiters;         // claimed waiters with words in this beat
+    logic [WAITERS-1:0] first;           // lowest of them
   } beat_t;
 
   localparam int HEAD_Q = 0;             // frontier and column beats, for the head stage
@@ -143,7 +144,8 @@ module rsp_extract
 
   assign look_cur = !cur_looked && rl_avail != 6'd0;
   assign look_next = cur_looked && !next_looked && rl_avail >= 6'd2;
-  assign look_flags = look_cur ? rl_flags_0 : rl_flags_1;
+  // The select comes from a flop alone, to keep the tag off the FIFO's count on its way to the pool's claims.
+  assign look_flags = cur_looked ? rl_flags_1 : rl_flags_0;
 
   // A duplicate tag right behind the line that frees it must not free it again.
   assign look_unknown = !tag_busy[look_flags.tag] || (free_now && look_flags.tag == cur_tag);
@@ -263,6 +265,13 @@ module rsp_extract
   end
 
   // READ STAGE
+  // Both beats' waiters are formed ahead of read_beat, which waits on the tracker.
+  logic [WAITERS-1:0] beat0_waiters;
+  logic [WAITERS-1:0] beat1_waiters;
+
+  assign beat0_waiters = cur.claims & wait_beat0;
+  assign beat1_waiters = cur.claims & wait_beat1;
+
   // The waiters of a beat are fixed here, before any waiter of the line is served and its entry freed.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -275,7 +284,8 @@ module rsp_extract
         read_beat_q.beat <= read_beat;
         read_beat_q.own <= read_beat ? cur.rec.last[2] : !cur.rec.first[2];
         read_beat_q.rec <= wait_of(cur.rec);
-        read_beat_q.waiters <= cur.claims & (read_beat ? wait_beat1 : wait_beat0);
+        read_beat_q.waiters <= read_beat ? beat1_waiters : beat0_waiters;
+        read_beat_q.first <= read_beat ? lowest(beat1_waiters) : lowest(beat0_waiters);
       end
     end
   end
@@ -351,6 +361,7 @@ module rsp_extract
   logic [255:0]       head_data;
   wait_t              head_rec;
   logic [WAITERS-1:0] head_rest;         // waiters still to serve in this beat
+  logic [WAITERS-1:0] head_first;        // lowest of them
   logic [WAITERS-1:0] head_entry;        // pool entry of head_rec, none for the line's own record
   logic               head_done;
   logic               head_more;
@@ -360,7 +371,8 @@ module rsp_extract
   assign head_more = head_rest != '0;
   assign head_free = !head_valid || (head_done && !head_more);
   assign head_step = head_valid && head_done && head_more;
-  assign head_pick = head_step ? lowest(head_rest) : lowest(head_next.waiters);
+  // The pool is read for the head's next waiter whenever it has one, so the pick does not wait for head_done.
+  assign head_pick = (head_valid && head_more) ? head_first : head_next.first;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -370,11 +382,13 @@ module rsp_extract
       head_data <= '0;
       head_rec <= '0;
       head_rest <= '0;
+      head_first <= '0;
       head_entry <= '0;
     end else if (head_step) begin
       head_rec <= head_wait;
       head_entry <= head_pick;
       head_rest <= head_rest & ~head_pick;
+      head_first <= lowest(head_rest & ~head_pick);
     end else if (depart_head) begin
       head_valid <= 1'b1;
       head_level <= head_next.level;
@@ -384,10 +398,12 @@ module rsp_extract
         head_rec <= head_next.rec;
         head_entry <= '0;
         head_rest <= head_next.waiters;
+        head_first <= head_next.first;
       end else begin
         head_rec <= head_wait;
         head_entry <= head_pick;
         head_rest <= head_next.waiters & ~head_pick;
+        head_first <= lowest(head_next.waiters & ~head_pick);
       end
     end else if (head_done) begin
       head_valid <= 1'b0;
@@ -433,12 +449,15 @@ module rsp_extract
   logic               stage_valid;
   logic               stage_beat;
   logic [255:0]       stage_data;
-  wait_t              stage_rec;
   logic [WAITERS-1:0] stage_rest;        // waiters still to serve in this beat
-  logic [WAITERS-1:0] stage_entry;       // pool entry of stage_rec, none for the line's own record
+  logic [WAITERS-1:0] stage_first;       // lowest of them
+  logic [WAITERS-1:0] stage_entry;       // pool entry of the record served, none for the line's own record
   logic [2:0]         stage_upper;       // upper word of the next pair
-  logic [2:0]         stage_left;        // pairs of stage_rec left in this beat
-  logic               stage_ahead;       // the other half of stage_rec is on the table output
+  logic [2:0]         stage_left;        // pairs of the record left in this beat
+  logic               stage_is_half;     // the record is a straddled half, of slot stage_index
+  logic [7:0]         stage_index;
+  logic [2:0]         stage_first_word;
+  logic               stage_ahead;       // the other half is on the table output
   logic [63:0]        word3_q;
 
   logic [63:0]        stage_word [4];
@@ -447,17 +466,30 @@ module rsp_extract
   logic [7:0]         pend_slot;
   logic [63:0]        pend_word;
   logic               pair_room;
-  logic               stage_pairs;
   logic               stage_half;
   logic               stage_done;
   logic               stage_more;
   logic               stage_step;
-  logic               emit;
-  logic               emit_two;          // a second pair of the record on lane 1
+  logic               emit;              // the pair at stage_upper leaves
+  logic               emit_two;          // and the pair after it
   logic [2:0]         lower;
   logic [2:0]         upper_next;
-  wait_t              load_rec;
-  logic [5:0]         load_span;
+
+  typedef struct packed {
+    logic [5:0] span;
+    logic       half;
+    logic [7:0] index;
+    logic [2:0] first;
+  } load_t;
+
+  function automatic load_t load_of(input wait_t rec, input logic beat);
+    return '{span: pair_span(rec, beat), half: rec.kind != KIND_PAIRS, index: rec.index[7:0], first: rec.first};
+  endfunction
+
+  logic               wait_beat;
+  load_t              load_wait;
+  load_t              load_own;
+  load_t              load;
 
   always_comb begin
     for (int k = 0; k < 4; k++)
@@ -465,9 +497,8 @@ module rsp_extract
   end
 
   assign pair_room = !pend_valid && (!pair_valid[0] || pair_ready);
-  assign stage_pairs = stage_valid && stage_rec.kind == KIND_PAIRS;
-  assign stage_half = stage_valid && stage_rec.kind != KIND_PAIRS;
-  assign emit = stage_pairs && stage_left != 3'd0 && pair_room;
+  assign stage_half = stage_valid && stage_is_half;
+  assign emit = stage_valid && stage_left != 3'd0 && pair_room;
   assign emit_two = emit && stage_left[2:1] != 2'd0;
   assign lower = stage_upper - 3'd1;
   assign upper_next = stage_upper + 3'd1;
@@ -477,10 +508,14 @@ module rsp_extract
   assign stage_more = stage_rest != '0;
   assign pair_free = !stage_valid || (stage_done && !stage_more);
   assign stage_step = stage_valid && stage_done && stage_more;
-  assign pair_pick = stage_step ? lowest(stage_rest) : lowest(row_next.waiters);
 
-  assign load_rec = (stage_step || !row_next.own) ? pair_wait : row_next.rec;
-  assign load_span = pair_span(load_rec, stage_step ? stage_beat : row_next.beat);
+  // The pool is read for the stage's next waiter whenever it has one, so the pick does not wait for stage_done,
+  // and the waiter's and the beat's own record are both prepared before the step chooses.
+  assign pair_pick = (stage_valid && stage_more) ? stage_first : row_next.first;
+  assign wait_beat = (stage_valid && stage_more) ? stage_beat : row_next.beat;
+  assign load_wait = load_of(pair_wait, wait_beat);
+  assign load_own = load_of(row_next.rec, row_next.beat);
+  assign load = (stage_step || !row_next.own) ? load_wait : load_own;
 
   // HALF TABLE
   // Flags change in the cycle of the table access, so a head and tail of one slot in back-to-back beats meet.
@@ -503,8 +538,8 @@ module rsp_extract
   logic [7:0]  store_slot_q;
   logic [63:0] store_word_q;
 
-  assign half_slot = stage_rec.index[7:0];
-  assign half_is_head = stage_rec.kind == KIND_HEAD;
+  assign half_slot = stage_index;
+  assign half_is_head = stage_beat;
   assign half_word = half_is_head ? stage_word[3] : stage_word[0];
   assign other_present = half_is_head ? tail_flags[half_slot] : head_flags[half_slot];
   assign forward = store_valid_q && store_slot_q == half_slot && store_head_q != half_is_head;
@@ -528,7 +563,7 @@ module rsp_extract
   logic       ahead_end;
 
   assign ahead_slot = read_beat_q.rec.index[7:0];
-  assign ahead_is_head = read_beat_q.rec.kind == KIND_HEAD;
+  assign ahead_is_head = read_beat_q.beat;
   assign ahead_want = read_valid_q && read_beat_q.level == LVL_ROW && read_beat_q.own
                       && read_beat_q.rec.kind != KIND_PAIRS
                       && (ahead_is_head ? tail_flags[ahead_slot] : head_flags[ahead_slot]);
@@ -588,28 +623,35 @@ module rsp_extract
       stage_valid <= 1'b0;
       stage_beat <= 1'b0;
       stage_data <= '0;
-      stage_rec <= '0;
       stage_rest <= '0;
+      stage_first <= '0;
       stage_entry <= '0;
       stage_upper <= '0;
       stage_left <= '0;
+      stage_is_half <= 1'b0;
+      stage_index <= '0;
+      stage_first_word <= '0;
       stage_ahead <= 1'b0;
       word3_q <= '0;
     end else begin
+      if (stage_step || depart_pair) begin
+        {stage_upper, stage_left} <= load.span;
+        stage_is_half <= load.half;
+        stage_index <= load.index;
+        stage_first_word <= load.first;
+      end
       if (stage_step) begin
-        stage_rec <= load_rec;
         stage_entry <= pair_pick;
         stage_rest <= stage_rest & ~pair_pick;
-        {stage_upper, stage_left} <= load_span;
+        stage_first <= lowest(stage_rest & ~pair_pick);
         stage_ahead <= 1'b0;
       end else if (depart_pair) begin
         stage_valid <= 1'b1;
         stage_beat <= row_next.beat;
         stage_data <= q_next_data[ROW_Q];
-        stage_rec <= load_rec;
         stage_entry <= row_next.own ? '0 : pair_pick;
         stage_rest <= row_next.own ? row_next.waiters : row_next.waiters & ~pair_pick;
-        {stage_upper, stage_left} <= load_span;
+        stage_first <= row_next.own ? row_next.first : lowest(row_next.waiters & ~pair_pick);
         stage_ahead <= direct && (ahead_start || ahead_end);
       end else begin
         if (stage_done)
@@ -668,10 +710,10 @@ module rsp_extract
         pair_end[0] <= half_is_head ? other_word : half_word;
       end else if (emit) begin
         pair_valid <= {emit_two, 1'b1};
-        pair_slot[0] <= stage_rec.index[7:0] + 8'(lower - stage_rec.first);
+        pair_slot[0] <= stage_index + 8'(lower - stage_first_word);
         pair_start[0] <= (stage_upper == 3'd4) ? word3_q : stage_word[lower[1:0]];
         pair_end[0] <= stage_word[stage_upper[1:0]];
-        pair_slot[1] <= stage_rec.index[7:0] + 8'(stage_upper - stage_rec.first);
+        pair_slot[1] <= stage_index + 8'(stage_upper - stage_first_word);
         pair_start[1] <= stage_word[stage_upper[1:0]];
         pair_end[1] <= stage_word[upper_next[1:0]];
       end else if (pair_ready) begin

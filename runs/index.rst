@@ -115,10 +115,16 @@ extraction and generation that met the clock kept as ``synth_1_1_pair_degree.pat
 ``ci_time`` records the step times of CI before and after its steps were run side by side, and
 its row gives the placement that the first run of the new CI made on a shared machine.
 
+``freeze_1_1`` declares the RTL freeze of revision 1.1 and gives its synthesis and bench figures.
+
 ``trial_tree`` places and routes the 1.0 netlist in the outline projected for 135,000 cells
 (231.444 x 210.600 um), through the ECO and the final database but not the GDS, to measure the
 core_clk tree before the revision's outline is fixed. Its row gives design 1, the committed tree,
 and the record compares three further tree designs, each a commit of its own.
+
+``formed_pair_loop`` times the dependent loop of a straddled pair formed in the level-2 table from its
+neighbours' pairs, with the extra bench built with the probes (``make bench-formed``), and finds 8
+cycles against the limit of 5.
 
 ``freeze_outline`` derives revision 1.1's outline from its own netlist at 53% and 1.1:1, places the
 netlist in it and routes tree designs 1 and 3 of ``trial_tree`` there. Its row gives design 3 on the

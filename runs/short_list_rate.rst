@@ -460,15 +460,68 @@ Synthesis of the final RTL
 A buffered pair's column word first took its command's base from a lookup by slot and then added
 it, and synthesis named that path and relaxed the whole clock. The sum is now formed for each of the
 four command bases beside the lookup, which picks one. ``make build/flow/synth.v THREADS=2`` on
-commit ``a031d6e`` then reported, in ``build/flow/logs/synth.log``:
-
-.. code-block:: text
-
-   [FLOW-040] 142304 cells, 30266 of them registers, area 26731.3; the clock of 909 ps is met with 1 ps to spare
-   [FLOW-046] the latest path runs from u_addr_gen.c_list[4] to u_addr_gen.c_list[63]
+commit ``a031d6e`` then gave 142,304 cells, 30,266 of them registers, and an area of 26,731.3, and
+met the 909 ps clock at its own estimate with 1 ps to spare. The latest path runs within the
+generator's current-list register, from ``u_addr_gen.c_list[4]`` to ``u_addr_gen.c_list[63]``, and
+the log lines are kept with the revision's other synthesis excerpts under ``tools/``.
 
 The next path runs from ``u_addr_gen.rd_seq`` to ``u_addr_gen.w0`` with 1.9 ps. The netlist has
 17,000 cells more than the planned 125,000, most of them in the address generator (about 30,500
 cells alone, against 14,800 in the release). On this RTL ``make bench-verilator`` passed 16 of 16,
 ``make bench-account`` gave 2.000 on both short-list runs, and the extra bench's copy gave 2.000 and
 1.982 after the late line. Placement, routing and sign-off were not run.
+
+Extraction: halves in level-1 records
+-------------------------------------
+
+With both pair lanes and the joined level-1 requests in place, the degree-2 run is held by the
+waiter pool. Each row-pointer line of consecutive vertices carries three level-1 requests (the tail
+of the vertex before the line, the joined pairs and the head of the vertex after it), two of them
+wait in the pool, and once the pool is full the later requests fetch the line again. Extraction
+then reads 0.97 beats a cycle, which is its whole read side.
+
+Extraction therefore takes a level-1 record that carries the straddled halves at its ends. Kind
+bit 1 makes word 0 the tail of slot index, with the record's pairs from slot index + 1, and kind
+bit 0 makes word 7 the head of the slot after the last pair. The pair stage serves a tail together
+with the record's first pair and a head together with its last pair, so the eight vertices of one
+line take five pair-stage cycles. A record with a single half keeps its meaning.
+
+We measured it with a test-only change to the address generator of ``a24dc1f``: a straddled vertex
+joins the request of the vertex before it, and the vertices after it join its tail request, so that
+consecutive vertices make one request a row-pointer line. Both columns below come from builds of
+this extraction (``27440cf``) with the generator, ROB and top level of ``a24dc1f``, run through the
+16 bench runs and the rate account (``+test=sparse,degree2``) in Verilator. The builds were
+compiled at -O0 to save time, which gave the same figures as the project's build on ``3d27d88``.
+
+=========================================  =====================  ==================
+Figure                                     generator of a24dc1f   with the half join
+=========================================  =====================  ==================
+short list, elements per cycle             2.000                  2.000
+degree 2, elements per cycle               1.703                  1.777
+degree 2, lines fetched (2,050 needed)     2,488                  2,050
+degree 2, cycles with the pool full        1,281                  0
+degree 2, beats read a cycle               0.965                  0.889
+bench runs passed                          15 of 16               16 of 16
+loop cycles, aligned and straddled         5 and 5                5 and 5
+=========================================  =====================  ==================
+
+The bench reports 1.777 as at or above its floor of 1.78, so there is no margin. Of the 308
+degree-2 cycles short of two elements, the next element waited in its ROB bank's write queue in 191
+and in extraction's head stage or queue in 101. The generator change is not committed here,
+and signoff's bench, mutants and layout were not run on it.
+
+A first build of the record handling lost a pair. A half whose table read went out together with
+the record's first pair sent that pair on lane 0, and when ``pair_ready`` was low in the next cycle
+the joined pair overwrote it. The generator then waited for the lost slot and the engine stopped.
+Only records with a half and pairs can meet this, so the bench on the revision's generator never
+did. It showed once the read side was made to wait for a free queue entry (an experiment), on
+``+test=random,shared +seed=1`` with the half join. The joined pair now takes lane 1 in that case.
+With the fix both builds print the same figures as above, and ``+test=random,shared`` and
+``+test=shared`` with seeds 3 to 12 pass with the half join, with and without the slower read side.
+
+The generator took another route instead (``aa42d8f``): a straddled vertex whose neighbours follow
+it sends no half request, and its pair is formed from the pairs on either side, which gives 2.000 on
+degree 2. Extraction then meets only single halves, so its record handling for halves beside pairs
+was taken out again, and with it the fault above. On the RTL of ``ad52b2d`` with this extraction the
+16 bench runs pass (2.000, 2.000 and 2.000 for sparse, short lists and degree 2, the loop 5 and 5),
+and the rate account prints the same lines as with the extraction of ``ba89d9a``.
