@@ -415,6 +415,24 @@ proc tree_levels {net} {
   return $levels
 }
 
+# Tree buffers that take the only load of another tree buffer's net and drive a single buffer
+# themselves, so that they only repeat a wire.
+proc repeaters {root} {
+  set found {}
+  foreach level [lrange [tree_levels $root] 1 end] {
+    foreach net $level {
+      set loads [buffer_loads $net]
+      if {[llength $loads] != 1 || [llength [$net getITerms]] != 2} continue
+      set buffer [[lindex $loads 0] getInst]
+      set output [[driver_of_inst $buffer] getNet]
+      if {[llength [buffer_loads $output]] == 1 && [llength [$output getITerms]] == 2} {
+        lappend found $buffer
+      }
+    }
+  }
+  return $found
+}
+
 # Wire length and wire over macros, the latter weighted, for a buffer at a place.
 proc crossing_cost {place input_from loads} {
   global crossing_weight

@@ -80,6 +80,19 @@ clock_tree_synthesis -clk_nets [dict keys $clock_of_root] -buf_list $clock_buffe
   -root_buf $clock_root_buffer -max_skew $clock_skew_aim -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# ENTRY REPEATERS
+# The tree builder carries each clock from its mux to the first branching buffer through buffers
+# that drive one buffer each. On the wide rule below that wire is faster without them, so they
+# are removed and the buffer before them drives the whole wire.
+set repeaters {}
+foreach root [dict keys $clock_of_root] {
+  lappend repeaters {*}[repeaters [$block findNet $root]]
+}
+if {[llength $repeaters]} {
+  puts "repeaters removed: [lmap inst $repeaters { $inst getName }]"
+  remove_buffers [get_cells [lmap inst $repeaters { $inst getName }]]
+}
+
 # MACRO CROSSINGS
 # The tree builder places its buffers as if wires ran straight over the macros, and placement
 # estimates them so. Over the ROB column they cannot: the macros take M4 and their grid most of M6
@@ -93,10 +106,16 @@ foreach root [dict keys $clock_of_root] {
 puts "$crossings tree buffers moved off macro crossings"
 detailed_placement
 
-# TRUNK RULE
-# Nets of the tree that reach no register carry the trunk, and get double width and spacing.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# TRUNK RULES
+# Nets of the tree that reach no register carry the trunk on M6 and M7. A net with a single load
+# only carries the clock across the core, and takes 0.16 um, the narrowest width above the minimum
+# in those layers' width tables, with the spacing that the tables ask of a wide wire. A branching
+# net keeps the minimum width with twice the spacing, since at 0.16 um its capacitance doubled and
+# its driver slowed by more than the wire gained. The other layers keep their own width and spacing.
+create_ndr -name clock_entry -width {M6:M7 0.16} -spacing {M6:M7 0.072}
+create_ndr -name clock_trunk -spacing {M6:M7 0.064}
 set trunk_nets 0
+set entry_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set leaf 0
@@ -106,12 +125,16 @@ foreach net [$block getNets] {
       break
     }
   }
-  if {!$leaf && [llength [$net getITerms]] > 1} {
+  if {$leaf || [llength [$net getITerms]] < 2} continue
+  if {[llength [$net getITerms]] == 2} {
+    assign_ndr -ndr clock_entry -net [$net getName]
+    incr entry_nets
+  } else {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunk_nets
   }
 }
-puts "$trunk_nets trunk nets with the double rule"
+puts "$entry_nets single-load trunk nets with the wide rule, $trunk_nets with the spaced rule"
 
 estimate_parasitics -placement
 set ::clock_tree_built 1

@@ -60,7 +60,7 @@ set place_density 0.60
 
 # CLOCK TREE
 set port_buffer BUFx4_ASAP7_75t_SL     ;# clock ports and those under case analysis
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_skew_aim 60               ;# ps, against 80 allowed
 set macro_clock_buffer BUFx4_ASAP7_75t_SL
@@ -74,7 +74,7 @@ set hold_margin 10                  ;# ps
 
 # ROUTING
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7              ;# trunk nets, which reach no register
 set route_time_limit 5400           ;# s of detailed routing
 set eco_hold_margin 10              ;# ps, on extracted wires
 set eco_offset_tolerance 5.0        ;# ps between a macro clock pin and its schedule entry
