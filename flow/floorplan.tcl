@@ -3,8 +3,9 @@ read_sdc constraints/${design}_func.sdc
 set block [ord::get_db_block]
 
 # OUTLINE
-# The outline is frozen. It was sized to hold the cells and macros of the trial synthesis at the
-# starting utilisation, at 1.1:1, and a later netlist only changes the utilisation printed here.
+# The outline is fixed in the settings. It was sized to hold the cells and macros of the revision
+# 1.1 freeze's netlist at the starting utilisation, at 1.1:1, and a later netlist only changes the
+# utilisation printed here.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {

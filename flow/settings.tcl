@@ -9,8 +9,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
 # FLOORPLAN
 set core_utilisation 0.53
 set core_aspect 1.1                 ;# width over height
-set core_sites 3887                 ;# frozen outline, 209.898 um
-set core_rows 707                   ;# frozen outline, 190.890 um
+# The outline was derived at the revision 1.1 freeze by make outline from that RTL's netlist
+# (145,702 cells, 20,703 um2 of cells and 6,912 um2 of macros), at 52.99% starting utilisation.
+set core_sites 4429                 ;# 239.166 um
+set core_rows 807                   ;# 217.890 um
 # A trial outline comes in through FLOW_CORE_SITES and FLOW_CORE_ROWS and is built in a folder of
 # its own, because the stage stamps do not see the environment.
 foreach {name variable} {core_sites FLOW_CORE_SITES core_rows FLOW_CORE_ROWS} {
