@@ -1,127 +1,176 @@
-======================================
+=======================================
 Revision 1.1 outline and its clock tree
-======================================
+=======================================
 
-Revision 1.1 takes its outline from its own netlist, at 53% starting utilisation and 1.1:1, and
-the core_clk tree must stay within the trial budget of 335 ps of insertion at SS in that outline.
-We derived the outline with ``make outline``, placed the netlist in it through ``FLOW_CORE_SITES``
-and ``FLOW_CORE_ROWS``, and built tree designs 1 and 3 of ``runs/trial_tree.rst`` through routing,
-the ECO and the final database. Every make call ran with ``THREADS=5``.
+Revision 1.1 takes its outline from the netlist of its RTL freeze, at 53% starting utilisation and
+1.1:1, and the core_clk tree must stay within the trial budget of 335 ps of insertion at SS in that
+outline. The outline is now committed in ``flow/settings.tcl`` as 4,429 sites by 807 rows, and the
+clock tree stage is tree design 3 of ``runs/trial_tree.rst``, which routes 318.4 ps there with
+24.5 ps of skew and +22.4 ps of setup after the ECO.
 
-Integration netlist
--------------------
+We derived each outline with ``make outline``, placed the netlist in it through
+``FLOW_CORE_SITES`` and ``FLOW_CORE_ROWS``, and built the tree designs through routing, the ECO and
+the final database. We did this first on the integration netlist and then on the frozen one, and
+then ran the committed flow of commit 720f8e1 from synthesis in a clean folder (``make
+build/freeze_v/final.odb``, 12.5 minutes). Every make call ran with ``THREADS=5``.
 
-The netlist is the synthesis of the RTL at commit 0e98ac4 (``make outline BUILD=build/integ_a``).
-The integration branch at b6a1d79 holds the same RTL, and its constraints differ only in a comment.
+Netlists and outlines
+---------------------
 
-=========================  ==============================================================
-Netlist                    Figure
-=========================  ==============================================================
-synthesis                  142,492 cells, 30,282 registers, area 26,782 um2
-``synth.v``, sha256        a1d252f0c55dfe11938f8e60bd0a13f9ba3763fd980a001b1fa7d719850efa7b
-cells and macros (LEF)     20,128 um2 of cells, 6,912 um2 of macros
-in the 1.0 outline         67.5% starting utilisation
-derived core               4,386 sites x 798 rows, 236.844 x 215.460 um (51,030 um2)
-derived die                241.164 x 219.780 um
-starting utilisation       52.99%
-=========================  ==============================================================
+The integration netlist is the synthesis of the RTL at commit 0e98ac4, in ``build/integ_a``. The
+frozen netlist is the synthesis of the RTL at ff9e41b, in ``build/pre_a``. The freeze commit
+57971fd came after it and changed no RTL, constraints or flow file, and ``make place`` in
+``build/pre_a`` at the merge commit ead696d found every stage stamp unchanged.
 
-The core is 5.4 um wider and 4.9 um taller than the 231.444 x 210.600 um of the trial, so the
-southwest-to-northeast half-perimeter grows by 10.3 um (2.3%).
+=========================  ===========================  ===========================
+Figure                     Integration (0e98ac4)        Freeze (57971fd)
+=========================  ===========================  ===========================
+synthesis                  142,492 cells, 30,282 regs   145,702 cells, 30,875 regs
+synthesis area             26,782 um2                   27,357 um2
+``synth.v``, sha256        a1d252f0c55dfe11...          fd153d9b7c843e5f...
+cells and macros (LEF)     20,128 + 6,912 um2           20,703 + 6,912 um2
+in the 1.0 outline         67.5%                        68.9%
+core, sites x rows         4,386 x 798                  4,429 x 807
+core (um)                  236.844 x 215.460            239.166 x 217.890
+die (um)                   241.164 x 219.780            243.486 x 222.210
+starting utilisation       52.99%                       52.99%
+=========================  ===========================  ===========================
+
+The full checksums are a1d252f0c55dfe11938f8e60bd0a13f9ba3763fd980a001b1fa7d719850efa7b and
+fd153d9b7c843e5f670fcfeec3d6e6b732a8ac7c72f5444218b3ebeb957f222f. Against the 231.444 x 210.600 um
+of the trial, the frozen core's southwest-to-northeast half-perimeter is 15.0 um (3.4%) longer.
 
 Placement
 ---------
 
-``FLOW_CORE_SITES=4386 FLOW_CORE_ROWS=798 make place BUILD=build/integ_a`` took 1 minute 18 s.
-Placement timing at SS from ``timing_func.rpt``, with ideal clocks::
+Placement timing at SS from ``timing_func.rpt``, with ideal clocks:
 
-    func   core_clk  max  wns 68.2 tns 0.0 failing 0
-    func   core_clk  min  wns 30.3 tns 0.0 failing 0
-    func   mem_clk   max  wns 121.5 tns 0.0 failing 0
+==========================  ============  ============
+Figure                      Integration   Freeze
+==========================  ============  ============
+core_clk setup WNS          +68.2         +51.4
+core_clk hold WNS           +30.3         +30.5
+mem_clk setup WNS           +121.5        +120.4
+cells and macros placed     59.6%         59.6%
+global route overflow       0             0
+==========================  ============  ============
 
-Setup is met with 68.2 ps, so the 5% bound (-50 ps) holds with room. The five worst core_clk
-paths, none failing:
+Setup is met in both, well inside the bound of -50 ps. The five worst core_clk paths of the frozen
+netlist, none failing:
 
 ================================  ================================  ===========  ==========
 Start                             End                               Arrival      Slack
 ================================  ================================  ===========  ==========
-u_cmd_intake.fb_tail[0]           u_cmd_intake.fb_last[46]          868.5        +68.2
-u_cmd_intake.fb_tail[0]           u_cmd_intake.fb_last[68]          869.5        +68.7
-u_rob.head_row_hot[109]           u_rob.rw_ready                    854.1        +74.0
-u_cmd_intake.fb_tail[5]           u_cmd_intake.fb_last[66]          864.9        +74.0
-u_window_l2.out_stamp[0]          u_req_issue.l1_older              852.9        +74.9
+u_window_l1.place_merge           u_window_l1.out_line[31]          887.7        +51.4
+u_addr_gen.p_list[67]             u_addr_gen.c_list[100]            883.8        +53.5
+u_window_l1.place_merge           u_window_l1.out_rec[12]           874.1        +54.2
+u_addr_gen.near_cbase[0]          u_addr_gen.p_list[102]            884.9        +54.7
+u_window_l1.place_merge           u_window_l1.out_rec[19]           872.2        +56.0
 ================================  ================================  ===========  ==========
 
-The worst path is the frontier buffer's tail pointer selecting the last-entry word, eleven cells
-after the flop with a fan-out of 16 twice near its start. The u_cfg_regs counter that led the trial
-placement is no longer among them. Shift mode, also with ideal clocks, shows one hold miss of
--3.8 ps from ``scan_in[0]`` to ``u_cmd_intake.fb_cmd[165]``, the first flop of chain 0, which the
-tree stage repairs (shift hold after the ECO is +10.4 ps in design 3). Global route of the placement left no overflow, with
-the tightest spot at 123% of what detailed routing can fill and 4.3% of the die over 100%.
+The worst path takes the level-1 window's merge flag through 16 cells to its output line. Its
+select fans out to 22 and then 19 loads through two buffers, which take 140 ps between them. On
+the integration netlist the worst path was the frontier buffer's tail pointer selecting the
+last-entry word (``u_cmd_intake.fb_tail[0]`` to ``fb_last[46]``, +68.2 ps), followed by
+``u_rob.head_row_hot[109]`` to ``u_rob.rw_ready`` and ``u_window_l2.out_stamp[0]`` to
+``u_req_issue.l1_older`` (+74.0 and +74.9 ps).
 
-``make check-floorplan`` passed on ``6_place.odb`` (outline, macros, keep-outs, pins, layers and
-30,268 scan flops on 8 chains). ``make own-outline`` with ``FINAL_DB=build/integ_a/6_place.odb``
-passed::
+Shift mode, also with ideal clocks, shows one hold miss from ``scan_in[0]`` to the first flop of
+chain 0 in both (-3.8 and -2.4 ps), which the tree stage repairs. Shift hold after the ECO is
++10.4 ps on the integration netlist and +12.4 ps on the frozen one (design 3).
 
-    floorplan: core 236.84 x 215.46 um, cells and macros 27040 um2, utilisation 0.5299, target 0.53
-    final: core 236.84 x 215.46 um (1.099:1), die 241.16 x 219.78 um (1.097:1), target 1.10:1
+``make check-floorplan`` passed on both placements (outline, macros, keep-outs, pins, layers, and
+30,268 and 30,861 scan flops on 8 chains). ``make own-outline`` with ``FINAL_DB`` set to the
+placement passed on both. On the frozen netlist::
+
+    floorplan: core 239.17 x 217.89 um, cells and macros 27615 um2, utilisation 0.5299, target 0.53
+    final: core 239.17 x 217.89 um (1.098:1), die 243.49 x 222.21 um (1.096:1), target 1.10:1
     PASS: utilisation and outline
 
 Tree designs
 ------------
 
-Design 3 ran in ``build/integ_c`` from a copy of that placement, with ``-o`` on ``6_place.odb`` and
-``synth.v`` (``make build/integ_c/final.odb``, 9 minutes), from commit 0e98ac4 with
-``flow/cts.tcl``, ``flow/clock_taps.tcl`` and ``flow/settings.tcl`` of 7fe637d. Design 1, the
-committed tree, ran on in ``build/integ_a`` at commit 0e98ac4 (12 minutes). Insertion and skew come
-from ``make own-clock-tree-one`` at SS on the tree stage's database (wires estimated) and on the
-final database (extracted), and the offsets from ``make own-offsets``.
+On the integration netlist, design 1 ran on in ``build/integ_a`` at commit 0e98ac4, and design 3
+ran from a copy of that placement, with ``-o`` on ``6_place.odb`` and ``synth.v`` (``make
+build/X/final.odb``, about 9 minutes), from a copy of 0e98ac4 with ``flow/cts.tcl``,
+``flow/clock_taps.tcl`` and ``flow/settings.tcl`` of 7fe637d. On the frozen netlist, design 3 ran
+the same way from a copy of ff9e41b (``build/pre_c``), and then as the committed flow of 720f8e1 in
+``build/freeze_v``. Insertion and skew come from ``make own-clock-tree-one`` at SS on the tree
+stage's database (wires estimated) and on the final database (extracted), and the offsets from
+``make own-offsets``.
 
-=========================================  ===========  ===========
-Figure                                     Design 1     Design 3
-=========================================  ===========  ===========
-core_clk insertion, tree stage, estimated  328.4        332.0
-core_clk skew, tree stage, estimated       27.4         22.3
-core_clk insertion, routed (budget 335)    349.6 (miss) 315.4
-core_clk skew, routed (limit 80)           34.5         23.7
-tree buffers from the mux to a register    7            6
-SS setup WNS after the ECO                 +3.9         +8.2
-hold WNS after the ECO, both modes         +10.2        +10.4
-offset check, worst pin from its entry     28.5 (fail)  5.0
-SLVT cells after the ECO                   5.7%         4.6%
-=========================================  ===========  ===========
+===========================================  ===========  ===========  ===========  ===========
+Figure                                       Design 1     Design 3     Design 3,    Design 3
+                                                                       new sched.
+===========================================  ===========  ===========  ===========  ===========
+netlist                                      integration  integration  integration  freeze
+build                                        integ_a      integ_c      integ_s      freeze_v
+flow                                         0e98ac4      0e98ac4      0e98ac4      720f8e1
+core_clk insertion, tree stage, estimated    328.4        332.0        335.1        338.6
+core_clk skew, tree stage, estimated         27.4         22.3         21.9         23.1
+core_clk insertion, routed (budget 335)      349.6 (miss) 315.4        319.1        318.4
+core_clk skew, routed (limit 80)             34.5         23.7         20.2         24.5
+tree buffers from the mux to a register      7            6            6            6
+SS setup WNS after the ECO                   +3.9         +8.2         +4.7         +22.4
+hold WNS after the ECO, both modes           +10.2        +10.4        +10.9        +11.7
+offset check, worst pin from its entry       28.5 (fail)  5.0          3.3          2.1
+SLVT cells after the ECO                     5.7%         4.6%         4.5%         4.1%
+cells, taps and macros in the core           60.8%        60.8%        60.7%        60.5%
+===========================================  ===========  ===========  ===========  ===========
 
-Design 3 meets the budget with 19.6 ps to spare and passes the offset check on the committed
-schedule. The response FIFO's read clock, which missed its entry on the 1.0 outline, now finds a
-trunk net within reach and lands at -39.4 ps against -37.0. No schedule was therefore committed.
-Design 1 misses the budget by 14.6 ps and fails the offset check at the level-1 address table
-(``u_addr_gen.u_table_start``), which arrives at -1.3 ps against an entry of -29.8, because no trunk
-net within 150 um of its clock pin arrives earlier than +8.3 ps. Design 1 was not taken further.
+The committed flow rebuilt the frozen run exactly. Its ``synth.v``, ``place.def``, ``final.def``
+and ``final.v`` are byte for byte those of ``build/pre_a`` and ``build/pre_c``, and the checks gave
+the figures of the last column on both. ``make check-floorplan`` and ``make own-outline`` also
+passed on ``build/freeze_v``, the latter on the final database.
 
-Lines from design 3::
+Design 3 meets the budget on both netlists, with 16.6 ps to spare on the frozen one, and passes the
+offset check on the committed schedule. The response FIFO's read clock, which missed its entry on
+the 1.0 outline, now finds a trunk net within reach and lands at -37.7 ps against -37.0. Design 1
+misses the budget by 14.6 ps on the integration netlist and fails the offset check at the level-1
+address table (``u_addr_gen.u_table_start``), which arrives at -1.3 ps against an entry of -29.8,
+because no trunk net within 150 um of its clock pin arrives earlier than +8.3 ps. Design 1 was not
+run on the frozen netlist. Global route ended without overflow in every run, and the router and
+the final check left no DRC or antenna markers.
 
-    repeaters removed: clkbuf_1_0_0__042572_
-    11 single-load trunk nets with the wide rule, 57 with the spaced rule
-    tree core_clk level 1: 1 nets, fanout 1 to 1, 179 um, 0 sinks, driven by BUFx24_ASAP7_75t_SL
-    tree core_clk level 2: 1 nets, fanout 3 to 3, 205 um, 0 sinks, driven by BUFx16f_ASAP7_75t_SL
-    SS insertion delay 315.4 ps (late) at u_addr_gen.w0[4]$_SDFF_PP0_/CLK, limit 350
-    SS skew 23.7 ps, from 266.9 at u_addr_gen.buffer[1][156]$_DFFE_PP_/CLK to 290.6 at u_addr_gen.w0[4]$_SDFF_PP0_/CLK, limit 80
+Lines from design 3 on the frozen netlist::
 
-The tree builder made one level more than on the 1.0 netlist, with the top branching net split
-into three, and the routed insertion came out 10.3 ps under the trial's. After the ECO the worst
-setup path of design 3 runs through the address generator's dependent loop, from
-``u_addr_gen.rd_seq[3]`` to ``u_addr_gen.w1[3]`` (+6.5 ps in a fresh extraction), where an OA332x1
-drives 15.2 fF with a 243 ps slew and takes 172 ps. Design 1's worst path is the same loop, at
-+0.8 ps. Global route ended without overflow in both, and the router and the final check left no
-DRC or antenna markers.
+    repeaters removed: clkbuf_1_0_0__049878_
+    7 single-load trunk nets with the wide rule, 56 with the spaced rule
+    tree core_clk level 1: 1 nets, fanout 1 to 1, 197 um, 0 sinks, driven by BUFx24_ASAP7_75t_SL
+    tree core_clk level 2: 1 nets, fanout 2 to 2, 98 um, 0 sinks, driven by BUFx12f_ASAP7_75t_SL
+    tree core_clk level 3: 2 nets, fanout 7 to 18, 388 um, 0 sinks, driven by BUFx16f_ASAP7_75t_SL
+    SS insertion delay 318.4 ps (late) at u_window_l2.stamp_q[3][10]$_SDFFE_PP0P_/CLK, limit 350
+    SS skew 24.5 ps, from 267.7 at u_cmd_intake.fb_id[4465]$_SDFFE_PP0P_/CLK to 292.3 at u_window_l2.stamp_q[3][10]$_SDFFE_PP0P_/CLK, limit 80
 
-The schedule derived on design 3's tree (``flow/clock_schedule.py`` on
+On both netlists the tree builder made one level more than on the 1.0 netlist, and routed
+insertion still came out 7 to 10 ps under the trial's 325.7 ps. The tree check's estimate at the
+tree stage reads high again (338.6 ps on the frozen netlist, over the budget), as the trial record
+found for designs 3 and 4, so the routed figure is the one that counts.
+
+After the ECO on the integration netlist, both designs' worst setup path runs through the address
+generator's dependent loop, from ``u_addr_gen.rd_seq[3]`` to ``u_addr_gen.w1[3]`` in design 3
+(+6.5 ps in a fresh extraction), where an OA332x1 drives 15.2 fF with a 243 ps slew and takes
+172 ps.
+
+Schedule
+--------
+
+The schedule derived on design 3's tree on the integration netlist (``flow/clock_schedule.py`` on
 ``build/integ_c/macro_clocks.rpt``, kept as ``build/integ_c/clock_schedule_derived.csv``) lists 13
 pins where the committed one lists 8. It drops the response FIFO's read clock, adds ROB banks 0, 2
 and 4 at 27 to 38 ps early for hold and the request FIFO's write clock at 21 ps, and takes both
-tracker banks 59 and 68 ps early for setup out of the macro. We built it once with design 3 in
-``build/integ_s``, from the same placement, with that file in place of ``flow/clock_schedule.csv``
-and its table as ``OFFSET_TABLE``. Four branches then hang on the top branching net (fan-out 7
-against 3). Routed insertion came to 319.1 ps with 20.2 ps of skew, every entry was met within
-3.3 ps (``make own-offsets`` passed on 13 entries), and setup after the ECO fell to +4.7 ps with
-hold at +10.9 ps. The schedule is not committed, since the committed one already passes.
+tracker banks 59 and 68 ps early for setup out of the macro. We built it once in ``build/integ_s``
+with that file in place of ``flow/clock_schedule.csv`` and its table as ``OFFSET_TABLE``. Four
+branches then hung on the top branching net, every entry was met within 3.3 ps, and setup after
+the ECO fell from +8.2 to +4.7 ps. The committed schedule passes on the frozen netlist, so it
+stays, and no schedule was derived on the frozen netlist's tree.
+
+Not covered
+-----------
+
+* No sign-off run judged these layouts, and insertion and skew were checked at SS only.
+* Design 1 and the derived schedule were run on the integration netlist only.
+* On the integration netlist design 3 ran from a copy of 0e98ac4 with the three tree files
+  replaced, not from a commit of this branch.
+* The tree stage's estimated insertion on the frozen netlist (338.6 ps) is over the budget, though
+  the routed tree meets it. The cause of the gap was not traced.

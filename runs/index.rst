@@ -34,6 +34,7 @@ release run         all checks, FAIL         release             +31.1  0    +5.
 CI in steps         placement                ci_time             +36.0  0    +18.4 ideal  0         --   --    commit 20d1f38
 trial tree          final database, trial    trial_tree          +23.3  0    +9.7         0         0    57%   commit 5ac2c61
 1.1 integration     final database, derived  freeze_outline      +8.2   0    +10.4        0         0    61%   commit 0e98ac4, design 3
+1.1 freeze          final database           freeze_outline      +22.4  0    +11.7        0         0    61%   commit 720f8e1
 ==================  =======================  ==================  =====  ===  ===========  ========  ===  ====  ========================
 
 The first synthesis, with 32-entry sort windows, was placed before the windows were cut to 16
@@ -127,5 +128,7 @@ neighbours' pairs, with the extra bench built with the probes (``make bench-form
 cycles against the limit of 5.
 
 ``freeze_outline`` derives revision 1.1's outline from its own netlist at 53% and 1.1:1, places the
-netlist in it and routes tree designs 1 and 3 of ``trial_tree`` there. Its row gives design 3 on the
-integration netlist, run from commit 0e98ac4 with the tree stage of commit 7fe637d.
+netlist in it and routes tree designs 1 and 3 of ``trial_tree`` there. Its first row gives design 3 on the
+integration netlist, run from commit 0e98ac4 with the tree stage of commit 7fe637d, and the
+second row the committed flow on the frozen netlist, with the outline and tree committed at the
+freeze.
