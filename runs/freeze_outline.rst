@@ -151,8 +151,10 @@ On the frozen netlist the worst setup path after the ECO (+21.4 ps in a fresh ex
 ``build/freeze_v``) runs from the ``nbr_ready`` port, whose budget counts from the tree's mean
 arrival, to ``u_rob.room``. It passes two hold buffers at the port (68 ps) and two full adders,
 the second driving a 140 ps slew. Next comes ``u_cmd_intake.fetch_left[5]`` to
-``u_cmd_intake.fb_last[22]`` at +21.9 ps. After the ECO on the integration netlist, both designs'
-worst setup path runs through the address generator's dependent loop, from ``u_addr_gen.rd_seq[3]`` to ``u_addr_gen.w1[3]`` in design 3
+``u_cmd_intake.fb_last[22]`` at +21.9 ps.
+
+After the ECO on the integration netlist, both designs' worst setup path runs through the address
+generator's dependent loop, from ``u_addr_gen.rd_seq[3]`` to ``u_addr_gen.w1[3]`` in design 3
 (+6.5 ps in a fresh extraction), where an OA332x1 drives 15.2 fF with a 243 ps slew and takes
 172 ps.
 
