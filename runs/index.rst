@@ -61,73 +61,25 @@ sign-off by groups (``signoff_revision``) judged. ``signoff_closing`` is the who
 closing commit from a clean checkout, whose flow rebuilt the same layout, and it renewed
 ``runs/signoff.csv``. ``release`` is the release run of the same commit on the same build, which
 failed on the two pending rates alone, since a release allows nothing pending. ``bench_faults``
-Run                 Stage reached            Record              WNS    TNS  Hold WNS     Overflow  DRC  Area  Source
-==================  =======================  ==================  =====  ===  ===========  ========  ===  ====  ========================
-synthesis, 32 deep  placement                place_depth16       +56.6  --   --           --        --   --    commit 1f61149
-placement, 16 deep  placement                place_depth16       +45.2  0    +18.3 ideal  0         --   59%   commit 4130b52
-first route         detailed route, stopped  route_pin_access    +28.0  0    +10.3        0         --   60%   uncommitted working tree
-second route        detailed route           route_rob_grid      +33.0  0    +10.8        0         47   60%   uncommitted working tree
-third route         GDS after ECO            route_clean         +53.4  0    +14.0        0         0    60%   uncommitted working tree
-first sign-off      20 checks, then killed   signoff_first       +59.8  0    -93.5        --        0    60%   uncommitted working tree
-fourth route        GDS after ECO            route_port_buffers  +16.9  0    +10.5        0         0    60%   commit 38a5f67        
-sign-off of fixes   8 checks                 signoff_fixes       +29.2  0    +10.7        --        --   60%   commit 38a5f67        
-final by groups     13 checks, IR fails      signoff_groups      --     --   --           --        --   60%   commit 6591003        
-fifth route         GDS after ECO            power_grid          +3.2   0    +2.8         0         0    60%   commit 686ed99        
-first whole run     all checks               signoff_whole       +3.6   0    +1.5         --        0    60%   commit 686ed99        
-final whole run     all checks, OPEN         signoff_final       +3.6   0    +9.1         0         0    60%   commit 933bead        
-sixth route         GDS after ECO            route_schedule      +29.2  0    +10.4        0         0    60%   commit d275112        
-seventh route       GDS after ECO            route_branches      +47.8  0    +11.8        0         0    60%   commit a8e9a4a        
-eighth route        GDS after ECO            route_crossings     +24.7  0    +10.4        0         0    70%   commit cd57f33        
-revised RTL ECO     GDS after ECO            synth_revision      +24.7  0    +10.4        0         0    70%   commit 28500bd        
-revision by groups  22 groups, no function   signoff_revision    +65.4  0    +5.1         --        0    70%   commit 28500bd        
-whole run           all checks, OPEN         signoff_closing     +31.1  0    +5.1         0         0    70%   commit 40f5f1e
-release run         all checks, FAIL         release             +31.1  0    +5.1         0         0    70%   commit 40f5f1e
-CI in steps         placement                ci_time             +36.0  0    +18.4 ideal  0         --   --    commit 20d1f38
-==================  =======================  ==================  =====  ===  ===========  ========  ===  ====  ========================
+records the faults check that sees two merge-run checks fail on planted faults.
 
-The first synthesis, with 32-entry sort windows, was placed before the windows were cut to 16
-entries. The first three routes and the first sign-off ran on uncommitted flow scripts on top of
-commit 4130b52. The fourth route ran on the working tree from which commit 38a5f67
-was made, and the frozen outline of 6591003 rebuilds the same die. The fifth route ran on the
-working tree from which commit 686ed99 was made, and its ECO stage again at commit 933bead; the
-whole sign-off runs judged those two layouts. The sixth route ran three times, and its row gives
-the third, the flow of commit d275112. The seventh route's row gives its second run, the flow of
-commit a8e9a4a, which a repeat in a clean build folder matched. The eighth route is the first on the
-revised netlist, and its row gives the third run, the flow of commit cd57f33. ``runs/signoff.csv`` holds the
-figures that the whole run of the closing commit recorded (written by the sign-off command's
---record).
-
-Two records read the final layout of the fifth route (the layout of ``signoff_final``) without
-changing it. ``hold_buffers`` is written by ``make hold-report`` and gives the hold buffers at FF
-by cell, mode, clock and path group. ``views_check`` records the hand-off views of ``make views``
-and their read-back by ``make views-check``.
-
-``short_list_rate`` records the three attempts at the short-list rate on the bench alone and a
-fourth built as an experiment (its patch is ``short_list_rate_attempt4.patch``), and
-``synth_revision`` the synthesis of the revised RTL and its layout at commit 28500bd, which the
-sign-off by groups (``signoff_revision``) judged. ``signoff_closing`` is the whole run of the
-closing commit from a clean checkout, whose flow rebuilt the same layout, and it renewed
-``runs/signoff.csv``. ``release`` is the release run of the same commit on the same build, which
-failed on the two pending rates alone, since a release allows nothing pending. ``bench_faults``
-records the faults check that sees two merge-run checks fail on planted faults. ``synth_1_1``
-records the synthesis timing of revision 1.1 at synthesis's own estimate, with the change to
-extraction and generation that met the clock kept as ``synth_1_1_pair_degree.patch``.
+Revision 1.1 has these records. ``synth_1_1`` gives the synthesis timing of the revision at
+synthesis's own estimate, with the change to extraction and generation that met the clock at the
+time kept as ``synth_1_1_pair_degree.patch``. ``short_list_rate`` goes on with attempts 5 to 7 at
+the short-list and degree-2 rates. ``formed_pair_loop`` times the dependent loop of a straddled
+pair formed from its neighbours' pairs (``make bench-formed``), which first took 8 cycles against
+the limit of 5, and the register that brought it to 5. ``formed_pause`` records the pipeline
+model's case of a formed pair after a pause in the vertex stream, its test and its fix.
+``freeze_1_1`` declares the RTL freeze of revision 1.1 and gives its synthesis and bench figures,
+and ``mutants_1_1`` the mutant runs of the revision.
 
 ``ci_time`` records the step times of CI before and after its steps were run side by side, and
 its row gives the placement that the first run of the new CI made on a shared machine.
-
-``formed_pause`` records the pipeline model's case of a formed pair after a pause in the vertex stream, its test and its fix.
-
-``freeze_1_1`` declares the RTL freeze of revision 1.1 and gives its synthesis and bench figures.
 
 ``trial_tree`` places and routes the 1.0 netlist in the outline projected for 135,000 cells
 (231.444 x 210.600 um), through the ECO and the final database but not the GDS, to measure the
 core_clk tree before the revision's outline is fixed. Its row gives design 1, the committed tree,
 and the record compares three further tree designs, each a commit of its own.
-
-``formed_pair_loop`` times the dependent loop of a straddled pair formed in the level-2 table from its
-neighbours' pairs, with the extra bench built with the probes (``make bench-formed``), and finds 8
-cycles against the limit of 5.
 
 ``freeze_outline`` derives revision 1.1's outline from its own netlist at 53% and 1.1:1, places the
 netlist in it and routes tree designs 1 and 3 of ``trial_tree`` there. Its first row gives design 3 on the
