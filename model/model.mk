@@ -1,7 +1,7 @@
 # MODEL CHECKING
 
 MODEL_DIR := build/model
-MODELS := tags pipeline
+MODELS := tags pipeline_ordered pipeline
 MODEL_THREADS := 2
 MODEL_SECONDS := 300
 
@@ -12,6 +12,14 @@ model: $(MODELS:%=model-%)
 $(MODEL_DIR)/%.c: model/%.m
 	mkdir -p $(MODEL_DIR)
 	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
+
+# The pipeline again with every pair arriving after level 1 has taken the vertex behind it, so that the rest of
+# the model is explored past the early-pair counterexample.
+$(MODEL_DIR)/pipeline_ordered.c: model/pipeline.m
+	mkdir -p $(MODEL_DIR)
+	sed 's/^  EARLY_PAIRS: true; /  EARLY_PAIRS: false;/' $< > $(MODEL_DIR)/pipeline_ordered.m
+	grep -q '^  EARLY_PAIRS: false;' $(MODEL_DIR)/pipeline_ordered.m
+	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $(MODEL_DIR)/pipeline_ordered.m
 
 .SECONDARY: $(MODELS:%=$(MODEL_DIR)/%.c)
 

@@ -2,6 +2,12 @@
 -- a line already in the response FIFO, the lookup ahead of the read, frontier beats, the head stage's records, the
 -- level-1 hold on the waiting-pair count, list joining, ROB allocation and the eov mask. Column lines come from
 -- earlier vertices and take no slot.
+-- Left out at level 2: token and bad slots, command bases (near_ok), pairs too wide for the buffer, the allocation
+-- register (a slot is freed in the cycle its list ends) and two lists ending in one cycle. With extraction, level 1
+-- takes a vertex in every cycle it has a slot, except that gap holds back the vertex after a formable one.
+-- Not reached at these sizes: two ends in one macro's queue, an end waiting while a read goes first or behind the
+-- hold register, and a formed slot beside a slot loaded from a table result. A queue full needs two formed slots
+-- whose neighbours share a cycle, which takes more than four slots and, from extraction, two records in one beat.
 
 -- SIZES
 const
@@ -15,8 +21,9 @@ const
   FIFO_LINES: 2;
   QUEUE: 2;
   COLUMN_LINES: 2;
-  SCENARIOS: 6;
+  SCENARIOS: 8;               -- the last two drive the lanes freely
   PAIR_Q: 0;                 -- row-pointer beats
+  EARLY_PAIRS: true;         -- free lanes may bring a pair before level 1 takes the vertex after it
   HEAD_Q: 1;                 -- column beats
 
 -- TYPES
@@ -32,8 +39,10 @@ type
   order_t: 0..3;             -- ghost, arrival number of a beat in its stage
   unit_index_t: 0..UNITS;
   scenario_t: 0..SCENARIOS - 1;
+  word_t: -1..IDS;           -- a word as a vertex number, with room for a wrong capture
+  seq_ghost_t: 0..FRONTIER + 1;
+  macro_t: 0..1;             -- level-2 start and end macros
   kind_t: enum { PAIR, HEAD, TAIL };
-  gen_state_t: enum { WAITING, READING, CHUNKING };
 
   -- A unit is one pair, or one half of a straddled pair, of the vertex at frontier position pos.
   unit_t: record
@@ -68,10 +77,17 @@ type
 
   -- Values are vertex numbers: start is the vertex whose start word it is, finish the one whose end word it is.
   pair_t: record
-    pos: pos_t;              -- ghost
+    pos: seq_ghost_t;        -- ghost
     slot: slot_t;
-    start: id_t;
-    finish: id_t;
+    start: word_t;
+    finish: word_t;
+  end;
+
+  -- One end of a formed pair: the word, as the formed vertex's own start or end, and the slot it is for.
+  end_t: record
+    slot: slot_t;
+    word: word_t;
+    pos: seq_ghost_t;        -- ghost, the vertex it was taken for
   end;
 
 -- STATE
@@ -130,13 +146,37 @@ var
   lane_valid: array [lane_t] of boolean;
   lane: array [lane_t] of pair_t;
 
+  -- level 1 and its formed slots
+  free: boolean;             -- lanes driven freely instead of by extraction
+  formed: array [pos_t] of boolean;      -- ghost
+  derived: array [slot_t] of boolean;
+
   -- level 2
+  rd_seq: seq_t;             -- next slot to load
   buffer: array [0..REACH - 1] of pair_t;
   buffer_valid: array [0..REACH - 1] of boolean;
-  table: array [slot_t] of pair_t;
+  start_word: array [slot_t] of word_t;  -- start macro
+  end_word: array [slot_t] of word_t;    -- end macro
+  start_pos: array [slot_t] of seq_ghost_t;
+  end_pos: array [slot_t] of seq_ghost_t;
+  start_live: array [slot_t] of boolean; -- ghost
+  end_live: array [slot_t] of boolean;   -- ghost
+  start_taken: array [slot_t] of boolean; -- ghost, the start of a formed pair was captured
+  end_taken: array [slot_t] of boolean;  -- ghost
   done: array [slot_t] of boolean;
-  gen_state: gen_state_t;
-  gen_pair: pair_t;
+  hold: array [0..1] of pair_t;
+  hold_count: 0..2;
+  end_queue: array [macro_t] of array [0..1] of end_t;
+  end_count: array [macro_t] of 0..2;
+  t_valid: boolean;          -- table read in flight
+  t_seq: seq_ghost_t;
+  t_pair: pair_t;
+  rq_seq: seq_ghost_t;       -- slot after the last read
+  r_count: 0..2;
+  r_seq: array [0..1] of seq_ghost_t;
+  r_pair: array [0..1] of pair_t;
+  c_valid: boolean;          -- list registers
+  p_valid: boolean;
 
 -- SCENARIOS
 -- 0: 2 3 4 5 6, a straddled pair between runs, two pairs of one record and a half with a pair in one cycle
@@ -146,6 +186,10 @@ var
 -- 4: 7 3 7 4 3, two straddled vertices twice each, and slot 0 reused by the other straddled vertex
 -- 5: 1 2 3 7 5, line 1 fetched twice, so a head on it can follow the head of line 0 while that one waits for
 --    its word read ahead
+-- 6: 2 3 4 5 6 with free lanes, vertex 3 formed in slot 1 and slot 1 stale while vertex 6 reuses slot 0
+-- 7: 4 5 2 3 4 with free lanes, vertex 3 formed in slot 3 and its end taken from slot 0 of the next round
+-- Vertex 3 of scenarios 0, 3, 6 and 7 is formed when vertex 4 is taken with it, and sends a head and a tail
+-- otherwise.
 function scenario_id(s: scenario_t; p: pos_t): id_t;
 begin
   if s = 0 then
@@ -166,9 +210,14 @@ begin
     if p = 0 | p = 2 then return 7; end;
     if p = 3 then return 4; end;
     return 3;
-  else
+  elsif s = 5 then
     if p = 3 then return 7; end;
     return 1 + p;
+  elsif s = 6 then
+    return 2 + p;
+  else
+    if p <= 1 then return 4 + p; end;
+    return p;
   end;
 end;
 
@@ -286,13 +335,464 @@ begin
   pending[r].beat[b].count := n + 1;
 end;
 
+-- LEVEL 1
+-- A straddled vertex that follows the vertex before it is formed when the vertex after it, with the next ID, is
+-- taken in the cycle it leaves level 1. The model takes both in one cycle. With extraction, gap stands for a
+-- cycle in which the vertex after is not offered, and with free lanes for one in which no vertex is.
+function formable(p: pos_t): boolean;
+begin
+  return p > 0 & p + 1 < FRONTIER & frontier[p] % LINE_WORDS = LINE_WORDS - 1
+         & frontier[p - 1] + 1 = frontier[p] & frontier[p + 1] = frontier[p] + 1;
+end;
+
+function l1_open(): boolean;
+begin
+  return l1_seq < FRONTIER & l1_seq < l2_seq + SLOTS;
+end;
+
+function gap_matters(): boolean;
+begin
+  return l1_open() & (free | formable(l1_seq));
+end;
+
+procedure add_units(p: pos_t);
+var
+  id: id_t;
+  r: row_t;
+begin
+  id := frontier[p];
+  r := id / LINE_WORDS;
+  if id % LINE_WORDS = LINE_WORDS - 1 then
+    add_unit(r, 1, HEAD, p);
+    add_unit(r + 1, 0, TAIL, p);
+  elsif id % LINE_WORDS = 0 then
+    add_unit(r, 0, PAIR, p);
+  else
+    add_unit(r, 1, PAIR, p);
+    if id % LINE_WORDS = 1 then pending[r].hold := true; end;
+  end;
+end;
+
+-- A slot's formed flag is cleared when level 1 takes it, so a flag of the round before stays until then.
+procedure level_one(gap: boolean);
+var p: pos_t;
+begin
+  if l1_open() then
+    cover "slot reused by a straddled pair" l1_seq >= SLOTS & frontier[l1_seq] % LINE_WORDS = LINE_WORDS - 1;
+    p := l1_seq;
+    derived[p % SLOTS] := false;
+    if formable(p) & !gap & p + 1 < l2_seq + SLOTS then
+      cover "formed slot reuses a slot" p >= SLOTS - 1;
+      derived[p % SLOTS] := true;
+      formed[p] := true;
+      derived[(p + 1) % SLOTS] := false;
+      if !free then add_units(p + 1); end;
+      l1_seq := l1_seq + 2;
+    else
+      cover "formable vertex sends a head and a tail" formable(p);
+      if !free then add_units(p); end;
+      l1_seq := l1_seq + 1;
+    end;
+  end;
+end;
+
+-- LEVEL 2
+-- The end of the pair before a formed slot is the formed vertex's start word, and the start of the pair after
+-- it is its end word.
+function end_as_start(p: pair_t): word_t;
+begin
+  return p.finish + 1;
+end;
+
+function start_as_end(p: pair_t): word_t;
+begin
+  return p.start - 1;
+end;
+
+procedure load_check(p: pair_t; seq: seq_t);
+begin
+  assert p.pos = seq "pairs reach the generator out of slot order";
+  assert p.start = frontier[seq] & p.finish = frontier[seq] "pair at the generator carries words of another vertex";
+  assert p.slot = seq % SLOTS "pair loaded from the wrong slot";
+  if formed[seq] then
+    assert !completed[seq] "formed pair completed twice";
+    completed[seq] := true;
+  end;
+end;
+
+procedure free_slot(s: slot_t);
+begin
+  assert !done[s] & !start_live[s] & !end_live[s] & !head_valid[s] & !tail_valid[s] "slot freed with state left";
+  for m: macro_t do
+    for e: 0..1 do
+      if e < end_count[m] then assert end_queue[m][e].slot != s "slot freed with an end waiting for it"; end;
+    end;
+  end;
+end;
+
+procedure write_start(e: end_t);
+begin
+  assert !start_live[e.slot] "level-2 start word overwritten";
+  start_word[e.slot] := e.word;
+  start_pos[e.slot] := e.pos;
+  start_live[e.slot] := true;
+end;
+
+procedure write_end(e: end_t);
+begin
+  assert !end_live[e.slot] "level-2 end word overwritten";
+  end_word[e.slot] := e.word;
+  end_pos[e.slot] := e.pos;
+  end_live[e.slot] := true;
+  done[e.slot] := true;
+end;
+
+-- One cycle of the address generator's pair side: lanes, captures, the table's one access a macro, the hold
+-- register and end queues, the read pipeline, loads into the list registers and the end of the oldest list.
+-- A generator stall stands for a list of several lines, alloc_ready or the window's in_ready low.
+procedure level_two(gen_stall: boolean);
+var
+  rd_slot: slot_t;
+  rd1_slot: slot_t;
+  open: boolean;
+  take: array [lane_t] of boolean;
+  near: array [lane_t] of boolean;
+  to_table: array [lane_t] of boolean;
+  hit0: array [lane_t] of boolean;
+  hit1: array [lane_t] of boolean;
+  loaded: array [lane_t] of boolean;
+  entry: array [lane_t] of 0..REACH - 1;
+  cap: array [macro_t] of array [lane_t] of boolean;
+  captured: array [macro_t] of array [lane_t] of end_t;
+  dist: 0..SLOTS - 1;
+  s: slot_t;
+  any_table: boolean;
+  w0: boolean;
+  w1: boolean;
+  rd_done: boolean;
+  rd1_done: boolean;
+  read_seq: seq_ghost_t;
+  read_room: boolean;
+  read_go: boolean;
+  table_write: boolean;
+  write_pair: pair_t;
+  half_write: array [macro_t] of boolean;
+  direct: array [macro_t] of boolean;
+  half_entry: end_t;
+  next_t: pair_t;
+  buffer_hit0: boolean;
+  buffer_hit1: boolean;
+  r_hit0: boolean;
+  r_hit1: boolean;
+  ready0: boolean;
+  ready1: boolean;
+  load0: boolean;
+  load1: boolean;
+  new0: pair_t;
+  new1: pair_t;
+  listed: 0..2;
+  used: 0..1;
+  kept: 0..2;
+  load_room: 0..2;
+  pop: 0..2;
+  n: 0..2;
+begin
+  rd_slot := rd_seq % SLOTS;
+  rd1_slot := (rd_seq + 1) % SLOTS;
+
+  -- LANES AND CAPTURES
+  -- A formed flag counts only for a slot of this round: the slot after a lane's pair must not be l1_seq, and the
+  -- slot before it is looked at only when the pair is not the oldest.
+  open := hold_count = 0 & end_count[0] = 0 & end_count[1] = 0;
+  any_table := false;
+  for l: lane_t do
+    take[l] := lane_valid[l] & open;
+    near[l] := false;
+    to_table[l] := false;
+    hit0[l] := false;
+    hit1[l] := false;
+    loaded[l] := false;
+    cap[0][l] := false;
+    cap[1][l] := false;
+    if take[l] then
+      s := lane[l].slot;
+      assert lane[l].pos >= rd_seq "pair arrives for a slot already loaded";
+      dist := (s + SLOTS - rd_slot) % SLOTS;
+      near[l] := dist < REACH;
+      entry[l] := (rd_seq + dist) % REACH;
+      to_table[l] := !near[l];
+      any_table := any_table | to_table[l];
+      hit0[l] := s = rd_slot;
+      hit1[l] := s = rd1_slot;
+      cap[0][l] := derived[(s + 1) % SLOTS] & (s + 1) % SLOTS != l1_seq % SLOTS;
+      cap[1][l] := derived[(s + SLOTS - 1) % SLOTS] & s != l2_seq % SLOTS;
+      if cap[0][l] then
+        captured[0][l].slot := (s + 1) % SLOTS;
+        captured[0][l].word := end_as_start(lane[l]);
+        captured[0][l].pos := lane[l].pos + 1;
+        assert !start_taken[(s + 1) % SLOTS] "formed start captured twice";
+        cover "end of the pair before a formed slot arrives after the pair after it" end_taken[(s + 1) % SLOTS];
+        start_taken[(s + 1) % SLOTS] := true;
+      end;
+      if cap[1][l] then
+        captured[1][l].slot := (s + SLOTS - 1) % SLOTS;
+        captured[1][l].word := start_as_end(lane[l]);
+        captured[1][l].pos := lane[l].pos - 1;
+        assert !end_taken[(s + SLOTS - 1) % SLOTS] "formed end captured twice";
+        cover "start of the pair after a formed slot arrives after the pair before it" start_taken[(s + SLOTS - 1) % SLOTS];
+        end_taken[(s + SLOTS - 1) % SLOTS] := true;
+      end;
+    end;
+  end;
+  cover "both ends of a formed pair arrive in one cycle"
+    (cap[0][0] & cap[1][1] & (lane[0].slot + 2) % SLOTS = lane[1].slot)
+    | (cap[1][0] & cap[0][1] & (lane[1].slot + 2) % SLOTS = lane[0].slot);
+  cover "pair beside a formed slot goes to the table" (cap[0][0] | cap[1][0]) & to_table[0]
+                                                     | (cap[0][1] | cap[1][1]) & to_table[1];
+
+  -- TABLE READ
+  -- Reads go first. A formed slot is read only as rd_seq, once its end is written and the start macro's queue
+  -- is empty.
+  w0 := rd_seq < l1_seq;
+  w1 := rd_seq + 1 < l1_seq;
+  rd_done := done[rd_slot] & (!derived[rd_slot] | end_count[0] = 0);
+  rd1_done := done[rd1_slot] & !derived[rd1_slot];
+  if t_valid | r_count > 0 then read_seq := rq_seq; else read_seq := rd_seq; end;
+  read_room := (t_valid ? 1 : 0) + r_count < 2;
+  if read_seq != rd_seq then
+    read_go := read_room & read_seq = rd_seq + 1 & w1 & rd1_done;
+  else
+    read_go := read_room & w0 & rd_done;
+  end;
+
+  -- TABLE WRITES
+  table_write := !read_go & (hold_count > 0 | any_table);
+  if table_write then
+    if hold_count > 0 then
+      write_pair := hold[0];
+    elsif to_table[0] then
+      write_pair := lane[0];
+    else
+      write_pair := lane[1];
+    end;
+    s := write_pair.slot;
+    assert !done[s] & !start_live[s] & !end_live[s] "level-2 table entry overwritten";
+    start_word[s] := write_pair.start;
+    end_word[s] := write_pair.finish;
+    start_pos[s] := write_pair.pos;
+    end_pos[s] := write_pair.pos;
+    start_live[s] := true;
+    end_live[s] := true;
+    done[s] := true;
+  end;
+  for m: macro_t do
+    half_write[m] := false;
+    direct[m] := false;
+    if !read_go & hold_count = 0 & !any_table then
+      if end_count[m] > 0 then
+        half_write[m] := true;
+        half_entry := end_queue[m][0];
+      elsif cap[m][0] | cap[m][1] then
+        half_write[m] := true;
+        direct[m] := true;
+        if cap[m][0] then half_entry := captured[m][0]; else half_entry := captured[m][1]; end;
+      end;
+    end;
+    if half_write[m] then
+      if m = 0 then write_start(half_entry); else write_end(half_entry); end;
+    end;
+    assert (read_go ? 1 : 0) + (table_write ? 1 : 0) + (half_write[m] ? 1 : 0) <= 1
+      "two accesses to a level-2 macro in one cycle";
+  end;
+
+  undefine next_t;
+  if read_go then
+    s := read_seq % SLOTS;
+    assert start_live[s] & end_live[s] "table read before both words of its slot are written";
+    assert start_pos[s] = end_pos[s] "table words of one slot taken for two vertices";
+    cover "formed pair read from the table" derived[s];
+    cover "slot after a formed slot read from the table" s = (rd_seq + 1) % SLOTS & read_seq > 0 & formed[read_seq - 1];
+    next_t.pos := start_pos[s];
+    next_t.slot := s;
+    next_t.start := start_word[s];
+    next_t.finish := end_word[s];
+    done[s] := false;
+    start_live[s] := false;
+    end_live[s] := false;
+    start_taken[s] := false;
+    end_taken[s] := false;
+    undefine start_word[s];
+    undefine end_word[s];
+    undefine start_pos[s];
+    undefine end_pos[s];
+    rq_seq := read_seq + 1;
+  end;
+
+  -- HOLD REGISTER AND END QUEUES
+  -- Neither takes new entries while it holds any, because the lanes are closed then.
+  if hold_count > 0 then
+    if table_write then
+      if hold_count = 2 then hold[0] := hold[1]; else undefine hold[0]; end;
+      hold_count := hold_count - 1;
+      undefine hold[1];
+    end;
+  elsif read_go then
+    n := 0;
+    for l: lane_t do
+      if to_table[l] then
+        hold[n] := lane[l];
+        n := n + 1;
+      end;
+    end;
+    hold_count := n;
+    cover "two pairs held behind a read" n = 2;
+  elsif to_table[0] & to_table[1] then
+    hold[0] := lane[1];
+    hold_count := 1;
+  end;
+  for m: macro_t do
+    if end_count[m] > 0 then
+      if half_write[m] then
+        if end_count[m] = 2 then end_queue[m][0] := end_queue[m][1]; else undefine end_queue[m][0]; end;
+        end_count[m] := end_count[m] - 1;
+        undefine end_queue[m][1];
+      end;
+    elsif cap[m][0] & cap[m][1] & direct[m] then
+      end_queue[m][0] := captured[m][1];
+      end_count[m] := 1;
+    elsif !direct[m] then
+      n := 0;
+      for l: lane_t do
+        if cap[m][l] then
+          end_queue[m][n] := captured[m][l];
+          n := n + 1;
+        end;
+      end;
+      end_count[m] := n;
+    end;
+  end;
+
+  -- LOADS
+  -- The list registers take rd_seq and rd_seq + 1 in order, from the buffer, a result register or a lane.
+  buffer_hit0 := buffer_valid[rd_seq % REACH];
+  buffer_hit1 := buffer_valid[(rd_seq + 1) % REACH];
+  r_hit0 := r_count > 0 & r_seq[0] = rd_seq;
+  r_hit1 := (r_count > 0 & r_seq[0] = rd_seq + 1) | (r_count = 2 & r_seq[1] = rd_seq + 1);
+  undefine new0;
+  undefine new1;
+  ready0 := w0 & (buffer_hit0 | r_hit0 | hit0[0] | hit0[1]);
+  if buffer_hit0 then new0 := buffer[rd_seq % REACH];
+  elsif r_hit0 then new0 := r_pair[0];
+  elsif hit0[0] then new0 := lane[0];
+  elsif hit0[1] then new0 := lane[1];
+  end;
+  ready1 := w1 & (buffer_hit1 | r_hit1 | hit1[0] | hit1[1]);
+  if buffer_hit1 then new1 := buffer[(rd_seq + 1) % REACH];
+  elsif r_hit1 then
+    if r_seq[0] = rd_seq + 1 then new1 := r_pair[0]; else new1 := r_pair[1]; end;
+  elsif hit1[0] then new1 := lane[0];
+  elsif hit1[1] then new1 := lane[1];
+  end;
+  listed := (c_valid ? 1 : 0) + (p_valid ? 1 : 0);
+  used := (c_valid & !gen_stall) ? 1 : 0;
+  kept := listed - used;
+  load_room := 2 - kept;
+  load0 := ready0 & load_room != 0;
+  load1 := load0 & ready1 & load_room = 2;
+  if load0 then load_check(new0, rd_seq); end;
+  if load1 then load_check(new1, rd_seq + 1); end;
+  cover "formed slot and the slot after it loaded together" load1 & formed[rd_seq];
+  for l: lane_t do
+    loaded[l] := (load0 & !buffer_hit0 & !r_hit0 & hit0[l] & (l = 0 | !hit0[0]))
+               | (load1 & !buffer_hit1 & !r_hit1 & hit1[l] & (l = 0 | !hit1[0]));
+  end;
+
+  -- PAIR BUFFER
+  for l: lane_t do
+    if take[l] & near[l] & !loaded[l] then
+      assert !buffer_valid[entry[l]] "pair buffer entry overwritten";
+      buffer[entry[l]] := lane[l];
+      buffer_valid[entry[l]] := true;
+    end;
+  end;
+  if load0 & buffer_hit0 then
+    buffer_valid[rd_seq % REACH] := false;
+    undefine buffer[rd_seq % REACH];
+  end;
+  if load1 & buffer_hit1 then
+    buffer_valid[(rd_seq + 1) % REACH] := false;
+    undefine buffer[(rd_seq + 1) % REACH];
+  end;
+
+  -- RESULT REGISTERS
+  -- Loads take results from the front, and the result of last cycle's read joins behind what is left.
+  pop := ((load0 & !buffer_hit0 & r_hit0) ? 1 : 0) + ((load1 & !buffer_hit1 & r_hit1) ? 1 : 0);
+  assert r_count - pop + (t_valid ? 1 : 0) <= 2 "table result overwritten";
+  if pop = 1 & r_count = 2 then
+    r_seq[0] := r_seq[1];
+    r_pair[0] := r_pair[1];
+  end;
+  if t_valid then
+    if r_count = pop then
+      r_seq[0] := t_seq;
+      r_pair[0] := t_pair;
+    else
+      r_seq[1] := t_seq;
+      r_pair[1] := t_pair;
+    end;
+  end;
+  r_count := r_count - pop + (t_valid ? 1 : 0);
+  if r_count < 2 then
+    undefine r_seq[1];
+    undefine r_pair[1];
+  end;
+  if r_count = 0 then
+    undefine r_seq[0];
+    undefine r_pair[0];
+  end;
+  t_valid := read_go;
+  t_pair := next_t;
+  if read_go then t_seq := read_seq; else undefine t_seq; end;
+  if !t_valid & r_count = 0 then undefine rq_seq; end;
+
+  -- lanes taken
+  for l: lane_t do
+    if take[l] then
+      lane_valid[l] := false;
+      undefine lane[l];
+    end;
+  end;
+
+  -- LIST REGISTERS
+  if used = 1 then
+    free_slot(l2_seq % SLOTS);
+    l2_seq := l2_seq + 1;
+  end;
+  if used = 0 then
+    if !c_valid then
+      c_valid := load0;
+      p_valid := load1;
+    elsif !p_valid then
+      p_valid := load0;
+    end;
+  elsif kept = 1 then
+    p_valid := load0;
+  else
+    c_valid := load0;
+    p_valid := load1;
+  end;
+  rd_seq := rd_seq + (load0 ? 1 : 0) + (load1 ? 1 : 0);
+end;
+
 -- START
 ruleset scenario: scenario_t do
   startstate "frontier"
   begin
+    free := scenario >= SCENARIOS - 2;
     for p: pos_t do
       frontier[p] := scenario_id(scenario, p);
       completed[p] := false;
+      formed[p] := false;
     end;
     l1_seq := 0;
     l2_seq := 0;
@@ -300,7 +800,7 @@ ruleset scenario: scenario_t do
     for r: row_t do
       pending_open[r] := false;
     end;
-    columns_left := COLUMN_LINES;
+    columns_left := free ? 0 : COLUMN_LINES;
     undefine fifo;
     fifo_count := 0;
     read_valid := false;
@@ -322,6 +822,11 @@ ruleset scenario: scenario_t do
       head_valid[s] := false;
       tail_valid[s] := false;
       done[s] := false;
+      derived[s] := false;
+      start_live[s] := false;
+      end_live[s] := false;
+      start_taken[s] := false;
+      end_taken[s] := false;
     end;
     undefine out_a;
     undefine out_b;
@@ -344,26 +849,36 @@ ruleset scenario: scenario_t do
     for e: 0..REACH - 1 do
       buffer_valid[e] := false;
     end;
-    undefine table;
-    gen_state := WAITING;
-    undefine gen_pair;
+    rd_seq := 0;
+    undefine start_word;
+    undefine end_word;
+    undefine start_pos;
+    undefine end_pos;
+    undefine hold;
+    hold_count := 0;
+    undefine end_queue;
+    end_count[0] := 0;
+    end_count[1] := 0;
+    t_valid := false;
+    undefine t_seq;
+    undefine t_pair;
+    undefine rq_seq;
+    r_count := 0;
+    undefine r_seq;
+    undefine r_pair;
+    c_valid := false;
+    p_valid := false;
   end;
 end;
 
 -- ONE CORE CYCLE
 -- ret picks the line that memory returns (ROW_LINES for a column line, ROW_LINES + 1 for none). A head stall
 -- stands for rw_ready low, a generator stall for alloc_ready or the window's in_ready low.
-ruleset ret: 0..ROW_LINES + 1; head_stall: boolean; gen_stall: boolean do
+ruleset ret: 0..ROW_LINES + 1; head_stall: boolean; gen_stall: boolean; gap: boolean do
   rule "cycle"
-    returnable(ret) & (!head_stall | head_busy) & (!gen_stall | gen_state = CHUNKING)
+    !free & returnable(ret) & (!head_stall | head_busy) & (!gen_stall | c_valid) & (!gap | gap_matters())
   ==>
   var
-    rd_slot: slot_t;
-    dist: 0..SLOTS - 1;
-    p: pair_t;
-    bypass: boolean;
-    table_writes: 0..1;
-    table_read: boolean;
     room: boolean;
     u: unit_t;
     v: unit_t;
@@ -394,69 +909,8 @@ ruleset ret: 0..ROW_LINES + 1; head_stall: boolean; gen_stall: boolean do
     entry: beat_entry_t;
     next_read: boolean;
     next_beat: beat_entry_t;
-    id: id_t;
-    r: row_t;
   begin
-    -- LEVEL 2
-    rd_slot := l2_seq % SLOTS;
-    bypass := false;
-    table_writes := 0;
-    -- The table takes one write a cycle, so a second pair bound for it stays in its lane and holds the pair stage.
-    for l: lane_t do
-      if lane_valid[l] then
-        p := lane[l];
-        dist := (p.slot + SLOTS - rd_slot) % SLOTS;
-        if dist = 0 & gen_state = WAITING & !bypass then
-          bypass := true;
-          gen_pair := p;
-          lane_valid[l] := false;
-        elsif dist < REACH then
-          assert !buffer_valid[p.slot % REACH] "pair buffer entry overwritten";
-          buffer[p.slot % REACH] := p;
-          buffer_valid[p.slot % REACH] := true;
-          lane_valid[l] := false;
-        elsif table_writes = 0 then
-          assert !done[p.slot] "level-2 table entry overwritten";
-          table[p.slot] := p;
-          done[p.slot] := true;
-          table_writes := 1;
-          lane_valid[l] := false;
-        end;
-        if !lane_valid[l] then undefine lane[l]; end;
-        cover "pair held in its lane for the table" lane_valid[l];
-      end;
-    end;
-
-    -- generator, a table write wins the port
-    table_read := false;
-    if gen_state = WAITING & l2_seq < FRONTIER then
-      if bypass then
-        gen_state := CHUNKING;
-      elsif buffer_valid[rd_slot % REACH] then
-        gen_pair := buffer[rd_slot % REACH];
-        buffer_valid[rd_slot % REACH] := false;
-        undefine buffer[rd_slot % REACH];
-        gen_state := READING;
-      elsif done[rd_slot] & table_writes = 0 then
-        table_read := true;
-        cover "pair read back from the level-2 table" true;
-        gen_pair := table[rd_slot];
-        done[rd_slot] := false;
-        undefine table[rd_slot];
-        gen_state := READING;
-      end;
-      if gen_state != WAITING then
-        assert gen_pair.pos = l2_seq "pair reaches the generator out of slot order";
-      end;
-    elsif gen_state = READING then
-      gen_state := CHUNKING;
-    elsif gen_state = CHUNKING & !gen_stall then
-      assert !done[rd_slot] & !head_valid[rd_slot] & !tail_valid[rd_slot] "slot freed with state left";
-      l2_seq := l2_seq + 1;
-      gen_state := WAITING;
-      undefine gen_pair;
-    end;
-    assert table_writes + (table_read ? 1 : 0) <= 1 "two accesses to the level-2 table in one cycle";
+    level_two(gen_stall);
     room := !lane_valid[0] & !lane_valid[1];
 
     -- PAIR STAGE
@@ -737,22 +1191,47 @@ ruleset ret: 0..ROW_LINES + 1; head_stall: boolean; gen_stall: boolean do
       undefine pending[ret];
     end;
 
-    -- LEVEL 1
-    if l1_seq < FRONTIER & l1_seq < l2_seq + SLOTS then
-      cover "slot reused by a straddled pair" l1_seq >= SLOTS & frontier[l1_seq] % LINE_WORDS = LINE_WORDS - 1;
-      id := frontier[l1_seq];
-      r := id / LINE_WORDS;
-      if id % LINE_WORDS = LINE_WORDS - 1 then
-        add_unit(r, 1, HEAD, l1_seq);
-        add_unit(r + 1, 0, TAIL, l1_seq);
-      elsif id % LINE_WORDS = 0 then
-        add_unit(r, 0, PAIR, l1_seq);
-      else
-        add_unit(r, 1, PAIR, l1_seq);
-        if id % LINE_WORDS = 1 then pending[r].hold := true; end;
-      end;
-      l1_seq := l1_seq + 1;
-    end;
+    level_one(gap);
+  end;
+end;
+
+-- FREE LANES
+-- Lanes take the pairs of any two vertices at level 1 in any order, as the lanes' own protocol allows, so that
+-- the level-2 rules meet arrivals that this extraction never makes (both ends of a formed pair in one cycle).
+-- Level 1 can pause between two vertices for longer than a round trip (fv_valid, slot_free or l1_hold low), so
+-- a pair can come back before the vertex after it is taken.
+function sendable(p: 0..FRONTIER): boolean;
+begin
+  return p = FRONTIER
+         | (p < l1_seq & !formed[p] & !completed[p] & (EARLY_PAIRS | p + 1 >= FRONTIER | p + 1 < l1_seq));
+end;
+
+function lanes_open(): boolean;
+begin
+  return (!lane_valid[0] & !lane_valid[1]) | (hold_count = 0 & end_count[0] = 0 & end_count[1] = 0);
+end;
+
+procedure send(p: pos_t; l: lane_t);
+begin
+  lane[l].pos := p;
+  lane[l].slot := p % SLOTS;
+  lane[l].start := frontier[p];
+  lane[l].finish := frontier[p];
+  check_pair(lane[l]);
+  lane_valid[l] := true;
+end;
+
+ruleset first: 0..FRONTIER; second: 0..FRONTIER; gen_stall: boolean; gap: boolean do
+  rule "cycle, lanes driven freely"
+    free & (!gen_stall | c_valid) & (!gap | gap_matters())
+    & sendable(first) & sendable(second) & (first != second | first = FRONTIER)
+    & (first < FRONTIER | second = FRONTIER) & (lanes_open() | first = FRONTIER)
+  ==>
+  begin
+    level_two(gen_stall);
+    if first < FRONTIER then send(first, 0); end;
+    if second < FRONTIER then send(second, 1); end;
+    if !gap then level_one(false); end;
   end;
 end;
 
@@ -766,8 +1245,9 @@ end;
 invariant "nothing left when the generator is done"
   l2_seq < FRONTIER
   | (forall p: pos_t do completed[p] end
-     & !stage_valid & !pend_valid & !lane_valid[0] & !lane_valid[1]
-     & forall s: slot_t do !head_valid[s] & !tail_valid[s] & !done[s] end
+     & !stage_valid & !pend_valid & !lane_valid[0] & !lane_valid[1] & hold_count = 0
+     & end_count[0] = 0 & end_count[1] = 0 & !t_valid & r_count = 0 & !c_valid & !p_valid
+     & forall s: slot_t do !head_valid[s] & !tail_valid[s] & !done[s] & !start_live[s] & !end_live[s] end
      & forall e: 0..REACH - 1 do !buffer_valid[e] end
      & forall r: row_t do !pending_open[r] end);
 
