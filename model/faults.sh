@@ -16,7 +16,7 @@ lane_swapped@s/^  elsif hit1\[1\] then new1 := lane\[1\];/  elsif hit1[1] then n
 write_beside_read@s/^  table_write := !read_go \& (hold_count > 0 | any_table);/  table_write := hold_count > 0 | any_table;/@two accesses to a level-2 macro
 writes_starved@s/^    if !read_go \& hold_count = 0 \& !any_table then/    if !read_go \& hold_count = 0 \& !any_table \& !derived[rd_slot] then/@violated
 queue_drops@s/^      end_count\[m\] := n;/      end_count[m] := 0;/@violated
-stale_flag@s/^      cap\[0\]\[l\] := derived\[(s + 1) % SLOTS\] \& (s + 1) % SLOTS != l1_seq % SLOTS;/      cap[0][l] := derived[(s + 1) % SLOTS];/@nothing left\|overwritten
+stale_flag@s/^      cap\[0\]\[l\] := derived\[(s + 1) % SLOTS\] \& (s + 1) % SLOTS != l1_seq % SLOTS;/      cap[0][l] := derived[(s + 1) % SLOTS];/@captured twice\|nothing left\|overwritten
 '
 
 echo "$faults" | while IFS='@' read -r name expr expect; do

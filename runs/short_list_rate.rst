@@ -472,3 +472,76 @@ The next path runs from ``u_addr_gen.rd_seq`` to ``u_addr_gen.w0`` with 1.9 ps. 
 cells alone, against 14,800 in the release). On this RTL ``make bench-verilator`` passed 16 of 16,
 ``make bench-account`` gave 2.000 on both short-list runs, and the extra bench's copy gave 2.000 and
 1.982 after the late line. Placement, routing and sign-off were not run.
+
+Model of the formed pair
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline model (``model/pipeline.m``) now carries attempt 7's level 2 as the address generator
+builds it: the captures of the neighbours' ends with their formed-flag masks, the table's priority
+(read, then a pair from the hold register or a lane, then an end), the hold register and the two end
+queues, the read pipeline for the next two slots with its two result registers, and two loads a
+cycle into the list registers. Level 1 forms vertex 3 (word 3 standing for word 7) when vertex 4 is
+taken with it. Two scenarios drive the lanes freely instead of through extraction, so that both ends
+of a formed pair can arrive in one cycle, in either order and late. The model checks ownership of
+every table word, queue and result entry, that a formed pair is exactly its neighbours' words, slot
+order and data at every load, one access a cycle per macro, and that the path drains.
+
+The model fails. Its counterexample (scenario 6, vertices 2 3 4 5 6, free lanes):
+
+#. Level 1 takes vertex 2 into slot 0 and then pauses for a cycle.
+#. Vertex 2's pair arrives and is loaded. Slot 1 is l1_seq, so its formed flag is masked and the
+   pair's end word is not captured.
+#. Level 1 takes vertices 3 and 4 together, and slot 1 becomes a formed slot.
+#. Vertex 4's pair arrives, its start is written into the end macro at slot 1 and the slot is done.
+#. With rd_seq at slot 1 and the start macro's queue empty, the slot is read. Its start word was
+   never written, so the read returns whatever the macro last held there.
+
+In the RTL the pause is any gap between the acceptance of the vertex before a formed one and the
+formed vertex itself (fv_valid, slot_free or l1_hold low) that is longer than the round trip of the
+vertex before. That vertex's request leaves level 1 while the formed vertex has not been taken, and
+``derive`` only needs the vertex after to be taken in the cycle the formed vertex leaves s1. A
+full-size stimulus: one command with a row-pointer base that is a multiple of 8, vertices 6, 7 and 8
+in that order, a stall of the vertex stream after vertex 6 longer than its pair's round trip
+(vertex 6's line already fetched by an earlier vertex shortens it), and no stall between 7 and 8.
+Vertex 7's list then starts from a stale word. This stimulus was not run on the bench.
+
+A copy of the model in which no pair arrives before level 1 has taken the vertex behind it
+(``EARLY_PAIRS`` false, made by ``model/model.mk``) passes. ``make -k model`` gave:
+
+=================  =========  =========  ================================================
+Model              States     Time       Result
+=================  =========  =========  ================================================
+tags               1,623,501  103 s      no error
+pipeline_ordered   581,137    102 s      no error
+pipeline           7,597      0 s        table read before both words of its slot are
+                                         written
+=================  =========  =========  ================================================
+
+Each new check was seen to fail once on a fault planted in a copy without early pairs
+(``model/faults.sh build/faults``, one fault a copy):
+
+=====================================================  ==============================================
+Fault                                                  What failed
+=====================================================  ==============================================
+an end queue that is written but never popped          read of a dead queue entry when its slot is
+                                                       freed
+a formed slot done on its start word                   table read before both words of its slot are
+                                                       written
+the start of the pair before captured as the start     pair at the generator carries words of another
+                                                       vertex
+lane 0's pair loaded for a hit on lane 1               pairs reach the generator out of slot order
+a pair written to the table beside a read              two accesses to a level-2 macro in one cycle
+ends kept from the table while rd_seq is formed        liveness, the pipeline drains
+(writes starved)
+a queued end dropped                                   liveness, the pipeline drains
+the slot after a pair not checked against l1_seq       formed start captured twice (a flag of the
+                                                       round before)
+=====================================================  ==============================================
+
+The verifier's ``stuck`` deadlock check never fires, because the cycle rule is always enabled, so a
+hang shows only as a failed liveness property. A cover that is not hit counts as an error and the
+verifier then skips liveness, so the fault copies are made without covers. At these sizes two ends
+never wait in one macro's queue, no end waits while a read goes first or behind the hold register,
+and no formed slot sits beside a slot loaded from a table result, so those rules are not checked. An
+end written beside a read was planted once and was not found in the 450,000 states explored before
+that run was stopped.
