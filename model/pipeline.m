@@ -150,6 +150,7 @@ var
   free: boolean;             -- lanes driven freely instead of by extraction
   formed: array [pos_t] of boolean;      -- ghost
   derived: array [slot_t] of boolean;
+  took_last: boolean;        -- level 1 took a vertex in the cycle before
 
   -- level 2
   rd_seq: seq_t;             -- next slot to load
@@ -336,8 +337,8 @@ begin
 end;
 
 -- LEVEL 1
--- A straddled vertex that follows the vertex before it is formed when the vertex after it, with the next ID, is
--- taken in the cycle it leaves level 1. The model takes both in one cycle. With extraction, gap stands for a
+-- A straddled vertex that follows the vertex before it is formed when the vertex before was taken in the cycle
+-- before and the vertex after it, with the next ID, is taken in the cycle it leaves level 1. The model takes both in one cycle. With extraction, gap stands for a
 -- cycle in which the vertex after is not offered, and with free lanes for one in which no vertex is.
 function formable(p: pos_t): boolean;
 begin
@@ -381,7 +382,7 @@ begin
     cover "slot reused by a straddled pair" l1_seq >= SLOTS & frontier[l1_seq] % LINE_WORDS = LINE_WORDS - 1;
     p := l1_seq;
     derived[p % SLOTS] := false;
-    if formable(p) & !gap & p + 1 < l2_seq + SLOTS then
+    if formable(p) & !gap & took_last & p + 1 < l2_seq + SLOTS then
       cover "formed slot reuses a slot" p >= SLOTS - 1;
       derived[p % SLOTS] := true;
       formed[p] := true;
@@ -393,6 +394,9 @@ begin
       if !free then add_units(p); end;
       l1_seq := l1_seq + 1;
     end;
+    took_last := true;
+  else
+    took_last := false;
   end;
 end;
 
@@ -789,6 +793,7 @@ ruleset scenario: scenario_t do
   startstate "frontier"
   begin
     free := scenario >= SCENARIOS - 2;
+    took_last := false;
     for p: pos_t do
       frontier[p] := scenario_id(scenario, p);
       completed[p] := false;
@@ -1231,7 +1236,7 @@ ruleset first: 0..FRONTIER; second: 0..FRONTIER; gen_stall: boolean; gap: boolea
     level_two(gen_stall);
     if first < FRONTIER then send(first, 0); end;
     if second < FRONTIER then send(second, 1); end;
-    if !gap then level_one(false); end;
+    if !gap then level_one(false); else took_last := false; end;
   end;
 end;
 

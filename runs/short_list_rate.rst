@@ -556,7 +556,20 @@ vertex before. That vertex's request leaves level 1 while the formed vertex has 
 full-size stimulus: one command with a row-pointer base that is a multiple of 8, vertices 6, 7 and 8
 in that order, a stall of the vertex stream after vertex 6 longer than its pair's round trip
 (vertex 6's line already fetched by an earlier vertex shortens it), and no stall between 7 and 8.
-Vertex 7's list then starts from a stale word. This stimulus was not run on the bench.
+Vertex 7's list then starts from a stale word. The extra bench's ``+test=formed_pause`` runs this
+stimulus and gave wrong lists on the RTL before the fix (run record formed_pause).
+
+The RTL now forms a pair only when the vertex before was taken in the cycle before, and the model
+takes the same rule (``took_last``). With it ``make model`` passes with early pairs as well:
+
+=================  =========  =========  ================================================
+Model              States     Time       Result
+=================  =========  =========  ================================================
+pipeline           630,923    110 s      no error
+pipeline_ordered   630,035    111 s      no error
+=================  =========  =========  ================================================
+
+The table below gives the run of the model before that rule.
 
 A copy of the model in which no pair arrives before level 1 has taken the vertex behind it
 (``EARLY_PAIRS`` false, made by ``model/model.mk``) passes. ``make -k model`` gave:
