@@ -59,6 +59,11 @@ module gather_engine_extra_tb;
   logic         scan_mode = 1'b0;
 
   // MEMORY MODEL SIDE
+  // The request port can be closed at a mem_clk edge, which the model sees as no request.
+  logic         req_closed = 1'b0;
+  logic         close_request = 1'b0;
+  logic         model_req_valid;
+  logic         model_req_ready;
   logic         model_valid;
   logic         model_ready;
   logic [255:0] model_data;
@@ -152,11 +157,17 @@ module gather_engine_extra_tb;
     .scan_mode     (scan_mode)
   );
 
+  assign model_req_valid = mem_req_valid && !req_closed;
+  assign mem_req_ready = model_req_ready && !req_closed;
+
+  always @(posedge mem_clk)
+    req_closed <= close_request;
+
   ge_mem_model u_mem (
     .mem_clk          (mem_clk),
     .mem_rst_n        (mem_rst_n),
-    .mem_req_valid    (mem_req_valid),
-    .mem_req_ready    (mem_req_ready),
+    .mem_req_valid    (model_req_valid),
+    .mem_req_ready    (model_req_ready),
     .mem_req_addr     (mem_req_addr),
     .mem_req_tag      (mem_req_tag),
     .mem_rsp_valid    (model_valid),
@@ -838,6 +849,182 @@ module gather_engine_extra_tb;
     end
   endtask
 
+  // WINDOW MERGE WITH A FULL POOL
+  // Nineteen requests of one vertex in line L, which is held, give one fetch, sixteen waiters and two fetches
+  // again, so the pool stays full while L is out. The request port is then closed and the fillers fill the request
+  // FIFO, so issue stops with a filler presented. Vertex u (command P) and vertex u + 1 (command Q) reach the level-1
+  // window 60 cycles apart, and Q's request continues P's. Merged in the window, line M is fetched once. Left apart,
+  // the second of them finds M in flight and no pool entry free, and M is fetched twice.
+  localparam int WatchL       = 1;
+  localparam int WatchM       = 2;
+  localparam int WatchFillers = 3;
+  localparam int WatchP       = 4;
+  localparam int WatchQ       = 5;
+  localparam int PoolCopies   = 19;
+  localparam int Fillers      = 42;
+
+  task automatic wait_requests(input string label, input int limit, input int watch, input int target);
+    int waited;
+    waited = 0;
+    while (hold_requests[watch] < target && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (hold_requests[watch] < target) begin
+      fail($sformatf("%s not requested after %0d cycles", label, limit));
+      finish_run();
+    end
+  endtask
+
+  task automatic test_window_merge();
+    bit [127:0] word;
+    bit [36:0]  rpbase;
+    bit [36:0]  cbase;
+    bit [36:0]  fbase;
+    bit [63:0]  ids[$];
+    bit [36:0]  filler_word;
+    int         u;
+    int         copies;
+
+    build_rows(8 * (Fillers + 3), rpbase, cbase);
+    u = 10;
+    copies = (plant == "pool_open") ? 12 : PoolCopies;
+    hold_line[WatchL] = row_line(rpbase, 2);
+    hold_line[WatchM] = row_line(rpbase, u);
+    hold_allow[WatchL] = 0;
+    hold_allow[WatchM] = 1 << 30;
+    hold_on[WatchL] = 1'b1;
+    hold_on[WatchM] = 1'b1;
+
+    // request fillers from frontier word 24 on
+    ids = {};
+    for (int k = 0; k < copies; k++)
+      ids.push_back(64'd2);
+    for (int k = 0; k < Fillers; k++)
+      ids.push_back(64'(8 * (k + 2) + 4));
+    word = frontier_command(ids, 5 + PoolCopies - copies, rpbase, cbase, fbase);
+    filler_word = fbase + 37'(copies);
+    hold_line[WatchFillers] = filler_word[36:3];
+    hold_allow[WatchFillers] = 0;
+    hold_on[WatchFillers] = 1'b1;
+    cmd_queue.push_back(word);
+
+    ids = '{64'(u)};
+    word = frontier_command(ids, 0, rpbase, cbase, fbase);
+    hold_line[WatchP] = fbase[36:3];
+    hold_allow[WatchP] = 0;
+    hold_on[WatchP] = 1'b1;
+    cmd_queue.push_back(word);
+    ids = '{64'(u + 1)};
+    word = frontier_command(ids, 0, rpbase, cbase, fbase);
+    hold_line[WatchQ] = fbase[36:3];
+    hold_allow[WatchQ] = 0;
+    hold_on[WatchQ] = 1'b1;
+    cmd_queue.push_back(word);
+    $display("window_merge: %0d requests in line %h, %0d fillers, vertices %0d and %0d in line %h", copies,
+             {hold_line[WatchL], 6'd0}, Fillers, u, u + 1, {hold_line[WatchM], 6'd0});
+
+    // pool full and every frontier line out, then the port closed
+    wait_requests("window_merge: the frontier line of Q", 2000, WatchQ, 1);
+    wait_requests("window_merge: line L", 2000, WatchL, (plant == "pool_open") ? 1 : 3);
+    repeat (100)
+      @(negedge core_clk);
+    close_request = plant != "open_port";
+    hold_allow[WatchFillers] = 1 << 30;
+    repeat (300)
+      @(negedge core_clk);
+    hold_allow[WatchP] = 1;
+    repeat (60)
+      @(negedge core_clk);
+    hold_allow[WatchQ] = 1;
+    repeat (200)
+      @(negedge core_clk);
+    close_request = 1'b0;
+
+    // M decided, then line L out
+    wait_requests("window_merge: line M", 2000, WatchM, 1);
+    repeat (300)
+      @(negedge core_clk);
+    hold_allow[WatchL] = 1 << 30;
+    wait_commands("window_merge", 5000);
+    $display("window_merge: line L fetched %0d times, line M fetched %0d times", hold_requests[WatchL],
+             hold_requests[WatchM]);
+    if (hold_requests[WatchL] != 3)
+      fail($sformatf("window_merge: line L was fetched %0d times, expected 3 with the pool full",
+                     hold_requests[WatchL]));
+    if (hold_requests[WatchM] != 1)
+      fail($sformatf("window_merge: line M was fetched %0d times, expected once", hold_requests[WatchM]));
+  endtask
+
+  // WAITER IN A QUEUED BEAT
+  // Command A asks twice for vertex 8x + w, so its second request waits on line X in pool entry 0. Command B fetches
+  // line Y with four waiters of its own. Y and X are let out back to back, so the pair stage is still on Y when X's
+  // beat is read and the beat waits in the row-pointer queue with entry 0 in its mask. Round 0 sends X's beat 0
+  // through the second queue entry, round 1 its beat 1, and round 2 its beat 0 through the first, behind a Y with
+  // beat 0 alone.
+  localparam int WatchY = 1;
+  localparam int WatchXQ = 2;
+
+  task automatic test_queued_waiter();
+    bit [127:0] word;
+    bit [36:0]  rpbase;
+    bit [36:0]  cbase;
+    bit [36:0]  fbase;
+    bit [63:0]  ids[$];
+    int         x;
+    int         y;
+    int         w;
+    int         base;
+    int         earlier;
+
+    x = 2;
+    y = 4;
+    build_rows(8 * y + 16, rpbase, cbase);
+    hold_line[WatchY] = row_line(rpbase, 8 * y);
+    hold_line[WatchXQ] = row_line(rpbase, 8 * x);
+    hold_on[WatchY] = 1'b1;
+    hold_on[WatchXQ] = 1'b1;
+
+    for (int round = 0; round < 3; round++) begin
+      w = (round == 1) ? 5 : 0;
+      hold_allow[WatchY] = hold_returned[WatchY];
+      hold_allow[WatchXQ] = hold_returned[WatchXQ];
+      earlier = count_of(adjacent, hold_line[WatchY], hold_line[WatchXQ]);
+
+      base = hold_requests[WatchXQ];
+      ids = '{64'(8 * x + w), 64'(8 * x + w)};
+      word = frontier_command(ids, round, rpbase, cbase, fbase);
+      cmd_queue.push_back(word);
+      wait_requests("queued_waiter: line X", 2000, WatchXQ, base + 1);
+      repeat (60)
+        @(negedge core_clk);
+
+      base = hold_requests[WatchY];
+      ids = {};
+      for (int k = 0; k < ((round == 2) ? 3 : 7); k++)
+        ids.push_back(64'(8 * y + k));
+      ids = {ids, 64'(8 * y), 64'(8 * y + 2), 64'(8 * y + 1), 64'(8 * y)};
+      word = frontier_command(ids, round + 1, rpbase, cbase, fbase);
+      cmd_queue.push_back(word);
+      wait_requests("queued_waiter: line Y", 2000, WatchY, base + 1);
+      for (int waited = 0; waited < 1000 && !(waiting(WatchY) && waiting(WatchXQ)); waited++)
+        @(negedge core_clk);
+      repeat (20)
+        @(negedge core_clk);
+
+      $display("queued_waiter: round %0d, vertex %0d waits on line %h behind line %h", round, 8 * x + w,
+               {hold_line[WatchXQ], 6'd0}, {hold_line[WatchY], 6'd0});
+      hold_allow[WatchY] = 1 << 30;
+      repeat ((plant == "spaced") ? 20 : 1)
+        @(negedge core_clk);
+      hold_allow[WatchXQ] = 1 << 30;
+      wait_commands("queued_waiter", 3000);
+      wait_idle("queued_waiter");
+      if (count_of(adjacent, hold_line[WatchY], hold_line[WatchXQ]) == earlier)
+        fail($sformatf("queued_waiter: round %0d, line X did not follow line Y back to back", round));
+    end
+  endtask
+
   // COUNTERS
   // Read on the idle engine at the end of the run. No reset or clear comes between, so they count the whole run.
   task automatic check_counters();
@@ -969,6 +1156,8 @@ module gather_engine_extra_tb;
       "read_ahead":        test_read_ahead();
       "stale_waiter":      test_stale_waiter();
       "straddle":          test_straddle();
+      "window_merge":      test_window_merge();
+      "queued_waiter":     test_queued_waiter();
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle(test_name);
