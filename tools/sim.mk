@@ -99,7 +99,7 @@ EXTRA_TOP   := gather_engine_extra_tb
 EXTRA_FILES := $(BENCH_RTL) $(BENCH_MACROS) tb/ref_model.sv tb/mem_model.sv tb/gather_engine_extra_tb.sv
 EXTRA_DIR   := $(BENCH_DIR)/extra
 EXTRA_RUNS  := +test=late_line;+test=late_line_degree2;+test=held_four;+test=table_burst;+test=read_ahead;\
-+test=stale_waiter;+test=straddle
++test=stale_waiter;+test=straddle;+test=window_merge;+test=queued_waiter
 
 $(EXTRA_DIR)/verilator/sim: $(EXTRA_FILES) tools/sim.mk
 	@mkdir -p $(EXTRA_DIR)/verilator
@@ -137,7 +137,12 @@ EXTRA_PLANTS := \
   straddle:unstraddled:were.never.held.together \
   straddle:spaced:were.not.returned.back.to.back \
   straddle:close:were.not.returned.far.apart \
-  straddle:count:merges.[0-9]*,.expected.[0-9]*.requests
+  straddle:count:merges.[0-9]*,.expected.[0-9]*.requests \
+  window_merge:element:slot.[01].got.keep.1.eov.[01].data \
+  window_merge:open_port:line.M.was.fetched.2.times \
+  window_merge:pool_open:line.L.was.fetched.1.times \
+  queued_waiter:element:slot.[01].got.keep.1.eov.[01].data \
+  queued_waiter:spaced:line.X.did.not.follow.line.Y
 
 bench-extra-plants: $(EXTRA_DIR)/verilator/sim
 	@mkdir -p $(EXTRA_DIR)/plants; failed=0; \
