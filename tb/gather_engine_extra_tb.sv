@@ -852,16 +852,18 @@ module gather_engine_extra_tb;
   // WINDOW MERGE WITH A FULL POOL
   // Nineteen requests of one vertex in line L, which is held, give one fetch, sixteen waiters and two fetches
   // again, so the pool stays full while L is out. The request port is then closed and the fillers fill the request
-  // FIFO, so issue stops with a filler presented. Vertex u (command P) and vertex u + 1 (command Q) reach the level-1
-  // window 60 cycles apart, and Q's request continues P's. Merged in the window, line M is fetched once. Left apart,
-  // the second of them finds M in flight and no pool entry free, and M is fetched twice.
+  // FIFO, so issue stops with a filler presented and the rest in the window. Vertex u (command P) and vertex u + 1
+  // (command Q) reach the level-1 window 60 cycles apart, and Q's request continues P's. Merged in the window, line
+  // M is fetched once. Left apart, the second of them finds M in flight and no pool entry free, and M is fetched
+  // twice. The rounds leave from 10 fillers to a full window in the window, so P's entry is a different one in each.
   localparam int WatchL       = 1;
   localparam int WatchM       = 2;
   localparam int WatchFillers = 3;
   localparam int WatchP       = 4;
   localparam int WatchQ       = 5;
   localparam int PoolCopies   = 19;
-  localparam int Fillers      = 42;
+
+  int merge_fillers[8] = '{44, 47, 49, 50, 51, 52, 53, 54};
 
   task automatic wait_requests(input string label, input int limit, input int watch, input int target);
     int waited;
@@ -881,79 +883,88 @@ module gather_engine_extra_tb;
     bit [36:0]  rpbase;
     bit [36:0]  cbase;
     bit [36:0]  fbase;
-    bit [63:0]  ids[$];
     bit [36:0]  filler_word;
+    bit [63:0]  ids[$];
     int         u;
     int         copies;
+    int         fillers;
+    int         base [Watches];
+    int         fetched_l;
+    int         fetched_m;
 
-    build_rows(8 * (Fillers + 3), rpbase, cbase);
-    u = 10;
-    copies = (plant == "pool_open") ? 12 : PoolCopies;
-    hold_line[WatchL] = row_line(rpbase, 2);
-    hold_line[WatchM] = row_line(rpbase, u);
-    hold_allow[WatchL] = 0;
-    hold_allow[WatchM] = 1 << 30;
-    hold_on[WatchL] = 1'b1;
-    hold_on[WatchM] = 1'b1;
+    foreach (merge_fillers[round]) begin
+      fillers = merge_fillers[round];
+      build_rows(8 * (fillers + 3), rpbase, cbase);
+      u = 10;
+      copies = (plant == "pool_open") ? 12 : PoolCopies;
+      base = hold_requests;
+      foreach (hold_on[w]) begin
+        hold_on[w] = w >= WatchL && w <= WatchQ;
+        hold_allow[w] = hold_held[w];
+      end
+      hold_line[WatchL] = row_line(rpbase, 2);
+      hold_line[WatchM] = row_line(rpbase, u);
+      hold_allow[WatchM] = 1 << 30;
 
-    // request fillers from frontier word 24 on
-    ids = {};
-    for (int k = 0; k < copies; k++)
-      ids.push_back(64'd2);
-    for (int k = 0; k < Fillers; k++)
-      ids.push_back(64'(8 * (k + 2) + 4));
-    word = frontier_command(ids, 5 + PoolCopies - copies, rpbase, cbase, fbase);
-    filler_word = fbase + 37'(copies);
-    hold_line[WatchFillers] = filler_word[36:3];
-    hold_allow[WatchFillers] = 0;
-    hold_on[WatchFillers] = 1'b1;
-    cmd_queue.push_back(word);
+      // request fillers from frontier word 24 on
+      ids = {};
+      for (int k = 0; k < copies; k++)
+        ids.push_back(64'd2);
+      for (int k = 0; k < fillers; k++)
+        ids.push_back(64'(8 * (k + 2) + 4));
+      word = frontier_command(ids, 5 + PoolCopies - copies, rpbase, cbase, fbase);
+      filler_word = fbase + 37'(copies);
+      hold_line[WatchFillers] = filler_word[36:3];
+      cmd_queue.push_back(word);
 
-    ids = '{64'(u)};
-    word = frontier_command(ids, 0, rpbase, cbase, fbase);
-    hold_line[WatchP] = fbase[36:3];
-    hold_allow[WatchP] = 0;
-    hold_on[WatchP] = 1'b1;
-    cmd_queue.push_back(word);
-    ids = '{64'(u + 1)};
-    word = frontier_command(ids, 0, rpbase, cbase, fbase);
-    hold_line[WatchQ] = fbase[36:3];
-    hold_allow[WatchQ] = 0;
-    hold_on[WatchQ] = 1'b1;
-    cmd_queue.push_back(word);
-    $display("window_merge: %0d requests in line %h, %0d fillers, vertices %0d and %0d in line %h", copies,
-             {hold_line[WatchL], 6'd0}, Fillers, u, u + 1, {hold_line[WatchM], 6'd0});
+      ids = '{64'(u)};
+      word = frontier_command(ids, 0, rpbase, cbase, fbase);
+      hold_line[WatchP] = fbase[36:3];
+      cmd_queue.push_back(word);
+      ids = '{64'(u + 1)};
+      word = frontier_command(ids, 0, rpbase, cbase, fbase);
+      hold_line[WatchQ] = fbase[36:3];
+      cmd_queue.push_back(word);
+      $display("window_merge: %0d requests in line %h, %0d fillers, vertices %0d and %0d in line %h", copies,
+               {hold_line[WatchL], 6'd0}, fillers, u, u + 1, {hold_line[WatchM], 6'd0});
 
-    // pool full and every frontier line out, then the port closed
-    wait_requests("window_merge: the frontier line of Q", 2000, WatchQ, 1);
-    wait_requests("window_merge: line L", 2000, WatchL, (plant == "pool_open") ? 1 : 3);
-    repeat (100)
-      @(negedge core_clk);
-    close_request = plant != "open_port";
-    hold_allow[WatchFillers] = 1 << 30;
-    repeat (300)
-      @(negedge core_clk);
-    hold_allow[WatchP] = 1;
-    repeat (60)
-      @(negedge core_clk);
-    hold_allow[WatchQ] = 1;
-    repeat (200)
-      @(negedge core_clk);
-    close_request = 1'b0;
+      // pool full and every frontier line out, then the port closed
+      wait_requests("window_merge: the frontier line of Q", 2000, WatchQ, base[WatchQ] + 1);
+      wait_requests("window_merge: line L", 2000, WatchL, base[WatchL] + ((plant == "pool_open") ? 1 : 3));
+      repeat (100)
+        @(negedge core_clk);
+      close_request = plant != "open_port";
+      hold_allow[WatchFillers] = 1 << 30;
+      repeat (300)
+        @(negedge core_clk);
+      hold_allow[WatchP] = 1 << 30;
+      repeat (60)
+        @(negedge core_clk);
+      hold_allow[WatchQ] = 1 << 30;
+      repeat (200)
+        @(negedge core_clk);
+      close_request = 1'b0;
 
-    // M decided, then line L out
-    wait_requests("window_merge: line M", 2000, WatchM, 1);
-    repeat (300)
-      @(negedge core_clk);
-    hold_allow[WatchL] = 1 << 30;
-    wait_commands("window_merge", 5000);
-    $display("window_merge: line L fetched %0d times, line M fetched %0d times", hold_requests[WatchL],
-             hold_requests[WatchM]);
-    if (hold_requests[WatchL] != 3)
-      fail($sformatf("window_merge: line L was fetched %0d times, expected 3 with the pool full",
-                     hold_requests[WatchL]));
-    if (hold_requests[WatchM] != 1)
-      fail($sformatf("window_merge: line M was fetched %0d times, expected once", hold_requests[WatchM]));
+      // M decided, then line L out
+      wait_requests("window_merge: line M", 2000, WatchM, base[WatchM] + 1);
+      repeat (300)
+        @(negedge core_clk);
+      hold_allow[WatchL] = 1 << 30;
+      wait_commands("window_merge", 5000);
+      wait_idle("window_merge");
+      fetched_l = hold_requests[WatchL] - base[WatchL];
+      fetched_m = hold_requests[WatchM] - base[WatchM];
+      $display("window_merge: %0d fillers, line L fetched %0d times, line M fetched %0d times", fillers, fetched_l,
+               fetched_m);
+      if (fetched_l != 3)
+        fail($sformatf("window_merge: %0d fillers, line L was fetched %0d times, expected 3 with the pool full",
+                       fillers, fetched_l));
+      if (fetched_m != 1)
+        fail($sformatf("window_merge: %0d fillers, line M was fetched %0d times, expected once", fillers,
+                       fetched_m));
+      if (plant != "" && plant != "element")
+        break;
+    end
   endtask
 
   // WAITER IN A QUEUED BEAT
