@@ -59,6 +59,11 @@ module gather_engine_extra_tb;
   logic         scan_mode = 1'b0;
 
   // MEMORY MODEL SIDE
+  // The request port can be closed at a mem_clk edge, which the model sees as no request.
+  logic         req_closed = 1'b0;
+  logic         close_request = 1'b0;
+  logic         model_req_valid;
+  logic         model_req_ready;
   logic         model_valid;
   logic         model_ready;
   logic [255:0] model_data;
@@ -152,11 +157,17 @@ module gather_engine_extra_tb;
     .scan_mode     (scan_mode)
   );
 
+  assign model_req_valid = mem_req_valid && !req_closed;
+  assign mem_req_ready = model_req_ready && !req_closed;
+
+  always @(posedge mem_clk)
+    req_closed <= close_request;
+
   ge_mem_model u_mem (
     .mem_clk          (mem_clk),
     .mem_rst_n        (mem_rst_n),
-    .mem_req_valid    (mem_req_valid),
-    .mem_req_ready    (mem_req_ready),
+    .mem_req_valid    (model_req_valid),
+    .mem_req_ready    (model_req_ready),
     .mem_req_addr     (mem_req_addr),
     .mem_req_tag      (mem_req_tag),
     .mem_rsp_valid    (model_valid),
@@ -1050,6 +1061,192 @@ module gather_engine_extra_tb;
       fail($sformatf("%s: dependent loop of a straddled pair takes %0d cycles, more than 5", name, worst));
   endtask
 `endif
+  // WINDOW MERGE WITH A FULL POOL
+  // Nineteen requests of one vertex in line L, which is held, give one fetch, sixteen waiters and two fetches
+  // again, so the pool stays full while L is out. The request port is then closed and the fillers fill the request
+  // FIFO, so issue stops with a filler presented and the rest in the window. Vertex u (command P) and vertex u + 1
+  // (command Q) reach the level-1 window 60 cycles apart, and Q's request continues P's. Merged in the window, line
+  // M is fetched once. Left apart, the second of them finds M in flight and no pool entry free, and M is fetched
+  // twice. The rounds leave from 10 fillers to a full window in the window, so P's entry is a different one in each.
+  localparam int WatchL       = 1;
+  localparam int WatchM       = 2;
+  localparam int WatchFillers = 3;
+  localparam int WatchP       = 4;
+  localparam int WatchQ       = 5;
+  localparam int PoolCopies   = 19;
+
+  int merge_fillers[8] = '{44, 47, 49, 50, 51, 52, 53, 54};
+
+  task automatic wait_requests(input string label, input int limit, input int watch, input int target);
+    int waited;
+    waited = 0;
+    while (hold_requests[watch] < target && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (hold_requests[watch] < target) begin
+      fail($sformatf("%s not requested after %0d cycles", label, limit));
+      finish_run();
+    end
+  endtask
+
+  task automatic test_window_merge();
+    bit [127:0] word;
+    bit [36:0]  rpbase;
+    bit [36:0]  cbase;
+    bit [36:0]  fbase;
+    bit [36:0]  filler_word;
+    bit [63:0]  ids[$];
+    int         u;
+    int         copies;
+    int         fillers;
+    int         base [Watches];
+    int         fetched_l;
+    int         fetched_m;
+
+    foreach (merge_fillers[round]) begin
+      fillers = merge_fillers[round];
+      build_rows(8 * (fillers + 3), rpbase, cbase);
+      u = 10;
+      copies = (plant == "pool_open") ? 12 : PoolCopies;
+      base = hold_requests;
+      foreach (hold_on[w]) begin
+        hold_on[w] = w >= WatchL && w <= WatchQ;
+        hold_allow[w] = hold_held[w];
+      end
+      hold_line[WatchL] = row_line(rpbase, 2);
+      hold_line[WatchM] = row_line(rpbase, u);
+      hold_allow[WatchM] = 1 << 30;
+
+      // request fillers from frontier word 24 on
+      ids = {};
+      for (int k = 0; k < copies; k++)
+        ids.push_back(64'd2);
+      for (int k = 0; k < fillers; k++)
+        ids.push_back(64'(8 * (k + 2) + 4));
+      word = frontier_command(ids, 5 + PoolCopies - copies, rpbase, cbase, fbase);
+      filler_word = fbase + 37'(copies);
+      hold_line[WatchFillers] = filler_word[36:3];
+      cmd_queue.push_back(word);
+
+      ids = '{64'(u)};
+      word = frontier_command(ids, 0, rpbase, cbase, fbase);
+      hold_line[WatchP] = fbase[36:3];
+      cmd_queue.push_back(word);
+      ids = '{64'(u + 1)};
+      word = frontier_command(ids, 0, rpbase, cbase, fbase);
+      hold_line[WatchQ] = fbase[36:3];
+      cmd_queue.push_back(word);
+      $display("window_merge: %0d requests in line %h, %0d fillers, vertices %0d and %0d in line %h", copies,
+               {hold_line[WatchL], 6'd0}, fillers, u, u + 1, {hold_line[WatchM], 6'd0});
+
+      // pool full and every frontier line out, then the port closed
+      wait_requests("window_merge: the frontier line of Q", 2000, WatchQ, base[WatchQ] + 1);
+      wait_requests("window_merge: line L", 2000, WatchL, base[WatchL] + ((plant == "pool_open") ? 1 : 3));
+      repeat (100)
+        @(negedge core_clk);
+      close_request = plant != "open_port";
+      hold_allow[WatchFillers] = 1 << 30;
+      repeat (300)
+        @(negedge core_clk);
+      hold_allow[WatchP] = 1 << 30;
+      repeat (60)
+        @(negedge core_clk);
+      hold_allow[WatchQ] = 1 << 30;
+      repeat (200)
+        @(negedge core_clk);
+      close_request = 1'b0;
+
+      // M decided, then line L out
+      wait_requests("window_merge: line M", 2000, WatchM, base[WatchM] + 1);
+      repeat (300)
+        @(negedge core_clk);
+      hold_allow[WatchL] = 1 << 30;
+      wait_commands("window_merge", 5000);
+      wait_idle("window_merge");
+      fetched_l = hold_requests[WatchL] - base[WatchL];
+      fetched_m = hold_requests[WatchM] - base[WatchM];
+      $display("window_merge: %0d fillers, line L fetched %0d times, line M fetched %0d times", fillers, fetched_l,
+               fetched_m);
+      if (fetched_l != 3)
+        fail($sformatf("window_merge: %0d fillers, line L was fetched %0d times, expected 3 with the pool full",
+                       fillers, fetched_l));
+      if (fetched_m != 1)
+        fail($sformatf("window_merge: %0d fillers, line M was fetched %0d times, expected once", fillers,
+                       fetched_m));
+      if (plant != "" && plant != "element")
+        break;
+    end
+  endtask
+
+  // WAITER IN A QUEUED BEAT
+  // Command A asks twice for vertex 8x + w, so its second request waits on line X in pool entry 0. Command B fetches
+  // line Y with four waiters of its own. Y and X are let out back to back, so the pair stage is still on Y when X's
+  // beat is read and the beat waits in the row-pointer queue with entry 0 in its mask. Round 0 sends X's beat 0
+  // through the second queue entry, round 1 its beat 1, and round 2 its beat 0 through the first, behind a Y with
+  // beat 0 alone.
+  localparam int WatchY = 1;
+  localparam int WatchXQ = 2;
+
+  task automatic test_queued_waiter();
+    bit [127:0] word;
+    bit [36:0]  rpbase;
+    bit [36:0]  cbase;
+    bit [36:0]  fbase;
+    bit [63:0]  ids[$];
+    int         x;
+    int         y;
+    int         w;
+    int         base;
+    int         earlier;
+
+    x = 2;
+    y = 4;
+    build_rows(8 * y + 16, rpbase, cbase);
+    hold_line[WatchY] = row_line(rpbase, 8 * y);
+    hold_line[WatchXQ] = row_line(rpbase, 8 * x);
+    hold_on[WatchY] = 1'b1;
+    hold_on[WatchXQ] = 1'b1;
+
+    for (int round = 0; round < 3; round++) begin
+      w = (round == 1) ? 5 : 0;
+      hold_allow[WatchY] = hold_returned[WatchY];
+      hold_allow[WatchXQ] = hold_returned[WatchXQ];
+      earlier = count_of(adjacent, hold_line[WatchY], hold_line[WatchXQ]);
+
+      base = hold_requests[WatchXQ];
+      ids = '{64'(8 * x + w), 64'(8 * x + w)};
+      word = frontier_command(ids, round, rpbase, cbase, fbase);
+      cmd_queue.push_back(word);
+      wait_requests("queued_waiter: line X", 2000, WatchXQ, base + 1);
+      repeat (60)
+        @(negedge core_clk);
+
+      base = hold_requests[WatchY];
+      ids = {};
+      for (int k = 0; k < ((round == 2) ? 3 : 7); k++)
+        ids.push_back(64'(8 * y + k));
+      ids = {ids, 64'(8 * y), 64'(8 * y + 2), 64'(8 * y + 1), 64'(8 * y)};
+      word = frontier_command(ids, round + 1, rpbase, cbase, fbase);
+      cmd_queue.push_back(word);
+      wait_requests("queued_waiter: line Y", 2000, WatchY, base + 1);
+      for (int waited = 0; waited < 1000 && !(waiting(WatchY) && waiting(WatchXQ)); waited++)
+        @(negedge core_clk);
+      repeat (20)
+        @(negedge core_clk);
+
+      $display("queued_waiter: round %0d, vertex %0d waits on line %h behind line %h", round, 8 * x + w,
+               {hold_line[WatchXQ], 6'd0}, {hold_line[WatchY], 6'd0});
+      hold_allow[WatchY] = 1 << 30;
+      repeat ((plant == "spaced") ? 20 : 1)
+        @(negedge core_clk);
+      hold_allow[WatchXQ] = 1 << 30;
+      wait_commands("queued_waiter", 3000);
+      wait_idle("queued_waiter");
+      if (count_of(adjacent, hold_line[WatchY], hold_line[WatchXQ]) == earlier)
+        fail($sformatf("queued_waiter: round %0d, line X did not follow line Y back to back", round));
+    end
+  endtask
 
   // COUNTERS
   // Read on the idle engine at the end of the run. No reset or clear comes between, so they count the whole run.
@@ -1186,6 +1383,8 @@ module gather_engine_extra_tb;
       "formed_loop":        test_formed_loop(1'b1);
       "formed_loop_single": test_formed_loop(1'b0);
 `endif
+      "window_merge":      test_window_merge();
+      "queued_waiter":     test_queued_waiter();
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle(test_name);
