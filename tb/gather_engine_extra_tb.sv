@@ -697,6 +697,66 @@ module gather_engine_extra_tb;
     end
   endtask
 
+  // FORMED PAIR AFTER A PAUSE
+  // Vertices 8a+6, 8a+7 and 8a+8, with 8a+6 the last ID of one frontier line and the other two in the next one,
+  // which is held until 8a+6's row-pointer line has come back and been read. The pair of 8a+7 lies in word 7 of line
+  // a and word 0 of line a+1, and the pair of 8a+6 has then passed before 8a+7 reaches level 1, so a pair formed
+  // from the neighbours of 8a+7 would miss its start word.
+  localparam int WatchPauseRow      = 1;
+  localparam int WatchPauseFrontier = 2;
+  localparam int PauseReadCycles    = 60;
+
+  task automatic test_formed_pause();
+    bit [127:0] word;
+    bit [36:0]  rpbase;
+    bit [36:0]  cbase;
+    bit [36:0]  fbase;
+    bit [63:0]  ids[$];
+    int         a;
+    int         base_held [Watches];
+    int         base_returned [Watches];
+
+    for (int round = 0; round < 2; round++) begin
+      a = 2 + 3 * round;
+      build_rows(8 * a + 24, rpbase, cbase);
+      ids = '{64'(8 * a + 6), 64'(8 * a + 7), 64'(8 * a + 8)};
+      word = frontier_command(ids, 7, rpbase, cbase, fbase);
+
+      base_held = hold_held;
+      base_returned = hold_returned;
+      hold_line[WatchPauseRow] = row_line(rpbase, 8 * a);
+      hold_allow[WatchPauseRow] = 1 << 30;
+      hold_line[WatchPauseFrontier] = fbase[36:3] + 34'd1;
+      hold_allow[WatchPauseFrontier] = (plant == "no_pause") ? 1 << 30 : base_held[WatchPauseFrontier];
+      foreach (hold_on[w])
+        hold_on[w] = w == WatchPauseRow || w == WatchPauseFrontier;
+      $display("formed_pause: vertices %0d, %0d and %0d, frontier line %h held until row-pointer line %h is back",
+               8 * a + 6, 8 * a + 7, 8 * a + 8, {hold_line[WatchPauseFrontier], 6'd0}, {hold_line[WatchPauseRow], 6'd0});
+      cmd_queue.push_back(word);
+
+      // row-pointer line a back and read, then the second frontier line
+      event_flag = 1'b0;
+      for (int waited = 0; waited < 2000 && !event_flag; waited++) begin
+        @(negedge core_clk);
+        event_flag = hold_returned[WatchPauseRow] > base_returned[WatchPauseRow];
+      end
+      if (!event_flag)
+        fail("formed_pause: row-pointer line a not returned within 2000 cycles");
+      if (hold_returned[WatchPauseFrontier] > base_returned[WatchPauseFrontier])
+        fail("formed_pause: the second frontier line came back before row-pointer line a");
+      repeat (PauseReadCycles)
+        @(negedge core_clk);
+      hold_allow[WatchPauseFrontier] = 1 << 30;
+      wait_commands("formed_pause", 3000);
+      wait_idle("formed_pause");
+      $display("formed_pause: row-pointer line a fetched %0d times, second frontier line held %0d times",
+               hold_requests[WatchPauseRow], hold_held[WatchPauseFrontier] - base_held[WatchPauseFrontier]);
+      if (hold_held[WatchPauseFrontier] - base_held[WatchPauseFrontier] != 1)
+        fail($sformatf("formed_pause: the second frontier line was held %0d times, expected once",
+                       hold_held[WatchPauseFrontier] - base_held[WatchPauseFrontier]));
+    end
+  endtask
+
   // STALE WAITER
   // IDs 0 to 7 lie in words 0 to 7 of row-pointer line X. Command A (5, 0, 1, 2 and 255 IDs out of range) leaves
   // the waiter of slots 1 to 3 (words 0 to 3) as level 1's last written, and is served and freed. Command B (5, 3)
@@ -1385,6 +1445,7 @@ module gather_engine_extra_tb;
 `endif
       "window_merge":      test_window_merge();
       "queued_waiter":     test_queued_waiter();
+      "formed_pause":      test_formed_pause();
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle(test_name);
