@@ -185,7 +185,9 @@ record short-list rate, attempts 5 and 7), and the specification now
 describes the RTL as built.
 The extra bench's runs ``+test=stale_waiter``, ``+test=table_burst`` and
 ``+test=read_ahead`` are named below as the cover of their findings, and
-their results stand in the run records once they are run. The model was then
+all ten runs of the extra bench pass on the frozen RTL (``make bench-extra``),
+and each of their checks fails on a planted input (``make
+bench-extra-plants``). The model was then
 extended to the formed straddled pair, which gave PM-3, and the bench's own
 measurement of the formed pair's loop gave PM-4.
 
