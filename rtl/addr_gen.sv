@@ -1241,8 +1241,10 @@ module addr_gen
   // FORMED PAIR REGISTER CHECK
   // The end that completes the held pair must be one that the table path would have taken, and a slot that the
   // register holds is never read from the table.
+  // Like the count check below, it waits while the state is unknown after a memory reset alone.
   always_ff @(posedge clk) begin
-    if (!pipe_rst) begin
+    if (!pipe_rst && !$isunknown({part_arrive, part_end, part_valid, part_seq, cap_start_raw, cap_end_raw, read_go,
+                                  read_seq})) begin
       for (int l = 0; l < 2; l++) begin
         assert (!part_arrive[l] || (part_end ? cap_start_raw[l] : cap_end_raw[l]))
           else $fatal(1, "lane %0d pair for slot %0d completes held slot %0d without its end", l, pair_slot[l],
