@@ -2,9 +2,11 @@
 RTL freeze 1.1
 ==============
 
-The RTL of revision 1.1 is frozen at the commit that adds this record. Later commits of the
-revision change tests, documents and the flow, never ``rtl/``, and the outline is derived from the
-netlist of this RTL (``runs/freeze_outline.rst``).
+The RTL of revision 1.1 is frozen at the commit that adds this record (``57971fd``). Later commits
+of the revision change tests, documents and the flow, and the outline is derived from the netlist
+of this RTL (``runs/freeze_outline.rst``). The one later change in ``rtl/`` (``67387f1``) lets a
+simulation check of the address generator wait while its inputs are unknown, which the four-state
+reset check needed; synthesis of it gives the same netlist (sha256 ``fd153d9b7c84``).
 
 What the revision changed against release 1.0, as the specification now describes it:
 
