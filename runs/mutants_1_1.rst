@@ -121,8 +121,34 @@ The same command with ``--out build/signoff/mutants_2`` on commit d159300, 1,627
 Mutant 30 is now caught, so the all draw has 26 of 30 and control keeps 17 of 20. The survivors
 are 7, 11, 18 and 26 (all) and 92, 101 and 103 (control).
 
+On the frozen RTL
+-----------------
+
+Both runs above judged the RTL of commit 85f9b49, before extraction's timing work, the formed-pair
+register and the pause fix. The draw comes from each expression's text, and on the frozen RTL it
+drew a new mutant at the formed-pair register, so the CI rehearsal of commit ``cbe5c32`` (the
+function step of ``make ci``, ``--only lock,design,bench,coverage,mutants,goals``, 1,098 s)
+gave:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1098 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+           note: all: 80.0% by the design's own bench alone, which is what binds at a release
+           note: control: 85.0% by the design's own bench alone, which is what binds at a release
+
+``window_merge`` still catches the level-1 window's merge compare (now number 31). The new
+survivor, 29, holds bit 0 of ``rd_seq1`` at 0 in the register's compare with the generator's
+second slot (``part_at1`` in the address generator). By our reading it only moves a formed pair
+that waits in the register for an odd second slot to the cycle in which that slot becomes the
+first, one cycle later, and on an even first slot it also raises the second slot's hit, which the
+first slot's load goes ahead of. No run of the sign-off benches resolves one cycle of a formed
+pair, and ``make bench-formed``, which does, is a probe build that the mutant check does not run.
+The row ``gather_engine:mutants:all`` in ``signoff/pending`` holds the miss with this figure. The
+other survivors are 7, 11, 18 and 26 (all) and 92, 101 and 103 (control), as before.
+
 Not checked
 -----------
 
 The new runs were not run in the four-state simulator (``make bench-extra-poppy``). Mutant 26's
-reasoning and mutant 7's were not proved. The control draw was not changed by the new runs.
+reasoning, mutant 7's and mutant 29's were not proved, and no test for mutant 29 was written. The control draw was not changed by the new runs.
