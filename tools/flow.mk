@@ -100,6 +100,10 @@ early: $(BUILD)/6_place.odb
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # folder with its inputs one level below. The scan outputs leave both sides and scan_en is held at 0.
+# An unknown of the RTL may take any value (golden_x: dont_care). The pair buffer's banks hold 22
+# entries, so a read at an entry index of 22 to 31, which no reachable state makes, gives an unknown
+# in the RTL (synthesis warns SV-276), and with golden_x: free the check ended without an answer
+# after 1,526 s on revision 1.1; with dont_care it proves equivalence in about two minutes.
 EQ_DIR = $(realpath $(BUILD))/eqcheck
 EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)) \
   $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
@@ -120,7 +124,7 @@ equivalence: $(BUILD)/6_place.odb $(BUILD)/synth.v
 	  "verilog_design2_top: '$(DESIGN)'" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQ_LIBS)))]" \
 	  "mode: replace" \
-	  "golden_x: free" \
+	  "golden_x: dont_care" \
 	  "coarse_cells: true" \
 	  "clock: [$(subst $(space),$(comma) ,$(EQ_CLOCKS))]" \
 	  "control_rule: off" \
