@@ -114,8 +114,8 @@ bench-extra: $(EXTRA_DIR)/verilator/sim
 	$(call bench_loop,$(EXTRA_DIR)/verilator/sim,$(EXTRA_DIR)/verilator/runs); status=$$?; \
 	  grep -h '^FIGURE' $(EXTRA_DIR)/verilator/runs/*.log; exit $$status
 
-bench-extra-poppy: BENCH_RUNS := $(EXTRA_RUNS)
-bench-extra-poppy:
+bench-extra-four-state: BENCH_RUNS := $(EXTRA_RUNS)
+bench-extra-four-state:
 	$(call bench_loop,poppy sim --timescale 1ns/1ps --threads 1 --top $(EXTRA_TOP) $(EXTRA_FILES),$(EXTRA_DIR)/poppy/runs); \
 	  status=$$?; grep -h '^FIGURE' $(EXTRA_DIR)/poppy/runs/*.log; exit $$status
 
@@ -160,7 +160,7 @@ bench-extra-plants: $(EXTRA_DIR)/verilator/sim
 	  fi; \
 	done; test $$failed -eq 0
 
-.PHONY: bench-extra bench-extra-poppy bench-extra-plants
+.PHONY: bench-extra bench-extra-four-state bench-extra-plants
 
 # FORMED-PAIR LOOP
 # The extra bench with the probes, for the dependent loop of a straddled pair formed from its neighbours' pairs
