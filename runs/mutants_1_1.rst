@@ -150,5 +150,5 @@ other survivors are 7, 11, 18 and 26 (all) and 92, 101 and 103 (control), as bef
 Not checked
 -----------
 
-The new runs were not run in the four-state simulator (``make bench-extra-poppy``). Mutant 26's
+The new runs were not run in the four-state simulator (``make bench-extra-four-state``). Mutant 26's
 reasoning, mutant 7's and mutant 29's were not proved, and no test for mutant 29 was written. The control draw was not changed by the new runs.
