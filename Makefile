@@ -165,8 +165,8 @@ clock-schedule: $(BUILD)/7_cts.odb
 
 # PICTURE
 picture: $(BUILD)/final.def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=doc/layout.png openroad -no_splash -exit \
-	  flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail $(BUILD)/logs/picture.log; exit 1; }
+	python3 flow/picture.py --def $< --lef $(OUTLINE_LEFS) --out doc/layout.png \
+	  > $(BUILD)/logs/picture.log 2>&1 || { tail $(BUILD)/logs/picture.log; exit 1; }
 
 # SIGN-OFF
 # The whole run needs up to 40 GB at this size, so it runs alone and on fewer cores than the flow.
