@@ -33,12 +33,13 @@ ECO aim at it. It was derived once by ``make clock-schedule``, which runs
 ``build/flow/macro_clocks.rpt``, and it is changed only by running that again and committing the
 result with this table.
 
-The schedule and the slacks in the table below come from the analysis of the seventh route's tree,
-on the netlist before the RTL revision. Derived again on the revised netlist's tree, the schedule
-gives twelve pins instead of eight (ROB banks 2, 4 and 6 at 40 to 50 ps early), and committing it
-hung a branch on the top of the tree and took core_clk insertion to 357.6 ps, over its limit
-(``runs/route_crossings.rst``). The revised layout therefore keeps this schedule, and meets each
-entry within 4.9 ps; the slack columns are not yet taken again on the revised netlist.
+The schedule of revision 1.1 was derived on the frozen netlist's tree, as the clock tree stage
+built it on the schedule before it (run ``freeze_outline``), and lists twelve pins where that one
+listed eight. It adds ROB banks 0, 2 and 4 and the request FIFO's write pin for hold, takes both
+tracker banks early for setup out of the macro, and drops the level-1 start table, whose inputs
+keep too little setup slack for an offset of 10 ps, and the response FIFO's first read pin, whose
+hold slack at FF on the balanced arrival now exceeds 25 ps. The
+slacks in the table below come from the closing layout (run ``closure_1_1``).
 
 The analysis takes each pin back to the balanced arrival and gives the worst setup slack into the
 macro and out of it at SS, the worst hold slack into it at FF, and the earliest offset that a trunk
@@ -53,30 +54,37 @@ pin on its read inputs.
 * The aim is held within the reach of the trunk nets and 100 ps. An aim under 10 ps is dropped,
   since the routed tree is held to its entry only within 10 ps.
 
-Every pin had more setup slack out of the macro than into it, so every offset is early and for
-hold. The table gives each offset with the hold path that it is for, and that path's slack at FF
-in the clock tree stage's analysis, with and without the offset.
+The tracker banks have more setup slack into the macro than out of it (166.8 ps against 26.9 ps
+at SS on the balanced arrival), so their offset balances the two, and their hold slack at FF rises
+to 55 ps with it. Every other offset is for hold. The table gives each offset with the path that it
+is for, the routed offset at SS, and that path's slack in the closing layout with and without the
+offset. The slacks are taken from ``offsets_SS.rpt`` and ``offsets_FF.rpt`` of ``make finish``, which
+time each pin as routed and then moved to the balanced arrival.
 
-======================================  ========  ===========  ===================  ========  =========  ============
-Endpoint                                Clock     Offset (ps)  Path                 Slack at  With (ps)  Without (ps)
-======================================  ========  ===========  ===================  ========  =========  ============
-u_addr_gen.u_table_end.u_macro/clk      core_clk  -29.4        hold to wd_in[43]    FF        25.0       5.9
-u_addr_gen.u_table_start.u_macro/clk    core_clk  -29.8        hold to wd_in[4]     FF        25.0       5.6
-u_rob.g_bank[1].u_ram.u_macro/clk       core_clk  -30.9        hold to wd_in[39]    FF        25.0       4.9
-u_rob.g_bank[3].u_ram.u_macro/clk       core_clk  -19.1        hold to wd_in[40]    FF        25.0       12.6
-u_rob.g_bank[5].u_ram.u_macro/clk       core_clk  -21.2        hold to wd_in[0]     FF        25.0       11.2
-u_rob.g_bank[6].u_ram.u_macro/clk       core_clk  -17.8        hold to wd_in[37]    FF        25.0       13.4
-u_rob.g_bank[7].u_ram.u_macro/clk       core_clk  -21.4        hold to wd_in[39]    FF        25.0       11.1
-u_rsp_fifo.g_ram[0].u_ram.u_macro/rclk  core_clk  -37.0        hold to raddr_in[2]  FF        19.9       -4.2
-======================================  ========  ===========  ===================  ========  =========  ============
+===========================================  ========  ===========  ===========  ======================  ========  =========  ============
+Endpoint                                     Clock     Offset (ps)  Routed (ps)  Path                    Slack at  With (ps)  Without (ps)
+===========================================  ========  ===========  ===========  ======================  ========  =========  ============
+u_addr_gen.u_table_end.u_macro/clk           core_clk  -15.9        -18.8        hold to wd_in[44]       FF        29.0       6.2
+u_line_tracker.g_bank[0].u_bank.u_macro/clk  core_clk  -44.4        -45.3        setup from clk          SS        74.5       26.9
+u_line_tracker.g_bank[1].u_bank.u_macro/clk  core_clk  -44.7        -46.5        setup from clk          SS        74.5       25.8
+u_req_fifo.u_ram.u_macro/wclk                core_clk  -12.7        -10.3        hold to waddr_in[3]     FF        36.0       23.9
+u_rob.g_bank[0].u_ram.u_macro/clk            core_clk  -26.0        -26.8        hold to wd_in[55]       FF        27.3       8.3
+u_rob.g_bank[1].u_ram.u_macro/clk            core_clk  -25.4        -24.9        hold to wd_in[33]       FF        35.9       5.7
+u_rob.g_bank[2].u_ram.u_macro/clk            core_clk  -31.3        -34.5        hold to wd_in[56]       FF        33.0       9.6
+u_rob.g_bank[3].u_ram.u_macro/clk            core_clk  -26.5        -27.5        hold to wd_in[42]       FF        34.3       8.7
+u_rob.g_bank[4].u_ram.u_macro/clk            core_clk  -13.9        -15.5        hold to wd_in[46]       FF        31.8       12.1
+u_rob.g_bank[5].u_ram.u_macro/clk            core_clk  -29.8        -33.1        hold to wd_in[55]       FF        35.3       -5.8
+u_rob.g_bank[6].u_ram.u_macro/clk            core_clk  -23.4        -22.6        hold to wd_in[53]       FF        33.9       12.1
+u_rob.g_bank[7].u_ram.u_macro/clk            core_clk  -22.2        -23.2        hold to wd_in[19]       FF        39.4       7.8
+===========================================  ========  ===========  ===========  ======================  ========  =========  ============
 
-The request FIFO's write pin has 29 ps of setup into its write inputs, less than the setup
-reserve, so it gets no offset and hold repair buffers those inputs. The mem_clk tree is too shallow
-for the request FIFO's read pin and the response FIFO's write pins: even a branch on its mux output
-reaches them 6 to 13 ps late, so they stay on the balanced arrival and their inputs are buffered
-for hold too. The read pin of the response FIFO's first RAM (g_ram[0]) is held to its reach of
-37 ps, which leaves 19.9 ps of hold slack. The other pins have at least 24 ps of hold slack at FF on the balanced
-arrival.
+The setup paths of the tracker banks end at ``u_rsp_fifo.rl_flags_0[5]``. The FF slacks are
+taken with the FF tree, on which each offset comes out at about 0.65 of its SS value against the
+FF balanced arrival. Without its offset, ROB bank 5 would miss hold by 5.8 ps at FF.
+
+The pins without an entry stay on the balanced arrival. Their least hold slack at FF is 11.5 ps, at
+the write pin of the response FIFO's second RAM (mem_clk), whose inputs are buffered for hold, and
+their least setup slack at SS is 55.9 ps, out of the level-1 start table.
 
 Routed tree
 -----------

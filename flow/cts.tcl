@@ -220,7 +220,7 @@ set_dont_touch [concat {*}[lmap entry $macro_buffers { list [[lindex $entry 1] g
 # corners, with a small margin for the routed wires.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 8
 detailed_placement
 check_placement -verbose

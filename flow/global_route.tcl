@@ -13,7 +13,7 @@ global_route -congestion_report_file $build_dir/congestion_route.rpt -verbose
 # TIMING REPAIR
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 8
 
 # The repaired cells are legalised and their nets routed again.

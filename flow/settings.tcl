@@ -66,13 +66,16 @@ set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL 
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_skew_aim 60               ;# ps, against 80 allowed
 set macro_clock_buffer BUFx4_ASAP7_75t_SL
-set macro_clock_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+# The slower threshold voltages let a branch on an early trunk net reach a later entry.
+set macro_clock_sizes {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+  BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set macro_branch_buffer BUFx8_ASAP7_75t_SL
-set macro_branch_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set macro_branch_sizes {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_schedule flow/clock_schedule.csv
 set tap_search 150.0                ;# um from a macro clock pin to the trunk net it may hang on
 set scan_delay_buffer BUFx2_ASAP7_75t_R
 set hold_margin 10                  ;# ps
+set setup_margin 20                 ;# ps, kept for the routed wires and the sign-off timer
 
 # ROUTING
 set signal_layers M2-M7
