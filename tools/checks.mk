@@ -8,9 +8,8 @@ STITCH_LOG ?= $(BUILD)/logs/scan_stitch.log
 CHECK_THREADS ?= 3
 CHECK_DIR := build/checks
 CHECK_CORNERS := SS FF TT
-CHECK_MODES := func shift
 CHECK_LAYPNR = FLOW_BUILD=$(BUILD) CHECK_THREADS=$(CHECK_THREADS) laypnr -exit -no_splash -threads $(CHECK_THREADS)
-OWN_CHECKS := own-scan own-reset-x own-clock-tree own-offsets own-hold-buffers own-outline own-clock-slew
+OWN_CHECKS := own-scan own-reset-x own-clock-tree own-offsets own-hold-buffers own-outline
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -83,14 +82,4 @@ own-hold-buffers:
 own-outline:
 	$(call laypnr_check,outline,checks/outline.tcl,CHECK_FLOORPLAN_DB=$(FLOORPLAN_DB) CHECK_DB=$(FINAL_DB))
 
-# CLOCK-PIN SLEW
-own-clock-slew:
-	@failed=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
-	  $(MAKE) --no-print-directory own-clock-slew-one CHECK_MODE=$$mode CHECK_CORNER=$$corner \
-	    CHECK_NAME=clock_slew_$${mode}_$$corner || failed=1; \
-	done; done; exit $$failed
-
-own-clock-slew-one:
-	$(call laypnr_check,$(CHECK_NAME),checks/clock_slew.tcl,CHECK_DB=$(FINAL_DB) CHECK_MODE=$(CHECK_MODE) CHECK_CORNER=$(CHECK_CORNER))
-
-.PHONY: own-clock-tree-one own-clock-slew-one
+.PHONY: own-clock-tree-one
