@@ -757,6 +757,91 @@ module gather_engine_extra_tb;
     end
   endtask
 
+  // FORMED PAIR BEFORE A TABLE PAIR
+  // Vertices 8a+6, 8a+7 and 8a+8, where the list of 8a+8 runs across rp = 4096, so its pair does not fit the pair
+  // buffer and goes to the level-2 table. The pair of 8a+7 straddles lines a and a+1 and is formed from its
+  // neighbours' pairs. One of the two lines is held until the other has come back and been read, so the formed pair
+  // waits for its second end. With line a first, the pair of 8a+8 brings that end while slot 8a+8 has no pair in
+  // the buffer or the result registers. The rounds put 8a+7 on an odd and an even slot with each line first.
+  localparam int WatchFormedHead = 1;
+  localparam int WatchFormedTail = 2;
+  localparam int FormedReadCycles = 60;
+
+  function automatic int crossing_degree(int vertex, int crossing);
+    return (vertex == crossing) ? 3 : 1 + (vertex * 7) % 5;
+  endfunction
+
+  task automatic test_formed_table();
+    bit [127:0] word;
+    bit [36:0]  rpbase;
+    bit [36:0]  cbase;
+    bit [36:0]  fbase;
+    bit [63:0]  ids[$];
+    longint     total;
+    int         a;
+    int         v;
+    int         slot;
+    int         first;
+    int         second;
+    int         held;
+    bit         tail_first;
+    int         base_held [Watches];
+    int         base_returned [Watches];
+
+    slot = 0;
+    for (int round = 0; round < 4; round++) begin
+      a = 2 + 3 * round;
+      v = 8 * a + 7;
+      tail_first = round >= 2;
+
+      // rp[v + 1] = 4095 and a list of 3 after it
+      rpbase = allocate(8 * a + 17, 0);
+      total = 4095;
+      for (int u = 0; u <= v; u++)
+        total -= crossing_degree(u, v + 1);
+      for (int u = 0; u <= 8 * a + 16; u++) begin
+        write_word(rpbase + 37'(u), 64'(total));
+        total += crossing_degree(u, v + 1);
+      end
+      cbase = allocate(total + 8, 3);
+      ids = '{64'(v - 1), 64'(v), 64'(v + 1)};
+      word = frontier_command(ids, round, rpbase, cbase, fbase);
+
+      first = tail_first ? WatchFormedTail : WatchFormedHead;
+      second = tail_first ? WatchFormedHead : WatchFormedTail;
+      held = (plant == "swapped") ? first : second;
+      base_held = hold_held;
+      base_returned = hold_returned;
+      hold_line[WatchFormedHead] = row_line(rpbase, v);
+      hold_line[WatchFormedTail] = row_line(rpbase, v + 1);
+      foreach (hold_on[w]) begin
+        hold_on[w] = w == WatchFormedHead || w == WatchFormedTail;
+        hold_allow[w] = (w == held) ? base_held[w] : 1 << 30;
+      end
+      $display("formed_table: round %0d, vertex %0d on slot %0d, line %h held until line %h is back", round, v,
+               slot + 1, {hold_line[second], 6'd0}, {hold_line[first], 6'd0});
+      cmd_queue.push_back(word);
+      slot += ids.size();
+
+      // one line back and read, then the other
+      for (int waited = 0; waited < 2000 && hold_returned[first] == base_returned[first] &&
+           hold_returned[second] == base_returned[second]; waited++)
+        @(negedge core_clk);
+      if (hold_returned[first] == base_returned[first] && hold_returned[second] == base_returned[second])
+        fail($sformatf("formed_table: round %0d, neither line of vertex %0d returned within 2000 cycles", round, v));
+      else if (hold_returned[second] > base_returned[second])
+        fail($sformatf("formed_table: round %0d, the %0s line of vertex %0d came back first", round,
+                       tail_first ? "head" : "tail", v));
+      repeat (FormedReadCycles)
+        @(negedge core_clk);
+      hold_allow[held] = 1 << 30;
+      wait_commands("formed_table", 3000);
+      wait_idle("formed_table");
+    end
+    foreach (hold_on[w])
+      hold_on[w] = 1'b0;
+  endtask
+
   // STALE WAITER
   // IDs 0 to 7 lie in words 0 to 7 of row-pointer line X. Command A (5, 0, 1, 2 and 255 IDs out of range) leaves
   // the waiter of slots 1 to 3 (words 0 to 3) as level 1's last written, and is served and freed. Command B (5, 3)
@@ -1446,6 +1531,7 @@ module gather_engine_extra_tb;
       "window_merge":      test_window_merge();
       "queued_waiter":     test_queued_waiter();
       "formed_pause":      test_formed_pause();
+      "formed_table":      test_formed_table();
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle(test_name);
