@@ -99,7 +99,7 @@ EXTRA_TOP   := gather_engine_extra_tb
 EXTRA_FILES := $(BENCH_RTL) $(BENCH_MACROS) tb/ref_model.sv tb/mem_model.sv tb/gather_engine_extra_tb.sv
 EXTRA_DIR   := $(BENCH_DIR)/extra
 EXTRA_RUNS  := +test=late_line;+test=late_line_degree2;+test=held_four;+test=table_burst;+test=read_ahead;\
-+test=stale_waiter;+test=straddle;+test=window_merge;+test=queued_waiter;+test=formed_pause
++test=stale_waiter;+test=straddle;+test=window_merge;+test=queued_waiter;+test=formed_pause;+test=formed_table
 
 $(EXTRA_DIR)/verilator/sim: $(EXTRA_FILES) tools/sim.mk
 	@mkdir -p $(EXTRA_DIR)/verilator
@@ -144,7 +144,9 @@ EXTRA_PLANTS := \
   queued_waiter:element:slot.[01].got.keep.1.eov.[01].data \
   queued_waiter:spaced:line.X.did.not.follow.line.Y \
   formed_pause:element:slot.[01].got.keep.1.eov.[01].data \
-  formed_pause:no_pause:second.frontier.line.came.back.before
+  formed_pause:no_pause:second.frontier.line.came.back.before \
+  formed_table:element:slot.[01].got.keep.1.eov.[01].data \
+  formed_table:swapped:line.of.vertex.[0-9]*.came.back.first
 
 bench-extra-plants: $(EXTRA_DIR)/verilator/sim
 	@mkdir -p $(EXTRA_DIR)/plants; failed=0; \
