@@ -57,7 +57,8 @@ files = ["tb/macros/fakeram_256x64.v", "tb/macros/fakeram7_128x64.v", "tb/macros
          "tb/gather_engine_extra_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=late_line", "+test=late_line_degree2", "+test=held_four", "+test=table_burst", "+test=read_ahead",
-            "+test=stale_waiter", "+test=straddle", "+test=window_merge", "+test=queued_waiter", "+test=formed_pause"]
+            "+test=stale_waiter", "+test=straddle", "+test=window_merge", "+test=queued_waiter", "+test=formed_pause",
+            "+test=formed_table"]
 
 [[macro]]
 name = "fakeram_256x64"
