@@ -147,8 +147,97 @@ pair, and ``make bench-formed``, which does, is a probe build that the mutant ch
 The row ``gather_engine:mutants:all`` in ``signoff/pending`` holds the miss with this figure. The
 other survivors are 7, 11, 18 and 26 (all) and 92, 101 and 103 (control), as before.
 
+A run for mutant 29
+-------------------
+
+The reading above was incomplete. With ``rd_seq`` even, the changed compare matches the formed
+pair's slot against ``rd_seq`` as well as the true ``part_at0`` does, so when the formed pair loads
+as the first slot, the second slot loads the same list, unless its own pair is ready earlier in
+the load order (pair buffer, result registers, its own lane). The slot after a formed pair has its
+pair in hand by then, because that pair brings one end of the formed pair, except where it does
+not fit the pair buffer's form. Such a pair goes to the level-2 table, which is read in slot order,
+and a formed pair in the register is never read, so while the formed slot is ``rd_seq`` no read
+goes out for the slot after it (Gather engine specification, Address generation). The mutant then loads the
+formed pair's list into that slot, and the output carries the wrong elements.
+
+The extra bench's new run ``formed_table`` builds this case. Each round takes vertices 8a+6, 8a+7
+and 8a+8 in one command. The pair of 8a+7 straddles lines a and a+1 and is formed from its
+neighbours' pairs. The list of 8a+8 starts at rp = 4095 and has three elements, so it crosses
+4096 and its pair goes to the table. One of the two lines is held until the other has come back
+and 60 cycles have passed. Slots count from 0 after reset, one for each vertex, so the four rounds
+put 8a+7 on slots 1, 4, 7 and 10, with the head line a first in rounds 0 and 1 and the tail line
+a+1 first in rounds 2 and 3. The scoreboard checks every element, and the run checks that the held line came back
+second. Both checks fail on a planted input in ``make bench-extra-plants``, which caught 25 of 25:
+
+==============  ===========  =========================================================
+Run             Plant        Message
+==============  ===========  =========================================================
+formed_table    element      slot 0 got keep 1 eov 0 data ...40, expected ...41
+formed_table    swapped      round 0, the tail line of vertex 23 came back first
+==============  ===========  =========================================================
+
+``swapped`` holds the line that should come back first. All eleven runs pass in ``make
+bench-extra``, ``formed_table`` in 0.05 s.
+
+We built the extra bench of commit 677728d on the netlist of the sign-off run ``mutants_before``
+below (the run folder's build command with our own object folder) and ran ``formed_table`` with
+``+verilator+seed+1 +verilator+rand+reset+1`` as the mutant check does:
+
+=====================  ===========================================================================
+``+signoff_mutant``    ``formed_table``
+=====================  ===========================================================================
+29                     fails in round 1 (slot 4, line a first), where the list of 8a+8 carries
+                       the five elements of 8a+7 (8 mismatches, element counter 38 against 36)
+150 (none)             passes
+7, 11, 18, 26          pass
+=====================  ===========================================================================
+
+A hand-made RTL copy with the same change fails the same way, with every mismatch in round 1. Rounds
+0 and 2 put the formed pair on an odd slot, where the mutant only delays it by a cycle, which the
+run does not see. In round 3 the pair of 8a+6 completes the formed pair while ``rd_seq`` is still
+the odd slot before it, so the changed compare is not used.
+
+Sign-off runs on the frozen RTL, each with
+``signoff run signoff/gather_engine.toml -j 3 --only design,mutants --out build/signoff/NAME``:
+
+==============  =======  ==================  ==================  ========  =======
+NAME            Commit   All modules         Control             Time      Verdict
+==============  =======  ==================  ==================  ========  =======
+mutants_before  32eb0b6  25 of 30 (83.3 %)   17 of 20 (85.0 %)   1,719 s   OPEN
+mutants_after   2aa129e  26 of 30 (86.7 %)   17 of 20 (85.0 %)   1,711 s   FAIL
+==============  =======  ==================  ==================  ========  =======
+
+``mutants_before`` confirmed that 29 is the formed-pair compare:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1719 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   note: survivor 29 (all): rtl/addr_gen.sv:806: u_addr_gen.rd_seq1[0] stuck at 0 in
+         'part_seq == rd_seq1[SLOT_W-1:0]', in the logic of u_addr_gen.part_at1
+
+``mutants_after`` caught it with ``gather_engine_extra_tb.test=formed_table``, and its only
+failure is the pending row that no longer has a miss under it:
+
+.. code-block:: text
+
+   FAIL  mutants      2 of 3 items passed, 1711 s
+           fail pending/all: nothing fails under the pending row gather_engine:mutants:all: remove the row
+           note: all: 80.0% by the design's own bench alone, which is what binds at a release
+           note: control: 85.0% by the design's own bench alone, which is what binds at a release
+
+Its items read ``all``: 86.667 % (at least 85), 26 of 30 caught, and ``control``: 85 % (at least
+70), 17 of 20 caught. The survivors are 7, 11, 18 and 26 (all) and 92, 101 and 103 (control). The
+row ``gather_engine:mutants:all`` must be taken out of ``signoff/pending`` with this change. Some
+of the other mutants were decided by another run of the locked bench in the second run, or moved
+between hung and failed, and none of them survived.
+
 Not checked
 -----------
 
-The new runs were not run in the four-state simulator (``make bench-extra-four-state``). Mutant 26's
-reasoning, mutant 7's and mutant 29's were not proved, and no test for mutant 29 was written. The control draw was not changed by the new runs.
+``window_merge`` and ``queued_waiter`` were not run in the four-state simulator (``make
+bench-extra-four-state``). ``formed_table`` was run there alone with the extra bench's files and
+passed. Mutant 26's reasoning and mutant 7's were not proved. No run sees the odd-slot delay of
+mutant 29, so a change that only delays a formed pair by a cycle would still survive. From the
+ports, ``formed_table`` does not check that the pair of 8a+7 was formed. The mutant's failure in
+round 1 shows that it was on this RTL. The control draw was not changed by the new runs.
