@@ -48,6 +48,14 @@ foreach bterm [$block getBTerms] {
 }
 detailed_placement
 
+# Repair would otherwise hang loads on an input's own net ahead of its buffer, as it did with two
+# reset synchroniser flops on core_rst_n, so those nets are left alone from here on.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+  $net setDoNotTouch 1
+}
+
 # MUX INPUTS
 # The muxes' select and scan clock inputs are held constant in this mode, so repair passes their
 # nets by, though they now cross the core. They are repaired with the case analysis lifted.
