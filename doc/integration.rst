@@ -2,13 +2,12 @@ Integration notes
 =================
 
 The processor's top level places sixteen copies of the gather engine, one per
-memory channel. Each copy is a hard block of 214.218 by 195.210 um with 19
+memory channel. Each copy is a hard block of 243.486 by 222.210 um with 19
 SRAM and register-file macros, timed at SS and FF. These notes give what the
 top needs to place, clock, power and test it. Figures from a layout name the
 run they came from (see the run table under ``runs/``). The current figures
-are from the eighth route (``route_crossings``), the first layout of the
-revised RTL, and from the sign-off of that layout by groups
-(``signoff_revision``).
+are from the closing layout of revision 1.1 (``closure_1_1``) and its whole
+sign-off run (``signoff_1_1``).
 
 Placement and pins
 ------------------
@@ -39,11 +38,11 @@ and the neighbours' trees are balanced to the mean arrival at the block's
 core_clk registers, which is also where every port budget counts from.
 
 ============================================  ========  ========  ================
-Figure (eighth route)                         SS        FF        Run
+Figure (closing layout)                       SS        FF        Run
 ============================================  ========  ========  ================
-core_clk mean arrival, own extraction         295.4 ps  201.4 ps  route_crossings
-core_clk insertion, latest register           343.8 ps  240.2 ps  route_crossings
-core_clk skew over the registers              39.3 ps   31.4 ps   route_crossings
+core_clk mean arrival, own extraction         279.7 ps  188.1 ps  closure_1_1
+core_clk insertion, latest register           315.5 ps  215.0 ps  closure_1_1
+core_clk skew over the registers              22.4 ps   20.9 ps   closure_1_1
 ============================================  ========  ========  ================
 
 The timing models carry this insertion on each clock pin, so a top-level
@@ -106,14 +105,13 @@ two levels' drops add:
 ==========  ============  ==============  ==============
 Rail        Block         Left to top     Run
 ==========  ============  ==============  ==============
-VDD         1.89%         1.11%           signoff_revision
-VSS         1.45%         1.55%           signoff_final
+VDD         2.60%         0.40%           signoff_1_1
+VSS         2.50%         0.50%           signoff_1_1
 ==========  ============  ==============  ==============
 
-On the layout of the frozen RTL the block drew 128.1 mW at SS on the
-workload, of which the 19 macros drew 90.2 mW (``signoff_final``); the VSS
-figure above is also from that layout, and the revised layout's VDD drop is
-1.89% (``signoff_revision``). The macros' Liberty views give too little power
+The figures are the worst node voltages of the sign-off's IR analysis of the closing layout,
+which passed. The block's VDD drop is higher than release 1.0's 1.89%, for a cause not traced,
+so the top has little left. The macros' Liberty views give too little power
 for an SRAM, so the sign-off command adds a figure from the specification's
 limits to each macro's Liberty power under the workload, and the IR analysis
 takes the sum. The top's own analysis should do the same:
@@ -170,17 +168,17 @@ number of flops delivers its bits inverted.
 =====  ========  ======  ========
 Chain  Domain    Flops   Inverted
 =====  ========  ======  ========
-0      core_clk  4,389   yes
-1      core_clk  4,389   yes
-2      core_clk  4,389   yes
-3      core_clk  4,389   yes
-4      core_clk  4,389   yes
-5      core_clk  4,389   yes
+0      core_clk  5,003   yes
+1      core_clk  5,003   yes
+2      core_clk  5,003   yes
+3      core_clk  5,003   yes
+4      core_clk  5,003   yes
+5      core_clk  5,003   yes
 6      mem_clk   716     no
 7      cfg_clk   127     yes
 =====  ========  ======  ========
 
-The lengths are those of the eighth route. ``make views`` writes the order of
+The lengths are those of the closing layout. ``make views`` writes the order of
 every chain from the netlist.
 
 Hand-off views
@@ -225,11 +223,13 @@ Known limits
 
 - The SRAM and register-file views are typical only and carry twice the
   on-chip derate, so every macro figure in the models is an estimate.
-- Release 1.0 (commit ``40f5f1e``) is not signed off: its release run
-  (``runs/release.rst``) ended FAIL on the short-list and degree-2 rates
-  alone, and the starting utilisation is open.
-- Setup at SS closes by 31.1 ps in sign-off's timing and 24.7 ps in the flow's;
-  hold at FF closes by 10.5 ps in func mode and 5.1 ps in shift mode (release
-  run).
-- core_clk insertion is 343.8 ps against 350 ps at SS (``route_crossings``).
+- Revision 1.1 is not signed off: its whole sign-off run from a clean checkout passed
+  every check that reported, but was stopped with nine checks not yet
+  reported (``runs/signoff_1_1.rst``). The release run was not made: its bars judge the
+  mutants by the design's own bench alone, which catches 24 of 30 against 26
+  (``runs/mutants_1_1.rst``).
+- Setup at SS closes by 15.5 ps in sign-off's timing and 11.1 ps in the
+  flow's; hold at FF closes by 14.0 ps in func mode and 0.3 ps in
+  shift mode (``signoff_1_1``).
+- core_clk insertion is 315.5 ps against 350 ps at SS (``closure_1_1``).
 - The timing models carry no power and no typical corner.

@@ -54,37 +54,40 @@ pin on its read inputs.
 * The aim is held within the reach of the trunk nets and 100 ps. An aim under 10 ps is dropped,
   since the routed tree is held to its entry only within 10 ps.
 
-The tracker banks have more setup slack into the macro than out of it (166.8 ps against 26.9 ps
-at SS on the balanced arrival), so their offset balances the two, and their hold slack at FF rises
-to 55 ps with it. Every other offset is for hold. The table gives each offset with the path that it
-is for, the routed offset at SS, and that path's slack in the closing layout with and without the
-offset. The slacks are taken from ``offsets_SS.rpt`` and ``offsets_FF.rpt`` of ``make finish``, which
-time each pin as routed and then moved to the balanced arrival.
+The tracker banks have more setup slack into the macro than out of it (192.0 ps against 42.4 ps
+at SS on the balanced arrival in the closing layout), so their offset balances the two, and their
+hold slack at FF rises to 54 ps with it. Every other offset is for hold. The table gives each
+offset with the path that it is for, the routed offset at SS, and that path's slack in the closing
+layout (run D, ``runs/closure_1_1.rst``) with and without the offset. The slacks are taken from
+``offsets_SS.rpt`` and ``offsets_FF.rpt`` of ``make finish``, which time each pin as routed and
+then moved to the balanced arrival.
 
 ===========================================  ========  ===========  ===========  ======================  ========  =========  ============
 Endpoint                                     Clock     Offset (ps)  Routed (ps)  Path                    Slack at  With (ps)  Without (ps)
 ===========================================  ========  ===========  ===========  ======================  ========  =========  ============
-u_addr_gen.u_table_end.u_macro/clk           core_clk  -15.9        -18.8        hold to wd_in[44]       FF        29.0       6.2
-u_line_tracker.g_bank[0].u_bank.u_macro/clk  core_clk  -44.4        -45.3        setup from clk          SS        74.5       26.9
-u_line_tracker.g_bank[1].u_bank.u_macro/clk  core_clk  -44.7        -46.5        setup from clk          SS        74.5       25.8
-u_req_fifo.u_ram.u_macro/wclk                core_clk  -12.7        -10.3        hold to waddr_in[3]     FF        36.0       23.9
-u_rob.g_bank[0].u_ram.u_macro/clk            core_clk  -26.0        -26.8        hold to wd_in[55]       FF        27.3       8.3
-u_rob.g_bank[1].u_ram.u_macro/clk            core_clk  -25.4        -24.9        hold to wd_in[33]       FF        35.9       5.7
-u_rob.g_bank[2].u_ram.u_macro/clk            core_clk  -31.3        -34.5        hold to wd_in[56]       FF        33.0       9.6
-u_rob.g_bank[3].u_ram.u_macro/clk            core_clk  -26.5        -27.5        hold to wd_in[42]       FF        34.3       8.7
-u_rob.g_bank[4].u_ram.u_macro/clk            core_clk  -13.9        -15.5        hold to wd_in[46]       FF        31.8       12.1
-u_rob.g_bank[5].u_ram.u_macro/clk            core_clk  -29.8        -33.1        hold to wd_in[55]       FF        35.3       -5.8
-u_rob.g_bank[6].u_ram.u_macro/clk            core_clk  -23.4        -22.6        hold to wd_in[53]       FF        33.9       12.1
-u_rob.g_bank[7].u_ram.u_macro/clk            core_clk  -22.2        -23.2        hold to wd_in[19]       FF        39.4       7.8
+u_addr_gen.u_table_end.u_macro/clk           core_clk  -15.9        -19.1        hold to wd_in[7]        FF        30.0       7.0
+u_line_tracker.g_bank[0].u_bank.u_macro/clk  core_clk  -44.4        -44.8        setup from clk          SS        89.4       42.4
+u_line_tracker.g_bank[1].u_bank.u_macro/clk  core_clk  -44.7        -45.3        setup from clk          SS        88.1       40.6
+u_req_fifo.u_ram.u_macro/wclk                core_clk  -12.7        -7.8         hold to waddr_in[2]     FF        34.9       25.4
+u_rob.g_bank[0].u_ram.u_macro/clk            core_clk  -26.0        -27.1        hold to wd_in[27]       FF        29.4       10.1
+u_rob.g_bank[1].u_ram.u_macro/clk            core_clk  -25.4        -24.3        hold to wd_in[13]       FF        37.1       7.4
+u_rob.g_bank[2].u_ram.u_macro/clk            core_clk  -31.3        -33.9        hold to wd_in[56]       FF        30.8       7.9
+u_rob.g_bank[3].u_ram.u_macro/clk            core_clk  -26.5        -31.5        hold to wd_in[44]       FF        33.0       8.5
+u_rob.g_bank[4].u_ram.u_macro/clk            core_clk  -13.9        -16.0        hold to wd_in[56]       FF        28.6       8.4
+u_rob.g_bank[5].u_ram.u_macro/clk            core_clk  -29.8        -32.8        hold to wd_in[55]       FF        35.3       -5.5
+u_rob.g_bank[6].u_ram.u_macro/clk            core_clk  -23.4        -23.1        hold to wd_in[53]       FF        34.2       12.1
+u_rob.g_bank[7].u_ram.u_macro/clk            core_clk  -22.2        -23.3        hold to wd_in[24]       FF        39.6       8.1
 ===========================================  ========  ===========  ===========  ======================  ========  =========  ============
 
-The setup paths of the tracker banks end at ``u_rsp_fifo.rl_flags_0[5]``. The FF slacks are
+The setup paths of the tracker banks end at ``u_rsp_fifo.rl_flags_1[5]``. The FF slacks are
 taken with the FF tree, on which each offset comes out at about 0.65 of its SS value against the
-FF balanced arrival. Without its offset, ROB bank 5 would miss hold by 5.8 ps at FF.
+FF balanced arrival. Without its offset, ROB bank 5 would miss hold by 5.5 ps at FF. The routed
+offsets are those of ``offsets_SS.rpt``; the offset check reads them again on the final database
+(``make own-offsets``).
 
-The pins without an entry stay on the balanced arrival. Their least hold slack at FF is 11.5 ps, at
+The pins without an entry stay on the balanced arrival. Their least hold slack at FF is 15.1 ps, at
 the write pin of the response FIFO's second RAM (mem_clk), whose inputs are buffered for hold, and
-their least setup slack at SS is 55.9 ps, out of the level-1 start table.
+their least setup slack at SS is 62.1 ps, out of the level-1 start table.
 
 Routed tree
 -----------

@@ -35,6 +35,11 @@ CI in steps         placement                ci_time             +36.0  0    +18
 trial tree          final database, trial    trial_tree          +23.3  0    +9.7         0         0    57%   commit 5ac2c61
 1.1 integration     final database, derived  freeze_outline      +8.2   0    +10.4        0         0    61%   commit 0e98ac4, design 3
 1.1 freeze          final database           freeze_outline      +22.4  0    +11.7        0         0    61%   commit 720f8e1
+1.1 run A           GDS after ECO            closure_1_1         +7.4   0    +10.5        0         0    61%   working tree on b53091b
+1.1 run B           GDS after ECO            closure_1_1         +26.3  0    +11.5        0         0    61%   commit 1c26b59
+1.1 run B, groups   16 checks, then stopped  closure_1_1         +38.1  0    +2.7         --        0    61%   commit 1c26b59
+1.1 run C           GDS after ECO            closure_1_1         +11.0  0    +10.8        0         0    61%   commit 60dd0e0
+1.1 run D, whole    21 checks, then stopped  signoff_1_1         +15.5  0    +0.3         0         0    61%   commit 7d78d3b
 ==================  =======================  ==================  =====  ===  ===========  ========  ===  ====  ========================
 
 The first synthesis, with 32-entry sort windows, was placed before the windows were cut to 16
@@ -86,3 +91,10 @@ netlist in it and routes tree designs 1 and 3 of ``trial_tree`` there. Its first
 integration netlist, run from commit 0e98ac4 with the tree stage of commit 7fe637d, and the
 second row the committed flow on the frozen netlist, with the outline and tree committed at the
 freeze.
+
+``closure_1_1`` closes revision 1.1's layout by class. Runs A to C are the flow from synthesis on
+the re-derived clock schedule, with slower macro clock buffers and a setup margin (B), and with
+the input ports' nets kept from repair (C). Run B was also judged by the sign-off command in
+groups, which found an unbuffered reset port and a gap of 8.8 ps between the flow's and
+sign-off's shift-mode hold at FF. ``signoff_1_1`` is the whole sign-off run of the closing commit
+from a clean checkout, whose flow is run D.

@@ -8,6 +8,13 @@ threads. Both were run again on the layout of the revised RTL (database sha256 `
 140,383 cells): the netlist's 37 ports (681 bits) match the LEF and both models, and both modes
 read back with a checked path at every port they time.
 
+On revision 1.1, ``make views`` and ``make views-check`` ran on run B's final layout (database
+sha256 ``f6127f5abe04``, 162,090 cells, ``runs/closure_1_1.rst``) and passed: the netlist's 37
+ports (681 bits) match the LEF and both models, the abstract is 243.486 x 222.210 um with 683
+pins and obstructions on M1 to M8, func mode has a checked path at 655 ports and shift mode at
+16, and 216 and 8 outputs are earlier at FF than at SS. They were not run on the closing layout
+(run D), whose whole sign-off run was stopped before its end.
+
 Cause
 -----
 
