@@ -12,9 +12,10 @@ empty HOME::
 The target built the flow from synthesis to GDS with eight threads (run D of
 ``runs/closure_1_1.rst``), then ran every check with four jobs, and then the project's own
 checks. The flow took about 15 minutes and the sign-off started at about 07:48. The run had not
-ended when the session had to close, 4 h 20 min after the flow: the sign-off's audit of the
-constraints ran single-threaded for about 64 minutes in shift mode and then for more than 45 in
-func mode, while the other checks waited. The run was then stopped, so it has no verdict, no
+ended when the session had to close, 4 h 40 min after the flow: the sign-off's audit of the
+constraints ran single-threaded for about 64 minutes in shift mode and again about 64 minutes in
+func mode while the other checks waited, and the routing check had just started on its tiles.
+The run was then stopped, so it has no verdict, no
 ``runs/signoff.csv`` was written, and the project's own checks, which ``make signoff`` runs after
 the sign-off, did not run on this layout. The memory of the run peaked at 43.9 GB of the
 machine's 47.
@@ -57,9 +58,9 @@ placement      PASS     4 of 4
 corners        PASS     11 of 11
 ir             PASS     2 of 2      ideal supplies on the 22 M9 pin shapes of each rail
 macros         --                   had not reported
-routing        --                   had not reported
+routing        --                   had not reported (running on its tiles)
 clocks         --                   had not reported
-sdc            --                   had not reported (its audit of func mode was running)
+sdc            --                   had not reported (both audits had ended)
 constrained    --                   had not reported
 exceptions     --                   had not reported
 goals          --                   had not reported
