@@ -94,5 +94,5 @@ figure = "bench_short_elements_per_cycle"  # consecutive vertices of degree thre
 min = 2.0
 
 [[goal]]
-figure = "bench_degree2_elements_per_cycle" # adjacent lists of degree two, the specification's floor
-min = 1.78
+figure = "bench_degree2_elements_per_cycle" # adjacent lists of degree two, four useful indices a line
+min = 2.0

@@ -1503,9 +1503,8 @@ module gather_engine_tb;
     check_idle_registers();
   endtask
 
-  // Consecutive vertices of degree two. One pair in eight straddles, so level 1 takes nine cycles for eight
-  // vertices (0.89 a cycle) and the rate cannot pass 16/9. It is judged at two decimals against 1.78. The lists
-  // start on even words, so none crosses a column line.
+  // Consecutive vertices of degree two fetch four useful indices a line, so the rate is held to 2.0 like the
+  // workload. The lists start on even words, so none crosses a column line.
   task automatic test_degree2();
     int         degrees[$];
     bit [63:0]  ids[$];
@@ -1520,7 +1519,7 @@ module gather_engine_tb;
       ids.push_back(64'(i));
     end
     placed_graph(degrees, 0, 0, rpbase, cbase);
-    rate_run(make_command(write_frontier(ids), rpbase, cbase, 4096), 2 * 4096, "degree2", 1.78, 2, 1'b1);
+    rate_run(make_command(write_frontier(ids), rpbase, cbase, 4096), 2 * 4096, "degree2", 2.0, 3, 1'b1);
     check_idle_registers();
   endtask
 
