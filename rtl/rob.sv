@@ -3,6 +3,7 @@ module rob (
   input  logic         core_clk,
   input  logic         core_rst,
   input  logic         pipe_rst,
+  input  logic         pipe_rst_copy,
 
   input  logic         alloc_valid,
   output logic         alloc_ready,
@@ -173,9 +174,11 @@ module rob (
   assign slot1_last = (last_count != 3'd0) && (last_pos[last_head] == head_plus1);
 
   assign read_go = room && !cmd_head_abort && !pipe_rst;
-  assign issue0 = read_go && (filled != 11'd0) && slot_written[0];
-  // A beat never crosses a command end.
-  assign issue1 = issue0 && (filled > 11'd1) && slot_written[1] && !slot0_last;
+  // A beat waits for its second position unless the head closes the command, so only a command's last beat
+  // carries one slot. It never crosses a command end.
+  assign issue0 = read_go && (filled != 11'd0) && slot_written[0]
+                  && (slot0_last || ((filled > 11'd1) && slot_written[1]));
+  assign issue1 = issue0 && !slot0_last;
   assign issue_eoc = (issue0 && slot0_last) || (issue1 && slot1_last);
 
   always_comb begin
@@ -314,14 +317,14 @@ module rob (
 
   assign taken = out_valid && nbr_ready;
   assign out_free = !out_valid || nbr_ready;
-  assign skid_pop = out_free && (skid_count != 2'd0) && !pipe_rst;
-  assign data_to_out = out_free && (skid_count == 2'd0) && data_valid && !pipe_rst;
+  assign skid_pop = out_free && (skid_count != 2'd0) && !pipe_rst_copy;
+  assign data_to_out = out_free && (skid_count == 2'd0) && data_valid && !pipe_rst_copy;
   assign data_to_skid = data_valid && !data_to_out && ((skid_count != 2'd2) || skid_pop);
 
   // Close an aborted command only with the pipeline empty, and wait a few cycles
   // after any eoc beat so the command queue head has moved on.
   assign closing_wait = closing_delay != 2'd0;
-  assign closing_load = !out_valid && cmd_head_abort && !closing_wait && !pipe_rst && !read_valid && !data_valid && (skid_count == 2'd0);
+  assign closing_load = !out_valid && cmd_head_abort && !closing_wait && !pipe_rst_copy && !read_valid && !data_valid && (skid_count == 2'd0);
   assign closing_beat = '{data: '0, keep: 2'b00, eov: 2'b00, eoc: 1'b1};
 
   assign data_valid_next = !pipe_rst && (read_valid || (data_valid && !data_to_out && !data_to_skid));
