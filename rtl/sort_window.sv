@@ -312,7 +312,7 @@ module sort_window
         if (allocate[i]) begin
           valid_q[i] <= 1'b1;
           aged_q[i] <= 1'b0;
-          hit_q[i] <= 1'b0;
+          hit_q[i] <= row_open_q[place_bank] && open_row_q[place_bank] == place_row;
           open_q[i] <= place_open;
           line_q[i] <= place_line;
           rec_q[i] <= place_rec;
