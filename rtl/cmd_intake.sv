@@ -136,9 +136,10 @@ module cmd_intake
 
   // STATUS
   assign cnt_cmd = in_valid;
-  assign st_busy = in_valid || (q_used != 3'd0);
-  assign st_queued = q_used;
-  assign st_queue_full = (q_used == 3'd4);
+  // The command in the input register counts as queued from the cycle after it is taken.
+  assign st_queued = q_used + {2'b00, in_valid};
+  assign st_busy = (st_queued != 3'd0);
+  assign st_queue_full = (st_queued == 3'd4);
 
   // FRONTIER BUFFER STATE
   logic [FB_DEPTH-1:0]                fb_valid;
