@@ -105,6 +105,10 @@ module cfg_regs (
   logic        core_ack;
   logic        ack_sync;
   logic [31:0] read_hold;
+  logic        offered;
+  logic        withdrawn;                // the latched access was withdrawn before its acknowledge
+
+  assign offered = cfg_cyc && cfg_stb;
 
   sync_2ff #(.WIDTH(1)) u_ack_sync (
     .clk (cfg_clk),
@@ -113,10 +117,13 @@ module cfg_regs (
     .q   (ack_sync)
   );
 
+  // The strobe is read at the port, not from its input register, so that one edge of cfg_stb low marks the
+  // latched access as withdrawn and an access offered at the next edge never receives its acknowledge.
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
       state <= IDLE;
       req <= 1'b0;
+      withdrawn <= 1'b0;
       req_we <= 1'b0;
       req_adr <= '0;
       req_sel <= '0;
@@ -125,8 +132,11 @@ module cfg_regs (
       cfg_rdat <= '0;
     end else begin
       cfg_ack <= 1'b0;
+      if (!offered)
+        withdrawn <= 1'b1;
       case (state)
         IDLE: begin
+          withdrawn <= !offered;
           if (cyc_q && stb_q) begin
             req <= 1'b1;
             req_we <= we_q;
@@ -143,7 +153,7 @@ module cfg_regs (
             req <= 1'b0;
             state <= RETRY_LOW;
           end else if (ack_sync) begin
-            cfg_ack <= cyc_q && stb_q;
+            cfg_ack <= offered && !withdrawn;
             cfg_rdat <= read_hold;
             req <= 1'b0;
             state <= WAIT_LOW;
