@@ -3,7 +3,7 @@ module cfg_regs (
   // REGISTER PORT, CFG CLOCK
   input  logic        cfg_clk,
   input  logic        cfg_rst,
-  input  logic        core_busy_rst,
+  input  logic        core_busy,         // core reset, registered on cfg_clk
   input  logic        cfg_cyc,
   input  logic        cfg_stb,
   input  logic        cfg_we,
@@ -16,6 +16,7 @@ module cfg_regs (
   // CORE CLOCK
   input  logic        core_clk,
   input  logic        core_rst,
+  input  logic        core_rst_copy,
   input  logic        cfgh_rst,
 
   // COUNTER PULSES
@@ -117,6 +118,17 @@ module cfg_regs (
     .q   (ack_sync)
   );
 
+  // The held fields have no reset, so that a cfg reset cannot change them while the core still performs the
+  // access. They load only in IDLE, when the core has finished with the previous access.
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst && state == IDLE && cyc_q && stb_q) begin
+      req_we <= we_q;
+      req_adr <= adr_q;
+      req_sel <= sel_q;
+      req_wdat <= wdat_q;
+    end
+  end
+
   // The strobe is read at the port, not from its input register, so that one edge of cfg_stb low marks the
   // latched access as withdrawn and an access offered at the next edge never receives its acknowledge.
   always_ff @(posedge cfg_clk) begin
@@ -124,10 +136,6 @@ module cfg_regs (
       state <= IDLE;
       req <= 1'b0;
       withdrawn <= 1'b0;
-      req_we <= 1'b0;
-      req_adr <= '0;
-      req_sel <= '0;
-      req_wdat <= '0;
       cfg_ack <= 1'b0;
       cfg_rdat <= '0;
     end else begin
@@ -139,17 +147,13 @@ module cfg_regs (
           withdrawn <= !offered;
           if (cyc_q && stb_q) begin
             req <= 1'b1;
-            req_we <= we_q;
-            req_adr <= adr_q;
-            req_sel <= sel_q;
-            req_wdat <= wdat_q;
             state <= WAIT_ACK;
           end
         end
         WAIT_ACK: begin
           // After a core reset the access is offered again, because an acknowledge seen then may be stale.
           // The request drops meanwhile, so that a core already out of reset can lower its acknowledge.
-          if (core_busy_rst) begin
+          if (core_busy) begin
             req <= 1'b0;
             state <= RETRY_LOW;
           end else if (ack_sync) begin
@@ -170,7 +174,7 @@ module cfg_regs (
           end
         end
         RETRY_REL: begin
-          if (!core_busy_rst) begin
+          if (!core_busy) begin
             req <= 1'b1;
             state <= WAIT_ACK;
           end
@@ -318,11 +322,9 @@ module cfg_regs (
     endcase
   end
 
-  // Read data is kept through a core reset, because the cfg side may be copying it in that cycle.
+  // Read data has no reset, because the cfg side may be copying it in that cycle.
   always_ff @(posedge core_clk) begin
-    if (cfgh_rst) begin
-      read_hold <= '0;
-    end else if (access && !core_rst) begin
+    if (access && !core_rst_copy) begin
       read_hold <= read_value;
     end
   end

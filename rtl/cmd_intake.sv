@@ -5,6 +5,7 @@ module cmd_intake
   input  logic                  clk,
   input  logic                  core_rst,
   input  logic                  pipe_rst,
+  input  logic                  pipe_rst_copy,
 
   // COMMAND PORT
   input  logic                  cmd_valid,
@@ -88,7 +89,7 @@ module cmd_intake
       q_used <= '0;
     end else begin
       // A memory reset aborts every command accepted so far.
-      if (pipe_rst) begin
+      if (pipe_rst_copy) begin
         q_abort <= '1;
       end
 
@@ -97,7 +98,7 @@ module cmd_intake
         cq_rpbase[q_tail] <= in_data[73:37];
         cq_cbase[q_tail] <= in_data[110:74];
         q_count[q_tail] <= in_data[126:111];
-        q_abort[q_tail] <= pipe_rst;
+        q_abort[q_tail] <= pipe_rst_copy;
         q_tail <= q_tail + 1'b1;
       end
 
@@ -114,7 +115,7 @@ module cmd_intake
     if (core_rst) begin
       cmd_ready <= 1'b0;
     end else begin
-      cmd_ready <= !pipe_rst && !await_marker && (q_used_next + {2'b00, cmd_valid & cmd_ready} < 3'd4);
+      cmd_ready <= !pipe_rst_copy && !await_marker && (q_used_next + {2'b00, cmd_valid & cmd_ready} < 3'd4);
     end
   end
 
@@ -130,7 +131,7 @@ module cmd_intake
       err_mem_reset <= 1'b0;
     end else begin
       core_rst_q <= 1'b0;
-      err_mem_reset <= pipe_rst && !core_rst_q;
+      err_mem_reset <= pipe_rst_copy && !core_rst_q;
     end
   end
 

@@ -82,49 +82,60 @@ module gather_engine
   logic memfifo_rst;
   logic cfg_rst;
   logic core_busy_rst;
+  logic core_rst_copy;
+  logic pipe_rst_copy;
+  logic memfifo_rst_copy;
+  logic core_busy_copy;
 
   assign either_rst_n = core_rst_n & mem_rst_n;
 
-  reset_sync u_core_rst (
+  reset_sync #(.COPY(1'b1)) u_core_rst (
     .clk       (clk_core),
     .raw_rst_n (core_rst_n),
-    .rst       (core_rst)
+    .rst       (core_rst),
+    .rst_copy  (core_rst_copy)
   );
 
-  reset_sync u_pipe_rst (
+  reset_sync #(.COPY(1'b1)) u_pipe_rst (
     .clk       (clk_core),
     .raw_rst_n (either_rst_n),
-    .rst       (pipe_rst)
+    .rst       (pipe_rst),
+    .rst_copy  (pipe_rst_copy)
   );
 
   reset_sync u_cfgh_rst (
     .clk       (clk_core),
     .raw_rst_n (cfg_rst_n),
-    .rst       (cfgh_rst)
+    .rst       (cfgh_rst),
+    .rst_copy  ()
   );
 
   reset_sync u_mem_rst (
     .clk       (clk_mem),
     .raw_rst_n (mem_rst_n),
-    .rst       (mem_rst)
+    .rst       (mem_rst),
+    .rst_copy  ()
   );
 
-  reset_sync u_memfifo_rst (
+  reset_sync #(.COPY(1'b1)) u_memfifo_rst (
     .clk       (clk_mem),
     .raw_rst_n (either_rst_n),
-    .rst       (memfifo_rst)
+    .rst       (memfifo_rst),
+    .rst_copy  (memfifo_rst_copy)
   );
 
   reset_sync u_cfg_rst (
     .clk       (clk_cfg),
     .raw_rst_n (cfg_rst_n),
-    .rst       (cfg_rst)
+    .rst       (cfg_rst),
+    .rst_copy  ()
   );
 
-  reset_sync u_core_busy_rst (
+  reset_sync #(.COPY(1'b1)) u_core_busy_rst (
     .clk       (clk_cfg),
     .raw_rst_n (core_rst_n),
-    .rst       (core_busy_rst)
+    .rst       (core_busy_rst),
+    .rst_copy  (core_busy_copy)
   );
 
   // SETTINGS
@@ -163,6 +174,7 @@ module gather_engine
     .clk            (clk_core),
     .core_rst       (core_rst),
     .pipe_rst       (pipe_rst),
+    .pipe_rst_copy  (pipe_rst_copy),
     .cmd_valid      (cmd_valid),
     .cmd_ready      (cmd_ready),
     .cmd_data       (cmd_data),
@@ -467,6 +479,7 @@ module gather_engine
     .mem_clk       (clk_mem),
     .mem_rst       (mem_rst),
     .memfifo_rst   (memfifo_rst),
+    .memfifo_rst_copy (memfifo_rst_copy),
     .mem_req_valid (mem_req_valid),
     .mem_req_ready (mem_req_ready),
     .mem_req_addr  (mem_req_addr),
@@ -500,6 +513,7 @@ module gather_engine
     .mem_clk       (clk_mem),
     .mem_rst       (mem_rst),
     .memfifo_rst   (memfifo_rst),
+    .memfifo_rst_copy (memfifo_rst_copy),
     .mem_rsp_valid (mem_rsp_valid),
     .mem_rsp_ready (mem_rsp_ready),
     .mem_rsp_data  (mem_rsp_data),
@@ -570,6 +584,7 @@ module gather_engine
     .core_clk       (clk_core),
     .core_rst       (core_rst),
     .pipe_rst       (pipe_rst),
+    .pipe_rst_copy  (pipe_rst_copy),
     .alloc_valid    (alloc_valid),
     .alloc_ready    (alloc_ready),
     .alloc_count    (alloc_count),
@@ -627,7 +642,7 @@ module gather_engine
   cfg_regs u_cfg_regs (
     .cfg_clk          (clk_cfg),
     .cfg_rst          (cfg_rst),
-    .core_busy_rst    (core_busy_rst),
+    .core_busy        (core_busy_copy),
     .cfg_cyc          (cfg_cyc),
     .cfg_stb          (cfg_stb),
     .cfg_we           (cfg_we),
@@ -638,6 +653,7 @@ module gather_engine
     .cfg_ack          (cfg_ack),
     .core_clk         (clk_core),
     .core_rst         (core_rst),
+    .core_rst_copy    (core_rst_copy),
     .cfgh_rst         (cfgh_rst),
     .cnt_cmd          (cnt_cmd),
     .cnt_vertex       (cnt_vertex),

@@ -12,6 +12,7 @@ module req_fifo
   input  logic          mem_clk,
   input  logic          mem_rst,
   input  logic          memfifo_rst,
+  input  logic          memfifo_rst_copy,
   output logic          mem_req_valid,
   input  logic          mem_req_ready,
   output logic [39:0]   mem_req_addr,
@@ -118,7 +119,7 @@ module req_fifo
 
   assign taken = mem_req_valid && mem_req_ready;
   assign from_hold = hold_count != 2'd0;
-  assign load = (!mem_req_valid || mem_req_ready) && (from_hold || read_pending) && !mem_drain && !memfifo_rst;
+  assign load = (!mem_req_valid || mem_req_ready) && (from_hold || read_pending) && !mem_drain && !memfifo_rst_copy;
 
   always_ff @(posedge mem_clk) begin
     if (memfifo_rst) begin

@@ -16,6 +16,7 @@ module rsp_fifo
   input  logic         mem_clk,
   input  logic         mem_rst,
   input  logic         memfifo_rst,
+  input  logic          memfifo_rst_copy,
   input  logic         mem_rsp_valid,
   output logic         mem_rsp_ready,
   input  logic [255:0] mem_rsp_data,
@@ -142,7 +143,7 @@ module rsp_fifo
     if (mem_rst) begin
       mem_rsp_ready <= 1'b0;
     end else begin
-      mem_rsp_ready <= mem_drain || memfifo_rst || (beats_used <= 7'd56);
+      mem_rsp_ready <= mem_drain || memfifo_rst_copy || (beats_used <= 7'd56);
     end
   end
 
