@@ -1,9 +1,17 @@
 module gather_engine_extra_tb;
   import ge_ref_pkg::*;
 
-  localparam bit [5:0] RegId    = 6'h00;
-  localparam bit [5:0] RegError = 6'h03;
-  localparam bit [5:0] RegCommands = 6'h08;
+  localparam bit [5:0] RegId          = 6'h00;
+  localparam bit [5:0] RegControl     = 6'h01;
+  localparam bit [5:0] RegStatus      = 6'h02;
+  localparam bit [5:0] RegError       = 6'h03;
+  localparam bit [5:0] RegBankMap     = 6'h04;
+  localparam bit [5:0] RegScratch     = 6'h06;
+  localparam bit [5:0] RegCommands    = 6'h08;
+  localparam bit [5:0] RegLinesRow    = 6'h0C;
+  localparam bit [5:0] RegLinesColumn = 6'h0D;
+  localparam bit [5:0] RegMerges      = 6'h0E;
+  localparam bit [5:0] RegRowHits     = 6'h0F;
   localparam bit [31:0] IdValue = 32'h4745_0100;
 
   // Rates are measured in two windows of core cycles. The one before closes where the late line is taken from the
@@ -18,6 +26,9 @@ module gather_engine_extra_tb;
   // CLOCKS AND RESETS
   real    period_ns = 1.0;
   real    cfg_period_ns = 10.0;
+  real    watchdog_ns = 40000.0;
+  real    mem_shift_ns = 0.0;       // stretches the next low phase of mem_clk once
+  real    cfg_shift_ns = 0.0;       // stretches the next low phase of cfg_clk once
   logic   core_clk = 1'b0;
   logic   mem_clk = 1'b0;
   logic   cfg_clk = 1'b0;
@@ -116,6 +127,7 @@ module gather_engine_extra_tb;
   longint     core_cycles = 0;
   bit [127:0] cmd_queue[$];
   bit         cmd_taken = 1'b0;
+  int         lines_base = 0;       // lines requested before the last counter clear
 
   gather_engine dut (
     .core_clk      (core_clk),
@@ -290,14 +302,16 @@ module gather_engine_extra_tb;
   end
 
   // REGISTER HOST
-  task automatic reg_read(input bit [5:0] address, output bit [31:0] value);
+  task automatic reg_access(input bit write, input bit [5:0] address, input bit [31:0] data,
+                            output bit [31:0] value);
     int waited;
     @(negedge cfg_clk);
     cfg_cyc = 1'b1;
     cfg_stb = 1'b1;
-    cfg_we = 1'b0;
+    cfg_we = write;
     cfg_adr = address;
     cfg_sel = 4'hF;
+    cfg_wdat = write ? data : 32'h0;
     waited = 0;
     do begin
       @(negedge cfg_clk);
@@ -308,6 +322,16 @@ module gather_engine_extra_tb;
     value = cfg_rdat;
     cfg_cyc = 1'b0;
     cfg_stb = 1'b0;
+    cfg_we = 1'b0;
+  endtask
+
+  task automatic reg_read(input bit [5:0] address, output bit [31:0] value);
+    reg_access(1'b0, address, 32'h0, value);
+  endtask
+
+  task automatic reg_write(input bit [5:0] address, input bit [31:0] data);
+    bit [31:0] unused;
+    reg_access(1'b1, address, data, unused);
   endtask
 
   task automatic reg_expect(input bit [5:0] address, input bit [31:0] expected);
@@ -1410,9 +1434,9 @@ module gather_engine_extra_tb;
     if (value[4] + value[5] + value[6] != requests)
       fail($sformatf("row lines %0d + column lines %0d + merges %0d, expected %0d requests", value[4], value[5],
                      value[6], requests));
-    if (value[3] + value[4] + value[5] != mem_accepted)
+    if (value[3] + value[4] + value[5] != mem_accepted - lines_base)
       fail($sformatf("line counters sum to %0d, %0d lines were requested", value[3] + value[4] + value[5],
-                     mem_accepted));
+                     mem_accepted - lines_base));
   endtask
 
   task automatic wait_idle(input string label);
@@ -1430,6 +1454,390 @@ module gather_engine_extra_tb;
         finish_run();
       end
     end
+  endtask
+
+  // PACKED BEATS
+  // Vertex v has degree v mod 9 and the lists are adjacent. Command A is vertex 8 alone, and command B, offered once
+  // A's eoc beat is taken, holds vertices 9 to 16, so B opens with an empty list followed by a list of one element.
+  localparam int PackRounds = 10;
+  localparam int PackPhases = 3;
+
+  bit    pack_on = 1'b0;
+  string pack_case;
+  int    pack_beats_seen;
+  int    pack_half;
+  string pack_first [$];
+
+  function automatic bit slot_used(int s);
+    return nbr_keep[s] === 1'b1 || nbr_eov[s] === 1'b1;
+  endfunction
+
+  always @(negedge core_clk)
+    if (pack_on && core_rst_n && nbr_valid === 1'b1) begin
+      pack_beats_seen++;
+      // only the last beat of a command may carry one slot, and then in slot 0
+      if ((nbr_eoc !== 1'b1 && !(slot_used(0) && slot_used(1))) ||
+          (nbr_eoc === 1'b1 && slot_used(1) && !slot_used(0))) begin
+        pack_half++;
+        if (pack_first.size() < 5)
+          pack_first.push_back($sformatf("%s: keep %b eov %b eoc %b", pack_case, nbr_keep, nbr_eov, nbr_eoc));
+      end
+    end
+
+  task automatic test_pack_beats();
+    bit [127:0] word;
+    bit [36:0]  rpbase;
+    bit [36:0]  cbase;
+    bit [36:0]  fbase;
+    bit [63:0]  ids[$];
+    longint     total;
+    int         half_before;
+
+    pack_beats_seen = 0;
+    pack_half = 0;
+    pack_on = 1'b1;
+    for (int phase = 0; phase < PackPhases; phase++) begin
+      // mem_clk moves by a third of a core cycle against core_clk each phase
+      if (phase > 0) begin
+        @(posedge mem_clk);
+        mem_shift_ns = period_ns / 3.0;
+      end
+      half_before = pack_half;
+      for (int round = 0; round < PackRounds; round++) begin
+        rpbase = allocate(18, 0);
+        total = 0;
+        for (int v = 0; v <= 17; v++) begin
+          write_word(rpbase + 37'(v), 64'(total));
+          total += v % 9;
+        end
+        cbase = allocate(total + 8, round % 8);
+
+        pack_case = $sformatf("phase %0d, round %0d, command A", phase, round);
+        ids = '{64'd8};
+        word = frontier_command(ids, round % 8, rpbase, cbase, fbase);
+        cmd_queue.push_back(word);
+        wait_commands("pack_beats", 3000);
+
+        pack_case = $sformatf("phase %0d, round %0d, command B", phase, round);
+        ids = '{64'd9, 64'd10, 64'd11, 64'd12, 64'd13, 64'd14, 64'd15, 64'd16};
+        word = frontier_command(ids, (round + 3) % 8, rpbase, cbase, fbase);
+        cmd_queue.push_back(word);
+        wait_commands("pack_beats", 3000);
+        wait_idle("pack_beats");
+      end
+      $display("pack_beats: phase %0d, %0d commands, %0d beats with an empty slot before the command's end", phase,
+               2 * PackRounds, pack_half - half_before);
+    end
+    pack_on = 1'b0;
+
+    $display("pack_beats: %0d beats checked, %0d carry one slot without ending their command", pack_beats_seen,
+             pack_half);
+    foreach (pack_first[i])
+      $display("pack_beats: half-empty beat in %s", pack_first[i]);
+    if (pack_beats_seen == 0)
+      fail("pack_beats: no beat was taken");
+    if (pack_half > 0)
+      fail($sformatf("pack_beats: %0d of %0d beats carry one slot without ending their command, first in %s",
+                     pack_half, pack_beats_seen, pack_first[0]));
+  endtask
+
+  // WITHDRAWN REGISTER ACCESS
+  // Transfers are judged as a Wishbone master takes them, so cfg_ack counts at a rising edge where cfg_cyc and
+  // cfg_stb are high. Inputs change at falling edges, where cfg_ack is the value that the next rising edge takes.
+  localparam int AckEdges = 30;
+  localparam int WithdrawPhases = 4;
+
+  int    port_faults;
+
+  function automatic void port_fault(string message);
+    port_faults++;
+    if (port_faults <= 10)
+      fail($sformatf("withdrawn_access: %s", message));
+  endfunction
+
+  // Offers one access for hold edges, or until its acknowledge when hold is 0. It leaves the port at the fall after
+  // its last edge, and stale tells whether cfg_ack is high at the next edge, which the port has then left.
+  task automatic port_access(input bit write, input bit [5:0] address, input bit [31:0] data, input int hold,
+                             output bit acked, output bit [31:0] value, output bit stale);
+    @(negedge cfg_clk);
+    cfg_cyc = 1'b1;
+    cfg_stb = 1'b1;
+    cfg_we = write;
+    cfg_adr = address;
+    cfg_sel = 4'hF;
+    cfg_wdat = write ? data : 32'h0;
+    acked = 1'b0;
+    value = '0;
+    for (int edges = 1; ; edges++) begin
+      if (cfg_ack === 1'b1) begin
+        acked = 1'b1;
+        value = cfg_rdat;
+        break;
+      end
+      if (edges == ((hold > 0) ? hold : AckEdges))
+        break;
+      @(negedge cfg_clk);
+    end
+
+    @(negedge cfg_clk);
+    cfg_cyc = 1'b0;
+    cfg_stb = 1'b0;
+    cfg_we = 1'b0;
+    stale = cfg_ack === 1'b1;
+  endtask
+
+  task automatic port_idle(input int edges, input string label);
+    repeat (edges) begin
+      @(negedge cfg_clk);
+      if (cfg_ack === 1'b1)
+        port_fault($sformatf("%s: cfg_ack with no access on offer", label));
+    end
+  endtask
+
+  // A read must be acknowledged, with its data, and the port must not acknowledge past the transfer.
+  task automatic port_expect(input bit write, input bit [5:0] address, input bit [31:0] data,
+                             input bit [31:0] expected, input string label);
+    bit        acked;
+    bit        stale;
+    bit [31:0] value;
+    port_access(write, address, data, 0, acked, value, stale);
+    if (!acked)
+      port_fault($sformatf("%s: no cfg_ack for the %s of register %h within %0d edges", label,
+                           write ? "write" : "read", address, AckEdges));
+    else if (!write && value !== expected)
+      port_fault($sformatf("%s: the read of register %h was acknowledged with %h, expected %h", label, address,
+                           value, expected));
+    if (acked && stale)
+      port_fault($sformatf("%s: cfg_ack high again at the edge after the transfer", label));
+  endtask
+
+  task automatic test_withdrawn_access();
+    bit        acked;
+    bit        stale;
+    bit [31:0] value;
+    bit [31:0] held;
+    bit [31:0] offered;
+    bit [31:0] allowed [$];
+    int        cases;
+    int        withdrawn;
+    int        completed;
+    int        late;
+    string     label;
+
+    port_faults = 0;
+    cases = 0;
+    withdrawn = 0;
+    completed = 0;
+    late = 0;
+    for (int phase = 0; phase < WithdrawPhases; phase++) begin
+      // cfg_clk moves by a quarter of a core cycle against core_clk each phase
+      if (phase > 0) begin
+        @(posedge cfg_clk);
+        cfg_shift_ns = period_ns / 4.0;
+      end
+      for (int write = 0; write < 2; write++)
+        for (int hold = 1; hold <= 6; hold++)
+          for (int next = 0; next < 2; next++) begin
+            label = $sformatf("phase %0d, %0s of SCRATCH withdrawn after %0d edges, then %0s", phase,
+                              write ? "write" : "read", hold, next ? "a write of SCRATCH" : "a read of ID");
+
+            // known SCRATCH
+            held = 32'h5a5a_0000 | 32'(cases);
+            port_expect(1'b1, RegScratch, held, '0, label);
+            allowed = '{held};
+            port_idle(4, label);
+
+            // access offered for hold edges
+            offered = 32'h0bad_0000 | 32'(cases);
+            port_access(write[0], RegScratch, offered, hold, acked, value, stale);
+            if (acked) begin
+              completed++;
+              if (write)
+                allowed = '{offered};
+              else if (!(value inside {allowed}))
+                port_fault($sformatf("%s: the read of SCRATCH was acknowledged with %h, expected %h", label,
+                                     value, held));
+              if (stale)
+                port_fault($sformatf("%s: cfg_ack high again at the edge after the transfer", label));
+            end else begin
+              // it may have been performed, and its acknowledge may show at the edge it left
+              withdrawn++;
+              late += stale;
+              if (write)
+                allowed.push_back(offered);
+            end
+
+            // one edge low, then the next access
+            if (next) begin
+              held = 32'hc0de_0000 | 32'(cases);
+              port_expect(1'b1, RegScratch, held, '0, label);
+              port_expect(1'b0, RegScratch, '0, held, label);
+            end else begin
+              port_expect(1'b0, RegId, '0, IdValue, label);
+            end
+            port_idle(20, label);
+            cases++;
+          end
+    end
+
+    // SCRATCH last written by an acknowledged write
+    reg_read(RegScratch, value);
+    if (value !== held)
+      port_fault($sformatf("SCRATCH reads %h at the end, expected %h", value, held));
+    $display("withdrawn_access: %0d cases, %0d accesses withdrawn (%0d with cfg_ack at the edge after), %0d acknowledged before the master left, %0d faults",
+             cases, withdrawn, late, completed, port_faults);
+    if (withdrawn == 0)
+      fail("withdrawn_access: no access was withdrawn before its acknowledge");
+    if (port_faults > 10)
+      fail($sformatf("withdrawn_access: %0d faults in %0d cases, the first ten shown", port_faults, cases));
+  endtask
+
+  // ROW HITS
+  // BANK_MAP 0x3A2F puts the bank and row fields above address bit 39, which read as 0, so every line lies in bank
+  // 0, row 0. Each command is one vertex whose pair lies in one row-pointer line, sent once the engine is idle, so
+  // every window request is fetched. Each finds row 0 open when chosen, opened by its own command's frontier line
+  // at the latest.
+  localparam int HitCommands = 60;
+  localparam int HitSpanCommands = 10;
+
+  task automatic clear_counters();
+    reg_write(RegControl, 32'h1);
+    sb.clear_counts();
+    lines_base = mem_accepted;
+  endtask
+
+  task automatic row_hit_round(input int spans, input int commands);
+    bit [36:0] rpbase;
+    bit [36:0] cbase;
+    bit [36:0] fbase;
+    bit [63:0] ids[$];
+    bit [31:0] lines_row;
+    bit [31:0] lines_column;
+    bit [31:0] merges;
+    bit [31:0] hits;
+    int        span;
+    int        start;
+    int        stop;
+    int        vertex;
+    int        rows;
+    int        columns;
+
+    wait_idle("row_hits");
+    clear_counters();
+    rows = 0;
+    columns = 0;
+    for (int i = 0; i < commands; i++) begin
+      // words start to stop - 1 of the list touch span column lines
+      span = 1 + (i * spans) / commands;
+      stop = 8 * (span - 1) + 1 + (i * 5) % 8;
+      start = (i * 3) % 8;
+      if (start >= stop)
+        start = stop - 1;
+      vertex = i % 7;
+      rpbase = allocate(8, 0);
+      write_word(rpbase + 37'(vertex), 64'(start));
+      write_word(rpbase + 37'(vertex + 1), 64'(stop));
+      cbase = allocate(stop + 8, 0);
+      ids = '{64'(vertex)};
+      cmd_queue.push_back(frontier_command(ids, i % 8, rpbase, cbase, fbase));
+      rows++;
+      columns += span;
+      wait_commands("row_hits", 3000);
+      wait_idle("row_hits");
+    end
+
+    reg_read(RegLinesRow, lines_row);
+    reg_read(RegLinesColumn, lines_column);
+    reg_read(RegMerges, merges);
+    reg_read(RegRowHits, hits);
+    $display("row_hits: %0d commands with lists over 1 to %0d column lines: lines %0d/%0d, merges %0d, row hits %0d of %0d window requests",
+             commands, spans, lines_row, lines_column, merges, hits, rows + columns);
+    if (lines_row != rows || lines_column != columns || merges != 0)
+      fail($sformatf("row_hits: lines %0d/%0d and merges %0d, expected %0d/%0d and 0", lines_row, lines_column,
+                     merges, rows, columns));
+    if (hits != rows + columns)
+      fail($sformatf("row_hits: reads %0d after %0d window requests fetched with row 0 open, over lists of 1 to %0d column lines",
+                     hits, rows + columns, spans));
+  endtask
+
+  task automatic test_row_hits();
+    bit [31:0] value;
+    reg_write(RegBankMap, 32'h0000_3A2F);
+    reg_read(RegBankMap, value);
+    if (value !== 32'h0000_3A2F)
+      fail($sformatf("row_hits: BANK_MAP reads %h after a write of 00003a2f", value));
+    row_hit_round(1, HitCommands);
+    row_hit_round(4, 4 * HitSpanCommands);
+  endtask
+
+  // STATUS AROUND A COMMAND'S ACCEPTANCE
+  // A read of STATUS is offered, and one or five commands follow a number of core cycles later, so that the core
+  // performs the read in every cycle around the first command's acceptance. The sweep is repeated at three phases
+  // of cfg_clk against core_clk.
+  localparam int StatusOffsets = 48;
+  localparam int StatusPhases = 3;
+
+  task automatic test_status_queued();
+    bit [127:0] word;
+    bit [36:0]  rpbase;
+    bit [31:0]  value;
+    int         commands [2] = '{1, 5};
+    int         reads;
+    int         in_flight;
+    int         bad;
+    bit         seen [5];
+    string      label;
+
+    build_command(3, 1, 2, word, rpbase);
+    reads = 0;
+    in_flight = 0;
+    bad = 0;
+    for (int phase = 0; phase < StatusPhases; phase++) begin
+      if (phase > 0) begin
+        @(posedge cfg_clk);
+        cfg_shift_ns = period_ns / 3.0;
+      end
+      foreach (commands[c])
+        for (int offset = 0; offset < StatusOffsets; offset++) begin
+          wait_idle("status_queued");
+          @(negedge cfg_clk);
+          fork
+            reg_read(RegStatus, value);
+            begin
+              repeat (offset)
+                @(negedge core_clk);
+              repeat (commands[c])
+                cmd_queue.push_back(word);
+            end
+          join
+          reads++;
+          label = $sformatf("phase %0d, %0d commands offered %0d core cycles into the read", phase, commands[c],
+                            offset);
+          if (value[0])
+            in_flight++;
+          if (value[5:3] <= 3'd4)
+            seen[value[5:3]] = 1'b1;
+          if (value[31:6] != 0 || value[1] || value[5:3] > 3'd4 || value[0] != (value[5:3] != 3'd0) ||
+              value[2] != (value[5:3] == 3'd4)) begin
+            bad++;
+            if (bad <= 10)
+              fail($sformatf("status_queued: %s: STATUS %h (busy %b, queue full %b, queued %0d)", label, value,
+                             value[0], value[2], value[5:3]));
+          end
+          wait_commands("status_queued", 5000);
+        end
+    end
+
+    wait_idle("status_queued");
+    reg_read(RegStatus, value);
+    if (value != 0)
+      fail($sformatf("status_queued: STATUS %h on the idle engine", value));
+    $display("status_queued: %0d reads, %0d while busy, queued values seen %b (4 to 0), %0d inconsistent", reads,
+             in_flight, {seen[4], seen[3], seen[2], seen[1], seen[0]}, bad);
+    if (in_flight == 0)
+      fail("status_queued: no read fell while a command was accepted");
+    if (bad > 10)
+      fail($sformatf("status_queued: %0d of %0d STATUS reads inconsistent, the first ten shown", bad, reads));
   endtask
 
   // MAIN
@@ -1458,6 +1866,10 @@ module gather_engine_extra_tb;
     mem_low = real'(mem_ps - mem_ps / 2) / 1000.0;
     cfg_period_ns = 10.0 * period_ns;
     cfg_half = cfg_period_ns / 2.0;
+    case (test_name)
+      "pack_beats", "withdrawn_access", "row_hits", "status_queued": watchdog_ns = 200000.0 * period_ns;
+      default: watchdog_ns = 40000.0 * period_ns;
+    endcase
     $display("test %s, core clock %0.3f ns, memory clock %0.3f ns, register clock %0.3f ns", test_name,
              core_high + core_low, mem_high + mem_low, cfg_period_ns);
 
@@ -1477,7 +1889,8 @@ module gather_engine_extra_tb;
           mem_clk = 1'b1;
           #(mem_high);
           mem_clk = 1'b0;
-          #(mem_low);
+          #(mem_low + mem_shift_ns);
+          mem_shift_ns = 0.0;
         end
       end
       begin
@@ -1486,7 +1899,8 @@ module gather_engine_extra_tb;
           cfg_clk = 1'b1;
           #(cfg_half);
           cfg_clk = 1'b0;
-          #(cfg_half);
+          #(cfg_half + cfg_shift_ns);
+          cfg_shift_ns = 0.0;
         end
       end
       begin
@@ -1499,8 +1913,8 @@ module gather_engine_extra_tb;
         end
       end
       begin
-        #(40000.0 * period_ns);
-        $display("watchdog: test %s still running after %0.0f ns", test_name, 40000.0 * period_ns);
+        #(watchdog_ns);
+        $display("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns);
         $display("BENCH FAIL");
         $finish;
       end
@@ -1532,6 +1946,10 @@ module gather_engine_extra_tb;
       "queued_waiter":     test_queued_waiter();
       "formed_pause":      test_formed_pause();
       "formed_table":      test_formed_table();
+      "pack_beats":        test_pack_beats();
+      "withdrawn_access":  test_withdrawn_access();
+      "row_hits":          test_row_hits();
+      "status_queued":     test_status_queued();
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle(test_name);
