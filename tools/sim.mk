@@ -99,7 +99,8 @@ EXTRA_TOP   := gather_engine_extra_tb
 EXTRA_FILES := $(BENCH_RTL) $(BENCH_MACROS) tb/ref_model.sv tb/mem_model.sv tb/gather_engine_extra_tb.sv
 EXTRA_DIR   := $(BENCH_DIR)/extra
 EXTRA_RUNS  := +test=late_line;+test=late_line_degree2;+test=held_four;+test=table_burst;+test=read_ahead;\
-+test=stale_waiter;+test=straddle;+test=window_merge;+test=queued_waiter;+test=formed_pause;+test=formed_table
++test=stale_waiter;+test=straddle;+test=window_merge;+test=queued_waiter;+test=formed_pause;+test=formed_table;\
++test=pack_beats;+test=withdrawn_access;+test=row_hits;+test=status_queued
 
 $(EXTRA_DIR)/verilator/sim: $(EXTRA_FILES) tools/sim.mk
 	@mkdir -p $(EXTRA_DIR)/verilator
