@@ -58,7 +58,7 @@ files = ["tb/macros/fakeram_256x64.v", "tb/macros/fakeram7_128x64.v", "tb/macros
 timescale = "1ns/1ps"
 plusargs = ["+test=late_line", "+test=late_line_degree2", "+test=held_four", "+test=table_burst", "+test=read_ahead",
             "+test=stale_waiter", "+test=straddle", "+test=window_merge", "+test=queued_waiter", "+test=formed_pause",
-            "+test=formed_table"]
+            "+test=formed_table", "+test=pack_beats", "+test=withdrawn_access", "+test=row_hits", "+test=status_queued"]
 
 [[macro]]
 name = "fakeram_256x64"
