@@ -163,7 +163,10 @@ Organization".
 * A block cycle is taken as a series of single transfers. The port has no
   stall signal and no pipelined mode.
 * An access withdrawn before its acknowledge may still be performed, and it is
-  not acknowledged.
+  not acknowledged. One cfg_clk edge with ``cfg_stb`` low is enough between a
+  withdrawn access and the next one. When the master withdraws at the edge
+  where ``cfg_ack`` is raised, ``cfg_ack`` may be seen once at the next edge
+  with ``cfg_stb`` low, and no transfer takes place.
 
 Each transfer crosses to core_clk and back through a four-phase handshake and
 takes several cfg_clk cycles.
@@ -178,7 +181,8 @@ Adr    Name            Access  Reset        Content
 0x01   CONTROL         WO      0            [0] write 1 to clear all counters,
                                             reads 0
 0x02   STATUS          RO      0x0000_0002  [0] busy, [1] await_marker, [2]
-                                            queue full, [5:3] queued commands
+                                            queue full (queued = 4), [5:3]
+                                            queued commands
 0x03   ERROR           RW1C    0            [0] PAIR_ORDER, [1] ADDR_WRAP, [2]
                                             VERTEX_RANGE, [3] UNKNOWN_TAG, [4]
                                             FRAMING, [5] MEM_RESET
@@ -255,7 +259,8 @@ with no reset in between:
   more elements touches.
 
 In STATUS, busy is high while an accepted command has not had its eoc beat
-taken, and queued counts those commands (0 to 4). await_marker reads 1 from a
+taken, and queued counts those commands (0 to 4), each from the cycle after it
+is taken at ``cmd_*``. await_marker reads 1 from a
 core or memory reset until the marker line has been read, which is why STATUS
 resets to 0x0000_0002. The causes and effects of the ERROR bits are given in
 the specification under Errors.
@@ -436,38 +441,53 @@ outcome is free, because the lookup is not seen at the ports.
 Resets at the ports
 ===================
 
-No port accepts a transfer while the logic behind it is in reset. Each reset
-must be held low for at least 60 ns.
+The reset pins are asynchronous, and every port flop has a synchronous reset.
+Each reset must be held low for at least 60 ns. Below, edge 1 is the first
+rising edge of a port's clock after its pin falls. A transfer can still take
+place at edge 1, because the port flops still hold their values there. When
+the pin falls within a setup time of edge 1, every edge named below comes one
+edge later.
 
 Core reset (``core_rst_n`` low):
 
-* ``cmd_ready`` is low during the reset, and stays low after it until the
-  marker line has been read.
-* ``nbr_valid`` is low, and the beat that was on offer is lost.
-* The request on offer at ``mem_req_*`` stays on offer until taken. No new
-  request is loaded until the marker has been read.
-* ``mem_rsp_ready`` stays high while the mem side drains. Responses to every
-  outstanding line, the one on offer included, are taken and dropped.
-* ``cfg_ack`` is not given during the reset. An access pending at the port is
-  performed once more after the reset and acknowledged only then. It may
-  also have been performed before the reset.
-  The registers read their reset values.
+* ``cmd_ready`` is low from edge 2 for the rest of the reset, and stays low
+  after it until the marker line has been read. A command taken at edge 1 is
+  lost.
+* ``nbr_valid`` is low from edge 2, and a beat still on offer is lost. A beat
+  taken at edge 1 is an ordinary beat.
+* The request on offer at ``mem_req_*`` stays on offer until taken. A request
+  can still be loaded at edge 1 of mem_clk, and it is waited for like any
+  other. From edge 2 no new request is loaded until the marker has been read.
+* ``mem_rsp_ready`` is high from edge 3 of mem_clk while the mem side drains.
+  Responses to every outstanding line, the one on offer included, are taken
+  and dropped.
+* An acknowledge seen at edge 1 or 2 of cfg_clk belongs to an access performed
+  before the reset, whose write the reset then clears, and that access is not
+  performed again. From edge 3 ``cfg_ack`` is not given during the reset. An
+  access still pending is performed once more after the reset and
+  acknowledged only then. It may also have been performed before the reset.
+* The registers read their reset values.
 
 Memory reset (``mem_rst_n`` low):
 
-* ``cmd_ready`` is low during the reset and until the marker has been read.
+* ``cmd_ready`` is low from edge 3 for the rest of the reset and until the
+  marker has been read. A command taken at edge 1 or 2 is closed by the reset.
   Queued commands are kept.
-* The beat on offer at ``nbr_*`` stays until taken. One closing beat then
+* The beat on offer at ``nbr_*`` stays until taken. A beat can still enter the
+  output register at edge 1, and it is an ordinary beat. One closing beat then
   follows for each open command, in order.
-* ``mem_req_valid`` and ``mem_rsp_ready`` are low during the reset, and the
-  request on offer is withdrawn. Once the reset ends the marker is written
-  at once, since nothing is outstanding.
+* ``mem_req_valid`` and ``mem_rsp_ready`` are low from edge 2 of mem_clk for
+  the rest of the reset, and the request on offer is withdrawn. A request or
+  beat taken at edge 1 is lost with the other outstanding lines. Once the
+  reset ends the marker is written at once, since nothing is outstanding.
 * The register port works as usual, and MEM_RESET is set.
 
 Cfg reset (``cfg_rst_n`` low):
 
-* ``cfg_ack`` is low and no access is taken. An access in progress is
-  abandoned, and it may already have been performed.
+* An acknowledge seen at edge 1 belongs to an access performed before the
+  reset. From edge 2 ``cfg_ack`` is low and no access is taken. An access in
+  progress is abandoned, and it may still be performed, with the address,
+  selects and data it was offered with.
 * An access offered in the first cycle after the reset is taken as usual.
 * The other ports are not affected, and the registers keep their values.
 

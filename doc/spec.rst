@@ -78,9 +78,10 @@ Ports
 =====
 
 Each port is registered at the block edge, with at most a mux between the pin
-and its flop. The budget is the external input and output delay. The signals,
-the command and beat formats, the memory protocol and the register map are
-given in the Gather engine interface.
+and its flop. cfg_cyc and cfg_stb also reach the register port's acknowledge
+and withdrawal flops through two gates (Registers). The budget is the external
+input and output delay. The signals, the command and beat formats, the memory
+protocol and the register map are given in the Gather engine interface.
 
 ================  =====  ========  =====================  =================
 Interface         Side   Clock     Signals                Budget
@@ -134,8 +135,8 @@ buffer pops.
 Vertex path
 -----------
 
-Short lists load the vertex path most. Two elements per cycle at degree 3
-need 0.67 vertices per cycle, and the floor of 1.78 at degree 2 needs 0.89.
+Short lists load the vertex path most. Two elements per cycle need 0.67
+vertices per cycle at degree 3 and one vertex per cycle at degree 2.
 The eight pairs of one row-pointer line arrive together, so pair forming and
 level-2 generation take two per cycle, and the queues in front of them drain
 between lines.
@@ -217,10 +218,10 @@ Adjacent lists of degree 2 use both beats of every line they fetch and give
 exactly four useful indices per line. Two elements per cycle there would need
 one beat per cycle, the whole capacity of the read side, and at the same time
 every tag (0.5 lines per cycle over the 128-cycle round trip) and every slot
-(one vertex per cycle over 256 cycles). The floor of 1.78 elements per cycle,
-89% of the read side, is therefore the design point for these lists. The
-throughput condition of 2.0 is held by the workload, by sparse lists and by
-short lists of degree 3.
+(one vertex per cycle over 256 cycles). These lists meet the throughput
+condition exactly, so their floor is 2.0. The read side then has no cycle to
+spare, and the rate over a window falls short of 2.0 by the beats read in it
+for elements outside it.
 
 The widening leaves the ordering rules as they are: the merge rule and the
 waiter pool (Issue and tracker), the tag rule, the ROB order, every sort
@@ -230,9 +231,8 @@ pair without contention (Dependent loop).
 Level-1 slots
 -------------
 
-Level 1 holds 256 slots. At 0.89 vertices per cycle they allow a mean
-lifetime of 256 / 0.89 = 288 cycles, and we budget the whole path of a vertex
-within it, from its entry at level 1 to the read-out of its last element. A
+Level 1 holds 256 slots. At one vertex per cycle they allow a mean lifetime
+of 256 cycles, and we budget the whole path of a vertex within it, from its entry at level 1 to the read-out of its last element. A
 slot itself is given back once its last column request is allocated (Address
 generation), before the column round trip, which is therefore margin in the
 budget.
@@ -250,7 +250,7 @@ rest. The rate account measured 80.3 and 80.1 core cycles from issue to the
 line in the response FIFO on the short-list and degree-2 runs of release 1.0
 (run record short-list rate), and we take 80.
 
-Two round trips take about 160 cycles, which leaves about 128 for every
+Two round trips take about 160 cycles, which leaves about 96 for every
 pipeline stage and queue on the path: level 1 and its window, issue, the
 response FIFO waits, the pair stage, the pair buffer, the generator, the
 level-2 window and the ROB. At the 128-cycle round trip that the tags cover
@@ -304,8 +304,11 @@ the first element would otherwise pull a long command below 2.0. The other
 rate runs report the same two figures under their own names over the same
 window, and each fails below its floor.
 
-All rate runs use a memory latency of 60 ns. Run 1 of ``+test=sparse`` takes
-every third vertex with aligned lists of eight. Its run 2 (short lists) and
+All rate runs use a memory latency of 60 ns. ``+test=workload`` takes 1,536
+frontier vertices drawn at random from 4M IDs, no two adjacent, each of a
+degree drawn from 12 to 20 and its list starting at a random word of a column
+array of 2^28 words. Run 1 of ``+test=sparse`` takes every third vertex with
+aligned lists of eight. Its run 2 (short lists) and
 ``+test=degree2`` take 4,096 consecutive vertices of degree 3 and 2 with
 adjacent lists. The floors are these, and the measured values stand in the
 README and the run records:
@@ -317,10 +320,19 @@ Run                      Figure                             Floor
 ``+test=workload``       ``useful_indices_per_line``        at most 4.0
 ``+test=sparse``, run 1  ``sparse_elements_per_cycle``      2.0
 ``+test=sparse``, run 2  ``short_elements_per_cycle``       2.0
-``+test=degree2``        ``degree2_elements_per_cycle``     1.78
+``+test=degree2``        ``degree2_elements_per_cycle``     2.0
 ``+test=loop``           ``loop_cycles_aligned``            at most 5
 ``+test=loop``           ``loop_cycles_straddled``          at most 5
 =======================  =================================  ===========
+
+The late-line runs of the project's own bench (``late_line`` and
+``late_line_degree2``) take the same 4,096 consecutive vertices of degree 3
+and 2, and the memory returns the row-pointer line that holds rp[2048] 40 core
+cycles later than the run's latency. Their rate is taken over 1,024 cycles
+that open 256 cycles after the elements of the last vertex whose pair lies in
+that line have been taken, not over the 20% to 80% window of the other runs.
+Their floors are the specification's own, 2.0 at degree 3 and 1.78 at
+degree 2.
 
 The rate account (``make bench-account``, the short-list and degree-2 runs
 with a probe) measures the level-1 and level-2 table accesses per vertex,
@@ -532,7 +544,8 @@ Sort windows
 
 Each ``sort_window`` holds its entries in flops: valid, line, record, stamp
 (allocation time), age (8 bits, saturating, one step per cycle) and a
-registered row-hit flag. An age matrix gives exact oldest selection.
+registered row-hit flag, formed from the open-row table when the entry is
+written and in every cycle after. An age matrix gives exact oldest selection.
 
 A request merges into an entry for the same line when it continues that
 entry:
@@ -869,8 +882,10 @@ a position's written flag is set when its write reaches the macro.
 ``rw_ready`` is registered and high while each bank queue has room for one
 more write.
 
-The reader takes up to two consecutive written positions per cycle from the
-head. It stops at a command's last position, which ends the beat. Read data is
+The reader takes two consecutive written positions per cycle from the head.
+It takes the head alone only when the head is a command's last position,
+which ends the beat, so every beat of a command but its last carries two
+slots. Otherwise a written head waits for the position after it. Read data is
 registered, then passes a two-entry skid buffer and the ``nbr`` output
 register. The output register is reset by the core reset alone, and the rest
 of the ROB by either reset.
@@ -912,18 +927,27 @@ Registers
 on cfg_clk. The two meet through a four-phase handshake:
 
 * The cfg side, in IDLE, latches adr, we, sel and wdat on cfg_cyc and cfg_stb,
-  raises req and waits in WAIT_ACK.
+  raises req and waits in WAIT_ACK. These held fields have no reset, so that a
+  cfg reset leaves them as they are while the core may still use them.
 * The core side sees req through a synchroniser. When req is high, ack is low
   and the core is out of reset, it performs the access in one cycle, holds the
   read data and sets ack.
-* When the cfg side sees ack it gives ``cfg_ack`` for one cycle (while cfg_cyc
-  and cfg_stb are still high) with the held read data, drops req and waits in
-  WAIT_LOW until ack falls.
+* When the cfg side sees ack it gives ``cfg_ack`` for one cycle with the held
+  read data, unless the access was withdrawn, drops req and waits in WAIT_LOW
+  until ack falls.
 * The core clears ack once req is low.
 
+The cfg side reads cfg_cyc and cfg_stb at the pins, besides their input
+register, at every edge from the latch to the acknowledge. If either is low at
+one of these edges the access is marked withdrawn, and the acknowledge is
+given only while both are high. One edge of cfg_stb low therefore ends an
+access, and the next access never takes its acknowledge. The core may still
+perform a withdrawn access.
+
 The core's ack flop is reset by the core reset and by the cfg reset, and its
-read-data hold register by neither. If the cfg side sees the core in reset
-while in WAIT_ACK, it drops req, goes to RETRY_LOW and waits for ack to fall.
+read-data hold register by neither. The cfg side sees the core reset as
+core_busy_rst registered once on cfg_clk. If it sees the core in reset while
+in WAIT_ACK, it drops req, goes to RETRY_LOW and waits for ack to fall.
 It then goes to RETRY_REL and waits for the core reset to end, and raises req
 again as it returns to WAIT_ACK. An access that was pending at the core reset
 is therefore performed once more after it and acknowledged only then. The
@@ -1069,6 +1093,25 @@ resets from them in a ``reset_sync`` (asynchronous assertion, two-flop
 release, active-high output). All other flops have a synchronous reset,
 because no ASAP7 scan flop has an asynchronous one.
 
+An asserting reset reaches the flops of one register at different times, so
+a register that it clears may take part of an update at the first edge, and
+is cleared at the next. A register that it steers without clearing could keep
+such a mix. That logic therefore reads the reset registered once in its own
+domain (``rst_copy`` of the ``reset_sync``), which changes only at a clock
+edge, and acts one edge later:
+
+* pipe_rst: the ``nbr`` output register and its valid, the command queue's
+  abort flags, ``cmd_ready`` and the MEM_RESET flag,
+* memfifo_rst: the request output register, the outstanding count and
+  ``mem_rsp_ready``,
+* core_rst: the read-data hold register of the handshake,
+* core_busy_rst: the cfg side's state, req, ``cfg_ack`` and ``cfg_rdat``.
+
+The held adr, we, sel and wdat of the handshake and the read-data hold
+register have no reset, so that no reset changes them while the other side
+may still read them. The edge at which each port stops is given in the Gather
+engine interface, section Resets at the ports.
+
 =============  ======  =======================  ==============================
 Reset          Domain  Asserted by              Clears
 =============  ======  =======================  ==============================
@@ -1089,8 +1132,9 @@ memfifo_rst    mem     core_rst_n or mem_rst_n  mem halves of both FIFOs, and
                                                 it starts DRAIN
 cfg_rst        cfg     cfg_rst_n                Wishbone side and cfg half of
                                                 the handshake
-core_busy_rst  cfg     core_rst_n               nothing, it tells the cfg side
-                                                that the core is in reset
+core_busy_rst  cfg     core_rst_n               nothing, its registered copy
+                                                tells the cfg side that the
+                                                core is in reset
 =============  ======  =======================  ==============================
 
 Each reset alone
@@ -1153,7 +1197,8 @@ cfg resets take the same minimum.
 
 The longest chain that a reset starts is the retry of a register access under
 a core reset. The cfg side sees the core in reset through its own
-``reset_sync``, which releases two cfg_clk cycles after the pin, so near the
+``reset_sync`` and the registered copy, which release three cfg_clk cycles
+after the pin, so near the
 end of a reset the core may already have performed the access and raised ack.
 Because the cfg side drops req on entering RETRY_LOW, the core lowers ack, and
 the retry completes for a core reset of any length. With req held high it
@@ -1192,9 +1237,14 @@ Bit  Name          Effect                  Cause
 ===  ============  ======================  ===================================
 0    PAIR_ORDER    empty list              a pair with end below start
                                            (unsigned)
-1    ADDR_WRAP     fetch goes on at the    a word-address sum that wraps
-                   wrapped address         modulo 2^37, including an rp[v]
-                                           with any of bits [63:37] set
+1    ADDR_WRAP     fetch goes on at the    a word-address sum that a fetch
+                   wrapped address         uses and that wraps modulo 2^37,
+                                           including an rp[v] with any of
+                                           bits [63:37] set. An empty list or
+                                           a pair out of order sets none,
+                                           also when its rp[v] has bits
+                                           [63:37] set or cbase + rp[v]
+                                           wraps
 2    VERTEX_RANGE  empty list, no fetch    a vertex ID with any of bits
                                            [63:37] set
 3    UNKNOWN_TAG   line dropped            a response line whose tag is not
