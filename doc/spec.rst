@@ -1101,10 +1101,12 @@ domain (``rst_copy`` of the ``reset_sync``), which changes only at a clock
 edge, and acts one edge later:
 
 * pipe_rst: the ``nbr`` output register and its valid, the command queue's
-  abort flags, ``cmd_ready`` and the MEM_RESET flag,
+  abort flags, ``cmd_ready``, the MEM_RESET flag and the merges counter's
+  joins,
 * memfifo_rst: the request output register, the outstanding count and
   ``mem_rsp_ready``,
 * core_rst: the read-data hold register of the handshake,
+* cfg_rst: the latch of the handshake's held fields,
 * core_busy_rst: the cfg side's state, req, ``cfg_ack`` and ``cfg_rdat``.
 
 The held adr, we, sel and wdat of the handshake and the read-data hold

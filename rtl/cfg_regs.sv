@@ -3,6 +3,7 @@ module cfg_regs (
   // REGISTER PORT, CFG CLOCK
   input  logic        cfg_clk,
   input  logic        cfg_rst,
+  input  logic        cfg_rst_copy,
   input  logic        core_busy,         // core reset, registered on cfg_clk
   input  logic        cfg_cyc,
   input  logic        cfg_stb,
@@ -119,9 +120,14 @@ module cfg_regs (
   );
 
   // The held fields have no reset, so that a cfg reset cannot change them while the core still performs the
-  // access. They load only in IDLE, when the core has finished with the previous access.
+  // access. They load only in IDLE, when the core has finished with the previous access, and the registered
+  // copy of the reset keeps a state that the reset has only partly cleared from loading them.
+  logic latch;
+
+  assign latch = (state == IDLE) && cyc_q && stb_q && !cfg_rst_copy;
+
   always_ff @(posedge cfg_clk) begin
-    if (!cfg_rst && state == IDLE && cyc_q && stb_q) begin
+    if (latch) begin
       req_we <= we_q;
       req_adr <= adr_q;
       req_sel <= sel_q;
@@ -145,7 +151,7 @@ module cfg_regs (
       case (state)
         IDLE: begin
           withdrawn <= !offered;
-          if (cyc_q && stb_q) begin
+          if (latch) begin
             req <= 1'b1;
             state <= WAIT_ACK;
           end

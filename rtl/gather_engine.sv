@@ -86,6 +86,7 @@ module gather_engine
   logic pipe_rst_copy;
   logic memfifo_rst_copy;
   logic core_busy_copy;
+  logic cfg_rst_copy;
 
   assign either_rst_n = core_rst_n & mem_rst_n;
 
@@ -124,11 +125,11 @@ module gather_engine
     .rst_copy  (memfifo_rst_copy)
   );
 
-  reset_sync u_cfg_rst (
+  reset_sync #(.COPY(1'b1)) u_cfg_rst (
     .clk       (clk_cfg),
     .raw_rst_n (cfg_rst_n),
     .rst       (cfg_rst),
-    .rst_copy  ()
+    .rst_copy  (cfg_rst_copy)
   );
 
   reset_sync #(.COPY(1'b1)) u_core_busy_rst (
@@ -618,7 +619,7 @@ module gather_engine
 
   always_comb begin
     logic [9:0] left;
-    left = joins_waiting;
+    left = pipe_rst_copy ? '0 : joins_waiting;
     merge_pulse = cnt_merge;
     joins_sent = '0;
     for (int i = 0; i < 3; i++) begin
@@ -642,6 +643,7 @@ module gather_engine
   cfg_regs u_cfg_regs (
     .cfg_clk          (clk_cfg),
     .cfg_rst          (cfg_rst),
+    .cfg_rst_copy     (cfg_rst_copy),
     .core_busy        (core_busy_copy),
     .cfg_cyc          (cfg_cyc),
     .cfg_stb          (cfg_stb),
