@@ -7,18 +7,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # SHIFT HOLD AT FF
 # Shift mode clocks the launch and capture flops of a crossing from scan_clk through two different
-# clock muxes. With both corners in one session the ECO read such a path about 15 ps better than
-# sign-off, which times each corner alone and extracts with the technology LEF's resistances. This
-# stage times shift mode at FF alone, extracted as sign-off extracts, and repairs its hold misses
-# against the ECO's margin. Shift setup runs at scan_clk's 10 ns period and cannot bind.
+# clock muxes, and sign-off reads such a path's hold at FF up to 15 ps below the flow. This stage
+# times shift mode at FF alone, extracted as sign-off extracts, and repairs hold to a margin of its
+# own. Shift setup runs at scan_clk's 10 ns period and cannot bind.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -lef_res -for_timing
 proc report_hold {when} {
   set worst [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack]
-  set close [find_timing_paths -path_delay min -slack_max $::eco_hold_margin -group_path_count 100000 \
+  set close [find_timing_paths -path_delay min -slack_max $::shift_hold_margin -group_path_count 100000 \
     -endpoint_path_count 1]
   puts [format "shift FF hold %s: wns %.1f, %d endpoints under %.0f ps" $when \
-    [get_property [lindex $worst 0] slack] [llength $close] $::eco_hold_margin]
+    [get_property [lindex $worst 0] slack] [llength $close] $::shift_hold_margin]
 }
 report_hold before
 
@@ -28,7 +27,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -max_buffer_percent 2
+repair_timing -hold -hold_margin $shift_hold_margin -hold_missed_only -max_buffer_percent 2
 detailed_placement
 global_connect
 
