@@ -9,7 +9,7 @@ CHECK_THREADS ?= 3
 CHECK_DIR := build/checks
 CHECK_CORNERS := SS FF TT
 CHECK_LAYPNR = FLOW_BUILD=$(BUILD) CHECK_THREADS=$(CHECK_THREADS) laypnr -exit -no_splash -threads $(CHECK_THREADS)
-OWN_CHECKS := own-scan own-reset-x own-clock-tree own-offsets own-hold-buffers own-outline
+OWN_CHECKS := own-scan own-reset-x own-reset-steer own-clock-tree own-offsets own-hold-buffers own-outline
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -58,6 +58,13 @@ own-reset-x:
 	poppy sim --timescale 1ns/1ps --threads 1 --top reset_x_tb $(RTL) $(BENCH_MACROS) checks/reset_x_tb.sv \
 	  > $(CHECK_DIR)/reset_x/sim.log 2>&1; status=$$?; tail -n 12 $(CHECK_DIR)/reset_x/sim.log; \
 	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(CHECK_DIR)/reset_x/sim.log)" = "RESET X PASS" ]
+
+# RESET STEERING
+own-reset-steer:
+	@mkdir -p $(CHECK_DIR)/reset_steer
+	python3 checks/reset_steer.py --files $(RTL) --macros $(BENCH_MACROS) --work $(CHECK_DIR)/reset_steer \
+	  > $(CHECK_DIR)/reset_steer/steer.log 2>&1; status=$$?; cat $(CHECK_DIR)/reset_steer/steer.log; \
+	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(CHECK_DIR)/reset_steer/steer.log)" = "RESET STEER PASS" ]
 
 # CLOCK TREE
 # Insertion and skew on the clock-tree database and on the final one, at each corner.
