@@ -98,3 +98,6 @@ the input ports' nets kept from repair (C). Run B was also judged by the sign-of
 groups, which found an unbuffered reset port and a gap of 8.8 ps between the flow's and
 sign-off's shift-mode hold at FF. ``signoff_1_1`` is the whole sign-off run of the closing commit
 from a clean checkout, whose flow is run D.
+
+``reset_steer`` records the structural check of reset assertion on the RTL (``make
+own-reset-steer``): what it lists on the current RTL, and its runs on a good and a bad copy.
