@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import json
 import os
 import subprocess
@@ -14,6 +15,21 @@ HELD_FIELDS = [
     "u_cfg_regs.req_we",
     "u_cfg_regs.req_sel",
     "u_cfg_regs.req_wdat",
+]
+
+# Steered registers and macro pins that a mixed update cannot harm, each with its reason. An entry
+# that matches nothing fails the check, so that none outlives its cause.
+ACCEPTED = [
+    ("u_pipe_rst.rst", "u_cmd_intake.fetch_cmd",
+     "loaded with the next command's queue index in every cycle of the reset and read only after it"),
+    ("u_core_rst.rst", "u_cmd_intake.fetch_cmd",
+     "loaded in every cycle of the reset and read only after it"),
+    ("u_pipe_rst.rst", "u_rob.g_bank[*].u_ram.u_macro",
+     "a ROB row is read only once its written flag, which the same reset clears, is set again"),
+    ("u_memfifo_rst.rst", "u_rsp_fifo.g_ram[*].u_ram.u_macro",
+     "a response FIFO row is read only behind the write pointer, which the same reset clears"),
+    ("u_memfifo_rst.rst", "u_req_fifo.u_ram.u_macro",
+     "the read data is used only behind read_pending, which the same reset clears"),
 ]
 
 ZERO, ONE, UNKNOWN = 0, 1, 2
@@ -400,6 +416,37 @@ def main():
         for macro, pin in sorted(macro_pins):
             macro_rows.append((source["label"], macro, pin))
 
+    # accepted entries; * is the only wildcard
+    def matches(name, pattern):
+        return re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) is not None
+
+    used = set()
+    kept_rows = []
+    kept_macros = []
+    accepted_lines = []
+    for row in rows:
+        match = [k for k, (reset, name, _) in enumerate(ACCEPTED) if reset == row[0] and matches(row[1], name)]
+        if match:
+            used.update(match)
+            accepted_lines.append(f"  {row[0]:<24} {row[1]:<44} {ACCEPTED[match[0]][2]}")
+        else:
+            kept_rows.append(row)
+    for row in macro_rows:
+        match = [k for k, (reset, name, _) in enumerate(ACCEPTED) if reset == row[0] and matches(row[1], name)]
+        if match:
+            used.update(match)
+            accepted_lines.append(f"  {row[0]:<24} {row[1] + ' ' + row[2]:<44} {ACCEPTED[match[0]][2]}")
+        else:
+            kept_macros.append(row)
+    print("\naccepted, with their reasons")
+    for line in accepted_lines:
+        print(line)
+    stale = [entry for k, entry in enumerate(ACCEPTED) if k not in used]
+    for reset, name, _ in stale:
+        print(f"  FAIL: accepted entry {reset} {name} matches nothing")
+    rows = kept_rows
+    macro_rows = kept_macros
+
     print("\nregisters whose next state reads an asynchronously asserted reset that does not clear them")
     print(f"  {'reset':<24} {'register':<44} {'clock':<12} bits")
     for reset, label, clock, count, width in sorted(rows):
@@ -438,7 +485,7 @@ def main():
     print(f"\nsummary: {len(registers)} registers ({register_bits} bits over {len(rows)} reset pairs) and "
           f"{len(macro_rows)} macro pins steered, {held_failures} of {len(HELD_FIELDS)} held fields "
           f"with a reset term, {time.monotonic() - start:.0f} s")
-    if rows or macro_rows or held_failures:
+    if rows or macro_rows or held_failures or stale:
         print("RESET STEER FAIL")
         sys.exit(1)
     print("RESET STEER PASS")

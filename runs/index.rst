@@ -100,4 +100,6 @@ sign-off's shift-mode hold at FF. ``signoff_1_1`` is the whole sign-off run of t
 from a clean checkout, whose flow is run D.
 
 ``reset_steer`` records the structural check of reset assertion on the RTL (``make
-own-reset-steer``): what it lists on the current RTL, and its runs on a good and a bad copy.
+own-reset-steer``): what it lists before and after the revision 1.2 repairs, and its runs on a good
+and a bad copy. ``repairs_1_2`` records the five repairs of revision 1.2, the runs that fail before
+them and pass after, and the degree-2 rate.

@@ -24,14 +24,15 @@ The same run checks the fields that carry a register-port access to the core (``
 term, since the core may still perform the access after a cfg reset. A field has a reset term when
 one input of its next-state logic, held at a constant, makes the next state a constant.
 
-The check passes only when all three lists are empty, and a missing source, a netlist that does not
-elaborate or a cell it cannot evaluate fails it. The whole run takes about 55 s, most of it in
-elaboration.
+A register or macro that a mixed update cannot harm can be accepted in the script, with its reason,
+and an accepted entry that matches nothing fails the check. The check passes only when all three
+lists are empty, and a missing source, a netlist that does not elaborate or a cell it cannot
+evaluate fails it. The whole run takes about 55 s, most of it in elaboration.
 
-Result on the current RTL
--------------------------
+Result before the repair
+------------------------
 
-On the RTL of commit ``0f7d1a8`` the check fails with 18 registers (268 bits) and 29 macro pins
+On the RTL of commit ``0f7d1a8``, before the accepted entries existed, the check fails with 18 registers (268 bits) and 29 macro pins
 steered, and all four held fields cleared by the cfg reset::
 
     summary: 18 registers (268 bits over 19 reset pairs) and 29 macro pins steered, 4 of 4 held
@@ -53,6 +54,29 @@ The macro pins are ``ce_in``, ``we_in`` and ``addr_in`` of all eight ROB banks
 (``u_pipe_rst.rst``), the request FIFO's read enable and the response FIFO's four write enables
 (``u_memfifo_rst.rst``). ``read_hold`` is kept through a core reset on purpose, but its enable drops
 with the core reset's assertion, so it can still capture a mixed word while the cfg side copies it.
+
+Result after the repair
+-----------------------
+
+The repaired RTL (commit ``549d04b``) steers these registers from the registered copy of each
+reset and keeps the held fields without reset (``runs/repairs_1_2.rst``). The check then lists no
+register and no held field, and accepts two cases, each printed with its reason:
+
+- ``u_cmd_intake.fetch_cmd`` under ``u_pipe_rst.rst`` and ``u_core_rst.rst``: it is loaded with the
+  next command's queue index in every cycle of the reset and read only after it, so a mixed value
+  at the first edge is overwritten.
+- The 29 macro pins: a ROB row is read only once its written flag, which the same reset clears, is
+  set again, a response FIFO row only behind the write pointer, and the request FIFO's read data
+  only behind read_pending, both of which the same reset clears.
+
+::
+
+    summary: 0 registers (0 bits over 0 reset pairs) and 0 macro pins steered, 0 of 4 held fields
+    with a reset term, 41 s
+    RESET STEER PASS
+
+The same script on the RTL of ``0f7d1a8`` still fails, with the 17 registers above that are not
+accepted and all four held fields.
 
 Good and bad inputs
 -------------------
