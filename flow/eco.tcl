@@ -118,9 +118,13 @@ macro_clock_offsets 1
 # A round repairs slew, capacitance, setup and hold, legalises the new and changed cells, and routes
 # again only the nets whose pins changed or moved. Those routes can come out longer than the
 # estimate that repair worked from (a wire that must pass a macro's strap stack), so the round
-# repeats, at most eco_rounds times, while the extracted wires still show a slew, capacitance,
-# setup or hold miss, or a macro clock pin off its entry. Each round's figures are in the log.
+# repeats, at most eco_rounds times, while the extracted wires still show a slew or capacitance
+# miss, setup or hold under its margin, or a macro clock pin off its entry. Each round's figures
+# are in the log. Setup keeps a margin of its own here: without one, a round that mended hold
+# left run F's setup at +3.2 ps.
+set eco_setup_margin 10
 proc eco_misses {} {
+  global eco_setup_margin eco_hold_margin
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
   set setup [worst_slack max]
@@ -128,11 +132,11 @@ proc eco_misses {} {
   set offsets [macro_clock_offsets 0]
   puts [format "eco misses: slew %d, capacitance %d, setup wns %.1f, hold wns %.1f, macro clock offsets %d" $slew $cap \
     $setup $hold $offsets]
-  expr {$slew + $cap + ($setup < 0) + ($hold < 0) + $offsets}
+  expr {$slew + $cap + ($setup < $eco_setup_margin) + ($hold < $eco_hold_margin) + $offsets}
 }
 
 proc eco_round {round} {
-  global eco_hold_margin build_dir signal_layers route_time_limit platform before
+  global eco_setup_margin eco_hold_margin build_dir signal_layers route_time_limit platform before
   set block [ord::get_db_block]
   if {$round > 1} {
     set before {}
@@ -143,7 +147,7 @@ proc eco_round {round} {
     macro_clock_offsets 1
   }
   repair_design
-  repair_timing -setup -repair_tns 100 -few_cells
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -few_cells
   repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -max_buffer_percent 8
   detailed_placement
   global_connect

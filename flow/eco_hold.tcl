@@ -1,33 +1,70 @@
 set timing_corners FF
 source flow/setup.tcl
+source flow/clock_taps.tcl
 set ::clock_tree_built 1
 read_sdc constraints/${design}_shift.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # SHIFT HOLD AT FF
-# Shift mode clocks the launch and capture flops of a crossing from scan_clk through two different
-# clock muxes, and sign-off reads such a path's hold at FF up to 15 ps below the flow. This stage
-# times shift mode at FF alone, extracted as sign-off extracts, and repairs hold to a margin of its
-# own. Shift setup runs at scan_clk's 10 ns period and cannot bind.
+# Shift mode clocks the launch and capture flops of a synchroniser from scan_clk through two
+# different clock muxes, and sign-off reads such a path's hold at FF up to 15 ps below the ECO.
+# This stage times shift mode at FF alone, extracted as sign-off extracts, and pads the data pin of
+# every synchroniser first stage whose hold is under shift_hold_margin, one buffer at a time. Shift
+# setup runs at scan_clk's 10 ns period, and these paths are crossings in func mode.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -lef_res -for_timing
+
+proc hold_slack {pin} {
+  set paths [find_timing_paths -path_delay min -to [get_pins $pin] -group_path_count 1]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  get_property [lindex $paths 0] slack
+}
+
+set block [ord::get_db_block]
+set sync_pins {}
+# The database escapes the bracket of a bus bit, so the first stages of the multi-bit
+# synchronisers are matched here by their name with or without it.
+foreach inst [$block getInsts] {
+  if {![regexp {\.meta(\\?\[|\$)} [$inst getName]]} continue
+  set iterm [$inst findITerm D]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    lappend sync_pins $iterm
+  }
+}
+
 proc report_hold {when} {
+  global sync_pins
   set worst [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack]
-  set close [find_timing_paths -path_delay min -slack_max $::shift_hold_margin -group_path_count 100000 \
-    -endpoint_path_count 1]
-  puts [format "shift FF hold %s: wns %.1f, %d endpoints under %.0f ps" $when \
-    [get_property [lindex $worst 0] slack] [llength $close] $::shift_hold_margin]
+  set sync_worst 1e9
+  foreach iterm $sync_pins {
+    set sync_worst [expr {min($sync_worst, [hold_slack [iterm_name $iterm]])}]
+  }
+  puts [format "shift FF hold %s: wns %.1f, synchroniser first stages %.1f over %d pins" $when \
+    [get_property [lindex $worst 0] slack] $sync_worst [llength $sync_pins]]
 }
 report_hold before
 
-set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin $shift_hold_margin -hold_missed_only -max_buffer_percent 2
+set padded 0
+foreach iterm $sync_pins {
+  set pin [iterm_name $iterm]
+  set count 0
+  while {[hold_slack $pin] < $shift_hold_margin && $count < 6} {
+    lassign [location_of $iterm] x y
+    insert_buffer -buffer_cell $scan_delay_buffer -load_pins [get_pins $pin] -buffer_name hold_sync \
+      -net_name hold_sync -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr count
+    incr padded
+  }
+}
+puts "synchroniser first stages padded with $padded buffers"
 detailed_placement
 global_connect
 
@@ -45,7 +82,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "shift hold repair touches [dict size $touched] nets"
+puts "shift hold padding touches [dict size $touched] nets"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
