@@ -146,7 +146,12 @@ proc eco_round {round} {
     global_route -start_incremental
     macro_clock_offsets 1
   }
+  # scan_en is a constant in both modes, so the timer gives its buffer tree no slew, while
+  # sign-off judges that tree's slew all the same (run G: 333 ps against 320). Its slew is
+  # repaired with the port free in func mode.
+  unset_case_analysis [get_ports scan_en]
   repair_design
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -few_cells
   repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -max_buffer_percent 8
   detailed_placement

@@ -83,8 +83,8 @@ set clock_layers M6-M7              ;# trunk nets, which reach no register
 set route_time_limit 5400           ;# s of detailed routing
 set eco_hold_margin 15              ;# ps, on extracted wires
 # Sign-off read shift-mode hold at FF on the FIFO pointer synchronisers 8.8 ps (run B) and 14.8 ps
-# (run D) below the flow, whether timed with both corners or alone, so shift mode keeps twice the
-# ECO's margin.
+# (run D) below the flow, whether timed with both corners or alone, so their first stages keep twice
+# the ECO's margin.
 set shift_hold_margin 30            ;# ps, at FF in shift mode, on extracted wires
 set eco_offset_tolerance 5.0        ;# ps between a macro clock pin and its schedule entry
 
