@@ -39,7 +39,7 @@ listed eight. It adds ROB banks 0, 2 and 4 and the request FIFO's write pin for 
 tracker banks early for setup out of the macro, and drops the level-1 start table, whose inputs
 keep too little setup slack for an offset of 10 ps, and the response FIFO's first read pin, whose
 hold slack at FF on the balanced arrival now exceeds 25 ps. The
-slacks in the table below come from the closing layout (run ``closure_1_1``).
+slacks in the table below come from revision 1.2's layout (run H of ``closure_1_2``).
 
 The analysis takes each pin back to the balanced arrival and gives the worst setup slack into the
 macro and out of it at SS, the worst hold slack into it at FF, and the earliest offset that a trunk
@@ -54,29 +54,29 @@ pin on its read inputs.
 * The aim is held within the reach of the trunk nets and 100 ps. An aim under 10 ps is dropped,
   since the routed tree is held to its entry only within 10 ps.
 
-The tracker banks have more setup slack into the macro than out of it (192.0 ps against 42.4 ps
-at SS on the balanced arrival in the closing layout), so their offset balances the two, and their
-hold slack at FF rises to 54 ps with it. Every other offset is for hold. The table gives each
+The tracker banks have more setup slack into the macro than out of it (202.9 ps against 1.4 ps
+at SS on the balanced arrival in run H), so their offset moves slack out of the macro, and their
+hold slack at FF rises to 59 ps with it. Every other offset is for hold. The table gives each
 offset with the path that it is for, the routed offset at SS, and that path's slack in the closing
-layout (run D, ``runs/closure_1_1.rst``) with and without the offset. The slacks are taken from
+layout (run H, ``runs/closure_1_2.rst``) with and without the offset. The slacks are taken from
 ``offsets_SS.rpt`` and ``offsets_FF.rpt`` of ``make finish``, which time each pin as routed and
 then moved to the balanced arrival.
 
 ===========================================  ========  ===========  ===========  ======================  ========  =========  ============
 Endpoint                                     Clock     Offset (ps)  Routed (ps)  Path                    Slack at  With (ps)  Without (ps)
 ===========================================  ========  ===========  ===========  ======================  ========  =========  ============
-u_addr_gen.u_table_end.u_macro/clk           core_clk  -15.9        -19.1        hold to wd_in[7]        FF        30.0       7.0
-u_line_tracker.g_bank[0].u_bank.u_macro/clk  core_clk  -44.4        -44.8        setup from clk          SS        89.4       42.4
-u_line_tracker.g_bank[1].u_bank.u_macro/clk  core_clk  -44.7        -45.3        setup from clk          SS        88.1       40.6
-u_req_fifo.u_ram.u_macro/wclk                core_clk  -12.7        -7.8         hold to waddr_in[2]     FF        34.9       25.4
-u_rob.g_bank[0].u_ram.u_macro/clk            core_clk  -26.0        -27.1        hold to wd_in[27]       FF        29.4       10.1
-u_rob.g_bank[1].u_ram.u_macro/clk            core_clk  -25.4        -24.3        hold to wd_in[13]       FF        37.1       7.4
-u_rob.g_bank[2].u_ram.u_macro/clk            core_clk  -31.3        -33.9        hold to wd_in[56]       FF        30.8       7.9
-u_rob.g_bank[3].u_ram.u_macro/clk            core_clk  -26.5        -31.5        hold to wd_in[44]       FF        33.0       8.5
-u_rob.g_bank[4].u_ram.u_macro/clk            core_clk  -13.9        -16.0        hold to wd_in[56]       FF        28.6       8.4
-u_rob.g_bank[5].u_ram.u_macro/clk            core_clk  -29.8        -32.8        hold to wd_in[55]       FF        35.3       -5.5
-u_rob.g_bank[6].u_ram.u_macro/clk            core_clk  -23.4        -23.1        hold to wd_in[53]       FF        34.2       12.1
-u_rob.g_bank[7].u_ram.u_macro/clk            core_clk  -22.2        -23.3        hold to wd_in[24]       FF        39.6       8.1
+u_addr_gen.u_table_end.u_macro/clk           core_clk  -15.9        -16.1        hold to wd_in[50]       FF        21.2       13.7
+u_line_tracker.g_bank[0].u_bank.u_macro/clk  core_clk  -44.4        -43.0        setup from clk          SS        46.4       1.4
+u_line_tracker.g_bank[1].u_bank.u_macro/clk  core_clk  -44.7        -44.2        setup from clk          SS        46.7       0.4
+u_req_fifo.u_ram.u_macro/wclk                core_clk  -12.7        -9.5         hold to waddr_in[1]     FF        33.3       1.4
+u_rob.g_bank[0].u_ram.u_macro/clk            core_clk  -26.0        -26.1        hold to wd_in[39]       FF        22.7       -1.7
+u_rob.g_bank[1].u_ram.u_macro/clk            core_clk  -25.4        -23.3        hold to wd_in[19]       FF        21.1       -2.9
+u_rob.g_bank[2].u_ram.u_macro/clk            core_clk  -31.3        -31.9        hold to wd_in[14]       FF        27.8       0.4
+u_rob.g_bank[3].u_ram.u_macro/clk            core_clk  -26.5        -27.7        hold to wd_in[26]       FF        29.8       -2.0
+u_rob.g_bank[4].u_ram.u_macro/clk            core_clk  -13.9        -12.2        hold to wd_in[50]       FF        47.9       35.7
+u_rob.g_bank[5].u_ram.u_macro/clk            core_clk  -29.8        -32.1        hold to wd_in[2]        FF        22.9       -2.8
+u_rob.g_bank[6].u_ram.u_macro/clk            core_clk  -23.4        -24.5        hold to wd_in[4]        FF        50.8       29.4
+u_rob.g_bank[7].u_ram.u_macro/clk            core_clk  -22.2        -25.3        hold to wd_in[46]       FF        43.5       18.6
 ===========================================  ========  ===========  ===========  ======================  ========  =========  ============
 
 The setup paths of the tracker banks end at ``u_rsp_fifo.rl_flags_1[5]``. The FF slacks are

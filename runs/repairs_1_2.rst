@@ -62,22 +62,25 @@ workload, elements per cycle               2.0         2.000        2.000
 workload, useful indices per line          <= 4.0      3.862        3.862
 sparse                                     2.0         2.000        2.000
 short lists, degree 3                      2.0         2.000        2.000
-degree 2                                   2.0         1.999        1.998
+degree 2                                   2.0         2.000        1.998
 late line, degree 3 / 2 (extra bench)      2.0 / 1.78  2.000/1.980  2.000/1.980
 dependent loop, aligned / straddled        <= 5        5 / 5        5 / 5
 =========================================  ==========  ===========  ===========
 
-The before column of the degree-2 run is the figure of the locked bench on revision 1.1, the
-others were measured on the repaired RTL and are unchanged.
+The before column gives revision 1.1's figures as its README stated them, and for the degree-2
+run the locked bench's build (``make bench-verilator`` with ``+test=sparse,degree2 +floors``) on
+the RTL of ``0f7d1a8``: 2.000, 4,916 elements in 2,458 cycles. The after column comes from the runs
+on the repaired RTL of commit ``549d04b``.
 
-Degree 2 misses its floor of 2.0 by 3 of the window's 2,461 cycles. The rate account (``make
-bench-account``, on the RTL of ``c76a96c``, which gives the same 1.998) finds the response FIFO's read side busy in every cycle of the window, 2,461 beats
-in 2,461 cycles, so the run has no cycle to spare: two elements a cycle at exactly four useful
-indices a line take one beat a cycle, the read side's whole capacity. The three missing cycles are
-elements whose beats were still in extraction (two) or in a ROB bank's write queue (one) when the
-window closed, and the lines taken in the window average 3.990 useful indices. With the packing
-repair taken out of the otherwise repaired RTL the same run gives 2.000 in 2,458 cycles. A reader
-that waits for a beat's second position moves its output by a cycle where the other would send
-one slot, and the window's figure moves with it, so this run's third decimal follows such changes
-in either direction. Raising the read side above one beat a cycle would take a second read port on
-the response FIFO's register files. The goal stays on the pending list.
+The packing repair costs the degree-2 run three cycles, and the run now misses its floor of 2.0 by 3
+of the window's 2,461 cycles, where revision 1.1 met it. With the packing repair taken out of the
+otherwise repaired RTL the same run gives 2.000 in 2,458 cycles again. The rate account (``make
+bench-account``, on the RTL of ``c76a96c``, which gives the same 1.998) finds the response FIFO's
+read side busy in every cycle of the window, 2,461 beats in 2,461 cycles, so the run has no cycle to
+spare: two elements a cycle at exactly four useful indices a line take one beat a cycle, the read
+side's whole capacity. It puts the three missing cycles on elements whose beats were still in
+extraction (two) or in a ROB bank's write queue (one) when the window closed. Why a reader that
+waits for a beat's second position should delay extraction was not traced. A reader that reads a
+queued write from its bank's write queue, or an output stage that joins a one-slot beat with the
+next, might give the cycles back; neither was tried, and each would need a new layout. The goal
+stays on the pending list.

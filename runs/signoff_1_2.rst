@@ -1,0 +1,58 @@
+=====================================
+Sign-off of revision 1.2 by groups
+=====================================
+
+Revision 1.2's layouts were judged by the sign-off command in groups, with ``--only`` and an
+output folder for each, in the working tree. No whole run was made: revision 1.1's ran for more
+than 4 h 40 min without ending (``runs/signoff_1_1.rst``), longer than the time left once the
+layout was built. A group's verdict is SIGNOFF PARTIAL by definition, so none of these is a
+sign-off.
+
+Run G
+-----
+
+Run G's layout (commit ``b05e179``, ``runs/closure_1_2.rst``) was judged by two groups side by side,
+each with ``-j 4``, and a third that the machine's memory killed (the function group's runner held
+29 GB during the ``rtl`` check). The lines as printed, with the seconds from each group's start::
+
+    function:  PASS lock, design, size (108 s), structure (128 s), equiv (1457 s), coverage (1520 s),
+               bench (1668 s), gatesim (2125 s), rtl (2169 s), mutants (3066 s); goals open
+    timing:    PASS crossings (365 s), parasitics (3426 s), slack (3436 s), corners (3437 s)
+               FAIL electrical (3413 s): slew/func/SS and slew/shift/SS, 9 pins over,
+                    worst rebuffer703/A 0.333 ns (at most 0.32)
+    layout:    PASS placement (223 s), grid (322 s); N/A antenna; the rest killed
+
+The function group ended::
+
+    SIGNOFF PARTIAL gather_engine (not signed off): 10 passed; open: goals
+
+==========================================  ======================================================
+Figure (sign-off, run G)                    Value
+==========================================  ======================================================
+setup WNS, func, SS / TT / FF               +31.5 / +179.3 / +217.4 ps
+hold WNS, func, SS / TT / FF                +47.2 / +29.2 / +14.6 ps
+setup WNS, shift, SS / TT / FF              +408.5 / +594.4 / +697.8 ps
+hold WNS, shift, SS / TT / FF               +35.2 / +29.5 / +13.2 ps
+worst shift hold at FF                      u_rsp_fifo.write_gray[3] to u_rsp_fifo.u_write_sync.meta[3]
+coverage, lines / branches                  99.3% / 98.5% (locked bench alone)
+mutants, all modules / control              26 of 30 (86.7%), 18 of 20 (90%)
+mutants by the design's own bench alone     80.0% all, 85.0% control
+degree-2 rate (goal)                        1.998 against 2.0, on the pending list
+cells at synthesis                          145,254
+==========================================  ======================================================
+
+The shift-mode hold at FF has +13.2 ps at sign-off where revision 1.1's closing layout had +0.3 ps.
+Its worst path is a synchroniser that the flow's shift-hold stage had padded to +29.9 ps in its
+own timing, so sign-off still reads these paths about 17 ps below the flow, and the padding,
+not the flow's timing, supplies the margin.
+
+The mutant survivors are 7 (tracker bank 1's write enable held at 1), 10 (a reset bit of the
+request FIFO's read-pointer synchroniser), 18 (ROB bank 7's write enable held at 1) and 26
+(extraction's second queue entry written with waiter bit 0 cleared) over all modules, and 92 (an
+extra enable on an idle ROB bank) and 103 (the pair stage's free term) in control, the same kinds
+as on revision 1.1. Revision 1.1's control survivor 101, the level-1 output hit flag reloaded every
+cycle, is now caught, by the extra bench's ``row_hits``.
+
+The electrical failure is the scan_en buffer tree. scan_en is held constant in both modes, so the
+flow's timer gave the tree no slew and never repaired it, and sign-off judged it all the same.
+Commit ``1076099`` lifts the case analysis on scan_en around the ECO's repair_design.
