@@ -15,6 +15,12 @@ pins and obstructions on M1 to M8, func mode has a checked path at 655 ports and
 16, and 216 and 8 outputs are earlier at FF than at SS. They were not run on the closing layout
 (run D), whose whole sign-off run was stopped before its end.
 
+On revision 1.2 both ran on run H's final layout (database sha256 ``e7c0cf470568``, 162,962 cells,
+``runs/closure_1_2.rst``) and passed with the same figures: 37 ports (681 bits) matching the LEF
+and both models, an abstract of 243.486 x 222.210 um with 683 pins and obstructions on M1 to M8,
+a checked path at 655 ports in func mode and 16 in shift mode, and 216 and 8 outputs earlier at FF
+than at SS. Each Liberty view was written in a session of its own corner and mode.
+
 Cause
 -----
 
