@@ -40,6 +40,12 @@ trial tree          final database, trial    trial_tree          +23.3  0    +9.
 1.1 run B, groups   16 checks, then stopped  closure_1_1         +38.1  0    +2.7         --        0    61%   commit 1c26b59
 1.1 run C           GDS after ECO            closure_1_1         +11.0  0    +10.8        0         0    61%   commit 60dd0e0
 1.1 run D, whole    21 checks, then stopped  signoff_1_1         +15.5  0    +0.3         0         0    61%   commit 7d78d3b
+1.2 run E           GDS after ECO            closure_1_2         +15.7  0    +15.2        0         0    60%   commit bfae10b
+1.2 run F           GDS after ECO            closure_1_2         +3.2   0    +9.9         0         0    61%   working tree of b05e179
+1.2 run G           GDS after ECO            closure_1_2         +18.7  0    +15.1        0         0    61%   commit b05e179
+1.2 run G, groups   18 checks, one killed    signoff_1_2         +31.5  0    +13.2        --        --   61%   commit b05e179
+1.2 run H           GDS after ECO            closure_1_2         +17.4  0    +15.1        0         0    61%   commit 1076099
+1.2 run H, groups   see the record           signoff_1_2         +30.8  0    +13.2        --        --   61%   commit 1076099
 ==================  =======================  ==================  =====  ===  ===========  ========  ===  ====  ========================
 
 The first synthesis, with 32-entry sort windows, was placed before the windows were cut to 16
@@ -103,3 +109,8 @@ from a clean checkout, whose flow is run D.
 own-reset-steer``): what it lists before and after the revision 1.2 repairs, and its runs on a good
 and a bad copy. ``repairs_1_2`` records the five repairs of revision 1.2, the runs that fail before
 them and pass after, and the degree-2 rate.
+
+``closure_1_2`` lays out revision 1.2 four times: run E on the first repairs, run F on the final
+RTL with the synchronisers' shift hold padded, run G with a setup margin in the ECO, and run H with
+the scan_en tree's slew repaired. ``signoff_1_2`` judges runs G and H by sign-off groups; the
+layout group of run G was killed when the machine ran out of memory, and no whole run was made.

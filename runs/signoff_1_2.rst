@@ -56,3 +56,39 @@ cycle, is now caught, by the extra bench's ``row_hits``.
 The electrical failure is the scan_en buffer tree. scan_en is held constant in both modes, so the
 flow's timer gave the tree no slew and never repaired it, and sign-off judged it all the same.
 Commit ``1076099`` lifts the case analysis on scan_en around the ECO's repair_design.
+
+Run H
+-----
+
+Run H's layout (commit ``1076099``, ``runs/closure_1_2.rst``) was judged by a timing group
+(``-j 4``: slack, electrical, clocks, corners, parasitics, sdc, constrained, exceptions,
+crossings) and a layout group (``-j 3``: placement, macros, grid, routing, antenna, power, ir,
+drc, lvs) side by side, and later by a group of drc and routing alone (``-j 8``) beside them,
+because the layout group took its DRC windows three at a time. The function group of run G
+stands for the RTL checks, whose inputs run H does not change; its netlist checks (structure,
+equiv, rtl, gatesim) judged run G's netlist, and were not run on run H's. The lines as printed::
+
+    timing:    PASS crossings (494 s), electrical 13 of 13 (3278 s), parasitics (3283 s),
+               slack 42 of 42 (3294 s), corners (3294 s)
+    layout:    PASS placement (366 s), grid (459 s), lvs 7 of 7 (877 s), power (2242 s),
+               macros 23 of 23 (2697 s), ir (2746 s); N/A antenna (the kit has no antenna rules)
+
+==========================================  ======================================================
+Figure (sign-off, run H)                    Value
+==========================================  ======================================================
+setup WNS, func, SS / TT / FF               +30.8 / +179.3 / +217.4 ps
+hold WNS, func, SS / TT / FF                +47.2 / +29.2 / +14.6 ps
+setup WNS, shift, SS / TT / FF              +409.4 / +594.9 / +698.2 ps
+hold WNS, shift, SS / TT / FF               +35.1 / +29.5 / +13.2 ps
+worst setup, func, SS                       u_rsp_fifo.u_write_sync.q[4] to u_rsp_fifo.rl_flags_0[4]
+worst hold, func, FF                        cfg_wdat[17] to u_cfg_regs.wdat_q[17]
+worst hold, shift, FF                       u_rsp_fifo.write_gray[3] to u_rsp_fifo.u_write_sync.meta[3]
+slew, capacitance                           within the limits (the scan_en tree repaired)
+static IR drop, VDD / VSS                   2.77% / 2.46% of 0.63 V (limit 3%), ideal supplies on
+                                            the 22 M9 pin shapes of each net
+==========================================  ======================================================
+
+The IR figures are the largest drop in ``ir/VDD.voltage.csv`` and the largest rise in
+``ir/VSS.voltage.csv`` against 0.63 V. VDD's drop rose from revision 1.1's 2.60%, which leaves the
+top 0.23% of the limit; the cause was not traced.
+
