@@ -1162,8 +1162,9 @@ when the gather pipeline is reset while the registers are not. It stays clear
 after a core reset alone and after a memory reset that lies wholly inside a
 core reset.
 
-No port accepts a transfer while the logic behind it is in reset. The response
-port keeps taking beats during a core reset because the logic that takes them,
+From the edge that the Gather engine interface gives for it under Resets at the
+ports, no port accepts a transfer while the logic behind it is in reset. The
+response port keeps taking beats during a core reset because the logic that takes them,
 the outstanding count and the drain, is reset by ``mem_rst_n`` alone. The
 outcome at each port is listed in the Gather engine interface, section Resets
 at the ports.
