@@ -72,6 +72,8 @@ equiv, rtl, gatesim) judged run G's netlist, and were not run on run H's. The li
                slack 42 of 42 (3294 s), corners (3294 s)
     layout:    PASS placement (366 s), grid (459 s), lvs 7 of 7 (877 s), power (2242 s),
                macros 23 of 23 (2697 s), ir (2746 s); N/A antenna (the kit has no antenna rules)
+               FAIL routing 5 of 6 (4990 s): rules/Lef58CutSpacingTable/V5: 1, _026283_ at
+                    224.076 126.320 um
 
 ==========================================  ======================================================
 Figure (sign-off, run H)                    Value
@@ -91,4 +93,9 @@ static IR drop, VDD / VSS                   2.77% / 2.46% of 0.63 V (limit 3%), 
 The IR figures are the largest drop in ``ir/VDD.voltage.csv`` and the largest rise in
 ``ir/VSS.voltage.csv`` against 0.63 V. VDD's drop rose from revision 1.1's 2.60%, which leaves the
 top 0.23% of the limit; the cause was not traced.
+
+The routing check found one cut-spacing fault on V5, within net ``_026283_`` near the east
+column of FIFO macros (224.064, 126.304 to 224.088, 126.336 um), which the router's own check
+had not reported. It is not mended: the fix is an ECO stage on the routed database that removes
+that net's wires and routes it again, followed by the checks that read the wires.
 
