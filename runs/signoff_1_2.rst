@@ -74,6 +74,10 @@ equiv, rtl, gatesim) judged run G's netlist, and were not run on run H's. The li
                macros 23 of 23 (2697 s), ir (2746 s); N/A antenna (the kit has no antenna rules)
                FAIL routing 5 of 6 (4990 s): rules/Lef58CutSpacingTable/V5: 1, _026283_ at
                     224.076 126.320 um
+               PASS drc 3 of 3 (6224 s)
+    timing:    ERROR sdc, exceptions, constrained, clocks (6870 s): openroad had not finished
+                    after 60 minutes (patience = 3 triples every time-out)
+    decks:     PASS drc 3 of 3 (2222 s); FAIL routing 5 of 6 (2571 s), the same fault
 
 ==========================================  ======================================================
 Figure (sign-off, run H)                    Value
@@ -98,4 +102,9 @@ The routing check found one cut-spacing fault on V5, within net ``_026283_`` nea
 column of FIFO macros (224.064, 126.304 to 224.088, 126.336 um), which the router's own check
 had not reported. It is not mended: the fix is an ECO stage on the routed database that removes
 that net's wires and routes it again, followed by the checks that read the wires.
+
+The four constraint checks share one audit session for each mode, which ran single-threaded and
+had not ended after 60 minutes in either mode, the time-out at the default patience. Revision
+1.1's whole run spent about 64 minutes a mode in the same audit before it was stopped. The
+configuration now sets ``patience = 6``, which allows 120 minutes; no run has used it yet.
 

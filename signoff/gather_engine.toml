@@ -1,5 +1,8 @@
 include = "signoff/gather_engine.limits.toml"
 design = "design.json"
+# The constraint audits run single-threaded and take over 60 minutes a mode on the routed block,
+# which is the time-out at a patience of 3 (run H).
+patience = 6
 
 [vars]
 layout = "final"
