@@ -65,8 +65,9 @@ Run H's layout (commit ``1076099``, ``runs/closure_1_2.rst``) was judged by a ti
 crossings) and a layout group (``-j 3``: placement, macros, grid, routing, antenna, power, ir,
 drc, lvs) side by side, and later by a group of drc and routing alone (``-j 8``) beside them,
 because the layout group took its DRC windows three at a time. The function group of run G
-stands for the RTL checks, whose inputs run H does not change; its netlist checks (structure,
-equiv, rtl, gatesim) judged run G's netlist, and were not run on run H's. The lines as printed::
+stands for the RTL checks (lock, design, bench, coverage, mutants, goals), whose inputs run H does
+not change, and a last group (``-j 4``) judged run H's netlist with size, structure, equiv, rtl and
+gatesim. The lines as printed::
 
     timing:    PASS crossings (494 s), electrical 13 of 13 (3278 s), parasitics (3283 s),
                slack 42 of 42 (3294 s), corners (3294 s)
@@ -78,6 +79,8 @@ equiv, rtl, gatesim) judged run G's netlist, and were not run on run H's. The li
     timing:    ERROR sdc, exceptions, constrained, clocks (6870 s): openroad had not finished
                     after 60 minutes (patience = 3 triples every time-out)
     decks:     PASS drc 3 of 3 (2222 s); FAIL routing 5 of 6 (2571 s), the same fault
+    netlist:   PASS size (87 s), structure (135 s), equiv 6 of 6 (269 s), gatesim 24 of 24
+               (1612 s), rtl 6 of 6 (1904 s)
 
 ==========================================  ======================================================
 Figure (sign-off, run H)                    Value
