@@ -47,7 +47,8 @@ $(BUILD)/global_route.sum: $(BUILD)/7_cts.odb flow/global_route.tcl $(ROUTE_SETU
 $(BUILD)/detail_route.sum: $(BUILD)/8_groute.odb flow/detail_route.tcl $(ROUTE_SETUP)
 $(BUILD)/eco.sum: $(BUILD)/9_route.odb flow/eco.tcl flow/clock_taps.tcl flow/clock_schedule.csv $(ROUTE_SETUP)
 $(BUILD)/eco_hold.sum: $(BUILD)/10_eco.odb flow/eco_hold.tcl $(ROUTE_SETUP) $(SDC_SHIFT)
-$(BUILD)/finish.sum: $(BUILD)/11_hold.odb flow/finish.tcl $(ROUTE_SETUP)
+$(BUILD)/reroute.sum: $(BUILD)/11_hold.odb flow/reroute.tcl $(LAYOUT_SETUP)
+$(BUILD)/finish.sum: $(BUILD)/12_reroute.odb flow/finish.tcl $(ROUTE_SETUP)
 $(BUILD)/gds.sum: $(BUILD)/final.def flow/stream_gds.py
 $(BUILD)/offsets.sum: $(BUILD)/final.odb flow/offsets.tcl flow/clock_taps.tcl $(LAYOUT_SETUP)
 $(BUILD)/views.sum: $(BUILD)/final.odb flow/views.tcl $(LAYOUT_SETUP) $(SDC_SHIFT)
@@ -57,7 +58,7 @@ $(BUILD)/hold_buffers.sum: $(BUILD)/final.odb flow/hold_buffers.tcl $(LAYOUT_SET
 place: $(BUILD)/timing_func.rpt $(BUILD)/timing_shift.rpt $(BUILD)/congestion.rpt
 cts: $(BUILD)/7_cts.odb
 route: $(BUILD)/9_route.odb
-eco: $(BUILD)/11_hold.odb
+eco: $(BUILD)/12_reroute.odb
 finish: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/offsets_SS.rpt $(BUILD)/offsets_FF.rpt
 views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_scan.txt \
   $(VIEWS)/$(DESIGN).spef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \

@@ -15,6 +15,12 @@ check_placement -verbose
 check_supplies
 check_antennas -report_file $build_dir/final_antenna.rpt
 drt::check_drc -output_file $build_dir/final_drc.rpt
+set channel [open $build_dir/final_drc.rpt]
+set faults [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+if {$faults} {
+  error "$faults routing faults in $build_dir/final_drc.rpt"
+}
 
 # TIMING
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
