@@ -34,7 +34,8 @@ $(eval $(call layout_stage,global_route,$(BUILD)/7_cts.odb,8_groute.odb))
 $(eval $(call layout_stage,detail_route,$(BUILD)/8_groute.odb,9_route.odb))
 $(eval $(call layout_stage,eco,$(BUILD)/9_route.odb,10_eco.odb))
 $(eval $(call layout_stage,eco_hold,$(BUILD)/10_eco.odb,11_hold.odb))
-$(eval $(call layout_stage,finish,$(BUILD)/11_hold.odb,final.odb))
+$(eval $(call layout_stage,reroute,$(BUILD)/11_hold.odb,12_reroute.odb))
+$(eval $(call layout_stage,finish,$(BUILD)/12_reroute.odb,final.odb))
 
 $(BUILD)/place.def $(BUILD)/place.v: $(BUILD)/6_place.odb
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
