@@ -452,6 +452,55 @@ module gather_engine_extra_tb;
                floor);
   endtask
 
+`ifdef BENCH_PROBES
+  // QUEUED DEGREE-2 COMMANDS
+  // The degree2 graph in eight commands queued back to back, measured from the third command's first element to
+  // the sixth command's last, so that neither the first command's start nor the queue's end falls in the window.
+  localparam int QueuedCommands = 8;
+
+  task automatic test_degree2_queued();
+    bit [127:0] word;
+    bit [36:0]  rpbase;
+    longint     per_command;
+    longint     base;
+    longint     taken;
+    longint     cycles;
+    longint     start_cycle;
+    longint     end_cycle;
+    real        rate;
+
+    per_command = 2 * Vertices;
+    for (int c = 0; c < QueuedCommands; c++) begin
+      build_command(2, Vertices, 0, word, rpbase);
+      cmd_queue.push_back(word);
+    end
+
+    base = sb.total_elements;
+    cycles = 0;
+    start_cycle = -1;
+    end_cycle = -1;
+    while (end_cycle < 0) begin
+      @(negedge core_clk);
+      cycles++;
+      taken = sb.total_elements - base;
+      if (start_cycle < 0 && taken > 2 * per_command)
+        start_cycle = cycles;
+      if (taken >= 6 * per_command)
+        end_cycle = cycles;
+      if (cycles > 100000) begin
+        fail("degree2_queued: the sixth command not finished after 100000 cycles");
+        finish_run();
+      end
+    end
+    wait_commands("degree2_queued", 100000);
+
+    rate = real'(4 * per_command) / real'(end_cycle - start_cycle + 1);
+    $display("degree2_queued: %0d commands of %0d vertices; window cycles %0d to %0d, %0d elements", QueuedCommands,
+             Vertices, start_cycle, end_cycle, 4 * per_command);
+    $display("FIGURE degree2_queued_elements_per_cycle %0.3f", rate);
+  endtask
+`endif
+
   // FOUR HELD LINES
   // Four row-pointer lines are held together, so the wrapper holds four lines at once.
   task automatic test_held_four();
@@ -1870,6 +1919,10 @@ module gather_engine_extra_tb;
       "pack_beats", "withdrawn_access", "row_hits", "status_queued": watchdog_ns = 200000.0 * period_ns;
       default: watchdog_ns = 40000.0 * period_ns;
     endcase
+`ifdef BENCH_PROBES
+    if (test_name == "degree2_queued")
+      watchdog_ns = 200000.0 * period_ns;
+`endif
     $display("test %s, core clock %0.3f ns, memory clock %0.3f ns, register clock %0.3f ns", test_name,
              core_high + core_low, mem_high + mem_low, cfg_period_ns);
 
@@ -1941,6 +1994,7 @@ module gather_engine_extra_tb;
 `ifdef BENCH_PROBES
       "formed_loop":        test_formed_loop(1'b1);
       "formed_loop_single": test_formed_loop(1'b0);
+      "degree2_queued":     test_degree2_queued();
 `endif
       "window_merge":      test_window_merge();
       "queued_waiter":     test_queued_waiter();
