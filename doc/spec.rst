@@ -220,8 +220,7 @@ one beat per cycle, the whole capacity of the read side, and at the same time
 every tag (0.5 lines per cycle over the 128-cycle round trip) and every slot
 (one vertex per cycle over 256 cycles). These lists meet the throughput
 condition exactly, so their floor is 2.0. The read side then has no cycle to
-spare, and the rate over a window falls short of 2.0 by the beats read in it
-for elements outside it.
+spare, so a cycle that the output loses is never won back.
 
 The widening leaves the ordering rules as they are: the merge rule and the
 waiter pool (Issue and tracker), the tag rule, the ROB order, every sort

@@ -108,7 +108,8 @@ from a clean checkout, whose flow is run D.
 ``reset_steer`` records the structural check of reset assertion on the RTL (``make
 own-reset-steer``): what it lists before and after the revision 1.2 repairs, and its runs on a good
 and a bad copy. ``repairs_1_2`` records the five repairs of revision 1.2, the runs that fail before
-them and pass after, and the degree-2 rate.
+them and pass after, and the degree-2 rate. ``degree2_rate`` measures that rate over memory seeds
+and over commands queued back to back, with and without the packing repair, and finds its cause.
 
 ``closure_1_2`` lays out revision 1.2 four times: run E on the first repairs, run F on the final
 RTL with the synchronisers' shift hold padded, run G with a setup margin in the ECO, and run H with

@@ -72,15 +72,14 @@ run the locked bench's build (``make bench-verilator`` with ``+test=sparse,degre
 the RTL of ``0f7d1a8``: 2.000, 4,916 elements in 2,458 cycles. The after column comes from the runs
 on the repaired RTL of commit ``549d04b``.
 
-The packing repair costs the degree-2 run three cycles, and the run now misses its floor of 2.0 by 3
-of the window's 2,461 cycles, where revision 1.1 met it. With the packing repair taken out of the
-otherwise repaired RTL the same run gives 2.000 in 2,458 cycles again. The rate account (``make
-bench-account``, on the RTL of ``c76a96c``, which gives the same 1.998) finds the response FIFO's
-read side busy in every cycle of the window, 2,461 beats in 2,461 cycles, so the run has no cycle to
-spare: two elements a cycle at exactly four useful indices a line take one beat a cycle, the read
-side's whole capacity. It puts the three missing cycles on elements whose beats were still in
-extraction (two) or in a ROB bank's write queue (one) when the window closed. Why a reader that
-waits for a beat's second position should delay extraction was not traced. A reader that reads a
-queued write from its bank's write queue, or an output stage that joins a one-slot beat with the
-next, might give the cycles back; neither was tried, and each would need a new layout. The goal
-stays on the pending list.
+The degree-2 run misses its floor of 2.0 by 3 of the window's 2,461 cycles, where revision 1.1
+met it. With the packing repair taken out of the otherwise repaired RTL the same run gives 2.000 in
+2,458 cycles, but the repair is not the cause. Over memory seeds and over commands queued back to
+back, both RTLs give the same figures for every seed (record Degree-2 rate, 1.2): in the locked run
+the repair moves the window's ends, and the command ends 10 cycles sooner with it. The rate
+account (``make bench-account``, on the RTL of ``c76a96c``, which gives the same 1.998) finds the
+response FIFO's read side busy in every cycle of the window, 2,461 beats in 2,461 cycles. Two
+elements a cycle at exactly four useful indices a line take one beat a cycle, the read side's
+whole capacity, so a cycle that the output loses is never won back. The account puts the three
+missing cycles on elements whose beats were still in extraction (two) or in a ROB bank's write
+queue (one) when the window closed. The goal stays on the pending list.
