@@ -3,7 +3,7 @@ Revision 1.2 layout and closure
 ==============================
 
 Revision 1.2's repaired RTL was laid out in revision 1.1's outline and with its clock schedule
-four times, each with ``THREADS=8`` in the working tree:
+four times, each with ``THREADS=8`` in the working tree, and run H's routing was then mended:
 
 - **run E**, the repairs up to the first reset change (RTL of ``c76a96c``) with the new shift-hold
   stage after the ECO, repairing at 15 ps (commit ``bfae10b``),
@@ -12,8 +12,9 @@ four times, each with ``THREADS=8`` in the working tree:
 - **run G**, run F with the ECO's setup margin and its rounds judged against both margins
   (commit ``b05e179``),
 - **run H**, run G with the scan_en tree's slew repaired in the ECO (commit ``1076099``), built
-  from the floorplan on in a build folder that no other run used. This is the layout of the
-  revision.
+  from the floorplan on in a build folder that no other run used,
+- **run I**, run H's database from the shift-hold stage on, with a stage that reroutes nets left
+  with rule faults (commit ``7ec62a0``). This is the layout of the revision.
 
 The flow figures come from the stage summaries in ``build/flow/logs`` (the router's own extraction,
 both corners in one session) and the shift-hold stage's log (FF alone, extracted with the
@@ -62,3 +63,22 @@ SS as +18.4 ps and hold at FF in func mode as +11.0 ps (``signoff run --only sla
 ``10_eco.odb``, stopped before its shift-mode results). Run G repairs setup to 10 ps in each round
 and runs another round while setup or hold is under its margin. It took three rounds and ended at
 +18.7 ps of setup and +15.1 ps of hold.
+
+Routing fault
+-------------
+
+Sign-off's routing check failed run H on one fault::
+
+    rules/Lef58CutSpacingTable/V5: _026283_ at 224.076 126.320 um
+
+The ECO's incremental detailed route had left it after ten rounds (DRT-9910, ``Number of
+violations = 1``), the shift-hold stage's route kept it, and the finish stage's own check reported
+it in ``final_drc.rpt`` without stopping the flow. Run I adds a reroute stage after the shift-hold
+stage. It checks the whole die (3 s), destroys the wiring of every signal net named in a fault,
+routes those nets again incrementally and checks again, for up to three rounds, and it fails if a
+fault remains. The finish stage now fails on any fault in its own check.
+
+On run H's ``11_hold.odb`` the stage took one round: one net, 18 s of routing, and no fault after
+it. Run I's stage summaries give the same timing as run H (setup at SS +17.4 ps, hold at FF
++15.0 ps on mem_clk and +15.7 ps on core_clk) and the same 162,962 cells. The router also moved some neighbouring wires, and the macro clock
+pins' offsets moved by 0.4 ps at most (``make finish`` offset reports against run H's).

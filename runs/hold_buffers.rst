@@ -2,7 +2,7 @@ Hold buffers at the fast corner
 ===============================
 
 ``make hold-report`` writes this record with ``flow/hold_buffers.tcl`` and ``flow/hold_report.py``.
-The layout is ``build/flow/final.odb`` (sha256 ``e7c0cf470568``), timed at FF with
+The layout is ``build/flow/final.odb`` (sha256 ``c5fc4f6384d1``), timed at FF with
 extracted wires in the func and shift modes.
 
 A hold buffer is an instance whose name starts with ``hold``, the prefix that hold repair gives
@@ -34,11 +34,11 @@ through its clock mux, so the row names the functional domain of the endpoint as
 =====  ====================  =======  ==========  =========
 Mode   Clock                 Buffers  Area (um2)  Share (%)
 =====  ====================  =======  ==========  =========
-func   core_clk              3945     304.3       72.1
-func   mem_clk               962      77.4        18.3
-shift  scan_clk in core_clk  377      31.3        7.4
+func   core_clk              3944     304.3       72.1
+func   mem_clk               963      77.5        18.4
+shift  scan_clk in core_clk  378      31.4        7.4
 func   cfg_clk               91       7.4         1.7
-shift  scan_clk in mem_clk   13       1.0         0.2
+shift  scan_clk in mem_clk   12       0.9         0.2
 shift  scan_clk in cfg_clk   7        0.6         0.1
 =====  ====================  =======  ==========  =========
 
@@ -55,7 +55,7 @@ Mode   From                                     To                              
 func   ``mem_rsp_data[*]``                      ``u_rsp_fifo.beat_data[*]``              data      663      52.9        15.3
 func   ``u_cmd_intake.fb_id[*]``                ``u_cmd_intake.fb_id[*]``                scan in   576      44.1        20.0
 func   ``cmd_data[*]``                          ``u_cmd_intake.in_data[*]``              data      432      37.1        30.4
-func   ``u_rsp_fifo.beat_data[*]``              ``u_rsp_fifo.g_ram[*].u_ram.u_macro``    macro     274      22.5        15.3
+func   ``u_rsp_fifo.beat_data[*]``              ``u_rsp_fifo.g_ram[*].u_ram.u_macro``    macro     275      22.5        15.1
 func   ``u_rsp_extract.g_queue[*].data[*][*]``  ``u_rsp_extract.g_queue[*].data[*][*]``  scan in   263      20.1        22.0
 func   ``u_rob.queue_data[*][*]``               ``u_rob.queue_data[*][*]``               scan in   220      16.8        21.4
 shift  ``u_cfg_regs.req_wdat[*]``               ``u_cfg_regs.scratch[*]``                data      167      14.3        26.5
