@@ -1,6 +1,6 @@
-==============================
+===============================
 Revision 1.2 layout and closure
-==============================
+===============================
 
 Revision 1.2's repaired RTL was laid out in revision 1.1's outline and with its clock schedule
 four times, each with ``THREADS=8`` in the working tree, and run H's routing was then mended:

@@ -46,6 +46,8 @@ trial tree          final database, trial    trial_tree          +23.3  0    +9.
 1.2 run G, groups   18 checks, one killed    signoff_1_2         +31.5  0    +13.2        --        --   61%   commit b05e179
 1.2 run H           GDS after ECO            closure_1_2         +17.4  0    +15.1        0         0    61%   commit 1076099
 1.2 run H, groups   see the record           signoff_1_2         +30.8  0    +13.2        --        --   61%   commit 1076099
+1.2 run I           GDS after reroute        closure_1_2         +17.4  0    +15.0        0         0    61%   commit 7ec62a0
+1.2 run I, groups   stopped, 4 unjudged      signoff_1_2         +30.8  0    +13.3        --        0    61%   commit 7ec62a0
 ==================  =======================  ==================  =====  ===  ===========  ========  ===  ====  ========================
 
 The first synthesis, with 32-entry sort windows, was placed before the windows were cut to 16
@@ -113,5 +115,7 @@ and over commands queued back to back, with and without the packing repair, and 
 
 ``closure_1_2`` lays out revision 1.2 four times: run E on the first repairs, run F on the final
 RTL with the synchronisers' shift hold padded, run G with a setup margin in the ECO, and run H with
-the scan_en tree's slew repaired. ``signoff_1_2`` judges runs G and H by sign-off groups; the
-layout group of run G was killed when the machine ran out of memory, and no whole run was made.
+the scan_en tree's slew repaired, and run I reroutes run H's one net with a rule fault.
+``signoff_1_2`` judges runs G and H by sign-off groups, and run I by a whole run that was stopped
+and groups that judged the checks it had not reached; the layout group of run G was killed when
+the machine ran out of memory.

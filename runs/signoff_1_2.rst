@@ -3,10 +3,10 @@ Sign-off of revision 1.2 by groups
 =====================================
 
 Revision 1.2's layouts were judged by the sign-off command in groups, with ``--only`` and an
-output folder for each, in the working tree. No whole run was made: revision 1.1's ran for more
-than 4 h 40 min without ending (``runs/signoff_1_1.rst``), longer than the time left once the
-layout was built. A group's verdict is SIGNOFF PARTIAL by definition, so none of these is a
-sign-off.
+output folder for each. Runs G and H were judged in the working tree. Run I, the layout of the
+revision, was judged from a clean clone of commit ``7ec62a0``: a whole run was started and
+stopped, and groups judged the checks that it had not reached. A group's verdict is SIGNOFF
+PARTIAL by definition, so none of these is a sign-off.
 
 Run G
 -----
@@ -111,3 +111,53 @@ had not ended after 60 minutes in either mode, the time-out at the default patie
 1.1's whole run spent about 64 minutes a mode in the same audit before it was stopped. The
 configuration now sets ``patience = 6``, which allows 120 minutes; no run has used it yet.
 
+Run I
+-----
+
+Run I's layout (commit ``7ec62a0``, ``runs/closure_1_2.rst``) is run H's with the routing fault
+rerouted. In a clean clone of that commit, with an empty HOME and the build folder of run I, ``make
+signoff SIGNOFF_FLAGS=--record`` started the whole run (``-j 4``). After 2 h 36 min it had passed
+15 checks, and it was stopped. Its runner then held 35 GB (40 GB at its peak), which left room for
+one tool at a time, and the timing sessions, the routing tiles, the macros, power and IR, and the
+two constraint audits would still have run one after another for several hours, past the end of
+the session. Three groups then ran side by side from the same clone and build folder, each in its
+own output folder. The lines as printed, with the seconds from each run's start::
+
+    whole:     PASS lock, design, size (125 s), structure (143 s), equiv 6 of 6 (240 s),
+               bench 18 of 18 (2109 s), crossings 7 of 7 (2212 s), coverage (3641 s), rtl (4053 s),
+               gatesim 24 of 24 (4808 s), lvs 7 of 7 (4877 s), drc 3 of 3 (6312 s),
+               placement (6620 s), mutants (7262 s), grid 7 of 7 (7945 s); N/A antenna, frozen,
+               rebuilt; stopped
+    layout:    PASS power 6 of 6 (2588 s), ir (3215 s), macros 23 of 23 (3224 s),
+               routing 6 of 6 (3368 s)
+    timing:    PASS electrical 13 of 13 (3389 s), parasitics (3396 s), slack 42 of 42 (3404 s),
+               corners 11 of 11 (3405 s)
+    project:   PASS bench (233 s), faults 2 of 2 (404 s); N/A levels; OPEN goals 4 of 5
+               (bench_degree2_elements_per_cycle 1.998, at least 2)
+
+==========================================  ======================================================
+Figure (sign-off, run I)                    Value
+==========================================  ======================================================
+setup WNS, func, SS / TT / FF               +30.8 / +179.3 / +217.4 ps
+hold WNS, func, SS / TT / FF                +47.2 / +29.2 / +14.6 ps
+setup WNS, shift, SS / TT / FF              +409.4 / +594.9 / +698.2 ps
+hold WNS, shift, SS / TT / FF               +35.1 / +29.5 / +13.3 ps
+worst hold, shift, FF                       u_rsp_fifo.write_gray[3] to u_rsp_fifo.u_write_sync.meta[3]
+routing                                     0 faults, 1,306,234 um of wire, 0 opens or shorts
+power, workload at SS                       141 mW
+static IR drop, VDD / VSS                   2.77% / 2.46% of 0.63 V (limit 3%)
+mutants, all modules / control              26 of 30, 18 of 20 (survivors 7, 10, 18, 26; 92, 103)
+coverage, lines / branches                  99.3% / 98.5% (locked bench alone)
+==========================================  ======================================================
+
+The slack figures are the worst slack in each ``timing/MODE/CORNER`` setup and hold report of the
+timing group. They equal run H's but for shift hold at FF, +13.3 ps against +13.2 ps.
+
+The timing group's four constraint checks (clocks, sdc, constrained, exceptions) wait for one
+audit session a mode. The func session started at about 3,400 s, alone, and the shift session had not
+started when the group was stopped at about 8,300 s to land the revision. The func session had
+then run for 81 minutes, single-threaded, with 2.5 GB. None
+of the four checks reported, so none is judged on revision 1.2. The patience of 6 allows each
+session 120 minutes, which the func session had not reached. With the three groups' runners
+side by side the machine had 30 GB or more free while the func session ran, and why the
+shift session waited was not found.
