@@ -1,7 +1,8 @@
 include = "signoff/gather_engine.limits.toml"
 design = "design.json"
-# The constraint audits run single-threaded and take over 60 minutes a mode on the routed block,
-# which is the time-out at a patience of 3 (run H).
+# The constraint audits run single-threaded and took over 60 minutes a mode on the routed block
+# of run H, the time-out at the default patience. A patience of 6 gives every tool session
+# 360 minutes.
 patience = 6
 
 [vars]
