@@ -48,6 +48,7 @@ trial tree          final database, trial    trial_tree          +23.3  0    +9.
 1.2 run H, groups   see the record           signoff_1_2         +30.8  0    +13.2        --        --   61%   commit 1076099
 1.2 run I           GDS after reroute        closure_1_2         +17.4  0    +15.0        0         0    61%   commit 7ec62a0
 1.2 run I, groups   stopped, 4 unjudged      signoff_1_2         +30.8  0    +13.3        --        0    61%   commit 7ec62a0
+1.2 run I, groups   constraints, record      signoff_1_2         +30.8  0    +13.3        --        0    61%   commit e8cd821
 ==================  =======================  ==================  =====  ===  ===========  ========  ===  ====  ========================
 
 The first synthesis, with 32-entry sort windows, was placed before the windows were cut to 16
@@ -59,8 +60,8 @@ whole sign-off runs judged those two layouts. The sixth route ran three times, a
 the third, the flow of commit d275112. The seventh route's row gives its second run, the flow of
 commit a8e9a4a, which a repeat in a clean build folder matched. The eighth route is the first on the
 revised netlist, and its row gives the third run, the flow of commit cd57f33. ``runs/signoff.csv`` holds the
-figures that the whole run of the closing commit recorded (written by the sign-off command's
---record).
+figures that two sign-off groups of revision 1.2's run I recorded (written by the sign-off
+command's --record, ``signoff_1_2``).
 
 Two records read the final layout of the fifth route (the layout of ``signoff_final``) without
 changing it. ``hold_buffers`` is written by ``make hold-report`` and gives the hold buffers at FF
@@ -117,5 +118,6 @@ and over commands queued back to back, with and without the packing repair, and 
 RTL with the synchronisers' shift hold padded, run G with a setup margin in the ECO, and run H with
 the scan_en tree's slew repaired, and run I reroutes run H's one net with a rule fault.
 ``signoff_1_2`` judges runs G and H by sign-off groups, and run I by a whole run that was stopped
-and groups that judged the checks it had not reached; the layout group of run G was killed when
+and groups that judged the checks it had not reached, among them the four constraint checks and
+the groups that wrote ``runs/signoff.csv``; the layout group of run G was killed when
 the machine ran out of memory.

@@ -109,7 +109,7 @@ that net's wires and routes it again, followed by the checks that read the wires
 The four constraint checks share one audit session for each mode, which ran single-threaded and
 had not ended after 60 minutes in either mode, the time-out at the default patience. Revision
 1.1's whole run spent about 64 minutes a mode in the same audit before it was stopped. The
-configuration now sets ``patience = 6``, which allows 120 minutes; no run has used it yet.
+configuration now sets ``patience = 6``, which allows each tool session 360 minutes.
 
 Run I
 -----
@@ -157,7 +157,54 @@ The timing group's four constraint checks (clocks, sdc, constrained, exceptions)
 audit session a mode. The func session started at about 3,400 s, alone, and the shift session had not
 started when the group was stopped at about 8,300 s to land the revision. The func session had
 then run for 81 minutes, single-threaded, with 2.5 GB. None
-of the four checks reported, so none is judged on revision 1.2. The patience of 6 allows each
-session 120 minutes, which the func session had not reached. With the three groups' runners
-side by side the machine had 30 GB or more free while the func session ran, and why the
-shift session waited was not found.
+of the four checks reported in this group. The shift session waited because the group ran with
+``-j 3``: the runner hands the six timing sessions to as many workers as ``-j`` gives, in order,
+and the three func sessions took all three workers, each waiting on the one func audit. Run I's
+constraint group below, with ``-j 8``, ran both audits side by side.
+
+Run I, constraint checks and the record
+----------------------------------------
+
+Two more groups judged run I's layout from a clean clone of commit ``e8cd821``, whose flow and
+configuration are those of ``7ec62a0`` but for documents, with an empty HOME and the build folder
+of run I, each in its own output folder and each with ``--record``::
+
+    signoff run signoff/gather_engine.toml -j 8 --record \
+        --only clocks,sdc,constrained,exceptions,slack --out build/signoff/constraints_k
+    signoff run signoff/gather_engine.toml -j 6 --record \
+        --only bench,size,placement,routing,power --out build/signoff/record_k
+
+They started together; the record group ended after 32 minutes, and the constraint group ran alone
+after that. Its six timing sessions ended after 57 minutes, and the two audit sessions then
+started side by side: the func audit ran 2 h 4 min and the shift audit about 2 h 55 min, each
+single-threaded with 2.7 GB. The lines as printed, with the seconds from each run's start::
+
+    record:      PASS size (91 s), placement 4 of 4 (174 s), bench 18 of 18 (196 s),
+                 power 6 of 6 (1781 s), routing 6 of 6 (1936 s);
+                 N/A record (22 figures were written to runs/signoff.csv, not compared)
+    constraints: PASS slack 42 of 42 (3439 s), exceptions 3 of 3 (13902 s),
+                 clocks 16 of 16 (13904 s), sdc 23 of 23 (13905 s),
+                 constrained 19 of 19 (13905 s);
+                 N/A record (7 figures were written to runs/signoff.csv, not compared)
+
+The notes printed with them: slack, paths that touch the SRAM macros are estimates, since
+their timing views are typical only; sdc, the flow's SDC names the shift-mode SDC, which the
+func mode does not list; constrained, the three reset inputs are timed by ``set_max_delay`` alone,
+with no port budget; routing, nets with a non-default rule were held to the LEF's spacing.
+
+==========================================  ======================================================
+Figure (sign-off, run I, constraint group)  Value
+==========================================  ======================================================
+setup / hold WNS over modes and corners     +30.8 ps / +13.3 ps (as the timing group's)
+timed endpoints                             126,570
+path exceptions / excepted endpoints        36 / 3,398
+largest set_max_delay                       5.909 ns
+==========================================  ======================================================
+
+With these two groups, every check of the sign-off has passed on run I in one run or another
+(the stopped whole run, the groups above and these two), but goals, which is open on the
+degree-2 rate, and record, which has not been compared. ``runs/signoff.csv`` now holds the
+29 figures that these two groups wrote, in place of release 1.0's, so a later whole run compares
+with them. No whole run has ended: with its runner
+above 35 GB, a whole run takes its tool sessions one at a time, and the two audits alone took
+2 h 4 min and 2 h 55 min.
