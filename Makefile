@@ -171,9 +171,13 @@ picture: $(BUILD)/final.def
 	  > $(BUILD)/logs/picture.log 2>&1 || { tail $(BUILD)/logs/picture.log; exit 1; }
 
 # SIGN-OFF
-# The whole run needs up to 40 GB at this size, so it runs alone and on fewer cores than the flow.
+# The whole run needs up to 42 GB of the machine at this size, so it runs alone. Eight workers
+# finish the checks that need no timing session in under an hour, where four took over two; the
+# timing sessions and the constraint audits then run one at a time whatever the count, since the
+# runner holds 34 GB (run records, "Sign-off of revision 1.2 by groups", section "Run I, a
+# second whole run").
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run.
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
 # The own checks run whatever the verdict, and the target fails if either fails.
