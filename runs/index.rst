@@ -49,6 +49,7 @@ trial tree          final database, trial    trial_tree          +23.3  0    +9.
 1.2 run I           GDS after reroute        closure_1_2         +17.4  0    +15.0        0         0    61%   commit 7ec62a0
 1.2 run I, groups   stopped, 4 unjudged      signoff_1_2         +30.8  0    +13.3        --        0    61%   commit 7ec62a0
 1.2 run I, groups   constraints, record      signoff_1_2         +30.8  0    +13.3        --        0    61%   commit e8cd821
+1.2 run I, whole    18 checks, stopped       signoff_1_2         +30.8  0    +13.3        --        0    61%   commit 2027eb7
 ==================  =======================  ==================  =====  ===  ===========  ========  ===  ====  ========================
 
 The first synthesis, with 32-entry sort windows, was placed before the windows were cut to 16
@@ -119,5 +120,6 @@ RTL with the synchronisers' shift hold padded, run G with a setup margin in the 
 the scan_en tree's slew repaired, and run I reroutes run H's one net with a rule fault.
 ``signoff_1_2`` judges runs G and H by sign-off groups, and run I by a whole run that was stopped
 and groups that judged the checks it had not reached, among them the four constraint checks and
-the groups that wrote ``runs/signoff.csv``; the layout group of run G was killed when
-the machine ran out of memory.
+the groups that wrote ``runs/signoff.csv``, and by a second whole run, of commit 2027eb7, that was
+stopped in the func-mode constraint audit after 18 checks had passed; the layout group of run G
+was killed when the machine ran out of memory.

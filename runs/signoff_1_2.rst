@@ -5,7 +5,8 @@ Sign-off of revision 1.2 by groups
 Revision 1.2's layouts were judged by the sign-off command in groups, with ``--only`` and an
 output folder for each. Runs G and H were judged in the working tree. Run I, the layout of the
 revision, was judged from a clean clone of commit ``7ec62a0``: a whole run was started and
-stopped, and groups judged the checks that it had not reached. A group's verdict is SIGNOFF
+stopped, groups judged the checks that it had not reached, and a second whole run, of commit
+``2027eb7`` on the same build, was stopped too. A group's verdict is SIGNOFF
 PARTIAL by definition, so none of these is a sign-off.
 
 Run G
@@ -208,3 +209,51 @@ degree-2 rate, and record, which has not been compared. ``runs/signoff.csv`` now
 with them. No whole run has ended: with its runner
 above 35 GB, a whole run takes its tool sessions one at a time, and the two audits alone took
 2 h 4 min and 2 h 55 min.
+
+Run I, a second whole run
+-------------------------
+
+A second whole run judged run I's layout from a clean clone of commit ``2027eb7``, whose flow and
+configuration are those of ``7ec62a0`` but for documents and comments, with an empty HOME and the
+build folder of run I, in which every flow stage was up to date::
+
+    make signoff SIGNOFF_JOBS=8 THREADS=8
+
+It ran without ``--record``, so that its record check would compare its figures with the 29
+that run I's groups wrote. It started at 16:19. With eight workers where the first whole run had
+four, the 15 checks that the first whole run passed before it was stopped had all passed after
+51 minutes, where that run took 2 h 12 min. The lines as printed, with the seconds from the
+run's start::
+
+    whole:     PASS lock, design, size (131 s), structure (180 s), bench 18 of 18 (243 s),
+               equiv 6 of 6 (482 s), coverage (492 s), crossings 7 of 7 (515 s),
+               placement 4 of 4 (675 s), grid 7 of 7 (778 s), lvs 7 of 7 (1135 s),
+               gatesim 24 of 24 (2060 s), rtl 6 of 6 (2186 s), drc 3 of 3 (2671 s),
+               mutants 2 of 2 (3038 s), electrical 13 of 13 (6807 s), parasitics 3 of 3 (6811 s),
+               slack 42 of 42 (6820 s), corners 11 of 11 (6821 s); N/A rebuilt, frozen, antenna
+
+The runner's resident memory reached 34 GB 25 minutes after the start, during the ``rtl`` check,
+and stayed there; the machine's use peaked at 42 GB of 47. The sign-off command lets a tool
+session on the database start beside others only while its own memory and their estimates fit
+80% of the machine (about 38 GB), and it estimates each such session of this layout at 7.3 GB
+(22 times its 334 MB database). So from 16:32 on those sessions ran one at a time, each on one
+core, and once the simulations and the DRC windows had ended (17:10) the machine's load stayed
+near 1: the six timing sessions and the clock power session from 16:32 to 18:13 (13 to 18
+minutes each), a routing tile, and then the constraint audits. The shift-mode audit ran from
+18:14 to 20:57 (2 h 42 min; 2 h 55 min beside the func audit in run I's constraint group), and
+the func-mode audit started at 20:57 (2 h 4 min there). The remaining power, IR, macro and
+routing sessions, and the four checks that read the audits (clocks, sdc, constrained,
+exceptions), wait for it.
+
+At 21:40, 5 h 21 min after the start, the run was stopped to land the revision's records within
+the session, with 18 checks passed and none failed; it printed no verdict, and the project's own
+checks, which the target starts after it, were stopped at their first step. Power, ir, macros, routing, clocks, sdc,
+constrained, exceptions, goals, faults and record had not reported, so the record check has
+still not compared a run's figures with ``runs/signoff.csv``. Had it gone on, the func audit
+alone would have needed about two hours more, and the power, IR, macro and routing sessions
+would have followed one at a time, past the end of the session.
+
+The slack figures of this run equal run I's groups' in every mode and corner (setup +30.8 ps at
+func SS, hold +14.6 ps at func FF and +13.3 ps at shift FF), and so do the mutant survivors (7, 10,
+18 and 26 over all modules, 92 and 103 in control) and coverage (99.3% of lines, 98.5% of
+branches, by the locked bench alone).
